@@ -1,0 +1,64 @@
+===================================================
+sutherlin-cal Calibration Board FPGA: Interface
+===================================================
+
+1 Ports and pins
+================
+
+The table of top-level ports, with pin, bank and I/O standard, is generated
+from the constraint file and kept in section 1.1.
+
+1.1 Port list
+-------------
+
+To be completed with the pinout.
+
+2 Register map
+==============
+
+All registers are 32 bits wide at byte addresses and sit in the core domain.
+Registers marked *shadow* take effect at the boundary after a commit
+(specification, section 9). Reserved bits read as zero and ignore writes.
+
+=======  =====================  ====  =============================================
+Address  Name                   Type  Content
+=======  =====================  ====  =============================================
+0x0000   ``BOARD_ID``           RO    ``0x53430001``
+0x0004   ``CONTROL``            RW    Bit 0 loop enable, bit 1 dump enable,
+                                      bits 8 to 14 resets of rx_beam, rx_elem_a,
+                                      rx_elem_b, solver, sdram, eth, tx_link
+0x0008   ``COMMIT``             RW    Write 1 to bit 0 to arm a commit; bit 0 reads
+                                      1 while armed
+0x000C   ``STATUS``             RO    Bits 2:0 link locked (beam, A, B), bits 14:3
+                                      lane locked, bit 16 grid anchored, bit 17
+                                      dump busy
+0x0010   ``CONFIG_TAG``         RO    Configuration tag in force
+0x0014   ``LAST_INTEGRATION``   RO    Number of the last closed integration
+0x0020   ``LENGTH``             shdw  Integration length ``L``, 2,963 to 29,630;
+                                      other values are clamped
+0x0024   ``REFERENCE_BEAMS``    shdw  Bits 6:0 X reference beam, bits 14:8 Y
+                                      reference beam, each 0 to 71
+0x0028   ``SOLVER_GAIN``        shdw  Bits 3:0 gain shift ``k``
+0x002C   ``WEIGHT_SET``         shdw  Bit 0 active base weight set
+0x0030   ``LENGTH_ACTIVE``      RO    ``L`` in force
+0x0034   ``REFERENCE_ACTIVE``   RO    Reference beams in force
+0x0040   ``HOST_MAC_HIGH``      RW    Bits 15:0 host MAC bits 47:32
+0x0044   ``HOST_MAC_LOW``       RW    Host MAC bits 31:0
+0x0048   ``HOST_IP``            RW    Host IPv4 address
+0x004C   ``HOST_PORT``          RW    Bits 15:0 host UDP port for dumps
+0x0050   ``BOARD_MAC_HIGH``     RW    Bits 15:0 board MAC bits 47:32
+0x0054   ``BOARD_MAC_LOW``      RW    Board MAC bits 31:0
+0x0058   ``BOARD_IP``           RW    Board IPv4 address
+0x005C   ``BOARD_PORT``         RW    Bits 15:0 board UDP port
+0x0080   ``COUNT_GOOD``         RO    Good integrations
+0x0084   ``COUNT_BAD``          RO    Bad integrations closed at a boundary
+0x0088   ``COUNT_ABANDONED``    RO    Abandoned integrations
+0x008C   ``COUNT_DUMP_CUT``     RO    Dumps cut short
+0x0090   ``DROP_CRC[3]``        RO    Records dropped for CRC, one per link
+0x00A0   ``DROP_OTHER[3]``      RO    Records dropped for other reasons, per link
+0x00B0   ``OVERFLOW[3]``        RO    Link FIFO overflows, per link
+0x00C0   ``LOCK_LOSS[3]``       RO    Link lock losses, per link
+=======  =====================  ====  =============================================
+
+Counters wrap at 2^32 and are cleared by a core reset. Link registers are
+ordered beam, element A, element B at consecutive words.

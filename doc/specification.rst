@@ -1,0 +1,668 @@
+=====================================================
+sutherlin-cal Calibration Board FPGA: Specification
+=====================================================
+
+1 Design
+========
+
+The calibration board sits beside the beamformer boards of a phased-array
+feed. It receives the formed beams and the element snapshots of four coarse
+channels, accumulates the Hermitian covariance of the 72 beams of every
+channel, and correlates every element against the reference beam of its
+polarization. A gain solver turns the correlations into per-element complex
+gain corrections, which are applied to the stored weight set and streamed back
+to the beamformer boards. Dumps and the host register bus share one gigabit
+RGMII port.
+
+The device is an LFE5U-85F in the CABGA554 package. The first release targets
+speed grade 8 and the second release speed grade 7 from the same source, with
+the same pins, rates and loop budget.
+
+2 Rates
+=======
+
+The array figures are those of *SKA PAF Beamformer* (Memo 136), Appendix
+"Beamformer Specifications": 188 ports and 36 dual-polarization beams. Coarse
+channels are 1 MHz wide and oversampled by 32/27 (section 2, "Dishes with
+Phased Array Feeds"), and the covariance is decimated by four in time, as the
+memo describes for ASKAP in section 3, "Other Beamformer Calculations".
+
+The derived rates are listed in the table below.
+
+=====================================  =============================  ================
+Quantity                               Derivation                     Value
+=====================================  =============================  ================
+Channel sample rate                    1 MHz x 32/27 / 4              296,296.3 /s
+Time sample period                                                    3.375 us
+Vectors, four channels                 4 x 296,296.3                  1,185,185 /s
+Core cycles per time sample, 125 MHz   125 MHz x 3.375 us             421.875
+Core cycles per vector, 125 MHz                                       105.47
+Core cycles per vector, 95 MHz                                        80.16
+Covariance pairs, 72 beams             72 x 73 / 2                    2,628
+Complex products                       2,628 x 1,185,185              3.115 G/s
+Lane bit times per time sample         560 Mb/s x 3.375 us            1,890
+Beam payload                           72 x 4 x 16 b x 296,296.3      1,365.3 Mb/s
+Element payload, both links            188 x 4 x 16 b x 296,296.3     3,565.0 Mb/s
+=====================================  =============================  ================
+
+The element payload of 3.565 Gb/s is carried on two links of 2.24 Gb/s raw
+rate each, 1.78 Gb/s of payload per link, and agrees with the requirements'
+figure of 3.56 Gb/s.
+
+3 Lane frame format
+===================
+
+3.1 Frame
+---------
+
+Every link carries one frame per time sample. A frame holds that time sample
+for all four channels and is striped over the four lanes so that lane ``l``
+carries channel ``l``. Each lane is framed, numbered and checked on its own,
+in 16-bit words sent most significant bit first.
+
+The lane frame is laid out as follows.
+
+=========  ===================================================================
+Word       Content
+=========  ===================================================================
+0          Sync word ``0x1ACF``
+1          Sample number, bits 31 to 16
+2          Sample number, bits 15 to 0
+3 .. N+2   Payload words 0 to N-1
+N+3        CRC-16 over words 1 to N+2
+=========  ===================================================================
+
+Between frames the sender transmits the idle word ``0x5555``. At least two
+idle words separate two frames. A sync word must follow the CRC word of the
+previous frame within 128 word times, otherwise the receiver counts a bad sync
+word.
+
+The payload length ``N`` and the payload word ``k`` of each link are defined
+by the next table.
+
+==================  ====  ======================================================
+Link                N     Payload word k of lane l
+==================  ====  ======================================================
+Beam                72    Beam k, channel l
+Element A           94    Port k, channel l (X polarization, ports 0 to 93)
+Element B           94    Port 94+k, channel l (Y polarization, ports 94 to 187)
+Weight              94    See section 11
+==================  ====  ======================================================
+
+A sample word holds the real part in bits 15 to 8 and the imaginary part in
+bits 7 to 0, both two's complement. The value -128 is legal.
+
+The CRC is CRC-16/CCITT-FALSE: polynomial ``0x1021``, initial value
+``0xFFFF``, no reflection and no final XOR, computed over the 16-bit words 1
+to N+2, most significant bit first. The sample number is therefore covered by
+the CRC.
+
+The lane occupancy follows from the frame length out of the 1,890 bit times
+of a time sample.
+
+==========  ============  ===========  =========
+Link        Frame words   Bit times    Occupancy
+==========  ============  ===========  =========
+Beam        76            1,216        64 %
+Element     98            1,568        83 %
+Weight      98            1,568        83 %
+==========  ============  ===========  =========
+
+3.2 Sender timing
+-----------------
+
+The sender's bit clock is free running and not locked to the board
+oscillator. A frame starts at the first word boundary after the sender's time
+sample tick, so the idle count per frame varies and the receiver never relies
+on it. The forwarded clock runs at 280 MHz, half the bit rate, and its edges
+are aligned with the data transitions. The receiver sets the sampling point
+with its own delay line, so the sender only needs the skew limits below.
+
+===================================================  ==========================
+Parameter                                            Limit
+===================================================  ==========================
+Bit rate                                             560 Mb/s +-300 ppm
+Skew between lanes of one link, at the receiver pins  32 bit times
+Data to forwarded clock edge, per lane                +-0.2 UI (assumed)
+Beam link lag behind the element links               10 us
+===================================================  ==========================
+
+The beams are formed upstream from the elements, so the beam frame of sample
+``n`` may arrive up to 10 us after the element frames of sample ``n``.
+
+4 Link receiver
+===============
+
+4.1 Eye scan
+------------
+
+After reset each lane scans the 128 taps of its input delay line over the idle
+pattern. At each tap the deserialized nibbles are observed for
+``SCAN_DWELL`` word clock cycles, and the tap is good when every nibble is
+``0101`` or ``1010``. The lane selects the centre of the longest run of good
+taps and then hunts for the sync word. A lane that finds no good tap repeats
+the scan.
+
+4.2 Word alignment and lock
+---------------------------
+
+The lane hunts for the sync word at every bit offset. Once found, the word
+boundary is fixed and the lane parses a frame of ``N + 4`` words. It declares
+lock after four frames in a row whose sync words arrive on the expected
+boundary. A locked lane drops lock after two bad sync words in a row, where a
+bad sync word is a word that is neither idle nor sync where a sync is due, or
+no sync within 128 word times of the previous CRC word. A lane that drops lock
+returns to the hunt without a new eye scan. A lane whose CRC fails stays
+locked.
+
+4.3 Deskew and the link FIFO
+----------------------------
+
+The four lanes of a link are deskewed by their frame starts in distributed-RAM
+FIFOs of 16 words. The link then writes one record per frame into its
+dual-clock link FIFO, 512 words of 72 bits in two EBRs. A record has exactly
+``N + 2`` words.
+
+==========  =========  =======================================================
+Record      Tag        Bits 63 to 0
+word        [71:70]
+==========  =========  =======================================================
+0           ``01``     Bits 31 to 0: sample number of lane 0
+1 .. N      ``00``     Payload word k-1: lane 3 in 63:48 down to lane 0 in 15:0
+N+1         ``10``     Status, below
+==========  =========  =======================================================
+
+Bits 69 to 64 are zero. The status word is defined bit by bit below.
+
+====  ========================================================================
+Bit   Meaning when set
+====  ========================================================================
+3:0   CRC of lane 3 to lane 0 good
+4     All four lanes carried the same sample number
+5     All four lanes stayed locked for the whole frame
+6     One or more frames were dropped before this one because the FIFO was
+      full
+7     The record was padded because a lane dropped lock within the frame
+====  ========================================================================
+
+A record is written only when ``N + 2`` words are free. Otherwise the frame
+is discarded and bit 6 is set in the next record written. A record that is cut
+by a lane dropping lock is completed with zero payload words and bit 7 set.
+The write pointer becomes visible to the core side only after the status word
+is written, so the core sees whole records only.
+
+The core side reads any word of the FIFO at an offset from its read pointer,
+with a read latency of two core cycles, and frees a whole record at once.
+
+5 Stream aligner
+================
+
+The aligner looks at the oldest record of each link in the core domain. It
+acts only when all three links hold at least one complete record. A record is
+good when its status has bits 3 to 5 set and bits 6 and 7 clear.
+
+The aligner keeps for every link the expected next sample number, which is
+the previous record's sample number plus one, whether that record was good or
+not. The rules below are applied in order, and each step acts on one record.
+
+1. A record that is not good is dropped and charged to the expected sample
+   number of its link. A set bit 6 also charges its own sample number.
+2. A good record whose sample number differs from the expected one is
+   believed only when the link's next record is good and numbered one
+   higher. Until that record arrives the aligner waits. If the next record
+   does not confirm it, the unconfirmed record is dropped and charged to the
+   expected sample number. A confirmed jump is a *step* of that link.
+3. When the three oldest records carry the same sample number, the time sample
+   is released.
+4. Otherwise every oldest record whose sample number is behind the newest
+   one is dropped and charged to its own sample number.
+
+Sample numbers are compared modulo 2^32: ``a`` is behind ``b`` when
+``(b - a) mod 2^32`` lies between 1 and 2^31 - 1. After a reset of the core
+domain the expected sample number of every link is undefined and the first
+good record of each link is believed.
+
+A released sample is passed to integration control together with a step flag
+that is set when any link stepped since the previous release.
+
+6 Covariance
+============
+
+6.1 Products and pair order
+---------------------------
+
+For a vector ``x`` of ``B`` beams the covariance accumulates
+``x_i conj(x_j)`` for all pairs ``i <= j``. With ``x = a + jb`` the product is
+computed exactly as
+
+* real part ``a_i a_j + b_i b_j``
+* imaginary part ``b_i a_j - a_i b_j``
+
+Pairs are numbered row by row: ``(0,0), (0,1), ... (0,B-1), (1,1), ...``, so
+row ``i`` starts at pair ``S(i) = i B - i (i - 1) / 2``. There are
+``P = B (B + 1) / 2`` pairs.
+
+6.2 Lane schedule
+-----------------
+
+The pairs are cut into ``R`` contiguous runs, one per covariance lane. With
+``q = floor(P / R)`` and ``e = P mod R``, lane ``r`` holds ``q + 1`` pairs when
+``r < e`` and ``q`` pairs otherwise, starting at pair
+``r q + min(r, e)``. The builds use the schedules below.
+
+=====  =====  ======  ========================  ==============================
+Beams  Lanes  Pairs   Run lengths               Use
+=====  =====  ======  ========================  ==============================
+72     28     2,628   24 of 94, 4 of 93         Grade 8, 125 MHz
+72     36     2,628   36 of 73                  Grade 7, 95 MHz
+74     37     2,775   37 of 75                  74 beams, grade 7
+=====  =====  ======  ========================  ==============================
+
+A lane walks its run once per vector, one pair per cycle. The row operand
+``x_i`` is latched at the diagonal pair ``(i, i)``. A run that starts in the
+middle of a row spends one extra cycle reading its first ``x_i``, so a lane
+needs at most ``q + 2`` cycles per vector.
+
+6.3 Vector broadcast
+--------------------
+
+Each released time sample is sent to the lanes as four vectors, channel 0
+first. A vector is broadcast as ``B`` consecutive beat cycles, beam 0 first,
+and successive vector starts are at least ``VECTOR_PERIOD`` core cycles
+apart (100 cycles at 28 lanes, 76 cycles at 36 and 37 lanes). Every vector
+carries the accumulator bank it belongs to and a first-vector flag. The
+bus is defined in section 15.3.
+
+A lane starts the products of a vector after the last beat of that vector and
+keeps the current and the next vector in one distributed-RAM store with a
+single read port, holding only the beams that its run touches.
+
+6.4 Accumulator bank
+--------------------
+
+Each lane holds two banks, each of two 512x36 EBRs read and written as one
+64-bit word. The word at address ``{c[1:0], k[6:0]}`` holds the sum for
+channel ``c`` and run offset ``k``, with the real part in bits 63 to 32 and
+the imaginary part in bits 31 to 0, both two's complement. The first vector
+of a channel in an integration writes its product; every later vector adds.
+Banks are never cleared. An accumulator reaches at most
+29,630 x 32,768 < 2^30 at 100 ms, so the sums never wrap.
+
+The bank select and the first-vector flag travel with each product through
+the pipeline. Products of the last vector of an integration land in the old
+bank after the swap. The same address is revisited no sooner than 93 cycles
+later, which is longer than the pipeline, so the read-modify-write needs no
+bypass.
+
+7 Element-reference correlator
+==============================
+
+For every element ``x_e`` and channel ``c`` the correlator accumulates
+``x_e conj(b)``, where ``b`` is the reference beam of the element's
+polarization in the same channel and time sample, with the product formula of
+section 6.1. Ports 0 to 93 use the X reference beam and ports 94 to 187 the Y
+reference beam, whose beam indices are set by register. It also accumulates
+the power ``|b|^2`` of both reference beams.
+
+Each polarization has its own multiplier and its own double-banked
+accumulator memory. The word at ``{c[1:0], k[6:0]}`` holds port ``k`` of that
+polarization's 94 ports for ``k`` up to 93, and the reference power at
+``k = 94``, whose imaginary part is zero. The word format and the first-vector
+rule are those of the covariance banks.
+
+8 Integration control
+=====================
+
+8.1 Grid
+--------
+
+An integration is ``L`` consecutive sample numbers, with ``L`` set by
+register between 2,963 (10 ms) and 29,630 (100 ms). The grid is anchored at
+the first sample released while the loop is enabled and all three links are
+locked. The open integration covers the sample numbers ``B`` to
+``E - 1`` with ``E = B + L``, compared modulo 2^32.
+
+Each released sample ``s`` is handled by the first matching rule.
+
+===  ==========================================  ================================
+#    Condition                                   Action
+===  ==========================================  ================================
+1    Grid not anchored                           Anchor: ``B = s``, same bank,
+                                                 first-vector flags set
+2    ``s`` before ``E``                          Accumulate
+3    ``s`` from ``E`` to ``E + L - 1`` and no     Boundary: close the open
+     step since the previous release             integration, swap banks,
+                                                 ``B = E``
+4    Otherwise                                   Abandon the open integration
+                                                 and anchor at ``s`` in the
+                                                 same bank
+===  ==========================================  ================================
+
+A boundary swaps the banks of every lane and of the correlator. The first
+vector of each channel after an anchor or a boundary carries the first-vector
+flag. An abandoned integration is marked bad, is not dumped and is counted.
+Because a swap needs ``L`` sample numbers in order since the previous swap or
+anchor, two swaps are always at least ``L`` time samples apart.
+
+If no boundary is reached within ``L`` time sample periods plus 1 ms after
+the open integration started, a timer abandons it, and the grid is anchored
+again at the next released sample. Disabling the loop abandons the open
+integration.
+
+8.2 Validity
+------------
+
+An integration closed at a boundary is good only when all of the following
+hold. Otherwise it is bad, and it is dumped with its status.
+
+* exactly ``L`` samples were released in it
+* no dropped record was charged to any of its sample numbers
+* it is not the first integration anchored after a core reset
+
+A dropped record charged to a sample number inside the open integration
+marks it. One charged to a sample number from ``E`` to ``E + L - 1`` marks
+the next integration. One charged to an earlier sample number is ignored,
+because that sample is already missing from the count.
+
+8.3 Integration record
+----------------------
+
+Every integration is numbered, abandoned ones included. A closed
+integration's record holds its number, its first sample number ``B``, ``L``,
+the status flags of section 14.2 and the configuration tag in force. The
+dump of a closed integration starts no sooner than 256 core cycles after the
+last vector of the integration left the broadcast bus. A dump that is still
+running at the next boundary is cut short, and its last packet is flagged.
+
+9 Configuration and commit
+==========================
+
+Settings that affect results sit in shadow registers: ``L``, the two reference
+beams, the solver's ``h`` table and gain, and the base weight set. A write to
+the commit register arms them, and they take effect together at the next
+boundary or anchor. The configuration tag counts commits that took effect
+and travels with every integration record.
+
+10 Gain solver
+==============
+
+Section to be completed with the fixed-point formats of the model.
+
+11 Weight corrector and weight link
+===================================
+
+Section to be completed.
+
+12 Loop latency
+===============
+
+Section to be completed.
+
+13 Clocks and resets
+====================
+
+Section to be completed.
+
+14 Dump format
+==============
+
+14.1 Packets
+------------
+
+Each closed integration is dumped as UDP packets to the host address and port
+set by register. Each channel's data is sent as a stream of 2,818 words of
+64 bits in the order below, and cut into packets of up to 128 words.
+
+===============  =========  ===============================================
+Stream word      Count      Content
+===============  =========  ===============================================
+0 .. 2,627       2,628      Covariance in pair order
+2,628 .. 2,815   188        Correlation of port 0 to 187
+2,816            1          Power of the X reference beam
+2,817            1          Power of the Y reference beam
+===============  =========  ===============================================
+
+Every word is sent big-endian as the real part (32 bits) followed by the
+imaginary part (32 bits). Channel 0 is sent first. Each channel therefore
+takes 23 packets, the last holding two words.
+
+14.2 Packet header
+------------------
+
+The UDP payload starts with a 32-byte header, big-endian.
+
+======  ======  ==============================================================
+Offset  Bytes   Field
+======  ======  ==============================================================
+0       4       Magic ``0x53434431``
+4       4       Integration number
+8       4       First sample number ``B``
+12      4       Integration length ``L``
+16      2       Status flags, below
+18      2       Configuration tag
+20      1       Channel
+21      1       Packet flags: bit 0 last packet of the integration, bit 1 cut
+                short
+22      2       Packet index within the channel
+24      2       First stream word of this packet
+26      2       Word count of this packet
+28      4       Zero
+======  ======  ==============================================================
+
+The status flags describe the integration.
+
+====  ========================================================================
+Bit   Meaning when set
+====  ========================================================================
+0     Good
+1     A record was dropped with a CRC error
+2     A record was dropped because its lanes disagreed or a lane lost lock
+3     Fewer than ``L`` samples were released
+4     A link FIFO overflowed
+5     First integration after a core reset
+6     A record was dropped as behind or unconfirmed
+====  ========================================================================
+
+15 Unit interfaces
+==================
+
+15.1 Link receiver
+------------------
+
+``link_rx`` holds the four lanes of one link, its clock tree and the write side
+of its link FIFO.
+
+=====================  =====  ==========  ======================================
+Port                   Dir    Domain      Description
+=====================  =====  ==========  ======================================
+``PAYLOAD_WORDS``      param              ``N``
+``rx_clk_pad``         in     pad         Forwarded clock, LVDS
+``rx_data_pad[3:0]``   in     pad         Lane data, LVDS
+``rx_reset_request``   in     async       Board or register reset of this link
+``rx_clk``             out                Word clock, 140 MHz
+``core_clk``           in     core
+``core_rst``           in     core
+``fifo_read``          in     core        Read the word at ``fifo_offset``
+``fifo_offset[8:0]``   in     core        Offset from the read pointer
+``fifo_data[71:0]``    out    core        Read data, two cycles after
+                                          ``fifo_read``
+``fifo_release``       in     core        Free the oldest record
+``fifo_level[9:0]``    out    core        Words held in whole records
+``lane_locked[3:0]``   out    core        Synchronized lock of each lane
+``link_locked``        out    core        All four lanes locked
+``link_active``        out    core        Forwarded clock is running
+=====================  =====  ==========  ======================================
+
+15.2 Stream aligner and broadcast
+---------------------------------
+
+The aligner drives the broadcast bus and the correlator from the records it
+releases, and reports each release to integration control.
+
+15.3 Broadcast bus
+------------------
+
+The bus below runs from the vector broadcaster to every lane, with register
+stages along the way.
+
+=====================  =====  ================================================
+Signal                 Width  Description
+=====================  =====  ================================================
+``bc_valid``           1      Beat valid
+``bc_beam``            7      Beam index of this beat
+``bc_sample``          16     Sample word
+``bc_channel``         2      Channel of the vector
+``bc_last``            1      Last beat of the vector
+``bc_first``           1      First vector of this channel in the integration
+``bc_bank``            1      Accumulator bank of this vector
+=====================  =====  ================================================
+
+15.4 Bank read ports
+--------------------
+
+The dump formatter reads the closed bank of the covariance array and the
+correlator through the ports below. Read data returns a fixed latency after
+the request, given by the parameter ``DUMP_LATENCY`` of each unit.
+
+=========================  ======  ===========================================
+Port                       Width   Description
+=========================  ======  ===========================================
+``cov_dump_read``          1       Read request
+``cov_dump_lane``          6       Lane index
+``cov_dump_address``       9       ``{channel, run offset}``
+``cov_dump_bank``          1       Bank to read
+``cov_dump_data``          64      Read data
+``cor_dump_read``          1       Read request
+``cor_dump_polarization``  1       0 for X, 1 for Y
+``cor_dump_address``       9       ``{channel, port or 94}``
+``cor_dump_bank``          1       Bank to read
+``cor_dump_data``          64      Read data
+=========================  ======  ===========================================
+
+15.5 Integration control to dump formatter
+------------------------------------------
+
+Integration control hands each closed integration to the dump formatter with
+the signals below, all in the core domain.
+
+=============================  ======  =======================================
+Signal                         Width   Description
+=============================  ======  =======================================
+``dump_start``                 1       Pulse, record valid
+``dump_bank``                  1       Bank that holds the integration
+``dump_integration``           32      Integration number
+``dump_first_sample``          32      ``B``
+``dump_length``                32      ``L``
+``dump_status``                16      Status flags of section 14.2
+``dump_config_tag``            16      Configuration tag
+``dump_cut``                   1       Pulse at the next boundary
+``dump_busy``                  1       From the formatter, dump in progress
+=============================  ======  =======================================
+
+15.6 Register file
+------------------
+
+The register file sits in the core domain. Its bus is driven by the register
+bridge and takes one access at a time: ``reg_valid`` is held until
+``reg_ready`` is returned for one cycle, with ``reg_read_data`` valid in that
+cycle.
+
+=============================  ======  =======================================
+Signal                         Width   Description
+=============================  ======  =======================================
+``reg_valid``                  1       Access request
+``reg_write``                  1       1 for a write
+``reg_address``                16      Byte address
+``reg_write_data``             32      Write data
+``reg_ready``                  1       Access done
+``reg_read_data``              32      Read data
+``config_apply``               1       From integration control, at every
+                                       anchor and boundary
+=============================  ======  =======================================
+
+At ``config_apply`` an armed commit copies every shadow register into its
+active copy and increments the configuration tag. Active values change in the
+cycle after ``config_apply``.
+
+15.7 Core data path
+-------------------
+
+``core_datapath`` holds the stream aligner, the vector broadcaster, the
+correlator and integration control, all in the core domain. Its parameters
+are ``BEAMS`` (72) and ``VECTOR_PERIOD`` (100).
+
+================================  ======  ====================================
+Port                              Width   Description
+================================  ======  ====================================
+``clk``, ``rst``                  1       Core clock and reset
+``beam_fifo_read``                1       Link FIFO read port of the beam
+``beam_fifo_offset``              9       link, as in section 15.1
+``beam_fifo_data``                72
+``beam_fifo_release``             1
+``beam_fifo_level``               10
+``elem_a_fifo_*``                         Same for element link A
+``elem_b_fifo_*``                         Same for element link B
+``link_locked``                   3       Beam, A, B
+``cfg_loop_enable``               1       Active configuration
+``cfg_length``                    32
+``cfg_reference_x``               7
+``cfg_reference_y``               7
+``cfg_config_tag``                16
+``config_apply``                  1       Out, section 15.6
+``bc_*``                                  Out, broadcast bus of section 15.3
+``cor_dump_*``                            Correlator read port, section 15.4,
+                                          with ``cor_dump_valid`` out
+``dump_*``                                Record of section 15.5
+``grid_anchored``                 1       Out
+``last_integration``              32      Out
+``event_good``                    1       Out, pulse per good integration
+``event_bad``                     1       Out, pulse per bad integration
+``event_abandoned``               1       Out, pulse per abandoned one
+``event_drop_crc``                3       Out, pulse per dropped record
+``event_drop_other``              3       Out, pulse per dropped record
+``event_overflow``                3       Out, pulse per overflow flag seen
+================================  ======  ====================================
+
+15.8 Covariance array
+---------------------
+
+``cov_array`` holds the lanes and the read multiplexer of their banks, with
+parameters ``BEAMS`` (72), ``LANES`` (28) and ``VECTOR_PERIOD`` (100). Its
+ports are ``clk``, ``rst``, the broadcast bus inputs of section 15.3 and the
+covariance read port of section 15.4 with ``cov_dump_valid`` out.
+
+15.9 Dump path
+--------------
+
+``dump_path`` holds the dump formatter in the core domain, the frame FIFO
+towards the Ethernet domain, the transmit MAC and the RGMII output cells. Its
+parameters are ``BEAMS`` and ``LANES``.
+
+================================  ======  ====================================
+Port                              Width   Description
+================================  ======  ====================================
+``core_clk``, ``core_rst``        1
+``dump_*``                                Record of section 15.5, with
+                                          ``dump_busy`` out
+``cov_dump_*``, ``cor_dump_*``            Read ports of section 15.4, driven
+``cfg_dump_enable``               1
+``cfg_host_mac``                  48
+``cfg_host_ip``                   32
+``cfg_host_port``                 16
+``cfg_board_mac``                 48
+``cfg_board_ip``                  32
+``cfg_board_port``                16
+``event_dump_cut``                1       Out, pulse per dump cut short
+``eth_clk``, ``eth_clk90``        1       125 MHz and its 90-degree copy
+``eth_rst``                       1       Ethernet domain reset
+``rgmii_txc``                     1       Pads
+``rgmii_tx_ctl``                  1
+``rgmii_txd``                     4
+================================  ======  ====================================
+
+Dump packets are IPv4 UDP frames: destination ``HOST_MAC``, source
+``BOARD_MAC``, EtherType ``0x0800``, IP version 4 with a 20-byte header, DF
+set, TTL 64, protocol 17, identification counting packets, and a UDP checksum
+of zero. The source port is ``BOARD_PORT`` and the destination port is
+``HOST_PORT``. Frames carry a standard preamble, SFD and FCS, and are
+separated by at least 12 idle byte times.
