@@ -11,7 +11,43 @@ from the constraint file and kept in section 1.1.
 1.1 Port list
 -------------
 
-To be completed with the pinout.
+The top level ``sc_top`` has the ports below. An LVDS pair is one port in the
+RTL, placed on the true pin of the pair.
+
+=====================  =====  ==========  =====================================
+Port                   Dir    Standard    Description
+=====================  =====  ==========  =====================================
+``osc_25m``            in     LVCMOS33    Board oscillator, 25 MHz
+``board_reset_n``      in     LVCMOS33    Board reset, active low
+``beam_clk``           in     LVDS        Beam link forwarded clock
+``beam_data[3:0]``     in     LVDS        Beam link lanes
+``elem_a_clk``         in     LVDS        Element link A forwarded clock
+``elem_a_data[3:0]``   in     LVDS        Element link A lanes
+``elem_b_clk``         in     LVDS        Element link B forwarded clock
+``elem_b_data[3:0]``   in     LVDS        Element link B lanes
+``weight_clk``         out    LVDS        Weight link forwarded clock
+``weight_data[3:0]``   out    LVDS        Weight link lanes
+``sdram_clk``          out    LVCMOS33    SDRAM clock
+``sdram_cke``          out    LVCMOS33
+``sdram_cs_n``         out    LVCMOS33
+``sdram_ras_n``        out    LVCMOS33
+``sdram_cas_n``        out    LVCMOS33
+``sdram_we_n``         out    LVCMOS33
+``sdram_ba[1:0]``      out    LVCMOS33
+``sdram_a[12:0]``      out    LVCMOS33
+``sdram_dqm[3:0]``     out    LVCMOS33
+``sdram_dq[31:0]``     inout  LVCMOS33
+``rgmii_txc``          out    LVCMOS33    RGMII transmit clock
+``rgmii_tx_ctl``       out    LVCMOS33
+``rgmii_txd[3:0]``     out    LVCMOS33
+``rgmii_rxc``          in     LVCMOS33    RGMII receive clock
+``rgmii_rx_ctl``       in     LVCMOS33
+``rgmii_rxd[3:0]``     in     LVCMOS33
+``phy_mdc``            out    LVCMOS33    PHY management clock
+``phy_mdio``           inout  LVCMOS33    PHY management data
+``phy_reset_n``        out    LVCMOS33    PHY reset, active low
+``led[3:0]``           out    LVCMOS33    Status LEDs
+=====================  =====  ==========  =====================================
 
 2 Register map
 ==============
@@ -25,8 +61,9 @@ Address  Name                   Type  Content
 =======  =====================  ====  =============================================
 0x0000   ``BOARD_ID``           RO    ``0x53430001``
 0x0004   ``CONTROL``            RW    Bit 0 loop enable, bit 1 dump enable,
-                                      bits 8 to 14 resets of rx_beam, rx_elem_a,
-                                      rx_elem_b, solver, sdram, eth, tx_link
+                                      bits 8 to 14 hold the resets of rx_beam,
+                                      rx_elem_a, rx_elem_b, solver, sdram, eth
+                                      and tx_link, bit 15 pulses a core reset
 0x0008   ``COMMIT``             RW    Write 1 to bit 0 to arm a commit; bit 0 reads
                                       1 while armed
 0x000C   ``STATUS``             RO    Bits 2:0 link locked (beam, A, B), bits 14:3
@@ -62,3 +99,20 @@ Address  Name                   Type  Content
 
 Counters wrap at 2^32 and are cleared by a core reset. Link registers are
 ordered beam, element A, element B at consecutive words.
+
+The network registers reset to the values below, so that a board dumps
+before the host has written anything.
+
+==================  ======================
+Register            Reset value
+==================  ======================
+``HOST_MAC``        ``02:00:00:00:00:01``
+``HOST_IP``         ``10.0.0.1``
+``HOST_PORT``       16384
+``BOARD_MAC``       ``02:00:00:00:00:02``
+``BOARD_IP``        ``10.0.0.2``
+``BOARD_PORT``      16385
+==================  ======================
+
+``CONTROL`` resets to loop and dump enabled, ``LENGTH`` to 2,963 and
+``REFERENCE_BEAMS`` to beam 0 for X and beam 1 for Y.
