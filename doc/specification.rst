@@ -386,22 +386,215 @@ and travels with every integration record.
 10 Gain solver
 ==============
 
-Section to be completed with the fixed-point formats of the model.
+10.1 Algorithm
+--------------
+
+The solver runs on every good integration whose beams were formed with the
+weights of its configuration (section 10.4). For channel ``c`` and port
+``j`` of polarization ``p`` it takes the correlation ``C[c][j]`` and the
+reference power ``P[c][p]`` and forms the gain estimate
+
+``q[c][j] = C[c][j] h[c][j] / P[c][p]``
+
+where ``h`` is the host-loaded reference reciprocal. The running gain then
+moves a fraction of the way towards the estimate,
+
+``g[c][j] = g[c][j] + 2^-k (q[c][j] - g[c][j])``
+
+with ``k`` from ``SOLVER_GAIN``. The reference beam is itself formed with
+corrected weights, so a gain common to every port of one channel and
+polarization scales ``q`` and ``g`` alike and is not observable. To keep it
+from drifting, the gains of each channel and polarization are rescaled after
+every update so that their sum stays at 94 (section 10.2). The correction
+applied to the weights of port ``j`` is ``1 / g[c][j]``.
+
+A reference power of zero leaves the gains of that channel and polarization
+unchanged. Gains start at 1 after a solver reset and are held across a
+commit.
+
+10.2 Fixed-point formats
+------------------------
+
+Every step is defined on integers below, and the model computes exactly
+these values. Rounding is to nearest with ties away from zero, written
+``rnd``. Saturation to ``n`` signed bits is written ``sat_n``.
+
+=============================  =================  ===============================
+Quantity                       Format             Definition
+=============================  =================  ===============================
+``C``                          32+32 bits         Correlator sum
+``P``                          32 bits unsigned   Reference power, below 2^31
+``h``                          16+16 bits         Host table, value x 2^14
+``Z = C h``                    49+49 bits         Exact complex product
+``e``                          5 bits             Leading zeros of ``P`` in 32
+                                                  bits
+``Pm``                         17 bits            ``(P << e) >> 15``
+``R``                          18 bits unsigned   ``floor((2^34 - 1) / Pm)``
+``q``                          18+18 bits, Q3.14  ``sat_18(rnd(Z R 2^(e - 49)))``
+``g``                          18+18 bits, Q3.14  Running gain
+``g'``                         18+18 bits         ``g + rnd((q - g) 2^-k)``,
+                                                  then ``sat_18``
+``S``                          25+25 bits         Sum of ``g'`` over the 94
+                                                  ports
+``f``                          18+18 bits, Q3.14  ``sat_18(rnd(94 x 2^28
+                                                  conj(S) / |S|^2))``
+``g''``                        18+18 bits, Q3.14  ``sat_18(rnd(g' f 2^-14))``
+``D``                          36 bits            ``|g''|^2``
+``corr``                       18+18 bits, Q3.14  ``sat_18(rnd(conj(g'') 2^28 /
+                                                  D))``
+=============================  =================  ===============================
+
+The reciprocal ``R`` is found by a Newton-Raphson iteration seeded from a
+table and finished with one remainder check, which makes it exact. The
+quotients of ``f`` and ``corr`` are exact in the same way. A sum ``S`` of
+zero leaves ``g'`` unscaled.
+
+10.3 Correlation stream
+-----------------------
+
+The closed correlator bank of a good integration is streamed to the solver
+through a dual-clock FIFO, before the dump reads it. The stream carries, for
+each channel, the X power, the Y power and the 188 correlations, 760 words in
+all. The first and the last word of a set are marked. A reset of the core
+domain or of the solver domain empties the FIFO on both sides and is seen by
+the solver as an abort. On an abort the solver returns to the first element
+and discards the set. Updated gains are written to a second copy of the gain
+table and take effect only when a whole set has been processed, so an
+abandoned set never changes a gain.
+
+10.4 Configuration and weight changes
+-------------------------------------
+
+A commit that changes the base weight set makes the corrector stream the new
+base set with the gains held, at once, whether or not the integration at the
+boundary is good. The beamformer applies a weight set ``WEIGHT_LATENCY``
+after its last frame, a figure of the beamformer given in the interface
+document. The solver skips every integration that started before the last
+frame of that set plus ``WEIGHT_LATENCY``, so the ``h`` of a configuration
+is only ever used with beams formed with that configuration's weights.
+
+Between commits, an integration that follows a correction set has up to
+1.3 ms of its beams formed with the previous corrections. This acts as one
+integration of loop delay and is covered by the model's convergence runs.
+
+10.5 Correction handoff
+-----------------------
+
+Corrections pass to the weight corrector through a double-buffered
+dual-clock EBR. The solver writes a whole set into the free buffer and then
+hands it over by a request and acknowledge handshake that carries the buffer
+index. A reset of either the solver or the SDRAM domain holds the handshake
+on both sides in reset, through a reset synchronized into each side, and
+returns both buffer selects to their initial state. A set that was being
+written when the reset hit is discarded, and is never streamed.
 
 11 Weight corrector and weight link
 ===================================
 
-Section to be completed.
+The corrector reads the active base weight set from SDRAM in stream order
+(channel, beam, port), multiplies each weight by the correction of its port
+and channel, and frames the result. A base weight is 16+16 bits, and the
+corrected weight is ``sat_16(rnd(w corr 2^-14))`` for each part.
+
+The weight link uses the lane frame of section 3 with ``N = 94``. A set is 288
+frames, one per channel and beam, channel 0 beam 0 first. The sample number
+field carries the set number in bits 31 to 16, the channel in bits 15 to 8
+and the beam in bits 7 to 0. Lane ``l`` carries ports ``47 l`` to
+``47 l + 46``, each as the real word followed by the imaginary word. Frames
+of a set are sent back to back with two idle words between them, 2.857 us a
+frame and 0.823 ms a set. When no set is pending the link sends a keep-alive
+frame every 3.375 us with bits 15 to 0 of the sample number field at
+``0xFFFF`` and a zero payload, so the far end keeps lock.
 
 12 Loop latency
 ===============
 
-Section to be completed.
+The loop latency runs from the last sample of an integration at the receive
+pins to the last corrected weight on the transmit pins. The budget below is
+derived for grade 8 at 10-ms integrations.
+
+===============================================  ===========  ==============
+Step                                             Budget       Basis
+===============================================  ===========  ==============
+Beam lag behind the elements                     10 us        Section 3.2
+Deserialize, CRC, link FIFO, aligner             5 us
+Last vectors through the lanes, bank swap        5 us         4 x 100 cycles
+Correlation stream and solver, 752 elements      400 us       Section 10
+Handoff and first SDRAM burst                    10 us
+Stream 288 weight frames                         823 us       Section 11
+Total                                            1.253 ms
+Budget                                           2 ms
+Margin                                           0.747 ms
+===============================================  ===========  ==============
+
+The SDRAM is read at 264 MB/s during streaming, against a peak of 400 MB/s at
+100 MHz and 32 bits, so refresh and host access fit in the gaps.
 
 13 Clocks and resets
 ====================
 
-Section to be completed.
+13.1 Clock domains
+------------------
+
+The board oscillator is 25 MHz. Four PLLs are used, because the grade-7 core
+clock of 95 MHz shares no VCO from 400 to 800 MHz with 100 MHz or 83.33 MHz.
+The domains are listed below.
+
+==============  ===============  ==============================================
+Domain          Frequency        Source
+==============  ===============  ==============================================
+rx_beam         140 MHz          Beam forwarded clock, ECLKSYNCB, CLKDIVF /2
+rx_elem_a       140 MHz          Element A forwarded clock, as above
+rx_elem_b       140 MHz          Element B forwarded clock, as above
+core            125 MHz          Core PLL, VCO 500 MHz /4 (95 MHz on grade 7,
+                                 VCO 570 MHz /6), from the oscillator pin
+solver          83.33 MHz        System PLL, VCO 500 MHz /6
+sdram           100 MHz          System PLL, and a phase-shifted copy for the
+                                 SDRAM clock pin
+eth             125 MHz          Ethernet PLL, and a 90-degree copy for TXC
+eth_rx          125 MHz          RGMII RXC
+tx_link         280 / 140 MHz    Transmit PLL, ECLKSYNCB, CLKDIVF /2
+==============  ===============  ==============================================
+
+13.2 Resets
+-----------
+
+Every domain has its own reset, asserted asynchronously and released
+synchronously. It is asserted by the board reset, by the loss of its PLL
+lock or forwarded clock, and by its bit in ``CONTROL``. What a reset of one
+domain alone does is given below.
+
+==============  ===============================================================
+Domain reset    Effect
+==============  ===============================================================
+rx link         The link's lanes rescan and relock. Its link FIFO is emptied
+                on both sides. Frames lost meanwhile make the open integration
+                bad, and a sample-number step on relock abandons it.
+core            Grid, aligner, counters and configuration return to their
+                reset state. Link FIFOs and the dump FIFO are emptied on both
+                sides. The first integration after it is bad.
+solver          The correlation stream is aborted and the correction handoff
+                is returned to its initial state on both sides. Gains return
+                to 1.
+sdram           The weight stream stops after the current frame is cut. The
+                correction handoff is returned to its initial state. Host
+                SDRAM access is refused until the controller is initialized.
+eth             The frame FIFO is emptied on both sides. The formatter waits,
+                and a dump still running at the next boundary is cut short.
+eth_rx          Requests in flight are lost and the host repeats them.
+tx_link         The weight link restarts with keep-alive frames.
+==============  ===============================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+13.3 Clock crossings
+--------------------
+
+Every crossing is one of three kinds: a dual-clock FIFO with Gray-coded
+pointers, a dual-clock EBR handed over by a request and acknowledge
+handshake, or a quasi-static field sampled after a handshake. Single-bit
+events cross as toggles through two-flop synchronizers. Every crossing is
+held in reset while either of its sides is in reset.
 
 14 Dump format
 ==============
