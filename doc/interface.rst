@@ -75,10 +75,12 @@ Address  Name                   Type  Content
                                       other values are clamped
 0x0024   ``REFERENCE_BEAMS``    shdw  Bits 6:0 X reference beam, bits 14:8 Y
                                       reference beam, each 0 to 71
-0x0028   ``SOLVER_GAIN``        shdw  Bits 3:0 gain shift ``k``
+0x0028   ``SOLVER_GAIN``        shdw  Bits 3:0 gain shift ``k``, bits 11:8 table
+                                      shift ``s``
 0x002C   ``WEIGHT_SET``         shdw  Bit 0 active base weight set
 0x0030   ``LENGTH_ACTIVE``      RO    ``L`` in force
 0x0034   ``REFERENCE_ACTIVE``   RO    Reference beams in force
+0x0038   ``WEIGHT_LATENCY``     RW    Beamformer weight latency in time samples
 0x0040   ``HOST_MAC_HIGH``      RW    Bits 15:0 host MAC bits 47:32
 0x0044   ``HOST_MAC_LOW``       RW    Host MAC bits 31:0
 0x0048   ``HOST_IP``            RW    Host IPv4 address
@@ -95,6 +97,11 @@ Address  Name                   Type  Content
 0x00A0   ``DROP_OTHER[3]``      RO    Records dropped for other reasons, per link
 0x00B0   ``OVERFLOW[3]``        RO    Link FIFO overflows, per link
 0x00C0   ``LOCK_LOSS[3]``       RO    Link lock losses, per link
+
+0x1000   ``H_TABLE[752]``       shdw  Reference reciprocal ``h`` of channel ``c``
+                                      and port ``j`` at word ``188 c + j``,
+                                      real part in bits 31:16, imaginary part
+                                      in bits 15:0
 =======  =====================  ====  =============================================
 
 Counters wrap at 2^32 and are cleared by a core reset. Link registers are
@@ -114,5 +121,6 @@ Register            Reset value
 ``BOARD_PORT``      16385
 ==================  ======================
 
-``CONTROL`` resets to loop and dump enabled, ``LENGTH`` to 2,963 and
-``REFERENCE_BEAMS`` to beam 0 for X and beam 1 for Y.
+``CONTROL`` resets to loop and dump enabled, ``LENGTH`` to 2,963,
+``REFERENCE_BEAMS`` to beam 0 for X and beam 1 for Y, and ``SOLVER_GAIN`` to
+``k = 3`` and ``s = 0``.

@@ -424,13 +424,17 @@ Quantity                       Format             Definition
 =============================  =================  ===============================
 ``C``                          32+32 bits         Correlator sum
 ``P``                          32 bits unsigned   Reference power, below 2^31
-``h``                          16+16 bits         Host table, value x 2^14
+``h``                          16+16 bits         Host table, value x
+                                                  2^(14 - s)
+``s``                          4 bits             Table shift, ``SOLVER_GAIN``
+                                                  bits 11:8
 ``Z = C h``                    49+49 bits         Exact complex product
 ``e``                          5 bits             Leading zeros of ``P`` in 32
                                                   bits
 ``Pm``                         17 bits            ``(P << e) >> 15``
 ``R``                          18 bits unsigned   ``floor((2^34 - 1) / Pm)``
-``q``                          18+18 bits, Q3.14  ``sat_18(rnd(Z R 2^(e - 49)))``
+``q``                          18+18 bits, Q3.14  ``sat_18(rnd(Z R 2^(e - 49 +
+                                                  s)))``
 ``g``                          18+18 bits, Q3.14  Running gain
 ``g'``                         18+18 bits         ``g + rnd((q - g) 2^-k)``,
                                                   then ``sat_18``
@@ -448,6 +452,9 @@ The reciprocal ``R`` is found by a Newton-Raphson iteration seeded from a
 table and finished with one remainder check, which makes it exact. The
 quotients of ``f`` and ``corr`` are exact in the same way. A sum ``S`` of
 zero leaves ``g'`` unscaled.
+
+The shift ``s`` lets the host load reference reciprocals larger than 2,
+which occur for ports far out on the illumination taper.
 
 10.3 Correlation stream
 -----------------------
@@ -487,6 +494,30 @@ index. A reset of either the solver or the SDRAM domain holds the handshake
 on both sides in reset, through a reset synchronized into each side, and
 returns both buffer selects to their initial state. A set that was being
 written when the reset hit is discarded, and is never streamed.
+
+10.6 Convergence
+----------------
+
+The shipped gain shift is ``k = 3``. The model's closed-loop runs (record
+"Solver convergence" in the run records) drive the integer solver with
+correlator sums drawn from their expectation plus the estimation noise of
+2,963 samples, at 10-ms integrations, with one integration of loop delay and
+13 % of each integration formed with the previous corrections. The table
+below quotes them for one polarization of 94 ports.
+
+==================================  ========  ========  ========  ========
+Figure                              k = 1     k = 2     k = 3     k = 4
+==================================  ========  ========  ========  ========
+Step of 1 dB and 10 degrees, error  +0.10 dB  +0.36 dB  +0.60 dB  +0.75 dB
+after 4 integrations
+Same, after 16 integrations         -0.11 dB  -0.10 dB  +0.02 dB  +0.27 dB
+rms amplitude noise floor           0.215 dB  0.127 dB  0.079 dB  0.057 dB
+rms phase noise floor               1.39 deg  0.88 deg  0.58 deg  0.38 deg
+==================================  ========  ========  ========  ========
+
+With an ``h`` table 1 % low and no rescaling, the mean applied gain grows to
+2.5 within 1,000 integrations. With the rescaling of section 10.1 it stays at
+1.0000 over 2,000 integrations.
 
 11 Weight corrector and weight link
 ===================================
