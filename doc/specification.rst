@@ -199,7 +199,8 @@ with a read latency of two core cycles, and frees a whole record at once.
 
 The aligner looks at the oldest record of each link in the core domain. It
 acts only when all three links hold at least one complete record. A record is
-good when its status has bits 3 to 5 set and bits 6 and 7 clear.
+good when its status has bits 0 to 5 set and bits 6 and 7 clear. Rule 1
+looks at the links in the order beam, element A, element B.
 
 The aligner keeps for every link the expected next sample number, which is
 the previous record's sample number plus one, whether that record was good or
@@ -211,7 +212,8 @@ not. The rules below are applied in order, and each step acts on one record.
    believed only when the link's next record is good and numbered one
    higher. Until that record arrives the aligner waits. If the next record
    does not confirm it, the unconfirmed record is dropped and charged to the
-   expected sample number. A confirmed jump is a *step* of that link.
+   expected sample number. A confirmed jump is a *step* of that link. A
+   skipped frame looks the same as a step of one.
 3. When the three oldest records carry the same sample number, the time sample
    is released.
 4. Otherwise every oldest record whose sample number is behind the newest
@@ -222,8 +224,9 @@ Sample numbers are compared modulo 2^32: ``a`` is behind ``b`` when
 domain the expected sample number of every link is undefined and the first
 good record of each link is believed.
 
-A released sample is passed to integration control together with a step flag
-that is set when any link stepped since the previous release.
+Every released sample is passed to integration control with its sample
+number, and every dropped record with the sample number it is charged to and
+the reason (section 14.2).
 
 6 Covariance
 ============
@@ -329,20 +332,35 @@ Each released sample ``s`` is handled by the first matching rule.
 ===  ==========================================  ================================
 1    Grid not anchored                           Anchor: ``B = s``, same bank,
                                                  first-vector flags set
-2    ``s`` before ``E``                          Accumulate
-3    ``s`` from ``E`` to ``E + L - 1`` and no     Boundary: close the open
-     step since the previous release             integration, swap banks,
-                                                 ``B = E``
+2    ``s`` after the previous release and        Accumulate
+     before ``E``
+3    ``s`` from ``E`` to ``E + L - 1``, and at   Boundary: close the open
+     least ``T_min`` since the open integration  integration, swap banks,
+     started                                     ``B = E``
 4    Otherwise                                   Abandon the open integration
                                                  and anchor at ``s`` in the
                                                  same bank
 ===  ==========================================  ================================
 
+The time ``T_min`` is measured in core cycles from the release that opened
+the integration, by an anchor or a boundary, to the release of ``s``:
+
+``T_min = (L - floor(L / 512) - 16) x 3,375 / 8`` core cycles at 125 MHz
+
+The factor 3,375 / 8 is 421.875 cycles per time sample (2,565 / 8 at
+95 MHz). The allowance of 16 time samples covers the link FIFOs and the beam
+lag, and ``L / 512`` covers 2,000 ppm between the sample clock and the board
+oscillator. A sample-number step that crosses a boundary too early, such as
+a step of ``L`` shortly after a swap, therefore abandons the open integration
+instead of swapping, while missing or skipped frames near a boundary do not.
+Two swaps are always at least ``T_min`` apart, which is longer than the
+solver needs to read the closed correlator bank.
+
 A boundary swaps the banks of every lane and of the correlator. The first
 vector of each channel after an anchor or a boundary carries the first-vector
 flag. An abandoned integration is marked bad, is not dumped and is counted.
-Because a swap needs ``L`` sample numbers in order since the previous swap or
-anchor, two swaps are always at least ``L`` time samples apart.
+Integrations are numbered from 0 after a core reset, abandoned ones
+included.
 
 If no boundary is reached within ``L`` time sample periods plus 1 ms after
 the open integration started, a timer abandons it, and the grid is anchored
@@ -361,8 +379,9 @@ hold. Otherwise it is bad, and it is dumped with its status.
 
 A dropped record charged to a sample number inside the open integration
 marks it. One charged to a sample number from ``E`` to ``E + L - 1`` marks
-the next integration. One charged to an earlier sample number is ignored,
-because that sample is already missing from the count.
+the next integration. One charged to an earlier or a later sample number is
+ignored, because that sample is already missing from the count. An anchor
+discards the marks held for the next integration.
 
 8.3 Integration record
 ----------------------
@@ -680,12 +699,34 @@ Bit   Meaning when set
 ====  ========================================================================
 0     Good
 1     A record was dropped with a CRC error
-2     A record was dropped because its lanes disagreed or a lane lost lock
+2     A record was dropped because its lanes disagreed, a lane was unlocked or
+      the record was padded
 3     Fewer than ``L`` samples were released
 4     A link FIFO overflowed
 5     First integration after a core reset
 6     A record was dropped as behind or unconfirmed
 ====  ========================================================================
+
+14.3 Dump sequencing
+--------------------
+
+The dump enable and the network settings are sampled when a dump starts. A
+record that arrives while a dump is running waits in one pending slot and
+starts when the current dump ends. A cut flags the packet being assembled,
+which is then the last packet of the integration and carries packet flags
+``0x03``. A dump that ends normally is never flagged as cut. A cut while no
+dump runs is ignored.
+
+The IPv4 type of service is 0 and the identification counts packets from 0
+after a core reset, wrapping at 2^16. Frames are separated by 13 idle byte
+times. TXC is driven from the 90-degree Ethernet clock, so the PHY's own
+transmit delay must be off.
+
+While the Ethernet domain is in reset the frame FIFO is empty and refuses
+writes, and the formatter waits. After the reset it rebuilds the interrupted
+packet from its start. Frames that were queued in the FIFO are lost, which
+the host sees as missing packets and a gap in the identification. A frame on
+the wire when the reset hits is truncated, with its FCS wrong.
 
 15 Unit interfaces
 ==================

@@ -1,0 +1,129 @@
+# ============================================================================
+# aligner.py  Stream aligner release and drop rules
+# ============================================================================
+from collections import deque
+from dataclasses import dataclass, field
+
+from .integration import DROP_BEHIND, DROP_CRC, DROP_LANES, OVERFLOW
+from .lane import (STATUS_CRC_MASK, STATUS_LOCKED, STATUS_OVERFLOW, STATUS_PADDED,
+                   STATUS_SAME_NUMBER, behind)
+
+LINK_COUNT = 3
+
+
+def drop_flags(status):
+    """Integration flags charged for a record that is not good."""
+    flags = 0
+    if status & STATUS_CRC_MASK != STATUS_CRC_MASK:
+        flags |= DROP_CRC
+    if not status & STATUS_SAME_NUMBER or not status & STATUS_LOCKED or status & STATUS_PADDED:
+        flags |= DROP_LANES
+    if status & STATUS_OVERFLOW:
+        flags |= OVERFLOW
+    return flags
+
+
+@dataclass
+class Release:
+    sample: int
+    step: bool
+    records: tuple
+
+
+@dataclass
+class Drop:
+    link: int
+    record: object
+    reason: str
+    charges: list = field(default_factory=list)
+
+
+class Aligner:
+    """Applies the rules to the oldest record of each link, one record a step."""
+
+    def __init__(self):
+        self.fifos = [deque() for _ in range(LINK_COUNT)]
+        self.reset()
+
+    def reset(self):
+        for fifo in self.fifos:
+            fifo.clear()
+        self.expected = [None] * LINK_COUNT
+        self.believed = [False] * LINK_COUNT
+        self.step = False
+
+    def push(self, link, record):
+        self.fifos[link].append(record)
+
+    def run(self):
+        """Every action that the records now held allow, in order."""
+        actions = []
+        while True:
+            action = self.step_once()
+            if action is None:
+                return actions
+            actions.append(action)
+
+    def _consume(self, link):
+        record = self.fifos[link].popleft()
+        self.believed[link] = False
+        return record
+
+    def step_once(self):
+        if not all(self.fifos):
+            return None
+        heads = [fifo[0] for fifo in self.fifos]
+
+        # Rule 1, records that are not good
+        for link, head in enumerate(heads):
+            if head.good:
+                continue
+            self._consume(link)
+            flags = drop_flags(head.status)
+            charges = []
+            if self.expected[link] is not None:
+                charges.append((self.expected[link], flags))
+                self.expected[link] = (head.sample + 1) & 0xFFFFFFFF
+            if head.status & STATUS_OVERFLOW:
+                charges.append((head.sample, flags))
+            return Drop(link, head, "bad", charges)
+
+        # Rule 2, jumps wait for the next record of their link
+        for link, head in enumerate(heads):
+            if self.believed[link]:
+                continue
+            expected = self.expected[link]
+            if expected is None or head.sample == expected:
+                self.believed[link] = True
+                continue
+            if len(self.fifos[link]) < 2:
+                return None
+            following = self.fifos[link][1]
+            if following.good and following.sample == ((head.sample + 1) & 0xFFFFFFFF):
+                self.believed[link] = True
+                self.step = True
+                continue
+            self._consume(link)
+            self.expected[link] = (head.sample + 1) & 0xFFFFFFFF
+            return Drop(link, head, "unconfirmed", [(expected, DROP_BEHIND)])
+
+        # Rule 3, release
+        if heads[0].sample == heads[1].sample == heads[2].sample:
+            records = tuple(self._consume(link) for link in range(LINK_COUNT))
+            for link in range(LINK_COUNT):
+                self.expected[link] = (heads[0].sample + 1) & 0xFFFFFFFF
+            release = Release(heads[0].sample, self.step, records)
+            self.step = False
+            return release
+
+        # Rule 4, records behind the newest
+        victim = None
+        for link, head in enumerate(heads):
+            if any(behind(head.sample, other.sample) for other in heads):
+                victim = link
+                break
+        if victim is None:
+            victim = 0
+        head = self._consume(victim)
+        self.expected[victim] = (head.sample + 1) & 0xFFFFFFFF
+        return Drop(victim, head, "behind", [(head.sample, DROP_BEHIND)])

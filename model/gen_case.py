@@ -1,0 +1,52 @@
+# ============================================================================
+# gen_case.py  Stimulus directory of a top-level scenario
+# ============================================================================
+import json
+import os
+import sys
+
+import numpy as np
+
+from .lane import LINKS
+from .scenario import Case, ScenarioError, load
+
+
+def write_words(path, words, digits):
+    """One hexadecimal word a line, written from the array as a whole."""
+    data = np.asarray(words).reshape(-1).astype(">u%d" % (digits // 2)).tobytes().hex().encode()
+    text = np.frombuffer(data, dtype="S1").reshape(-1, digits)
+    lines = np.concatenate([text, np.full((len(text), 1), b"\n", dtype="S1")], axis=1)
+    with open(path, "wb") as handle:
+        handle.write(lines.tobytes())
+
+
+def generate(case, outdir):
+    os.makedirs(outdir, exist_ok=True)
+    with open(os.path.join(outdir, "scenario.json"), "w") as handle:
+        json.dump(case.scenario, handle, indent=2)
+        handle.write("\n")
+    for link in LINKS:
+        write_words(os.path.join(outdir, "%s.frames.hex" % link), case.frames[link], 4)
+        write_words(os.path.join(outdir, "%s.control.hex" % link), case.control[link], 8)
+    write_words(os.path.join(outdir, "events.hex"), case.event_words, 8)
+    with open(os.path.join(outdir, "case.args"), "w") as handle:
+        handle.write(case.plusargs() + "\n")
+
+
+def main(argv=None):
+    argv = sys.argv[1:] if argv is None else argv
+    if len(argv) != 2:
+        print("usage: python3 -m model.gen_case SCENARIO.json OUTDIR", file=sys.stderr)
+        return 2
+    try:
+        case = Case(load(argv[0]))
+        generate(case, argv[1])
+    except (ScenarioError, OSError) as error:
+        print("gen_case: %s" % error, file=sys.stderr)
+        return 2
+    print("gen_case: %d slots written to %s" % (case.slots, argv[1]))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

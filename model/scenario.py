@@ -1,0 +1,282 @@
+# ============================================================================
+# scenario.py  Top-level scenarios, sample data and frames as sent
+# ============================================================================
+import copy
+import json
+
+import numpy as np
+
+from .lane import LANES, LINKS, PAYLOAD_WORDS, lane_frames, recompute_crc, sample_words, split_words
+
+BIT_RATE = 560.0e6
+FEMTOSECONDS_PER_BIT = 1.0e15 / BIT_RATE
+MAX_LAG_NS = 10000
+MAX_SKEW_BITS = 32
+
+# Control word bits
+CONTROL_STALL_MASK = 0xFFFF
+CONTROL_SKIP = 1 << 16
+CONTROL_STOPPED = 1 << 17
+CONTROL_STOP_MID_FRAME = 1 << 18
+
+# Event word bits
+EVENT_CORE_RESET = 1 << 0
+EVENT_ETH_RESET = 1 << 1
+EVENT_RX_RESET = {"beam": 1 << 2, "elem_a": 1 << 3, "elem_b": 1 << 4}
+EVENT_BOARD_RESET = 1 << 5
+
+DEFAULTS = {
+    "first_sample": 1000,
+    "seed": 1,
+    "length": 300,
+    "reference_x": 0,
+    "reference_y": 1,
+    "beam_lag_ns": 1000,
+    "relock_slots": 200,
+}
+PPM_KEYS = ("beam", "elem_a", "elem_b", "sample_clock", "board")
+
+EVENT_FIELDS = {
+    "crc_error": {"link": None, "sample": None, "lane": None, "word": 0, "bit": 0},
+    "sample_number_error": {"link": None, "sample": None, "value": None,
+                            "lanes": [0, 1, 2, 3], "fix_crc": False},
+    "stall": {"link": None, "sample": None, "words": None},
+    "skip": {"link": None, "sample": None},
+    "clock_stop": {"link": None, "from_sample": None, "to_sample": None, "mid_frame": False},
+    "step": {"link": None, "sample": None, "delta": None},
+    "core_reset": {"sample": None},
+    "eth_reset": {"from_sample": None, "to_sample": None},
+    "rx_reset": {"link": None, "sample": None},
+    "board_reset": {"sample": None},
+}
+
+
+class ScenarioError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Loading and defaults
+# ----------------------------------------------------------------------------
+def _integer(value, name, low=None, high=None):
+    if isinstance(value, bool) or not isinstance(value, int):
+        raise ScenarioError("%s must be an integer, got %r" % (name, value))
+    if low is not None and value < low or high is not None and value > high:
+        raise ScenarioError("%s = %d out of range %s..%s" % (name, value, low, high))
+    return value
+
+
+def _number(value, name, low=None, high=None):
+    if isinstance(value, bool) or not isinstance(value, (int, float)):
+        raise ScenarioError("%s must be a number, got %r" % (name, value))
+    if low is not None and value < low or high is not None and value > high:
+        raise ScenarioError("%s = %s out of range %s..%s" % (name, value, low, high))
+    return value
+
+
+def complete(scenario):
+    """The scenario with every default filled in, checked."""
+    if not isinstance(scenario, dict):
+        raise ScenarioError("a scenario is a JSON object")
+    known = set(DEFAULTS) | {"samples", "ppm", "skew_bits", "events"}
+    unknown = set(scenario) - known
+    if unknown:
+        raise ScenarioError("unknown keys: %s" % ", ".join(sorted(unknown)))
+    if "samples" not in scenario:
+        raise ScenarioError("samples is required")
+    full = copy.deepcopy(scenario)
+    for key, value in DEFAULTS.items():
+        full.setdefault(key, value)
+
+    samples = _integer(full["samples"], "samples", 1, 1 << 24)
+    _integer(full["first_sample"], "first_sample", 0, 0xFFFFFFFF)
+    _integer(full["seed"], "seed", 0)
+    _integer(full["length"], "length", 2, 1 << 20)
+    _integer(full["reference_x"], "reference_x", 0, PAYLOAD_WORDS["beam"] - 1)
+    _integer(full["reference_y"], "reference_y", 0, PAYLOAD_WORDS["beam"] - 1)
+    _number(full["beam_lag_ns"], "beam_lag_ns", 0, MAX_LAG_NS)
+    _integer(full["relock_slots"], "relock_slots", 1)
+
+    ppm = dict(full.get("ppm", {}))
+    for key in set(ppm) - set(PPM_KEYS):
+        raise ScenarioError("unknown ppm key %s" % key)
+    for key in PPM_KEYS:
+        ppm[key] = _number(ppm.get(key, 0), "ppm." + key, -1000, 1000)
+    full["ppm"] = ppm
+
+    skew = dict(full.get("skew_bits", {}))
+    for key in set(skew) - set(LINKS):
+        raise ScenarioError("unknown skew_bits key %s" % key)
+    for link in LINKS:
+        values = skew.get(link, [0, 0, 0, 0])
+        if not isinstance(values, list) or len(values) != LANES:
+            raise ScenarioError("skew_bits.%s must list %d numbers" % (link, LANES))
+        skew[link] = [_number(value, "skew_bits." + link, 0, MAX_SKEW_BITS) for value in values]
+    full["skew_bits"] = skew
+
+    events = full.get("events", [])
+    if not isinstance(events, list):
+        raise ScenarioError("events must be a list")
+    full["events"] = [_complete_event(event, samples) for event in events]
+    return full
+
+
+def _complete_event(event, samples):
+    if not isinstance(event, dict) or event.get("type") not in EVENT_FIELDS:
+        raise ScenarioError("event %r has no known type" % (event,))
+    fields = EVENT_FIELDS[event["type"]]
+    unknown = set(event) - set(fields) - {"type"}
+    if unknown:
+        raise ScenarioError("%s event: unknown fields %s" % (event["type"], ", ".join(sorted(unknown))))
+    full = {"type": event["type"]}
+    for name, default in fields.items():
+        if name not in event:
+            if default is None:
+                raise ScenarioError("%s event needs %s" % (event["type"], name))
+            full[name] = copy.deepcopy(default)
+        else:
+            full[name] = event[name]
+    name = event["type"]
+
+    if "link" in full:
+        allowed = LINKS + ("all",) if name == "step" else LINKS
+        if full["link"] not in allowed:
+            raise ScenarioError("%s event: link %r" % (name, full["link"]))
+    for key in ("sample", "from_sample", "to_sample"):
+        if key in full:
+            _integer(full[key], "%s.%s" % (name, key), 0, samples - 1)
+    if "from_sample" in full and full["to_sample"] < full["from_sample"]:
+        raise ScenarioError("%s event ends before it starts" % name)
+    if name == "crc_error":
+        _integer(full["lane"], "crc_error.lane", 0, LANES - 1)
+        _integer(full["word"], "crc_error.word", 0, PAYLOAD_WORDS[full["link"]] - 1)
+        _integer(full["bit"], "crc_error.bit", 0, 15)
+    if name == "sample_number_error":
+        _integer(full["value"], "sample_number_error.value", 0, 0xFFFFFFFF)
+        if not isinstance(full["lanes"], list) or not full["lanes"]:
+            raise ScenarioError("sample_number_error needs a list of lanes")
+        for lane in full["lanes"]:
+            _integer(lane, "sample_number_error.lanes", 0, LANES - 1)
+        if not isinstance(full["fix_crc"], bool):
+            raise ScenarioError("sample_number_error.fix_crc must be true or false")
+    if name == "stall":
+        _integer(full["words"], "stall.words", 0, CONTROL_STALL_MASK)
+    if name == "step":
+        _integer(full["delta"], "step.delta", -(1 << 31), (1 << 31) - 1)
+    if name == "clock_stop" and not isinstance(full["mid_frame"], bool):
+        raise ScenarioError("clock_stop.mid_frame must be true or false")
+    return full
+
+
+def load(path):
+    try:
+        with open(path) as handle:
+            scenario = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise ScenarioError("cannot read %s: %s" % (path, error))
+    return complete(scenario)
+
+
+# ----------------------------------------------------------------------------
+# Case: everything the model derives from a scenario
+# ----------------------------------------------------------------------------
+class Case:
+    def __init__(self, scenario):
+        self.scenario = complete(scenario)
+        self.slots = self.scenario["samples"]
+        self.length = self.scenario["length"]
+        self.first_sample = self.scenario["first_sample"]
+        self.reference_x = self.scenario["reference_x"]
+        self.reference_y = self.scenario["reference_y"]
+        self.events = self.scenario["events"]
+        self.data = self._sample_data()
+        self.numbers = {link: self._sender_numbers(link) for link in LINKS}
+        self.frames = {link: self._frames(link) for link in LINKS}
+        self.control = {link: self._control(link) for link in LINKS}
+        self.event_words = self._event_words()
+        self.parts = {link: split_words(self.data[link]) for link in LINKS}
+
+    def events_of(self, *types):
+        return [event for event in self.events if event["type"] in types]
+
+    def _sample_data(self):
+        # Beam first, then element links A and B, each as (slot, lane, word, re/im)
+        generator = np.random.default_rng(self.scenario["seed"])
+        data = {}
+        for link in LINKS:
+            values = generator.integers(-128, 128, size=(self.slots, LANES, PAYLOAD_WORDS[link], 2))
+            data[link] = sample_words(values[..., 0], values[..., 1])
+        return data
+
+    def _sender_numbers(self, link):
+        offset = np.zeros(self.slots, dtype=np.int64)
+        for event in self.events_of("step"):
+            if event["link"] in (link, "all"):
+                offset[event["sample"]:] += event["delta"]
+        slots = np.arange(self.slots, dtype=np.int64)
+        return (self.first_sample + slots + offset) & 0xFFFFFFFF
+
+    def _frames(self, link):
+        frames = lane_frames(self.numbers[link], self.data[link])
+        for event in self.events:
+            if event.get("link") != link:
+                continue
+            if event["type"] == "crc_error":
+                frames[event["sample"], event["lane"], 3 + event["word"]] ^= np.uint16(1 << event["bit"])
+            elif event["type"] == "sample_number_error":
+                slot = event["sample"]
+                for lane in event["lanes"]:
+                    frames[slot, lane, 1] = (event["value"] >> 16) & 0xFFFF
+                    frames[slot, lane, 2] = event["value"] & 0xFFFF
+                    if event["fix_crc"]:
+                        frames[slot, lane] = recompute_crc(frames[slot, lane])
+        return frames
+
+    def _control(self, link):
+        control = np.zeros(self.slots, dtype=np.uint32)
+        for event in self.events:
+            if event.get("link") != link:
+                continue
+            if event["type"] == "stall":
+                stall = int(control[event["sample"]] & CONTROL_STALL_MASK) + event["words"]
+                control[event["sample"]] = (control[event["sample"]] & ~np.uint32(CONTROL_STALL_MASK)) \
+                    | min(stall, CONTROL_STALL_MASK)
+            elif event["type"] == "skip":
+                control[event["sample"]] |= CONTROL_SKIP
+            elif event["type"] == "clock_stop":
+                first, last = event["from_sample"], event["to_sample"]
+                control[first:last + 1] |= CONTROL_STOPPED
+                if event["mid_frame"]:
+                    control[first] = (control[first] & ~np.uint32(CONTROL_STOPPED)) | CONTROL_STOP_MID_FRAME
+        return control
+
+    def _event_words(self):
+        words = np.zeros(self.slots, dtype=np.uint32)
+        for event in self.events:
+            kind = event["type"]
+            if kind == "core_reset":
+                words[event["sample"]] |= EVENT_CORE_RESET
+            elif kind == "eth_reset":
+                words[event["from_sample"]:event["to_sample"] + 1] |= EVENT_ETH_RESET
+            elif kind == "rx_reset":
+                words[event["sample"]] |= EVENT_RX_RESET[event["link"]]
+            elif kind == "board_reset":
+                words[event["sample"]] |= EVENT_BOARD_RESET
+        return words
+
+    def plusargs(self):
+        def text(value):
+            return str(int(value)) if float(value).is_integer() else repr(float(value))
+
+        ppm = self.scenario["ppm"]
+        arguments = ["+samples=%d" % self.slots,
+                     "+lag_ps=%s" % text(self.scenario["beam_lag_ns"] * 1000),
+                     "+ppm_beam=%s" % text(ppm["beam"]),
+                     "+ppm_elem_a=%s" % text(ppm["elem_a"]),
+                     "+ppm_elem_b=%s" % text(ppm["elem_b"]),
+                     "+ppm_sample=%s" % text(ppm["sample_clock"]),
+                     "+ppm_board=%s" % text(ppm["board"])]
+        for link in LINKS:
+            for lane, bits in enumerate(self.scenario["skew_bits"][link]):
+                arguments.append("+skew_%s_%d_fs=%d" % (link, lane, round(bits * FEMTOSECONDS_PER_BIT)))
+        return " ".join(arguments)

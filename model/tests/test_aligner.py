@@ -1,0 +1,122 @@
+# ============================================================================
+# test_aligner.py  Aligner rules on hand-made record sequences
+# ============================================================================
+from model.aligner import Aligner, Drop, Release
+from model.integration import DROP_BEHIND, DROP_CRC, DROP_LANES, OVERFLOW
+from model.lane import Record
+
+GOOD = 0x3F
+
+
+def feed(aligner, records):
+    """Pushes (link, sample, status) records and runs the aligner after each."""
+    actions = []
+    for link, sample, status in records:
+        aligner.push(link, Record(sample, status, link=link))
+        actions.extend(aligner.run())
+    return actions
+
+
+def releases(actions):
+    return [(action.sample, action.step) for action in actions if isinstance(action, Release)]
+
+
+def drops(actions):
+    return [(action.link, action.record.sample, action.reason, action.charges)
+            for action in actions if isinstance(action, Drop)]
+
+
+def in_step(samples, skip=()):
+    return [(link, sample, GOOD) for sample in samples for link in range(3) if (link, sample) not in skip]
+
+
+def test_clean_stream_is_released_in_order():
+    actions = feed(Aligner(), in_step(range(100, 105)))
+    assert releases(actions) == [(sample, False) for sample in range(100, 105)]
+    assert not drops(actions)
+
+
+def test_nothing_happens_until_every_link_holds_a_record():
+    aligner = Aligner()
+    actions = feed(aligner, [(0, 5, GOOD), (1, 5, 0x37), (0, 6, GOOD), (1, 6, GOOD)])
+    assert actions == []
+
+
+def test_bad_record_is_charged_to_the_expected_number():
+    aligner = Aligner()
+    records = in_step([100]) + [(0, 101, GOOD), (1, 101, 0x3F & ~0x04), (2, 101, GOOD)] + in_step([102])
+    actions = feed(aligner, records)
+    assert drops(actions)[0] == (1, 101, "bad", [(101, DROP_CRC)])
+
+    # The others' records of 101 are then behind link 1's 102
+    assert sorted(drops(actions)[1:]) == [(0, 101, "behind", [(101, DROP_BEHIND)]),
+                                          (2, 101, "behind", [(101, DROP_BEHIND)])]
+    assert releases(actions) == [(100, False), (102, False)]
+
+
+def test_lanes_disagreeing_and_lock_loss_are_lane_drops():
+    aligner = Aligner()
+    actions = feed(aligner, in_step([7]) + [(0, 8, 0x2F), (1, 8, 0x1F), (2, 8, GOOD | 0x80)] + in_step([9]))
+    assert [charge for _, _, _, charges in drops(actions) for charge in charges] == \
+        [(8, DROP_LANES), (8, DROP_LANES), (8, DROP_LANES)]
+    assert releases(actions) == [(7, False), (9, False)]
+
+
+def test_record_behind_the_others_is_dropped():
+    aligner = Aligner()
+    records = in_step([50, 51], skip={(2, 51)}) + in_step([52])
+    actions = feed(aligner, records)
+
+    # Link 2 jumped from 50 to 52, so the aligner waits for 53 to confirm it
+    assert releases(actions) == [(50, False)] and not drops(actions)
+    actions = feed(aligner, in_step([53]))
+    assert drops(actions) == [(0, 51, "behind", [(51, DROP_BEHIND)]),
+                              (1, 51, "behind", [(51, DROP_BEHIND)])]
+    assert releases(actions) == [(52, True), (53, False)]
+
+
+def test_unconfirmed_jump_is_dropped():
+    aligner = Aligner()
+    records = in_step([10]) + [(0, 11, GOOD), (1, 9999, GOOD), (2, 11, GOOD),
+                               (0, 12, GOOD), (1, 12, GOOD), (2, 12, GOOD)]
+    actions = feed(aligner, records)
+    assert drops(actions)[0] == (1, 9999, "unconfirmed", [(11, DROP_BEHIND)])
+
+    # The expected number follows the dropped record, so 12 needs 13 to
+    # confirm it and is then released as a step
+    assert releases(actions) == [(10, False)]
+    actions = feed(aligner, in_step([13]))
+    assert drops(actions) == [(0, 11, "behind", [(11, DROP_BEHIND)]), (2, 11, "behind", [(11, DROP_BEHIND)])]
+    assert releases(actions) == [(12, True), (13, False)]
+
+
+def test_jump_waits_for_its_confirmation():
+    aligner = Aligner()
+    actions = feed(aligner, in_step([20]) + [(0, 30, GOOD), (1, 21, GOOD), (2, 21, GOOD)])
+    assert releases(actions) == [(20, False)] and not drops(actions)
+    actions = feed(aligner, [(0, 31, GOOD)])
+    assert (1, 21, "behind", [(21, DROP_BEHIND)]) in drops(actions)
+    assert aligner.step
+
+
+def test_confirmed_step_of_every_link():
+    aligner = Aligner()
+    actions = feed(aligner, in_step([100, 101, 500, 501, 502]))
+    assert releases(actions) == [(100, False), (101, False), (500, True), (501, False), (502, False)]
+    assert not drops(actions)
+
+
+def test_overflow_flag_charges_expected_and_own_number():
+    aligner = Aligner()
+    records = in_step([40]) + [(0, 41, GOOD), (2, 41, GOOD), (1, 45, GOOD | 0x40)]
+    actions = feed(aligner, records)
+    assert drops(actions)[0] == (1, 45, "bad", [(41, OVERFLOW), (45, OVERFLOW)])
+
+
+def test_first_good_record_is_believed_after_reset():
+    aligner = Aligner()
+    feed(aligner, in_step([1, 2]))
+    aligner.reset()
+    actions = feed(aligner, [(0, 7, 0x3E), (1, 900, GOOD), (2, 900, GOOD), (0, 900, GOOD)])
+    assert drops(actions) == [(0, 7, "bad", [])]
+    assert releases(actions) == [(900, False)]

@@ -1,0 +1,155 @@
+# ============================================================================
+# test_check_dump.py  Dump checker on dumps from the model's own encoder
+# ============================================================================
+import json
+
+import pytest
+
+from model import check_dump
+from model.dump import Network, dump_packet, parse_frame
+from model.emulate import device_view, emulate, write_dump
+from model.gen_case import generate
+from model.scenario import Case
+
+NETWORK = Network()
+
+
+def write_case(directory, scenario, view=None):
+    case = Case(scenario)
+    generate(case, str(directory))
+    frames = emulate(case, view=view)
+    path = directory / "dump.txt"
+    write_dump(str(path), frames)
+    return path, path.read_text().splitlines()
+
+
+def rewrite(line, edit):
+    time, data = line.split()
+    packet = parse_frame(bytes.fromhex(data), NETWORK)
+    header, words = packet.header, packet.words.copy()
+    edit(header, words)
+    return "%s %s" % (time, dump_packet(header, words, NETWORK, packet.identification).hex())
+
+
+def run(directory, lines, capsys=None):
+    path = directory / "edited.txt"
+    path.write_text("\n".join(lines) + "\n")
+    code = check_dump.main([str(directory), str(path)])
+    return code, capsys.readouterr().out if capsys else ""
+
+
+@pytest.fixture(scope="module")
+def clean(tmp_path_factory):
+    directory = tmp_path_factory.mktemp("clean")
+    path, lines = write_case(directory, {"samples": 1000, "length": 300, "seed": 9,
+                                         "events": [{"type": "crc_error", "link": "elem_a",
+                                                     "sample": 650, "lane": 0}]})
+    return directory, lines
+
+
+def test_accepts_the_model_dump(clean, capsys):
+    directory, lines = clean
+    assert len(lines) == 3 * 92
+    assert check_dump.main([str(directory), str(directory / "dump.txt")]) == 0
+    assert capsys.readouterr().out.strip().splitlines()[-1] == "check_dump: 276 passed, 0 failed"
+
+
+def test_rejects_one_corrupted_word(clean, capsys):
+    directory, lines = clean
+
+    def edit(header, words):
+        words[17, 1] += 1
+
+    code, out = run(directory, lines[:100] + [rewrite(lines[100], edit)] + lines[101:], capsys)
+    assert code == 1
+    assert "channel 0 packet 8: 1 words differ, first stream word 1041" in out
+    assert out.strip().splitlines()[-1] == "check_dump: 275 passed, 1 failed"
+
+
+def test_rejects_a_wrong_status_flag(clean, capsys):
+    directory, lines = clean
+
+    # Integration 2 holds the CRC error: claim it good
+    def edit(header, words):
+        header.status = 0x0001
+
+    edited = [rewrite(line, edit) if index >= 184 else line for index, line in enumerate(lines)]
+    code, out = run(directory, edited, capsys)
+    assert code == 1 and "integration 2 (B 1600): status 0x0001, model 0x004a" in out
+
+
+def test_rejects_a_missing_packet(clean, capsys):
+    directory, lines = clean
+    code, out = run(directory, lines[:120] + lines[121:], capsys)
+    assert code == 1 and "1 packets missing, first channel 1 packet 5" in out
+
+
+def test_rejects_frames_that_are_not_dump_packets(clean, capsys):
+    directory, lines = clean
+    time, data = lines[5].split()
+    broken = "%s %s" % (time, data[:-2] + ("00" if data[-2:] != "00" else "11"))
+    code, out = run(directory, lines[:5] + [broken] + lines[6:], capsys)
+    assert code == 1 and "bad FCS" in out
+    code, out = run(directory, lines + ["99999999 ERROR"], capsys)
+    assert code == 1 and "RGMII error" in out
+
+
+def test_rejects_a_dump_the_model_does_not_have(clean, capsys):
+    directory, lines = clean
+
+    def edit(header, words):
+        header.first_sample += 300
+        header.integration += 1
+
+    code, out = run(directory, lines[:92] + [rewrite(line, edit) for line in lines[92:184]] + lines[184:],
+                    capsys)
+    assert code == 1
+
+
+def test_cannot_run_without_its_inputs(clean, tmp_path, capsys):
+    directory, lines = clean
+    assert check_dump.main([str(directory), str(tmp_path / "none.txt")]) == 2
+    assert check_dump.main([str(tmp_path), str(directory / "dump.txt")]) == 2
+    (tmp_path / "scenario.json").write_text(json.dumps({"samples": 1000}))
+    (tmp_path / "junk.txt").write_text("12 zz\n")
+    assert check_dump.main([str(tmp_path), str(tmp_path / "junk.txt")]) == 2
+    assert check_dump.main([str(directory)]) == 2
+
+
+def test_relock_after_a_clock_stop(tmp_path, capsys):
+    # The device stays unlocked 14 slots longer than the nominal run
+    scenario = Case({"samples": 1300, "length": 300, "events": [
+        {"type": "clock_stop", "link": "elem_b", "from_sample": 450, "to_sample": 470, "mid_frame": True}]}).scenario
+    path, lines = write_case(tmp_path, scenario, view=device_view(scenario, relock_slots=14, startup_slots=6))
+    assert check_dump.main([str(tmp_path), str(path)]) == 0
+    capsys.readouterr()
+
+    def edit(header, words):
+        words[3, 0] -= 2
+
+    code, out = run(tmp_path, lines[:95] + [rewrite(lines[95], edit)] + lines[96:], capsys)
+    assert code == 1 and "words differ" in out
+
+
+def test_dumps_cut_short(tmp_path, capsys):
+    path, lines = write_case(tmp_path, {"samples": 500, "length": 100})
+    assert any(parse_frame(bytes.fromhex(line.split()[1]), NETWORK).header.flags == 3 for line in lines)
+    assert check_dump.main([str(tmp_path), str(path)]) == 0
+
+
+def test_frames_cut_by_an_ethernet_reset(tmp_path, capsys):
+    path, lines = write_case(tmp_path, {"samples": 1000, "length": 300, "events": [
+        {"type": "eth_reset", "from_sample": 700, "to_sample": 720}]})
+    assert check_dump.main([str(tmp_path), str(path)]) == 0
+    capsys.readouterr()
+
+    # A frame cut short in the reset is allowed, a full one with a bad FCS is not
+    time, data = lines[50].split()
+    during = "%d" % (2000 + 705 * 3375)
+    truncated = "%s %s" % (during, data[:300])
+    flipped = "%s %s" % (during, data[:200] + ("0" if data[200] != "0" else "1") + data[201:])
+    ordered = sorted(lines + [truncated], key=lambda line: int(line.split()[0]))
+    assert run(tmp_path, ordered, capsys)[0] == 0
+    ordered = sorted(lines + [flipped], key=lambda line: int(line.split()[0]))
+    code, out = run(tmp_path, ordered, capsys)
+    assert code == 1 and "bad FCS" in out
