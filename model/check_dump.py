@@ -210,7 +210,7 @@ class Checker:
         if self.in_gap(index):
             return None
         release = self.releases[index]
-        return grid.release(release.sample, release.step, release.time, index)
+        return grid.release(release.sample, release.time, index)
 
     def advance(self):
         """The next integration that the walk closes at a boundary, or None

@@ -54,7 +54,7 @@ def closed_integrations(case, timeline):
             grid.charge(charge.sample, charge.flags)
         else:
             release = timeline.releases[index]
-            outcome = grid.release(release.sample, release.step, release.time, index)
+            outcome = grid.release(release.sample, release.time, index)
             if outcome.closed is not None:
                 closed.append(outcome.closed)
     return closed

@@ -24,6 +24,12 @@ def timer_limit(length, ppm_board=0.0):
     return (length * TIME_SAMPLE_S + TIMER_MARGIN_S) / (1.0 + ppm_board * 1.0e-6)
 
 
+def boundary_span(length, ppm_board=0.0):
+    """Seconds an integration must have lasted before a boundary may close it."""
+    cycles = (length - length // 512 - 16) * 3375 / 8
+    return cycles / (125.0e6 * (1.0 + ppm_board * 1.0e-6))
+
+
 @dataclass
 class Integration:
     number: int
@@ -72,6 +78,7 @@ class Grid:
     def __init__(self, length, ppm_board=0.0, config_tag=0):
         self.length = length
         self.limit = timer_limit(length, ppm_board)
+        self.span = boundary_span(length, ppm_board)
         self.config_tag = config_tag
         self.reset()
 
@@ -84,6 +91,7 @@ class Grid:
         self.next_marks = 0
         self.next_possible = 0
         self.abandoned_count = 0
+        self.previous_sample = None
 
     # ------------------------------------------------------------------------
     # Charges
@@ -120,6 +128,7 @@ class Grid:
         self.open.possible = possible
         self.open.count = 1
         self.open.releases.append(position)
+        self.previous_sample = first_sample
 
     # ------------------------------------------------------------------------
     # Timer
@@ -152,7 +161,12 @@ class Grid:
         self.next_marks = 0
         self.next_possible = 0
 
-    def release(self, sample, step=False, time=None, position=-1):
+    def release(self, sample, time=None, position=-1):
+        outcome = self._release(sample, time, position)
+        self.previous_sample = sample
+        return outcome
+
+    def _release(self, sample, time, position):
         outcome = ReleaseOutcome(self.bank, True)
         timed_out = self.check_timer(time)
         if timed_out is not None:
@@ -170,7 +184,8 @@ class Grid:
         end = (self.open.first_sample + self.length) & 0xFFFFFFFF
 
         # Rule 2, accumulate
-        if behind(sample, end):
+        if behind(sample, end) and (self.previous_sample is None
+                                     or behind(self.previous_sample, sample)):
             self.open.count += 1
             self.open.releases.append(position)
             outcome.first = False
@@ -178,7 +193,8 @@ class Grid:
             return outcome
 
         # Rule 3, boundary
-        if ((sample - end) & 0xFFFFFFFF) < self.length and not step:
+        lasted = time is None or time - self.open.open_time >= self.span
+        if ((sample - end) & 0xFFFFFFFF) < self.length and lasted:
             closed = self.open
             closed.close_position = position
             closed.close_time = time

@@ -8,11 +8,11 @@ LENGTH = 10
 PERIOD = 3.375e-6
 
 
-def run(grid, samples, step_at=(), start_time=0.0):
+def run(grid, samples, start_time=0.0):
     outcomes = []
     for position, sample in enumerate(samples):
         time = start_time + position * PERIOD
-        outcomes.append(grid.release(sample, sample in step_at, time, position))
+        outcomes.append(grid.release(sample, time, position))
     return outcomes
 
 
@@ -34,20 +34,39 @@ def test_anchor_boundary_and_first_flags():
 
 
 def test_step_crossing_a_boundary_right_after_a_swap():
-    grid = Grid(LENGTH)
-    outcomes = run(grid, list(range(100, 111)) + [125, 126], step_at={125})
-    assert outcomes[10].action == "boundary" and outcomes[10].bank == 1
+    length = 64
+    grid = Grid(length)
+    outcomes = run(grid, list(range(100, 165)) + [240, 241])
+    assert outcomes[64].action == "boundary" and outcomes[64].bank == 1
 
-    # 125 lies in [E, E + L) of the integration opened at 110, but carries a
-    # step: that integration is abandoned, the banks do not swap and the grid
-    # is anchored at 125 in the same bank
-    step = outcomes[11]
+    # 240 lies in [E, E + L) of the integration opened at 164, but arrives one
+    # time sample after it opened, far short of T_min: that integration is
+    # abandoned, the banks do not swap and the grid is anchored at 240
+    step = outcomes[65]
     assert step.action == "abandon" and step.closed is None
     assert [item.number for item in step.abandoned] == [1]
     assert step.bank == 1 and step.first
-    assert grid.open.first_sample == 125 and grid.open.number == 2
-    assert outcomes[12].bank == 1 and not outcomes[12].first
+    assert grid.open.first_sample == 240 and grid.open.number == 2
+    assert outcomes[66].bank == 1 and not outcomes[66].first
     assert grid.abandoned_count == 1
+
+
+def test_skipped_boundary_sample_still_swaps():
+    length = 64
+    grid = Grid(length)
+    samples = [s for s in range(100, 230) if s != 164]
+    outcomes = run(grid, samples)
+    boundary = outcomes[64]
+    assert boundary.action == "boundary" and boundary.bank == 1
+    assert grid.abandoned_count == 0
+    second = closed(outcomes)[1]
+    assert second.first_sample == 164 and second.count == 63 and second.status == SHORT
+
+
+def test_backward_step_abandons():
+    grid = Grid(LENGTH)
+    outcomes = run(grid, [100, 101, 102, 50])
+    assert outcomes[-1].action == "abandon" and grid.open.first_sample == 50
 
 
 def test_sample_past_the_next_integration_abandons():
@@ -68,7 +87,7 @@ def test_timer_closure_and_new_anchor():
     limit = timer_limit(LENGTH)
     assert abs(limit - (LENGTH * PERIOD + 1e-3)) < 1e-12
     run(grid, range(100, 105))
-    outcome = grid.release(115, False, 4 * PERIOD + limit + 1e-6, 5)
+    outcome = grid.release(115, 4 * PERIOD + limit + 1e-6, 5)
 
     # The timer ran out before 115 arrived, so 115 anchors a new grid
     assert [item.number for item in outcome.abandoned] == [0]
@@ -79,7 +98,7 @@ def test_timer_closure_and_new_anchor():
     # Just inside the limit the boundary still closes it
     grid = Grid(LENGTH)
     run(grid, range(100, 110))
-    outcome = grid.release(110, False, limit - 1e-6, 10)
+    outcome = grid.release(110, limit - 1e-6, 10)
     assert outcome.action == "boundary"
 
 
@@ -101,7 +120,7 @@ def test_anchor_clears_pending_marks_and_reset_restarts_numbering():
     grid = Grid(LENGTH)
     run(grid, range(100, 105))
     grid.charge(115, DROP_CRC)
-    grid.release(140, False, 6 * PERIOD, 5)
+    grid.release(140, 6 * PERIOD, 5)
     assert grid.open.marks == 0 and grid.next_marks == 0
 
     grid.reset()
