@@ -1,0 +1,110 @@
+# ============================================================================
+# Makefile  Lint, synthesis, place and route, packing and pin check
+# ============================================================================
+# Full-design outputs go to build/full/grade$(SPEED)/, and place and route
+# outputs to a seed directory below it. A stage reruns only when the content
+# of its inputs changes (scripts/flow/run_stage.sh).
+
+SPEED ?= 8
+SEED  ?= $(shell grep -v '^\#' scripts/flow/pnr_seed)
+
+ifeq ($(filter 7 8,$(SPEED)),)
+$(error SPEED must be 7 or 8)
+endif
+ifeq ($(SEED),)
+$(error SEED is empty and scripts/flow/pnr_seed gives none)
+endif
+
+FULL    := build/full/grade$(SPEED)
+RUN     := $(FULL)/seed$(SEED)
+LINT    := build/full/lint
+RTL     := $(sort $(wildcard rtl/*.v))
+HEADERS := $(sort $(wildcard rtl/*.vh))
+LPF     := constraints/sc_top.lpf
+STAGE   := scripts/flow/run_stage.sh
+
+.PHONY: all lint synth synth-units pnr pack pincheck
+
+all: lint pincheck pack
+
+# ============================================================================
+# Lint
+# ============================================================================
+# Sim models are left out. ECP5 primitives are declared from the yosys cell
+# library, and their own warnings are waived in scripts/flow/lint.vlt.
+LINT_FLAGS := --lint-only -Wall -Irtl --top-module sc_top \
+              scripts/flow/lint.vlt $(LINT)/ecp5_cells.v $(RTL)
+
+lint:
+	mkdir -p $(LINT)
+	python3 scripts/flow/lint_cells.py $(LINT)/ecp5_cells.v $(RTL)
+	verilator $(LINT_FLAGS)
+	verilator $(LINT_FLAGS) -DSYNTHESIS
+	verilator $(LINT_FLAGS) -DSC_TESTBENCH_REGISTER_PORT
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
+
+synth:
+	mkdir -p $(FULL)
+	$(STAGE) $(FULL)/synth.stamp "$(YOSYS_VERSION)" \
+	    "$(RTL) $(HEADERS) scripts/flow/synth.tcl" "$(FULL)/synth.json" -- \
+	    env SPEED=$(SPEED) OUTPUT=$(FULL) \
+	    yosys -q -l $(FULL)/synth.log -c scripts/flow/synth.tcl
+
+synth-units:
+	mkdir -p $(FULL)
+	$(STAGE) $(FULL)/synth_units.stamp "$(YOSYS_VERSION)" \
+	    "$(RTL) $(HEADERS) scripts/flow/synth_units.tcl" \
+	    "$(FULL)/synth_units.txt $(FULL)/synth_units.json" -- \
+	    env SPEED=$(SPEED) OUTPUT=$(FULL) \
+	    yosys -q -l $(FULL)/synth_units.log -c scripts/flow/synth_units.tcl
+
+# ============================================================================
+# Place and route, packing
+# ============================================================================
+NEXTPNR_VERSION := $(shell nextpnr-ecp5 --version 2>&1)
+ECPPACK_VERSION := $(shell ecppack --version 2>/dev/null | head -n 1)
+
+pnr: synth
+	mkdir -p $(RUN)
+	$(STAGE) $(RUN)/pnr.stamp "$(NEXTPNR_VERSION)" \
+	    "$(FULL)/synth.json $(LPF) scripts/flow/pnr.sh" \
+	    "$(RUN)/sc_top.config $(RUN)/report.json $(RUN)/routed.json" -- \
+	    scripts/flow/pnr.sh $(FULL)/synth.json $(LPF) $(SPEED) $(SEED) $(RUN)
+
+pack: pnr
+	$(STAGE) $(RUN)/pack.stamp "$(ECPPACK_VERSION)" \
+	    "$(RUN)/sc_top.config" "$(RUN)/sc_top.bit" -- \
+	    ecppack --compress --input $(RUN)/sc_top.config --bit $(RUN)/sc_top.bit
+
+# ============================================================================
+# Pin check
+# ============================================================================
+# The LPF must pass, every case in tests/cases/pincheck must be rejected
+# with the message named in its "expect:" line, missing inputs must fail,
+# and doc/pinout.rst must match its generator.
+PIN_CASES := $(sort $(wildcard tests/cases/pincheck/*.lpf))
+
+pincheck:
+	mkdir -p build/full
+	python3 scripts/pincheck.py --lpf $(LPF) --top rtl/sc_top.v
+	@test -n "$(PIN_CASES)" || { echo "pincheck: no cases found"; exit 1; }
+	@for case in $(PIN_CASES); do \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    test -n "$$expect" || { echo "pincheck: $$case has no expect line"; exit 1; }; \
+	    if python3 scripts/pincheck.py --lpf $$case > build/full/pincheck.txt 2>&1; then \
+	        echo "pincheck: $$case passed but must fail"; exit 1; fi; \
+	    grep -qF -- "$$expect" build/full/pincheck.txt || { \
+	        cat build/full/pincheck.txt; echo "pincheck: $$case failed without '$$expect'"; exit 1; }; \
+	    echo "pincheck: $$case rejected as expected"; \
+	done
+	@for missing in "--lpf build/full/missing.lpf" "--top build/full/missing.v" \
+	                "--iodb build/full/missing.json"; do \
+	    if python3 scripts/pincheck.py $$missing > /dev/null 2>&1; then \
+	        echo "pincheck: passed with $$missing"; exit 1; fi; \
+	    echo "pincheck: fails as expected with $$missing"; \
+	done
+	python3 scripts/pinout_table.py --lpf $(LPF) --check doc/pinout.rst

@@ -1,0 +1,379 @@
+// ============================================================================
+// reg_file.v  Host register file with shadow and commit
+// ============================================================================
+`default_nettype none
+
+module reg_file #(
+    parameter BEAMS             = 72,
+    parameter LENGTH_MIN        = 2963,
+    parameter LENGTH_MAX        = 29630,
+    parameter LENGTH_RESET      = 2963,
+    parameter LOOP_ENABLE_RESET = 1,
+    parameter DUMP_ENABLE_RESET = 1,
+    parameter REFERENCE_X_RESET = 0,
+    parameter REFERENCE_Y_RESET = 1
+) (
+    input  wire        clk,
+    input  wire        rst,
+
+    input  wire        reg_valid,
+    input  wire        reg_write,
+    // Byte address bits 1:0 are ignored, so every access is to a whole word
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [15:0] reg_address,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [31:0] reg_write_data,
+    output reg         reg_ready,
+    output reg  [31:0] reg_read_data,
+
+    input  wire        config_apply,
+
+    output reg         cfg_loop_enable,
+    output reg         cfg_dump_enable,
+    output reg  [6:0]  cfg_domain_reset,
+    output reg         core_reset_pulse,
+
+    output reg  [31:0] cfg_length,
+    output reg  [6:0]  cfg_reference_x,
+    output reg  [6:0]  cfg_reference_y,
+    output reg  [3:0]  cfg_solver_gain,
+    output reg  [3:0]  cfg_table_shift,
+    output reg         cfg_weight_set,
+    output reg  [15:0] cfg_config_tag,
+    output reg  [15:0] cfg_weight_latency,
+
+    output reg         table_write,
+    output reg  [9:0]  table_index,
+    output reg  [31:0] table_data,
+
+    output wire [47:0] cfg_host_mac,
+    output reg  [31:0] cfg_host_ip,
+    output reg  [15:0] cfg_host_port,
+    output wire [47:0] cfg_board_mac,
+    output reg  [31:0] cfg_board_ip,
+    output reg  [15:0] cfg_board_port,
+
+    input  wire [2:0]  link_locked,
+    input  wire [11:0] lane_locked,
+    input  wire [2:0]  link_active,
+    input  wire        grid_anchored,
+    input  wire        dump_busy,
+    input  wire        rx_activity,
+    input  wire [31:0] last_integration,
+
+    input  wire        event_good,
+    input  wire        event_bad,
+    input  wire        event_abandoned,
+    input  wire        event_dump_cut,
+    input  wire [2:0]  event_drop_crc,
+    input  wire [2:0]  event_drop_other,
+    input  wire [2:0]  event_overflow
+);
+
+    // ------------------------------------------------------------------------
+    // Word addresses
+    // ------------------------------------------------------------------------
+    localparam [13:0] WORD_BOARD_ID         = 14'h000;
+    localparam [13:0] WORD_CONTROL          = 14'h001;
+    localparam [13:0] WORD_COMMIT           = 14'h002;
+    localparam [13:0] WORD_STATUS           = 14'h003;
+    localparam [13:0] WORD_CONFIG_TAG       = 14'h004;
+    localparam [13:0] WORD_LAST_INTEGRATION = 14'h005;
+    localparam [13:0] WORD_LENGTH           = 14'h008;
+    localparam [13:0] WORD_REFERENCE_BEAMS  = 14'h009;
+    localparam [13:0] WORD_SOLVER_GAIN      = 14'h00A;
+    localparam [13:0] WORD_WEIGHT_SET       = 14'h00B;
+    localparam [13:0] WORD_LENGTH_ACTIVE    = 14'h00C;
+    localparam [13:0] WORD_REFERENCE_ACTIVE = 14'h00D;
+    localparam [13:0] WORD_WEIGHT_LATENCY   = 14'h00E;
+    localparam [13:0] WORD_HOST_MAC_HIGH    = 14'h010;
+    localparam [13:0] WORD_HOST_MAC_LOW     = 14'h011;
+    localparam [13:0] WORD_HOST_IP          = 14'h012;
+    localparam [13:0] WORD_HOST_PORT        = 14'h013;
+    localparam [13:0] WORD_BOARD_MAC_HIGH   = 14'h014;
+    localparam [13:0] WORD_BOARD_MAC_LOW    = 14'h015;
+    localparam [13:0] WORD_BOARD_IP         = 14'h016;
+    localparam [13:0] WORD_BOARD_PORT       = 14'h017;
+    localparam [13:0] WORD_COUNT_GOOD       = 14'h020;
+    localparam [13:0] WORD_COUNT_BAD        = 14'h021;
+    localparam [13:0] WORD_COUNT_ABANDONED  = 14'h022;
+    localparam [13:0] WORD_COUNT_DUMP_CUT   = 14'h023;
+    localparam [13:0] WORD_DROP_CRC         = 14'h024;
+    localparam [13:0] WORD_DROP_OTHER       = 14'h028;
+    localparam [13:0] WORD_OVERFLOW         = 14'h02C;
+    localparam [13:0] WORD_LOCK_LOSS        = 14'h030;
+    localparam [13:0] WORD_H_TABLE          = 14'h400;
+    localparam        H_TABLE_WORDS         = 752;
+
+    localparam [31:0] BOARD_ID              = 32'h5343_0001;
+    localparam [6:0]  BEAM_LAST             = BEAMS - 1;
+
+    // ------------------------------------------------------------------------
+    // Access decode
+    // ------------------------------------------------------------------------
+    wire        access       = reg_valid & ~reg_ready;
+    wire        write_access = access & reg_write;
+    wire [13:0] word         = reg_address[15:2];
+    wire [9:0]  table_offset = word[9:0] - WORD_H_TABLE[9:0];
+    wire        table_hit    = (word >= WORD_H_TABLE) &&
+                               (word <  WORD_H_TABLE + H_TABLE_WORDS);
+
+    function [31:0] clamp_length;
+        input [31:0] value;
+        begin
+            if (value < LENGTH_MIN)
+                clamp_length = LENGTH_MIN;
+            else if (value > LENGTH_MAX)
+                clamp_length = LENGTH_MAX;
+            else
+                clamp_length = value;
+        end
+    endfunction
+
+    function [6:0] clamp_beam;
+        input [6:0] value;
+        begin
+            clamp_beam = (value > BEAM_LAST) ? BEAM_LAST : value;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Shadow registers and commit
+    // ------------------------------------------------------------------------
+    reg [31:0] shadow_length;
+    reg [6:0]  shadow_reference_x;
+    reg [6:0]  shadow_reference_y;
+    reg [3:0]  shadow_solver_gain;
+    reg [3:0]  shadow_table_shift;
+    reg        shadow_weight_set;
+    reg        commit_armed;
+
+    // A commit armed in the same cycle as config_apply waits for the next
+    // one, and the active copies take the shadows as they were before any
+    // write in that cycle.
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            shadow_length      <= LENGTH_RESET;
+            shadow_reference_x <= REFERENCE_X_RESET;
+            shadow_reference_y <= REFERENCE_Y_RESET;
+            shadow_solver_gain <= 4'd3;
+            shadow_table_shift <= 4'd0;
+            shadow_weight_set  <= 1'b0;
+            commit_armed       <= 1'b0;
+            cfg_length         <= LENGTH_RESET;
+            cfg_reference_x    <= REFERENCE_X_RESET;
+            cfg_reference_y    <= REFERENCE_Y_RESET;
+            cfg_solver_gain    <= 4'd3;
+            cfg_table_shift    <= 4'd0;
+            cfg_weight_set     <= 1'b0;
+            cfg_config_tag     <= 16'd0;
+        end else begin
+            if (config_apply && commit_armed) begin
+                cfg_length      <= shadow_length;
+                cfg_reference_x <= shadow_reference_x;
+                cfg_reference_y <= shadow_reference_y;
+                cfg_solver_gain <= shadow_solver_gain;
+                cfg_table_shift <= shadow_table_shift;
+                cfg_weight_set  <= shadow_weight_set;
+                cfg_config_tag  <= cfg_config_tag + 16'd1;
+            end
+
+            if (write_access && word == WORD_COMMIT && reg_write_data[0])
+                commit_armed <= 1'b1;
+            else if (config_apply)
+                commit_armed <= 1'b0;
+
+            if (write_access) begin
+                case (word)
+                    WORD_LENGTH:
+                        shadow_length <= clamp_length(reg_write_data);
+                    WORD_REFERENCE_BEAMS: begin
+                        shadow_reference_x <= clamp_beam(reg_write_data[6:0]);
+                        shadow_reference_y <= clamp_beam(reg_write_data[14:8]);
+                    end
+                    WORD_SOLVER_GAIN: begin
+                        shadow_solver_gain <= reg_write_data[3:0];
+                        shadow_table_shift <= reg_write_data[11:8];
+                    end
+                    WORD_WEIGHT_SET:
+                        shadow_weight_set <= reg_write_data[0];
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Reference reciprocal table writes
+    // ------------------------------------------------------------------------
+    // The table itself and its active copy belong to the solver.
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            table_write <= 1'b0;
+            table_index <= 10'd0;
+            table_data  <= 32'd0;
+        end else begin
+            table_write <= write_access & table_hit;
+            if (write_access & table_hit) begin
+                table_index <= table_offset;
+                table_data  <= reg_write_data;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Control and network registers
+    // ------------------------------------------------------------------------
+    reg [15:0] host_mac_high;
+    reg [31:0] host_mac_low;
+    reg [15:0] board_mac_high;
+    reg [31:0] board_mac_low;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            cfg_loop_enable    <= LOOP_ENABLE_RESET;
+            cfg_dump_enable    <= DUMP_ENABLE_RESET;
+            cfg_domain_reset   <= 7'd0;
+            core_reset_pulse   <= 1'b0;
+            cfg_weight_latency <= 16'd0;
+            host_mac_high      <= 16'h0200;
+            host_mac_low       <= 32'h0000_0001;
+            cfg_host_ip        <= 32'h0A00_0001;
+            cfg_host_port      <= 16'd16384;
+            board_mac_high     <= 16'h0200;
+            board_mac_low      <= 32'h0000_0002;
+            cfg_board_ip       <= 32'h0A00_0002;
+            cfg_board_port     <= 16'd16385;
+        end else begin
+            core_reset_pulse <= write_access && word == WORD_CONTROL &&
+                                reg_write_data[15];
+
+            if (write_access) begin
+                case (word)
+                    WORD_CONTROL: begin
+                        cfg_loop_enable  <= reg_write_data[0];
+                        cfg_dump_enable  <= reg_write_data[1];
+                        cfg_domain_reset <= reg_write_data[14:8];
+                    end
+                    WORD_WEIGHT_LATENCY: cfg_weight_latency <= reg_write_data[15:0];
+                    WORD_HOST_MAC_HIGH:  host_mac_high      <= reg_write_data[15:0];
+                    WORD_HOST_MAC_LOW:   host_mac_low       <= reg_write_data;
+                    WORD_HOST_IP:        cfg_host_ip        <= reg_write_data;
+                    WORD_HOST_PORT:      cfg_host_port      <= reg_write_data[15:0];
+                    WORD_BOARD_MAC_HIGH: board_mac_high     <= reg_write_data[15:0];
+                    WORD_BOARD_MAC_LOW:  board_mac_low      <= reg_write_data;
+                    WORD_BOARD_IP:       cfg_board_ip       <= reg_write_data;
+                    WORD_BOARD_PORT:     cfg_board_port     <= reg_write_data[15:0];
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    assign cfg_host_mac  = {host_mac_high, host_mac_low};
+    assign cfg_board_mac = {board_mac_high, board_mac_low};
+
+    // ------------------------------------------------------------------------
+    // Event counters
+    // ------------------------------------------------------------------------
+    // Order: good, bad, abandoned, dump cut, then beam, A, B for drop CRC,
+    // drop other, overflow and lock loss.
+    localparam COUNTERS = 16;
+
+    reg  [2:0]            link_locked_last;
+    wire [2:0]            lock_loss = link_locked_last & ~link_locked;
+    wire [COUNTERS-1:0]   counter_event = {lock_loss, event_overflow,
+                                           event_drop_other, event_drop_crc,
+                                           event_dump_cut, event_abandoned,
+                                           event_bad, event_good};
+    reg  [32*COUNTERS-1:0] counter;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            link_locked_last <= 3'b000;
+        else
+            link_locked_last <= link_locked;
+    end
+
+    genvar index;
+    generate
+        for (index = 0; index < COUNTERS; index = index + 1) begin : event_counter
+            always @(posedge clk or posedge rst) begin
+                if (rst)
+                    counter[32*index +: 32] <= 32'd0;
+                else if (counter_event[index])
+                    counter[32*index +: 32] <= counter[32*index +: 32] + 32'd1;
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Read data and handshake
+    // ------------------------------------------------------------------------
+    wire [31:0] status = {10'd0, link_active, rx_activity, dump_busy,
+                          grid_anchored, 1'b0, lane_locked, link_locked};
+
+    reg [31:0] read_value;
+
+    always @(*) begin
+        case (word)
+            WORD_BOARD_ID:         read_value = BOARD_ID;
+            WORD_CONTROL:          read_value = {16'd0, 1'b0, cfg_domain_reset,
+                                                 6'd0, cfg_dump_enable,
+                                                 cfg_loop_enable};
+            WORD_COMMIT:           read_value = {31'd0, commit_armed};
+            WORD_STATUS:           read_value = status;
+            WORD_CONFIG_TAG:       read_value = {16'd0, cfg_config_tag};
+            WORD_LAST_INTEGRATION: read_value = last_integration;
+            WORD_LENGTH:           read_value = shadow_length;
+            WORD_REFERENCE_BEAMS:  read_value = {17'd0, shadow_reference_y,
+                                                 1'b0, shadow_reference_x};
+            WORD_SOLVER_GAIN:      read_value = {20'd0, shadow_table_shift,
+                                                 4'd0, shadow_solver_gain};
+            WORD_WEIGHT_SET:       read_value = {31'd0, shadow_weight_set};
+            WORD_LENGTH_ACTIVE:    read_value = cfg_length;
+            WORD_REFERENCE_ACTIVE: read_value = {17'd0, cfg_reference_y,
+                                                 1'b0, cfg_reference_x};
+            WORD_WEIGHT_LATENCY:   read_value = {16'd0, cfg_weight_latency};
+            WORD_HOST_MAC_HIGH:    read_value = {16'd0, host_mac_high};
+            WORD_HOST_MAC_LOW:     read_value = host_mac_low;
+            WORD_HOST_IP:          read_value = cfg_host_ip;
+            WORD_HOST_PORT:        read_value = {16'd0, cfg_host_port};
+            WORD_BOARD_MAC_HIGH:   read_value = {16'd0, board_mac_high};
+            WORD_BOARD_MAC_LOW:    read_value = board_mac_low;
+            WORD_BOARD_IP:         read_value = cfg_board_ip;
+            WORD_BOARD_PORT:       read_value = {16'd0, cfg_board_port};
+            WORD_COUNT_GOOD:       read_value = counter[32*0  +: 32];
+            WORD_COUNT_BAD:        read_value = counter[32*1  +: 32];
+            WORD_COUNT_ABANDONED:  read_value = counter[32*2  +: 32];
+            WORD_COUNT_DUMP_CUT:   read_value = counter[32*3  +: 32];
+            WORD_DROP_CRC:         read_value = counter[32*4  +: 32];
+            WORD_DROP_CRC + 1:     read_value = counter[32*5  +: 32];
+            WORD_DROP_CRC + 2:     read_value = counter[32*6  +: 32];
+            WORD_DROP_OTHER:       read_value = counter[32*7  +: 32];
+            WORD_DROP_OTHER + 1:   read_value = counter[32*8  +: 32];
+            WORD_DROP_OTHER + 2:   read_value = counter[32*9  +: 32];
+            WORD_OVERFLOW:         read_value = counter[32*10 +: 32];
+            WORD_OVERFLOW + 1:     read_value = counter[32*11 +: 32];
+            WORD_OVERFLOW + 2:     read_value = counter[32*12 +: 32];
+            WORD_LOCK_LOSS:        read_value = counter[32*13 +: 32];
+            WORD_LOCK_LOSS + 1:    read_value = counter[32*14 +: 32];
+            WORD_LOCK_LOSS + 2:    read_value = counter[32*15 +: 32];
+            default:               read_value = 32'd0;
+        endcase
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            reg_ready     <= 1'b0;
+            reg_read_data <= 32'd0;
+        end else begin
+            reg_ready <= access;
+            if (access)
+                reg_read_data <= reg_write ? 32'd0 : read_value;
+        end
+    end
+
+endmodule
+
+`default_nettype wire
