@@ -5,14 +5,27 @@ sutherlin-cal Calibration Board FPGA: Interface
 1 Ports and pins
 ================
 
-The table of top-level ports, with pin, bank and I/O standard, is generated
-from the constraint file and kept in section 1.1.
+The top level ``sc_top`` has the ports below. The pin, bank, I/O standard
+and settings of every port bit are listed in the document *sutherlin-cal
+Calibration Board FPGA: Pinout*, which is generated from the constraint file.
+
+The LVDS links sit on the left and right banks at 2.5 V. The beam link and
+element link A share bank 6 (left), and element link B and the weight link
+share bank 3 (right). Banks 2 and 7 are unused. Each side of the device has
+two CLKDIVF, one following edge clock 0 and one following edge clock 1 of
+that side, and the place-and-route tool gives the first edge clock of every
+bank edge clock 0. Two receive links in two banks of one side would
+therefore both need the same CLKDIVF, so each side's two links share a bank
+and use its two edge clocks. The SDRAM and RGMII sit on the top banks 0 and
+1 at 3.3 V, and the management pins, board reset and LEDs on the bottom bank
+4 at 3.3 V. The forwarded clocks enter on PCLK pins (PCLKT6_0, PCLKT6_1,
+PCLKT3_0), RGMII RXC on PCLKT1_0 and the oscillator on the GPLL input A2.
 
 1.1 Port list
 -------------
 
-The top level ``sc_top`` has the ports below. An LVDS pair is one port in the
-RTL, placed on the true pin of the pair.
+The ports are listed below. An LVDS pair is one port in the RTL, placed on
+the true pin of the pair.
 
 =====================  =====  ==========  =====================================
 Port                   Dir    Standard    Description
@@ -67,8 +80,10 @@ Address  Name                   Type  Content
 0x0008   ``COMMIT``             RW    Write 1 to bit 0 to arm a commit; bit 0 reads
                                       1 while armed
 0x000C   ``STATUS``             RO    Bits 2:0 link locked (beam, A, B), bits 14:3
-                                      lane locked, bit 16 grid anchored, bit 17
-                                      dump busy
+                                      lane locked (beam lane 0 lowest), bit 16
+                                      grid anchored, bit 17 dump busy, bit 18
+                                      RGMII receive activity, bits 21:19
+                                      forwarded clock running (beam, A, B)
 0x0010   ``CONFIG_TAG``         RO    Configuration tag in force
 0x0014   ``LAST_INTEGRATION``   RO    Number of the last closed integration
 0x0020   ``LENGTH``             shdw  Integration length ``L``, 2,963 to 29,630;
@@ -103,6 +118,22 @@ Address  Name                   Type  Content
                                       real part in bits 31:16, imaginary part
                                       in bits 15:0
 =======  =====================  ====  =============================================
+
+2.1 Access rules
+----------------
+
+Byte address bits 1 and 0 are ignored. Unmapped addresses read zero and
+ignore writes, and a write returns zero as read data. An access completes one
+cycle after it is presented, and none is accepted while the core domain is in
+reset. ``LENGTH`` and ``REFERENCE_BEAMS`` are clamped when written and read
+back clamped. ``WEIGHT_LATENCY`` is 16 bits wide and resets to 0.
+``H_TABLE`` reads return zero, and its writes go to the solver.
+
+A commit armed in the same cycle as an apply is kept for the next apply, and
+the apply takes the shadow values as they were before any write of that
+cycle. Writing 0 to ``COMMIT`` does not disarm it. A core reset returns every
+register, the network and configuration registers included, to its reset
+value.
 
 Counters wrap at 2^32 and are cleared by a core reset. Link registers are
 ordered beam, element A, element B at consecutive words.

@@ -588,23 +588,31 @@ The SDRAM is read at 264 MB/s during streaming, against a peak of 400 MB/s at
 
 The board oscillator is 25 MHz. Four PLLs are used, because the grade-7 core
 clock of 95 MHz shares no VCO from 400 to 800 MHz with 100 MHz or 83.33 MHz.
-The domains are listed below.
+The domains are listed below. The last column names the clock that carries
+the constraint, either a port or net with a ``FREQUENCY`` preference or a
+PLL output whose frequency the place-and-route tool derives.
 
-==============  ===============  ==============================================
-Domain          Frequency        Source
-==============  ===============  ==============================================
-rx_beam         140 MHz          Beam forwarded clock, ECLKSYNCB, CLKDIVF /2
-rx_elem_a       140 MHz          Element A forwarded clock, as above
-rx_elem_b       140 MHz          Element B forwarded clock, as above
-core            125 MHz          Core PLL, VCO 500 MHz /4 (95 MHz on grade 7,
-                                 VCO 570 MHz /6), from the oscillator pin
-solver          83.33 MHz        System PLL, VCO 500 MHz /6
-sdram           100 MHz          System PLL, and a phase-shifted copy for the
-                                 SDRAM clock pin
-eth             125 MHz          Ethernet PLL, and a 90-degree copy for TXC
-eth_rx          125 MHz          RGMII RXC
-tx_link         280 / 140 MHz    Transmit PLL, ECLKSYNCB, CLKDIVF /2
-==============  ===============  ==============================================
+==============  ===========  ==================================  ===================
+Domain          Frequency    Source                              Constraint
+==============  ===========  ==================================  ===================
+oscillator      25 MHz       Board oscillator, pin A2            ``osc_25m``
+rx_beam edge    280 MHz      Beam forwarded clock, ECLKSYNCB     ``beam_clk``
+rx_beam         140 MHz      CLKDIVF /2 of the edge clock        ``beam_word_clk``
+rx_elem_a edge  280 MHz      Element A forwarded clock           ``elem_a_clk``
+rx_elem_a       140 MHz      CLKDIVF /2                          ``elem_a_word_clk``
+rx_elem_b edge  280 MHz      Element B forwarded clock           ``elem_b_clk``
+rx_elem_b       140 MHz      CLKDIVF /2                          ``elem_b_word_clk``
+core            125 MHz      Core PLL, VCO 500 MHz /4 (95 MHz    PLL output
+                             on grade 7, VCO 570 MHz /6)
+solver          83.33 MHz    System PLL, VCO 500 MHz /6          PLL output
+sdram           100 MHz      System PLL, and a phase-shifted     PLL output
+                             copy for the SDRAM clock pin
+eth             125 MHz      Ethernet PLL, and a 90-degree copy  PLL output
+                             for TXC
+eth_rx          125 MHz      RGMII RXC                           ``rgmii_rxc``
+tx_link         280 MHz,     Transmit PLL, ECLKSYNCB, CLKDIVF    PLL output
+                140 MHz      /2
+==============  ===========  ==================================  ===================
 
 13.2 Resets
 -----------

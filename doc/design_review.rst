@@ -1,0 +1,143 @@
+==============================================
+sutherlin-cal Calibration Board FPGA: Review
+==============================================
+
+1 Review table
+==============
+
+The architecture was reviewed before design work by working concrete cases
+through it. Each fault that could be shown with a failing case is listed
+below with its severity, its fix and the test or run that covers it. Rows
+R-11 to R-15 come from a second review of the plan. Rows from R-16 on come
+from the Murphi models and from writing the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Element link A runs 0.9 sample ahead and its first frame of
+       integration N+1 fails CRC. The error reaches the core while it is
+       still in N, so N is marked bad and N+1 is solved.
+     - High
+     - Each link writes a status word behind every frame, and the aligner
+       charges errors by sample number (specification, sections 4.3 and 5).
+     - Top-level cases ``crc_first_frame`` and ``crc_last_frame``.
+   * - DR-2
+     - A bit error sets bit 30 of a sample number under an intact sync word,
+       and the aligner drops the other links' frames as behind for about an
+       hour. A sender restart leaves a partial frame in the link FIFO.
+     - High
+     - Only good records are released, a jump is believed only when the next
+       record confirms it, and a reset of either side of a link FIFO empties
+       both sides.
+     - Top-level cases ``sample_number_error`` and ``clock_stop``.
+   * - DR-3
+     - A core reset in mid-integration returns the bank select to a bank
+       holding half an integration of sums, and the next integration adds onto
+       them and is marked good.
+     - High
+     - A first-vector flag travels with the bank select, banks are never
+       cleared, dumps only read and are cut short at the next boundary, and
+       the integration after a core reset is bad.
+     - Top-level cases ``core_reset`` and ``eth_reset``. Lane pipeline Murphi
+       model.
+   * - DR-4
+     - Link B stops for 30 s. With an equality compare the grid never
+       matches again, and with a "reached" compare some 270 one-sample
+       integrations fire in a row.
+     - High
+     - A timer closes an integration whose boundary never arrives, and a
+       released sample more than one integration past the open boundary, or
+       after a step, re-anchors the grid.
+     - Top-level case ``clock_stop``. Message Murphi model.
+   * - DR-5
+     - The host moves the X reference beam and rewrites ``h`` over several
+       requests, so some integrations mix a correlation against one beam with
+       ``h`` for the other.
+     - Medium
+     - Results-affecting settings sit in shadow registers and take effect
+       together at the boundary after a commit. Solver inputs carry the
+       configuration tag.
+     - Not built: the register bridge is needed for a top-level commit test.
+   * - DR-6
+     - A 500-MHz VCO gives 125, 100 and 83.33 MHz but not 95 MHz, and no VCO
+       gives both 95 and 100 MHz.
+     - Medium
+     - The core has its own PLL from the first release.
+     - Full grade-8 build with four PLLs. The grade-7 build is not run yet.
+   * - DR-7
+     - With two element frames of FIFO, a beam lag above 4.6 us overflows
+       every element FIFO.
+     - Medium
+     - Link FIFOs of 512 words (five element frames, about 14 us), and a
+       stated largest lag of 10 us.
+     - Top-level case ``beam_lag_10us``.
+   * - DR-8
+     - 760 words of 64 bits need four EBRs per bank, and two
+       read-modify-write streams need two memories, so the correlator needs
+       8 EBRs, not 6.
+     - Medium
+     - Correlator 8 EBRs, the solver takes the correlations as a stream.
+     - Utilization of the full build against the unit budgets.
+   * - DR-9
+     - 74 beams give 2,775 pairs, and 38 lanes of 73 pairs cover only 2,774.
+     - Medium
+     - 37 lanes of 75 pairs.
+     - Pair-schedule test for 72/28, 72/36 and 74/37.
+   * - DR-10
+     - Two distributed-RAM copies of two vectors for two read ports take 432
+       of a lane's 521 LUTs.
+     - High
+     - One read port, the row operand latched at the diagonal, and a store
+       of only the beams the run touches.
+     - Out-of-context lane runs at 72 and 74 beams.
+   * - R-11
+     - Every gain of one channel and polarization equal to ``G``: the
+       reference beam scales with ``1/G`` and ``q = G``, so the update is
+       zero for any ``G``. With ``h`` 1 % low the applied gain grows without
+       bound.
+     - High
+     - The gains of each channel and polarization are rescaled after every
+       update so that their sum stays at 94 (specification, section 10.1).
+     - Model convergence run, common-gain case. The solver RTL is not built.
+   * - R-12
+     - A commit brings a new base set and ``h`` table. If the boundary
+       integration is bad the new set is never streamed, and integration
+       N+1 is solved with the new ``h`` on beams formed with old weights.
+     - High
+     - A commit streams the new base set at once, and the solver skips
+       integrations until the new weights are in use
+       (specification, section 10.4).
+     - Not built. Message Murphi model hazard (a).
+   * - R-13
+     - A solver reset in mid-set returns its toggle to 0, which the corrector
+       takes as a new set, and a half-written set is streamed with valid
+       CRCs.
+     - High
+     - The handoff is a request and acknowledge handshake held in reset while
+       either side is in reset, and an incomplete set is discarded
+       (specification, section 10.5).
+     - Not built. Message Murphi model hazard (b).
+   * - R-14
+     - Fifty samples after a swap all three senders step their sample numbers
+       by ``L``, and the grid swaps again while the solver still reads the
+       closed bank.
+     - High
+     - A boundary needs no step since the previous release, and otherwise
+       the open integration is abandoned in the same bank
+       (specification, section 8.1, rule 4).
+     - Top-level case ``step_after_swap``.
+   * - R-15
+     - A core reset after 350 of the 752 correlations have been streamed
+       leaves the solver waiting for element 350, and every later set is
+       offset.
+     - High
+     - The first and last words of a set are marked, a flush is an abort, and
+       gains are committed only for whole sets (specification, section 10.3).
+     - Not built. Message Murphi model hazard (d).
