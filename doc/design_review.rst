@@ -141,3 +141,13 @@ from the Murphi models and from writing the specification.
      - The first and last words of a set are marked, a flush is an abort, and
        gains are committed only for whole sets (specification, section 10.3).
      - Not built. Message Murphi model hazard (d).
+   * - R-16
+     - The receive links on banks 6, 7 and 2 with the weight link on bank 3:
+       the place-and-route tool gives every bank's first edge clock ECLK0,
+       so the links of banks 6 and 7 (and of 2 and 3) both need CLKDIV0 of
+       their side, and packing fails.
+     - High
+     - Both links of a side share one bank and its two edge clocks: beam and
+       element A on bank 6, element B and the weight link on bank 3. The pin
+       check rejects a side whose links use two banks.
+     - First full place and route, grade 8. Pin check case for a split side.

@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_all.sh  Full CI test suite with one summary line
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+LOGS=build/ci
+JOBS=${JOBS:-4}
+mkdir -p "$LOGS"
+
+# Checks, name and command
+CHECKS=(
+    "lint|make lint"
+    "model|python3 -m pytest -q model/tests"
+    "pair_schedule|tests/pair_schedule.sh"
+    "unit_cov|tb/unit/cov_run.sh"
+    "unit_rx|tb/unit/link_rx_run.sh"
+    "unit_core|python3 tb/unit/core_run.py"
+    "unit_dump|tb/unit/dump_run.sh"
+    "pincheck|make pincheck"
+    "clockcheck|python3 scripts/clockcheck.py --lpf constraints/sc_top.lpf --spec doc/specification.rst"
+    "top|python3 tests/top/run.py -j 6"
+    "mutation|python3 scripts/mutation.py run --table tests/mutants.csv --work $LOGS/mutants"
+    "build|make ci-build"
+)
+
+run_check() {
+    local name=$1 command=$2 start
+    start=$(date +%s)
+    if bash -c "$command" > "$LOGS/$name.log" 2>&1; then
+        echo "PASS $name $(( $(date +%s) - start ))s" > "$LOGS/$name.result"
+    else
+        echo "FAIL $name $(( $(date +%s) - start ))s (exit $?, see $LOGS/$name.log)" > "$LOGS/$name.result"
+    fi
+}
+
+rm -f "$LOGS"/*.result
+running=0
+for entry in "${CHECKS[@]}"; do
+    name=${entry%%|*}
+    command=${entry#*|}
+    run_check "$name" "$command" &
+    running=$((running + 1))
+    if [ "$running" -ge "$JOBS" ]; then
+        wait -n
+        running=$((running - 1))
+    fi
+done
+wait
+
+passed=0
+failed=0
+for entry in "${CHECKS[@]}"; do
+    name=${entry%%|*}
+    if [ -f "$LOGS/$name.result" ]; then
+        cat "$LOGS/$name.result"
+        case $(cut -d' ' -f1 "$LOGS/$name.result") in
+            PASS) passed=$((passed + 1)) ;;
+            *)    failed=$((failed + 1)); tail -n 20 "$LOGS/$name.log" | sed "s/^/  $name: /" ;;
+        esac
+    else
+        echo "FAIL $name (no result)"
+        failed=$((failed + 1))
+    fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
