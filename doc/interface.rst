@@ -83,7 +83,8 @@ Address  Name                   Type  Content
                                       lane locked (beam lane 0 lowest), bit 16
                                       grid anchored, bit 17 dump busy, bit 18
                                       RGMII receive activity, bits 21:19
-                                      forwarded clock running (beam, A, B)
+                                      forwarded clock running (beam, A, B),
+                                      bit 22 weights settled
 0x0010   ``CONFIG_TAG``         RO    Configuration tag in force
 0x0014   ``LAST_INTEGRATION``   RO    Number of the last closed integration
 0x0020   ``LENGTH``             shdw  Integration length ``L``, 2,963 to 29,630;
@@ -127,7 +128,9 @@ ignore writes, and a write returns zero as read data. An access completes one
 cycle after it is presented, and none is accepted while the core domain is in
 reset. ``LENGTH`` and ``REFERENCE_BEAMS`` are clamped when written and read
 back clamped. ``WEIGHT_LATENCY`` is 16 bits wide and resets to 0.
-``H_TABLE`` reads return zero, and its writes go to the solver.
+``H_TABLE`` reads return zero, and its writes go to the solver. Writes to
+``H_TABLE`` and to the shadow base weight set are refused while a commit is
+armed or the weights are not settled (specification, section 10.4).
 
 A commit armed in the same cycle as an apply is kept for the next apply, and
 the apply takes the shadow values as they were before any write of that

@@ -202,9 +202,12 @@ acts only when all three links hold at least one complete record. A record is
 good when its status has bits 0 to 5 set and bits 6 and 7 clear. Rule 1
 looks at the links in the order beam, element A, element B.
 
-The aligner keeps for every link the expected next sample number, which is
-the previous record's sample number plus one, whether that record was good or
-not. The rules below are applied in order, and each step acts on one record.
+The aligner keeps for every link the expected next sample number. A
+released record, a record dropped as behind and a record dropped only for
+bit 6 set it to their own sample number plus one. A record dropped for its
+CRCs, its lanes or its lock, and an unconfirmed record, move it on by one,
+because their own numbers are not trusted. The rules below are applied in
+order, and each step acts on one record.
 
 1. A record that is not good is dropped and charged to the expected sample
    number of its link. A set bit 6 also charges its own sample number.
@@ -216,11 +219,13 @@ not. The rules below are applied in order, and each step acts on one record.
    skipped frame looks the same as a step of one.
 3. When the three oldest records carry the same sample number, the time sample
    is released.
-4. Otherwise every oldest record whose sample number is behind the newest
-   one is dropped and charged to its own sample number.
+4. Otherwise every oldest record whose sample number is behind that of any
+   other oldest record is dropped and charged to its own sample number.
 
 Sample numbers are compared modulo 2^32: ``a`` is behind ``b`` when
-``(b - a) mod 2^32`` lies between 1 and 2^31 - 1. After a reset of the core
+``(b - a) mod 2^32`` lies between 1 and 2^31 inclusive. Two records exactly
+2^31 apart are therefore both dropped, which keeps the aligner from stopping
+on them. Integration control uses the same comparison. After a reset of the core
 domain the expected sample number of every link is undefined and the first
 good record of each link is believed.
 
@@ -479,9 +484,14 @@ which occur for ports far out on the illumination taper.
 -----------------------
 
 The closed correlator bank of a good integration is streamed to the solver
-through a dual-clock FIFO, before the dump reads it. The stream carries, for
+through a dual-clock FIFO, before the dump reads it. Like the dump, it
+starts no sooner than 256 core cycles after the last vector of the
+integration left the broadcast bus, because the correlator's pipeline drains
+like the lanes'. The stream carries, for
 each channel, the X power, the Y power and the 188 correlations, 760 words in
-all. The first and the last word of a set are marked. A reset of the core
+all, between a header holding the integration number and configuration tag
+and a trailer. The solver restarts its element index at every header and
+commits its updates only at a trailer that follows exactly all elements. A reset of the core
 domain or of the solver domain empties the FIFO on both sides and is seen by
 the solver as an abort. On an abort the solver returns to the first element
 and discards the set. Updated gains are written to a second copy of the gain
@@ -491,13 +501,28 @@ abandoned set never changes a gain.
 10.4 Configuration and weight changes
 -------------------------------------
 
-A commit that changes the base weight set makes the corrector stream the new
-base set with the gains held, at once, whether or not the integration at the
-boundary is good. The beamformer applies a weight set ``WEIGHT_LATENCY``
-after its last frame, a figure of the beamformer given in the interface
-document. The solver skips every integration that started before the last
-frame of that set plus ``WEIGHT_LATENCY``, so the ``h`` of a configuration
-is only ever used with beams formed with that configuration's weights.
+Integration control keeps a *settled* flag, cleared by a commit that takes
+effect and by a core reset. It is set when the weight corrector reports that
+the last frame of a set carrying the configuration tag in force has been sent
+and a further ``WEIGHT_LATENCY`` plus 16 time samples have passed. The
+beamformer applies a weight set ``WEIGHT_LATENCY`` after its last frame, a
+figure of the beamformer given to the board by register, and the 16 time
+samples cover the residency of a record in the link FIFOs and the beam lag.
+Only an integration opened while settled is solved. Others are dumped with
+status bit 7, weights not settled. The integration that closes at the
+boundary where a commit takes effect is therefore not solved, because its
+beams were formed with the old weights and the solver would read the new
+``h``.
+
+While not settled, every anchor and boundary requests a *refresh*. The solver
+then hands over a correction set computed from its current gains, without new
+correlations, tagged with the configuration in force, and the corrector
+streams every set with the base weights of the tag it carries. A commit
+therefore streams the new base set with the gains held, whether or not any
+integration is good. Writes to the shadow ``h`` table and the shadow base
+weight set are refused while a commit is armed or the weights are not
+settled, so every set of an older configuration has left the solver and the
+corrector before its tables are overwritten.
 
 Between commits, an integration that follows a correction set has up to
 1.3 ms of its beams formed with the previous corrections. This acts as one
@@ -509,7 +534,9 @@ integration of loop delay and is covered by the model's convergence runs.
 Corrections pass to the weight corrector through a double-buffered
 dual-clock EBR. The solver writes a whole set into the free buffer and then
 hands it over by a request and acknowledge handshake that carries the buffer
-index. A reset of either the solver or the SDRAM domain holds the handshake
+index. The solver writes a buffer only while its request equals the
+synchronized acknowledge, so the corrector has taken the previous set, and
+the corrector takes a set only when it is not streaming. A reset of either the solver or the SDRAM domain holds the handshake
 on both sides in reset, through a reset synchronized into each side, and
 returns both buffer selects to their initial state. A set that was being
 written when the reset hit is discarded, and is never streamed.
@@ -555,6 +582,9 @@ of a set are sent back to back with two idle words between them, 2.857 us a
 frame and 0.823 ms a set. When no set is pending the link sends a keep-alive
 frame every 3.375 us with bits 15 to 0 of the sample number field at
 ``0xFFFF`` and a zero payload, so the far end keeps lock.
+
+The beamformer takes a set into use only when all 288 frames of one set
+number arrive in order with good CRCs, and discards a set that is cut.
 
 12 Loop latency
 ===============
@@ -630,7 +660,9 @@ rx link         The link's lanes rescan and relock. Its link FIFO is emptied
                 bad, and a sample-number step on relock abandons it.
 core            Grid, aligner, counters and configuration return to their
                 reset state. Link FIFOs and the dump FIFO are emptied on both
-                sides. The first integration after it is bad.
+                sides. The first integration after it is bad. The weights
+                are unsettled until a set of the reset configuration has
+                been sent after the reset.
 solver          The correlation stream is aborted and the correction handoff
                 is returned to its initial state on both sides. Gains return
                 to 1.
@@ -640,7 +672,9 @@ sdram           The weight stream stops after the current frame is cut. The
 eth             The frame FIFO is emptied on both sides. The formatter waits,
                 and a dump still running at the next boundary is cut short.
 eth_rx          Requests in flight are lost and the host repeats them.
-tx_link         The weight link restarts with keep-alive frames.
+tx_link         The weight link restarts with keep-alive frames. A set cut by
+                the reset is not reported as sent, so the board never settles
+                on weights that the beamformer discarded.
 ==============  ===============================================================
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -713,6 +747,7 @@ Bit   Meaning when set
 4     A link FIFO overflowed
 5     First integration after a core reset
 6     A record was dropped as behind or unconfirmed
+7     Weights not settled, the integration was not solved
 ====  ========================================================================
 
 14.3 Dump sequencing
