@@ -297,10 +297,19 @@ Banks are never cleared. An accumulator reaches at most
 29,630 x 32,768 < 2^30 at 100 ms, so the sums never wrap.
 
 The bank select and the first-vector flag travel with each product through
-the pipeline. Products of the last vector of an integration land in the old
-bank after the swap. The same address is revisited no sooner than 93 cycles
-later, which is longer than the pipeline, so the read-modify-write needs no
-bypass.
+the pipeline, and both are taken from the product at the write stage. Products
+of the last vector of an integration land in the old bank after the swap. An
+accumulator word belongs to one channel, so it is revisited by the same
+channel of the next time sample, four vector periods (400 cycles at 28 lanes,
+304 at 36 and 37) later. That is far longer than the pipeline, so the
+read-modify-write needs no bypass.
+
+There is no stall. A lane's walk, its run length plus one cycle when the run
+starts in the middle of a row, must therefore fit in ``VECTOR_PERIOD``, with
+5 cycles to spare at 28 lanes (95 of 100), 2 at 36 lanes (74 of 76) and none
+at 74 beams on 37 lanes (76 of 76). The store is then never overwritten while
+it is read, because ``2 x VECTOR_PERIOD - BEAMS - walk`` is not negative. The
+lane asserts both in simulation.
 
 7 Element-reference correlator
 ==============================

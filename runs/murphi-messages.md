@@ -1,0 +1,385 @@
+# Murphi run record: message protocol
+
+## 1 Model
+
+`formal/messages.m` models the messages of the calibration loop, from the link
+FIFOs to the beamformer that takes the corrected weights into use. Each agent
+is a state machine, and each crossing is modeled as the design builds it. The
+agents are listed below.
+
+| Agent                      | Domain         | Modeled as |
+|----------------------------|----------------|------------|
+| Sender and links           | rx             | One frame per tick on the beam link and on the element link. The element link can fail its CRC, carry a wrong sample number under a good CRC, lose lock or have its receiver reset. The sender can restart its count at any number. |
+| Link FIFOs                 | rx to core     | Ordered queue of whole records per link. A full FIFO discards the frame and sets bit 6 in the next record. Flushed on a reset of either side. |
+| Stream aligner             | core           | Rules 1 to 4 of the specification, section 5, one record per step |
+| Integration control, banks | core           | Rules of sections 8.1 and 8.2, with the `T_min` condition of rule 3 as described below. A bank holds the weight tag of the beams summed into it (ghost). |
+| Dump formatter             | core           | Reads the closed bank from the boundary until the next boundary, which cuts it |
+| Host and configuration     | core           | Loads the shadow h table and base weights, arms a commit, which takes effect at the next anchor or boundary |
+| Correlation streamer       | core to solver | Ordered queue of one entry: header, two elements, trailer, or a refresh request |
+| Gain solver                | solver         | Takes a set, writes two corrections into a half of the correction buffer |
+| Correction buffer          | solver to sdram| Two halves, a request toggle and an acknowledge toggle, each crossing through its own synchronizer |
+| Weight corrector and link  | sdram, tx_link | Streams the two frames of a taken half in order |
+| Beamformer                 | external       | Takes a set into use when frames 0 and 1 of one set arrive in a row |
+| Settle event               | tx to core     | One-bit event with the tag of the last set sent as a quasi-static field |
+
+The sizes are the smallest at which the requests collide. They are listed
+below.
+
+| Constant       | Value | Meaning |
+|----------------|-------|---------|
+| `SAMPLES`      | 6     | Sample numbers modulo 6, "behind" within half of that |
+| `LENGTH`       | 2     | Integration length `L` |
+| `RECORDS`      | 3     | Link FIFO depth in records |
+| `TAGS`         | 4     | Configuration tags modulo 4 |
+| `ELEMENTS`     | 2     | Solver elements per set |
+| `FRAMES`       | 2     | Weight frames per set |
+| `STREAM_DEPTH` | 1     | Correlation FIFO entries |
+| `FAULTS`       | 1     | Faults per run: any one link fault, sender restart or domain reset, at any time |
+
+Sample numbers are kept relative to the sender's next frame and tags relative
+to the configuration in force, because the protocol only ever compares
+differences. Time moves on (a tick) only when the aligner has nothing left to
+do, because the core drains a record faster than a sender makes one
+(400 core cycles of broadcast against 421.9 per time sample at 125 MHz).
+
+Rule 3 of section 8.1 asks for at least `T_min` since the open integration
+started. `T_min` leaves an allowance of 16 samples plus drift, which at
+`L` = 2 cannot be scaled down. At full size the check fails only when the
+sample count moved without the time, which is a restart of the sender's count;
+lost or skipped frames take their time and pass. The model therefore marks
+every beam record with the sender's restart epoch, and rule 3 passes when the
+boundary record has the epoch of the release that opened the integration.
+
+Checks:
+
+* ownership: the lanes never write a bank that the dump or the correlation
+  stream reads; the solver never writes the correction half that is streamed;
+  the corrector takes only a whole set; the solver and the corrector read h
+  tables and base weights only from a half that holds their configuration and
+  is not being loaded
+* data: a good integration holds each of its `L` sample numbers exactly once;
+  the solver uses only elements of one set, in order, from an integration
+  opened while the weights of its own configuration were in use, whose beams
+  were all formed with those weights (a ghost tag on every beam record); gains
+  change only from a whole set
+* order: sample numbers within an integration as above; the beamformer never
+  goes back to an older configuration; weight frames are taken only as whole
+  sets
+* unexpected messages: an Error rule for any message that the solver's state
+  does not expect, and for an aligner with two records of which neither is
+  behind the other
+* deadlock and progress: rumur's stuttering deadlock check, and the liveness
+  property "weights of the configuration in force reach the beamformer"
+
+## 2 Results
+
+`make model` in `formal/` gave the figures below (rumur v2025.02.02,
+`gcc -O2 -mcx16 -pthread`, two threads for the model, one for each variant).
+The state is 223 bits. The liveness pass proved 861,756 open constraints
+after the search. The model's time ranged from 124 s to 131 s over three runs
+of the target.
+
+| Run                                  | States     | Rules fired | Time  | Verdict           |
+|--------------------------------------|------------|-------------|-------|-------------------|
+| `messages`                           | 11,843,803 | 51,951,311  | 129 s | no error          |
+| `messages-no-settle`                 | 8,978      | 18,839      | 0 s   | fails as expected |
+| `messages-settle-early`              | 70,599     | 178,974     | 1 s   | fails as expected |
+| `messages-no-refresh`                | 1,088,070  | 4,737,032   | 17 s  | fails as expected |
+| `messages-host-early-load`           | 30,427     | 83,209      | 0 s   | fails as expected |
+| `messages-solver-reset-alone`        | 3,376      | 6,799       | 0 s   | fails as expected |
+| `messages-no-tmin`                   | 72,075     | 186,490     | 1 s   | fails as expected |
+| `messages-unframed-stream`           | 164,187    | 454,452     | 2 s   | fails as expected |
+| `messages-gains-in-place`            | 239,094    | 680,729     | 2 s   | fails as expected |
+| `messages-aligner-stall`             | 31         | 53          | 0 s   | fails as expected |
+
+The whole target, with the lane pipeline model and its variants, took 5 min
+11 s, most of it in `gcc` on the generated verifiers. State counts of the
+two-thread run can differ slightly between runs when an error stops it; the
+variants run on one thread, so their counterexamples are repeatable.
+
+## 3 Hazards and counterexamples
+
+Each variant is a `sed` script in `formal/cases/` that switches one protocol
+choice of the model back. Its trace is summarized in a few lines.
+
+### 3.1 Commit and weights in use
+
+**Integrations tagged with the new configuration hold old beams**
+(`no-settle`). The beamformer powers up with the weights of configuration 0.
+The host loads and arms a commit, which takes effect at the boundary that
+closes the first integration. The integration opened there carries tag 1, but
+every beam in it was formed with the weights of configuration 0. It closes
+good and is solved with the h table of configuration 1. Error: `solver uses
+beams formed with weights of another configuration`.
+
+Fix, in line with section 10.4: integration control keeps a *settled* flag. A
+commit that takes effect and a core reset clear it. It is set when the weight
+corrector reports that the last frame of a set carrying the tag in force has
+been sent and the settle time has passed. Only an integration opened while
+settled is solved.
+
+**Settle time too short** (`settle-early`). The first set after power-up is in
+use and the settle event is handled while a record formed before it, with the
+power-up weights, still sits in the beam link FIFO. The next boundary opens a
+solvable integration that starts with that record. Error: `solver uses beams
+formed with weights of another configuration`. The settle time must therefore
+cover the residency of a record in the link FIFOs and the beam lag as well as
+the beamformer's apply latency. Section 10.4 counts `WEIGHT_LATENCY` only and
+needs the same allowance of 16 time samples that `T_min` uses.
+
+**New base set never streamed** (`no-refresh`). With the settle rule alone, a
+commit leaves no integration solvable until the new weights are in use, and
+the new weights go out only with a solved set. Rumur reports the liveness
+property as violated. The trace ends just after the commit takes effect, in a
+state from which the beamformer can never reach the new configuration. The
+same happens without the settle rule when the integration that closes at the
+commit boundary is bad and no later one is good.
+
+Fix: while not settled, every anchor and boundary requests a *refresh*. The
+solver then hands over a correction set computed from its current gains,
+without new correlations, tagged with the configuration in force, and the
+corrector streams every set with the base weights of the tag it carries.
+Section 10.4 reaches the same end differently: the corrector streams the new
+base set "with the gains held" at once. That needs the corrector to own the
+correction buffer it reads for that stream (section 5, rule 9).
+
+**Host reloads a half that is still in use** (`host-early-load`). The host
+arms a commit before the weights have settled and starts loading the next
+shadow tables as soon as the commit takes effect. A refresh set of the old
+configuration is still being streamed and reads its base weights from the
+half that the host is rewriting. Error: `corrector reads a base weight set of
+another configuration`. Fix: writes to the shadow h table and base weights are
+accepted only while no commit is armed and the weights are settled. All sets
+of older configurations have then left the solver and the corrector.
+
+### 3.2 Correction buffer handshake
+
+**Solver reset alone** (`solver-reset-alone`). The solver writes a refresh set
+into half 0 and toggles its request to 1, which crosses. The solver domain is
+reset and its request returns to 0. The corrector takes half 0 and
+acknowledges (1), then sees the request at 0, unequal to its acknowledge, and
+takes half 1, which holds no new set. Error: `corrector takes a correction
+half that holds no whole set`. After an even number of sets the reset leaves
+request and acknowledge equal and nothing happens, so the fault depends on the
+parity of the set count. Had the reset come while the solver wrote half 1, the
+half would have been streamed part-written with good CRCs.
+
+Fix, as section 10.5 now states: a reset of the solver domain or of the SDRAM
+or weight link domain resets the handshake on both sides together (both
+toggles, both synchronizers, both halves marked empty). The assertion is asynchronous on both sides, so no edge
+of a toggle is seen in between. A set being written is dropped and a stream in
+progress is cut, which the beamformer discards because its frames are not a
+whole set.
+
+### 3.3 Step across a boundary
+
+**Boundary without `T_min`** (`no-tmin`). Rule 3 takes any sample from `E` to
+`E + L - 1`. An integration closes good at a boundary and its correlation
+stream starts. The sender restarts its count one number ahead in the next
+frame (at full size, a jump of about `L` shortly after a swap), the next frame
+confirms the jump, and the released sample lies in `[E, E + L - 1]` of the
+integration just opened. The banks swap again two sample periods after the
+last swap, and the first vector of the new integration is written into the
+bank the stream still reads. Error: `lanes write a bank that is being read`.
+
+With the `T_min` condition as section 8.1 now states it, the full model shows
+no swap during a correlation stream: the restarted count fails the time check
+and rule 4 abandons and anchors in the same bank.
+
+### 3.4 Core reset during the correlation stream
+
+**Unframed stream** (`unframed-stream`). The solver counts elements itself. A
+core reset comes after element 0 of a set, flushes the correlation FIFO and
+stops the streamer, and the solver still waits for element 1. The next message,
+the refresh request that follows the reset, finds the solver in the middle of a
+set. Error: `solver receives a message that its state does not expect`.
+Without the refresh the next set's element 0 would be taken as element 1, and
+every later set would be applied one element off.
+
+**Gains updated in place** (`gains-in-place`). The stream is framed, but the
+solver updates each gain as its element arrives. The same core reset leaves
+element 0 updated from a set that never completes. Error: `gains updated from
+a set that was not completed`.
+
+Fix, as section 10.3 now states: the stream is framed by a header
+(integration number and configuration tag) and a trailer. The solver restarts its element index at every header and
+commits the gain updates only at a trailer that follows exactly all elements;
+a header, refresh request or flush before that drops the set. A reset of
+either side of the correlation FIFO stops the streamer's set.
+
+### 3.5 Aligner comparison
+
+**Records half the range apart** (`aligner-stall`). After power-up the element
+link's first frame carries a wrong sample number under a good CRC, exactly half
+the number range away from the beam link's. Both are believed, as section 5
+prescribes after a reset, and then neither is behind the other, so rule 4
+drops nothing and the aligner stops for good. Error: `aligner holds two records
+neither of which is behind the other`. Fix: "behind" includes a distance of
+exactly half the range, and rule 4 drops every oldest record that is behind any
+other oldest record. With three links this also settles which record is "the
+newest".
+
+## 4 Timing argument behind the model
+
+The model lets a boundary that passes rule 3 wait until the correlation stream
+has ended. That stands for the bound of section 8.1: two swaps are at least
+`T_min` apart, and at the shortest `L` (2,963) and grade 8
+
+`T_min = (2,963 - 5 - 16) x 421.875 = 1,241,156` core cycles, or 9.93 ms,
+
+against about 400 us for the correlation stream and solver (section 12) plus
+256 cycles of drain before the stream may start. The model checks that no
+other path (anchor, abandon, timer, reset) swaps a bank while it is read.
+
+## 5 Rules for the specification
+
+The rules below were decided for the model. Sections 8.1, 10.3, 10.4 and 10.5
+of the specification now state several of them, as noted. The others should be
+written in.
+
+1. Section 5: `a` is behind `b` when `(b - a) mod 2^32` lies between 1 and
+   2^31 inclusive, and rule 4 drops every oldest record that is behind any
+   other oldest record, so both of two records exactly 2^31 apart are
+   dropped. Integration control uses the same comparison. (Not yet stated.)
+2. Section 5: a record dropped under rule 1 for its CRCs, lanes or lock moves
+   the expected number on by one, because its own number is not trusted. A
+   record dropped only for bit 6 sets the expected number to its own number
+   plus one. An unconfirmed record (rule 2) moves it on by one. (Not yet
+   stated; section 5 says "the previous record's sample number plus one"
+   for every record.)
+3. Section 8.1: rule 3 with `T_min` keeps every swap away from a bank that the
+   correlation stream reads. (Stated; the model confirms it.)
+4. Section 10.3: the correlation stream starts no sooner than the dump, 256
+   core cycles after the last vector left the bus, because the correlator's
+   pipeline drains like the lanes' (lane pipeline record, rule 5). Framing,
+   abort and the second gain table agree with the model. (Start time not yet
+   stated.)
+5. Section 10.4: the solver skips every integration that started before the
+   last frame of the new set plus `WEIGHT_LATENCY` plus 16 time samples for
+   the link FIFOs and the beam lag. (The allowance is missing.)
+6. Section 10.4: the integration that closes at the boundary where a commit
+   takes effect is not solved, because it was formed with the old weights and
+   the solver would already read the new `h`. The alternative, choosing the
+   `h` half by the integration's tag, needs rule 8 to hold for that half too.
+   (Not yet stated.)
+7. Section 10.4: an integration skipped for want of settled weights is dumped
+   with a status flag (proposed bit 7, "weights not settled"), and the settled
+   state is readable (proposed `STATUS` bit 18). (Not yet stated.)
+8. Interface, register map: writes to the shadow `h` table and the shadow base
+   weight set are refused while a commit is armed or the weights are not
+   settled. Every set of an older configuration has then left the solver and
+   the corrector. (Not yet stated.)
+9. Section 10.5: a stream of the base set "with the gains held" must read a
+   correction buffer that the solver cannot write meanwhile: either the
+   corrector keeps the buffer it took last until it takes the next, or the
+   stream is requested from the solver as a refresh set, as in the model.
+   (Not yet stated.)
+10. Sections 10.5 and 11: the solver writes a buffer only while its request
+    equals the synchronized acknowledge, so the corrector has taken the
+    previous set, and the corrector takes a set only when it is not streaming.
+    The reset rule of section 10.5 agrees with the model.
+11. Section 11 and the interface document: the beamformer takes a set into use
+    only when all 288 frames of one set number arrive in order with good CRCs,
+    and discards a set that is cut. (The frame numbering is stated; the
+    beamformer's rule is not.)
+12. Section 13.2: a reset of the tx_link domain alone in the middle of a set
+    must withdraw the corrector's report that the set was sent, or the board
+    settles on weights that the beamformer discarded. (Not yet stated; the
+    model merges the SDRAM and tx_link resets.)
+13. Section 13.2: the model keeps the register file across a core reset and
+    clears only the counters. Section 13.2 returns the configuration to its
+    reset state. If it does, a core reset must count as a change of base set
+    for section 10.4 (the solver skips until a set of the reset configuration
+    is in use), and a settle report must name a set streamed after the reset,
+    because the tag restarts at 0.
+
+## 6 Testbench cases
+
+Each counterexample maps to a top-level test. The expected outcome includes a
+bit-exact match with the reference model wherever data is produced.
+
+| Case                | Stimulus | Expected outcome |
+|---------------------|----------|------------------|
+| no-settle           | Beamformer model in use with tag 0; host loads shadow h and base set 1 and commits; clean links | Integrations opened before the set of tag 1 is in use plus the settle time are dumped with the "weights not settled" flag and not solved; every beam of the first solved integration was formed with tag 1 weights |
+| settle-early        | As above, with the beam link 10 us behind the element links | First solved integration opens after the last frame plus the settle time; none of its beam frames carries old weights |
+| no-refresh          | Commit while the integration that closes at the commit boundary has a CRC error on element link A in its last sample | A whole 288-frame set with the new base set leaves within the loop latency without any further good integration; settled status follows |
+| host-early-load     | Host writes the shadow base set through the SDRAM window while a set of the old tag streams, and while a commit is armed | Writes refused; the streamed set is whole and uses the old base set |
+| solver-reset-alone  | After one set (odd count), reset the solver domain (`CONTROL` bit 11) while idle, then after two sets while it writes a set | No weight frame leaves at either reset; the next stream is a whole set that matches the model |
+| no-tmin             | `L` = 2,963; at a good boundary the correlation stream starts; 100 us later the sender restarts its count at `E + L + 5` | `event_abandoned`, anchor in the same bank, no swap; the solver's set matches the model; next swap at least `T_min` later |
+| unframed-stream     | Core reset (`CONTROL` bit 15) 200 us after a good boundary, in the middle of the correlation stream | Partial set dropped; refresh set streamed; later sets update each element correctly (gains match the model element by element) |
+| gains-in-place      | As above | Gains after the reset equal those before the cut set |
+| aligner-stall       | After a core reset, element link A's first frame carries `n + 2^31` with a good CRC while the other links carry `n`, `n + 1`, ... | Both records dropped and charged; releases resume within a few frames |
+
+## 7 Not covered
+
+* One fault per run. Two faults in one run did not finish within five minutes
+  (77.7 million states explored and 2.9 million still queued after 300 s,
+  with the model before rule 3 took `T_min`), so
+  combinations such as a restart during a domain reset are not explored.
+* Rule 3's `T_min` is modeled by the restart epoch (section 1). At full size a
+  small restart late in an integration can still pass `T_min`; the model
+  abandons it instead.
+* Two links instead of three, sending in the same tick, so the beam link lag
+  is not modeled. The timer abandons an integration only during a link
+  outage; late boundaries at other times end bad through the sample count.
+* A correction applied in the middle of an integration (same configuration,
+  newer corrections) is allowed: that is the loop itself. Only the base set and
+  h table are tracked.
+* Weight frames are not lost or corrupted on the weight link. The board cannot
+  see such a loss, so the settle rule assumes an error-free weight link. A
+  beamformer that drops a set would leave the board settled on weights that are
+  not in use; closing this needs the weight tag in use to come back, for
+  example in the beam link frames.
+* `L`, reference beams, solver gain and the loop-disable path are not modeled
+  separately; every commit is a new configuration tag.
+* The dump path after the bank read, the SDRAM controller, refresh and host
+  access to SDRAM are not modeled.
+* The correlation stream is modeled as lasting less than the bound of
+  section 4; the model does not measure it.
+
+## 8 Runs during development
+
+With link FIFOs of two records, the liveness property failed: after an element
+link receiver reset the two FIFOs overflowed in turn, and every record was
+dropped as behind or with bit 6, for ever. A short replay of the section 5 rules
+in Python (not committed) showed the same cycle at two records with no lag and
+none at three or more records, nor with the design's 5 and 6 records at lags
+of 0 to 4 frames. The model uses three records. The design's margin after the
+10 us lag is about two element frames, so the element link reset test should
+be run with the full lag.
+
+A second liveness property, "an integration fills with `L` good samples
+again", left 9.3 million constraints for rumur's liveness pass, which proves
+about 47,000 per second, and the run went past five minutes. It was dropped.
+
+Rule 3 was first modeled with the condition of an earlier draft of section
+8.1, a boundary only without a confirmed step since the previous release. The
+draft changed to `T_min` during this work, and the model and the `no-tmin`
+variant follow the present text. The counterexample of section 3.3 is the same
+under both.
+
+Early runs also failed on errors of the model itself, which were fixed in the
+model: the settle event was taken before the beamformer had the whole set, and
+tags modulo 3 did not map to alternating halves.
+
+## 9 Checks of the make target
+
+`make model` fails when a check cannot run. Each failure path was provoked
+once on a copy of `formal/` under `build/murphi/`, with the results below.
+
+| Bad input                                         | Message from `make model` |
+|---------------------------------------------------|---------------------------|
+| `RUMUR=/nonexistent/rumur`                        | `error: /nonexistent/rumur not found` |
+| Verifier killed by a signal (`TIMEOUT="-s KILL 1"`) | `error: ... crashed (exit 137)` |
+| `TIMEOUT=3` on the message model                  | `error: ... ran past 3 s` |
+| Lane model with `DUMP_WAIT` 11                    | `error: lane_pipeline failed (exit 1)`, with the assertion |
+| Variant whose `sed` only edits a comment          | `error: broken variant lane_pipeline-harmless passes` |
+| Variant whose `sed` matches nothing               | `error: cases/lane_pipeline-harmless.sed changes nothing` |
+| Variant with a wrong `# expect:` text             | `error: lane_pipeline-harmless fails, but not with: some other error` |
+| Variant without an `# expect:` line               | `error: cases/lane_pipeline-harmless.sed states no expected error` |
+| No variant files                                  | `error: no broken variants in cases/` |
+
+A variant run with two threads once stopped on a different assertion than
+the one expected, because the first counterexample found depends on thread
+timing. The variants now run on one thread.
+
