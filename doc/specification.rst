@@ -202,12 +202,10 @@ acts only when all three links hold at least one complete record. A record is
 good when its status has bits 0 to 5 set and bits 6 and 7 clear. Rule 1
 looks at the links in the order beam, element A, element B.
 
-The aligner keeps for every link the expected next sample number. A
-released record, a record dropped as behind and a record dropped only for
-bit 6 set it to their own sample number plus one. A record dropped for its
-CRCs, its lanes or its lock, and an unconfirmed record, move it on by one,
-because their own numbers are not trusted. The rules below are applied in
-order, and each step acts on one record.
+The aligner keeps for every link the expected next sample number, which is
+the sample number of the link's previous record plus one, whether that record
+was released or dropped. The rules below are applied in order, and each step
+acts on one record.
 
 1. A record that is not good is dropped and charged to the expected sample
    number of its link. A set bit 6 also charges its own sample number.
@@ -219,13 +217,15 @@ order, and each step acts on one record.
    skipped frame looks the same as a step of one.
 3. When the three oldest records carry the same sample number, the time sample
    is released.
-4. Otherwise every oldest record whose sample number is behind that of any
-   other oldest record is dropped and charged to its own sample number.
+4. Otherwise the first oldest record, in link order, whose sample number is
+   behind that of another oldest record is dropped and charged to its own
+   sample number. If none is behind another, which happens only when two of
+   them are exactly 2^31 apart, the beam link's record is dropped, so the
+   aligner never stops on such a pair.
 
 Sample numbers are compared modulo 2^32: ``a`` is behind ``b`` when
-``(b - a) mod 2^32`` lies between 1 and 2^31 inclusive. Two records exactly
-2^31 apart are therefore both dropped, which keeps the aligner from stopping
-on them. Integration control uses the same comparison. After a reset of the core
+``(b - a) mod 2^32`` lies between 1 and 2^31 - 1. Integration control uses
+the same comparison. After a reset of the core
 domain the expected sample number of every link is undefined and the first
 good record of each link is believed.
 
