@@ -1,0 +1,425 @@
+// ============================================================================
+// ref_correlator.v  Element-reference correlator with double-banked sums
+// ============================================================================
+`default_nettype none
+
+module ref_correlator (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire         dispatch_valid,
+    input  wire         dispatch_use,
+    input  wire         dispatch_first,
+    input  wire         dispatch_bank,
+    input  wire [8:0]   dispatch_seq,
+    input  wire [6:0]   dispatch_reference_x,
+    input  wire [6:0]   dispatch_reference_y,
+    output wire         dispatch_take,
+
+    // link FIFO reads: 0 beam, 1 element A, 2 element B
+    output wire [2:0]   port_read,
+    output wire [8:0]   port_seq,
+    output wire [20:0]  port_word,
+    input  wire [2:0]   port_grant,
+    input  wire [215:0] port_data,
+
+    output reg          done,
+    output wire [1:0]   bank_busy,
+
+    input  wire         cor_dump_read,
+    input  wire         cor_dump_polarization,
+    input  wire [8:0]   cor_dump_address,
+    input  wire         cor_dump_bank,
+    output reg  [63:0]  cor_dump_data,
+    output reg          cor_dump_valid
+);
+
+    localparam DUMP_LATENCY   = 4;
+    localparam PIPELINE_DEPTH = 7;
+
+    localparam [6:0] PORTS = 7'd94;
+
+    // ------------------------------------------------------------------------
+    // Next sample: taken early so that its reference beams are read while
+    // the current one runs, which keeps those two beam-link reads clear of
+    // the broadcaster's bursts
+    // ------------------------------------------------------------------------
+
+    reg         next_full;
+    reg         next_use;
+    reg         next_first;
+    reg         next_bank;
+    reg  [8:0]  next_seq;
+    reg  [6:0]  next_reference_x;
+    reg  [6:0]  next_reference_y;
+    reg  [1:0]  ref_pending;
+    reg  [1:0]  ref_received;
+    reg  [4:0]  ref_pipe;
+    reg  [4:0]  ref_pipe_y;
+    reg  [63:0] next_word_x;
+    reg  [63:0] next_word_y;
+
+    wire        ref_request = next_full && ref_pending != 2'd0;
+    wire        ref_take_y  = !ref_pending[0];
+    wire        next_ready  = next_full && ref_received == 2'b11;
+
+    assign dispatch_take  = dispatch_valid && !next_full;
+    assign port_read[0]   = ref_request;
+    assign port_seq[2:0]  = next_seq[2:0];
+    assign port_word[6:0] = (ref_take_y ? next_reference_y : next_reference_x) + 7'd1;
+
+    // Current sample
+    reg         first;
+    reg         bank;
+    reg  [5:0]  element_seq;
+    reg  [63:0] ref_word_x;
+    reg  [63:0] ref_word_y;
+
+    wire [1:0]  running;
+    wire [1:0]  engine_done;
+    wire [3:0]  bank_pending;
+
+    wire        advance   = next_ready && running == 2'b00;
+    wire        start_run = advance && next_use;
+    wire        skip_run  = advance && !next_use;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            next_full        <= 1'b0;
+            next_use         <= 1'b0;
+            next_first       <= 1'b0;
+            next_bank        <= 1'b0;
+            next_seq         <= 9'd0;
+            next_reference_x <= 7'd0;
+            next_reference_y <= 7'd0;
+            ref_pending      <= 2'd0;
+            ref_received     <= 2'd0;
+            ref_pipe         <= 5'd0;
+            ref_pipe_y       <= 5'd0;
+            first            <= 1'b0;
+            bank             <= 1'b0;
+            element_seq      <= 6'd0;
+        end else begin
+            ref_pipe   <= {ref_pipe[3:0], ref_request && port_grant[0]};
+            ref_pipe_y <= {ref_pipe_y[3:0], ref_take_y};
+
+            if (ref_request && port_grant[0])
+                ref_pending[ref_take_y] <= 1'b0;
+            if (ref_pipe[4])
+                ref_received[ref_pipe_y[4]] <= 1'b1;
+
+            if (advance) begin
+                next_full   <= 1'b0;
+                first       <= next_first;
+                bank        <= next_bank;
+                element_seq <= next_seq[8:3];
+            end
+
+            if (dispatch_take) begin
+                next_full        <= 1'b1;
+                next_use         <= dispatch_use;
+                next_first       <= dispatch_first;
+                next_bank        <= dispatch_bank;
+                next_seq         <= dispatch_seq;
+                next_reference_x <= dispatch_reference_x;
+                next_reference_y <= dispatch_reference_y;
+                ref_pending      <= dispatch_use ? 2'b11 : 2'b00;
+                ref_received     <= dispatch_use ? 2'b00 : 2'b11;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (ref_pipe[4] && !ref_pipe_y[4])
+            next_word_x <= port_data[63:0];
+        if (ref_pipe[4] && ref_pipe_y[4])
+            next_word_y <= port_data[63:0];
+        if (advance) begin
+            ref_word_x <= next_word_x;
+            ref_word_y <= next_word_y;
+        end
+    end
+
+    // Completions arrive from each engine in order, with the last write of
+    // a sample or with the marker of a skipped one
+    reg  [2:0] done_x;
+    reg  [2:0] done_y;
+    wire       both_done = (done_x != 3'd0 || engine_done[0]) &&
+                           (done_y != 3'd0 || engine_done[1]);
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            done_x <= 3'd0;
+            done_y <= 3'd0;
+            done   <= 1'b0;
+        end else begin
+            done_x <= done_x + {2'd0, engine_done[0]} - {2'd0, both_done};
+            done_y <= done_y + {2'd0, engine_done[1]} - {2'd0, both_done};
+            done   <= both_done;
+        end
+    end
+
+    // Work still owed to each bank
+    assign bank_busy[0] = (next_full && next_use && !next_bank) ||
+                          bank_pending[0] || bank_pending[2];
+    assign bank_busy[1] = (next_full && next_use && next_bank) ||
+                          bank_pending[1] || bank_pending[3];
+
+    // ------------------------------------------------------------------------
+    // Dump read port
+    // ------------------------------------------------------------------------
+
+    reg  [DUMP_LATENCY-1:0] dump_valid;
+    reg         dump_polarization_1;
+    reg         dump_polarization_2;
+    reg         dump_bank_1;
+    reg         dump_bank_2;
+    reg  [8:0]  dump_address_1;
+    reg         dump_polarization_3;
+    reg         dump_bank_3;
+
+    wire [255:0] bank_q;
+    wire         unused_tags = &{1'b0, port_data[215:208], port_data[143:136], port_data[71:64]};
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            dump_valid <= {DUMP_LATENCY{1'b0}};
+        end else begin
+            dump_valid <= {dump_valid[DUMP_LATENCY-2:0], cor_dump_read};
+        end
+    end
+
+    always @*
+        cor_dump_valid = dump_valid[DUMP_LATENCY-1];
+
+    always @(posedge clk) begin
+        dump_polarization_1 <= cor_dump_polarization;
+        dump_bank_1         <= cor_dump_bank;
+        dump_address_1      <= cor_dump_address;
+        dump_polarization_2 <= dump_polarization_1;
+        dump_bank_2         <= dump_bank_1;
+        dump_polarization_3 <= dump_polarization_2;
+        dump_bank_3         <= dump_bank_2;
+        cor_dump_data       <= bank_q[64*{dump_polarization_3, dump_bank_3} +: 64];
+    end
+
+    // ------------------------------------------------------------------------
+    // Polarization engines: X reads element A, Y reads element B
+    // ------------------------------------------------------------------------
+
+    genvar pol;
+    generate
+        for (pol = 0; pol < 2; pol = pol + 1) begin : engine
+            localparam integer LINK = pol + 1;
+
+            wire [63:0] reference = (pol == 0) ? ref_word_x : ref_word_y;
+
+            // Element word prefetch, four words deep
+            reg         run;
+            reg  [6:0]  fetch_word;
+            reg  [2:0]  in_flight;
+            reg  [2:0]  buffered;
+            reg  [4:0]  fetch_pipe;
+            reg  [63:0] buffer [0:3];
+            reg  [1:0]  write_pointer;
+            reg  [1:0]  read_pointer;
+            reg  [6:0]  port_k;
+            reg  [1:0]  channel;
+
+            wire        fetch    = run && fetch_word <= PORTS && in_flight + buffered < 3'd4;
+            wire        on_power = port_k == PORTS;
+            wire        issue    = run && (on_power || buffered != 3'd0);
+            wire        pop      = issue && !on_power && channel == 2'd3;
+            wire        arrive   = fetch_pipe[4];
+
+            wire [63:0] element_word = buffer[read_pointer];
+            wire [15:0] operand_x = on_power ? reference[16*channel +: 16]
+                                             : element_word[16*channel +: 16];
+            wire [15:0] operand_r = reference[16*channel +: 16];
+
+            assign port_read[LINK]        = fetch;
+            assign port_seq[3*LINK +: 3]  = element_seq[3*pol +: 3];
+            assign port_word[7*LINK +: 7] = fetch_word;
+
+            always @(posedge clk or posedge rst) begin
+                if (rst) begin
+                    run           <= 1'b0;
+                    fetch_word    <= 7'd1;
+                    in_flight     <= 3'd0;
+                    buffered      <= 3'd0;
+                    fetch_pipe    <= 5'd0;
+                    write_pointer <= 2'd0;
+                    read_pointer  <= 2'd0;
+                    port_k        <= 7'd0;
+                    channel       <= 2'd0;
+                end else begin
+                    fetch_pipe <= {fetch_pipe[3:0], fetch && port_grant[LINK]};
+                    in_flight  <= in_flight + {2'd0, fetch && port_grant[LINK]}
+                                            - {2'd0, arrive};
+                    buffered   <= buffered + {2'd0, arrive} - {2'd0, pop};
+
+                    if (fetch && port_grant[LINK])
+                        fetch_word <= fetch_word + 7'd1;
+                    if (arrive)
+                        write_pointer <= write_pointer + 2'd1;
+                    if (pop)
+                        read_pointer <= read_pointer + 2'd1;
+
+                    if (start_run) begin
+                        run        <= 1'b1;
+                        fetch_word <= 7'd1;
+                        port_k     <= 7'd0;
+                        channel    <= 2'd0;
+                    end else if (issue) begin
+                        channel <= channel + 2'd1;
+                        if (channel == 2'd3) begin
+                            port_k <= port_k + 7'd1;
+                            if (on_power)
+                                run <= 1'b0;
+                        end
+                    end
+                end
+            end
+
+            always @(posedge clk)
+                if (arrive)
+                    buffer[write_pointer] <= port_data[72*LINK +: 64];
+
+            // ----------------------------------------------------------------
+            // Multiply-accumulate pipeline
+            //   stage 0  operands          stage 4  real and imaginary part,
+            //   stage 1  pre-adds                   bank data registered
+            //   stage 2  multiplier inputs stage 5  sum
+            //   stage 3  three products,   stage 6  sum written
+            //            bank read
+            // ----------------------------------------------------------------
+
+            reg  [PIPELINE_DEPTH-1:0]   valid;
+            reg  [PIPELINE_DEPTH-1:0]   ends;
+            reg  [9*PIPELINE_DEPTH-1:0] address;
+            reg  [PIPELINE_DEPTH-1:0]   in_bank;
+            reg  [PIPELINE_DEPTH-2:0]   is_first;
+
+            reg  [15:0]        x0;
+            reg  [15:0]        r0;
+            reg  signed [7:0]  ra1;
+            reg  signed [7:0]  xa1;
+            reg  signed [7:0]  xb1;
+            reg  signed [8:0]  sum_x1;
+            reg  signed [9:0]  neg_sum_r1;
+            reg  signed [8:0]  diff_r1;
+            reg  signed [7:0]  ra2;
+            reg  signed [7:0]  xa2;
+            reg  signed [7:0]  xb2;
+            reg  signed [8:0]  sum_x2;
+            reg  signed [9:0]  neg_sum_r2;
+            reg  signed [8:0]  diff_r2;
+            reg  signed [16:0] k1_3;
+            reg  signed [17:0] k2_3;
+            reg  signed [16:0] k3_3;
+            reg  signed [18:0] real4;
+            reg  signed [18:0] imag4;
+            reg  signed [18:0] real5;
+            reg  signed [18:0] imag5;
+            reg  [63:0]        sum6;
+
+            wire [63:0]        stored5 = in_bank[5] ? bank_q[64*(2*pol+1) +: 64]
+                                                    : bank_q[64*(2*pol) +: 64];
+
+            always @(posedge clk or posedge rst) begin
+                if (rst) begin
+                    valid    <= {PIPELINE_DEPTH{1'b0}};
+                    ends     <= {PIPELINE_DEPTH{1'b0}};
+                    address  <= {9*PIPELINE_DEPTH{1'b0}};
+                    in_bank  <= {PIPELINE_DEPTH{1'b0}};
+                    is_first <= {(PIPELINE_DEPTH-1){1'b0}};
+                end else begin
+                    valid    <= {valid[PIPELINE_DEPTH-2:0], issue};
+                    ends     <= {ends[PIPELINE_DEPTH-2:0],
+                                 skip_run || (issue && on_power && channel == 2'd3)};
+                    address  <= {address[9*PIPELINE_DEPTH-10:0], channel, port_k};
+                    in_bank  <= {in_bank[PIPELINE_DEPTH-2:0], bank};
+                    is_first <= {is_first[PIPELINE_DEPTH-3:0], first};
+                end
+            end
+
+            // x conj(r) = (xa + j xb)(ra - j rb) with three products:
+            //   k1 = ra (xa + xb), k2 = xa (-rb - ra), k3 = xb (ra - rb)
+            //   real = k1 - k3, imaginary = k1 + k2
+            // -rb - ra reaches +256 for -128 operands, so it is 10 bits wide.
+            always @(posedge clk) begin
+                x0 <= operand_x;
+                r0 <= operand_r;
+
+                ra1        <= r0[15:8];
+                xa1        <= x0[15:8];
+                xb1        <= x0[7:0];
+                sum_x1     <= {x0[15], x0[15:8]} + {x0[7], x0[7:0]};
+                neg_sum_r1 <= -({{2{r0[15]}}, r0[15:8]} + {{2{r0[7]}}, r0[7:0]});
+                diff_r1    <= {r0[15], r0[15:8]} - {r0[7], r0[7:0]};
+
+                // The multipliers sit in fixed rows away from the rest of the
+                // engine, so their operands get a register of their own that
+                // can be placed beside them.
+                ra2        <= ra1;
+                xa2        <= xa1;
+                xb2        <= xb1;
+                sum_x2     <= sum_x1;
+                neg_sum_r2 <= neg_sum_r1;
+                diff_r2    <= diff_r1;
+
+                k1_3 <= ra2 * sum_x2;
+                k2_3 <= xa2 * neg_sum_r2;
+                k3_3 <= xb2 * diff_r2;
+
+                real4 <= {{2{k1_3[16]}}, k1_3} - {{2{k3_3[16]}}, k3_3};
+                imag4 <= {{2{k1_3[16]}}, k1_3} + {k2_3[17], k2_3};
+
+                real5 <= real4;
+                imag5 <= imag4;
+
+                sum6[63:32] <= (is_first[5] ? 32'd0 : stored5[63:32]) +
+                               {{13{real5[18]}}, real5};
+                sum6[31:0]  <= (is_first[5] ? 32'd0 : stored5[31:0]) +
+                               {{13{imag5[18]}}, imag5};
+            end
+
+            // Accumulator banks, 512 x 64 each. The read-modify-write revisits
+            // an address only once per time sample, far beyond the pipeline,
+            // and the dump reads the other bank, so read-during-write
+            // collisions never matter (asserted in the unit testbench). The
+            // read data is registered once more in the fabric because the
+            // block RAM output is slow without its own output register.
+            genvar b;
+            for (b = 0; b < 2; b = b + 1) begin : bank_memory
+                (* no_rw_check *)
+                reg  [63:0] sums [0:511];
+                reg  [63:0] q;
+                reg  [63:0] q_fabric;
+
+                wire        rmw_read = valid[3] && in_bank[3] == b;
+                wire [8:0]  read_address = rmw_read ? address[35:27] : dump_address_1;
+                wire        write = valid[6] && in_bank[6] == b;
+
+                always @(posedge clk) begin
+                    if (write)
+                        sums[address[62:54]] <= sum6;
+                    q <= sums[read_address];
+                end
+
+                always @(posedge clk)
+                    q_fabric <= q;
+
+                assign bank_q[64*(2*pol+b) +: 64] = q_fabric;
+            end
+
+            assign running[pol]     = run;
+            assign engine_done[pol] = ends[PIPELINE_DEPTH-1];
+            assign bank_pending[2*pol]   = (run && !bank) || |(valid & ~in_bank);
+            assign bank_pending[2*pol+1] = (run && bank)  || |(valid & in_bank);
+        end
+    endgenerate
+
+endmodule
+
+`default_nettype wire

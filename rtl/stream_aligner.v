@@ -1,0 +1,829 @@
+// ============================================================================
+// stream_aligner.v  Link FIFO read ports, record release, alignment rules
+// ============================================================================
+`default_nettype none
+
+module stream_aligner #(
+    parameter BEAMS = 72
+) (
+    input  wire         clk,
+    input  wire         rst,
+
+    output wire         beam_fifo_read,
+    output wire [8:0]   beam_fifo_offset,
+    input  wire [71:0]  beam_fifo_data,
+    output wire         beam_fifo_release,
+    input  wire [9:0]   beam_fifo_level,
+
+    output wire         elem_a_fifo_read,
+    output wire [8:0]   elem_a_fifo_offset,
+    input  wire [71:0]  elem_a_fifo_data,
+    output wire         elem_a_fifo_release,
+    input  wire [9:0]   elem_a_fifo_level,
+
+    output wire         elem_b_fifo_read,
+    output wire [8:0]   elem_b_fifo_offset,
+    input  wire [71:0]  elem_b_fifo_data,
+    output wire         elem_b_fifo_release,
+    input  wire [9:0]   elem_b_fifo_level,
+
+    // reads for the broadcaster (beam link only) and the correlator
+    input  wire         bc_read,
+    input  wire [2:0]   bc_seq,
+    input  wire [6:0]   bc_word,
+    output wire         beam_quiet,
+    input  wire [2:0]   cor_read,
+    input  wire [8:0]   cor_seq,
+    input  wire [20:0]  cor_word,
+    output wire [2:0]   cor_grant,
+    output wire [215:0] port_data,
+
+    // consumers finished the oldest dispatched sample
+    input  wire         bc_done,
+    input  wire         cor_done,
+
+    // releases and charges towards integration control
+    output reg          event_valid,
+    input  wire         event_ready,
+    output reg          event_release,
+    output reg  [31:0]  event_sample,
+    output reg  [8:0]   event_seq,
+    output reg  [6:0]   event_flags,
+    output reg          event_second,
+    output reg  [31:0]  event_second_sample,
+
+    output reg  [2:0]   drop_crc,
+    output reg  [2:0]   drop_other,
+    output reg  [2:0]   overflow_seen
+);
+
+    localparam [9:0] BEAM_SIZE    = BEAMS + 2;
+    localparam [9:0] ELEMENT_SIZE = 10'd96;
+
+    // Cycles after a release or a flush before the level is believed again.
+    // It covers the two output stages, the level register of the link FIFO,
+    // the registered compares here and up to four further cycles of delay.
+    localparam [2:0] GUARD = 3'd7;
+
+    localparam [1:0] PEEK_IDLE   = 2'd0;
+    localparam [1:0] PEEK_HEADER = 2'd1;
+    localparam [1:0] PEEK_STATUS = 2'd2;
+    localparam [1:0] PEEK_WAIT   = 2'd3;
+
+    // Words held by a number of whole records, as a table of constants
+    function [12:0] record_words;
+        input [3:0] count;
+        input [9:0] size;
+        begin
+            case (count)
+                4'd0:    record_words = 13'd0;
+                4'd1:    record_words = {3'd0, size};
+                4'd2:    record_words = {2'd0, size, 1'b0};
+                4'd3:    record_words = {2'd0, size, 1'b0} + {3'd0, size};
+                4'd4:    record_words = {1'd0, size, 2'b0};
+                4'd5:    record_words = {1'd0, size, 2'b0} + {3'd0, size};
+                4'd6:    record_words = {1'd0, size, 2'b0} + {2'd0, size, 1'b0};
+                4'd7:    record_words = {1'd0, size, 2'b0} + {2'd0, size, 1'b0} + {3'd0, size};
+                4'd8:    record_words = {size, 3'b0};
+                default: record_words = {size, 3'b0} + {3'd0, size};
+            endcase
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Sample completion
+    // ------------------------------------------------------------------------
+
+    reg  [2:0] bc_finished;
+    reg  [2:0] cor_finished;
+    reg        sample_done;
+    wire       both_finished = (bc_finished != 3'd0 || bc_done) &&
+                               (cor_finished != 3'd0 || cor_done);
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            bc_finished  <= 3'd0;
+            cor_finished <= 3'd0;
+            sample_done  <= 1'b0;
+        end else begin
+            bc_finished  <= bc_finished  + {2'd0, bc_done}  - {2'd0, both_finished};
+            cor_finished <= cor_finished + {2'd0, cor_done} - {2'd0, both_finished};
+            sample_done  <= both_finished;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Engine strobes and per-link state
+    // ------------------------------------------------------------------------
+
+    reg  [2:0]   consume;
+    reg          consume_sample;
+    reg  [2:0]   expect_increment;
+    reg  [2:0]   expect_load;
+    reg  [2:0]   expect_load_next;
+    reg  [2:0]   want_next;
+    reg  [2:0]   flush_clear;
+
+    wire [2:0]   cur_valid;
+    wire [2:0]   nxt_valid;
+    wire [2:0]   expect_valid;
+    wire [2:0]   flush_pending;
+    wire [95:0]  cur_sample;
+    wire [95:0]  nxt_sample;
+    wire [95:0]  expected;
+    wire [23:0]  cur_status;
+    wire [23:0]  nxt_status;
+    wire [2:0]   cur_tag_ok;
+    wire [2:0]   nxt_tag_ok;
+    wire [8:0]   look_seq_all;
+    wire [5:0]   flush_lost;
+    wire [2:0]   link_changed;
+
+    wire [215:0] fifo_data_all  = {elem_b_fifo_data, elem_a_fifo_data, beam_fifo_data};
+    wire [29:0]  fifo_level_all = {elem_b_fifo_level, elem_a_fifo_level, beam_fifo_level};
+    wire [2:0]   fifo_read_all;
+    wire [26:0]  fifo_offset_all;
+    wire [2:0]   fifo_release_all;
+
+    assign beam_fifo_read      = fifo_read_all[0];
+    assign elem_a_fifo_read    = fifo_read_all[1];
+    assign elem_b_fifo_read    = fifo_read_all[2];
+    assign beam_fifo_offset    = fifo_offset_all[8:0];
+    assign elem_a_fifo_offset  = fifo_offset_all[17:9];
+    assign elem_b_fifo_offset  = fifo_offset_all[26:18];
+    assign beam_fifo_release   = fifo_release_all[0];
+    assign elem_a_fifo_release = fifo_release_all[1];
+    assign elem_b_fifo_release = fifo_release_all[2];
+
+    genvar link;
+    generate
+        for (link = 0; link < 3; link = link + 1) begin : port
+            localparam [9:0] SIZE = (link == 0) ? BEAM_SIZE : ELEMENT_SIZE;
+
+            wire [9:0] level = fifo_level_all[10*link +: 10];
+
+            // Record bookkeeping
+            //   head_seq  oldest record still in the FIFO
+            //   look_seq  oldest record the rules have not decided on yet
+            //   kind      per record between them, 1 when part of a sample
+            reg  [2:0]  head_seq;
+            reg  [2:0]  look_seq;
+            reg  [7:0]  kind;
+            reg  [2:0]  samples_held;
+            reg  [2:0]  done_count;
+            reg  [2:0]  ghost_count;
+            reg  [2:0]  guard;
+            reg         quiet;
+
+            wire [2:0]  held = look_seq - head_seq;
+
+            // Peeks at header and status
+            reg  [1:0]  peek_state;
+            reg         peek_next;
+            reg  [4:0]  peek_pipe;
+            reg  [4:0]  peek_pipe_status;
+            reg  [31:0] peek_sample;
+            reg         peek_header_ok;
+
+            reg         cur_v;
+            reg  [31:0] cur_s;
+            reg  [7:0]  cur_st;
+            reg         cur_ok;
+            reg         nxt_v;
+            reg  [31:0] nxt_s;
+            reg  [7:0]  nxt_st;
+            reg         nxt_ok;
+            reg  [31:0] expect_number;
+            reg         expect_known;
+            reg         flush_p;
+            reg  [1:0]  flush_n;
+
+            reg  [71:0] data_r;
+            reg         read_r;
+            reg  [8:0]  offset_r;
+            reg         release_r;
+
+            // Presence of records, from the level. The word counts and the
+            // compares are registered. A release or a flush sets the guard,
+            // and a consume holds off peeks for two cycles, so a stale
+            // compare is never used.
+            wire [3:0]  needed = {1'b0, held} + {3'd0, cur_v} + {3'd0, nxt_v} +
+                                 {3'd0, peek_state != PEEK_IDLE};
+            reg  [12:0] needed_words;
+            reg  [12:0] cur_words;
+            reg  [12:0] nxt_words;
+            reg         cur_present;
+            reg         nxt_present;
+            reg         flush_seen;
+            reg         release_ready;
+            reg  [1:0]  consumed;
+
+            // A level below the records already counted means the link FIFO
+            // was emptied by a reset of its write side.
+            wire        flush_now = flush_seen && guard == 3'd0;
+
+            wire        head_is_sample = kind[head_seq];
+
+            always @(posedge clk or posedge rst) begin
+                if (rst) begin
+                    needed_words  <= 13'd0;
+                    cur_words     <= record_words(4'd1, SIZE);
+                    nxt_words     <= record_words(4'd2, SIZE);
+                    cur_present   <= 1'b0;
+                    nxt_present   <= 1'b0;
+                    flush_seen    <= 1'b0;
+                    release_ready <= 1'b0;
+                    consumed      <= 2'd0;
+                end else begin
+                    needed_words  <= record_words(needed, SIZE);
+                    cur_words     <= record_words({1'b0, held} + 4'd1, SIZE);
+                    nxt_words     <= record_words({1'b0, held} + 4'd2, SIZE);
+                    cur_present   <= {3'd0, level} >= cur_words;
+                    nxt_present   <= {3'd0, level} >= nxt_words;
+                    flush_seen    <= {3'd0, level} < needed_words;
+                    release_ready <= held != 3'd0 && level >= SIZE &&
+                                     (!head_is_sample || done_count != 3'd0);
+                    consumed      <= {consumed[0], consume[link]};
+                end
+            end
+
+            wire        peek_allowed = guard == 3'd0 && consumed == 2'd0;
+            wire        release_due  = release_ready && guard == 3'd0 && !flush_now;
+
+            // Port arbitration: broadcaster, release, correlator, peeks
+            wire        bc_request   = (link == 0) && bc_read;
+            wire        cor_request  = cor_read[link];
+            wire        peek_request = peek_state == PEEK_HEADER ||
+                                       peek_state == PEEK_STATUS;
+            wire        do_release   = release_due && !bc_request;
+            wire        grant_cor    = cor_request && quiet && !bc_request && !do_release;
+            wire        grant_peek   = peek_request && quiet && !bc_request &&
+                                       !do_release && !cor_request;
+            wire        read_now     = bc_request || grant_cor || grant_peek;
+
+            wire [2:0]  read_seq  = bc_request  ? bc_seq :
+                                    cor_request ? cor_seq[3*link +: 3] :
+                                                  look_seq + {2'd0, peek_next};
+            wire [6:0]  read_word = bc_request  ? bc_word :
+                                    cor_request ? cor_word[7*link +: 7] :
+                                    (peek_state == PEEK_STATUS) ? SIZE[6:0] - 7'd1 :
+                                                                  7'd0;
+
+            // Link FIFO port registers. A granted read is registered first and
+            // its offset formed in the next cycle. No read is granted in the
+            // cycle of a release, so the head does not move in between. The
+            // release is delayed by the same stage, which keeps reads and
+            // releases in order at the link FIFO.
+            reg         request_read;
+            reg         request_peek;
+            reg  [2:0]  request_seq;
+            reg  [6:0]  request_word;
+            reg         request_release;
+
+            wire [2:0]  read_position  = request_seq - head_seq;
+            wire [12:0] position_words = record_words({1'b0, read_position}, SIZE);
+            wire [8:0]  read_offset    = position_words[8:0] + {2'd0, request_word};
+            wire        unused_position = &{1'b0, position_words[12:9]};
+
+            // Consumers still finishing a sample whose records a flush removed
+            // are granted as usual, but the link FIFO is not read for them.
+            wire        read_in_window = request_peek || read_position < held;
+
+            always @(posedge clk or posedge rst) begin
+                if (rst) begin
+                    request_read    <= 1'b0;
+                    request_peek    <= 1'b0;
+                    request_seq     <= 3'd0;
+                    request_word    <= 7'd0;
+                    request_release <= 1'b0;
+                    read_r          <= 1'b0;
+                    offset_r        <= 9'd0;
+                    release_r       <= 1'b0;
+                end else begin
+                    request_read    <= read_now;
+                    request_peek    <= grant_peek;
+                    request_seq     <= read_seq;
+                    request_word    <= read_word;
+                    request_release <= do_release;
+                    read_r          <= request_read && read_in_window;
+                    offset_r        <= read_offset;
+                    release_r       <= request_release;
+                end
+            end
+
+            always @(posedge clk)
+                data_r <= fifo_data_all[72*link +: 72];
+
+            // Release and flush bookkeeping. lost_now counts the samples whose
+            // records a flush in this cycle removes before they were read.
+            wire [2:0] lost_now = samples_held - done_count
+                                + {2'd0, consume[link] && consume_sample}
+                                - {2'd0, sample_done && ghost_count == 3'd0};
+
+            always @(posedge clk or posedge rst) begin
+                if (rst) begin
+                    head_seq     <= 3'd0;
+                    look_seq     <= 3'd0;
+                    kind         <= 8'd0;
+                    samples_held <= 3'd0;
+                    done_count   <= 3'd0;
+                    ghost_count  <= 3'd0;
+                    guard        <= 3'd0;
+                    quiet        <= 1'b1;
+                    flush_p      <= 1'b0;
+                    flush_n      <= 2'd0;
+                end else begin
+                    quiet <= !do_release;
+
+                    if (guard != 3'd0)
+                        guard <= guard - 3'd1;
+
+                    if (flush_clear[link])
+                        flush_p <= 1'b0;
+
+                    if (flush_now) begin
+                        // Records of samples still being read are gone. The
+                        // consumers finish them on stale data, so their
+                        // completions are absorbed as ghosts and the samples
+                        // are charged.
+                        head_seq     <= look_seq + {2'd0, consume[link]};
+                        samples_held <= 3'd0;
+                        done_count   <= 3'd0;
+                        ghost_count  <= ghost_count + lost_now - {2'd0, sample_done && ghost_count != 3'd0};
+                        guard        <= GUARD;
+                        flush_p      <= 1'b1;
+                        flush_n      <= (lost_now > 3'd1) ? 2'd2 : lost_now[1:0];
+                    end else begin
+                        if (do_release) begin
+                            head_seq <= head_seq + 3'd1;
+                            guard    <= GUARD;
+                        end
+
+                        if (sample_done && ghost_count != 3'd0)
+                            ghost_count <= ghost_count - 3'd1;
+
+                        done_count <= done_count
+                                    + {2'd0, sample_done && ghost_count == 3'd0}
+                                    - {2'd0, do_release && head_is_sample};
+
+                        samples_held <= samples_held
+                                      + {2'd0, consume[link] && consume_sample}
+                                      - {2'd0, do_release && head_is_sample};
+                    end
+
+                    if (consume[link]) begin
+                        look_seq       <= look_seq + 3'd1;
+                        kind[look_seq] <= consume_sample;
+                    end
+                end
+            end
+
+            // Header and status peeks
+            always @(posedge clk or posedge rst) begin
+                if (rst) begin
+                    peek_state       <= PEEK_IDLE;
+                    peek_next        <= 1'b0;
+                    peek_pipe        <= 5'd0;
+                    peek_pipe_status <= 5'd0;
+                    peek_sample      <= 32'd0;
+                    peek_header_ok   <= 1'b0;
+                    cur_v            <= 1'b0;
+                    cur_s            <= 32'd0;
+                    cur_st           <= 8'd0;
+                    cur_ok           <= 1'b0;
+                    nxt_v            <= 1'b0;
+                    nxt_s            <= 32'd0;
+                    nxt_st           <= 8'd0;
+                    nxt_ok           <= 1'b0;
+                end else if (flush_now) begin
+                    peek_state <= PEEK_IDLE;
+                    peek_pipe  <= 5'd0;
+                    cur_v      <= 1'b0;
+                    nxt_v      <= 1'b0;
+                end else begin
+                    peek_pipe        <= {peek_pipe[3:0], grant_peek};
+                    peek_pipe_status <= {peek_pipe_status[3:0], peek_state == PEEK_STATUS};
+
+                    case (peek_state)
+                        PEEK_IDLE:
+                            if (!cur_v && cur_present && peek_allowed) begin
+                                peek_next  <= 1'b0;
+                                peek_state <= PEEK_HEADER;
+                            end else if (cur_v && !nxt_v && want_next[link] && nxt_present &&
+                                         peek_allowed) begin
+                                peek_next  <= 1'b1;
+                                peek_state <= PEEK_HEADER;
+                            end
+                        PEEK_HEADER:
+                            if (grant_peek)
+                                peek_state <= PEEK_STATUS;
+                        PEEK_STATUS:
+                            if (grant_peek)
+                                peek_state <= PEEK_WAIT;
+                        default: ;
+                    endcase
+
+                    if (peek_pipe[4] && !peek_pipe_status[4]) begin
+                        peek_sample    <= data_r[31:0];
+                        peek_header_ok <= data_r[71:70] == 2'b01;
+                    end
+
+                    // Consuming the oldest record moves the next one up
+                    if (consume[link]) begin
+                        cur_v  <= nxt_v;
+                        cur_s  <= nxt_s;
+                        cur_st <= nxt_st;
+                        cur_ok <= nxt_ok;
+                        nxt_v  <= 1'b0;
+                        if (peek_state != PEEK_IDLE)
+                            peek_next <= 1'b0;
+                    end
+
+                    if (peek_pipe[4] && peek_pipe_status[4]) begin
+                        peek_state <= PEEK_IDLE;
+                        if (peek_next && !consume[link]) begin
+                            nxt_v  <= 1'b1;
+                            nxt_s  <= peek_sample;
+                            nxt_st <= data_r[7:0];
+                            nxt_ok <= peek_header_ok && data_r[71:70] == 2'b10;
+                        end else begin
+                            cur_v  <= 1'b1;
+                            cur_s  <= peek_sample;
+                            cur_st <= data_r[7:0];
+                            cur_ok <= peek_header_ok && data_r[71:70] == 2'b10;
+                        end
+                    end
+                end
+            end
+
+            // Expected sample number
+            always @(posedge clk or posedge rst) begin
+                if (rst) begin
+                    expect_number <= 32'd0;
+                    expect_known  <= 1'b0;
+                end else if (expect_load[link]) begin
+                    expect_number <= cur_s;
+                    expect_known  <= 1'b1;
+                end else if (expect_load_next[link]) begin
+                    expect_number <= cur_s + 32'd1;
+                end else if (expect_increment[link]) begin
+                    expect_number <= expect_number + 32'd1;
+                end
+            end
+
+            assign fifo_read_all[link]          = read_r;
+            assign fifo_offset_all[9*link +: 9] = offset_r;
+            assign fifo_release_all[link]       = release_r;
+            if (link == 0) begin : beam_port
+                assign beam_quiet = quiet;
+            end
+            assign cor_grant[link]              = grant_cor;
+            assign port_data[72*link +: 72]     = data_r;
+
+            assign cur_valid[link]            = cur_v;
+            assign nxt_valid[link]            = nxt_v;
+            assign cur_sample[32*link +: 32]  = cur_s;
+            assign nxt_sample[32*link +: 32]  = nxt_s;
+            assign cur_status[8*link +: 8]    = cur_st;
+            assign nxt_status[8*link +: 8]    = nxt_st;
+            assign cur_tag_ok[link]           = cur_ok;
+            assign nxt_tag_ok[link]           = nxt_ok;
+            assign expected[32*link +: 32]    = expect_number;
+            assign expect_valid[link]         = expect_known;
+            assign flush_pending[link]        = flush_p;
+            assign flush_lost[2*link +: 2]    = flush_n;
+            assign look_seq_all[3*link +: 3]  = look_seq;
+            assign link_changed[link]         = flush_now || (peek_pipe[4] && peek_pipe_status[4]);
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Record classification
+    // ------------------------------------------------------------------------
+
+    function status_good;
+        input [7:0] status;
+        input       tag_ok;
+        begin
+            status_good = tag_ok && status[3:0] == 4'hF && status[4] && status[5] &&
+                          !status[6] && !status[7];
+        end
+    endfunction
+
+    function [1:0] first_of;
+        input [2:0] bits;
+        begin
+            first_of = bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : 2'd0;
+        end
+    endfunction
+
+    wire [31:0] sample0 = cur_sample[31:0];
+    wire [31:0] sample1 = cur_sample[63:32];
+    wire [31:0] sample2 = cur_sample[95:64];
+
+    function ahead;
+        input [31:0] diff;
+        begin
+            ahead = diff != 32'd0 && !diff[31];
+        end
+    endfunction
+
+    function back;
+        input [31:0] diff;
+        begin
+            back = diff[31] && diff[30:0] != 31'd0;
+        end
+    endfunction
+
+    // The classification is registered in two stages to keep the 32-bit
+    // arithmetic out of the decision path: differences first, then the
+    // compares. After every change of the peeked records or the expected
+    // numbers the engine waits two cycles for it to catch up.
+    reg  [31:0] diff01;
+    reg  [31:0] diff02;
+    reg  [31:0] diff12;
+    reg  [95:0] step_diff;
+    reg  [2:0]  next_good;
+    reg  [2:0]  mismatch_raw;
+
+    reg  [2:0] bad;
+    reg  [2:0] bad_crc;
+    reg  [2:0] bad_lanes;
+    reg  [2:0] bad_over;
+    reg  [2:0] mismatch;
+    reg  [2:0] confirmed;
+    reg  [2:0] behind;
+    reg  [2:0] differs;
+    reg        all_equal;
+    reg  [1:0] settle;
+
+    integer i;
+    integer j;
+    always @(posedge clk) begin
+        // Sample numbers modulo 2^32: a is behind b when b - a lies in
+        // 1 .. 2^31-1
+        diff01 <= sample1 - sample0;
+        diff02 <= sample2 - sample0;
+        diff12 <= sample2 - sample1;
+        for (j = 0; j < 3; j = j + 1) begin
+            step_diff[32*j +: 32] <= nxt_sample[32*j +: 32] - cur_sample[32*j +: 32];
+            next_good[j]          <= status_good(nxt_status[8*j +: 8], nxt_tag_ok[j]);
+            mismatch_raw[j]       <= expect_valid[j] &&
+                                     cur_sample[32*j +: 32] != expected[32*j +: 32];
+        end
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            bad       <= 3'd0;
+            bad_crc   <= 3'd0;
+            bad_lanes <= 3'd0;
+            bad_over  <= 3'd0;
+            mismatch  <= 3'd0;
+            confirmed <= 3'd0;
+            behind    <= 3'd0;
+            differs   <= 3'd0;
+            all_equal <= 1'b0;
+        end else begin
+            for (i = 0; i < 3; i = i + 1) begin
+                bad[i]       <= !status_good(cur_status[8*i +: 8], cur_tag_ok[i]);
+                bad_crc[i]   <= cur_status[8*i +: 4] != 4'hF;
+                bad_lanes[i] <= !cur_status[8*i+4] || !cur_status[8*i+5] ||
+                                cur_status[8*i+7] || !cur_tag_ok[i];
+                bad_over[i]  <= cur_status[8*i+6];
+                mismatch[i]  <= mismatch_raw[i];
+                confirmed[i] <= next_good[i] && step_diff[32*i +: 32] == 32'd1;
+            end
+            all_equal <= diff01 == 32'd0 && diff02 == 32'd0;
+            behind    <= {back(diff02) | back(diff12),
+                          ahead(diff12) | back(diff01),
+                          ahead(diff01) | ahead(diff02)};
+            // Differences of exactly 2^31 leave no record behind; the first
+            // link that differs from another is then dropped to avoid a stall.
+            differs   <= {diff02 != 32'd0 || diff12 != 32'd0,
+                          diff01 != 32'd0 || diff12 != 32'd0,
+                          diff01 != 32'd0 || diff02 != 32'd0};
+        end
+    end
+
+    wire [1:0]  bad_link      = first_of(bad);
+    wire [1:0]  believe_link  = first_of(~expect_valid);
+    wire [1:0]  mismatch_link = first_of(mismatch);
+    wire [1:0]  behind_link   = first_of(behind != 3'd0 ? behind : differs);
+    wire [1:0]  flush_link    = first_of(flush_pending);
+
+    // ------------------------------------------------------------------------
+    // Rule engine: one rule step every four cycles
+    // ------------------------------------------------------------------------
+
+    localparam [3:0] ACT_NONE        = 4'd0;
+    localparam [3:0] ACT_FLUSH       = 4'd1;
+    localparam [3:0] ACT_DROP_BAD    = 4'd2;
+    localparam [3:0] ACT_BELIEVE     = 4'd3;
+    localparam [3:0] ACT_CONFIRM     = 4'd4;
+    localparam [3:0] ACT_UNCONFIRMED = 4'd5;
+    localparam [3:0] ACT_RELEASE     = 4'd6;
+    localparam [3:0] ACT_BEHIND      = 4'd7;
+
+    // The decision is registered and carried out in the following cycle
+    reg [3:0] decision;
+    reg [1:0] decision_link;
+    reg [2:0] decision_next;
+    reg [3:0] action;
+    reg [1:0] action_link;
+
+    always @* begin
+        decision      = ACT_NONE;
+        decision_link = 2'd0;
+        decision_next = 3'd0;
+
+        if (!event_valid && settle == 2'd0 && action == ACT_NONE) begin
+            if (flush_pending != 3'd0) begin
+                decision      = ACT_FLUSH;
+                decision_link = flush_link;
+            end else if (&cur_valid) begin
+                if (bad != 3'd0) begin
+                    decision      = ACT_DROP_BAD;
+                    decision_link = bad_link;
+                end else if (expect_valid != 3'b111) begin
+                    decision      = ACT_BELIEVE;
+                    decision_link = believe_link;
+                end else if (mismatch != 3'd0) begin
+                    decision_link = mismatch_link;
+                    if (nxt_valid[mismatch_link])
+                        decision = confirmed[mismatch_link] ? ACT_CONFIRM : ACT_UNCONFIRMED;
+                    else
+                        decision_next[mismatch_link] = 1'b1;
+                end else if (all_equal) begin
+                    decision = ACT_RELEASE;
+                end else begin
+                    decision      = ACT_BEHIND;
+                    decision_link = behind_link;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            action      <= ACT_NONE;
+            action_link <= 2'd0;
+            want_next   <= 3'd0;
+        end else begin
+            action      <= decision;
+            action_link <= decision_link;
+            want_next   <= decision_next;
+        end
+    end
+
+    // Per-link strobes, decoded from the decision and registered with it
+    reg [2:0] decision_onehot;
+    always @* begin
+        decision_onehot = 3'd0;
+        decision_onehot[decision_link] = 1'b1;
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            consume          <= 3'd0;
+            consume_sample   <= 1'b0;
+            expect_increment <= 3'd0;
+            expect_load      <= 3'd0;
+            expect_load_next <= 3'd0;
+            flush_clear      <= 3'd0;
+        end else begin
+            consume          <= 3'd0;
+            consume_sample   <= 1'b0;
+            expect_increment <= 3'd0;
+            expect_load      <= 3'd0;
+            expect_load_next <= 3'd0;
+            flush_clear      <= 3'd0;
+
+            case (decision)
+                ACT_FLUSH:
+                    flush_clear <= decision_onehot;
+                // The next expected number follows the dropped record's own
+                // header, whether the record was good or not
+                ACT_DROP_BAD, ACT_UNCONFIRMED, ACT_BEHIND: begin
+                    consume          <= decision_onehot;
+                    expect_load_next <= decision_onehot;
+                end
+                ACT_BELIEVE, ACT_CONFIRM:
+                    expect_load <= decision_onehot;
+                ACT_RELEASE: begin
+                    consume          <= 3'b111;
+                    consume_sample   <= 1'b1;
+                    expect_increment <= 3'b111;
+                end
+                default: ;
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Events and counters
+    // ------------------------------------------------------------------------
+
+    localparam [6:0] FLAG_CRC    = 7'b0000010;
+    localparam [6:0] FLAG_LANES  = 7'b0000100;
+    localparam [6:0] FLAG_OVER   = 7'b0010000;
+    localparam [6:0] FLAG_BEHIND = 7'b1000000;
+
+    reg  [31:0] last_release;
+    reg  [31:0] previous_release;
+    reg         release_seen;
+
+    wire [31:0] link_sample   = cur_sample[32*action_link +: 32];
+    wire [31:0] link_expected = expected[32*action_link +: 32];
+    wire [1:0]  lost          = flush_lost[2*action_link +: 2];
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            event_valid         <= 1'b0;
+            event_release       <= 1'b0;
+            event_sample        <= 32'd0;
+            event_seq           <= 9'd0;
+            event_flags         <= 7'd0;
+            event_second        <= 1'b0;
+            event_second_sample <= 32'd0;
+            drop_crc            <= 3'd0;
+            drop_other          <= 3'd0;
+            overflow_seen       <= 3'd0;
+            last_release        <= 32'd0;
+            previous_release    <= 32'd0;
+            release_seen        <= 1'b0;
+            settle              <= 2'd2;
+        end else begin
+            if (action != ACT_NONE || link_changed != 3'd0)
+                settle <= 2'd2;
+            else if (settle != 2'd0)
+                settle <= settle - 2'd1;
+            drop_crc      <= 3'd0;
+            drop_other    <= 3'd0;
+            overflow_seen <= 3'd0;
+
+            if (event_valid && event_ready)
+                event_valid <= 1'b0;
+
+            case (action)
+                ACT_FLUSH:
+                    if (lost != 2'd0 && release_seen) begin
+                        event_valid         <= 1'b1;
+                        event_release       <= 1'b0;
+                        event_sample        <= last_release;
+                        event_flags         <= FLAG_LANES;
+                        event_second        <= lost[1];
+                        event_second_sample <= previous_release;
+                    end
+
+                ACT_DROP_BAD: begin
+                    if (bad_crc[action_link])
+                        drop_crc[action_link] <= 1'b1;
+                    else
+                        drop_other[action_link] <= 1'b1;
+                    if (bad_over[action_link])
+                        overflow_seen[action_link] <= 1'b1;
+
+                    if (expect_valid[action_link] || bad_over[action_link]) begin
+                        event_valid         <= 1'b1;
+                        event_release       <= 1'b0;
+                        event_flags         <= (bad_crc[action_link]   ? FLAG_CRC   : 7'd0) |
+                                               (bad_lanes[action_link] ? FLAG_LANES : 7'd0) |
+                                               (bad_over[action_link]  ? FLAG_OVER  : 7'd0);
+                        event_sample        <= expect_valid[action_link] ? link_expected
+                                                                         : link_sample;
+                        event_second        <= expect_valid[action_link] &&
+                                               bad_over[action_link];
+                        event_second_sample <= link_sample;
+                    end
+                end
+
+                ACT_UNCONFIRMED, ACT_BEHIND: begin
+                    drop_other[action_link] <= 1'b1;
+                    event_valid   <= 1'b1;
+                    event_release <= 1'b0;
+                    event_sample  <= (action == ACT_BEHIND) ? link_sample : link_expected;
+                    event_flags   <= FLAG_BEHIND;
+                    event_second  <= 1'b0;
+                end
+
+                ACT_RELEASE: begin
+                    event_valid      <= 1'b1;
+                    event_release    <= 1'b1;
+                    event_sample     <= sample0;
+                    event_seq        <= look_seq_all;
+                    event_flags      <= 7'd0;
+                    event_second     <= 1'b0;
+                    last_release     <= sample0;
+                    previous_release <= last_release;
+                    release_seen     <= 1'b1;
+                end
+
+                default: ;
+            endcase
+        end
+    end
+
+endmodule
+
+`default_nettype wire

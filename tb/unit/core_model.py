@@ -1,0 +1,542 @@
+# ============================================================================
+# core_model.py  Reference model and scenarios for the core_datapath tests
+# ============================================================================
+"""Record-level reference of the stream aligner, integration control, vector
+broadcast and element-reference correlator, written from the specification,
+sections 5, 6.3, 7 and 8, independently of the RTL."""
+
+import random
+
+MASK = 0xFFFFFFFF
+PORTS = 94
+ELEMENT_SIZE = PORTS + 2
+CYCLES_PER_SAMPLE = 421.875
+GOOD = 0x3F
+
+FLAG_CRC = 0x02
+FLAG_LANES = 0x04
+FLAG_FEWER = 0x08
+FLAG_OVER = 0x10
+FLAG_RESET = 0x20
+FLAG_BEHIND = 0x40
+
+
+def signed8(value):
+    value &= 0xFF
+    return value - 256 if value & 0x80 else value
+
+
+def behind(a, b):
+    """a is behind b modulo 2^32"""
+    return 1 <= ((b - a) & MASK) <= 0x7FFFFFFF
+
+
+def good(status):
+    return (status & 0x0F) == 0x0F and status & 0x10 and status & 0x20 \
+        and not status & 0x40 and not status & 0x80
+
+
+# ----------------------------------------------------------------------------
+# Records and scenarios
+# ----------------------------------------------------------------------------
+
+class Record:
+    def __init__(self, link, sample, status, payload, cycle):
+        self.link = link
+        self.sample = sample & MASK
+        self.status = status
+        self.payload = payload      # N words, each a list of four 16-bit lanes
+        self.cycle = cycle
+
+    def words(self):
+        out = [(1 << 70) | self.sample]
+        for lanes in self.payload:
+            out.append(lanes[0] | lanes[1] << 16 | lanes[2] << 32 | lanes[3] << 48)
+        out.append((2 << 70) | self.status)
+        return out
+
+
+class Scenario:
+    """Records per link with delivery cycles, tb commands and reference markers."""
+
+    def __init__(self, name, beams=72, length=8, reference_x=0, reference_y=1,
+                 lag=130, seed=1, start_cycle=60):
+        self.name = name
+        self.beams = beams
+        self.length = length
+        self.reference_x = reference_x
+        self.reference_y = reference_y
+        self.lag = lag
+        self.start_cycle = start_cycle
+        self.rng = random.Random(seed)
+        self.records = [[], [], []]
+        self.commands = []
+        self.markers = []           # (cycle, kind, args) for the reference
+        self.holds = set()
+        self.end = 0
+        self.throughput = None      # least number of backlogged samples judged
+        self.flush_check = False
+        self.variants = ("default",)
+
+    def slot_cycle(self, slot):
+        return self.start_cycle + int(round(slot * CYCLES_PER_SAMPLE))
+
+    def payload(self, words, extreme=False):
+        if extreme:
+            return [[0x8080] * 4 for _ in range(words)]
+        return [[self.rng.randrange(65536) for _ in range(4)] for _ in range(words)]
+
+    def frame(self, slot, sample, edits=None, extreme=False, cycle=None):
+        """One time sample on all three links; edits map a link to a dict of
+        'sample', 'status', 'skip', 'delay'."""
+        edits = edits or {}
+        base = self.slot_cycle(slot) if cycle is None else cycle
+        for link in range(3):
+            edit = edits.get(link, {})
+            if edit.get("skip"):
+                continue
+            size = self.beams if link == 0 else PORTS
+            at = base + (self.lag if link == 0 else 0) + edit.get("delay", 0)
+            self.records[link].append(Record(
+                link, edit.get("sample", sample), edit.get("status", GOOD),
+                self.payload(size, extreme), at))
+
+    def command(self, cycle, name, a=0, b=0, c=0):
+        self.commands.append((cycle, name, a, b, c))
+
+    def marker(self, cycle, kind, *args):
+        self.markers.append((cycle, kind, args))
+
+    def write(self, directory):
+        for link, name in enumerate(("beam", "elem_a", "elem_b")):
+            with open("%s/%s.txt" % (directory, name), "w") as f:
+                for record in sorted(self.records[link], key=lambda r: r.cycle):
+                    words = record.words()
+                    f.write("%d %d %s\n" % (record.cycle, len(words),
+                                            " ".join("%018x" % w for w in words)))
+        with open(directory + "/commands.txt", "w") as f:
+            for number in sorted(self.holds):
+                f.write("0 hold %d 0 0\n" % number)
+            for cycle, name, a, b, c in sorted(self.commands):
+                f.write("%d %s %d %d %d\n" % (cycle, name, a, b, c))
+            f.write("%d end 0 0 0\n" % self.end)
+
+    def plusargs(self):
+        return ["+length=%d" % self.length, "+reference_x=%d" % self.reference_x,
+                "+reference_y=%d" % self.reference_y]
+
+
+# ----------------------------------------------------------------------------
+# Stream aligner, section 5
+# ----------------------------------------------------------------------------
+
+def align(queues):
+    """Apply the release and drop rules to three record queues.
+
+    Returns the events in order, ('charge', sample, flags, record) and
+    ('release', sample, step, records), and the drop counts per link."""
+    expected = [None, None, None]
+    stepped = False
+    events = []
+    drops = {"crc": [0, 0, 0], "other": [0, 0, 0], "overflow": [0, 0, 0]}
+    position = [0, 0, 0]
+
+    while all(position[i] < len(queues[i]) for i in range(3)):
+        cur = [queues[i][position[i]] for i in range(3)]
+
+        bad = [not good(r.status) for r in cur]
+        if any(bad):
+            i = bad.index(True)
+            r = cur[i]
+            crc = (r.status & 0x0F) != 0x0F
+            lanes = not r.status & 0x10 or not r.status & 0x20 or r.status & 0x80
+            over = bool(r.status & 0x40)
+            drops["crc" if crc else "other"][i] += 1
+            if over:
+                drops["overflow"][i] += 1
+            flags = (FLAG_CRC if crc else 0) | (FLAG_LANES if lanes else 0) | \
+                (FLAG_OVER if over else 0)
+            if expected[i] is not None:
+                events.append(("charge", expected[i], flags, r))
+            if over:
+                events.append(("charge", r.sample, flags, r))
+            # the next expected number follows the record's own header
+            if expected[i] is not None:
+                expected[i] = (r.sample + 1) & MASK
+            position[i] += 1
+            continue
+
+        if None in expected:
+            i = expected.index(None)
+            expected[i] = cur[i].sample
+            continue
+
+        mismatch = [cur[i].sample != expected[i] for i in range(3)]
+        if any(mismatch):
+            i = mismatch.index(True)
+            if position[i] + 1 >= len(queues[i]):
+                break
+            nxt = queues[i][position[i] + 1]
+            if good(nxt.status) and nxt.sample == (cur[i].sample + 1) & MASK:
+                expected[i] = cur[i].sample
+                stepped = True
+                continue
+            drops["other"][i] += 1
+            events.append(("charge", expected[i], FLAG_BEHIND, cur[i]))
+            expected[i] = (cur[i].sample + 1) & MASK
+            position[i] += 1
+            continue
+
+        if cur[0].sample == cur[1].sample == cur[2].sample:
+            events.append(("release", cur[0].sample, stepped, cur))
+            stepped = False
+            for i in range(3):
+                expected[i] = (expected[i] + 1) & MASK
+                position[i] += 1
+            continue
+
+        late = [any(behind(cur[i].sample, cur[j].sample) for j in range(3) if j != i)
+                for i in range(3)]
+        if not any(late):
+            late = [any(cur[i].sample != cur[j].sample for j in range(3) if j != i)
+                    for i in range(3)]
+        i = late.index(True)
+        drops["other"][i] += 1
+        events.append(("charge", cur[i].sample, FLAG_BEHIND, cur[i]))
+        expected[i] = (expected[i] + 1) & MASK
+        position[i] += 1
+
+    return events, drops
+
+
+# ----------------------------------------------------------------------------
+# Integration control, section 8
+# ----------------------------------------------------------------------------
+
+class Integration:
+    def __init__(self, number, first_sample, length, bank, tag, reference_x,
+                 reference_y, flags):
+        self.number = number
+        self.first_sample = first_sample
+        self.length = length
+        self.bank = bank
+        self.tag = tag
+        self.reference_x = reference_x
+        self.reference_y = reference_y
+        self.flags = flags
+        self.samples = []
+        self.status = None
+        self.cut_after = False
+
+
+class Control:
+    def __init__(self, scenario):
+        self.beams = scenario.beams
+        self.active = [scenario.length, scenario.reference_x, scenario.reference_y]
+        self.tag = 0
+        self.shadow = None
+        self.loop_enable = True
+        self.used = []              # (records, bank, first) per broadcast sample
+        self.closed = []
+        self.counts = {"good": 0, "bad": 0, "abandoned": 0}
+        self.reset()
+
+    def reset(self):
+        self.open = None
+        self.open_cycle = 0
+        self.previous = None
+        self.bank = 0
+        self.next_number = 0
+        self.reset_pending = True
+        self.next_flags = 0
+
+    def apply(self):
+        if self.shadow is not None:
+            self.active = list(self.shadow)
+            self.tag += 1
+            self.shadow = None
+
+    def start(self, first_sample, flags):
+        self.apply()
+        length = max(self.active[0], 1)
+        self.open = Integration(
+            self.next_number, first_sample, length, self.bank, self.tag,
+            min(self.active[1], self.beams - 1), min(self.active[2], self.beams - 1),
+            flags)
+        self.next_number += 1
+        self.next_flags = 0
+
+    def abandon(self):
+        if self.open is not None:
+            self.counts["abandoned"] += 1
+            self.open = None
+
+    def charge(self, sample, flags):
+        if self.open is None:
+            return
+        offset = (sample - self.open.first_sample) & MASK
+        if offset < self.open.length:
+            self.open.flags |= flags
+        elif offset < 2 * self.open.length:
+            self.next_flags |= flags
+
+    def release(self, sample, cycle, records):
+        current = self.open
+        previous, self.previous = self.previous, sample
+        if current is not None:
+            end = (current.first_sample + current.length) & MASK
+            span = max(0, current.length - current.length // 512 - 16)
+            lasted = cycle - self.open_cycle >= span * CYCLES_PER_SAMPLE
+        if current is not None and behind(sample, end) and \
+                (previous is None or behind(previous, sample)):
+            current.samples.append(records)
+            self.used.append((records, self.bank, False, current))
+        elif current is not None and ((sample - end) & MASK) < current.length and lasted:
+            flags = current.flags
+            if len(current.samples) != current.length:
+                flags |= FLAG_FEWER
+            current.status = (flags & 0x7E) | (1 if flags == 0 else 0)
+            self.counts["good" if flags == 0 else "bad"] += 1
+            self.closed.append(current)
+            self.bank ^= 1
+            carried = self.next_flags
+            self.start((current.first_sample + current.length) & MASK, carried)
+            self.open_cycle = cycle
+            self.open.samples.append(records)
+            self.used.append((records, self.bank, True, self.open))
+        else:
+            self.abandon()
+            if self.loop_enable:
+                flags = FLAG_RESET if self.reset_pending else 0
+                self.reset_pending = False
+                self.start(sample, flags)
+                self.open_cycle = cycle
+                self.open.samples.append(records)
+                self.used.append((records, self.bank, True, self.open))
+
+
+# ----------------------------------------------------------------------------
+# Expected outputs
+# ----------------------------------------------------------------------------
+
+def expected_vectors(control, beams):
+    vectors = []
+    for records, bank, first, _ in control.used:
+        beam = records[0]
+        for channel in range(4):
+            data = "".join("%04x" % beam.payload[b][channel] for b in range(beams))
+            vectors.append((channel, bank, int(first), data))
+    return vectors
+
+
+def correlation_words(integration):
+    """Sums in the testbench read order: polarization, channel, port 0..94."""
+    sums = [[[0, 0] for _ in range(95)] for _ in range(8)]
+    for records in integration.samples:
+        beam = records[0]
+        for polarization in range(2):
+            reference = integration.reference_x if polarization == 0 else integration.reference_y
+            element = records[1 + polarization]
+            for channel in range(4):
+                r = beam.payload[reference][channel]
+                ra, rb = signed8(r >> 8), signed8(r)
+                row = sums[polarization * 4 + channel]
+                for port in range(95):
+                    x = element.payload[port][channel] if port < PORTS else r
+                    xa, xb = signed8(x >> 8), signed8(x)
+                    row[port][0] += xa * ra + xb * rb
+                    row[port][1] += xb * ra - xa * rb
+    words = []
+    for row in sums:
+        for re, im in row:
+            words.append("%016x" % (((re & MASK) << 32) | (im & MASK)))
+    return words
+
+
+def run_reference(scenario, lost=()):
+    """Run aligner and control over the scenario, honouring reset and
+    abandon markers. lost holds (link, sample) records removed by a flush."""
+    control = Control(scenario)
+    drops_total = {"crc": [0, 0, 0], "other": [0, 0, 0], "overflow": [0, 0, 0]}
+    resets = sorted(c for c, kind, _ in scenario.markers if kind == "reset")
+    bounds = [-1] + resets + [1 << 62]
+    lost = set(lost)
+    for segment in range(len(bounds) - 1):
+        low, high = bounds[segment], bounds[segment + 1]
+        queues = [[r for r in sorted(scenario.records[link], key=lambda r: r.cycle)
+                   if low <= r.cycle < high and (link, r.sample) not in lost]
+                  for link in range(3)]
+        events, drops = align(queues)
+        for kind in drops_total:
+            for link in range(3):
+                drops_total[kind][link] += drops[kind][link]
+        if segment > 0:
+            control.reset()
+        markers = sorted((c, kind, args) for c, kind, args in scenario.markers
+                         if low <= c < high and kind != "reset")
+        for event in events:
+            if event[0] == "release":
+                release_cycle = max(r.cycle for r in event[3])
+                while markers and markers[0][0] <= release_cycle:
+                    _, kind, args = markers.pop(0)
+                    if kind == "commit":
+                        control.shadow = list(args)
+                    elif kind == "abandon":
+                        control.abandon()
+                    elif kind == "loop":
+                        control.loop_enable = bool(args[0])
+                        if not control.loop_enable:
+                            control.abandon()
+                control.release(event[1], release_cycle, event[3])
+            else:
+                control.charge(event[1], event[2])
+    return control, drops_total
+
+
+# ----------------------------------------------------------------------------
+# Scenarios
+# ----------------------------------------------------------------------------
+
+def nominal(name="nominal", beams=72):
+    s = Scenario(name, beams=beams, length=8, reference_x=3, reference_y=beams - 2,
+                 lag=130, seed=11)
+    for slot in range(58):
+        s.frame(slot, 1000 + slot, extreme=(slot == 13))
+    # new length and reference beams from the boundary at 1024 on
+    s.command(s.slot_cycle(21), "commit", 6, 10, 11)
+    s.marker(s.slot_cycle(21), "commit", 6, 10, 11)
+    s.holds.add(2)
+    s.end = s.slot_cycle(58) + 2500
+    return s
+
+
+def errors():
+    s = Scenario("errors", length=8, reference_x=5, reference_y=6, lag=200, seed=12)
+    edits = {
+        8:  {1: {"status": 0x3E}},              # CRC, first of an integration
+        23: {1: {"status": 0x3B}},              # CRC, last of an integration
+        30: {0: {"status": 0x2F}},              # lanes disagree
+        33: {2: {"status": 0x1F}},              # lane left lock
+        41: {1: {"status": 0xBF}},              # padded record
+        44: {2: {"status": 0x3F & ~0x01, "sample": 0x00ABCDEF}},  # CRC, corrupt header
+    }
+    for slot in range(56):
+        s.frame(slot, 1000 + slot, edits.get(slot))
+    s.end = s.slot_cycle(56) + 2500
+    return s
+
+
+def behind_and_unconfirmed():
+    s = Scenario("behind", length=8, reference_x=1, reference_y=0, lag=150, seed=13)
+    edits = {
+        12: {1: {"skip": True}},                   # element A misses 1012
+        21: {2: {"sample": 0x12345678}},           # good record, wrong number
+        32: {2: {"skip": True}},                   # element B misses the boundary sample
+    }
+    for slot in range(50):
+        s.frame(slot, 1000 + slot, edits.get(slot))
+    s.end = s.slot_cycle(50) + 2500
+    return s
+
+
+def step_boundary():
+    # L = 40 gives T_min = 24 time samples
+    s = Scenario("step", length=40, reference_x=2, reference_y=9, lag=140, seed=14)
+    sample = 1000
+    for slot in range(170):
+        if slot == 42:
+            sample += 40                           # crosses 1080 two samples after a swap
+        if slot == 100:
+            sample += 2                            # inside an integration
+        if slot == 110:
+            sample -= 3                            # backwards
+        s.frame(slot, sample)
+        sample += 1
+    s.end = s.slot_cycle(170) + 2500
+    return s
+
+
+def beam_lag():
+    s = Scenario("beam_lag", length=8, reference_x=7, reference_y=8,
+                 lag=int(3 * CYCLES_PER_SAMPLE) + 60, seed=15)
+    for slot in range(40):
+        s.frame(slot, 1000 + slot)
+    s.end = s.slot_cycle(40) + 4000
+    return s
+
+
+def overflow_flag():
+    s = Scenario("overflow", length=8, reference_x=0, reference_y=1, lag=120, seed=16)
+    edits = {
+        12: {1: {"skip": True}},
+        13: {1: {"skip": True}},
+        14: {1: {"status": 0x7F}},                 # frames were discarded before this one
+    }
+    for slot in range(40):
+        s.frame(slot, 1000 + slot, edits.get(slot))
+    s.end = s.slot_cycle(40) + 2500
+    return s
+
+
+def timer_and_loop():
+    s = Scenario("timer", length=8, reference_x=4, reference_y=5, lag=120, seed=17)
+    for slot in range(12):
+        s.frame(slot, 1000 + slot)
+    # outage of 30 time samples, the senders keep counting
+    s.marker(s.slot_cycle(20), "abandon")
+    for slot in range(42, 60):
+        s.frame(slot, 1000 + slot)
+    # loop disabled in a short gap, enabled again in another
+    s.command(s.slot_cycle(62), "loop", 0)
+    s.marker(s.slot_cycle(62), "loop", 0)
+    for slot in range(65, 68):
+        s.frame(slot, 1000 + slot)
+    s.command(s.slot_cycle(70), "loop", 1)
+    s.marker(s.slot_cycle(70), "loop", 1)
+    for slot in range(72, 92):
+        s.frame(slot, 1000 + slot)
+    s.end = s.slot_cycle(92) + 2500
+    return s
+
+
+def throughput():
+    s = Scenario("throughput", length=16, reference_x=30, reference_y=31, lag=0, seed=18)
+    # four records per link queued at once, then one every 410 cycles: the
+    # backlog lasts only while the path is faster than 410 cycles a sample
+    for slot in range(150):
+        cycle = 60 if slot < 4 else 60 + (slot - 3) * 410
+        s.frame(slot, 5000 + slot, cycle=cycle)
+    s.throughput = 80
+    s.end = 60 + 147 * 410 + 3000
+    return s
+
+
+def core_reset():
+    s = Scenario("reset", length=8, reference_x=9, reference_y=10, lag=120, seed=19)
+    for slot in range(30):
+        s.frame(slot, 1000 + slot)
+    s.command(s.slot_cycle(33), "reset", 5)
+    s.marker(s.slot_cycle(33), "reset")
+    for slot in range(36, 66):
+        s.frame(slot, 1000 + slot)
+    s.end = s.slot_cycle(66) + 2500
+    return s
+
+
+def flush():
+    s = Scenario("flush", length=8, reference_x=11, reference_y=12, lag=300, seed=20)
+    for slot in range(60):
+        if 20 <= slot < 24:
+            s.frame(slot, 1000 + slot, {2: {"skip": True}} if slot < 23 else None)
+        else:
+            s.frame(slot, 1000 + slot)
+    # write side of element B reset while its records are being read
+    s.command(s.slot_cycle(20) + 200, "flush", 2)
+    s.flush_check = True
+    s.end = s.slot_cycle(60) + 2500
+    return s
+
+
+def scenarios():
+    return [nominal(), errors(), behind_and_unconfirmed(), step_boundary(), beam_lag(),
+            overflow_flag(), timer_and_loop(), throughput(), core_reset(), flush()]

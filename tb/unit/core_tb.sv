@@ -1,0 +1,518 @@
+// ============================================================================
+// core_tb.sv  Scenario testbench for core_datapath with link FIFO models
+// ============================================================================
+`timescale 1ns / 1ps
+`default_nettype none
+
+module core_tb;
+
+    parameter int BEAMS         = 72;
+    parameter int VECTOR_PERIOD = 100;
+    parameter int TIMER_MARGIN  = 4000;
+    parameter int DUMP_DELAY    = 256;
+    parameter bit LATE_POINTER  = 0;
+    parameter int LEVEL_LAG     = 0;
+
+    localparam int BEAM_SIZE      = BEAMS + 2;
+    localparam int ELEMENT_SIZE   = 96;
+    localparam int DUMP_LATENCY   = 4;
+    localparam int PIPELINE_DEPTH = 7;
+    localparam int DUMP_WORDS     = 2 * 4 * 95;
+
+    // ------------------------------------------------------------------------
+    // Clock, reset, cycle count
+    // ------------------------------------------------------------------------
+
+    logic clk = 1'b0;
+    logic rst = 1'b1;
+    longint cycle = 0;
+    int failures = 0;
+
+    always #4 clk = ~clk;
+
+    always @(posedge clk)
+        cycle <= cycle + 1;
+
+    task automatic fail(input string message);
+        $display("FAIL %0d %s", cycle, message);
+        failures++;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Register model: shadow and active configuration
+    // ------------------------------------------------------------------------
+
+    logic        cfg_loop_enable = 1'b1;
+    logic [31:0] cfg_length;
+    logic [6:0]  cfg_reference_x;
+    logic [6:0]  cfg_reference_y;
+    logic [15:0] cfg_config_tag = 16'd0;
+    logic [2:0]  link_locked = 3'b111;
+    logic [31:0] shadow_length;
+    logic [6:0]  shadow_reference_x;
+    logic [6:0]  shadow_reference_y;
+    logic        commit_armed = 1'b0;
+    logic        config_apply;
+
+    // ------------------------------------------------------------------------
+    // Device under test and link FIFO models
+    // ------------------------------------------------------------------------
+
+    logic        beam_fifo_read, elem_a_fifo_read, elem_b_fifo_read;
+    logic [8:0]  beam_fifo_offset, elem_a_fifo_offset, elem_b_fifo_offset;
+    logic [71:0] beam_fifo_data, elem_a_fifo_data, elem_b_fifo_data;
+    logic        beam_fifo_release, elem_a_fifo_release, elem_b_fifo_release;
+    logic [9:0]  beam_fifo_level, elem_a_fifo_level, elem_b_fifo_level;
+
+    logic        bc_valid, bc_last, bc_first, bc_bank;
+    logic [6:0]  bc_beam;
+    logic [15:0] bc_sample;
+    logic [1:0]  bc_channel;
+
+    logic        cor_dump_read = 1'b0;
+    logic        cor_dump_polarization = 1'b0;
+    logic [8:0]  cor_dump_address = 9'd0;
+    logic        cor_dump_bank = 1'b0;
+    logic [63:0] cor_dump_data;
+    logic        cor_dump_valid;
+
+    logic        dump_start, dump_bank, dump_cut;
+    logic [31:0] dump_integration, dump_first_sample, dump_length;
+    logic [15:0] dump_status, dump_config_tag;
+    logic        dump_busy = 1'b0;
+
+    logic        grid_anchored;
+    logic [31:0] last_integration;
+    logic        event_good, event_bad, event_abandoned;
+    logic [2:0]  event_drop_crc, event_drop_other, event_overflow;
+
+    core_datapath #(
+        .BEAMS         (BEAMS),
+        .VECTOR_PERIOD (VECTOR_PERIOD),
+        .TIMER_MARGIN  (TIMER_MARGIN),
+        .DUMP_DELAY    (DUMP_DELAY)
+    ) dut (
+        .clk                   (clk),
+        .rst                   (rst),
+        .beam_fifo_read        (beam_fifo_read),
+        .beam_fifo_offset      (beam_fifo_offset),
+        .beam_fifo_data        (beam_fifo_data),
+        .beam_fifo_release     (beam_fifo_release),
+        .beam_fifo_level       (beam_fifo_level),
+        .elem_a_fifo_read      (elem_a_fifo_read),
+        .elem_a_fifo_offset    (elem_a_fifo_offset),
+        .elem_a_fifo_data      (elem_a_fifo_data),
+        .elem_a_fifo_release   (elem_a_fifo_release),
+        .elem_a_fifo_level     (elem_a_fifo_level),
+        .elem_b_fifo_read      (elem_b_fifo_read),
+        .elem_b_fifo_offset    (elem_b_fifo_offset),
+        .elem_b_fifo_data      (elem_b_fifo_data),
+        .elem_b_fifo_release   (elem_b_fifo_release),
+        .elem_b_fifo_level     (elem_b_fifo_level),
+        .link_locked           (link_locked),
+        .cfg_loop_enable       (cfg_loop_enable),
+        .cfg_length            (cfg_length),
+        .cfg_reference_x       (cfg_reference_x),
+        .cfg_reference_y       (cfg_reference_y),
+        .cfg_config_tag        (cfg_config_tag),
+        .config_apply          (config_apply),
+        .bc_valid              (bc_valid),
+        .bc_beam               (bc_beam),
+        .bc_sample             (bc_sample),
+        .bc_channel            (bc_channel),
+        .bc_last               (bc_last),
+        .bc_first              (bc_first),
+        .bc_bank               (bc_bank),
+        .cor_dump_read         (cor_dump_read),
+        .cor_dump_polarization (cor_dump_polarization),
+        .cor_dump_address      (cor_dump_address),
+        .cor_dump_bank         (cor_dump_bank),
+        .cor_dump_data         (cor_dump_data),
+        .cor_dump_valid        (cor_dump_valid),
+        .dump_start            (dump_start),
+        .dump_bank             (dump_bank),
+        .dump_integration      (dump_integration),
+        .dump_first_sample     (dump_first_sample),
+        .dump_length           (dump_length),
+        .dump_status           (dump_status),
+        .dump_config_tag       (dump_config_tag),
+        .dump_cut              (dump_cut),
+        .dump_busy             (dump_busy),
+        .grid_anchored         (grid_anchored),
+        .last_integration      (last_integration),
+        .event_good            (event_good),
+        .event_bad             (event_bad),
+        .event_abandoned       (event_abandoned),
+        .event_drop_crc        (event_drop_crc),
+        .event_drop_other      (event_drop_other),
+        .event_overflow        (event_overflow)
+    );
+
+    logic [2:0]  push_flush;
+    int          fifo_errors [3];
+    int          fifo_released [3];
+    string       directory = "";
+
+    core_fifo_model #(.NAME("beam"), .SIZE(BEAM_SIZE), .LATE_POINTER(LATE_POINTER),
+                      .LEVEL_LAG(LEVEL_LAG)) beam_fifo (
+        .clk (clk), .rst (rst),
+        .cycle (cycle), .directory (directory), .write_flush (push_flush[0]),
+        .fifo_read (beam_fifo_read), .fifo_offset (beam_fifo_offset),
+        .fifo_data (beam_fifo_data), .fifo_release (beam_fifo_release),
+        .fifo_level (beam_fifo_level), .errors (fifo_errors[0]),
+        .records_released (fifo_released[0])
+    );
+
+    core_fifo_model #(.NAME("elem_a"), .SIZE(ELEMENT_SIZE), .LATE_POINTER(LATE_POINTER),
+                      .LEVEL_LAG(LEVEL_LAG)) elem_a_fifo (
+        .clk (clk), .rst (rst),
+        .cycle (cycle), .directory (directory), .write_flush (push_flush[1]),
+        .fifo_read (elem_a_fifo_read), .fifo_offset (elem_a_fifo_offset),
+        .fifo_data (elem_a_fifo_data), .fifo_release (elem_a_fifo_release),
+        .fifo_level (elem_a_fifo_level), .errors (fifo_errors[1]),
+        .records_released (fifo_released[1])
+    );
+
+    core_fifo_model #(.NAME("elem_b"), .SIZE(ELEMENT_SIZE), .LATE_POINTER(LATE_POINTER),
+                      .LEVEL_LAG(LEVEL_LAG)) elem_b_fifo (
+        .clk (clk), .rst (rst),
+        .cycle (cycle), .directory (directory), .write_flush (push_flush[2]),
+        .fifo_read (elem_b_fifo_read), .fifo_offset (elem_b_fifo_offset),
+        .fifo_data (elem_b_fifo_data), .fifo_release (elem_b_fifo_release),
+        .fifo_level (elem_b_fifo_level), .errors (fifo_errors[2]),
+        .records_released (fifo_released[2])
+    );
+
+    // ------------------------------------------------------------------------
+    // Stimulus files
+    // ------------------------------------------------------------------------
+
+    typedef struct {
+        longint cycle;
+        string  name;
+        longint a;
+        longint b;
+        longint c;
+    } command_t;
+    command_t commands [$];
+
+    int hold_until_cut [int];
+    longint end_cycle = 0;
+
+    initial begin
+        int fd;
+        command_t command;
+        int length;
+        int reference_x;
+        int reference_y;
+        string path;
+
+        if (!$value$plusargs("dir=%s", path)) begin
+            $display("FAIL 0 no +dir given");
+            $finish;
+        end
+        if (!$value$plusargs("length=%d", length))
+            length = 8;
+        if (!$value$plusargs("reference_x=%d", reference_x))
+            reference_x = 0;
+        if (!$value$plusargs("reference_y=%d", reference_y))
+            reference_y = 1;
+        cfg_length      = 32'(length);
+        cfg_reference_x = 7'(reference_x);
+        cfg_reference_y = 7'(reference_y);
+
+        fd = $fopen({path, "/commands.txt"}, "r");
+        if (fd == 0) begin
+            $display("FAIL 0 cannot open commands.txt");
+            $finish;
+        end
+        while ($fscanf(fd, "%d %s %d %d %d", command.cycle, command.name,
+                       command.a, command.b, command.c) == 5) begin
+            if (command.name == "hold")
+                hold_until_cut[int'(command.a)] = 1;
+            else if (command.name == "end")
+                end_cycle = command.cycle;
+            else
+                commands.push_back(command);
+        end
+        $fclose(fd);
+        if (end_cycle == 0) begin
+            $display("FAIL 0 no end command");
+            $finish;
+        end
+        $display("START %s %0d", path, commands.size());
+        directory = path;
+    end
+
+    // ------------------------------------------------------------------------
+    // Commands: configuration, resets, flushes
+    // ------------------------------------------------------------------------
+
+    int reset_left = 4;
+
+    always @(posedge clk) begin
+        push_flush <= 3'b000;
+
+        if (reset_left != 0) begin
+            reset_left <= reset_left - 1;
+            rst <= 1'b1;
+        end else begin
+            rst <= 1'b0;
+        end
+
+        while (commands.size() != 0 && commands[0].cycle <= cycle) begin
+            command_t command;
+            command = commands.pop_front();
+            $display("CMD %0d %s %0d %0d %0d", cycle, command.name,
+                     command.a, command.b, command.c);
+            case (command.name)
+                "commit": begin
+                    shadow_length      <= 32'(command.a);
+                    shadow_reference_x <= 7'(command.b);
+                    shadow_reference_y <= 7'(command.c);
+                    commit_armed       <= 1'b1;
+                end
+                "loop":   cfg_loop_enable <= command.a != 0;
+                "lock":   link_locked <= 3'(command.a);
+                "reset":  reset_left <= int'(command.a);
+                "flush":  push_flush[command.a] <= 1'b1;
+                default:  fail({"unknown command ", command.name});
+            endcase
+        end
+
+        if (config_apply && commit_armed) begin
+            cfg_length      <= shadow_length;
+            cfg_reference_x <= shadow_reference_x;
+            cfg_reference_y <= shadow_reference_y;
+            cfg_config_tag  <= cfg_config_tag + 16'd1;
+            commit_armed    <= 1'b0;
+        end
+
+        if (cycle >= end_cycle && end_cycle != 0) begin
+            for (int i = 0; i < 3; i++)
+                failures += fifo_errors[i];
+            $display("RELEASED %0d %0d %0d", fifo_released[0], fifo_released[1],
+                     fifo_released[2]);
+            $display("END %0d %0d", cycle, failures);
+            $finish;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Broadcast bus monitor
+    // ------------------------------------------------------------------------
+
+    logic [15:0] vector_words [BEAMS];
+    int          beat = 0;
+    longint      vector_start_cycle = -100000;
+    longint      last_beat_cycle [2] = '{-100000, -100000};
+    logic [1:0]  vector_channel;
+    logic        vector_bank;
+    logic        vector_first;
+
+    always @(posedge clk) begin
+        if (!rst && bc_valid) begin
+            last_beat_cycle[bc_bank] = cycle;
+            if (beat == 0) begin
+                if (cycle - vector_start_cycle < VECTOR_PERIOD)
+                    fail($sformatf("vector start %0d cycles after the previous one",
+                                   cycle - vector_start_cycle));
+                vector_start_cycle = cycle;
+                vector_channel = bc_channel;
+                vector_bank    = bc_bank;
+                vector_first   = bc_first;
+            end else if (bc_channel != vector_channel || bc_bank != vector_bank ||
+                         bc_first != vector_first) begin
+                fail("channel, bank or first flag changes within a vector");
+            end
+            if (32'(bc_beam) != beat)
+                fail($sformatf("beat %0d carries beam %0d", beat, bc_beam));
+            if (bc_last != (beat == BEAMS - 1))
+                fail($sformatf("bc_last %0d at beat %0d", bc_last, beat));
+            vector_words[beat] = bc_sample;
+            if (beat == BEAMS - 1) begin
+                string line;
+                line = $sformatf("V %0d %0d %0d %0d ", vector_start_cycle, vector_channel,
+                                 vector_bank, vector_first);
+                for (int i = 0; i < BEAMS; i++)
+                    line = {line, $sformatf("%04h", vector_words[i])};
+                $display("%s", line);
+                beat = 0;
+            end else begin
+                beat++;
+            end
+        end else if (!rst && beat != 0) begin
+            fail($sformatf("vector broken after %0d beats", beat));
+            beat = 0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Accumulator read-modify-write: an address is revisited no sooner than
+    // the pipeline depth, and a read never meets a write to the same word
+    // ------------------------------------------------------------------------
+
+    longint last_read [2][2][512];
+    initial
+        foreach (last_read[p, b, a])
+            last_read[p][b][a] = -100000;
+
+    logic       rmw_read   [2];
+    logic [8:0] rmw_read_address [2];
+    logic       rmw_read_bank [2];
+    logic       rmw_write  [2];
+    logic [8:0] rmw_write_address [2];
+    logic       rmw_write_bank [2];
+
+    assign rmw_read[0]          = dut.correlator.engine[0].valid[3];
+    assign rmw_read_address[0]  = dut.correlator.engine[0].address[35:27];
+    assign rmw_read_bank[0]     = dut.correlator.engine[0].in_bank[3];
+    assign rmw_write[0]         = dut.correlator.engine[0].valid[6];
+    assign rmw_write_address[0] = dut.correlator.engine[0].address[62:54];
+    assign rmw_write_bank[0]    = dut.correlator.engine[0].in_bank[6];
+    assign rmw_read[1]          = dut.correlator.engine[1].valid[3];
+    assign rmw_read_address[1]  = dut.correlator.engine[1].address[35:27];
+    assign rmw_read_bank[1]     = dut.correlator.engine[1].in_bank[3];
+    assign rmw_write[1]         = dut.correlator.engine[1].valid[6];
+    assign rmw_write_address[1] = dut.correlator.engine[1].address[62:54];
+    assign rmw_write_bank[1]    = dut.correlator.engine[1].in_bank[6];
+
+    int rmw_reads = 0;
+    longint closest_revisit = 1000000;
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            for (int p = 0; p < 2; p++) begin
+                if (rmw_read[p]) begin
+                    longint distance;
+                    distance = cycle - last_read[p][rmw_read_bank[p]][rmw_read_address[p]];
+                    if (distance < closest_revisit)
+                        closest_revisit = distance;
+                    if (distance < PIPELINE_DEPTH)
+                        fail($sformatf("accumulator %0d/%0d/%0d revisited after %0d cycles",
+                                       p, rmw_read_bank[p], rmw_read_address[p], distance));
+                    last_read[p][rmw_read_bank[p]][rmw_read_address[p]] = cycle;
+                    rmw_reads++;
+                    if (rmw_write[p] && rmw_write_bank[p] == rmw_read_bank[p] &&
+                        rmw_write_address[p] == rmw_read_address[p])
+                        fail("accumulator read meets a write to the same word");
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Dump formatter model
+    // ------------------------------------------------------------------------
+
+    int     dump_state = 0;
+    int     dump_issued = 0;
+    int     dump_received = 0;
+    int     dump_hold = 0;
+    int     dump_number = 0;
+    logic   dump_seen_cut = 1'b0;
+    longint read_issue_cycle [$];
+
+    always @(posedge clk) begin
+        cor_dump_read <= 1'b0;
+
+        if (dump_cut) begin
+            $display("X %0d", cycle);
+            dump_seen_cut = 1'b1;
+        end
+        if (event_good)
+            $display("G %0d", cycle);
+        if (event_bad)
+            $display("B %0d", cycle);
+        if (event_abandoned)
+            $display("A %0d", cycle);
+        for (int link = 0; link < 3; link++) begin
+            if (event_drop_crc[link])
+                $display("R %0d crc %0d", link, cycle);
+            if (event_drop_other[link])
+                $display("R %0d other %0d", link, cycle);
+            if (event_overflow[link])
+                $display("R %0d overflow %0d", link, cycle);
+        end
+
+        if (cor_dump_valid) begin
+            longint issued;
+            if (read_issue_cycle.size() == 0) begin
+                fail("cor_dump_valid without a read");
+            end else begin
+                issued = read_issue_cycle.pop_front();
+                if (cycle - issued != DUMP_LATENCY)
+                    fail($sformatf("cor_dump latency %0d", cycle - issued));
+            end
+            $display("W %0d %016h", dump_received, cor_dump_data);
+            dump_received++;
+        end
+
+        if (dump_start) begin
+            $display("D %0d %0d %0d %0d %0d %0d %0d", cycle, dump_integration,
+                     dump_first_sample, dump_length, dump_status, dump_config_tag,
+                     dump_bank);
+            if (dump_busy || dump_state != 0)
+                fail("dump_start while the dump path is busy");
+            if (cycle - last_beat_cycle[dump_bank] <= DUMP_DELAY)
+                fail($sformatf("dump_start %0d cycles after the last beat of its bank",
+                               cycle - last_beat_cycle[dump_bank]));
+            dump_state    <= 1;
+            dump_issued   <= 0;
+            dump_received <= 0;
+            dump_number   <= int'(dump_integration);
+            dump_busy     <= 1'b1;
+            dump_seen_cut  = 1'b0;
+        end
+
+        case (dump_state)
+            1: begin
+                if (dump_issued < DUMP_WORDS) begin
+                    int polarization;
+                    int channel;
+                    int port;
+                    polarization = dump_issued / 380;
+                    channel      = (dump_issued % 380) / 95;
+                    port         = dump_issued % 95;
+                    cor_dump_read         <= 1'b1;
+                    cor_dump_polarization <= polarization[0];
+                    cor_dump_bank         <= dump_bank;
+                    cor_dump_address      <= {channel[1:0], port[6:0]};
+                    read_issue_cycle.push_back(cycle + 1);
+                    dump_issued <= dump_issued + 1;
+                end else if (dump_received == DUMP_WORDS) begin
+                    dump_state <= 2;
+                    dump_hold  <= 60;
+                end
+            end
+            2: begin
+                if (hold_until_cut.exists(dump_number)) begin
+                    if (dump_seen_cut) begin
+                        dump_state <= 3;
+                        dump_hold  <= 30;
+                    end
+                end else if (dump_hold == 0) begin
+                    dump_state <= 0;
+                    dump_busy  <= 1'b0;
+                end else begin
+                    dump_hold <= dump_hold - 1;
+                end
+            end
+            3: begin
+                if (dump_hold == 0) begin
+                    dump_state <= 0;
+                    dump_busy  <= 1'b0;
+                end else begin
+                    dump_hold <= dump_hold - 1;
+                end
+            end
+            default: ;
+        endcase
+    end
+
+    final
+        $display("RMW %0d reads, closest revisit %0d cycles", rmw_reads, closest_revisit);
+
+endmodule
+
+`default_nettype wire
