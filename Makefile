@@ -108,3 +108,33 @@ pincheck:
 	    echo "pincheck: fails as expected with $$missing"; \
 	done
 	python3 scripts/pinout_table.py --lpf $(LPF) --check doc/pinout.rst
+
+# ============================================================================
+# Clock constraints
+# ============================================================================
+# The LPF must match the specification's clock table, and a copy with one
+# word clock halved must be rejected.
+clockcheck:
+	mkdir -p build/full
+	python3 scripts/clockcheck.py --lpf $(LPF) --spec doc/specification.rst
+	sed 's/"beam_word_clk" 140 MHz/"beam_word_clk" 70 MHz/' $(LPF) > build/full/clockcheck_bad.lpf
+	@if python3 scripts/clockcheck.py --lpf build/full/clockcheck_bad.lpf \
+	        --spec doc/specification.rst > build/full/clockcheck_bad.txt 2>&1; then \
+	    echo "clockcheck: a halved word clock passed"; exit 1; fi
+	grep -q "beam_word_clk: 70 MHz" build/full/clockcheck_bad.txt
+
+# ============================================================================
+# Model checks, tests and CI
+# ============================================================================
+.PHONY: clockcheck model test ci-build
+
+model:
+	$(MAKE) -C formal model
+
+test:
+	tests/run_all.sh
+
+# CI packs the design to show that it builds for the device. Its place and
+# route uses the committed seed without allowing a timing failure, like the
+# release run.
+ci-build: pack
