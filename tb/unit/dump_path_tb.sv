@@ -12,6 +12,8 @@ module dump_path_tb;
     parameter COR_LATENCY = 5;
     parameter FULL        = 1;
     parameter CORE_HALF   = 3.0;
+    // 192.168.171.96 makes the first packet's header sum fold twice
+    parameter [31:0] HOST_IP = 32'hC0A8_0A01;
 
     localparam PAIRS         = BEAMS * (BEAMS + 1) / 2;
     localparam RUN_SHORT     = PAIRS / LANES;
@@ -22,7 +24,6 @@ module dump_path_tb;
 
     localparam [47:0] HOST_MAC   = 48'h02_11_22_33_44_55;
     localparam [47:0] BOARD_MAC  = 48'h02_66_77_88_99_AA;
-    localparam [31:0] HOST_IP    = 32'hC0A8_0A01;
     localparam [31:0] BOARD_IP   = 32'hC0A8_0A02;
     localparam [15:0] HOST_PORT  = 16'd16384;
     localparam [15:0] BOARD_PORT = 16'd16385;

@@ -28,8 +28,8 @@ sources="$root/tb/unit/dump_path_tb.sv $rtl/dump_path.v $rtl/dump_formatter.v
 total_passed=0
 total_failed=0
 
-# beams lanes cov-latency cor-latency full core-half-period
-for config in "72 28 3 5 1 3.0" "72 36 7 4 0 5.26" "74 37 1 1 0 3.5"; do
+# beams lanes cov-latency cor-latency full core-half-period host-ip
+for config in "72 28 3 5 1 3.0 C0A80A01" "72 36 7 4 0 5.26 C0A8AB60" "74 37 1 1 0 3.5 C0A80A01"; do
     set -- $config
     name="b$1_l$2"
     log="$out/$name.log"
@@ -38,6 +38,7 @@ for config in "72 28 3 5 1 3.0" "72 36 7 4 0 5.26" "74 37 1 1 0 3.5"; do
             -P dump_path_tb.BEAMS="$1" -P dump_path_tb.LANES="$2" \
             -P dump_path_tb.COV_LATENCY="$3" -P dump_path_tb.COR_LATENCY="$4" \
             -P dump_path_tb.FULL="$5" -P dump_path_tb.CORE_HALF="$6" \
+            -P dump_path_tb.HOST_IP="32'h$7" \
             $sources >"$out/$name.compile.log" 2>&1; then
         echo "$name: compile failed, see $out/$name.compile.log"
         total_failed=$((total_failed + 1))
