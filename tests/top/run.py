@@ -1,0 +1,333 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run.py  Build, run and check the top-level scenarios
+# ============================================================================
+import argparse
+import concurrent.futures
+import fcntl
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+import zlib
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+CASES = os.path.join(ROOT, "tests", "cases", "top")
+LIST = os.path.join(ROOT, "tests", "top", "cases.list")
+OUT = os.path.join(ROOT, "build", "tb")
+BUILD_SCRIPT = os.path.join(ROOT, "tb", "top", "build.sh")
+PLUSARG = re.compile(r"^\+[a-z_0-9]+=-?[0-9.eE+-]+$")
+
+
+# ----------------------------------------------------------------------------
+# Utilities
+# ----------------------------------------------------------------------------
+def log(text):
+    print(text, flush=True)
+
+
+def read_list(path):
+    """Scenario names with their expectations, from the scenario list."""
+    entries = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            fields = line.split("#", 1)[0].split()
+            if not fields:
+                continue
+            expectations = {}
+            for field in fields[1:]:
+                key, _, value = field.partition("=")
+                if key not in EXPECTATIONS or not re.match(r"^[0-9]+(,[0-9]+)*$", value):
+                    raise SystemExit("run.py: %s line %d: cannot read '%s'" % (path, number, field))
+                expectations[key] = [int(item) for item in value.split(",")]
+            entries[fields[0]] = expectations
+    return entries
+
+
+# ----------------------------------------------------------------------------
+# Dump summary and expectations
+# ----------------------------------------------------------------------------
+# Offsets in a dump frame: Ethernet, IPv4 and UDP headers, then the packet
+# header of the specification, section 14.2.
+PAYLOAD = 14 + 20 + 8
+PACKETS = 4 * 23
+EXPECTATIONS = ("first_b", "good", "bad", "whole", "cut", "absent")
+
+
+def summarize(dump_path):
+    """Integration number to (B, statuses, packets, flags) of a dump file."""
+    integrations = {}
+    order = []
+    with open(dump_path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 2 or fields[1] == "ERROR":
+                continue
+            data = bytes.fromhex(fields[1])
+            header = data[PAYLOAD:PAYLOAD + 32]
+            if len(header) < 32 or header[0:4] != b"SCD1":
+                continue
+            number = int.from_bytes(header[4:8], "big")
+            if number not in integrations:
+                integrations[number] = {"b": int.from_bytes(header[8:12], "big"), "status": set(),
+                                        "packets": set(), "flags": 0}
+                order.append(number)
+            entry = integrations[number]
+            entry["status"].add(int.from_bytes(header[16:18], "big"))
+            entry["packets"].add((header[20], int.from_bytes(header[22:24], "big")))
+            entry["flags"] |= header[21]
+    return integrations, order
+
+
+def check_expectations(dump_path, expectations):
+    integrations, order = summarize(dump_path)
+    problems = []
+    for value in expectations.get("first_b", []):
+        if not order or integrations[order[0]]["b"] != value:
+            problems.append("first dump has B %s, the scenario is laid out for B %d"
+                            % (integrations[order[0]]["b"] if order else "none", value))
+    for key in ("good", "bad", "whole", "cut"):
+        for number in expectations.get(key, []):
+            entry = integrations.get(number)
+            if entry is None:
+                if "integration %d not dumped" % number not in problems:
+                    problems.append("integration %d not dumped" % number)
+                continue
+            good = all(status & 1 for status in entry["status"])
+            if key == "good" and not good:
+                problems.append("integration %d not good" % number)
+            if key == "bad" and any(status & 1 for status in entry["status"]):
+                problems.append("integration %d good" % number)
+            if key == "whole" and (len(entry["packets"]) != PACKETS or entry["flags"] & 2):
+                problems.append("integration %d dump has %d packets, flags 0x%x"
+                                % (number, len(entry["packets"]), entry["flags"]))
+            if key == "cut" and not entry["flags"] & 2:
+                problems.append("integration %d dump not cut" % number)
+    for number in expectations.get("absent", []):
+        if number in integrations:
+            problems.append("integration %d dumped" % number)
+    summary = ", ".join("%d:%s%s%d" % (number, "G" if all(status & 1 for status in integrations[number]["status"])
+                                         else "B", "c" if integrations[number]["flags"] & 2 else "",
+                                         len(integrations[number]["packets"]))
+                        for number in order)
+    return problems, summary
+
+
+def run(command, log_path, timeout, cwd=ROOT):
+    """Return code of a command with its output in log_path, or None on a time-out."""
+    with open(log_path, "w") as handle:
+        try:
+            process = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
+                                     timeout=timeout, stdin=subprocess.DEVNULL)
+        except subprocess.TimeoutExpired:
+            handle.write("\nrun.py: time-out after %d s\n" % timeout)
+            return None
+        except OSError as error:
+            handle.write("\nrun.py: %s\n" % error)
+            return 127
+    return process.returncode
+
+
+def tail(path, lines=5):
+    try:
+        with open(path) as handle:
+            return [line.rstrip() for line in handle.readlines()[-lines:]]
+    except OSError:
+        return []
+
+
+def variant(scenario):
+    return "L%d_X%d_Y%d" % (scenario["length"], scenario["reference_x"], scenario["reference_y"])
+
+
+def plant_fault(dump_path):
+    """Flips one data bit of the middle dump packet and mends its FCS, so that
+    only the comparison of the words can catch it."""
+    with open(dump_path) as handle:
+        lines = handle.read().splitlines()
+    packets = [index for index, line in enumerate(lines) if len(line.split()) == 2
+               and line.split()[1] != "ERROR" and len(line.split()[1]) > 400]
+    if not packets:
+        return "no packet to corrupt"
+    index = packets[len(packets) // 2]
+    stamp, data = lines[index].split()
+    frame = bytearray.fromhex(data)
+    position = PAYLOAD + 32 + 8 * 10
+    frame[position] ^= 0x01
+    frame[-4:] = zlib.crc32(bytes(frame[:-4])).to_bytes(4, "little")
+    lines[index] = "%s %s" % (stamp, frame.hex())
+    with open(dump_path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return "line %d, byte %d flipped" % (index + 1, position)
+
+
+# ----------------------------------------------------------------------------
+# Steps of one case
+# ----------------------------------------------------------------------------
+class Case:
+    def __init__(self, name, expectations):
+        self.name = name
+        self.expectations = expectations
+        self.source = os.path.join(CASES, name + ".json")
+        self.outdir = os.path.join(OUT, "cases", name)
+        self.scenario = None
+        self.failure = None
+        self.note = ""
+        self.seconds = 0.0
+
+    def fail(self, text):
+        if self.failure is None:
+            self.failure = text
+
+    def generate(self, again=True):
+        if not os.path.isfile(self.source):
+            return self.fail("scenario %s missing" % os.path.relpath(self.source, ROOT))
+        if again:
+            shutil.rmtree(self.outdir, ignore_errors=True)
+            os.makedirs(self.outdir)
+            code = run([sys.executable, "-m", "model.gen_case", self.source, self.outdir],
+                       os.path.join(self.outdir, "gen_case.log"), 600)
+            if code != 0:
+                return self.fail("gen_case failed: %s"
+                                 % " ".join(tail(os.path.join(self.outdir, "gen_case.log"), 2)))
+        try:
+            with open(os.path.join(self.outdir, "scenario.json")) as handle:
+                self.scenario = json.load(handle)
+            with open(os.path.join(self.outdir, "case.args")) as handle:
+                self.plusargs = handle.read().split()
+        except (OSError, ValueError) as error:
+            return self.fail("stimulus unreadable: %s" % error)
+        bad = [argument for argument in self.plusargs if not PLUSARG.match(argument)]
+        if bad or not any(argument.startswith("+samples=") for argument in self.plusargs):
+            return self.fail("case.args not understood: %s" % " ".join(bad or ["no +samples"]))
+
+    def simulate(self, binary, timeout):
+        dump = os.path.join(self.outdir, "dump.txt")
+        sim_log = os.path.join(self.outdir, "sim.log")
+        start = time.time()
+        code = run([binary, "+dir=" + self.outdir, "+dump=" + dump] + self.plusargs, sim_log, timeout)
+        self.seconds = time.time() - start
+        if code is None:
+            return self.fail("simulation time-out after %d s" % timeout)
+        with open(sim_log) as handle:
+            text = handle.read()
+        if code != 0 or "tb_top: PASS" not in text:
+            errors = [line for line in text.splitlines() if "ERROR" in line or "%Error" in line]
+            return self.fail("simulation failed (exit %s): %s" % (code, errors[0] if errors else
+                                                                  " ".join(tail(sim_log, 1))))
+
+    def check(self, plant):
+        dump = os.path.join(self.outdir, "dump.txt")
+        check_log = os.path.join(self.outdir, "check.log")
+        if plant:
+            self.note = "planted fault, %s; " % plant_fault(dump)
+        code = run([sys.executable, "-m", "model.check_dump", self.outdir, dump], check_log, 1200)
+        summary = [line for line in tail(check_log, 60) if line.startswith("check_dump:")]
+        self.note += summary[-1] if summary else "no check_dump summary"
+        if code != 0:
+            lines = [line for line in tail(check_log, 60) if not line.startswith("check_dump:")]
+            return self.fail("check_dump exit %s: %s" % (code, lines[0] if lines else self.note))
+        problems, summary = check_expectations(dump, self.expectations)
+        self.note += "; dumps " + (summary or "none")
+        if problems:
+            return self.fail("; ".join(problems))
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description="Top-level scenarios of sc_top")
+    parser.add_argument("cases", nargs="*", help="scenario names (default: tests/top/cases.list)")
+    parser.add_argument("-j", "--jobs", type=int, default=6, help="simulations at a time")
+    parser.add_argument("--timeout", type=int, default=900, help="seconds per simulation")
+    parser.add_argument("--check-only", action="store_true",
+                        help="check the dumps of the last run again, without building or simulating")
+    parser.add_argument("--plant-fault", action="store_true",
+                        help="corrupt one dump bit before checking, to show that the check fails")
+    options = parser.parse_args()
+
+    listed = read_list(LIST)
+    names = options.cases or list(listed)
+    cases = [Case(name, listed.get(name, {})) for name in names]
+    if not cases:
+        log("run.py: no scenario to run")
+        log("0 passed, 1 failed")
+        return 1
+
+    # One run at a time, because the builds share their directories
+    os.makedirs(OUT, exist_ok=True)
+    lock = open(os.path.join(OUT, "run.lock"), "w")
+    try:
+        fcntl.flock(lock, fcntl.LOCK_EX | fcntl.LOCK_NB)
+    except OSError:
+        log("run.py: another run holds %s" % lock.name)
+        log("0 passed, %d failed" % len(cases))
+        return 1
+
+    # Tools and model
+    missing = [tool for tool in ("verilator", "make", "g++") if shutil.which(tool) is None]
+    if not missing:
+        version = subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout
+        if not re.match(r"^Verilator [5-9]\.", version):
+            missing.append("Verilator 5 (found %s)" % (version.strip() or "nothing"))
+    for module in ("gen_case", "check_dump"):
+        if not os.path.isfile(os.path.join(ROOT, "model", module + ".py")):
+            missing.append("model." + module)
+    if missing:
+        for case in cases:
+            case.fail("missing %s" % ", ".join(missing))
+
+    # Stimulus
+    os.makedirs(os.path.join(OUT, "cases"), exist_ok=True)
+    start = time.time()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
+        list(pool.map(lambda case: case.failure or case.generate(not options.check_only), cases))
+
+    # One build per parameter set
+    binaries = {}
+    keys = {variant(case.scenario) for case in cases if case.failure is None}
+    for key in sorted(keys) if not options.check_only else []:
+        scenario = next(case.scenario for case in cases if case.failure is None and variant(case.scenario) == key)
+        outdir = os.path.join(OUT, "top", key)
+        log("run.py: building %s" % key)
+        code = run(["bash", BUILD_SCRIPT, outdir, "-GLENGTH=%d" % scenario["length"],
+                    "-GREFERENCE_X=%d" % scenario["reference_x"],
+                    "-GREFERENCE_Y=%d" % scenario["reference_y"]],
+                   os.path.join(OUT, "top", key + ".build.log"), 3600)
+        binary = os.path.join(outdir, "Vtb_top")
+        binaries[key] = binary if code == 0 and os.access(binary, os.X_OK) else None
+        if binaries[key] is None:
+            for line in tail(os.path.join(OUT, "top", key + ".build.log"), 20):
+                log("  " + line)
+    for case in cases:
+        if case.failure is None and binaries.get(variant(case.scenario)) is None and not options.check_only:
+            case.fail("build failed")
+    log("run.py: stimulus and build took %.0f s" % (time.time() - start))
+
+    # Simulation and check, longest first
+    def simulate_and_check(case):
+        if case.failure is None and not options.check_only:
+            case.simulate(binaries[variant(case.scenario)], options.timeout)
+        if case.failure is None:
+            case.check(options.plant_fault)
+        verdict = "FAIL" if case.failure else "PASS"
+        detail = case.failure if case.failure else case.note
+        log("%s %-22s %5.0f s  %s" % (verdict, case.name, case.seconds, detail))
+
+    runnable = sorted(cases, key=lambda case: -(case.scenario or {}).get("samples", 0))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
+        list(pool.map(simulate_and_check, runnable))
+
+    passed = sum(1 for case in cases if case.failure is None)
+    failed = len(cases) - passed
+    log("run.py: %.0f s in all" % (time.time() - start))
+    log("%d passed, %d failed" % (passed, failed))
+    return 0 if failed == 0 and passed > 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
