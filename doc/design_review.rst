@@ -27,7 +27,7 @@ from the Murphi models and from writing the specification.
      - High
      - Each link writes a status word behind every frame, and the aligner
        charges errors by sample number (specification, sections 4.3 and 5).
-     - Top-level cases ``crc_first_frame`` and ``crc_last_frame``.
+     - Top-level case ``crc_first_last``.
    * - DR-2
      - A bit error sets bit 30 of a sample number under an intact sync word,
        and the aligner drops the other links' frames as behind for about an
@@ -151,3 +151,45 @@ from the Murphi models and from writing the specification.
        element A on bank 6, element B and the weight link on bank 3. The pin
        check rejects a side whose links use two banks.
      - First full place and route, grade 8. Pin check case for a split side.
+   * - R-17
+     - After a core reset, element link A's first record carries a sample
+       number exactly 2^31 from the beam link's under a good CRC. Neither is
+       behind the other and the aligner stops for good.
+     - High
+     - When no oldest record is behind another, the beam link's record is
+       dropped (specification, section 5, rule 4).
+     - Message Murphi model, variant ``aligner-stall``. No top-level case
+       yet.
+   * - R-18
+     - Element link B skips the first frame of an integration. Under a
+       boundary rule that needed no step since the previous release, the
+       skipped frame counts as a step, and the complete previous
+       integration is abandoned instead of dumped.
+     - Medium
+     - The boundary rule measures time (``T_min``) instead of looking for
+       steps (specification, section 8.1).
+     - Model test ``test_skipped_boundary_sample_still_swaps``. Core unit
+       scenario ``behind``.
+   * - R-19
+     - A receive domain is reset while the core still reads a record it has
+       released. The link FIFO empties its core side at once, and the sample
+       is summed with zero payload from that point on.
+     - High
+     - The core side is emptied only between records, and the write side
+       waits for the flush through a handshake.
+     - Top-level cases ``clock_stop`` and ``rx_reset``.
+   * - R-20
+     - The Ethernet domain is held in reset across a boundary. After the
+       reset the formatter rebuilds the interrupted packet from the closed
+       bank, which is already accumulating the next integration.
+     - High
+     - A cut that arrives while the formatter waits ends the dump with a
+       header-only packet.
+     - Top-level case ``eth_reset``.
+   * - R-21
+     - One bit error in a sync word makes the following sample-number word a
+       second bad sync, so the lane drops lock and relocks over four frames.
+     - Low
+     - None yet. The loss is charged like any lock loss and the loop
+       resumes, but a single bit error costs five frames instead of one.
+     - Link receiver unit testbench (lock loss). Listed as a known issue.

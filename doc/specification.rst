@@ -764,10 +764,8 @@ Bit   Meaning when set
 
 The dump enable and the network settings are sampled when a dump starts. A
 record that arrives while a dump is running waits in one pending slot and
-starts when the current dump ends. A cut flags the packet being assembled,
-which is then the last packet of the integration and carries packet flags
-``0x03``. A dump that ends normally is never flagged as cut. A cut while no
-dump runs is ignored.
+starts when the current dump ends. A dump that ends normally is never flagged as
+cut, and a cut while no dump runs is ignored.
 
 The IPv4 type of service is 0 and the identification counts packets from 0
 after a core reset, wrapping at 2^16. Frames are separated by 13 idle byte
@@ -776,7 +774,19 @@ transmit delay must be off.
 
 While the Ethernet domain is in reset the frame FIFO is empty and refuses
 writes, and the formatter waits. After the reset it rebuilds the interrupted
-packet from its start. Frames that were queued in the FIFO are lost, which
+packet from its start, unless a cut has arrived.
+
+The formatter issues no bank read after the clock edge at which it samples
+``dump_cut``, because the closed bank then begins to take the next
+integration. If every read of the packet being assembled was issued before
+that edge, the packet is completed and sent as the last packet, with packet
+flags ``0x03``, or ``0x01`` if it is the final packet of channel 3. Otherwise
+the dump ends with a header-only packet, with a word count of 0 and packet
+flags ``0x03``, that keeps the channel, packet index and first stream word of
+the packet it replaces. This covers a cut that arrives while a packet is
+prepared, while the formatter waits for frame FIFO space or for the Ethernet
+domain, and while a packet's reads are being issued. The header-only packet
+is counted once in ``COUNT_DUMP_CUT`` and takes the next IP identification. Frames that were queued in the FIFO are lost, which
 the host sees as missing packets and a gap in the identification. A frame on
 the wire when the reset hits is truncated, with its FCS wrong.
 

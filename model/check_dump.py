@@ -9,7 +9,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from .dump import (CHANNELS, FLAG_CUT, FLAG_LAST, HEADER_BYTES, PACKETS_PER_CHANNEL, FrameError,
-                   Network, packet_layout, parse_frame)
+                   Network, header_only, packet_layout, parse_frame)
 from .integration import (AFTER_RESET, DROP_BEHIND, DROP_CRC, DROP_LANES, ERROR_FLAGS, GOOD,
                           OVERFLOW, SHORT, Grid)
 from .lane import behind
@@ -272,10 +272,12 @@ class Checker:
             if key not in PACKET_ORDER:
                 problems.append("channel %d packet %d does not exist" % key)
             else:
+                empty = header_only(header)
                 layout = packet_layout(header.index)
-                if (header.first_word, header.count) != layout:
+                expected = (layout[0], 0) if empty else layout
+                if (header.first_word, header.count) != expected:
                     problems.append("first word %d and count %d, expected %d and %d"
-                                    % ((header.first_word, header.count) + layout))
+                                    % ((header.first_word, header.count) + expected))
                 order = PACKET_ORDER.index(key)
                 if order < position:
                     problems.append("channel %d packet %d out of order or repeated" % key)
@@ -287,7 +289,7 @@ class Checker:
                     problems.append("packet after the cut packet")
                 if header.flags & FLAG_CUT:
                     dump.cut = True
-                    if not header.flags & FLAG_LAST or final:
+                    if not header.flags & FLAG_LAST or (final and not empty):
                         problems.append("cut flags 0x%02x" % header.flags)
                 elif header.flags != (FLAG_LAST if final else 0):
                     problems.append("packet flags 0x%02x" % header.flags)
@@ -660,8 +662,8 @@ class Checker:
                  for event in self.case.events_of("eth_reset")]
         spans += [(event["sample"] * self.tick - margin, event["sample"] * self.tick + margin)
                   for event in self.case.events_of("core_reset", "board_reset")]
-        lengths = {14 + 20 + 8 + HEADER_BYTES + 8 * packet_layout(index)[1] + 4
-                   for index in range(PACKETS_PER_CHANNEL)}
+        lengths = {14 + 20 + 8 + HEADER_BYTES + 8 * count + 4
+                   for count in [0] + [packet_layout(index)[1] for index in range(PACKETS_PER_CHANNEL)]}
         for frame, reason in broken:
             time = frame.time_ns * 1e-9 - origin
             cut = frame.data is None or len(frame.data) not in lengths

@@ -89,6 +89,12 @@ def packet_layout(index):
     return first, min(PACKET_WORDS, STREAM_WORDS - first)
 
 
+def header_only(header):
+    """A cut that finds the next packet unread ends the dump with a packet of
+    no words in that packet's place, flagged last and cut."""
+    return header.count == 0 and header.flags == FLAG_LAST | FLAG_CUT
+
+
 def stream(covariance, correlation_x, correlation_y, power_x, power_y):
     """Stream words (STREAM_WORDS, 2) of one channel from its parts."""
     words = np.zeros((STREAM_WORDS, 2), dtype=np.int64)

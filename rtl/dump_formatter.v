@@ -128,6 +128,7 @@ module dump_formatter #(
     reg  [15:0] ip_length;
     reg  [15:0] udp_length;
     reg         packet_final;
+    reg         header_only;
     reg         packet_last;
     reg         packet_cut;
     reg  [15:0] identification;
@@ -163,7 +164,9 @@ module dump_formatter #(
     wire        start_accept    = dump_start && cfg_dump_enable;
 
     // A cut counts until the current packet's flags are written. It does not
-    // flag a packet that ends the integration anyway.
+    // flag a packet that ends the integration anyway. After a cut the bank
+    // holds the next integration, so a packet that still needs a bank read
+    // is replaced by a header-only packet with flags 0x03.
     wire        cut_now         = cut_request | (dump_cut & active);
     wire [1:0]  flags           = {cut_now & !packet_final, cut_now | packet_final};
 
@@ -178,7 +181,7 @@ module dump_formatter #(
     // differ and the data must come back in stream order.
     wire       read_correlator = cursor_section != SECTION_COVARIANCE;
     wire       port_switch     = !outstanding_empty && (outstanding_correlator != read_correlator);
-    wire       issue           = (state == S_DATA) && issue_more && !port_switch;
+    wire       issue           = (state == S_DATA) && issue_more && !port_switch && !cut_now;
     wire       data_valid      = (cov_dump_valid | cor_dump_valid) && !outstanding_empty;
     wire [7:0] outstanding_next = outstanding + {7'd0, issue} - {7'd0, data_valid};
     wire [63:0] data_word      = cov_dump_valid ? cov_dump_data : cor_dump_data;
@@ -274,6 +277,7 @@ module dump_formatter #(
             ip_length              <= 16'd0;
             udp_length             <= 16'd0;
             packet_final           <= 1'b0;
+            header_only            <= 1'b0;
             packet_last            <= 1'b0;
             packet_cut             <= 1'b0;
             identification         <= 16'd0;
@@ -446,8 +450,12 @@ module dump_formatter #(
                     end
 
                     S_PREPARE: begin
-                        packet_final <= (channel == 2'd3) && channel_end;
-                        if (remaining_words[15:7] != 9'd0) begin
+                        packet_final <= (channel == 2'd3) && channel_end && !cut_now;
+                        header_only  <= cut_now;
+                        if (cut_now) begin
+                            packet_words <= 8'd0;
+                            frame_words  <= {1'b0, HEADER_WORDS} + 1'b1;
+                        end else if (remaining_words[15:7] != 9'd0) begin
                             packet_words <= PACKET_WORDS[7:0];
                             frame_words  <= FULL_FRAME_WORDS;
                         end else begin
@@ -460,13 +468,15 @@ module dump_formatter #(
 
                     // Whole frame must fit before the first word is written
                     S_WAIT: begin
-                        if (fifo_ready && space_ok) begin
+                        if (cut_now && !header_only) begin
+                            state <= S_PREPARE;
+                        end else if (fifo_ready && space_ok) begin
                             saved_section      <= cursor_section;
                             saved_lane         <= cursor_lane;
                             saved_offset       <= cursor_offset;
                             saved_polarization <= cursor_polarization;
                             issue_left         <= packet_words;
-                            issue_more         <= 1'b1;
+                            issue_more         <= !header_only;
                             words_received     <= 8'd0;
                             carry              <= 16'd0;
                             checksum_step      <= 4'd0;
@@ -483,7 +493,9 @@ module dump_formatter #(
                             carry          <= data_word[15:0];
                             words_received <= words_received + 1'b1;
                         end
-                        if (words_received == packet_words)
+                        if (cut_now && issue_more)
+                            state <= S_ABORT;
+                        else if (words_received == packet_words)
                             state <= S_TAIL;
                     end
 
@@ -532,7 +544,8 @@ module dump_formatter #(
                         end
                     end
 
-                    // Drain the reads of the lost frame, then build it again
+                    // Drain the reads of a lost or cut frame, then prepare
+                    // it again, header-only after a cut
                     default: begin
                         if (outstanding_empty)
                             state <= S_PREPARE;

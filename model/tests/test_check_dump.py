@@ -6,7 +6,7 @@ import json
 import pytest
 
 from model import check_dump
-from model.dump import Network, dump_packet, parse_frame
+from model.dump import FLAG_CUT, FLAG_LAST, Network, dump_packet, parse_frame
 from model.emulate import device_view, emulate, write_dump
 from model.gen_case import generate
 from model.scenario import Case
@@ -153,3 +153,55 @@ def test_frames_cut_by_an_ethernet_reset(tmp_path, capsys):
     ordered = sorted(lines + [flipped], key=lambda line: int(line.split()[0]))
     code, out = run(tmp_path, ordered, capsys)
     assert code == 1 and "bad FCS" in out
+
+
+# ----------------------------------------------------------------------------
+# Header-only packets of a cut dump
+# ----------------------------------------------------------------------------
+def emptied(line, flags=FLAG_LAST | FLAG_CUT, count=0):
+    time, data = line.split()
+    packet = parse_frame(bytes.fromhex(data), NETWORK)
+    header = packet.header
+    header.flags, header.count = flags, count
+    return "%s %s" % (time, dump_packet(header, packet.words[:count], NETWORK, packet.identification).hex())
+
+
+def test_accepts_header_only_packets_that_end_cut_dumps(tmp_path, capsys):
+    path, lines = write_case(tmp_path, {"samples": 500, "length": 100})
+    cut = [index for index, line in enumerate(lines)
+           if parse_frame(bytes.fromhex(line.split()[1]), NETWORK).header.flags == 3]
+    assert len(cut) >= 2
+    edited = [emptied(line) if index in cut else line for index, line in enumerate(lines)]
+    code, out = run(tmp_path, edited, capsys)
+    assert code == 0
+    assert out.strip().splitlines()[-1] == "check_dump: %d passed, 0 failed" % len(lines)
+
+    # Words are still required in every other packet of a cut dump
+    code, out = run(tmp_path, edited[:cut[0]] + [emptied(lines[cut[0]], count=5)] + edited[cut[0] + 1:],
+                    capsys)
+    assert code == 1 and "count 5, expected" in out
+    code, out = run(tmp_path, edited[:cut[0] - 1] + [emptied(lines[cut[0] - 1], flags=0)] + edited[cut[0]:],
+                    capsys)
+    assert code == 1 and "count 0, expected" in out
+
+
+def test_accepts_a_header_only_packet_in_the_last_place(clean, capsys):
+    directory, lines = clean
+    assert parse_frame(bytes.fromhex(lines[183].split()[1]), NETWORK).header.flags == FLAG_LAST
+    code, out = run(directory, lines[:183] + [emptied(lines[183])] + lines[184:], capsys)
+    assert code == 0
+
+
+def test_rejects_an_empty_packet_without_the_cut_flag(clean, capsys):
+    directory, lines = clean
+    code, out = run(directory, lines[:100] + [emptied(lines[100], flags=0)] + lines[101:], capsys)
+    assert code == 1
+    assert "channel 0 packet 8: first word 1024 and count 0, expected 1024 and 128" in out
+
+    # Flagged last without the cut flag, in the last place
+    code, out = run(directory, lines[:183] + [emptied(lines[183], flags=FLAG_LAST)] + lines[184:], capsys)
+    assert code == 1 and "channel 3 packet 22: first word 2816 and count 0, expected 2816 and 2" in out
+
+    # Flagged cut without the last flag
+    code, out = run(directory, lines[:100] + [emptied(lines[100], flags=FLAG_CUT)] + lines[101:], capsys)
+    assert code == 1 and "count 0, expected 1024 and 128" in out

@@ -286,10 +286,21 @@ module dump_path_tb;
     integer busy_falls      = 0;
     integer commits_at_fall = 0;
     reg     busy_seen       = 1'b0;
+    integer late_reads      = 0;
+    reg     cut_taken       = 1'b0;
 
     always @(posedge core_clk) begin
         if (dut.fifo_commit && dut.fifo_ready)
             commit_count = commit_count + 1;
+
+        // No bank read from the cycle after a cut to the end of that dump
+        if (cut_taken && (cov_dump_read || cor_dump_read))
+            late_reads = late_reads + 1;
+        if (!dut.formatter.active)
+            cut_taken = 1'b0;
+        if (dump_cut && dut.formatter.active)
+            cut_taken = 1'b1;
+
         if (event_dump_cut)
             cut_events = cut_events + 1;
         if (dump_busy && !busy_seen)
@@ -325,6 +336,7 @@ module dump_path_tb;
     reg [1:0]  log_channel     [0:2047];
     reg [15:0] log_packet      [0:2047];
     reg [7:0]  log_flags       [0:2047];
+    reg [15:0] log_words       [0:2047];
     reg [15:0] log_ident       [0:2047];
     realtime   log_start       [0:2047];
 
@@ -390,7 +402,7 @@ module dump_path_tb;
             for (i = 8; i < rx_length - 4; i = i + 1)
                 crc = crc32_step(crc, rx[i]);
             fcs = ~crc;
-            if (rx_length < 8 + 90 || rx_length > 4096 ||
+            if (rx_length < 8 + 78 || rx_length > 4096 ||
                 {rx[rx_length - 1], rx[rx_length - 2], rx[rx_length - 3], rx[rx_length - 4]} != fcs) begin
                 aborted_frames = aborted_frames + 1;
                 $display("note at %0t: frame of %0d bytes ends without a valid FCS",
@@ -439,8 +451,9 @@ module dump_path_tb;
                 check(rx[70] < 4, "channel");
                 check(rx[71] < 4, "packet flag bits");
                 check(first == be16(72) * 128, "first stream word");
-                check(count == ((STREAM_WORDS - first > 128) ? 128 : STREAM_WORDS - first),
-                      "word count");
+                // Header-only packets end a cut dump and carry flags 0x03
+                check(count == ((STREAM_WORDS - first > 128) ? 128 : STREAM_WORDS - first) ||
+                      (count == 0 && rx[71] == 8'h03), "word count");
                 check(be32(78) == 32'd0, "header zero word");
                 check(rx_length == 8 + 14 + 20 + 8 + 32 + 8 * count + 4, "frame length");
 
@@ -456,6 +469,7 @@ module dump_path_tb;
                     log_channel[log_count]     = channel;
                     log_packet[log_count]      = be16(72);
                     log_flags[log_count]       = rx[71];
+                    log_words[log_count]       = count;
                     log_ident[log_count]       = be16(26);
                     log_start[log_count]       = last_frame_start;
                     log_count                  = log_count + 1;
@@ -478,6 +492,53 @@ module dump_path_tb;
     function integer last_frame_of(input integer k);
         last_frame_of = last_seen[k];
     endfunction
+
+    // Log entry of the last packet of one integration, -1 if none
+    function integer last_entry_of(input integer k);
+        integer i;
+        begin
+            last_entry_of = -1;
+            for (i = 0; i < log_count; i = i + 1)
+                if (log_integration[i] == integration_number(k))
+                    last_entry_of = i;
+        end
+    endfunction
+
+    // Last packet of a cut dump: header-only at the expected place, with no
+    // other empty packet before it
+    task automatic check_header_only(input integer k, input integer channel,
+                                     input integer packet);
+        integer i;
+        integer last;
+        integer short_packets;
+        begin
+            last          = last_entry_of(k);
+            short_packets = 0;
+            for (i = 0; i < log_count; i = i + 1)
+                if (log_integration[i] == integration_number(k) && i != last &&
+                    log_words[i] == 0)
+                    short_packets = short_packets + 1;
+            check(last >= 0, "cut dump has packets");
+            if (last >= 0) begin
+                check(log_words[last] == 0, "last packet of the cut dump is header-only");
+                check(log_flags[last] == 8'h03, "header-only packet has flags 0x03");
+                check(log_channel[last] == channel && log_packet[last] == packet,
+                      "header-only packet keeps the interrupted packet's place");
+                if (log_channel[last] != channel || log_packet[last] != packet)
+                    $display("  integration %0d: header-only at channel %0d packet %0d, expected %0d and %0d",
+                             k, log_channel[last], log_packet[last], channel, packet);
+            end
+            check(short_packets == 0, "no other empty packet in the cut dump");
+        end
+    endtask
+
+    task automatic pulse_cut;
+        begin
+            dump_cut <= 1'b1;
+            @(posedge core_clk);
+            dump_cut <= 1'b0;
+        end
+    endtask
 
     task automatic wait_dump_end(input integer k, input integer limit_us);
         realtime limit;
@@ -553,6 +614,10 @@ module dump_path_tb;
     integer    log_before;
     integer    reset_channel;
     integer    reset_packet;
+    integer    cut_channel;
+    integer    cut_packet;
+    integer    wait_channel;
+    integer    wait_packet;
     integer    first_after;
     integer    i;
     realtime   release_time;
@@ -599,19 +664,19 @@ module dump_path_tb;
         check(aborted_frames == 0, "no aborted frame in a full dump");
 
         if (FULL) begin
-            // C: cut in mid-packet, next record queued behind it
+            // C: cut after the packet's last read, next record queued behind it
             cuts_before = cut_events;
             commits_before = commit_count;
             start_dump(2, 1'b0);
             while (frames_of(2) < 5) @(posedge core_clk);
-            while (!(dut.formatter.state == 3'd3 && dut.formatter.words_received > 3))
+            while (!(dut.formatter.state == 3'd3 && !dut.formatter.issue_more))
                 @(posedge core_clk);
             k = commit_count - commits_before;
             dump_cut <= 1'b1;
             @(posedge core_clk);
             dump_cut <= 1'b0;
             // Sooner than integration control would, so the record queues
-            repeat (20) @(posedge core_clk);
+            repeat (2) @(posedge core_clk);
             busy_at_start = dump_busy;
             start_dump(3, 1'b1);
             wait_dump_end(2, 1000);
@@ -619,12 +684,42 @@ module dump_path_tb;
             check(cut_events - cuts_before == 1, "one cut event");
             check(busy_at_start == 1'b1, "second record arrived while the cut dump was busy");
             check_sequence(2, k + 1, 0, 3);
+            check(last_entry_of(2) >= 0 && log_words[last_entry_of(2)] == 128,
+                  "packet read before the cut is sent whole");
             check_sequence(3, TOTAL_PACKETS, 0, 1);
             dump_cut <= 1'b1;
             @(posedge core_clk);
             dump_cut <= 1'b0;
             repeat (10) @(posedge core_clk);
             check(cut_events - cuts_before == 1, "no cut event while idle");
+
+            // C2: cut while the packet's reads are being issued
+            cuts_before = cut_events;
+            start_dump(7, 1'b0);
+            while (frames_of(7) < 3) @(posedge core_clk);
+            while (!(dut.formatter.state == 3'd3 && dut.formatter.issue_more &&
+                     dut.formatter.words_received > 3))
+                @(posedge core_clk);
+            cut_channel = dut.formatter.channel;
+            cut_packet  = dut.formatter.packet_index;
+            pulse_cut;
+            repeat (300) @(posedge core_clk);
+            start_dump(8, 1'b1);
+
+            // C3: cut while waiting for frame FIFO space
+            while (frames_of(8) < 3) @(posedge core_clk);
+            while (!(dut.formatter.state == 3'd2 && dut.formatter.packet_index > 4))
+                @(posedge core_clk);
+            wait_channel = dut.formatter.channel;
+            wait_packet  = dut.formatter.packet_index;
+            pulse_cut;
+            wait_dump_end(7, 1000);
+            wait_dump_end(8, 1000);
+            check(cut_events - cuts_before == 2, "one cut event per cut dump");
+            check_header_only(7, cut_channel, cut_packet);
+            check_sequence(7, cut_channel * PACKETS + cut_packet + 1, 0, 3);
+            check_header_only(8, wait_channel, wait_packet);
+            check_sequence(8, wait_channel * PACKETS + wait_packet + 1, 0, 3);
 
             // D: Ethernet reset in mid-frame and mid-packet
             aborted_before = aborted_frames;
@@ -687,7 +782,40 @@ module dump_path_tb;
                     check(log_ident[i] == 16'd0, "IP identification restarts after core reset");
         end
 
+        // F: Ethernet reset held across a cut, next record queued behind it
+        cuts_before    = cut_events;
+        aborted_before = aborted_frames;
+        start_dump(9, 1'b0);
+        while (frames_of(9) < 4) @(posedge core_clk);
+        while (!(dut.formatter.state == 3'd3 && dut.formatter.words_received > 20 &&
+                 rgmii_tx_ctl))
+            @(posedge core_clk);
+        @(posedge eth_clk);
+        eth_rst <= 1'b1;
+        repeat (200) @(posedge eth_clk);
+        cut_channel = dut.formatter.channel;
+        cut_packet  = dut.formatter.packet_index;
+        check(!dut.fifo_ready, "frame FIFO in reset when the cut arrives");
+        pulse_cut;
+        repeat (300) @(posedge core_clk);
+        start_dump(10, 1'b1);
+        repeat (2000) @(posedge eth_clk);
+        log_before = log_count;
+        check(frames_of(9) < TOTAL_PACKETS && !last_frame_of(9),
+              "cut dump not ended while the Ethernet side is in reset");
+        eth_rst <= 1'b0;
+        wait_dump_end(9, 100);
+        wait_dump_end(10, 3000);
+        check(log_count > log_before && log_integration[log_before] == integration_number(9),
+              "header-only packet is the first frame after the reset");
+        check(cut_events - cuts_before == 1, "one cut event for the reset dump");
+        check(aborted_frames - aborted_before == 1, "one frame cut on the wire by the reset");
+        check_header_only(9, cut_channel, cut_packet);
+        check_sequence(9, frames_of(9), 1, 3);
+        check_sequence(10, TOTAL_PACKETS, 0, 1);
+
         // Whole-run checks
+        check(late_reads == 0, "no bank read after a cut");
         check(bad_requests == 0, "read requests inside the lane runs");
         check(overlap_reads == 0, "no overlapping reads on the two ports");
         check(short_gaps == 0, "inter-frame gap of at least 12 bytes");
