@@ -6,11 +6,14 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 LOGS=build/ci
-JOBS=${JOBS:-4}
+JOBS=${JOBS:-5}
 mkdir -p "$LOGS"
 
-# Checks, name and command
+# Checks, name and command, longest first
 CHECKS=(
+    "build|make ci-build"
+    "top|python3 tests/top/run.py -j 6"
+    "mutation|python3 scripts/mutation.py run --table tests/mutants.csv --work $LOGS/mutants"
     "lint|make lint"
     "model|python3 -m pytest -q model/tests"
     "pair_schedule|tests/pair_schedule.sh"
@@ -19,10 +22,7 @@ CHECKS=(
     "unit_core|python3 tb/unit/core_run.py"
     "unit_dump|tb/unit/dump_run.sh"
     "pincheck|make pincheck"
-    "clockcheck|python3 scripts/clockcheck.py --lpf constraints/sc_top.lpf --spec doc/specification.rst"
-    "top|python3 tests/top/run.py -j 6"
-    "mutation|python3 scripts/mutation.py run --table tests/mutants.csv --work $LOGS/mutants"
-    "build|make ci-build"
+    "clockcheck|make clockcheck"
 )
 
 run_check() {
