@@ -13,6 +13,7 @@ mkdir -p "$LOGS"
 CHECKS=(
     "build|make ci-build"
     "top|python3 tests/top/run.py -j 6"
+    "four_state|tests/top/four_state.sh"
     "mutation|python3 scripts/mutation.py run --table tests/mutants.csv --work $LOGS/mutants"
     "lint|make lint"
     "model|python3 -m pytest -q model/tests"
@@ -28,10 +29,12 @@ CHECKS=(
 run_check() {
     local name=$1 command=$2 start
     start=$(date +%s)
-    if bash -c "$command" > "$LOGS/$name.log" 2>&1; then
+    bash -c "$command" > "$LOGS/$name.log" 2>&1
+    local code=$?
+    if [ "$code" -eq 0 ]; then
         echo "PASS $name $(( $(date +%s) - start ))s" > "$LOGS/$name.result"
     else
-        echo "FAIL $name $(( $(date +%s) - start ))s (exit $?, see $LOGS/$name.log)" > "$LOGS/$name.result"
+        echo "FAIL $name $(( $(date +%s) - start ))s (exit $code, see $LOGS/$name.log)" > "$LOGS/$name.result"
     fi
 }
 

@@ -118,6 +118,7 @@ def check_expectations(dump_path, expectations):
 
 def run(command, log_path, timeout, cwd=ROOT):
     """Return code of a command with its output in log_path, or None on a time-out."""
+    os.makedirs(os.path.dirname(log_path), exist_ok=True)
     with open(log_path, "w") as handle:
         try:
             process = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
