@@ -194,6 +194,19 @@ is written, so the core sees whole records only.
 The core side reads any word of the FIFO at an offset from its read pointer,
 with a read latency of two core cycles, and frees a whole record at once.
 
+A reset of the write side stops writing at once and asks the core side, through
+a synchronizer, to flush. The core side then raises ``fifo_flush`` and keeps
+serving the records that the aligner has already taken for a released sample,
+which it marks with ``fifo_hold``. While ``fifo_flush`` is high the aligner
+takes no new record. Once ``fifo_hold`` is low the core side frees every
+remaining record, drops ``fifo_flush`` and acknowledges, and the write side
+leaves reset only after a four-phase handshake on that acknowledge. A record
+cut by the reset never becomes visible, no record written before the reset
+survives, and no record written after it can be flushed. The flush waits at
+most for five samples in flight, below 1,700 core cycles (13.6 us). Records
+discarded by a flush are not charged, so their loss shows as fewer than
+``L`` samples. A reset of the core side empties both sides at once.
+
 5 Stream aligner
 ================
 
@@ -695,7 +708,9 @@ Every crossing is one of three kinds: a dual-clock FIFO with Gray-coded
 pointers, a dual-clock EBR handed over by a request and acknowledge
 handshake, or a quasi-static field sampled after a handshake. Single-bit
 events cross as toggles through two-flop synchronizers. Every crossing is
-held in reset while either of its sides is in reset.
+held in reset while either of its sides is in reset, with one exception: the
+core side of a link FIFO keeps serving the records held by the aligner while
+its write side is in reset (section 4.3).
 
 14 Dump format
 ==============
@@ -815,6 +830,9 @@ Port                   Dir    Domain      Description
                                           ``fifo_read``
 ``fifo_release``       in     core        Free the oldest record
 ``fifo_level[9:0]``    out    core        Words held in whole records
+``fifo_flush``         out    core        Flush pending, take no new record
+``fifo_hold``          in     core        The aligner holds records of this
+                                          FIFO
 ``lane_locked[3:0]``   out    core        Synchronized lock of each lane
 ``link_locked``        out    core        All four lanes locked
 ``link_active``        out    core        Forwarded clock is running
@@ -927,6 +945,8 @@ Port                              Width   Description
 ``beam_fifo_data``                72
 ``beam_fifo_release``             1
 ``beam_fifo_level``               10
+``beam_fifo_flush``               1       In
+``beam_fifo_hold``                1       Out
 ``elem_a_fifo_*``                         Same for element link A
 ``elem_b_fifo_*``                         Same for element link B
 ``link_locked``                   3       Beam, A, B

@@ -21,7 +21,9 @@ module link_fifo #(
     input  wire [8:0]  rd_offset,
     output reg  [71:0] rd_data,
     input  wire        rd_release,
-    output reg  [9:0]  rd_level
+    output reg  [9:0]  rd_level,
+    output reg         rd_flush,
+    input  wire        rd_hold
 );
 
     localparam integer MAX_RECORDS = 512 / RECORD_WORDS;
@@ -56,23 +58,68 @@ module link_fifo #(
     endfunction
 
     // ------------------------------------------------------------------------
-    // Flush
+    // Resets and flush handshake
     // ------------------------------------------------------------------------
-    // Either reset request holds both sides. The read side leaves reset only
-    // after the write side has, so both pointers restart from zero together.
+    // A write-side reset raises flush_request and holds the write side until
+    // the read side has flushed and its acknowledge has risen and fallen
+    // again. The read side is reset by its own request only, because it must
+    // keep serving the records its reader holds. A read-side reset holds the
+    // write side as well and clears both pointers.
+    wire write_input_rst;
+    wire write_clear;
     wire rd_rst;
+    wire flush_ack_synced;
+    wire flush_request_synced;
+    reg  flush_request;
+    reg  flush_ack;
+    reg  write_hold;
 
-    reset_sync write_flush (
+    reset_sync write_input_reset (
         .clk     (wr_clk),
         .rst_in  (wr_rst_in | rd_rst_in),
-        .rst_out (wr_rst)
+        .rst_out (write_input_rst)
     );
 
-    reset_sync read_flush (
+    reset_sync write_clear_reset (
+        .clk     (wr_clk),
+        .rst_in  (rd_rst_in),
+        .rst_out (write_clear)
+    );
+
+    reset_sync read_reset (
         .clk     (rd_clk),
-        .rst_in  (rd_rst_in | wr_rst),
+        .rst_in  (rd_rst_in),
         .rst_out (rd_rst)
     );
+
+    sync_bit flush_ack_sync (
+        .clk (wr_clk),
+        .rst (write_input_rst),
+        .d   (flush_ack),
+        .q   (flush_ack_synced)
+    );
+
+    sync_bit flush_request_sync (
+        .clk (rd_clk),
+        .rst (rd_rst),
+        .d   (flush_request),
+        .q   (flush_request_synced)
+    );
+
+    // The write side leaves reset only once the acknowledge has fallen again,
+    // so a stale acknowledge can never release a later request.
+    always @(posedge wr_clk or posedge write_input_rst) begin
+        if (write_input_rst) begin
+            flush_request <= 1'b1;
+            write_hold    <= 1'b1;
+        end else begin
+            if (flush_ack_synced)
+                flush_request <= 1'b0;
+            write_hold <= flush_request | flush_ack_synced;
+        end
+    end
+
+    assign wr_rst = write_hold;
 
     // ------------------------------------------------------------------------
     // Storage
@@ -97,47 +144,79 @@ module link_fifo #(
     // Write side
     // ------------------------------------------------------------------------
     // Records are counted, not words, so one Gray step crosses per record and
-    // the read side never sees a partial record.
+    // the read side never sees a partial record. A write-side reset keeps the
+    // pointers, and a record cut by it is overwritten by the next one.
     reg  [3:0] wr_records;
     reg  [3:0] wr_records_gray;
     wire [3:0] rd_records_gray_synced;
-    wire [3:0] wr_records_next = wr_records + {3'd0, wr_commit & ~wr_rst};
+    wire       commit_accept;
+    wire [3:0] wr_records_next = wr_records + {3'd0, commit_accept};
     wire [3:0] wr_held_next    = wr_records_next - from_gray(rd_records_gray_synced);
     reg  [3:0] rd_records_gray;
 
+    // The commit passes two flops before it moves the pointers. A write-side
+    // reset clears it asynchronously, and the pointers, which survive that
+    // reset, must never sample it while it changes. The next record starts
+    // at least five words later, so the delay costs nothing.
+    sync_bit commit_sync (
+        .clk (wr_clk),
+        .rst (write_clear),
+        .d   (wr_commit & ~wr_rst),
+        .q   (commit_accept)
+    );
+
     sync_bit #(.WIDTH(4)) read_count_sync (
         .clk (wr_clk),
-        .rst (wr_rst),
+        .rst (write_clear),
         .d   (rd_records_gray),
         .q   (rd_records_gray_synced)
     );
 
-    always @(posedge wr_clk or posedge wr_rst) begin
-        if (wr_rst) begin
+    always @(posedge wr_clk or posedge write_clear) begin
+        if (write_clear) begin
             wr_records      <= 4'd0;
             wr_records_gray <= 4'd0;
             wr_base         <= 9'd0;
-            wr_room         <= 1'b0;
         end else begin
             wr_records      <= wr_records_next;
             wr_records_gray <= to_gray(wr_records_next);
-            wr_room         <= {28'd0, wr_held_next} < MAX_RECORDS;
-            if (wr_commit)
+            if (commit_accept)
                 wr_base <= wr_base + RECORD_STEP;
         end
+    end
+
+    always @(posedge wr_clk or posedge wr_rst) begin
+        if (wr_rst)
+            wr_room <= 1'b0;
+        else
+            wr_room <= {28'd0, wr_held_next} < MAX_RECORDS;
     end
 
     // ------------------------------------------------------------------------
     // Read side
     // ------------------------------------------------------------------------
+    localparam [1:0] F_IDLE  = 2'd0;
+    localparam [1:0] F_WAIT  = 2'd1;
+    localparam [1:0] F_DRAIN = 2'd2;
+    localparam [1:0] F_DONE  = 2'd3;
+
     reg  [3:0] rd_records;
     reg  [3:0] wr_records_seen;
     reg        rd_holding;
     reg        read_pending;
+    reg  [1:0] flush_state;
+    reg  [1:0] flush_age;
     wire [3:0] wr_records_gray_synced;
-    wire       release_accept  = rd_release && rd_holding;
+    wire       draining        = flush_state == F_DRAIN;
+    wire       release_accept  = (rd_release || draining) && rd_holding;
     wire [3:0] rd_records_next = rd_records + {3'd0, release_accept};
     wire [3:0] held_next       = wr_records_seen - rd_records_next;
+
+    // The Gray count of the last records can trail the request by a cycle,
+    // and wr_records_seen by one more, so the flush waits three cycles. The
+    // reader's hold is therefore sampled only after rd_flush has been high
+    // for a whole cycle, which covers a record taken just before it rose.
+    wire       flush_start = flush_state == F_WAIT && flush_age == 2'd3 && !rd_hold;
 
     assign read_accept = rd_read && ({1'b0, rd_offset} < rd_level);
 
@@ -148,6 +227,47 @@ module link_fifo #(
         .q   (wr_records_gray_synced)
     );
 
+    // Flush sequence
+    always @(posedge rd_clk or posedge rd_rst) begin
+        if (rd_rst) begin
+            flush_state <= F_IDLE;
+            flush_age   <= 2'd0;
+            flush_ack   <= 1'b0;
+            rd_flush    <= 1'b0;
+        end else begin
+            case (flush_state)
+            F_IDLE:
+                if (flush_request_synced) begin
+                    flush_age   <= 2'd0;
+                    rd_flush    <= 1'b1;
+                    flush_state <= F_WAIT;
+                end
+
+            F_WAIT: begin
+                if (flush_age != 2'd3)
+                    flush_age <= flush_age + 2'd1;
+                if (flush_start)
+                    flush_state <= F_DRAIN;
+            end
+
+            // Release every record left, one a cycle
+            F_DRAIN:
+                if (!rd_holding) begin
+                    rd_flush    <= 1'b0;
+                    flush_ack   <= 1'b1;
+                    flush_state <= F_DONE;
+                end
+
+            default:
+                if (!flush_request_synced) begin
+                    flush_ack   <= 1'b0;
+                    flush_state <= F_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // Pointers
     always @(posedge rd_clk or posedge rd_rst) begin
         if (rd_rst) begin
             rd_records      <= 4'd0;

@@ -19,6 +19,8 @@ module link_rx #(
     output wire [71:0] fifo_data,
     input  wire        fifo_release,
     output wire [9:0]  fifo_level,
+    output wire        fifo_flush,
+    input  wire        fifo_hold,
     output wire [3:0]  lane_locked,
     output reg         link_locked,
     output reg         link_active
@@ -486,7 +488,9 @@ module link_rx #(
         .rd_offset  (fifo_offset),
         .rd_data    (fifo_data),
         .rd_release (fifo_release),
-        .rd_level   (fifo_level)
+        .rd_level   (fifo_level),
+        .rd_flush   (fifo_flush),
+        .rd_hold    (fifo_hold)
     );
 
     // ------------------------------------------------------------------------

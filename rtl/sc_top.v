@@ -145,6 +145,8 @@ module sc_top #(
     wire [71:0] beam_fifo_data;
     wire        beam_fifo_release;
     wire [9:0]  beam_fifo_level;
+    wire        beam_fifo_flush;
+    wire        beam_fifo_hold;
     wire [3:0]  beam_lane_locked;
     wire        beam_link_locked;
     wire        beam_link_active;
@@ -154,6 +156,8 @@ module sc_top #(
     wire [71:0] elem_a_fifo_data;
     wire        elem_a_fifo_release;
     wire [9:0]  elem_a_fifo_level;
+    wire        elem_a_fifo_flush;
+    wire        elem_a_fifo_hold;
     wire [3:0]  elem_a_lane_locked;
     wire        elem_a_link_locked;
     wire        elem_a_link_active;
@@ -163,6 +167,8 @@ module sc_top #(
     wire [71:0] elem_b_fifo_data;
     wire        elem_b_fifo_release;
     wire [9:0]  elem_b_fifo_level;
+    wire        elem_b_fifo_flush;
+    wire        elem_b_fifo_hold;
     wire [3:0]  elem_b_lane_locked;
     wire        elem_b_link_locked;
     wire        elem_b_link_active;
@@ -182,6 +188,8 @@ module sc_top #(
         .fifo_data        (beam_fifo_data),
         .fifo_release     (beam_fifo_release),
         .fifo_level       (beam_fifo_level),
+        .fifo_flush       (beam_fifo_flush),
+        .fifo_hold        (beam_fifo_hold),
         .lane_locked      (beam_lane_locked),
         .link_locked      (beam_link_locked),
         .link_active      (beam_link_active)
@@ -202,6 +210,8 @@ module sc_top #(
         .fifo_data        (elem_a_fifo_data),
         .fifo_release     (elem_a_fifo_release),
         .fifo_level       (elem_a_fifo_level),
+        .fifo_flush       (elem_a_fifo_flush),
+        .fifo_hold        (elem_a_fifo_hold),
         .lane_locked      (elem_a_lane_locked),
         .link_locked      (elem_a_link_locked),
         .link_active      (elem_a_link_active)
@@ -222,6 +232,8 @@ module sc_top #(
         .fifo_data        (elem_b_fifo_data),
         .fifo_release     (elem_b_fifo_release),
         .fifo_level       (elem_b_fifo_level),
+        .fifo_flush       (elem_b_fifo_flush),
+        .fifo_hold        (elem_b_fifo_hold),
         .lane_locked      (elem_b_lane_locked),
         .link_locked      (elem_b_link_locked),
         .link_active      (elem_b_link_active)
@@ -299,16 +311,22 @@ module sc_top #(
         .beam_fifo_data        (beam_fifo_data),
         .beam_fifo_release     (beam_fifo_release),
         .beam_fifo_level       (beam_fifo_level),
+        .beam_fifo_flush       (beam_fifo_flush),
+        .beam_fifo_hold        (beam_fifo_hold),
         .elem_a_fifo_read      (elem_a_fifo_read),
         .elem_a_fifo_offset    (elem_a_fifo_offset),
         .elem_a_fifo_data      (elem_a_fifo_data),
         .elem_a_fifo_release   (elem_a_fifo_release),
         .elem_a_fifo_level     (elem_a_fifo_level),
+        .elem_a_fifo_flush     (elem_a_fifo_flush),
+        .elem_a_fifo_hold      (elem_a_fifo_hold),
         .elem_b_fifo_read      (elem_b_fifo_read),
         .elem_b_fifo_offset    (elem_b_fifo_offset),
         .elem_b_fifo_data      (elem_b_fifo_data),
         .elem_b_fifo_release   (elem_b_fifo_release),
         .elem_b_fifo_level     (elem_b_fifo_level),
+        .elem_b_fifo_flush     (elem_b_fifo_flush),
+        .elem_b_fifo_hold      (elem_b_fifo_hold),
         .link_locked           (link_locked),
         .cfg_loop_enable       (cfg_loop_enable),
         .cfg_length            (cfg_length),

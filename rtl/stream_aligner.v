@@ -14,18 +14,24 @@ module stream_aligner #(
     input  wire [71:0]  beam_fifo_data,
     output wire         beam_fifo_release,
     input  wire [9:0]   beam_fifo_level,
+    input  wire         beam_fifo_flush,
+    output wire         beam_fifo_hold,
 
     output wire         elem_a_fifo_read,
     output wire [8:0]   elem_a_fifo_offset,
     input  wire [71:0]  elem_a_fifo_data,
     output wire         elem_a_fifo_release,
     input  wire [9:0]   elem_a_fifo_level,
+    input  wire         elem_a_fifo_flush,
+    output wire         elem_a_fifo_hold,
 
     output wire         elem_b_fifo_read,
     output wire [8:0]   elem_b_fifo_offset,
     input  wire [71:0]  elem_b_fifo_data,
     output wire         elem_b_fifo_release,
     input  wire [9:0]   elem_b_fifo_level,
+    input  wire         elem_b_fifo_flush,
+    output wire         elem_b_fifo_hold,
 
     // reads for the broadcaster (beam link only) and the correlator
     input  wire         bc_read,
@@ -122,12 +128,11 @@ module stream_aligner #(
     reg  [2:0]   expect_load;
     reg  [2:0]   expect_load_next;
     reg  [2:0]   want_next;
-    reg  [2:0]   flush_clear;
+    reg  [2:0]   taking;
 
     wire [2:0]   cur_valid;
     wire [2:0]   nxt_valid;
     wire [2:0]   expect_valid;
-    wire [2:0]   flush_pending;
     wire [95:0]  cur_sample;
     wire [95:0]  nxt_sample;
     wire [95:0]  expected;
@@ -136,11 +141,12 @@ module stream_aligner #(
     wire [2:0]   cur_tag_ok;
     wire [2:0]   nxt_tag_ok;
     wire [8:0]   look_seq_all;
-    wire [5:0]   flush_lost;
     wire [2:0]   link_changed;
 
     wire [215:0] fifo_data_all  = {elem_b_fifo_data, elem_a_fifo_data, beam_fifo_data};
     wire [29:0]  fifo_level_all = {elem_b_fifo_level, elem_a_fifo_level, beam_fifo_level};
+    wire [2:0]   fifo_flush_all = {elem_b_fifo_flush, elem_a_fifo_flush, beam_fifo_flush};
+    wire [2:0]   fifo_hold_all;
     wire [2:0]   fifo_read_all;
     wire [26:0]  fifo_offset_all;
     wire [2:0]   fifo_release_all;
@@ -154,6 +160,9 @@ module stream_aligner #(
     assign beam_fifo_release   = fifo_release_all[0];
     assign elem_a_fifo_release = fifo_release_all[1];
     assign elem_b_fifo_release = fifo_release_all[2];
+    assign beam_fifo_hold      = fifo_hold_all[0];
+    assign elem_a_fifo_hold    = fifo_hold_all[1];
+    assign elem_b_fifo_hold    = fifo_hold_all[2];
 
     genvar link;
     generate
@@ -161,6 +170,7 @@ module stream_aligner #(
             localparam [9:0] SIZE = (link == 0) ? BEAM_SIZE : ELEMENT_SIZE;
 
             wire [9:0] level = fifo_level_all[10*link +: 10];
+            wire       flush = fifo_flush_all[link];
 
             // Record bookkeeping
             //   head_seq  oldest record still in the FIFO
@@ -169,11 +179,11 @@ module stream_aligner #(
             reg  [2:0]  head_seq;
             reg  [2:0]  look_seq;
             reg  [7:0]  kind;
-            reg  [2:0]  samples_held;
             reg  [2:0]  done_count;
-            reg  [2:0]  ghost_count;
             reg  [2:0]  guard;
             reg         quiet;
+            reg         flush_previous;
+            reg         hold;
 
             wire [2:0]  held = look_seq - head_seq;
 
@@ -195,8 +205,6 @@ module stream_aligner #(
             reg         nxt_ok;
             reg  [31:0] expect_number;
             reg         expect_known;
-            reg         flush_p;
-            reg  [1:0]  flush_n;
 
             reg  [71:0] data_r;
             reg         read_r;
@@ -204,51 +212,40 @@ module stream_aligner #(
             reg         release_r;
 
             // Presence of records, from the level. The word counts and the
-            // compares are registered. A release or a flush sets the guard,
-            // and a consume holds off peeks for two cycles, so a stale
-            // compare is never used.
-            wire [3:0]  needed = {1'b0, held} + {3'd0, cur_v} + {3'd0, nxt_v} +
-                                 {3'd0, peek_state != PEEK_IDLE};
-            reg  [12:0] needed_words;
+            // compares are registered. A release or the end of a flush sets
+            // the guard, and a consume holds off peeks for two cycles, so a
+            // stale compare is never used.
             reg  [12:0] cur_words;
             reg  [12:0] nxt_words;
             reg         cur_present;
             reg         nxt_present;
-            reg         flush_seen;
             reg         release_ready;
             reg  [1:0]  consumed;
-
-            // A level below the records already counted means the link FIFO
-            // was emptied by a reset of its write side.
-            wire        flush_now = flush_seen && guard == 3'd0;
 
             wire        head_is_sample = kind[head_seq];
 
             always @(posedge clk or posedge rst) begin
                 if (rst) begin
-                    needed_words  <= 13'd0;
                     cur_words     <= record_words(4'd1, SIZE);
                     nxt_words     <= record_words(4'd2, SIZE);
                     cur_present   <= 1'b0;
                     nxt_present   <= 1'b0;
-                    flush_seen    <= 1'b0;
                     release_ready <= 1'b0;
                     consumed      <= 2'd0;
                 end else begin
-                    needed_words  <= record_words(needed, SIZE);
                     cur_words     <= record_words({1'b0, held} + 4'd1, SIZE);
                     nxt_words     <= record_words({1'b0, held} + 4'd2, SIZE);
                     cur_present   <= {3'd0, level} >= cur_words;
                     nxt_present   <= {3'd0, level} >= nxt_words;
-                    flush_seen    <= {3'd0, level} < needed_words;
                     release_ready <= held != 3'd0 && level >= SIZE &&
                                      (!head_is_sample || done_count != 3'd0);
                     consumed      <= {consumed[0], consume[link]};
                 end
             end
 
-            wire        peek_allowed = guard == 3'd0 && consumed == 2'd0;
-            wire        release_due  = release_ready && guard == 3'd0 && !flush_now;
+            wire        peek_allowed = guard == 3'd0 && consumed == 2'd0 &&
+                                       !flush && !flush_previous;
+            wire        release_due  = release_ready && guard == 3'd0;
 
             // Port arbitration: broadcaster, release, correlator, peeks
             wire        bc_request   = (link == 0) && bc_read;
@@ -275,7 +272,6 @@ module stream_aligner #(
             // release is delayed by the same stage, which keeps reads and
             // releases in order at the link FIFO.
             reg         request_read;
-            reg         request_peek;
             reg  [2:0]  request_seq;
             reg  [6:0]  request_word;
             reg         request_release;
@@ -285,14 +281,9 @@ module stream_aligner #(
             wire [8:0]  read_offset    = position_words[8:0] + {2'd0, request_word};
             wire        unused_position = &{1'b0, position_words[12:9]};
 
-            // Consumers still finishing a sample whose records a flush removed
-            // are granted as usual, but the link FIFO is not read for them.
-            wire        read_in_window = request_peek || read_position < held;
-
             always @(posedge clk or posedge rst) begin
                 if (rst) begin
                     request_read    <= 1'b0;
-                    request_peek    <= 1'b0;
                     request_seq     <= 3'd0;
                     request_word    <= 7'd0;
                     request_release <= 1'b0;
@@ -301,11 +292,10 @@ module stream_aligner #(
                     release_r       <= 1'b0;
                 end else begin
                     request_read    <= read_now;
-                    request_peek    <= grant_peek;
                     request_seq     <= read_seq;
                     request_word    <= read_word;
                     request_release <= do_release;
-                    read_r          <= request_read && read_in_window;
+                    read_r          <= request_read;
                     offset_r        <= read_offset;
                     release_r       <= request_release;
                 end
@@ -314,68 +304,50 @@ module stream_aligner #(
             always @(posedge clk)
                 data_r <= fifo_data_all[72*link +: 72];
 
-            // Release and flush bookkeeping. lost_now counts the samples whose
-            // records a flush in this cycle removes before they were read.
-            wire [2:0] lost_now = samples_held - done_count
-                                + {2'd0, consume[link] && consume_sample}
-                                - {2'd0, sample_done && ghost_count == 3'd0};
-
+            // Release bookkeeping
             always @(posedge clk or posedge rst) begin
                 if (rst) begin
-                    head_seq     <= 3'd0;
-                    look_seq     <= 3'd0;
-                    kind         <= 8'd0;
-                    samples_held <= 3'd0;
-                    done_count   <= 3'd0;
-                    ghost_count  <= 3'd0;
-                    guard        <= 3'd0;
-                    quiet        <= 1'b1;
-                    flush_p      <= 1'b0;
-                    flush_n      <= 2'd0;
+                    head_seq       <= 3'd0;
+                    look_seq       <= 3'd0;
+                    kind           <= 8'd0;
+                    done_count     <= 3'd0;
+                    guard          <= 3'd0;
+                    quiet          <= 1'b1;
+                    flush_previous <= 1'b0;
                 end else begin
-                    quiet <= !do_release;
+                    quiet          <= !do_release;
+                    flush_previous <= flush;
 
                     if (guard != 3'd0)
                         guard <= guard - 3'd1;
 
-                    if (flush_clear[link])
-                        flush_p <= 1'b0;
-
-                    if (flush_now) begin
-                        // Records of samples still being read are gone. The
-                        // consumers finish them on stale data, so their
-                        // completions are absorbed as ghosts and the samples
-                        // are charged.
-                        head_seq     <= look_seq + {2'd0, consume[link]};
-                        samples_held <= 3'd0;
-                        done_count   <= 3'd0;
-                        ghost_count  <= ghost_count + lost_now - {2'd0, sample_done && ghost_count != 3'd0};
-                        guard        <= GUARD;
-                        flush_p      <= 1'b1;
-                        flush_n      <= (lost_now > 3'd1) ? 2'd2 : lost_now[1:0];
-                    end else begin
-                        if (do_release) begin
-                            head_seq <= head_seq + 3'd1;
-                            guard    <= GUARD;
-                        end
-
-                        if (sample_done && ghost_count != 3'd0)
-                            ghost_count <= ghost_count - 3'd1;
-
-                        done_count <= done_count
-                                    + {2'd0, sample_done && ghost_count == 3'd0}
-                                    - {2'd0, do_release && head_is_sample};
-
-                        samples_held <= samples_held
-                                      + {2'd0, consume[link] && consume_sample}
-                                      - {2'd0, do_release && head_is_sample};
+                    if (do_release) begin
+                        head_seq <= head_seq + 3'd1;
+                        guard    <= GUARD;
                     end
+
+                    if (flush_previous && !flush)
+                        guard <= GUARD;
+
+                    done_count <= done_count + {2'd0, sample_done}
+                                - {2'd0, do_release && head_is_sample};
 
                     if (consume[link]) begin
                         look_seq       <= look_seq + 3'd1;
                         kind[look_seq] <= consume_sample;
                     end
                 end
+            end
+
+            // Hold towards the link FIFO. It covers a record from the cycle
+            // in which the rules take it until its release has reached the
+            // link FIFO, so a flush never removes a record that is still read.
+            always @(posedge clk or posedge rst) begin
+                if (rst)
+                    hold <= 1'b0;
+                else
+                    hold <= held != 3'd0 || taking[link] || consume[link] ||
+                            request_release || release_r;
             end
 
             // Header and status peeks
@@ -395,7 +367,8 @@ module stream_aligner #(
                     nxt_s            <= 32'd0;
                     nxt_st           <= 8'd0;
                     nxt_ok           <= 1'b0;
-                end else if (flush_now) begin
+                end else if (flush) begin
+                    // Records not yet taken are about to be discarded
                     peek_state <= PEEK_IDLE;
                     peek_pipe  <= 5'd0;
                     cur_v      <= 1'b0;
@@ -490,10 +463,9 @@ module stream_aligner #(
             assign nxt_tag_ok[link]           = nxt_ok;
             assign expected[32*link +: 32]    = expect_number;
             assign expect_valid[link]         = expect_known;
-            assign flush_pending[link]        = flush_p;
-            assign flush_lost[2*link +: 2]    = flush_n;
             assign look_seq_all[3*link +: 3]  = look_seq;
-            assign link_changed[link]         = flush_now || (peek_pipe[4] && peek_pipe_status[4]);
+            assign link_changed[link]         = flush || (peek_pipe[4] && peek_pipe_status[4]);
+            assign fifo_hold_all[link]        = hold;
         end
     endgenerate
 
@@ -610,20 +582,18 @@ module stream_aligner #(
     wire [1:0]  believe_link  = first_of(~expect_valid);
     wire [1:0]  mismatch_link = first_of(mismatch);
     wire [1:0]  behind_link   = first_of(behind != 3'd0 ? behind : differs);
-    wire [1:0]  flush_link    = first_of(flush_pending);
 
     // ------------------------------------------------------------------------
     // Rule engine: one rule step every four cycles
     // ------------------------------------------------------------------------
 
     localparam [3:0] ACT_NONE        = 4'd0;
-    localparam [3:0] ACT_FLUSH       = 4'd1;
-    localparam [3:0] ACT_DROP_BAD    = 4'd2;
-    localparam [3:0] ACT_BELIEVE     = 4'd3;
-    localparam [3:0] ACT_CONFIRM     = 4'd4;
-    localparam [3:0] ACT_UNCONFIRMED = 4'd5;
-    localparam [3:0] ACT_RELEASE     = 4'd6;
-    localparam [3:0] ACT_BEHIND      = 4'd7;
+    localparam [3:0] ACT_DROP_BAD    = 4'd1;
+    localparam [3:0] ACT_BELIEVE     = 4'd2;
+    localparam [3:0] ACT_CONFIRM     = 4'd3;
+    localparam [3:0] ACT_UNCONFIRMED = 4'd4;
+    localparam [3:0] ACT_RELEASE     = 4'd5;
+    localparam [3:0] ACT_BEHIND      = 4'd6;
 
     // The decision is registered and carried out in the following cycle
     reg [3:0] decision;
@@ -637,29 +607,26 @@ module stream_aligner #(
         decision_link = 2'd0;
         decision_next = 3'd0;
 
-        if (!event_valid && settle == 2'd0 && action == ACT_NONE) begin
-            if (flush_pending != 3'd0) begin
-                decision      = ACT_FLUSH;
-                decision_link = flush_link;
-            end else if (&cur_valid) begin
-                if (bad != 3'd0) begin
-                    decision      = ACT_DROP_BAD;
-                    decision_link = bad_link;
-                end else if (expect_valid != 3'b111) begin
-                    decision      = ACT_BELIEVE;
-                    decision_link = believe_link;
-                end else if (mismatch != 3'd0) begin
-                    decision_link = mismatch_link;
-                    if (nxt_valid[mismatch_link])
-                        decision = confirmed[mismatch_link] ? ACT_CONFIRM : ACT_UNCONFIRMED;
-                    else
-                        decision_next[mismatch_link] = 1'b1;
-                end else if (all_equal) begin
-                    decision = ACT_RELEASE;
-                end else begin
-                    decision      = ACT_BEHIND;
-                    decision_link = behind_link;
-                end
+        // No record is taken while a link FIFO waits to flush
+        if (!event_valid && settle == 2'd0 && action == ACT_NONE &&
+            fifo_flush_all == 3'd0 && &cur_valid) begin
+            if (bad != 3'd0) begin
+                decision      = ACT_DROP_BAD;
+                decision_link = bad_link;
+            end else if (expect_valid != 3'b111) begin
+                decision      = ACT_BELIEVE;
+                decision_link = believe_link;
+            end else if (mismatch != 3'd0) begin
+                decision_link = mismatch_link;
+                if (nxt_valid[mismatch_link])
+                    decision = confirmed[mismatch_link] ? ACT_CONFIRM : ACT_UNCONFIRMED;
+                else
+                    decision_next[mismatch_link] = 1'b1;
+            end else if (all_equal) begin
+                decision = ACT_RELEASE;
+            end else begin
+                decision      = ACT_BEHIND;
+                decision_link = behind_link;
             end
         end
     end
@@ -683,6 +650,14 @@ module stream_aligner #(
         decision_onehot[decision_link] = 1'b1;
     end
 
+    always @* begin
+        case (decision)
+            ACT_DROP_BAD, ACT_UNCONFIRMED, ACT_BEHIND: taking = decision_onehot;
+            ACT_RELEASE:                               taking = 3'b111;
+            default:                                   taking = 3'd0;
+        endcase
+    end
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             consume          <= 3'd0;
@@ -690,28 +665,21 @@ module stream_aligner #(
             expect_increment <= 3'd0;
             expect_load      <= 3'd0;
             expect_load_next <= 3'd0;
-            flush_clear      <= 3'd0;
         end else begin
-            consume          <= 3'd0;
+            consume          <= taking;
             consume_sample   <= 1'b0;
             expect_increment <= 3'd0;
             expect_load      <= 3'd0;
             expect_load_next <= 3'd0;
-            flush_clear      <= 3'd0;
 
             case (decision)
-                ACT_FLUSH:
-                    flush_clear <= decision_onehot;
                 // The next expected number follows the dropped record's own
                 // header, whether the record was good or not
-                ACT_DROP_BAD, ACT_UNCONFIRMED, ACT_BEHIND: begin
-                    consume          <= decision_onehot;
+                ACT_DROP_BAD, ACT_UNCONFIRMED, ACT_BEHIND:
                     expect_load_next <= decision_onehot;
-                end
                 ACT_BELIEVE, ACT_CONFIRM:
                     expect_load <= decision_onehot;
                 ACT_RELEASE: begin
-                    consume          <= 3'b111;
                     consume_sample   <= 1'b1;
                     expect_increment <= 3'b111;
                 end
@@ -729,13 +697,8 @@ module stream_aligner #(
     localparam [6:0] FLAG_OVER   = 7'b0010000;
     localparam [6:0] FLAG_BEHIND = 7'b1000000;
 
-    reg  [31:0] last_release;
-    reg  [31:0] previous_release;
-    reg         release_seen;
-
     wire [31:0] link_sample   = cur_sample[32*action_link +: 32];
     wire [31:0] link_expected = expected[32*action_link +: 32];
-    wire [1:0]  lost          = flush_lost[2*action_link +: 2];
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -749,9 +712,6 @@ module stream_aligner #(
             drop_crc            <= 3'd0;
             drop_other          <= 3'd0;
             overflow_seen       <= 3'd0;
-            last_release        <= 32'd0;
-            previous_release    <= 32'd0;
-            release_seen        <= 1'b0;
             settle              <= 2'd2;
         end else begin
             if (action != ACT_NONE || link_changed != 3'd0)
@@ -766,16 +726,6 @@ module stream_aligner #(
                 event_valid <= 1'b0;
 
             case (action)
-                ACT_FLUSH:
-                    if (lost != 2'd0 && release_seen) begin
-                        event_valid         <= 1'b1;
-                        event_release       <= 1'b0;
-                        event_sample        <= last_release;
-                        event_flags         <= FLAG_LANES;
-                        event_second        <= lost[1];
-                        event_second_sample <= previous_release;
-                    end
-
                 ACT_DROP_BAD: begin
                     if (bad_crc[action_link])
                         drop_crc[action_link] <= 1'b1;
@@ -814,9 +764,6 @@ module stream_aligner #(
                     event_seq        <= look_seq_all;
                     event_flags      <= 7'd0;
                     event_second     <= 1'b0;
-                    last_release     <= sample0;
-                    previous_release <= last_release;
-                    release_seen     <= 1'b1;
                 end
 
                 default: ;

@@ -37,6 +37,8 @@ module ooc_link_rx (
     output wire [71:0] fifo_data,
     input  wire        fifo_release,
     output wire [9:0]  fifo_level,
+    input  wire        fifo_hold,
+    output wire        fifo_flush,
     output wire [3:0]  lane_locked,
     output wire        link_locked,
     output wire        link_active
@@ -67,6 +69,8 @@ module ooc_link_rx (
         .fifo_data        (fifo_data),
         .fifo_release     (fifo_release),
         .fifo_level       (fifo_level),
+        .fifo_hold        (fifo_hold),
+        .fifo_flush       (fifo_flush),
         .lane_locked      (lane_locked),
         .link_locked      (link_locked),
         .link_active      (link_active)

@@ -4,26 +4,36 @@
 `default_nettype none
 
 module core_fifo_model #(
-    parameter string NAME        = "link",
-    parameter int    SIZE        = 96,
+    parameter string NAME         = "link",
+    parameter int    SIZE         = 96,
     // 1: the read pointer is sampled one cycle after fifo_read
     parameter bit    LATE_POINTER = 0,
     // extra cycles before fifo_level follows a release
-    parameter int    LEVEL_LAG   = 0
+    parameter int    LEVEL_LAG    = 0,
+    // cycles from a write-side reset to fifo_flush, and from the flush to
+    // the write side accepting records again
+    parameter int    REQUEST_DELAY = 3,
+    parameter int    RESUME_DELAY  = 10,
+    // cycles of fifo_flush before fifo_hold is believed
+    parameter int    FLUSH_AGE     = 0
 ) (
     input  wire         clk,
     input  wire         rst,
     input  longint      cycle,
     input  string       directory,
 
-    // write side reset, empties both sides
+    // write-side reset request, and the least number of cycles the write
+    // side then stays in reset
     input  wire         write_flush,
+    input  int          write_reset_cycles,
 
     input  wire         fifo_read,
     input  wire [8:0]   fifo_offset,
     output logic [71:0] fifo_data,
     input  wire         fifo_release,
     output logic [9:0]  fifo_level,
+    output logic        fifo_flush,
+    input  wire         fifo_hold,
 
     output int          errors,
     output int          records_released
@@ -33,7 +43,6 @@ module core_fifo_model #(
     int unsigned write_pointer;
     int unsigned visible_pointer;
     int unsigned read_pointer;
-    int unsigned record_words;
 
     logic        read_1;
     logic [8:0]  offset_1;
@@ -45,10 +54,61 @@ module core_fifo_model #(
     int unsigned held_samples [$];
     int unsigned pending_sample;
 
-    // The core learns of a write-side reset only from the level, so reads and
-    // releases issued up to three cycles after one meet an empty FIFO. Reads
-    // there return stale data and releases are ignored, as the real FIFO must.
-    int          since_flush = 1000;
+    // ------------------------------------------------------------------------
+    // Write-side reset and flush handshake
+    // ------------------------------------------------------------------------
+    // The write side stays in reset from write_flush for write_reset_cycles,
+    // and at least until RESUME_DELAY cycles after the read side has
+    // flushed. The read side raises fifo_flush, keeps serving the records
+    // the reader holds and discards the rest once fifo_hold is low.
+
+    logic        write_held = 1'b0;
+    int          request_left = -1;
+    int          resume_left  = -1;
+    int          flush_age;
+    longint      flush_start;
+    longint      held_until;
+    logic        discard;
+
+    assign discard = fifo_flush && flush_age >= FLUSH_AGE && !fifo_hold;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            fifo_flush   <= 1'b0;
+            write_held   <= 1'b0;
+            request_left <= -1;
+            resume_left  <= -1;
+            flush_age    <= 0;
+        end else begin
+            if (write_flush) begin
+                write_held   <= 1'b1;
+                request_left <= REQUEST_DELAY;
+                held_until   <= cycle + longint'(write_reset_cycles);
+            end else if (request_left > 0) begin
+                request_left <= request_left - 1;
+            end else if (request_left == 0 && !fifo_flush) begin
+                request_left <= -1;
+                fifo_flush   <= 1'b1;
+                flush_age    <= 0;
+                flush_start  <= cycle;
+            end
+
+            if (fifo_flush && !discard)
+                flush_age <= flush_age + 1;
+
+            if (discard) begin
+                fifo_flush  <= 1'b0;
+                resume_left <= RESUME_DELAY;
+                $display("FLUSHWAIT %s %0d", NAME, cycle - flush_start);
+            end else if (resume_left > 0) begin
+                resume_left <= resume_left - 1;
+            end else if (resume_left == 0 && request_left < 0 && !write_flush &&
+                         cycle >= held_until) begin
+                resume_left <= -1;
+                write_held  <= 1'b0;
+            end
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Records from <directory>/<NAME>.txt, pushed one word a cycle from their
@@ -93,6 +153,8 @@ module core_fifo_model #(
         end
     end
 
+    // A record cut by the reset is reported as PARTIAL, and one due while the
+    // write side is held as LOST. Neither reaches the FIFO.
     always @(posedge clk) begin
         logic [71:0] word;
         write <= 1'b0;
@@ -111,40 +173,38 @@ module core_fifo_model #(
         end else if (loaded && push_cycle.size() != 0 && push_cycle[0] <= cycle) begin
             void'(push_cycle.pop_front());
             word = push_words.pop_front();
-            push_sample = word[31:0];
-            write      <= 1'b1;
-            write_data <= word;
-            push_left  = SIZE - 1;
+            if (write_held) begin
+                $display("LOST %s %0d", NAME, word[31:0]);
+                for (int i = 1; i < SIZE; i++)
+                    void'(push_words.pop_front());
+            end else begin
+                push_sample = word[31:0];
+                write      <= 1'b1;
+                write_data <= word;
+                push_left  = SIZE - 1;
+            end
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Storage, read port and level
+    // ------------------------------------------------------------------------
 
     assign level_now = 10'(visible_pointer - read_pointer);
 
     always_ff @(posedge clk) begin
-        if (rst || write_flush) begin
-            if (write_flush && !rst && held_samples.size() != 0) begin
-                $write("FLUSH %s", NAME);
-                foreach (held_samples[i])
-                    $write(" %0d", held_samples[i]);
-                $write("\n");
-            end
-            write_pointer   <= 0;
-            visible_pointer <= 0;
-            read_pointer    <= 0;
-            record_words    <= 0;
-            read_1          <= 0;
-            release_1       <= 0;
+        if (rst) begin
+            write_pointer    <= 0;
+            visible_pointer  <= 0;
+            read_pointer     <= 0;
+            read_1           <= 0;
+            release_1        <= 0;
             held_samples.delete();
-            since_flush <= 0;
-            if (rst)
-                errors <= 0;
-            if (rst)
-                records_released <= 0;
+            errors           <= 0;
+            records_released <= 0;
         end else begin
-            if (since_flush < 1000)
-                since_flush <= since_flush + 1;
-
-            // write side
+            // write side. A status word written with the reset still
+            // completes its record, and any other part record is dropped.
             if (write) begin
                 if (int'(write_pointer - read_pointer) >= 512) begin
                     $display("FAIL %s: write into a full FIFO", NAME);
@@ -159,6 +219,8 @@ module core_fifo_model #(
                     held_samples.push_back(pending_sample);
                 end
             end
+            if (write_flush && !(write && write_data[71:70] == 2'b10))
+                write_pointer <= visible_pointer;
 
             // read side
             release_1 <= fifo_release;
@@ -176,31 +238,34 @@ module core_fifo_model #(
                     errors <= errors + 1;
                 end
                 if (32'(fifo_offset) >= visible_pointer - read_pointer) begin
-                    if (since_flush < 3) begin
-                        $display("NOTE %s: read at offset %0d just after a flush", NAME,
-                                 fifo_offset);
-                    end else begin
-                        $display("FAIL %s: read at offset %0d beyond %0d held words",
-                                 NAME, fifo_offset, visible_pointer - read_pointer);
-                        errors <= errors + 1;
-                    end
+                    $display("FAIL %s: read at offset %0d beyond %0d held words",
+                             NAME, fifo_offset, visible_pointer - read_pointer);
+                    errors <= errors + 1;
                 end
             end
 
-            if (fifo_release) begin
-                if (visible_pointer - read_pointer < SIZE) begin
-                    if (since_flush < 3) begin
-                        $display("NOTE %s: release ignored just after a flush", NAME);
-                    end else begin
-                        $display("FAIL %s: release with %0d words held", NAME,
-                                 visible_pointer - read_pointer);
-                        errors <= errors + 1;
-                    end
-                end else begin
-                    read_pointer <= read_pointer + SIZE;
-                    void'(held_samples.pop_front());
-                    records_released <= records_released + 1;
-                end
+            if (fifo_release && visible_pointer - read_pointer < SIZE) begin
+                $display("FAIL %s: release with %0d words held", NAME,
+                         visible_pointer - read_pointer);
+                errors <= errors + 1;
+            end
+
+            if (discard && fifo_release) begin
+                $display("FAIL %s: flush in the cycle of a release", NAME);
+                errors <= errors + 1;
+            end
+
+            if (discard) begin
+                $write("FLUSH %s", NAME);
+                foreach (held_samples[i])
+                    $write(" %0d", held_samples[i]);
+                $write("\n");
+                held_samples.delete();
+                read_pointer <= visible_pointer;
+            end else if (fifo_release && visible_pointer - read_pointer >= SIZE) begin
+                read_pointer <= read_pointer + SIZE;
+                void'(held_samples.pop_front());
+                records_released <= records_released + 1;
             end
         end
     end

@@ -75,7 +75,7 @@ class Scenario:
         self.holds = set()
         self.end = 0
         self.throughput = None      # least number of backlogged samples judged
-        self.flush_check = False
+        self.flush_expect = None    # least discarded, cut, lost records and wait
         self.variants = ("default",)
 
     def slot_cycle(self, slot):
@@ -526,17 +526,55 @@ def core_reset():
 def flush():
     s = Scenario("flush", length=8, reference_x=11, reference_y=12, lag=300, seed=20)
     for slot in range(60):
-        if 20 <= slot < 24:
-            s.frame(slot, 1000 + slot, {2: {"skip": True}} if slot < 23 else None)
-        else:
-            s.frame(slot, 1000 + slot)
-    # write side of element B reset while its records are being read
-    s.command(s.slot_cycle(20) + 200, "flush", 2)
-    s.flush_check = True
+        s.frame(slot, 1000 + slot)
+    # element B while sample 1020 is read and its record of 1021 waits, held
+    # long enough to lose 1022
+    s.command(s.slot_cycle(20) + 560, "flush", 2, 600)
+    # beam while sample 1034 is read and the record of 1035 is half written
+    s.command(s.slot_cycle(35) + 340, "flush", 0, 0)
+    # element A after the last sample, with nothing held or queued
+    s.command(s.slot_cycle(60) + 1500, "flush", 1, 0)
+    s.flush_expect = {"flushes": 3, "discarded": 1, "partial": 1, "lost": 1, "wait": 150}
     s.end = s.slot_cycle(60) + 2500
+    return s
+
+
+def flush_backlog():
+    # Five samples queued at once on every link and a sixth beam record. The
+    # beam flush comes when the fifth sample is taken, so it waits for five
+    # samples in flight, the longest wait found.
+    s = Scenario("flush_backlog", length=8, reference_x=13, reference_y=14, lag=0, seed=21)
+    for slot in range(6):
+        s.frame(slot, 3000 + slot, {1: {"skip": slot == 5}, 2: {"skip": slot == 5}}, cycle=60)
+    for slot in range(6, 40):
+        s.frame(slot, 3000 + slot, cycle=2600 + (slot - 6) * 422)
+    s.command(567, "flush", 0, 0)
+    s.flush_expect = {"flushes": 1, "discarded": 1, "partial": 0, "lost": 0, "wait": 1600}
+    s.end = 2600 + 34 * 422 + 2500
+    return s
+
+
+def flush_sweep():
+    # A time sample every second slot leaves the path idle between samples,
+    # so element A holds no record when its next one is taken. A is flushed
+    # every six samples, half a cycle later each time on average, across the
+    # cycles in which its peeked record is released. The sweep must see both
+    # outcomes: a record discarded before it was taken, and a flush that
+    # waits for a sample taken just before it. L = 4 keeps each integration,
+    # with a lost sample, inside the timer limit.
+    s = Scenario("flush_sweep", length=4, reference_x=15, reference_y=16, lag=300, seed=22)
+    steps = 96
+    period = 2 * CYCLES_PER_SAMPLE
+    for index in range(6 * steps + 10):
+        s.frame(index, 1000 + index, cycle=60 + int(index * period))
+    for step in range(steps):
+        s.command(60 + int((6 + 6 * step) * period) + 360 + step // 2, "flush", 1, 0)
+    s.flush_expect = {"flushes": steps, "discarded": 1, "partial": 0, "lost": 0, "wait": 400}
+    s.end = 60 + int((6 * steps + 10) * period) + 2500
     return s
 
 
 def scenarios():
     return [nominal(), errors(), behind_and_unconfirmed(), step_boundary(), beam_lag(),
-            overflow_flag(), timer_and_loop(), throughput(), core_reset(), flush()]
+            overflow_flag(), timer_and_loop(), throughput(), core_reset(), flush(),
+            flush_backlog(), flush_sweep()]

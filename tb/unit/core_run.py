@@ -5,10 +5,11 @@
 """Usage: python3 tb/unit/core_run.py [scenario ...]
 
 Builds core_tb with Verilator under build/core/tb, runs every scenario, checks
-the broadcast vectors, correlator sums, dump records, cuts and event counts
-against core_model, and prints 'N passed, M failed'. Exit status 1 on any
-failure, 2 when the test cannot run. CORE_RTL names another directory holding
-the five RTL files, for runs on a modified copy."""
+the broadcast vectors, correlator sums, dump records, cuts, event counts and
+link FIFO flushes against core_model, and prints 'N passed, M failed'. Exit
+status 1 on any failure, 2 when the test cannot run. CORE_RTL names another
+directory holding the five RTL files, for runs on a modified copy, and
+CORE_BUILD another build directory."""
 
 import os
 import shutil
@@ -23,8 +24,9 @@ sys.dont_write_bytecode = True
 import core_model  # noqa: E402
 
 RTL = os.path.abspath(os.environ.get("CORE_RTL", os.path.join(ROOT, "rtl")))
-BUILD = os.path.join(ROOT, "build", "core",
-                     "tb" if "CORE_RTL" not in os.environ else "tb_" + os.path.basename(RTL))
+BUILD = os.path.abspath(os.environ.get("CORE_BUILD", os.path.join(
+    ROOT, "build", "core", "tb" if "CORE_RTL" not in os.environ
+    else "tb_" + os.path.basename(RTL))))
 SOURCES = [os.path.join(ROOT, "tb/unit/core_tb.sv"),
            os.path.join(ROOT, "tb/unit/core_fifo_model.sv")] + [
     os.path.join(RTL, name) for name in (
@@ -32,6 +34,15 @@ SOURCES = [os.path.join(ROOT, "tb/unit/core_tb.sv"),
         "ref_correlator.v", "integration_control.v")]
 TIMER_MARGIN = 4000
 PIPELINE_DEPTH = 7
+VECTOR_PERIOD = 100
+# Longest wait of a read-side flush. At most five released samples are in
+# flight: one in the correlator's next stage, one being broadcast and
+# correlated, one in the dispatch slot, one in integration control and one in
+# the aligner's event register. Four of them still need the broadcaster, which
+# takes one at a time for four vector periods, and a margin covers dispatch
+# and the release path.
+IN_FLIGHT = 5
+FLUSH_BOUND = (IN_FLIGHT - 1) * 4 * VECTOR_PERIOD + 100
 VARIANTS = {
     "default": {"TIMER_MARGIN": TIMER_MARGIN},
     "late": {"TIMER_MARGIN": TIMER_MARGIN, "LATE_POINTER": 1, "LEVEL_LAG": 3},
@@ -68,7 +79,8 @@ def build(variant):
 def parse(lines):
     out = {"V": [], "D": [], "X": [], "G": 0, "B": 0, "A": 0, "FAIL": [],
            "drops": {"crc": [0, 0, 0], "other": [0, 0, 0], "overflow": [0, 0, 0]},
-           "flushed": [], "end": None, "rmw": None, "order": []}
+           "flushed": [], "partial": [], "lost": [], "flush_waits": [],
+           "end": None, "rmw": None, "in_flight": None, "order": []}
     for line in lines:
         fields = line.split()
         if not fields:
@@ -98,13 +110,20 @@ def parse(lines):
         elif tag == "FLUSH":
             link = {"beam": 0, "elem_a": 1, "elem_b": 2}[fields[1]]
             out["flushed"] += [(link, int(s)) for s in fields[2:]]
+        elif tag in ("PARTIAL", "LOST"):
+            link = {"beam": 0, "elem_a": 1, "elem_b": 2}[fields[1]]
+            out[tag.lower()].append((link, int(fields[2])))
+        elif tag == "FLUSHWAIT":
+            out["flush_waits"].append(int(fields[2]))
         elif tag == "FAIL":
             out["FAIL"].append(line.strip())
         elif tag == "RMW":
             out["rmw"] = (int(fields[1]), int(fields[5]))
+        elif tag == "INFLIGHT":
+            out["in_flight"] = int(fields[1])
         elif tag == "END":
             out["end"] = (int(fields[1]), int(fields[2]))
-        elif tag in ("START", "CMD", "RELEASED", "NOTE", "PARTIAL", "-", "%Warning:"):
+        elif tag in ("START", "CMD", "RELEASED", "-", "%Warning:"):
             pass
         elif tag.startswith("%") or "Assertion" in line:
             out["FAIL"].append(line.strip())
@@ -121,16 +140,12 @@ def check(scenario, out, results):
     record("completed", out["end"] is not None and not out["FAIL"],
            "no END line" if out["end"] is None else "; ".join(out["FAIL"][:5]))
 
-    control, drops = core_model.run_reference(scenario, out["flushed"])
+    removed = out["flushed"] + out["partial"] + out["lost"]
+    control, drops = core_model.run_reference(scenario, removed)
 
     # broadcast vectors
     expected = core_model.expected_vectors(control, beams)
     observed = [(v[1], v[2], v[3], v[4]) for v in out["V"]]
-    if scenario.flush_check:
-        settle = max([s for _, s in out["flushed"]] + [0]) + 1
-        expected = [v for v, used in zip(expected, [u for u in control.used for _ in range(4)])
-                    if used[0][0].sample > settle]
-        observed = observed[len(observed) - len(expected):] if expected else []
     if len(observed) != len(expected):
         record("vectors", False, "%d vectors, expected %d" % (len(observed), len(expected)))
     else:
@@ -142,10 +157,6 @@ def check(scenario, out, results):
     # dump records and correlator sums
     closed = control.closed
     dumps = out["D"]
-    if scenario.flush_check:
-        settle = max([s for _, s in out["flushed"]] + [0]) + 1
-        closed = [c for c in closed if c.first_sample > settle]
-        dumps = [d for d in dumps if d["first"] > settle]
     problems = []
     if len(dumps) != len(closed):
         problems.append("%d dumps, expected %d" % (len(dumps), len(closed)))
@@ -183,7 +194,7 @@ def check(scenario, out, results):
     message = []
     if counts != control.counts:
         message.append("integrations %s, expected %s" % (counts, control.counts))
-    if not scenario.flush_check and out["drops"] != drops:
+    if out["drops"] != drops:
         message.append("drops %s, expected %s" % (out["drops"], drops))
     record("events", not message, "; ".join(message))
 
@@ -192,6 +203,34 @@ def check(scenario, out, results):
         reads, closest = out["rmw"]
         record("revisit", reads > 0 and closest >= PIPELINE_DEPTH,
                "%d reads, closest revisit %d cycles" % (reads, closest))
+
+    # released samples in flight, the basis of the flush bound
+    record("in_flight", out["in_flight"] is not None and out["in_flight"] <= IN_FLIGHT,
+           "no INFLIGHT line" if out["in_flight"] is None else
+           "%d samples in flight, at most %d expected" % (out["in_flight"], IN_FLIGHT))
+
+    # link FIFO flushes: held records kept, the rest removed, bounded wait
+    if scenario.flush_expect is not None or out["flush_waits"]:
+        want = scenario.flush_expect or {}
+        waits = out["flush_waits"]
+        message = []
+        if len(waits) != want.get("flushes", 0):
+            message.append("%d flushes, expected %d" % (len(waits), want.get("flushes", 0)))
+        for key, found in (("discarded", out["flushed"]), ("partial", out["partial"]),
+                           ("lost", out["lost"])):
+            if len(found) < want.get(key, 0):
+                message.append("%d records %s, at least %d expected"
+                               % (len(found), key, want[key]))
+        if waits and max(waits) < want.get("wait", 0):
+            message.append("longest wait %d cycles, a held record should keep it above %d"
+                           % (max(waits), want["wait"]))
+        if waits and max(waits) > FLUSH_BOUND:
+            message.append("flush waited %d cycles, bound %d" % (max(waits), FLUSH_BOUND))
+        record("flush", not message, "; ".join(message))
+        if waits:
+            print("     flush: %d flushes, longest wait %d cycles; %d records discarded, "
+                  "%d cut, %d lost" % (len(waits), max(waits), len(out["flushed"]),
+                                       len(out["partial"]), len(out["lost"])))
 
     if scenario.throughput:
         # judge only samples whose records were all in the FIFOs before the

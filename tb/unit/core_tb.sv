@@ -63,6 +63,8 @@ module core_tb;
     logic [71:0] beam_fifo_data, elem_a_fifo_data, elem_b_fifo_data;
     logic        beam_fifo_release, elem_a_fifo_release, elem_b_fifo_release;
     logic [9:0]  beam_fifo_level, elem_a_fifo_level, elem_b_fifo_level;
+    logic        beam_fifo_flush, elem_a_fifo_flush, elem_b_fifo_flush;
+    logic        beam_fifo_hold, elem_a_fifo_hold, elem_b_fifo_hold;
 
     logic        bc_valid, bc_last, bc_first, bc_bank;
     logic [6:0]  bc_beam;
@@ -99,16 +101,22 @@ module core_tb;
         .beam_fifo_data        (beam_fifo_data),
         .beam_fifo_release     (beam_fifo_release),
         .beam_fifo_level       (beam_fifo_level),
+        .beam_fifo_flush       (beam_fifo_flush),
+        .beam_fifo_hold        (beam_fifo_hold),
         .elem_a_fifo_read      (elem_a_fifo_read),
         .elem_a_fifo_offset    (elem_a_fifo_offset),
         .elem_a_fifo_data      (elem_a_fifo_data),
         .elem_a_fifo_release   (elem_a_fifo_release),
         .elem_a_fifo_level     (elem_a_fifo_level),
+        .elem_a_fifo_flush     (elem_a_fifo_flush),
+        .elem_a_fifo_hold      (elem_a_fifo_hold),
         .elem_b_fifo_read      (elem_b_fifo_read),
         .elem_b_fifo_offset    (elem_b_fifo_offset),
         .elem_b_fifo_data      (elem_b_fifo_data),
         .elem_b_fifo_release   (elem_b_fifo_release),
         .elem_b_fifo_level     (elem_b_fifo_level),
+        .elem_b_fifo_flush     (elem_b_fifo_flush),
+        .elem_b_fifo_hold      (elem_b_fifo_hold),
         .link_locked           (link_locked),
         .cfg_loop_enable       (cfg_loop_enable),
         .cfg_length            (cfg_length),
@@ -149,6 +157,7 @@ module core_tb;
     );
 
     logic [2:0]  push_flush;
+    int          write_reset_cycles [3] = '{0, 0, 0};
     int          fifo_errors [3];
     int          fifo_released [3];
     string       directory = "";
@@ -157,9 +166,11 @@ module core_tb;
                       .LEVEL_LAG(LEVEL_LAG)) beam_fifo (
         .clk (clk), .rst (rst),
         .cycle (cycle), .directory (directory), .write_flush (push_flush[0]),
+        .write_reset_cycles (write_reset_cycles[0]),
         .fifo_read (beam_fifo_read), .fifo_offset (beam_fifo_offset),
         .fifo_data (beam_fifo_data), .fifo_release (beam_fifo_release),
-        .fifo_level (beam_fifo_level), .errors (fifo_errors[0]),
+        .fifo_level (beam_fifo_level), .fifo_flush (beam_fifo_flush),
+        .fifo_hold (beam_fifo_hold), .errors (fifo_errors[0]),
         .records_released (fifo_released[0])
     );
 
@@ -167,9 +178,11 @@ module core_tb;
                       .LEVEL_LAG(LEVEL_LAG)) elem_a_fifo (
         .clk (clk), .rst (rst),
         .cycle (cycle), .directory (directory), .write_flush (push_flush[1]),
+        .write_reset_cycles (write_reset_cycles[1]),
         .fifo_read (elem_a_fifo_read), .fifo_offset (elem_a_fifo_offset),
         .fifo_data (elem_a_fifo_data), .fifo_release (elem_a_fifo_release),
-        .fifo_level (elem_a_fifo_level), .errors (fifo_errors[1]),
+        .fifo_level (elem_a_fifo_level), .fifo_flush (elem_a_fifo_flush),
+        .fifo_hold (elem_a_fifo_hold), .errors (fifo_errors[1]),
         .records_released (fifo_released[1])
     );
 
@@ -177,9 +190,11 @@ module core_tb;
                       .LEVEL_LAG(LEVEL_LAG)) elem_b_fifo (
         .clk (clk), .rst (rst),
         .cycle (cycle), .directory (directory), .write_flush (push_flush[2]),
+        .write_reset_cycles (write_reset_cycles[2]),
         .fifo_read (elem_b_fifo_read), .fifo_offset (elem_b_fifo_offset),
         .fifo_data (elem_b_fifo_data), .fifo_release (elem_b_fifo_release),
-        .fifo_level (elem_b_fifo_level), .errors (fifo_errors[2]),
+        .fifo_level (elem_b_fifo_level), .fifo_flush (elem_b_fifo_flush),
+        .fifo_hold (elem_b_fifo_hold), .errors (fifo_errors[2]),
         .records_released (fifo_released[2])
     );
 
@@ -275,7 +290,10 @@ module core_tb;
                 "loop":   cfg_loop_enable <= command.a != 0;
                 "lock":   link_locked <= 3'(command.a);
                 "reset":  reset_left <= int'(command.a);
-                "flush":  push_flush[command.a] <= 1'b1;
+                "flush": begin
+                    push_flush[command.a]         <= 1'b1;
+                    write_reset_cycles[command.a] <= int'(command.b);
+                end
                 default:  fail({"unknown command ", command.name});
             endcase
         end
@@ -510,8 +528,28 @@ module core_tb;
         endcase
     end
 
-    final
+    // ------------------------------------------------------------------------
+    // Samples taken for release and not yet finished by both consumers. A
+    // link FIFO flush waits for at most these.
+    // ------------------------------------------------------------------------
+
+    int in_flight = 0;
+    int in_flight_most = 0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            in_flight = 0;
+        end else begin
+            in_flight += int'(dut.aligner.consume_sample) - int'(dut.aligner.sample_done);
+            if (in_flight > in_flight_most)
+                in_flight_most = in_flight;
+        end
+    end
+
+    final begin
         $display("RMW %0d reads, closest revisit %0d cycles", rmw_reads, closest_revisit);
+        $display("INFLIGHT %0d", in_flight_most);
+    end
 
 endmodule
 

@@ -36,6 +36,8 @@ module link_rx_tb;
     wire  [71:0] fifo_data;
     logic        fifo_release = 1'b0;
     wire  [9:0]  fifo_level;
+    wire         fifo_flush;
+    wire         fifo_hold;
     wire  [3:0]  lane_locked;
     wire         link_locked;
     wire         link_active;
@@ -55,6 +57,8 @@ module link_rx_tb;
         .fifo_data        (fifo_data),
         .fifo_release     (fifo_release),
         .fifo_level       (fifo_level),
+        .fifo_flush       (fifo_flush),
+        .fifo_hold        (fifo_hold),
         .lane_locked      (lane_locked),
         .link_locked      (link_locked),
         .link_active      (link_active)
@@ -285,6 +289,10 @@ module link_rx_tb;
     int          probes          = 0;
     int          first_after_stuck = -1;
     bit          level_bad       = 1'b0;
+    int          pause_cycles    = 0;
+    int          held_frame      = -1;
+    bit          held_seen       = 1'b0;
+    int          next_after_held = -1;
 
     function automatic int scrambled(input int k);
         return (k * 7) % RECORD_WORDS;
@@ -323,6 +331,12 @@ module link_rx_tb;
         stuck_seen     |= (frame == stuck_frame);
         if (stuck_frame >= 0 && first_after_stuck < 0 && frame > stuck_frame)
             first_after_stuck = frame;
+        // Every record written after the receive reset must arrive
+        if (held_seen && next_after_held < 0) begin
+            next_after_held = frame;
+            excused = 1'b0;
+        end
+        held_seen |= (frame == held_frame);
         last_frame = frame;
         records_checked++;
     endfunction
@@ -364,15 +378,32 @@ module link_rx_tb;
             level_bad <= 1'b1;
         end
 
-    // The read side leaves its flush at this edge when the second stage of
-    // its reset synchronizer is already clear.
-    wire flush_ending = (dut.fifo.read_flush.chain[2] === 1'b1) &&
-                        (dut.fifo.read_flush.chain[1] === 1'b0);
+    // The reader holds a record from the cycle it starts reading it until
+    // its release, and takes no new one while a flush is pending.
+    assign fifo_hold = reading | fifo_release;
 
-    // A read and a release in the first cycle after a reset ends. Both must
-    // be refused, so the data returns zero and no record is freed.
+    logic flush_previous = 1'b0;
+    always @(posedge core_clk)
+        flush_previous <= fifo_flush;
+    wire flush_ending = flush_previous && !fifo_flush;
+
+    int flush_cycles = 0;
+    always @(posedge core_clk)
+        if (fifo_flush)
+            flush_cycles <= flush_cycles + 1;
+
+    // The write side stays in reset for the whole of a pending flush
+    bit flush_write_bad = 1'b0;
+    always @(posedge core_clk)
+        if (fifo_flush && dut.write_rst !== 1'b1 && !flush_write_bad) begin
+            flush_write_bad <= 1'b1;
+            check(1'b0, "write side out of reset while a flush is pending");
+        end
+
+    // A read and a release in the first cycle after a reset or a flush ends.
+    // Both must be refused, so the data returns zero and no record is freed.
     task automatic issue_probe();
-        check(fifo_level == 10'd0, "fifo_level zero in the first cycle after a reset");
+        check(fifo_level == 10'd0, "fifo_level zero in the first cycle after a reset or flush");
         fifo_read    <= 1'b1;
         fifo_offset  <= 9'd0;
         fifo_release <= 1'b1;
@@ -395,15 +426,17 @@ module link_rx_tb;
                 core_rst <= 1'b1;
             end
         end else if (probe_request || flush_ending) begin
+            check(!(flush_ending && reading), "flush ended while the reader held a record");
             probe_request <= 1'b0;
             reading       <= 1'b0;
             issue_probe();
         end else if (reading && fifo_level < RECORD_WORDS) begin
-            // A flush took the record away under the reader
-            check(excused, "record lost without a reset or a stopped clock");
+            check(1'b0, "record taken away under the reader");
             reading <= 1'b0;
         end else if (reading) begin
-            if (issued < RECORD_WORDS) begin
+            if (issued == RECORD_WORDS / 2 && pause_cycles > 0) begin
+                pause_cycles <= pause_cycles - 1;
+            end else if (issued < RECORD_WORDS) begin
                 fifo_read   <= 1'b1;
                 fifo_offset <= 9'(scrambled(issued));
                 issued      <= issued + 1;
@@ -412,7 +445,8 @@ module link_rx_tb;
                 fifo_release <= 1'b1;
                 reading      <= 1'b0;
             end
-        end else if (!core_rst && !stall && !fifo_release && fifo_level >= RECORD_WORDS) begin
+        end else if (!core_rst && !stall && !fifo_release && !fifo_flush &&
+                     fifo_level >= RECORD_WORDS) begin
             reading  <= 1'b1;
             issued   <= 0;
             returned <= 0;
@@ -457,6 +491,13 @@ module link_rx_tb;
                  dut.lanes[2].receiver.delay_line.tap, dut.lanes[3].receiver.delay_line.tap);
     endtask
 
+    task automatic wait_level_zero(input real limit_us, input string what);
+        real limit = $realtime + limit_us * 1000.0;
+        while (fifo_level != 10'd0 && $realtime < limit)
+            @(posedge core_clk);
+        check(fifo_level == 10'd0, what);
+    endtask
+
     task automatic wait_mid_frame(input int bits);
         while (current_frame < 0 || sent_bits - frame_start(current_frame) * 16 < bits)
             @(posedge core_clk);
@@ -468,6 +509,8 @@ module link_rx_tb;
     initial begin : scenario
         int frame;
         int probes_before;
+        int queued_words;
+        int reset_frame;
 
         // Power-up, scan and lock
         #200.0;
@@ -535,7 +578,7 @@ module link_rx_tb;
         probes_before = probes;
         rx_reset_request = 1'b1;
         #1000.0;
-        check(fifo_level == 10'd0, "fifo_level zero during receive reset");
+        wait_level_zero(5.0, "fifo_level zero during receive reset");
         check(lane_locked == 4'd0, "lanes unlocked during receive reset");
         // Lane 3 stuck low through the first scan, so no tap of it is good
         // and the scan must start again
@@ -560,7 +603,7 @@ module link_rx_tb;
         probes_before = probes;
         clock_stopped = 1'b1;
         wait_status(LINK_ACTIVE, 1'b0, 5.0, "link_active falls with the clock stopped");
-        check(fifo_level == 10'd0, "fifo_level zero with the clock stopped");
+        wait_level_zero(5.0, "fifo_level zero with the clock stopped");
         #10000.0;
         check(!link_active && lane_locked == 4'd0, "link stays down while the clock is stopped");
         clock_stopped = 1'b0;
@@ -568,6 +611,41 @@ module link_rx_tb;
         wait_status(LINK_LOCKED, 1'b1, 2000.0, "link_locked after the clock restarts");
         settle(10, "clock restart");
         check(probes == probes_before + 1, "first-cycle read after the clock restarts");
+
+        // Receive reset while the reader holds a record with three more
+        // behind it. The held record must read back intact and be released,
+        // the records behind it are discarded, and every record written after
+        // the reset must arrive.
+        stall = 1'b1;
+        while (fifo_level < 10'(4 * RECORD_WORDS))
+            @(posedge core_clk);
+        pause_cycles = 2000;
+        stall = 1'b0;
+        while (!(reading && issued == RECORD_WORDS / 2))
+            @(posedge core_clk);
+        held_frame = int'(record[0][31:0] - FIRST_SAMPLE);
+        queued_words = int'(fifo_level);
+        reset_frame = current_frame;
+        excused = 1'b1;
+        probes_before = probes;
+        flush_cycles = 0;
+        rx_reset_request = 1'b1;
+        #2000.0;
+        check(fifo_flush && int'(fifo_level) >= queued_words,
+              "records kept while the reader holds one");
+        @(negedge core_clk);
+        rx_reset_request = 1'b0;
+        wait_level_zero(20.0, "fifo_level zero after the held record is released");
+        check(held_seen, $sformatf("held record of frame %0d read back and released", held_frame));
+        check(flush_cycles > 1500, $sformatf("flush pending for %0d cycles", flush_cycles));
+        $display("%t held frame %0d kept through a flush pending for %0d cycles, %0d words behind it",
+                 $realtime, held_frame, flush_cycles, queued_words - RECORD_WORDS);
+        wait_status(LINK_LOCKED, 1'b1, 2000.0, "link_locked after the receive reset");
+        settle(10, "receive reset with a held record");
+        check(next_after_held > reset_frame && next_after_held > held_frame + 3,
+              $sformatf("first record after the held frame %0d is frame %0d, reset in frame %0d",
+                        held_frame, next_after_held, reset_frame));
+        check(probes == probes_before + 1, "first-cycle read after the held record");
 
         check(!level_bad, "fifo_level always a whole number of records");
         check(current_frame < FRAMES - 20, "frame table long enough");
