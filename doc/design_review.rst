@@ -35,7 +35,7 @@ from the Murphi models and from writing the specification.
      - High
      - Only good records are released, a jump is believed only when the next
        record confirms it, and a reset of either side of a link FIFO empties
-       both sides.
+       both sides, the core side between records.
      - Top-level cases ``sample_number_error`` and ``clock_stop``.
    * - DR-3
      - A core reset in mid-integration returns the bank select to a bank
@@ -176,16 +176,19 @@ from the Murphi models and from writing the specification.
        is summed with zero payload from that point on.
      - High
      - The core side is emptied only between records, and the write side
-       waits for the flush through a handshake.
-     - Top-level cases ``clock_stop`` and ``rx_reset``.
+       waits for the flush through a handshake (specification, section 4.3).
+     - Top-level cases ``clock_stop`` and ``rx_reset``. Link receiver and
+       core unit scenarios ``flush``, ``flush_backlog`` and ``flush_sweep``.
    * - R-20
      - The Ethernet domain is held in reset across a boundary. After the
        reset the formatter rebuilds the interrupted packet from the closed
        bank, which is already accumulating the next integration.
      - High
-     - A cut that arrives while the formatter waits ends the dump with a
-       header-only packet.
-     - Top-level case ``eth_reset``.
+     - No bank read is issued after a cut, and a packet that cannot be
+       finished from reads already issued becomes a header-only last packet
+       (specification, section 14.3).
+     - Top-level case ``eth_reset``. Dump unit case with an Ethernet reset
+       held across a cut.
    * - R-21
      - One bit error in a sync word makes the following sample-number word a
        second bad sync, so the lane drops lock and relocks over four frames.
