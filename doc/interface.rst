@@ -158,3 +158,127 @@ Register            Reset value
 ``CONTROL`` resets to loop and dump enabled, ``LENGTH`` to 2,963,
 ``REFERENCE_BEAMS`` to beam 0 for X and beam 1 for Y, and ``SOLVER_GAIN`` to
 ``k = 3`` and ``s = 0``.
+
+3 Register bridge
+=================
+
+3.1 Requests and responses
+--------------------------
+
+The host reaches the registers and the SDRAM window through UDP requests to
+``BOARD_PORT`` at ``BOARD_IP``. The board answers ARP requests for
+``BOARD_IP`` and sends each response to the MAC address, IP address and port
+that the request came from. Every request and response starts with the
+12-byte header below, big-endian.
+
+======  ======  ==============================================================
+Offset  Bytes   Field
+======  ======  ==============================================================
+0       2       Magic ``0x5342``
+2       2       Sequence number
+4       1       Command: 1 register read, 2 register write, 3 SDRAM read,
+                4 SDRAM write
+5       1       Word count, 1 to 64
+6       1       Status, zero in a request
+7       1       Zero
+8       4       Register byte address, or SDRAM word address
+======  ======  ==============================================================
+
+A write request carries its words after the header, and a read response
+carries the words read. Register accesses step the address by 4 for each
+word, and SDRAM accesses by 1. The response status is given below.
+
+======  ======================================================================
+Status  Meaning
+======  ======================================================================
+0       Done
+1       Refused, the target domain is in reset
+2       Refused, a shadow table or base weight set is locked (specification,
+        section 10.4)
+3       Malformed request, nothing executed
+======  ======================================================================
+
+3.2 Replay rule
+---------------
+
+The bridge keeps the sequence number and the response of the last request it
+executed. A request with that same sequence number is not executed again,
+and the stored response is sent once more. Any other sequence number is
+executed. The host keeps one request outstanding and repeats it, with the
+same sequence number, when no response arrives in time. The outcomes of
+network faults are listed below.
+
+========================================  =====================================
+Case                                      Outcome
+========================================  =====================================
+Request lost                              Host repeats it and it is executed
+                                          once
+Response lost                             Host repeats the request and the
+                                          stored response is sent, without a
+                                          second execution
+Request duplicated by the network         The copy is answered from the stored
+                                          response
+Two requests outstanding                  Executed in arrival order, which is
+                                          free
+A late copy of an older request           Executed again, because its number
+arrives after a newer one                 is not the last one, so the host
+                                          must not keep two requests
+                                          outstanding
+========================================  =====================================
+
+The stored response lives in the core domain and survives resets of the
+Ethernet domains. A core reset clears it, so a request repeated across a
+core reset is executed again.
+
+4 Concurrent requests
+=====================
+
+Where two requests can meet on one address or resource, the outcome is
+fixed as in the table below.
+
+=============================================  ===============================
+Meeting                                        Outcome
+=============================================  ===============================
+Host SDRAM write against the weight stream     The host writes only the
+                                               shadow base set, and the
+                                               stream reads only the active
+                                               set. Writes are refused with
+                                               status 2 while a commit is
+                                               armed or the weights are not
+                                               settled. SDRAM access is
+                                               served refresh first, then the
+                                               stream, then the host.
+Commit while a weight set streams              The set in flight finishes
+                                               with the base set of its own
+                                               tag. The commit takes effect
+                                               at the next boundary or
+                                               anchor, and a refresh set of
+                                               the new tag follows.
+Register write at an integration boundary      A write to a shadow register
+                                               in the apply cycle lands in
+                                               the shadow and waits for the
+                                               next commit. The apply takes
+                                               the values from before that
+                                               write. Other registers take
+                                               effect at once, and the
+                                               network registers are sampled
+                                               when a dump starts.
+Commit written in the apply cycle              Kept for the next apply
+Two outstanding bridge requests                Section 3.2
+Core reset during a bridge request             No response, and the host
+                                               repeats the request
+Ethernet or eth_rx reset during a request      The request or its response is
+                                               lost, and the repeat is
+                                               answered as in section 3.2
+SDRAM reset during a host SDRAM access         Status 1 for the access, and
+                                               status 1 until the controller
+                                               is initialized
+Ethernet reset during a dump                   Specification, section 14.3
+Receive reset while a sample is being summed   Specification, section 4.3
+=============================================  ===============================
+
+5 Dump packets
+==============
+
+The dump packets and their header are defined in the specification,
+section 14.
