@@ -296,7 +296,11 @@ bus is defined in section 15.3.
 
 A lane starts the products of a vector after the last beat of that vector and
 keeps the current and the next vector in one distributed-RAM store with a
-single read port, holding only the beams that its run touches.
+single read port, holding only the beams that its run touches. A beam gets a
+second word only when its row reads it after the next vector, arriving at
+the shortest ``VECTOR_PERIOD``, could have overwritten it. The lane refuses
+to elaborate unless its walk fits in ``VECTOR_PERIOD``, ``BEAMS`` plus the
+walk fits in twice that, and the run is at most 128 pairs.
 
 6.4 Accumulator bank
 --------------------
@@ -867,7 +871,10 @@ Signal                 Width  Description
 
 The dump formatter reads the closed bank of the covariance array and the
 correlator through the ports below. Read data returns a fixed latency after
-the request, given by the parameter ``DUMP_LATENCY`` of each unit.
+the request, 8 cycles for the covariance array (its parameter
+``DUMP_LATENCY``, at least 8) and 4 for the correlator, marked by
+``cov_dump_valid`` and ``cor_dump_valid``. Read data is zero while its valid
+is low, and a lane index of ``LANES`` or more returns nothing.
 
 =========================  ======  ===========================================
 Port                       Width   Description
