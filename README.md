@@ -61,19 +61,19 @@ name the commit and run record they come from.
 | Target | State | Figure and source |
 |---|---|---|
 | Specification, interface, review table | Written | `doc/`, this commit |
-| Bit-exact model with pytest suite | Met for the receive, covariance, correlator, grid and dump path; solver and corrector arithmetic | 65 model tests pass |
+| Bit-exact model with pytest suite | Met for the receive, covariance, correlator, grid and dump path; solver and corrector arithmetic | 65 model tests pass, `runs/ci-dry-run.md` |
 | Solver convergence figures | From the model | `runs/convergence.md`, k = 3 settles a 1-dB, 10-degree step in 16 integrations to 0.08 dB and 0.6 degrees rms |
 | Murphi models | Pass, 14 broken variants caught | `runs/murphi-messages.md`, `runs/murphi-lane-pipeline.md`; `make model` 5.5 min at `dc523bc` |
-| Top-level testbench against the model, four channels, skew, lag, drift, stalls, errors, resets | 9 of 9 scenarios pass | `tests/top/run.py` at `dc523bc` |
+| Top-level testbench against the model, four channels, skew, lag, drift, stalls, errors, resets | 9 of 9 scenarios pass | `runs/ci-dry-run.md`, at `dc523bc` |
 | Pin plan with every port pinned, banks and standards | Met | `make pincheck`, `doc/pinout.rst` |
-| Full design placed and routed on grade 8, committed seed | PNR_STATE | PNR_FIGURE |
-| Every clock met on grade 8 | CLOCK_STATE | CLOCK_FIGURE |
+| Full design placed and routed on grade 8, committed seed | Met, bitstream packs | `runs/pnr-grade8-closure.md`, seed 1 at `dc523bc`, 23,148 LUT4, 128 EBR, 90 multipliers, 4 PLLs |
+| Every clock met on grade 8 | Met on the committed seed, setup only | `runs/pnr-grade8-closure.md`: core 137.65 MHz, eth 135.08 MHz, word clocks 211.8 to 217.8 MHz, RXC 218.2 MHz |
 | Hold met | Not checked, nextpnr-ecp5 does not analyse hold | |
 | Unit budgets | Covariance array 14,146 of 14,600 LUTs out of context; link receivers 6 EBRs against 4 | `runs/ooc-cov-lane.md`, `runs/ooc-link-rx.md` |
 | Gain solver, weight corrector and weight link, SDRAM controller, MAC receive, ARP, register bridge | Not built | Specified in `doc/` |
 | 2-ms loop latency at 10-ms integrations | Not measured, the loop is not built | Budget derived in the specification, section 12 |
 | Grade-7 build, 74-beam build | Not run | |
-| CI within 20 minutes | Not met, about CI_MINUTES minutes, most of it in place and route | `runs/ci-dry-run.md` |
+| CI within 20 minutes | Not met, about 44 minutes, most of it in place and route | `runs/ci-dry-run.md` |
 
 ## Known issues
 

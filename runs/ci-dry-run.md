@@ -1,0 +1,47 @@
+# CI suite from a clean clone
+
+`.ci/run` was run on commit `dc523bc` in a fresh clone under /tmp, with `CI=true`, an empty `HOME` and the environment cleared except `PATH`, while other work shared the machine's 15 cores. It ended with
+
+```
+PASS build 2578s
+PASS top 463s
+PASS four_state 225s
+PASS mutation 478s
+PASS lint 8s
+PASS model 8s
+PASS pair_schedule 4s
+PASS unit_cov 427s
+PASS unit_rx 96s
+PASS unit_core 68s
+PASS unit_dump 249s
+PASS pincheck 7s
+PASS clockcheck 0s
+13 passed, 0 failed
+```
+
+The suite takes about 44 minutes, set by the place and route of the build check (43 minutes); the other checks run beside it and finish within 16 minutes. The 20-minute aim is not met.
+
+An earlier clean-clone run at `cf593c5` failed the top-level check in 2 s, because `tests/top/run.py` opened its build log before creating the folder; inside the working tree the folder already existed. The fix is in `b17cbc1`. The same run showed `clock_stop` failing on the link FIFO flush, which `dc523bc` fixes.
+
+| Run | Commit | top | Other checks | Build |
+|-----|--------|-----|--------------|-------|
+| 1 | `cf593c5` | FAIL, log folder missing; `clock_stop` failing when run by hand | pass | stopped before routing ended |
+| 2 | `dc523bc` | 9 of 9 scenarios | pass | pass, routing checksum `0xb5606424`, the same as the working-tree run |
+
+The top-level scenarios of run 2 are listed below with the model checker's counts.
+
+| Scenario | Packets | Dumps (integration: good or bad, packets, c = cut) |
+|----------|---------|-----------------------------------------------------|
+| nominal | 368 | 0:B92, 1:G92, 2:G92, 3:G92 |
+| crc_first_last | 276 | 0:B92, 1:G92, 2:B92 |
+| sample_number_error | 184 | 0:B92, 1:G92 |
+| clock_stop | 184 | 0:B92, 1:G92 |
+| beam_lag_10us | 184 | 0:B92, 1:G92 |
+| step_after_swap | 184 | 0:B92, 2:G92 (1 abandoned) |
+| core_reset | 184 | 0:B92, 1:G92 |
+| eth_reset | 173 | 0:Bc81, 1:G92 |
+| rx_reset | 276 | 0:B92, 1:B92, 2:G92 |
+
+Integration 0 is bad in every scenario because it is the first after a core reset.
+
+Not run in CI: `make model` (the Murphi models, about 5.5 minutes, run separately at `dc523bc` with every variant failing as expected), and any seed other than the committed one.
