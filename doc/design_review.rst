@@ -177,8 +177,9 @@ from the Murphi models and from writing the specification.
      - High
      - The core side is emptied only between records, and the write side
        waits for the flush through a handshake (specification, section 4.3).
-     - Top-level cases ``clock_stop`` and ``rx_reset``. Link receiver and
-       core unit scenarios ``flush``, ``flush_backlog`` and ``flush_sweep``.
+     - Top-level cases ``clock_stop`` and ``rx_reset``. Core unit scenarios
+       ``flush``, ``flush_backlog`` and ``flush_sweep``, and the link
+       receiver unit's reset with a held record.
    * - R-20
      - The Ethernet domain is held in reset across a boundary. After the
        reset the formatter rebuilds the interrupted packet from the closed

@@ -2,7 +2,7 @@
 
 The first five rows of `tests/mutants.csv` were drawn by `scripts/mutation.py draw` with fixed seeds (20261221 to 20261224) and committed before any of them was run. Four rows sit in RTL with a unit testbench as their check, and one in the constraint file with the pin and clock checks.
 
-`python3 scripts/mutation.py run --table tests/mutants.csv --work build/lead/mutants` at commit `113a45f` gave:
+`python3 scripts/mutation.py run --table tests/mutants.csv --work build/mutants` at commit `113a45f` gave:
 
 ```
 mutation: row 1: caught (exit 1)
