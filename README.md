@@ -63,7 +63,7 @@ name the commit and run record they come from.
 | Specification, interface, review table | Written | `doc/`, this commit |
 | Bit-exact model with pytest suite | Met for the receive, covariance, correlator, grid and dump path; solver and corrector arithmetic | 65 model tests pass, `runs/ci-dry-run.md` |
 | Solver convergence figures | From the model | `runs/convergence.md`, k = 3 settles a 1-dB, 10-degree step in 16 integrations to 0.08 dB and 0.6 degrees rms |
-| Murphi models | Pass, 14 broken variants caught | `runs/murphi-messages.md`, `runs/murphi-lane-pipeline.md`; `make model` 5.5 min at `dc523bc` |
+| Murphi models | Pass, 14 broken variants caught | `runs/murphi-messages.md`, `runs/murphi-lane-pipeline.md`; `make model` 5.5 min on the models of `f83c3bd`, unchanged since |
 | Top-level testbench against the model, four channels, skew, lag, drift, stalls, errors, resets | 9 of 9 scenarios pass | `runs/ci-dry-run.md`, at `dc523bc` |
 | Pin plan with every port pinned, banks and standards | Met | `make pincheck`, `doc/pinout.rst` |
 | Full design placed and routed on grade 8, committed seed | Met, bitstream packs | `runs/pnr-grade8-closure.md`, seed 1 at `dc523bc`, 23,148 LUT4, 128 EBR, 90 multipliers, 4 PLLs |

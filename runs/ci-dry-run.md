@@ -44,4 +44,4 @@ The top-level scenarios of run 2 are listed below with the model checker's count
 
 Integration 0 is bad in every scenario because it is the first after a core reset.
 
-Not run in CI: `make model` (the Murphi models, about 5.5 minutes, run separately at `dc523bc` with every variant failing as expected), and any seed other than the committed one.
+Not run in CI: `make model` (the Murphi models, about 5.5 minutes, run separately on the models of `f83c3bd`, unchanged since, with every variant failing as expected), and any seed other than the committed one.
