@@ -57,17 +57,19 @@ def main():
     wanted = specification_clocks(arguments.spec)
     found = lpf_clocks(arguments.lpf)
     errors = []
+    matched = 0
     for name, mhz in sorted(wanted.items()):
         if name not in found:
             errors.append(f"{name}: no FREQUENCY preference")
         elif abs(found[name] - mhz) > 0.01 * mhz:
             errors.append(f"{name}: {found[name]:g} MHz in the LPF, {mhz:g} MHz specified")
+        else:
+            matched += 1
     for name in sorted(set(found) - set(wanted)):
         errors.append(f"{name}: constrained in the LPF but not in the specification")
     for error in errors:
         print(f"clockcheck: {error}")
-    print(f"clockcheck: {len(wanted) - len([e for e in errors if e.split(':')[0] in wanted])} "
-          f"of {len(wanted)} clocks match")
+    print(f"clockcheck: {matched} of {len(wanted)} clocks match")
     return 1 if errors else 0
 
 
