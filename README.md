@@ -69,7 +69,7 @@ name the commit and run record they come from.
 | Full design placed and routed on grade 8, committed seed | Met, bitstream packs | `runs/pnr-grade8-closure.md`, seed 1 at `dc523bc`, 23,148 LUT4, 128 EBR, 90 multipliers, 4 PLLs |
 | Every clock met on grade 8 | Met on the committed seed, setup only | `runs/pnr-grade8-closure.md`: core 137.65 MHz, eth 135.08 MHz, word clocks 211.8 to 217.8 MHz, RXC 218.2 MHz |
 | Hold met | Not checked, nextpnr-ecp5 does not analyse hold | |
-| Unit budgets | Covariance array 14,146 of 14,600 LUTs out of context; link receivers 6 EBRs against 4 | `runs/ooc-cov-lane.md`, `runs/ooc-link-rx.md` |
+| Unit budgets | Covariance array 14,146 of 14,600 LUTs out of context; link receivers 6 EBRs against 4 | `runs/ooc-cov-lane.md` (sources of `cf593c5`), `runs/ooc-link-rx.md` |
 | Gain solver, weight corrector and weight link, SDRAM controller, MAC receive, ARP, register bridge | Not built | Specified in `doc/` |
 | 2-ms loop latency at 10-ms integrations | Not measured, the loop is not built | Budget derived in the specification, section 12 |
 | Grade-7 build, 74-beam build | Not run | |

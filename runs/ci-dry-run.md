@@ -28,6 +28,18 @@ An earlier clean-clone run at `cf593c5` failed the top-level check in 2 s, becau
 | 1 | `cf593c5` | FAIL, log folder missing; `clock_stop` failing when run by hand | pass | stopped before routing ended |
 | 2 | `dc523bc` | 9 of 9 scenarios | pass | pass, routing checksum `0xb5606424`, the same as the working-tree run |
 
+The checks of run 2 reported the counts below.
+
+| Check | Result |
+|-------|--------|
+| model | 65 passed |
+| unit_cov | 255,816 passed, 0 failed |
+| unit_rx | 327 passed, 0 failed |
+| unit_core | 102 passed, 0 failed |
+| unit_dump | 26,399 passed, 0 failed |
+| pair_schedule | 18 passed, 0 failed |
+| mutation | 5 passed, 0 failed |
+
 The top-level scenarios of run 2 are listed below with the model checker's counts.
 
 | Scenario | Packets | Dumps (integration: good or bad, packets, c = cut) |
