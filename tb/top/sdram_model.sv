@@ -364,12 +364,25 @@ module sdram_model #(
     // CAS latency 3 as data sheets define it: the word of a READ on edge n
     // is driven tAC after edge n + 2 and held until tOH after edge n + 3.
     // Between words the pins are unknown, driven weakly so that another
-    // driver shows up as a known level.
+    // driver shows up as a known level. Verilator has no drive strengths
+    // and resolves a strength-qualified driver to zero, so under Verilator
+    // each byte lane has one enable-gated driver, the unknown level is a
+    // fixed 8'hA5, and the contention check below runs only in four-state
+    // simulators.
     logic [31:0] drive_strong = 32'bz;
     logic [31:0] drive_weak   = 32'bz;
 
+`ifdef VERILATOR
+    logic [31:0] pin_value  = 32'd0;
+    logic [3:0]  pin_enable = 4'b0000;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : pin_lane
+        assign dq[8*lane +: 8] = pin_enable[lane] ? pin_value[8*lane +: 8] : 8'bz;
+    end
+`else
     assign (strong0, strong1) dq = drive_strong;
     assign (weak0, weak1)     dq = drive_weak;
+`endif
 
     logic [31:0] pipe_word  [0:7];
     bit          pipe_valid [0:7];
@@ -385,18 +398,28 @@ module sdram_model #(
     // after it
     task automatic lane_levels(input real at, input logic [3:0] was_on, input logic [3:0] goes_on,
                                input logic [31:0] old_word, input logic [31:0] new_word,
-                               output logic [31:0] known, output logic [31:0] unknown);
+                               output logic [31:0] known, output logic [31:0] unknown,
+                               output logic [3:0] driven, output logic [31:0] level);
         known   = 32'bz;
         unknown = 32'bz;
+        driven  = 4'b0000;
+        level   = 32'd0;
         for (int lane = 0; lane < 4; lane++)
-            if (goes_on[lane] && at >= T_AC_NS)
+            if (goes_on[lane] && at >= T_AC_NS) begin
                 known[8*lane +: 8] = new_word[8*lane +: 8];
-            else if (was_on[lane] && !goes_on[lane] && at >= T_HZ_NS)
+                driven[lane]       = 1'b1;
+                level[8*lane +: 8] = new_word[8*lane +: 8];
+            end else if (was_on[lane] && !goes_on[lane] && at >= T_HZ_NS)
                 ;
-            else if (was_on[lane] && at < T_OH_NS)
+            else if (was_on[lane] && at < T_OH_NS) begin
                 known[8*lane +: 8] = old_word[8*lane +: 8];
-            else if (was_on[lane] || (goes_on[lane] && at >= T_LZ_NS))
+                driven[lane]       = 1'b1;
+                level[8*lane +: 8] = old_word[8*lane +: 8];
+            end else if (was_on[lane] || (goes_on[lane] && at >= T_LZ_NS)) begin
                 unknown[8*lane +: 8] = 8'bx;
+                driven[lane]         = 1'b1;
+                level[8*lane +: 8]   = 8'hA5;
+            end
     endtask
 
     logic [31:0] planned_known   = 32'bz;
@@ -406,6 +429,8 @@ module sdram_model #(
         real         times [0:3];
         logic [31:0] known;
         logic [31:0] unknown;
+        logic [3:0]  driven;
+        logic [31:0] level;
 
         times[0] = T_LZ_NS;
         times[1] = T_OH_NS;
@@ -413,7 +438,12 @@ module sdram_model #(
         times[3] = T_HZ_NS;
         if (out_lanes != 4'b0000 || next_lanes != 4'b0000)
             for (int step = 0; step < 4; step++) begin
-                lane_levels(times[step], out_lanes, next_lanes, out_word, next_word, known, unknown);
+                lane_levels(times[step], out_lanes, next_lanes, out_word, next_word, known, unknown,
+                            driven, level);
+`ifdef VERILATOR
+                pin_enable <= #(times[step] + OUTPUT_DELAY_NS) driven;
+                pin_value  <= #(times[step] + OUTPUT_DELAY_NS) level;
+`endif
                 if (known !== planned_known)
                     drive_strong <= #(times[step] + OUTPUT_DELAY_NS) known;
                 if (unknown !== planned_unknown)
@@ -428,6 +458,7 @@ module sdram_model #(
     // A known level where the model drives strongly must be its own, and a
     // known level where it drives the unknown weakly is another driver.
     // Every lane is driven as a whole.
+`ifndef VERILATOR
     always @(dq or drive_strong or drive_weak) begin
         #0.001;
         if (drive_strong !== 32'bz || drive_weak !== 32'bz)
@@ -441,9 +472,13 @@ module sdram_model #(
                 end
     end
 
+    wire model_quiet = drive_strong === 32'bz && drive_weak === 32'bz;
+`else
+    wire model_quiet = pin_enable == 4'b0000;
+`endif
+
     always @(dq) begin
-        if (pins_checked && $realtime - write_time < T_IH_NS - 0.001 &&
-            drive_strong === 32'bz && drive_weak === 32'bz)
+        if (pins_checked && $realtime - write_time < T_IH_NS - 0.001 && model_quiet)
             violation("tIH", $sformatf("DQ changed %0.3f ns after a WRITE", $realtime - write_time));
         dq_change = $realtime;
     end
