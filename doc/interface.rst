@@ -74,10 +74,12 @@ Address  Name                   Type  Content
 =======  =====================  ====  =============================================
 0x0000   ``BOARD_ID``           RO    ``0x53430001``
 0x0004   ``CONTROL``            RW    Bit 0 loop enable, bit 1 dump enable,
-                                      bits 8 to 14 hold the resets of rx_beam,
-                                      rx_elem_a, rx_elem_b, solver, sdram, eth
-                                      and tx_link, bit 15 pulses a core reset,
-                                      bit 16 holds the PHY in reset
+                                      bits 8 to 12 and 14 hold the resets of
+                                      rx_beam, rx_elem_a, rx_elem_b, solver,
+                                      sdram and tx_link, bit 13 resets eth_rx
+                                      and bit 17 eth for 1,023 cycles and
+                                      reads 1 meanwhile, bit 15 pulses a core
+                                      reset, bit 16 holds the PHY in reset
 0x0008   ``COMMIT``             RW    Write 1 to bit 0 to arm a commit; bit 0 reads
                                       1 while armed
 0x000C   ``STATUS``             RO    Bits 2:0 link locked (beam, A, B), bits 14:3

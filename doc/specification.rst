@@ -724,8 +724,11 @@ tx_link         280 MHz,     Transmit PLL, ECLKSYNCB, CLKDIVF    PLL output
 
 Every domain has its own reset, asserted asynchronously and released
 synchronously. It is asserted by the board reset, by the loss of its PLL
-lock or forwarded clock, and by its bit in ``CONTROL``. What a reset of one
-domain alone does is given below.
+lock or forwarded clock, and by its bit in ``CONTROL``. The ``CONTROL`` bits
+of the eth and eth_rx domains reset them for 1,023 core cycles and then
+release them, because the host reaches ``CONTROL`` only through those
+domains. Every other bit holds its reset until the host clears it. What a
+reset of one domain alone does is given below.
 
 ==============  ===============================================================
 Domain reset    Effect
@@ -1164,12 +1167,13 @@ Port                       Dir    Domain      Description
 ``stream_data[65:0]``      in     core        Word of section 15.10
 ``stream_ready``           out    core        FIFO has room and neither side is
                                               in reset
-``table_write``            in     core        Write ``h`` word ``table_index``
+``table_write``            in     core        Pulse, write ``h`` word
+                                              ``table_index``
 ``table_bank``             in     core        Bank written, the inactive one
 ``table_index[9:0]``       in     core        ``188 c + j``
 ``table_data[31:0]``       in     core        Real part in 31:16
 ``table_done``             out    core        Pulse, write taken
-``gain_read``              in     core        Read gain ``gain_index``
+``gain_read``              in     core        Pulse, read gain ``gain_index``
 ``gain_index[9:0]``        in     core        ``188 c + j``
 ``gain_data[35:0]``        out    core        Real part in 35:18
 ``gain_done``              out    core        Pulse, ``gain_data`` valid

@@ -13,7 +13,8 @@ module clock_reset #(
 
     input  wire       control_solver_reset,
     input  wire       control_sdram_reset,
-    input  wire       control_eth_reset,
+    input  wire       control_eth_rx_reset,
+    input  wire       control_eth_tx_reset,
     input  wire       control_tx_reset,
     input  wire       core_reset_pulse,
 
@@ -294,15 +295,14 @@ module clock_reset #(
 
     reset_sync eth_sync (
         .clk     (eth_clk),
-        .rst_in  (board_reset | ~eth_locked | control_eth_reset),
+        .rst_in  (board_reset | ~eth_locked | control_eth_tx_reset),
         .rst_out (eth_rst)
     );
 
-    // RXC comes from the PHY, so the receive side has no lock to watch and
-    // follows the Ethernet reset bit.
+    // RXC comes from the PHY, so the receive side has no lock to watch.
     reset_sync eth_rx_sync (
         .clk     (eth_rx_clk),
-        .rst_in  (board_reset | control_eth_reset),
+        .rst_in  (board_reset | control_eth_rx_reset),
         .rst_out (eth_rx_rst)
     );
 

@@ -31,7 +31,7 @@ module reg_file #(
 
     output reg         cfg_loop_enable,
     output reg         cfg_dump_enable,
-    output reg  [6:0]  cfg_domain_reset,
+    output wire [7:0]  cfg_domain_reset,
     output reg         core_reset_pulse,
     output reg         cfg_phy_reset,
 
@@ -276,43 +276,50 @@ module reg_file #(
     // ------------------------------------------------------------------------
     // Reference reciprocal writes and gain reads in the solver domain
     // ------------------------------------------------------------------------
-    // The request stays up until the solver answers. A solver domain in
-    // reset never answers, so the access ends with status 1 after the
-    // time-out.
-    wire solver_answer  = (table_write & table_done) | (gain_read & gain_done);
-    wire solver_timeout = solver_cycles == SOLVER_TIMEOUT;
-
+    // The request is a one-cycle pulse and the access waits for the done
+    // pulse. A solver domain in reset never answers, so the access ends
+    // with status 1 after the time-out.
+    reg        table_pending;
+    reg        gain_pending;
     reg        gain_imaginary;
+
+    wire solver_answer  = (table_pending & table_done) | (gain_pending & gain_done);
+    wire solver_timeout = solver_cycles == SOLVER_TIMEOUT;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             solver_wait    <= 1'b0;
             solver_cycles  <= 6'd0;
             table_write    <= 1'b0;
+            table_pending  <= 1'b0;
             table_index    <= 10'd0;
             table_data     <= 32'd0;
             gain_read      <= 1'b0;
+            gain_pending   <= 1'b0;
             gain_index     <= 10'd0;
             gain_imaginary <= 1'b0;
         end else begin
+            table_write <= table_access;
+            gain_read   <= gain_access;
+
             if (table_access) begin
                 solver_wait   <= 1'b1;
                 solver_cycles <= 6'd0;
-                table_write   <= 1'b1;
+                table_pending <= 1'b1;
                 table_index   <= table_offset;
                 table_data    <= request_data;
             end else if (gain_access) begin
                 solver_wait    <= 1'b1;
                 solver_cycles  <= 6'd0;
-                gain_read      <= 1'b1;
+                gain_pending   <= 1'b1;
                 gain_index     <= gain_offset[10:1];
                 gain_imaginary <= gain_offset[0];
             end else if (solver_wait) begin
                 solver_cycles <= solver_cycles + 6'd1;
                 if (solver_answer || solver_timeout) begin
-                    solver_wait <= 1'b0;
-                    table_write <= 1'b0;
-                    gain_read   <= 1'b0;
+                    solver_wait   <= 1'b0;
+                    table_pending <= 1'b0;
+                    gain_pending  <= 1'b0;
                 end
             end
         end
@@ -335,6 +342,9 @@ module reg_file #(
     // ------------------------------------------------------------------------
     // Control and network registers
     // ------------------------------------------------------------------------
+    reg [5:0]  held_reset;
+    reg [9:0]  eth_rx_reset_count;
+    reg [9:0]  eth_tx_reset_count;
     reg [15:0] host_mac_high;
     reg [31:0] host_mac_low;
     reg [15:0] board_mac_high;
@@ -344,7 +354,9 @@ module reg_file #(
         if (rst) begin
             cfg_loop_enable    <= LOOP_ENABLE_RESET;
             cfg_dump_enable    <= DUMP_ENABLE_RESET;
-            cfg_domain_reset   <= 7'd0;
+            held_reset         <= 6'd0;
+            eth_rx_reset_count <= 10'd0;
+            eth_tx_reset_count <= 10'd0;
             cfg_phy_reset      <= 1'b0;
             core_reset_pulse   <= 1'b0;
             cfg_weight_latency <= 16'd0;
@@ -360,13 +372,22 @@ module reg_file #(
             core_reset_pulse <= write_access && word == WORD_CONTROL &&
                                 request_data[15];
 
+            if (eth_rx_reset_count != 10'd0)
+                eth_rx_reset_count <= eth_rx_reset_count + 10'd1;
+            if (eth_tx_reset_count != 10'd0)
+                eth_tx_reset_count <= eth_tx_reset_count + 10'd1;
+
             if (write_access) begin
                 case (word)
                     WORD_CONTROL: begin
                         cfg_loop_enable  <= request_data[0];
                         cfg_dump_enable  <= request_data[1];
-                        cfg_domain_reset <= request_data[14:8];
+                        held_reset       <= {request_data[14], request_data[12:8]};
                         cfg_phy_reset    <= request_data[16];
+                        if (request_data[13])
+                            eth_rx_reset_count <= 10'd1;
+                        if (request_data[17])
+                            eth_tx_reset_count <= 10'd1;
                     end
                     WORD_WEIGHT_LATENCY: cfg_weight_latency <= request_data[15:0];
                     WORD_HOST_MAC_HIGH:  host_mac_high      <= request_data[15:0];
@@ -382,6 +403,11 @@ module reg_file #(
             end
         end
     end
+
+    // The Ethernet resets end by themselves after 1,023 cycles, because the
+    // host writes CONTROL through the Ethernet port and could not end them.
+    assign cfg_domain_reset = {eth_tx_reset_count != 10'd0, held_reset[5],
+                               eth_rx_reset_count != 10'd0, held_reset[4:0]};
 
     assign cfg_host_mac  = {host_mac_high, host_mac_low};
     assign cfg_board_mac = {board_mac_high, board_mac_low};
@@ -437,8 +463,9 @@ module reg_file #(
         begin
         case (address)
             WORD_BOARD_ID:         read_value = BOARD_ID;
-            WORD_CONTROL:          read_value = {15'd0, cfg_phy_reset, 1'b0,
-                                                 cfg_domain_reset,
+            WORD_CONTROL:          read_value = {14'd0, cfg_domain_reset[7],
+                                                 cfg_phy_reset, 1'b0,
+                                                 cfg_domain_reset[6:0],
                                                  6'd0, cfg_dump_enable,
                                                  cfg_loop_enable};
             WORD_COMMIT:           read_value = {31'd0, commit_armed};
@@ -544,7 +571,7 @@ module reg_file #(
                 reg_read_data <= request_write ? 32'd0 : group_data;
                 reg_status    <= read_status;
             end else if (solver_end) begin
-                reg_read_data <= (gain_read & gain_done) ?
+                reg_read_data <= (gain_pending & gain_done) ?
                                  {{14{gain_part[17]}}, gain_part} : 32'd0;
                 reg_status    <= solver_answer ? 2'd0 : 2'd1;
             end

@@ -95,7 +95,7 @@ module sc_top #(
     wire       sdram_pin_clk;
     wire       sdram_rst;
 
-    wire [6:0] domain_reset;
+    wire [7:0] domain_reset;
     wire       core_reset_pulse;
 
     clock_reset #(
@@ -107,7 +107,8 @@ module sc_top #(
         .tx_word_clk          (tx_word_clk),
         .control_solver_reset (domain_reset[3]),
         .control_sdram_reset  (domain_reset[4]),
-        .control_eth_reset    (domain_reset[5]),
+        .control_eth_rx_reset (domain_reset[5]),
+        .control_eth_tx_reset (domain_reset[7]),
         .control_tx_reset     (domain_reset[6]),
         .core_reset_pulse     (core_reset_pulse),
         .board_reset          (board_reset),

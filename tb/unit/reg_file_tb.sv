@@ -85,7 +85,7 @@ module reg_file_tb;
     logic        config_apply = 1'b0;
 
     logic        cfg_loop_enable, cfg_dump_enable, core_reset_pulse, cfg_phy_reset;
-    logic [6:0]  cfg_domain_reset;
+    logic [7:0]  cfg_domain_reset;
     logic [31:0] cfg_length;
     logic [6:0]  cfg_reference_x, cfg_reference_y;
     logic [3:0]  cfg_solver_gain, cfg_table_shift;
@@ -398,7 +398,7 @@ module reg_file_tb;
                                COUNT_SOLVED + 16'(4 * (i - 16));
             expect_read(address, 32'd0, $sformatf("%s/counter_0x%04h", group, address));
         end
-        check(cfg_loop_enable && cfg_dump_enable && cfg_domain_reset == 7'd0 &&
+        check(cfg_loop_enable && cfg_dump_enable && cfg_domain_reset == 8'd0 &&
               !cfg_phy_reset && !core_reset_pulse, {group, "/control_outputs"});
         check(cfg_length == 32'd2963 && cfg_reference_x == 7'd0 && cfg_reference_y == 7'd1 &&
               cfg_solver_gain == 4'd3 && cfg_table_shift == 4'd0 && !cfg_weight_set &&
@@ -460,13 +460,14 @@ module reg_file_tb;
             logic [31:0] mask [11] = '{32'h0000_FFFF, 32'h0000_FFFF, 32'hFFFF_FFFF,
                                        32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0000_FFFF,
                                        32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF,
-                                       32'h0000_0F0F, 32'h0001_7F03};
+                                       32'h0000_0F0F, 32'h0001_5F03};
             logic [31:0] pattern [3] = '{32'hFFFF_FFFF, 32'h5A5A_A5A5, 32'h0000_0000};
             foreach (address[i]) begin
                 foreach (pattern[p]) begin
                     logic [31:0] data;
-                    // bit 15 of CONTROL only pulses a core reset
-                    data = address[i] == CONTROL ? pattern[p] & ~32'h8000 : pattern[p];
+                    // Bits 13, 15 and 17 of CONTROL start timed resets,
+                    // checked below
+                    data = address[i] == CONTROL ? pattern[p] & ~32'h0002_A000 : pattern[p];
                     expect_write(address[i], data, 2'd0,
                                  $sformatf("readback/write_0x%04h_%0d", address[i], p));
                     expect_read(address[i], data & mask[i],
@@ -789,14 +790,42 @@ module reg_file_tb;
         // --------------------------------------------------------------------
 
         write_register(CONTROL, 32'h0001_0000);
-        check(cfg_phy_reset && !cfg_loop_enable && !cfg_dump_enable && cfg_domain_reset == 7'd0,
+        check(cfg_phy_reset && !cfg_loop_enable && !cfg_dump_enable && cfg_domain_reset == 8'd0,
               "control/phy_reset");
         expect_read(CONTROL, 32'h0001_0000, "control/phy_reset_readback");
         for (int bit_index = 8; bit_index < 15; bit_index++) begin
+            if (bit_index == 13)
+                continue;
             write_register(CONTROL, 32'h0000_0003 | (32'd1 << bit_index));
-            check(cfg_domain_reset == 7'(1 << (bit_index - 8)) && !cfg_phy_reset &&
+            check(cfg_domain_reset == 8'(1 << (bit_index - 8)) && !cfg_phy_reset &&
                   cfg_loop_enable && cfg_dump_enable,
                   $sformatf("control/domain_reset_%0d", bit_index));
+        end
+        write_register(CONTROL, 32'h0000_0003);
+
+        // Ethernet resets end by themselves after 1,023 cycles
+        for (int position = 0; position < 2; position++) begin
+            int bit_index;
+            int output_index;
+            int cycles;
+            logic [31:0] value;
+            bit_index    = position == 0 ? 13 : 17;
+            output_index = position == 0 ? 5 : 7;
+            cycles       = 0;
+            write_register(CONTROL, 32'h0000_0003 | (32'd1 << bit_index));
+            check(cfg_domain_reset == 8'(1 << output_index),
+                  $sformatf("control/eth_reset_%0d", bit_index));
+            read_value(CONTROL, value);
+            check(value == (32'h0000_0003 | (32'd1 << bit_index)),
+                  $sformatf("control/eth_reset_%0d_readback", bit_index), $sformatf("%08x", value));
+            while (cfg_domain_reset[output_index] && cycles < 2000) begin
+                @(posedge clk);
+                #1;
+                cycles++;
+            end
+            check(cycles > 1000 && cycles < 1023 && cfg_domain_reset == 8'd0,
+                  $sformatf("control/eth_reset_%0d_ends", bit_index), $sformatf("%0d cycles", cycles));
+            expect_read(CONTROL, 32'h0000_0003, $sformatf("control/eth_reset_%0d_cleared", bit_index));
         end
         begin
             int pulses = 0;
