@@ -355,8 +355,6 @@ module reg_file #(
             cfg_loop_enable    <= LOOP_ENABLE_RESET;
             cfg_dump_enable    <= DUMP_ENABLE_RESET;
             held_reset         <= 6'd0;
-            eth_rx_reset_count <= 10'd0;
-            eth_tx_reset_count <= 10'd0;
             cfg_phy_reset      <= 1'b0;
             core_reset_pulse   <= 1'b0;
             cfg_weight_latency <= 16'd0;
@@ -372,10 +370,6 @@ module reg_file #(
             core_reset_pulse <= write_access && word == WORD_CONTROL &&
                                 request_data[15];
 
-            if (eth_rx_reset_count != 10'd0)
-                eth_rx_reset_count <= eth_rx_reset_count + 10'd1;
-            if (eth_tx_reset_count != 10'd0)
-                eth_tx_reset_count <= eth_tx_reset_count + 10'd1;
 
             if (write_access) begin
                 case (word)
@@ -384,10 +378,6 @@ module reg_file #(
                         cfg_dump_enable  <= request_data[1];
                         held_reset       <= {request_data[14], request_data[12:8]};
                         cfg_phy_reset    <= request_data[16];
-                        if (request_data[13])
-                            eth_rx_reset_count <= 10'd1;
-                        if (request_data[17])
-                            eth_tx_reset_count <= 10'd1;
                     end
                     WORD_WEIGHT_LATENCY: cfg_weight_latency <= request_data[15:0];
                     WORD_HOST_MAC_HIGH:  host_mac_high      <= request_data[15:0];
@@ -406,8 +396,42 @@ module reg_file #(
 
     // The Ethernet resets end by themselves after 1,023 cycles, because the
     // host writes CONTROL through the Ethernet port and could not end them.
-    assign cfg_domain_reset = {eth_tx_reset_count != 10'd0, held_reset[5],
-                               eth_rx_reset_count != 10'd0, held_reset[4:0]};
+    // The start and the outputs are registered, so the counters can sit
+    // away from both the decode and the reset synchronizers.
+    reg eth_rx_start;
+    reg eth_tx_start;
+    reg eth_rx_reset;
+    reg eth_tx_reset;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            eth_rx_start       <= 1'b0;
+            eth_tx_start       <= 1'b0;
+            eth_rx_reset_count <= 10'd0;
+            eth_tx_reset_count <= 10'd0;
+            eth_rx_reset       <= 1'b0;
+            eth_tx_reset       <= 1'b0;
+        end else begin
+            eth_rx_start <= write_access && word == WORD_CONTROL && request_data[13];
+            eth_tx_start <= write_access && word == WORD_CONTROL && request_data[17];
+
+            if (eth_rx_start)
+                eth_rx_reset_count <= 10'd1;
+            else if (eth_rx_reset_count != 10'd0)
+                eth_rx_reset_count <= eth_rx_reset_count + 10'd1;
+            if (eth_tx_start)
+                eth_tx_reset_count <= 10'd1;
+            else if (eth_tx_reset_count != 10'd0)
+                eth_tx_reset_count <= eth_tx_reset_count + 10'd1;
+
+            eth_rx_reset <= eth_rx_start || (eth_rx_reset_count != 10'd0 &&
+                                             eth_rx_reset_count != 10'd1023);
+            eth_tx_reset <= eth_tx_start || (eth_tx_reset_count != 10'd0 &&
+                                             eth_tx_reset_count != 10'd1023);
+        end
+    end
+
+    assign cfg_domain_reset = {eth_tx_reset, held_reset[5], eth_rx_reset, held_reset[4:0]};
 
     assign cfg_host_mac  = {host_mac_high, host_mac_low};
     assign cfg_board_mac = {board_mac_high, board_mac_low};
