@@ -545,6 +545,11 @@ and discards the set. Updated gains are written to a second copy of the gain
 table and take effect only when a whole set has been processed, so an
 abandoned set never changes a gain.
 
+The stream writer waits while the FIFO refuses words and gives the set up
+after 8,191 core cycles. A stream that a solver reset interrupts is
+therefore finished without its header and discarded, and one whose header
+waited out the reset is solved from gains of 1.
+
 10.4 Configuration and weight changes
 -------------------------------------
 
@@ -594,6 +599,11 @@ the corrector is streaming when the handshake is reset is cut, as by an
 SDRAM-domain reset: the handshake reset reaches the corrector as
 ``handoff_abort``, its remaining frames are not sent and it is never
 reported sent.
+
+A set committed while the handoff still holds the previous one waits. A set
+committed meanwhile replaces it: when the buffer frees, it is copied from
+the corrections in force, with the tag and base weight set of the later
+set.
 
 10.6 Convergence
 ----------------
@@ -742,8 +752,8 @@ core            Grid, aligner, counters and configuration return to their
                 are unsettled until a set of the reset configuration has
                 been sent after the reset.
 solver          The correlation stream is aborted and the correction handoff
-                is returned to its initial state on both sides. Gains return
-                to 1.
+                is returned to its initial state on both sides. Gains and
+                corrections return to 1, and both ``h`` banks are kept.
 sdram           The weight stream stops after the current frame is cut. The
                 correction handoff is returned to its initial state. Host
                 SDRAM access is refused until the controller is initialized.

@@ -8,13 +8,15 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from .dump import (CHANNELS, FLAG_CUT, FLAG_LAST, HEADER_BYTES, PACKETS_PER_CHANNEL, FrameError,
-                   Network, header_only, packet_layout, parse_frame)
+from .dump import (CHANNELS, COVARIANCE_WORDS, FLAG_CUT, FLAG_LAST, HEADER_BYTES, PACKETS_PER_CHANNEL,
+                   FrameError, Network, header_only, packet_layout, parse_frame)
 from .integration import (AFTER_RESET, DROP_BEHIND, DROP_CRC, DROP_LANES, ERROR_FLAGS, GOOD,
                           OVERFLOW, SHORT, Grid)
 from .gen_case import read_words
 from .lane import PAYLOAD_WORDS, behind
-from .receiver import simulate
+from .receiver import simulate, tick_seconds
+from .runlog import (ConfigurationTracker, HostActions, RunLogError, core_reset_times, run_host_actions,
+                     run_resets, scheduled_resets)
 from .scenario import Case, ScenarioError, complete
 from .settle import TICK0_S, LogError, SettledRule, read_weight_log
 from .sums import SpotWords, integration_words
@@ -31,6 +33,11 @@ DISTURBANCES = ("clock_stop", "rx_reset", "step", "core_reset", "board_reset")
 NOT_SETTLED = 1 << 7
 WEIGHT_LOG = "weight_receiver.log"
 BEAM_FRAMES = "beam.frames.hex"
+
+# An Ethernet transmit reset loses the frame on the wire and those queued in
+# the 4-KB frame FIFO, three dump packets at most, and the formatter then
+# rebuilds the packet it was writing
+MAX_LOST_PACKETS = 5
 
 
 class CannotRun(Exception):
@@ -61,6 +68,7 @@ class Dump:
     placed: bool = False
     tag: int = 0
     commit_closes: bool = False
+    settings: object = None
 
 
 def read_dump(path):
@@ -111,11 +119,19 @@ class Report:
 # Checker
 # ----------------------------------------------------------------------------
 class Checker:
-    def __init__(self, case, settled, network=None):
+    """Dump checker of one case. `resets` lists the run's domain resets
+    (runlog.DomainReset), by default those the scenario asks for at the ticks
+    of their slots, and `tracker` follows the configuration tags."""
+
+    def __init__(self, case, settled, network=None, resets=None, tracker=None, reset_times=None):
         self.case = case
         self.network = network or Network()
         self.settled = settled
-        self.timeline = simulate(case)
+        self.timeline = simulate(case, reset_times)
+        self.resets = resets if resets is not None else scheduled_resets(case, self.timeline.tick)
+        self.tracker = tracker or ConfigurationTracker((case.reference_x, case.reference_y), HostActions(),
+                                                       [reset.time for reset in self.timeline.resets],
+                                                       case.loop)
         for reset in self.timeline.resets:
             self.settled.clear(reset.time, "reset")
         self.tag = 0
@@ -189,6 +205,14 @@ class Checker:
     # ------------------------------------------------------------------------
     # Excuses for missing packets
     # ------------------------------------------------------------------------
+    def eth_resets(self, close_time):
+        """Ethernet transmit resets during the dump of an integration closed
+        at `close_time`."""
+        margin = MARGIN_SLOTS * self.tick
+        dump_end = close_time + (self.length + MARGIN_SLOTS) * self.tick
+        return [reset for reset in self.resets if reset.domain == "eth_tx"
+                and reset.start - margin <= dump_end and reset.end + margin >= close_time]
+
     def excuse(self, close_time):
         if close_time is None:
             return "unplaced"
@@ -196,13 +220,11 @@ class Checker:
         dump_end = close_time + (self.length + MARGIN_SLOTS) * self.tick
         if close_time > self.end_time - END_MARGIN_SLOTS * self.tick:
             return "end of run"
-        for event in self.case.events_of("eth_reset"):
-            if event["from_sample"] * self.tick - margin <= dump_end \
-                    and (event["to_sample"] + 1) * self.tick + margin >= close_time:
-                return "Ethernet reset"
-        for event in self.case.events_of("core_reset", "board_reset"):
-            if close_time - margin <= event["sample"] * self.tick <= dump_end:
-                return event["type"].replace("_", " ")
+        for reset in self.resets:
+            if reset.domain in ("core", "board") and close_time - margin <= reset.start <= dump_end:
+                return "%s reset" % reset.domain
+        if self.eth_resets(close_time):
+            return "Ethernet reset"
         return None
 
     # ------------------------------------------------------------------------
@@ -365,33 +387,46 @@ class Checker:
             if reason is None:
                 self.fail("%s: %d packets missing, first channel %d packet %d"
                           % ((label, len(dump.missing)) + dump.missing[0]), count=len(dump.missing))
+            elif reason == "Ethernet reset":
+                self.check_lost_packets(dump, label)
 
         self.check_status(dump, label, status, integration, len(present), settled)
-        self.check_words(dump, label, present)
+        self.check_words(dump, label, present, dump.settings.reference)
         self.previous = (dump, close)
 
     def check_tag(self, dump, label):
-        """Configuration tag of a dump, and whether the weights were settled
-        when its integration opened. A scenario without a loop never commits.
-        A loop case commits once, and the integration closed at the boundary
-        where the commit takes effect was formed with the old weights."""
+        """Configuration tag of a dump and its settings, and whether the
+        weights were settled when its integration opened. The integration
+        closed at the boundary where a commit takes effect was formed with
+        the old weights."""
         dump.tag = dump.frames[0].packet.header.config_tag
         previous = self.previous[0] if self.previous else None
         reset_between = previous is not None and any(
             previous.close_time < reset.time <= dump.open_time for reset in self.timeline.resets)
         if reset_between:
             self.tag = 0
-        highest = 1 if self.case.loop is not None else 0
-        if not self.tag <= dump.tag <= highest:
-            self.fail("%s: configuration tag %d, expected %s" % (label, dump.tag, self.tag if self.tag == highest
-                                                                 else "%d or %d" % (self.tag, highest)),
+        outcome = self.tracker.observe(dump.open_time, dump.tag)
+        dump.settings = outcome.settings
+        if not outcome.good:
+            self.fail("%s: configuration tag %d, expected %s" % (label, dump.tag, outcome.expected),
                       dump.frames[:1])
-        elif dump.tag > self.tag:
-            self.tag = dump.tag
+        if dump.tag != self.tag:
             self.settled.clear(dump.open_time, "commit")
+            self.tag = dump.tag
         if dump.commit_closes or dump.tag == 0:
             return False
         return self.settled.predict(dump.open_time)
+
+    def check_lost_packets(self, dump, label):
+        """Packets that Ethernet transmit resets lost: one run of at most
+        MAX_LOST_PACKETS per reset."""
+        positions = sorted(PACKET_ORDER.index(key) for key in dump.missing)
+        runs = 1 + sum(1 for before, after in zip(positions, positions[1:]) if after != before + 1)
+        resets = len(self.eth_resets(dump.close_time))
+        if runs > resets or len(positions) > MAX_LOST_PACKETS * resets:
+            self.fail("%s: %d packets missing in %d runs, %d Ethernet reset%s lose%s one run of up to %d"
+                      % (label, len(positions), runs, resets, "" if resets == 1 else "s",
+                         "s" if resets == 1 else "", MAX_LOST_PACKETS), count=len(positions))
 
     def anchor(self, dump, label):
         """Places a dump that the walk did not predict: finds its opening
@@ -502,7 +537,9 @@ class Checker:
             return span, [number for number, _, _, _ in touched]
 
         generator = np.random.default_rng(dump.number)
-        keys = sorted(observed)
+        # The correlator words depend on the reference beams, which the
+        # configuration tag of the dump sets, so only covariance words are used
+        keys = sorted(key for key in observed if key[1] < COVARIANCE_WORDS)
         picks = generator.choice(len(keys), size=min(SPOT_POSITIONS, len(keys)), replace=False)
         positions = [keys[pick] for pick in sorted(picks)]
         spots = SpotWords(self.case, positions)
@@ -624,8 +661,8 @@ class Checker:
                       % (label, status, expected, " plus any of 0x%04x" % possible if possible else "",
                          count, "; ".join(problems)), dump.frames)
 
-    def check_words(self, dump, label, present):
-        expected = integration_words(self.case, self.timeline.release_slots(present))
+    def check_words(self, dump, label, present, reference=None):
+        expected = integration_words(self.case, self.timeline.release_slots(present), reference)
         for frame in dump.frames:
             header = frame.packet.header
             if header.channel >= CHANNELS or (header.first_word, header.count) != packet_layout(header.index):
@@ -716,10 +753,8 @@ class Checker:
             return
         origin = self.tick_origin()
         margin = MARGIN_SLOTS * self.tick
-        spans = [(event["from_sample"] * self.tick - margin, (event["to_sample"] + 1) * self.tick + margin)
-                 for event in self.case.events_of("eth_reset")]
-        spans += [(event["sample"] * self.tick - margin, event["sample"] * self.tick + margin)
-                  for event in self.case.events_of("core_reset", "board_reset")]
+        spans = [(reset.start - margin, reset.end + margin) for reset in self.resets
+                 if reset.domain in ("eth_tx", "core", "board")]
         lengths = {14 + 20 + 8 + HEADER_BYTES + 8 * count + 4
                    for count in [0] + [packet_layout(index)[1] for index in range(PACKETS_PER_CHANNEL)]}
         for frame, reason in broken:
@@ -794,7 +829,17 @@ def check(outdir, dump_path, tick0_s=TICK0_S):
     except LogError as error:
         raise CannotRun(str(error))
     settled = SettledRule(log.sets, weight_latency, scenario["ppm"]["board"], tick0_s)
-    checker = Checker(case, settled)
+    folder = os.path.dirname(os.path.abspath(dump_path))
+    tick = tick_seconds(scenario)
+    try:
+        resets, logged = run_resets(case, folder, tick, tick0_s)
+        actions = run_host_actions(case, folder, tick, tick0_s)
+    except RunLogError as error:
+        raise CannotRun(str(error))
+    reset_times = core_reset_times(case, resets) if logged else None
+    core_resets = sorted(reset.start for reset in resets if reset.domain in ("core", "board"))
+    tracker = ConfigurationTracker((case.reference_x, case.reference_y), actions, core_resets, case.loop)
+    checker = Checker(case, settled, resets=resets, tracker=tracker, reset_times=reset_times)
     report = checker.run(frames)
     return report, len(frames)
 

@@ -13,12 +13,13 @@ from .dump import FrameError, Network, parse_frame
 from .gen_case import read_words
 from .integration import GOOD, TIME_SAMPLE_S
 from .lane import LANES, PAYLOAD_WORDS, lane_frames, sample_words
-from .loop import (NOT_SETTLED, LoopModel, WeightSchedule, all_beams, case_elements, loop_configuration,
-                   reset_configuration)
+from .loop import (COMMIT_DELAY_S, HEADER_DELAY_S, KEEP_ALIVE_RESTART_S, NOT_SETTLED, SDRAM_INIT_S, SET_S,
+                   STALL_LIMIT_S, LoopModel, WeightSchedule, all_beams, case_elements)
 from .loop_case import BEAMS, CHANNELS, PORTS, SET_WORDS, TABLE_WORDS, unpack_pairs
 from .receiver import simulate, tick_seconds
+from .runlog import ConfigurationTracker, RunLogError, core_reset_times, run_host_actions, run_resets
 from .scenario import CONTROL_SKIP, CONTROL_STOP_MID_FRAME, CONTROL_STOPPED, Case, ScenarioError, complete
-from .settle import TICK0_S, TOLERANCE_S, LogError, SettledRule, read_weight_log
+from .settle import KEEP_ALIVE, TICK0_S, TOLERANCE_S, LogError, SettledRule, read_weight_log
 
 MAX_LINES = 60
 GAIN_VALUES = 2 * TABLE_WORDS
@@ -27,8 +28,20 @@ GAIN_VALUES = 2 * TABLE_WORDS
 # knows exactly once the tick origin is right, so only rounding is allowed
 APPLY_TOLERANCE_S = 1e-9
 END_ALLOWANCE_S = 3e-3
+GAINS_READ_MAX_S = 1e-3
 BEAM_FRAME_WORDS = PAYLOAD_WORDS["beam"] + 4
 ELEMENT_FRAME_WORDS = PAYLOAD_WORDS["elem_a"] + 4
+LOOP_DOMAINS = ("solver", "sdram", "tx_link")
+
+# Time after a reset's end during which the corrector takes no set, so
+# that the sets of several solves may merge into one
+BLOCKED_S = {"solver": 0.0, "sdram": SDRAM_INIT_S, "tx_link": 0.0}
+
+# State read back while the solver domain is in reset
+REFUSED = -1
+
+# SDRAM rows of 512 words (bank and row, address bits 16 to 9)
+ROW_WORDS = 512
 
 
 # ----------------------------------------------------------------------------
@@ -61,10 +74,42 @@ class DumpedIntegration:
     open_time: float = None
     close_time: float = None
     slots: list = field(default_factory=list)
+    settings: object = None
 
     @property
     def solved(self):
         return bool(self.status & GOOD) and not self.status & NOT_SETTLED
+
+    @property
+    def header_time(self):
+        return self.close_time + HEADER_DELAY_S
+
+    @property
+    def commit_time(self):
+        return self.close_time + COMMIT_DELAY_S
+
+
+@dataclass
+class Step:
+    """One step of the solver's chain of states: a solve, or a solver
+    reset, which returns every gain to 1. An optional solve may or may not
+    have been made."""
+    kind: str
+    time: float
+    integration: DumpedIntegration = None
+    reset: object = None
+    optional: bool = False
+    note: str = ""
+
+
+@dataclass
+class Candidate:
+    name: str
+    state: int
+    position: int
+    weight_set: int
+    tag: object
+    path: list
 
 
 def read_lines(path):
@@ -169,6 +214,20 @@ class Report:
             self.failures += 1
 
 
+def microseconds(seconds):
+    return "%.3f us" % (seconds * 1e6)
+
+
+class Times:
+    """Messages give simulation times, as the logs do."""
+
+    def __init__(self, tick0_s):
+        self.tick0 = tick0_s
+
+    def __call__(self, seconds):
+        return microseconds(seconds + self.tick0)
+
+
 # ----------------------------------------------------------------------------
 # Checker
 # ----------------------------------------------------------------------------
@@ -176,6 +235,7 @@ class LoopChecker:
     def __init__(self, outdir, folder, tick0_s=TICK0_S):
         self.report = Report()
         self.tick0 = tick0_s
+        self.at = Times(tick0_s)
         self.load_case(outdir)
         self.load_run(folder)
 
@@ -216,7 +276,6 @@ class LoopChecker:
         self.weight_latency = loop.weight_latency
         self.tick = tick_seconds(scenario)
         self.slot_of = {int(number): slot for slot, number in enumerate(case.numbers["elem_a"])}
-        self.configurations = {0: reset_configuration(), 1: loop_configuration(loop, self.table, loop.table_shift)}
 
     def load_run(self, folder):
         try:
@@ -233,6 +292,13 @@ class LoopChecker:
             if apply.sample not in self.slot_of:
                 raise CannotRun("beamformer.log line %d: sample %d is not in the case" % (apply.line, apply.sample))
             apply.slot = self.slot_of[apply.sample]
+        try:
+            self.resets, logged = run_resets(self.case, folder, self.tick, self.tick0)
+            self.actions = run_host_actions(self.case, folder, self.tick, self.tick0)
+        except RunLogError as error:
+            raise CannotRun(str(error))
+        self.reset_times = core_reset_times(self.case, self.resets) if logged else None
+        self.loop_resets = [reset for reset in self.resets if reset.domain in LOOP_DOMAINS]
 
     # ------------------------------------------------------------------------
     # Weight changes, check (e)
@@ -278,7 +344,8 @@ class LoopChecker:
         for apply in self.applies:
             if apply.accepted is not None:
                 weights = unpack_pairs(apply.accepted.weights).reshape(CHANNELS, BEAMS, PORTS, 2)
-                schedule.apply(apply.slot, weights, "set %d" % apply.number)
+                schedule.apply(apply.slot, weights, "set %d" % apply.number, apply.accepted)
+        self.schedule = schedule
         slots = np.arange(self.case.slots)
         real, imag = all_beams(schedule, self.element_real, self.element_imag, slots)
         expected = self.case.link_events("beam", lane_frames(self.case.numbers["beam"], sample_words(real, imag)))
@@ -300,36 +367,347 @@ class LoopChecker:
                          % (int(np.sum(sent)), int(np.sum(sent & ~wrong)), int(np.sum(wrong))))
 
     # ------------------------------------------------------------------------
-    # Integrations and the settled rule, check (d)
+    # Integrations, their tags and settings
     # ------------------------------------------------------------------------
     def place_integrations(self):
-        timeline = simulate(self.case)
+        timeline = simulate(self.case, self.reset_times)
         opening = {}
         for release in timeline.releases:
             opening.setdefault(release.sample, release.time)
-        self.resets = timeline.resets
+        self.core_resets = timeline.resets
         for integration in self.integrations:
             integration.open_time = opening.get(integration.first_sample)
             integration.close_time = opening.get((integration.first_sample + self.case.length) & 0xFFFFFFFF)
             integration.slots = [self.slot_of.get((integration.first_sample + offset) & 0xFFFFFFFF)
                                  for offset in range(self.case.length)]
 
+    def follow_tags(self):
+        """Configuration tag and settings of every integration, from the
+        commits of host.log and the testbench's own commit."""
+        case = self.case
+        tracker = ConfigurationTracker((case.reference_x, case.reference_y), self.actions,
+                                       [reset.time for reset in self.core_resets], case.loop)
+        for integration in self.integrations:
+            if integration.open_time is None:
+                continue
+            outcome = tracker.observe(integration.open_time, integration.tag)
+            integration.settings = outcome.settings
+            if not outcome.good:
+                self.report.result(False, "integration %d (B %d): configuration tag %d, expected %s"
+                                   % (integration.number, integration.first_sample, integration.tag,
+                                      outcome.expected))
+
+    # ------------------------------------------------------------------------
+    # Domain resets on the weight link
+    # ------------------------------------------------------------------------
+    def weight_frames_after(self, time):
+        start_ps = (time + self.tick0) * 1e12
+        return [entry for entry in self.log.timeline
+                if entry[0] >= start_ps and entry[2] & 0xFFFF != KEEP_ALIVE]
+
+    def check_cut_sets(self):
+        """The set on the wire when a solver, SDRAM or weight link reset
+        starts is cut and never accepted. After an SDRAM reset the sets are
+        numbered from 0, and after a weight link reset the first weight
+        frame follows 64 keep-alive frames."""
+        for reset in self.loop_resets:
+            label = "%s reset at %s" % (reset.domain, self.at(reset.start))
+            spanning = [item for item in self.log.sets if item.start_s - self.tick0 < reset.start - TOLERANCE_S
+                        and item.end_s - self.tick0 > reset.start + TOLERANCE_S]
+            if spanning:
+                self.report.result(False, "%s: set %d from %.3f to %.3f us was accepted, the reset cuts it"
+                                   % (label, spanning[0].number, spanning[0].start_ps * 1e-6,
+                                      spanning[0].end_ps * 1e-6))
+            else:
+                self.report.result(True, "%s: no set on the wire was accepted across it" % label)
+            following = self.weight_frames_after(reset.end)
+            if reset.domain == "sdram" and following:
+                number = following[0][2] >> 16
+                self.report.result(number == 0, "%s: first weight frame after it from set %d%s"
+                                   % (label, number, "" if number == 0 else ", sets count from 0 after it"))
+            if reset.domain == "tx_link" and following:
+                wait = following[0][0] * 1e-12 - self.tick0 - reset.end
+                good = wait >= KEEP_ALIVE_RESTART_S - TOLERANCE_S
+                self.report.result(good, "%s: first weight frame %.1f us after its release%s"
+                                   % (label, wait * 1e6, "" if good else ", 64 keep-alive frames take %.1f us"
+                                      % (KEEP_ALIVE_RESTART_S * 1e6)))
+
+    # ------------------------------------------------------------------------
+    # The solver's chain of states
+    # ------------------------------------------------------------------------
+    def build_chain(self):
+        """Solves and solver resets in time order. A solve whose stream
+        started before a solver reset is lost with the gains, one that the
+        reset stalled resumes after it unless the stall reached 8,191
+        cycles, and one within the tolerance of either limit may go either
+        way."""
+        solved = [integration for integration in self.integrations
+                  if integration.solved and integration.close_time is not None and integration.settings is not None
+                  and None not in integration.slots]
+        solver_resets = [reset for reset in self.loop_resets if reset.domain == "solver"]
+        steps = [Step("reset", reset.start, reset=reset) for reset in solver_resets]
+        self.aborted = {}
+        for integration in solved:
+            header = integration.header_time
+            step = Step("solve", header, integration)
+            for reset in solver_resets:
+                if abs(header - reset.start) <= TOLERANCE_S:
+                    step.optional = True
+                    step.note = "stream started within %.0f us of the solver reset" % (TOLERANCE_S * 1e6)
+                elif header < reset.start < integration.commit_time + TOLERANCE_S:
+                    self.aborted[integration.number] = reset
+                elif reset.start < header <= reset.end:
+                    stall = reset.end - header
+                    if stall > STALL_LIMIT_S + TOLERANCE_S:
+                        step = None
+                        self.aborted[integration.number] = reset
+                        break
+                    if stall > STALL_LIMIT_S - TOLERANCE_S:
+                        step.optional = True
+                        step.note = "stream stalled near the limit by the solver reset"
+                    step.time = reset.end
+            if step is not None:
+                steps.append(step)
+        self.steps = sorted(steps, key=lambda item: (item.time, item.kind != "reset"))
+        self.solved = solved
+
+    def loss_excuse(self, integration):
+        """The reset that may have lost the set of a solve, or merged it into
+        the next: the set may still have been waiting behind another or on
+        the wire when the reset started, and the solve committed before the
+        corrector could take sets again."""
+        if integration.number in self.aborted:
+            return self.aborted[integration.number]
+        for reset in self.loop_resets:
+            if reset.start - 2 * SET_S - TOLERANCE_S <= integration.header_time \
+                    and integration.commit_time <= reset.end + BLOCKED_S[reset.domain] + TOLERANCE_S:
+                return reset
+        return None
+
+    def solved_state(self, state, integration):
+        key = (state, integration.number, integration.first_sample)
+        if key not in self.solved_states:
+            self.solved_states[key] = self.model.solve_next(self.schedule, integration.slots,
+                                                            integration.settings, state)
+        return self.solved_states[key]
+
+    def in_force(self, time):
+        """Settings of the latest integration opened before `time`."""
+        opened = [integration for integration in self.integrations
+                  if integration.open_time is not None and integration.open_time < time
+                  and integration.settings is not None]
+        return opened[-1].settings if opened else None
+
+    def candidates(self, position, state, item):
+        """States the set `item` may carry, nearest first: the next solve,
+        the current state again (a refresh), then states further on when the
+        sets between may have been lost to a reset."""
+        start = item.start_s - self.tick0
+        found = []
+        walks = [(position, state, [])]
+        refresh = Candidate("refresh", state, position, None, None, [])
+        while walks:
+            index, current, path = walks.pop(0)
+            step_index = index + 1
+            if step_index >= len(self.steps):
+                continue
+            step = self.steps[step_index]
+            if step.time >= start - (TOLERANCE_S if step.kind == "reset" else 0.0):
+                continue
+            if step.kind == "reset":
+                found.append(Candidate("gains of 1 after the solver reset at %s" % self.at(step.time),
+                                       0, step_index, None, None, path + [step]))
+                walks.append((step_index, 0, path + [step]))
+                continue
+            integration = step.integration
+            after = self.solved_state(current, integration)
+            found.append(Candidate("solve of integration %d" % integration.number, after, step_index,
+                                   integration.settings.weight_set, integration.settings.tag, path + [step]))
+            if self.loss_excuse(integration) is not None or integration.close_time > \
+                    self.end_time - END_ALLOWANCE_S:
+                walks.append((step_index, after, path + [step]))
+            if step.optional:
+                walks.append((step_index, current, path))
+
+        # A reset that had certainly happened when the set started must be passed
+        passed = [reset_index for reset_index, step in enumerate(self.steps)
+                  if step.kind == "reset" and step.time < start - TOLERANCE_S]
+        if passed and passed[-1] > position:
+            found = [candidate for candidate in found if candidate.position >= passed[-1]]
+            refresh = None
+        ordered = found[:1] + ([refresh] if refresh is not None else []) + found[1:]
+
+        # Each state with the base set of its own tag, then with that of the
+        # tag in force, because a refresh of a new tag takes over a solved
+        # set still waiting to be copied. A refresh carries the tag in force,
+        # or that of the set before it.
+        settings = self.in_force(start)
+        result = []
+        for candidate in ordered:
+            options = []
+            if candidate.weight_set is not None:
+                options.append((candidate.weight_set, candidate.tag))
+            elif self.last_choice is not None:
+                options.append(self.last_choice)
+            if settings is not None:
+                if all(weight_set != settings.weight_set for weight_set, _ in options):
+                    options.append((settings.weight_set, settings.tag))
+                elif candidate.weight_set is None:
+                    options = [(weight_set, settings.tag if weight_set == settings.weight_set else tag)
+                               for weight_set, tag in options]
+                elif candidate.tag != settings.tag:
+                    options = [(weight_set, None) for weight_set, _ in options]
+            for weight_set, tag in options or [(0, None)]:
+                result.append(Candidate(candidate.name, candidate.state, candidate.position, weight_set, tag,
+                                        candidate.path))
+        return result
+
+    def differing(self, wire, candidate):
+        """Stream indices where a set on the wire differs from a candidate,
+        leaving out the SDRAM rows whose contents are not guaranteed."""
+        model = self.model.corrected(candidate.state, candidate.weight_set).reshape(SET_WORDS, 2)
+        wrong = np.flatnonzero(np.any(wire != model, axis=-1))
+        lost = self.lost_rows[candidate.weight_set]
+        return wrong[~np.isin(wrong // ROW_WORDS, list(lost))] if lost else wrong
+
+    def open_row(self, item, wire, options):
+        """After an SDRAM reset the row that was open when it started holds
+        words that are not guaranteed (specification, section 16.3). The
+        first set started after such a reset may differ from a candidate in
+        one row of 512 words, which is then left out of every later set."""
+        start = item.start_s - self.tick0
+        resets = [reset for reset in self.loop_resets if reset.domain == "sdram" and reset.end < start
+                  and id(reset) not in self.rows_taken]
+        if not resets:
+            return None
+        for candidate in options:
+            rows = np.unique(self.differing(wire, candidate) // ROW_WORDS)
+            if len(rows) == 1:
+                self.rows_taken.add(id(resets[-1]))
+                self.lost_rows[candidate.weight_set].add(int(rows[0]))
+                return candidate, int(rows[0]), resets[-1]
+        return None
+
+    def check_sets(self):
+        """Every accepted set equals the model's corrected set for a state
+        the solver can have reached, check (b)."""
+        self.model = LoopModel(self.base, self.element_real, self.element_imag)
+        self.solved_states = {}
+        self.end_time = self.case.slots * self.tick
+        self.lost_rows = {0: set(), 1: set()}
+        self.rows_taken = set()
+        self.build_chain()
+        self.set_state = {}
+        self.last_choice = None
+        position, state = -1, 0
+        represented = set()
+        for item in self.log.sets:
+            wire = unpack_pairs(item.weights).reshape(SET_WORDS, 2)
+            options = self.candidates(position, state, item)
+            chosen = next((candidate for candidate in options if not len(self.differing(wire, candidate))), None)
+            if chosen is None:
+                found = self.open_row(item, wire, options)
+                if found is not None:
+                    chosen, row, reset = found
+                    self.report.info("set %d: row %d of base set %d (stream words %d to %d) differs, its "
+                                     "contents are not guaranteed after the SDRAM reset at %s and are left out"
+                                     % (item.number, row, chosen.weight_set, row * ROW_WORDS,
+                                        min(SET_WORDS, (row + 1) * ROW_WORDS) - 1, self.at(reset.start)))
+            if chosen is None:
+                if options:
+                    counts = [len(self.differing(wire, candidate)) for candidate in options]
+                    nearest = options[int(np.argmin(counts))]
+                    self.report.result(False, "set %d: %d of %d weights differ from the model's %s"
+                                       % (item.number, min(counts), SET_WORDS, nearest.name))
+                else:
+                    self.report.result(False, "set %d: the model has no state for a set started at %s"
+                                       % (item.number, microseconds(item.start_s)))
+                continue
+            passed = chosen.path[:-1] if chosen.name.startswith("solve") else chosen.path
+            notes = []
+            for step in passed:
+                if step.kind == "reset":
+                    notes.append("after the solver reset at %s" % self.at(step.time))
+                elif step.integration.number in self.aborted:
+                    notes.append("integration %d not solved" % step.integration.number)
+                else:
+                    reset = self.loss_excuse(step.integration)
+                    notes.append("the set of integration %d lost to the %s reset at %s"
+                                 % (step.integration.number, reset.domain, self.at(reset.start))
+                                 if reset is not None else "the set of integration %d not sent"
+                                 % step.integration.number)
+            note = "".join(", " + text for text in notes)
+            base = "" if chosen.weight_set == 0 else " on base set %d" % chosen.weight_set
+            self.report.result(True, "set %d accepted at %.3f us: the model's %s%s%s"
+                               % (item.number, item.end_ps * 1e-6, chosen.name, base, note))
+            item.tag = chosen.tag
+            self.last_choice = (chosen.weight_set, chosen.tag)
+            self.set_state[id(item)] = (chosen.position, chosen.state)
+            represented.update(step.integration.number for step in chosen.path if step.kind == "solve")
+            position, state = chosen.position, chosen.state
+
+        # Solved integrations whose set never came
+        for step in self.steps:
+            if step.kind != "solve" or step.integration.number in represented:
+                continue
+            integration = step.integration
+            reset = self.loss_excuse(integration)
+            late = integration.close_time > self.end_time - END_ALLOWANCE_S
+            if step.optional:
+                self.report.info("integration %d: %s, not seen solved" % (integration.number, step.note))
+            elif reset is not None and self.steps.index(step) <= position:
+                self.report.result(True, "integration %d: solved, its set lost to the %s reset at %s"
+                                   % (integration.number, reset.domain, self.at(reset.start)))
+            else:
+                self.report.result(late, "integration %d: solved, its set %s" % (
+                    integration.number, "not sent before the end of the run" if late else "never sent"))
+        for number, reset in sorted(self.aborted.items()):
+            self.report.info("integration %d: dumped as solved, the solver reset at %s aborted its solve"
+                             % (number, self.at(reset.start)))
+
+    # ------------------------------------------------------------------------
+    # Solved integrations and the weights they were formed with
+    # ------------------------------------------------------------------------
+    def check_solved_weights(self):
+        """A solved integration was formed with sets of its own configuration
+        tag only, never with those of an older one."""
+        for integration in self.solved:
+            if integration.tag == 0:
+                continue
+            tags = []
+            for label, owner in self.schedule.in_use(integration.slots):
+                tags.append((label, "initial" if owner is None else owner.tag))
+            wrong = [(label, tag) for label, tag in tags if tag == "initial" or (tag is not None
+                                                                                and tag != integration.tag)]
+            self.report.result(not wrong, "integration %d tag %d: solved on beams formed with %s" % (
+                integration.number, integration.tag, ", ".join(
+                    "%s%s" % (label, "" if tag in (None, "initial") else " (tag %d)" % tag)
+                    for label, tag in tags)))
+
+    # ------------------------------------------------------------------------
+    # The settled rule, check (d)
+    # ------------------------------------------------------------------------
     def check_settling(self):
         rule = SettledRule(self.log.sets, self.weight_latency, self.case.scenario["ppm"]["board"], self.tick0)
-        for reset in self.resets:
-            rule.clear(reset.time, "reset")
+        for reset in self.core_resets:
+            rule.clear(reset.time, "reset", 0)
         tag = 0
+        previous = None
         for position, integration in enumerate(self.integrations):
             label = "integration %d (B %d) status 0x%04x tag %d" % (integration.number, integration.first_sample,
                                                                    integration.status, integration.tag)
             if integration.open_time is None:
                 self.report.result(False, "%s: no release of its first sample in the model" % label)
                 continue
-            if integration.tag > tag:
-                rule.clear(integration.open_time, "commit")
+            if previous is not None and any(previous.open_time < reset.time <= integration.open_time
+                                            for reset in self.core_resets):
+                tag = 0
+            if integration.tag != tag:
+                rule.clear(integration.open_time, "commit", integration.tag)
                 tag = integration.tag
+            previous = integration
             following = self.integrations[position + 1] if position + 1 < len(self.integrations) else None
-            commit_closes = following is not None and following.tag > integration.tag \
+            commit_closes = following is not None and following.tag != integration.tag \
                 and following.number == integration.number + 1 \
                 and following.first_sample == (integration.first_sample + self.case.length) & 0xFFFFFFFF
             settled = rule.predict(integration.open_time)
@@ -352,86 +730,33 @@ class LoopChecker:
                                                        % ("set" if expected else "clear")))
 
     # ------------------------------------------------------------------------
-    # Sets on the wire and gains, checks (b) and (c)
+    # Gains read back, check (c)
     # ------------------------------------------------------------------------
-    def configuration(self, integration):
-        return self.configurations[min(integration.tag, 1)]
+    def gains_of(self, state):
+        if state == REFUSED:
+            return np.zeros(GAIN_VALUES, dtype=np.int64)
+        return self.model.gains(state).reshape(-1)
 
-    def solved_state(self, model, schedule, after, index):
-        key = (after, index)
-        if key not in self.solved_states:
-            integration = self.solved[index]
-            self.solved_states[key] = model.solve_next(schedule, integration.slots, self.configuration(integration),
-                                                       after=after)
-        return self.solved_states[key]
-
-    def check_sets(self):
-        model = LoopModel(self.base, self.element_real, self.element_imag, self.case.loop.reference)
-        schedule = WeightSchedule(self.base[0])
-        self.model = model
-        self.schedule = schedule
-        self.solved = [integration for integration in self.integrations
-                       if integration.solved and None not in integration.slots]
-        self.solved_states = {}
-        self.state_of = {}
-        self.solves_in = {0: 0}
-        applies_of = {}
-        for apply in self.applies:
-            if apply.accepted is not None:
-                applies_of.setdefault(id(apply.accepted), []).append(apply)
-
-        current = 0
-        next_solve = 0
-        for item in self.log.sets:
-            wire = unpack_pairs(item.weights).reshape(CHANNELS, BEAMS, PORTS, 2)
-            candidates = []
-            if next_solve < len(self.solved):
-                integration = self.solved[next_solve]
-                last_slot = max(integration.slots)
-                later = [apply for apply in self.applies if apply.accepted is not None
-                         and apply.accepted.order >= item.order and apply.slot <= last_slot]
-                if not later:
-                    state = self.solved_state(model, schedule, current, next_solve)
-                    candidates.append(("solve of integration %d" % integration.number, state, True))
-            candidates.append(("refresh", current, False))
-
-            chosen = None
-            for name, state, advance in candidates:
-                if np.array_equal(wire, model.corrected(state)):
-                    chosen = (name, state, advance)
+    def following_states(self, position, state, time):
+        """States the gain table passes through after (position, state), in
+        order: the next solves, and at a solver reset the refused reads and
+        the gains of 1."""
+        states = []
+        solves = 0
+        index = position + 1
+        while index < len(self.steps) and solves < 2:
+            step = self.steps[index]
+            if step.kind == "reset":
+                if step.time > time + GAINS_READ_MAX_S:
                     break
-            if chosen is None:
-                name, state, advance = candidates[0]
-                differ = int(np.sum(np.any(wire != model.corrected(state), axis=-1)))
-                self.report.result(False, "set %d: %d of %d weights differ from the model's %s"
-                                   % (item.number, differ, SET_WORDS, name))
-            else:
-                name, state, advance = chosen
-                self.report.result(True, "set %d accepted at %.3f us: the model's %s"
-                                   % (item.number, item.end_ps * 1e-6, name))
-            if advance:
-                self.solves_in[state] = next_solve + 1
-                current = state
-                next_solve += 1
-            self.state_of[id(item)] = state
-            for apply in applies_of.get(id(item), []):
-                schedule.apply(apply.slot, model.corrected(self.state_of[id(item)]), "set %d" % item.number)
-
-        # Solved integrations whose set never came must be near the end
-        end = self.case.slots * self.tick
-        for integration in self.solved[next_solve:]:
-            late = integration.close_time is None or integration.close_time > end - END_ALLOWANCE_S
-            self.report.result(late, "integration %d: solved, its set %s" % (
-                integration.number, "not sent before the end of the run" if late else "never sent"))
-
-    def following_state(self, state):
-        """State after the next solve from `state`, or None."""
-        index = self.solves_in.get(state)
-        if index is None or index >= len(self.solved):
-            return None
-        following = self.solved_state(self.model, self.schedule, state, index)
-        self.solves_in.setdefault(following, index + 1)
-        return following
+                states += [REFUSED, 0]
+                state = 0
+            elif not step.optional:
+                state = self.solved_state(state, step.integration)
+                states.append(state)
+                solves += 1
+            index += 1
+        return states
 
     def check_gains(self):
         seen = {}
@@ -442,33 +767,36 @@ class LoopChecker:
             if occurrence >= len(matches):
                 self.report.result(False, "gains.log line %d: set %d was not accepted" % (record.line, record.number))
                 continue
-            state = self.state_of[id(matches[occurrence])]
+            item = matches[occurrence]
+            if id(item) not in self.set_state:
+                self.report.result(False, "gains after set %d: the set has no state in the model" % record.number)
+                continue
+            position, state = self.set_state[id(item)]
 
             # The read may overlap the commit of the next solve or two, in
-            # index order
-            position = 0
-            states = [state]
-            while position < GAIN_VALUES and states[-1] is not None and len(states) <= 3:
-                model_values = self.model.gains(states[-1]).reshape(-1)
-                while position < GAIN_VALUES and record.values[position] == model_values[position]:
-                    position += 1
-                if position < GAIN_VALUES:
-                    states.append(self.following_state(states[-1]))
-            good = position == GAIN_VALUES
-            if good and len(states) == 1:
+            # index order, or a solver reset
+            walk = [state] + self.following_states(position, state, record.time_ps * 1e-12 - self.tick0)
+            index = 0
+            value = 0
+            while value < GAIN_VALUES and index < len(walk):
+                model_values = self.gains_of(walk[index])
+                while value < GAIN_VALUES and record.values[value] == model_values[value]:
+                    value += 1
+                if value < GAIN_VALUES:
+                    index += 1
+            good = value == GAIN_VALUES
+            if good and index == 0:
                 text = "gains after set %d: the model's" % record.number
             elif good:
-                text = "gains after set %d: the model's, with the next solve committed from value %d" \
+                text = "gains after set %d: the model's, with the next state from value %d" \
                     % (record.number, self.first_change(record, state))
             else:
                 text = "gains after set %d: value %d is %d, the model has %d" % (
-                    record.number, position, record.values[position],
-                    self.model.gains(state).reshape(-1)[position])
+                    record.number, value, record.values[value], self.gains_of(state)[value])
             self.report.result(good, text)
 
     def first_change(self, record, state):
-        values = self.model.gains(state).reshape(-1)
-        return int(np.flatnonzero(values != record.values)[0])
+        return int(np.flatnonzero(self.gains_of(state) != record.values)[0])
 
     # ------------------------------------------------------------------------
     # Whole run
@@ -478,11 +806,17 @@ class LoopChecker:
             self.report.result(False, "weight_receiver.log line %d: error %s" % (number, text))
         for time, text in self.log.discards:
             self.report.info("weight receiver discarded a set at %.3f us: %s" % (time * 1e-6, text))
+        for reset in self.resets:
+            self.report.info("%s reset from %s to %s" % (reset.domain, self.at(reset.start),
+                                                          self.at(reset.end)))
         self.check_applies()
         self.check_beams()
         self.place_integrations()
-        self.check_settling()
+        self.follow_tags()
+        self.check_cut_sets()
         self.check_sets()
+        self.check_solved_weights()
+        self.check_settling()
         self.check_gains()
         return self.report
 

@@ -10,6 +10,7 @@ from .dump import (CHANNELS, FLAG_CUT, FLAG_LAST, PACKETS_PER_CHANNEL, Network, 
 from .integration import TIME_SAMPLE_S, Grid
 from .lane import LINKS
 from .receiver import simulate
+from .runlog import scheduled_resets
 from .scenario import Case, ScenarioError, load
 from .settle import SET_FRAMES, SETTLE_MARGIN_SAMPLES, TICK0_S, write_weight_log
 from .sums import integration_words
@@ -88,7 +89,8 @@ def emulate(case, network=None, view=None, marks=None):
     """(seconds after slot 0's tick, frame bytes) of every dump frame that an
     ideal device sends. With a view (see device_view) the releases come from
     that scenario. `marks` gives the status and configuration tag of an
-    integration, by default its own status with bit 7 from emulated_sets."""
+    integration, and may add its reference beams (x, y), by default its own
+    status with bit 7 from emulated_sets."""
     network = network or Network()
     timeline = simulate(case if view is None else Case(view))
     closed = closed_integrations(case, timeline)
@@ -99,9 +101,12 @@ def emulate(case, network=None, view=None, marks=None):
         def marks(integration):
             return integration.status | bits[id(integration)], 0
 
+    # An Ethernet transmit reset loses the frame on the wire and the two
+    # queued behind it
     core_resets = sorted(reset.time for reset in timeline.resets)
-    eth_resets = [(event["from_sample"] * tick, (event["to_sample"] + 1) * tick)
-                  for event in case.events_of("eth_reset")]
+    queued = 2 * packet_wire_seconds(packet_layout(0)[1])
+    eth_resets = [(reset.start - queued, reset.end) for reset in scheduled_resets(case, tick)
+                  if reset.domain == "eth_tx"]
     eth_resets += [(event["sample"] * tick, event["sample"] * tick + 1e-6)
                    for event in case.events_of("board_reset")]
 
@@ -110,8 +115,10 @@ def emulate(case, network=None, view=None, marks=None):
     last_sent = float("-inf")
     busy_until = 0.0
     for number, integration in enumerate(closed):
-        words = integration_words(case, timeline.release_slots(integration.releases))
-        status, tag = marks(integration)
+        mark = marks(integration)
+        status, tag = mark[:2]
+        words = integration_words(case, timeline.release_slots(integration.releases),
+                                  mark[2] if len(mark) > 2 else None)
         start = max(integration.close_time + DUMP_DELAY_S, busy_until)
         next_close = closed[number + 1].close_time if number + 1 < len(closed) else float("inf")
         reset_at = next((time for time in core_resets if time > integration.close_time), float("inf"))
@@ -128,13 +135,14 @@ def emulate(case, network=None, view=None, marks=None):
                 flags = (FLAG_LAST if final or cut else 0) | (FLAG_CUT if cut else 0)
                 header = PacketHeader(integration.number, integration.first_sample, integration.length,
                                       status, tag, channel, flags, index, first, count)
+                # A packet lost to an Ethernet reset still took its identification
+                if any(last_sent < reset <= time for reset in core_resets):
+                    identification = 0
                 if not any(low <= time < high for low, high in eth_resets):
-                    if any(last_sent < reset <= time for reset in core_resets):
-                        identification = 0
                     frames.append((time, dump_packet(header, words[channel, first:first + count],
                                                      network, identification)))
-                    identification = (identification + 1) & 0xFFFF
-                    last_sent = time
+                identification = (identification + 1) & 0xFFFF
+                last_sent = time
                 time += packet_wire_seconds(count)
                 if cut:
                     stop = True

@@ -36,6 +36,10 @@ def read_words(path, digits):
     return values.astype(np.int64)
 
 
+def number_text(value):
+    return str(int(value)) if float(value).is_integer() else repr(float(value))
+
+
 def generate(case, outdir):
     os.makedirs(outdir, exist_ok=True)
     with open(os.path.join(outdir, "scenario.json"), "w") as handle:
@@ -47,6 +51,16 @@ def generate(case, outdir):
     write_words(os.path.join(outdir, "events.hex"), case.event_words, 8)
     with open(os.path.join(outdir, "case.args"), "w") as handle:
         handle.write(case.plusargs() + "\n")
+    with open(os.path.join(outdir, "reset_hold.txt"), "w") as handle:
+        for slot, domain, hold in case.domain_resets():
+            handle.write("%d %s %s\n" % (slot, domain, number_text(hold)))
+    with open(os.path.join(outdir, "host_actions.txt"), "w") as handle:
+        for event in sorted(case.events_of("host"), key=lambda item: item["sample"]):
+            for write in event["writes"]:
+                handle.write("%d write %04x %s\n" % (event["sample"], write["address"],
+                                                     " ".join("%08x" % word for word in write["words"])))
+            if event["commit"]:
+                handle.write("%d commit\n" % event["sample"])
     if case.loop is not None:
         for number in range(2):
             write_words(os.path.join(outdir, "base_set%d.hex" % number), pack_pairs(case.loop.base[number]), 8)

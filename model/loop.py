@@ -2,6 +2,7 @@
 # loop.py  Closed loop of the device and an emulated loop run
 # ============================================================================
 import bisect
+import heapq
 import math
 import os
 from dataclasses import dataclass, field
@@ -15,53 +16,48 @@ from .integration import TIME_SAMPLE_S
 from .lane import lane_frames, sample_words, split_words
 from .loop_case import BEAMS, CHANNELS, PORTS, corrected_weights, form_beams, pack_pairs, port_slice
 from .receiver import simulate, tick_seconds
+from .runlog import CORE_CLOCK_HZ, PULSED_RESET_CYCLES, DomainReset, Settings, Shadow, TableBanks
+from .scenario import HELD_DOMAINS, REGISTER_H_TABLE
 from .settle import SET_FRAMES, SETTLE_MARGIN_SAMPLES, write_weight_log
 from .sums import correlator_sums
 
-RESET_GAIN_SHIFT = 3
-RESET_TABLE_SHIFT = 0
 NOT_SETTLED = 1 << 7
 GAINS_READ_S = 30e-6
 
+# Device timing, measured at 10-ms integrations (the loop latency record):
+# the stream header leaves 6 us after the closing release, the stream takes
+# 47 us and the solver 204 us more. A stream stalled by a solver reset is
+# given up after 8,191 core cycles. The SDRAM controller initializes 200 us
+# after its reset ends, and the weight link sends 64 keep-alive frames after
+# its own.
+HEADER_DELAY_S = 6e-6
+COMMIT_DELAY_S = 257e-6
+STALL_LIMIT_S = 8191 / CORE_CLOCK_HZ
+SOLVER_INIT_S = 10e-6
+SDRAM_INIT_S = 200e-6
+KEEP_ALIVE_RESTART_S = 215.3e-6
+FRAME_S = 2.857e-6
+SET_S = SET_FRAMES * FRAME_S
+
 
 # ----------------------------------------------------------------------------
-# Configuration and solver state
+# Solver state
 # ----------------------------------------------------------------------------
-@dataclass
-class Configuration:
-    """Solver settings of one configuration tag. Tag 0 runs on the reset
-    values, with an h bank that no one wrote, taken as zero."""
-    gain_shift: int
-    table_shift: int
-    table: list
-    base_set: int = 0
-
-
 def table_rows(table):
     return [[(int(value[0]), int(value[1])) for value in row] for row in np.asarray(table)]
-
-
-def reset_configuration():
-    return Configuration(RESET_GAIN_SHIFT, RESET_TABLE_SHIFT, [[(0, 0)] * PORTS for _ in range(CHANNELS)])
-
-
-def loop_configuration(loop_case, table=None, table_shift=None):
-    table = loop_case.table if table is None else table
-    table_shift = loop_case.table_shift if table_shift is None else table_shift
-    return Configuration(loop_case.gain_shift, table_shift, table_rows(table))
 
 
 def state_array(state, key):
     return np.array(state[key], dtype=np.int64).reshape(CHANNELS, PORTS, 2)
 
 
-def solve(state, correlations, powers, configuration):
+def solve(state, correlations, powers, settings):
     """The solver on one integration's sums: correlations (CHANNELS, PORTS, 2)
-    and powers (CHANNELS, 2)."""
+    and powers (CHANNELS, 2), with the k, s and h of `settings`."""
     rows = [[(int(value[0]), int(value[1])) for value in row] for row in correlations]
     power_rows = [[int(value) for value in row] for row in powers]
-    return solver.solve_integration(rows, power_rows, configuration.table, state,
-                                    configuration.gain_shift, configuration.table_shift)
+    return solver.solve_integration(rows, power_rows, table_rows(settings.table), state,
+                                    settings.gain_shift, settings.table_shift)
 
 
 # ----------------------------------------------------------------------------
@@ -74,12 +70,14 @@ class WeightSchedule:
         self.starts = [0]
         self.weights = [initial]
         self.labels = ["initial"]
+        self.owners = [None]
 
-    def apply(self, first_slot, weights, label):
+    def apply(self, first_slot, weights, label, owner=None):
         position = bisect.bisect_right(self.starts, first_slot)
         self.starts.insert(position, first_slot)
         self.weights.insert(position, weights)
         self.labels.insert(position, label)
+        self.owners.insert(position, owner)
 
     def segments(self, slots):
         """(positions, weights, label) of runs of `slots` that share a set."""
@@ -87,6 +85,11 @@ class WeightSchedule:
         owner = np.searchsorted(self.starts, slots, side="right") - 1
         for index in np.unique(owner):
             yield np.flatnonzero(owner == index), self.weights[index], self.labels[index]
+
+    def in_use(self, slots):
+        """(label, owner) of every set in use over `slots`."""
+        owner = np.searchsorted(self.starts, np.asarray(slots, dtype=np.int64), side="right") - 1
+        return [(self.labels[index], self.owners[index]) for index in np.unique(owner)]
 
 
 def all_beams(schedule, element_real, element_imag, slots):
@@ -129,14 +132,14 @@ def reference_sums(schedule, element_real, element_imag, slots, reference):
 # Model of the device loop
 # ----------------------------------------------------------------------------
 class LoopModel:
-    """Solver states in the order the device reaches them, the corrected set
-    of each, and the sums of an integration under a weight schedule."""
+    """Solver states, the corrected set of each with either base set, and
+    the sums of an integration under a weight schedule. State 0 is the state
+    after a solver reset, with every gain and correction at 1."""
 
-    def __init__(self, base, element_real, element_imag, reference):
+    def __init__(self, base, element_real, element_imag):
         self.base = np.asarray(base, dtype=np.int64)
         self.element_real = element_real
         self.element_imag = element_imag
-        self.reference = tuple(reference)
         self.states = [solver.initial_state()]
         self.sets = {}
 
@@ -149,16 +152,15 @@ class LoopModel:
     def gains(self, index):
         return state_array(self.states[index], "gains")
 
-    def sums(self, schedule, slots):
+    def sums(self, schedule, slots, reference):
         slots = np.asarray(slots, dtype=np.int64)
-        return reference_sums(schedule, self.element_real[slots], self.element_imag[slots], slots, self.reference)
+        return reference_sums(schedule, self.element_real[slots], self.element_imag[slots], slots, reference)
 
-    def solve_next(self, schedule, slots, configuration, after=None):
-        """Appends the state that solving `slots` from state `after` (the last
-        by default) gives, and returns its index."""
-        base = self.states[-1 if after is None else after]
-        correlations, powers = self.sums(schedule, slots)
-        self.states.append(solve(base, correlations, powers, configuration))
+    def solve_next(self, schedule, slots, settings, after):
+        """Appends the state that solving `slots` from state `after` with
+        `settings` gives, and returns its index."""
+        correlations, powers = self.sums(schedule, slots, settings.reference)
+        self.states.append(solve(self.states[after], correlations, powers, settings))
         return len(self.states) - 1
 
 
@@ -176,12 +178,15 @@ def case_elements(case):
 # ----------------------------------------------------------------------------
 @dataclass
 class Timing:
-    """Delays of the ideal device, in seconds."""
+    """Delays of the ideal device, in seconds, and the integration at whose
+    opening the testbench's own commit takes effect."""
     refresh: float = 60e-6
-    solve: float = 450e-6
-    frame: float = 2.857e-6
+    solve: float = COMMIT_DELAY_S
+    frame: float = FRAME_S
     set_gap: float = 6e-6
-    commit_integration: int = 0
+    commit_integration: int = 1
+    host_response: float = 3e-6
+    reset_delay: float = 2e-6
 
 
 @dataclass
@@ -192,7 +197,26 @@ class EmulatedSet:
     tag: int
     start: float
     end: float
+    base_set: int = 0
     first_slot: int = -1
+    sent: int = SET_FRAMES
+    bad_last: bool = False
+
+    @property
+    def accepted(self):
+        return self.sent == SET_FRAMES
+
+
+@dataclass
+class Job:
+    """A correction set that the solver commits at `time`."""
+    time: float
+    kind: str
+    tag: int
+    base_set: int
+    integration: object = None
+    header: float = 0.0
+    settings: Settings = None
 
 
 @dataclass
@@ -200,72 +224,262 @@ class EmulatedRun:
     sets: list = field(default_factory=list)
     status: dict = field(default_factory=dict)
     tags: dict = field(default_factory=dict)
+    references: dict = field(default_factory=dict)
     solved: list = field(default_factory=list)
+    aborted: list = field(default_factory=list)
+    resets: list = field(default_factory=list)
+    host_log: list = field(default_factory=list)
     schedule: WeightSchedule = None
     model: LoopModel = None
 
 
-def emulate_loop(case, timing=None):
-    """The closed loop of an ideal device on a nominal loop case: refresh sets
-    at every anchor and boundary while not settled, one solved set per good
-    settled integration, sets streamed back to back, the settled flag and
-    the weight latency as specified."""
+class Pipeline:
+    """Solver, correction handoff, corrector and weight link of the ideal
+    device, advanced in time. The handoff holds one set; a set committed
+    while it is full is copied from the corrections in force when the
+    corrector takes the waiting one."""
+
+    def __init__(self, case, run, timing, resets):
+        self.case = case
+        self.run = run
+        self.timing = timing
+        self.tick = tick_seconds(case.scenario)
+        self.latency = case.loop.weight_latency * TIME_SAMPLE_S
+        self.resets = sorted(resets, key=lambda item: item.start)
+        self.reset_position = 0
+        self.jobs = []
+        self.order = 0
+        self.state = 0
+        self.waiting = None
+        self.pending = None
+        self.busy_until = -math.inf
+        self.current = None
+        self.blocked_until = -math.inf
+        self.handoff_reset = (math.inf, -math.inf)
+        self.restart_at = -math.inf
+        self.number = 0
+        self.now = -math.inf
+
+    def submit(self, job):
+        heapq.heappush(self.jobs, (job.time, self.order, job))
+        self.order += 1
+
+    def next_reset(self):
+        return self.resets[self.reset_position] if self.reset_position < len(self.resets) else None
+
+    def advance(self, until):
+        """Runs every commit, take and reset up to `until`."""
+        while True:
+            reset = self.next_reset()
+            times = [self.jobs[0][0] if self.jobs else math.inf,
+                     reset.start if reset is not None else math.inf,
+                     self.take_time()]
+            time = min(times)
+            if time > until or time == math.inf:
+                break
+            self.now = time
+            if time == times[1]:
+                self.reset_position += 1
+                self.apply_reset(reset)
+            elif time == times[0]:
+                self.commit(heapq.heappop(self.jobs)[2])
+            else:
+                self.take(time)
+        self.now = max(self.now, until)
+
+    def take_time(self):
+        if self.waiting is None:
+            return math.inf
+        return max(self.waiting[1], self.busy_until + self.timing.set_gap, self.blocked_until)
+
+    def commit(self, job):
+        if job.kind == "solve":
+            integration = job.integration
+            slots = [self.run.slot_of[(integration.first_sample + offset) & 0xFFFFFFFF]
+                     for offset in range(self.case.length)]
+            self.state = self.run.model.solve_next(self.run.schedule, slots, job.settings, self.state)
+            self.run.solved.append(integration.number)
+        if self.handoff_reset[0] <= job.time <= self.handoff_reset[1]:
+            return
+        if self.waiting is None:
+            self.waiting = (job, job.time, self.state)
+        else:
+            self.pending = job
+
+    def take(self, time):
+        job, _, state = self.waiting
+        self.waiting = None
+        if self.pending is not None:
+            self.waiting = (self.pending, time, self.state)
+            self.pending = None
+        start = max(time, self.restart_at)
+        item = EmulatedSet(self.number, job.kind, state, job.tag, start, start + SET_FRAMES * self.timing.frame,
+                           job.base_set)
+        self.number = (self.number + 1) & 0xFFFF
+        self.run.sets.append(item)
+        self.current = item
+        self.busy_until = item.end
+
+    def cut(self, time, bad_last, truncated=False):
+        """Cuts the set on the wire at `time`. The frame in flight is sent
+        whole, with bad CRCs when `bad_last`, or lost when `truncated`."""
+        item = self.current
+        if item is not None and item.start <= time < item.end:
+            item.sent = min(SET_FRAMES, int((time - item.start) / self.timing.frame) + (0 if truncated else 1))
+            item.bad_last = bad_last
+            item.end = item.start + item.sent * self.timing.frame
+            self.busy_until = time
+            self.current = None
+
+    def apply_reset(self, reset):
+        self.run.resets.append(reset)
+        if reset.domain == "solver":
+            # A stream under way is aborted, and one that the reset stalled
+            # resumes at its end unless it was given up
+            kept = []
+            for time, order, job in self.jobs:
+                if job.header < reset.start or reset.end - job.header >= STALL_LIMIT_S:
+                    if job.kind == "solve":
+                        self.run.aborted.append(job.integration.number)
+                    continue
+                if job.header <= reset.end:
+                    job.time = reset.end + SOLVER_INIT_S + (job.time - job.header)
+                kept.append((job.time, order, job))
+            self.jobs = kept
+            heapq.heapify(self.jobs)
+            self.state = 0
+            self.waiting = self.pending = None
+            self.handoff_reset = (reset.start, reset.end)
+            self.cut(reset.start, False)
+        elif reset.domain == "sdram":
+            self.waiting = self.pending = None
+            self.handoff_reset = (reset.start, reset.end)
+            self.cut(reset.start, True)
+            self.number = 0
+            self.blocked_until = reset.end + SDRAM_INIT_S
+        elif reset.domain == "tx_link":
+            self.cut(reset.start, False, truncated=True)
+            self.blocked_until = reset.end
+            self.restart_at = reset.end + KEEP_ALIVE_RESTART_S
+
+    def settled(self, time, cleared_at, tag):
+        """The settled flag at `time` for the tag in force since `cleared_at`."""
+        delay = (self.case.loop.weight_latency + SETTLE_MARGIN_SAMPLES) * TIME_SAMPLE_S \
+            / (1.0 + self.case.scenario["ppm"]["board"] * 1e-6)
+        return any(item.accepted and item.tag == tag and item.end > cleared_at and item.end + delay <= time
+                   for item in self.run.sets)
+
+    def schedule_applies(self, until):
+        for item in self.run.sets:
+            if item.accepted and item.first_slot < 0 and item.end <= until:
+                apply_time = item.end + self.latency
+                item.first_slot = int(math.ceil(apply_time / self.tick - 1e-9))
+                weights = self.run.model.corrected(item.state, item.base_set)
+                self.run.schedule.apply(item.first_slot, weights, "set %d" % item.number, item.tag)
+
+
+def emulated_resets(case, timing, extra=()):
+    """Domain resets of the scenario, made `timing.reset_delay` after their
+    slot's tick, and any others given."""
+    tick = tick_seconds(case.scenario)
+    resets = list(extra)
+    for slot, domain, hold in case.domain_resets():
+        start = slot * tick + timing.reset_delay
+        length = hold * 1e-6 if domain in HELD_DOMAINS else PULSED_RESET_CYCLES / CORE_CLOCK_HZ
+        resets.append(DomainReset(domain, start, start + length))
+    return sorted(resets, key=lambda item: item.start)
+
+
+def emulate_loop(case, timing=None, resets=()):
+    """The closed loop of an ideal device on a loop case: a refresh set at
+    every anchor and boundary while not settled, one solved set per good
+    settled integration, the handoff and the corrector as specified, the
+    host events of the scenario, its domain resets and those given."""
     timing = timing or Timing()
     loop = case.loop
     timeline = simulate(case)
     tick = timeline.tick
     integrations = closed_integrations(case, timeline)
     element_real, element_imag = case_elements(case)
-    model = LoopModel(loop.base, element_real, element_imag, loop.reference)
-    schedule = WeightSchedule(loop.base[0])
-    configurations = {0: reset_configuration(), 1: loop_configuration(loop)}
-    slot_of = {int(number): slot for slot, number in enumerate(case.numbers["elem_a"])}
-    settle_delay = (loop.weight_latency + SETTLE_MARGIN_SAMPLES) * TIME_SAMPLE_S \
-        / (1.0 + case.scenario["ppm"]["board"] * 1e-6)
-    run = EmulatedRun(schedule=schedule, model=model)
-    cleared_at = -math.inf
+    run = EmulatedRun(schedule=WeightSchedule(loop.base[0]),
+                      model=LoopModel(loop.base, element_real, element_imag))
+    run.slot_of = {int(number): slot for slot, number in enumerate(case.numbers["elem_a"])}
+    pipeline = Pipeline(case, run, timing, emulated_resets(case, timing, resets))
 
-    # A set counts once it started after the last commit took effect
-    def settled(time):
-        return any(item.start >= cleared_at and item.end + settle_delay <= time for item in run.sets)
-
-    def request(time, kind, tag):
-        ready = time + (timing.solve if kind == "solve" else timing.refresh)
-        start = ready if not run.sets else max(ready, run.sets[-1].end + timing.set_gap)
-        end = start + SET_FRAMES * timing.frame
-        item = EmulatedSet(len(run.sets), kind, len(model.states) - 1, tag, start, end)
-        apply_time = end + loop.weight_latency * TIME_SAMPLE_S
-        item.first_slot = int(math.ceil(apply_time / tick - 1e-9))
-        run.sets.append(item)
-        weights = model.corrected(item.state)
-        schedule.apply(item.first_slot, weights, "set %d" % item.number)
+    # Registers: the testbench's own setup, then the host events
+    shadow = Shadow(loop.reference)
+    banks = TableBanks()
+    shadow.gain_shift, shadow.table_shift = loop.gain_shift, loop.table_shift
+    for index, pair in enumerate(np.asarray(loop.table).reshape(-1, 2)):
+        banks.write(index, ((int(pair[0]) & 0xFFFF) << 16) | (int(pair[1]) & 0xFFFF))
+    host = [(slot * tick + timing.host_response, kind, address, words)
+            for slot, kind, address, words in case.host_requests()]
 
     tag = 0
+    settings = Settings(0, tuple(loop.reference), 3, 0, 0, np.zeros((CHANNELS, PORTS, 2), dtype=np.int64))
+    cleared_at = -math.inf
+    armed = False
+
+    # Host requests up to a time. H_TABLE writes are refused while a commit
+    # is armed or the weights are not settled.
+    def serve_host(until):
+        nonlocal armed
+        while host and host[0][0] < until:
+            time, kind, address, words = host.pop(0)
+            pipeline.advance(time)
+            pipeline.schedule_applies(time)
+            locked = armed or not pipeline.settled(time, cleared_at, tag)
+            if kind == "commit":
+                armed = True
+                run.host_log.append("commit %.1f" % ((time + TICK0_S) * 1e12))
+                continue
+            refused = locked and address >= REGISTER_H_TABLE
+            for offset, word in enumerate([] if refused else words):
+                shadow.write(address + 4 * offset, word, banks)
+            run.host_log.append("write %04x %d %d %.1f" % (address, 0 if refused else len(words),
+                                                         2 if refused else 0, (time + TICK0_S) * 1e12))
+
     for position, integration in enumerate(integrations):
-        if integration.number == timing.commit_integration:
-            tag = 1
-            cleared_at = integration.open_time
-        open_settled = settled(integration.open_time) and cleared_at != integration.open_time
+        opening = integration.open_time
+        serve_host(opening)
+        pipeline.advance(opening)
+        pipeline.schedule_applies(opening)
+        commit_here = armed or integration.number == timing.commit_integration and tag == 0
+        if commit_here:
+            armed = False
+            banks.commit()
+            tag += 1
+            settings = Settings(tag, shadow.reference, shadow.gain_shift, shadow.table_shift, shadow.weight_set,
+                                banks.table())
+            cleared_at = opening
+        open_settled = not commit_here and pipeline.settled(opening, cleared_at, tag)
         if not open_settled:
-            request(integration.open_time, "refresh", tag)
+            pipeline.submit(Job(opening + timing.refresh, "refresh", tag, settings.weight_set, header=opening,
+                                settings=settings))
+
         following = integrations[position + 1] if position + 1 < len(integrations) else None
-        commit_closes = following is not None and following.number == timing.commit_integration \
-            and following.open_time == integration.close_time
+        commit_closes = following is not None and following.open_time == integration.close_time and \
+            (armed or any(time < integration.close_time and kind == "commit" for time, kind, _, _ in host)
+             or following.number == timing.commit_integration and tag == 0)
         bit7 = 0 if open_settled and not commit_closes and tag != 0 else NOT_SETTLED
         run.status[integration.number] = integration.status | bit7
         run.tags[integration.number] = tag
+        run.references[integration.number] = settings.reference
         if integration.good and not bit7:
-            slots = [slot_of[(integration.first_sample + offset) & 0xFFFFFFFF] for offset in range(case.length)]
-            model.solve_next(schedule, slots, configurations[tag])
-            run.solved.append(integration.number)
-            request(integration.close_time, "solve", tag)
+            pipeline.advance(integration.close_time)
+            pipeline.schedule_applies(integration.close_time)
+            pipeline.submit(Job(integration.close_time + timing.solve, "solve", tag, settings.weight_set,
+                                integration, integration.close_time + HEADER_DELAY_S, settings))
+    serve_host(math.inf)
+    pipeline.advance(math.inf)
+    pipeline.schedule_applies(math.inf)
     return run
 
 
 def write_loop_run(case, run, folder, tick0_s=TICK0_S):
     """Run folder of an emulated loop run: weight_receiver.log,
-    beamformer.log, gains.log, beam.frames.hex and dump.txt. The case takes
-    the beams of the run."""
+    beamformer.log, gains.log, beam.frames.hex, resets.log, host.log and
+    dump.txt. The case takes the beams of the run."""
     os.makedirs(folder, exist_ok=True)
     element_real, element_imag = case_elements(case)
     slots = np.arange(case.slots)
@@ -276,26 +490,35 @@ def write_loop_run(case, run, folder, tick0_s=TICK0_S):
 
     entries = []
     for item in run.sets:
-        weights = pack_pairs(run.model.corrected(item.state)).reshape(SET_FRAMES, PORTS)
-        entries.append(((item.end + tick0_s) * 1e12, item.number, (item.start + tick0_s) * 1e12, weights))
+        weights = pack_pairs(run.model.corrected(item.state, item.base_set)).reshape(SET_FRAMES, PORTS)
+        end = item.start + SET_FRAMES * (item.end - item.start) / item.sent
+        entry = ((end + tick0_s) * 1e12, item.number, (item.start + tick0_s) * 1e12, weights)
+        entries.append(entry if item.accepted else entry + (item.sent, item.bad_last))
     write_weight_log(os.path.join(folder, "weight_receiver.log"), entries)
 
     tick = tick_seconds(case.scenario)
+    accepted = [item for item in run.sets if item.accepted]
     with open(os.path.join(folder, "beamformer.log"), "w") as handle:
         handle.write("initial 0\n")
-        for item in run.sets:
+        for item in sorted(accepted, key=lambda entry: entry.first_slot):
             if item.first_slot < case.slots:
                 handle.write("apply %d %d %.1f\n" % (item.number, int(case.numbers["elem_a"][item.first_slot]),
                                                      (item.first_slot * tick + tick0_s) * 1e12))
     with open(os.path.join(folder, "gains.log"), "w") as handle:
-        for item in run.sets:
+        for item in accepted:
             values = run.model.gains(item.state).reshape(-1)
             handle.write("gains %d %.1f\n" % (item.number, (item.end + GAINS_READ_S + tick0_s) * 1e12))
             handle.write(" ".join(str(int(value)) for value in values) + "\n")
+    with open(os.path.join(folder, "resets.log"), "w") as handle:
+        for reset in run.resets:
+            handle.write("reset %s %.1f %.1f\n" % (reset.domain, (reset.start + tick0_s) * 1e12,
+                                                   (reset.end + tick0_s) * 1e12))
+    with open(os.path.join(folder, "host.log"), "w") as handle:
+        for line in run.host_log:
+            handle.write(line + "\n")
 
     case.replace_beams(frames)
-    status = dict(run.status)
-    tags = dict(run.tags)
-    dump = emulate(case, marks=lambda integration: (status.get(integration.number, integration.status),
-                                                    tags.get(integration.number, 0)))
+    dump = emulate(case, marks=lambda integration: (run.status.get(integration.number, integration.status),
+                                                    run.tags.get(integration.number, 0),
+                                                    run.references.get(integration.number)))
     write_dump(os.path.join(folder, "dump.txt"), dump)

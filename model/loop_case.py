@@ -24,6 +24,7 @@ SAMPLE_BLOCK = 1024
 QUANTIZATION_POWER = 2.0 / 12.0
 
 LOOP_DEFAULTS = {"drift": [], "source": {}, "gain_shift": 3}
+BASE_SET1_CHOICES = ("rotated_reference",)
 SOURCE_DEFAULTS = {"seed": 1, "source_power": 100.0, "noise_power": 300.0}
 DRIFT_FIELDS = ("channel", "port", "gain_db_per_integration", "phase_deg_per_integration")
 
@@ -51,7 +52,8 @@ def complete_loop(loop, reference_x, reference_y):
     """The loop object with its defaults filled in, checked."""
     if not isinstance(loop, dict):
         raise LoopError("loop must be an object")
-    unknown = set(loop) - {"weight_latency", "base_seed", "drift", "source", "gain_shift", "reference"}
+    unknown = set(loop) - {"weight_latency", "base_seed", "drift", "source", "gain_shift", "reference",
+                          "base_set1"}
     if unknown:
         raise LoopError("unknown loop keys: %s" % ", ".join(sorted(unknown)))
     for key in ("weight_latency", "base_seed"):
@@ -72,6 +74,8 @@ def complete_loop(loop, reference_x, reference_y):
         _integer(value, "reference", 0, BEAMS - 1)
     if reference[0] == reference[1]:
         raise LoopError("loop.reference names beam %d for both polarizations" % reference[0])
+    if "base_set1" in full and full["base_set1"] not in BASE_SET1_CHOICES:
+        raise LoopError("loop.base_set1 must be %s, got %r" % (" or ".join(BASE_SET1_CHOICES), full["base_set1"]))
 
     source = full["source"]
     if not isinstance(source, dict):
@@ -151,7 +155,8 @@ def base_sets(settings, response):
     """Both base weight sets as int64 arrays (2, CHANNELS, BEAMS, PORTS, 2).
     The reference beams are the same in both sets, so one h table serves
     both. Every other beam has the taper of its polarization and a phase
-    slope drawn per set."""
+    slope drawn per set. With base_set1 "rotated_reference", set 1 is set 0
+    with the reference beams' weights multiplied by j."""
     source = settings["source"]
     reference = settings["reference"]
     matched = reference_weights(response, source["source_power"], source["noise_power"])
@@ -171,6 +176,13 @@ def base_sets(settings, response):
                     weight[ports] = taper * np.exp(1j * rng.uniform(-math.pi, math.pi, POLARIZATION_PORTS))
                 sets[number, channel, beam, :, 0] = np.round(weight.real)
                 sets[number, channel, beam, :, 1] = np.round(weight.imag)
+
+    # A rotation by j is exact on the rounded weights: (re, im) to (-im, re)
+    if settings.get("base_set1") == "rotated_reference":
+        sets[1] = sets[0]
+        for beam in reference:
+            sets[1, :, beam, :, 0] = -sets[0, :, beam, :, 1]
+            sets[1, :, beam, :, 1] = sets[0, :, beam, :, 0]
     return sets
 
 
@@ -371,6 +383,9 @@ class LoopCase:
         return element_samples(self.settings["source"], self.response, gains, first_slot, count)
 
     def description(self):
-        return {"weight_latency": self.weight_latency, "gain_shift": self.gain_shift,
-                "table_shift": self.table_shift, "reference": list(self.reference),
-                "length": self.length}
+        description = {"weight_latency": self.weight_latency, "gain_shift": self.gain_shift,
+                       "table_shift": self.table_shift, "reference": list(self.reference),
+                       "length": self.length}
+        if "base_set1" in self.settings:
+            description["base_set1"] = self.settings["base_set1"]
+        return description

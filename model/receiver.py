@@ -258,10 +258,11 @@ def base_status(case, errors=None):
     return table
 
 
-def simulate(case):
+def simulate(case, reset_times=None):
     """Nominal run: every link locked from the start, and every lost link
     back at the first frame it sends again. The windows mark where the
-    device may lose more than this run does."""
+    device may lose more than this run does. Core and board resets act at
+    their slot's tick, or at the times that `reset_times` gives by event."""
     timeline = Timeline(tick=tick_seconds(case.scenario))
     schedules = [sender_schedule(case, link) for link in LINKS]
     errors = sync_errors(case, schedules)
@@ -273,7 +274,8 @@ def simulate(case):
             if slot not in errors[link].lost:
                 queue.append((finish, 1, link, slot, ""))
     for event in case.events_of("core_reset", "board_reset"):
-        queue.append((event["sample"] * timeline.tick, 0, -1, event["sample"], event["type"]))
+        time = (reset_times or {}).get(id(event), event["sample"] * timeline.tick)
+        queue.append((time, 0, -1, event["sample"], event["type"]))
     heapq.heapify(queue)
 
     aligner = Aligner()

@@ -20,11 +20,25 @@ CONTROL_SKIP = 1 << 16
 CONTROL_STOPPED = 1 << 17
 CONTROL_STOP_MID_FRAME = 1 << 18
 
-# Event word bits
+# Event word bits. Bit 1 held the Ethernet reset over a range of slots and
+# is no longer written.
 EVENT_CORE_RESET = 1 << 0
-EVENT_ETH_RESET = 1 << 1
 EVENT_RX_RESET = {"beam": 1 << 2, "elem_a": 1 << 3, "elem_b": 1 << 4}
 EVENT_BOARD_RESET = 1 << 5
+EVENT_DOMAIN_RESET = {"solver": 1 << 6, "sdram": 1 << 7, "tx_link": 1 << 8, "eth_rx": 1 << 9, "eth_tx": 1 << 10}
+HELD_DOMAINS = ("solver", "sdram", "tx_link")
+MAX_HOLD_US = 100000
+
+# Host registers that a scenario may write. The model keeps L, the weight
+# latency, CONTROL and the network settings fixed, so writes to them are
+# refused here.
+REGISTER_REFERENCE_BEAMS = 0x0024
+REGISTER_SOLVER_GAIN = 0x0028
+REGISTER_WEIGHT_SET = 0x002C
+REGISTER_H_TABLE = 0x1000
+H_TABLE_WORDS = 752
+HOST_REGISTERS = (REGISTER_REFERENCE_BEAMS, REGISTER_SOLVER_GAIN, REGISTER_WEIGHT_SET)
+REQUEST_WORDS = 64
 
 DEFAULTS = {
     "first_sample": 1000,
@@ -35,7 +49,7 @@ DEFAULTS = {
     "beam_lag_ns": 1000,
     "relock_slots": 200,
 }
-PPM_KEYS = ("beam", "elem_a", "elem_b", "sample_clock", "board")
+PPM_KEYS = ("beam", "elem_a", "elem_b", "sample_clock", "board", "rxc")
 
 EVENT_FIELDS = {
     "crc_error": {"link": None, "sample": None, "lane": None, "word": 0, "bit": 0},
@@ -46,9 +60,12 @@ EVENT_FIELDS = {
     "clock_stop": {"link": None, "from_sample": None, "to_sample": None, "mid_frame": False},
     "step": {"link": None, "sample": None, "delta": None},
     "core_reset": {"sample": None},
-    "eth_reset": {"from_sample": None, "to_sample": None},
+    "eth_reset": {"from_sample": None},
     "rx_reset": {"link": None, "sample": None},
     "board_reset": {"sample": None},
+    "sync_error": {"link": None, "sample": None, "lane": None, "bit": None},
+    "domain_reset": {"domain": None, "sample": None, "hold_us": 0},
+    "host": {"sample": None, "writes": [], "commit": False},
 }
 
 
@@ -119,6 +136,13 @@ def complete(scenario):
     if not isinstance(events, list):
         raise ScenarioError("events must be a list")
     full["events"] = [_complete_event(event, samples) for event in events]
+    seen = set()
+    for event in full["events"]:
+        if event["type"] == "domain_reset":
+            key = (event["domain"], event["sample"])
+            if key in seen:
+                raise ScenarioError("two %s resets in slot %d" % key)
+            seen.add(key)
 
     # A loop case sets the reference beams by register, and the build takes
     # the same beams as its reset values
@@ -141,6 +165,9 @@ def _complete_event(event, samples):
     if not isinstance(event, dict) or event.get("type") not in EVENT_FIELDS:
         raise ScenarioError("event %r has no known type" % (event,))
     fields = EVENT_FIELDS[event["type"]]
+    if event["type"] == "eth_reset" and "to_sample" in event:
+        raise ScenarioError("eth_reset takes no to_sample: it resets the Ethernet transmit domain for "
+                            "1,023 core cycles from its from_sample")
     unknown = set(event) - set(fields) - {"type"}
     if unknown:
         raise ScenarioError("%s event: unknown fields %s" % (event["type"], ", ".join(sorted(unknown))))
@@ -161,7 +188,7 @@ def _complete_event(event, samples):
     for key in ("sample", "from_sample", "to_sample"):
         if key in full:
             _integer(full[key], "%s.%s" % (name, key), 0, samples - 1)
-    if "from_sample" in full and full["to_sample"] < full["from_sample"]:
+    if "to_sample" in full and full["to_sample"] < full["from_sample"]:
         raise ScenarioError("%s event ends before it starts" % name)
     if name == "crc_error":
         _integer(full["lane"], "crc_error.lane", 0, LANES - 1)
@@ -181,7 +208,46 @@ def _complete_event(event, samples):
         _integer(full["delta"], "step.delta", -(1 << 31), (1 << 31) - 1)
     if name == "clock_stop" and not isinstance(full["mid_frame"], bool):
         raise ScenarioError("clock_stop.mid_frame must be true or false")
+    if name == "sync_error":
+        _integer(full["lane"], "sync_error.lane", 0, LANES - 1)
+        _integer(full["bit"], "sync_error.bit", 0, 15)
+    if name == "domain_reset":
+        if full["domain"] not in EVENT_DOMAIN_RESET:
+            raise ScenarioError("domain_reset: domain %r, expected one of %s"
+                                % (full["domain"], ", ".join(EVENT_DOMAIN_RESET)))
+        low = 0 if full["domain"] not in HELD_DOMAINS else 1e-3
+        if full["domain"] in HELD_DOMAINS and "hold_us" not in event:
+            raise ScenarioError("domain_reset of %s needs hold_us" % full["domain"])
+        _number(full["hold_us"], "domain_reset.hold_us", low, MAX_HOLD_US)
+    if name == "host":
+        _host_event(full)
     return full
+
+
+def _host_event(event):
+    writes = event["writes"]
+    if not isinstance(writes, list):
+        raise ScenarioError("host.writes must be a list")
+    if not isinstance(event["commit"], bool):
+        raise ScenarioError("host.commit must be true or false")
+    if not writes and not event["commit"]:
+        raise ScenarioError("host event in slot %d neither writes nor commits" % event["sample"])
+    for write in writes:
+        if not isinstance(write, dict) or set(write) != {"address", "words"}:
+            raise ScenarioError("host.writes entries need exactly address and words")
+        address = _integer(write["address"], "host.address", 0, 0xFFFC)
+        if address % 4:
+            raise ScenarioError("host.address 0x%04x is not a word address" % address)
+        words = write["words"]
+        if not isinstance(words, list) or not words:
+            raise ScenarioError("host write at 0x%04x needs a list of words" % address)
+        for word in words:
+            _integer(word, "host.words", 0, 0xFFFFFFFF)
+        for target in range(address, address + 4 * len(words), 4):
+            if target not in HOST_REGISTERS and not \
+                    REGISTER_H_TABLE <= target < REGISTER_H_TABLE + 4 * H_TABLE_WORDS:
+                raise ScenarioError("host write to 0x%04x: the model follows writes to REFERENCE_BEAMS, "
+                                    "SOLVER_GAIN, WEIGHT_SET and H_TABLE only" % target)
 
 
 def load(path):
@@ -275,6 +341,8 @@ class Case:
                 continue
             if event["type"] == "crc_error":
                 frames[event["sample"], event["lane"], 3 + event["word"]] ^= np.uint16(1 << event["bit"])
+            elif event["type"] == "sync_error":
+                frames[event["sample"], event["lane"], 0] ^= np.uint16(1 << event["bit"])
             elif event["type"] == "sample_number_error":
                 slot = event["sample"]
                 for lane in event["lanes"]:
@@ -309,12 +377,38 @@ class Case:
             if kind == "core_reset":
                 words[event["sample"]] |= EVENT_CORE_RESET
             elif kind == "eth_reset":
-                words[event["from_sample"]:event["to_sample"] + 1] |= EVENT_ETH_RESET
+                words[event["from_sample"]] |= EVENT_DOMAIN_RESET["eth_tx"]
             elif kind == "rx_reset":
                 words[event["sample"]] |= EVENT_RX_RESET[event["link"]]
             elif kind == "board_reset":
                 words[event["sample"]] |= EVENT_BOARD_RESET
+            elif kind == "domain_reset":
+                words[event["sample"]] |= EVENT_DOMAIN_RESET[event["domain"]]
         return words
+
+    def domain_resets(self):
+        """(slot, domain, hold in us) of every domain reset the testbench
+        makes from the event words, eth_reset events included."""
+        resets = [(event["from_sample"], "eth_tx", 0) for event in self.events_of("eth_reset")]
+        resets += [(event["sample"], event["domain"],
+                    event["hold_us"] if event["domain"] in HELD_DOMAINS else 0)
+                   for event in self.events_of("domain_reset")]
+        return sorted(resets, key=lambda item: item[0])
+
+    def host_requests(self):
+        """Bridge requests of the host events in order, as (slot, kind,
+        address, words): register writes of at most 64 words, then the
+        commit."""
+        requests = []
+        for event in sorted(self.events_of("host"), key=lambda item: item["sample"]):
+            for write in event["writes"]:
+                words = write["words"]
+                for first in range(0, len(words), REQUEST_WORDS):
+                    requests.append((event["sample"], "write", write["address"] + 4 * first,
+                                     words[first:first + REQUEST_WORDS]))
+            if event["commit"]:
+                requests.append((event["sample"], "commit", None, None))
+        return requests
 
     def plusargs(self):
         def text(value):
@@ -327,7 +421,8 @@ class Case:
                      "+ppm_elem_a=%s" % text(ppm["elem_a"]),
                      "+ppm_elem_b=%s" % text(ppm["elem_b"]),
                      "+ppm_sample=%s" % text(ppm["sample_clock"]),
-                     "+ppm_board=%s" % text(ppm["board"])]
+                     "+ppm_board=%s" % text(ppm["board"]),
+                     "+ppm_rxc=%s" % text(ppm["rxc"])]
         for link in LINKS:
             for lane, bits in enumerate(self.scenario["skew_bits"][link]):
                 arguments.append("+skew_%s_%d_fs=%d" % (link, lane, round(bits * FEMTOSECONDS_PER_BIT)))

@@ -56,6 +56,7 @@ class AcceptedSet:
     start_ps: float
     order: int
     weights: np.ndarray = None
+    tag: int = None
 
     @property
     def end_s(self):
@@ -73,6 +74,7 @@ class WeightLog:
     stops: list = field(default_factory=list)
     errors: list = field(default_factory=list)
     frames: int = 0
+    timeline: list = field(default_factory=list)
 
 
 def _number(text, path, line, kind=float):
@@ -115,6 +117,7 @@ def read_weight_log(path, payload=False):
                 frame = WeightFrame(_number(fields[1], path, number), _number(fields[2], path, number),
                                     numbers[0], crc == 0xF and len(set(numbers)) == 1)
                 log.frames += 1
+                log.timeline.append((frame.start_ps, frame.end_ps, frame.number, frame.good))
                 if not frame.good or frame.keep_alive:
                     continue
                 if frame.index == 0:
@@ -157,21 +160,30 @@ def read_weight_log(path, payload=False):
 
 
 def write_weight_log(path, sets):
-    """A weight receiver log of accepted sets only, each as (end_ps, number,
-    first frame start_ps, weights or None), for emulated runs."""
+    """A weight receiver log for emulated runs. Each entry is (end_ps,
+    number, first frame start_ps, weights or None) for an accepted set, or
+    with two more items, the frames sent and whether the last of them ends
+    with bad CRCs, for a set that was cut."""
     with open(path, "w") as handle:
-        for end_ps, number, start_ps, weights in sets:
+        for entry in sets:
+            end_ps, number, start_ps, weights = entry[:4]
+            sent, bad_last = entry[4:] if len(entry) > 4 else (SET_FRAMES, False)
             frame_ps = (end_ps - start_ps) / SET_FRAMES
-            for index in range(SET_FRAMES):
+            for index in range(sent):
                 channel, beam = divmod(index, BEAMS)
                 field_value = (number << 16) | (channel << 8) | beam
                 first = start_ps + index * frame_ps
-                text = "frame %.1f %.1f %d -1 %08x %08x %08x %08x f" % (
-                    first, first + frame_ps * 0.99, index, field_value, field_value, field_value, field_value)
+                crc = "0" if bad_last and index == sent - 1 else "f"
+                text = "frame %.1f %.1f %d -1 %08x %08x %08x %08x %s" % (
+                    first, first + frame_ps * 0.99, index, field_value, field_value, field_value, field_value,
+                    crc)
                 if weights is not None:
                     text += " " + " ".join("%08x" % word for word in weights[index])
                 handle.write(text + "\n")
-            handle.write("set %.1f %d accepted\n" % (end_ps, number))
+            if sent == SET_FRAMES:
+                handle.write("set %.1f %d accepted\n" % (end_ps, number))
+            else:
+                handle.write("discard %.1f %d %d cut\n" % (start_ps + sent * frame_ps, number, sent))
 
 
 # ----------------------------------------------------------------------------
@@ -181,27 +193,30 @@ def write_weight_log(path, sets):
 class Clear:
     time: float
     kind: str
+    tag: int = None
 
 
 class SettledRule:
     """Whether the weights were settled when an integration opened. Times
     are seconds after slot 0's tick. The flag is cleared by a core or board
-    reset and by a commit that takes effect. After a reset the first set
-    whose last frame ends after it counts; after a commit the first set whose
-    first frame starts after it, because that set carries the new tag. The
-    flag is set WEIGHT_LATENCY + 16 sample periods of the board oscillator
-    after that set ends. Times within the tolerance of a rule's boundary may
-    go either way."""
+    reset and by a commit that takes effect, and set WEIGHT_LATENCY + 16
+    sample periods of the board oscillator after the first set of the tag
+    in force is sent. A set carries the tag of the solve or refresh that
+    made it. Where the sets' tags are known (AcceptedSet.tag), the first set
+    of the new tag that ends after the clear counts. Otherwise, after a
+    reset the first set whose last frame ends after it counts, and after a
+    commit the first set whose first frame starts after it. Times within the
+    tolerance of a rule's boundary may go either way."""
 
     def __init__(self, sets, weight_latency, ppm_board=0.0, tick0_s=TICK0_S, tolerance_s=TOLERANCE_S):
-        self.sets = sorted(((item.start_s - tick0_s, item.end_s - tick0_s) for item in sets),
-                           key=lambda pair: pair[1])
+        self.sets = sorted(((item.start_s - tick0_s, item.end_s - tick0_s, item.tag) for item in sets),
+                           key=lambda entry: entry[1])
         self.delay = (weight_latency + SETTLE_MARGIN_SAMPLES) * TIME_SAMPLE_S / (1.0 + ppm_board * 1e-6)
         self.tolerance = tolerance_s
         self.clears = []
 
-    def clear(self, time, kind):
-        bisect.insort(self.clears, Clear(time, kind), key=lambda item: item.time)
+    def clear(self, time, kind, tag=None):
+        bisect.insort(self.clears, Clear(time, kind, tag), key=lambda item: item.time)
 
     def settle_window(self, time):
         """Earliest and latest time at which the flag can have been set for an
@@ -211,9 +226,14 @@ class SettledRule:
             if item.time <= time:
                 last = item
         early = late = math.inf
-        for start, end in self.sets:
+        for start, end, tag in self.sets:
             if last is None:
                 certain = possible = True
+            elif last.tag is not None and tag is not None:
+                if tag != last.tag:
+                    continue
+                certain = end >= last.time + self.tolerance
+                possible = end >= last.time - self.tolerance
             else:
                 mark = start if last.kind == "commit" else end
                 certain = mark >= last.time + self.tolerance

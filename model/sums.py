@@ -23,9 +23,11 @@ def correlator_sums(element_real, element_imag, reference_real, reference_imag):
     return correlations, int(ref_real @ ref_real + ref_imag @ ref_imag)
 
 
-def integration_words(case, slots):
+def integration_words(case, slots, reference=None):
     """Stream words (CHANNELS, STREAM_WORDS, 2) summed over releases whose
-    beam, element A and element B slots are the rows of `slots`."""
+    beam, element A and element B slots are the rows of `slots`, with the
+    reference beams of the case or the given (x, y)."""
+    reference_x, reference_y = reference or (case.reference_x, case.reference_y)
     slots = np.asarray(slots, dtype=np.int64).reshape(-1, 3)
     beam_real, beam_imag = (part[slots[:, 0]] for part in case.parts["beam"])
     a_real, a_imag = (part[slots[:, 1]] for part in case.parts["elem_a"])
@@ -38,7 +40,7 @@ def integration_words(case, slots):
         words[channel, :COVARIANCE_WORDS, 0], words[channel, :COVARIANCE_WORDS, 1] = \
             covariance_sums(beams_real, beams_imag)
 
-        links = ((a_real, a_imag, case.reference_x), (b_real, b_imag, case.reference_y))
+        links = ((a_real, a_imag, reference_x), (b_real, b_imag, reference_y))
         for polarization, (element_real, element_imag, reference) in enumerate(links):
             correlations, power = correlator_sums(element_real[:, channel, :], element_imag[:, channel, :],
                                                   beams_real[:, reference], beams_imag[:, reference])
@@ -51,9 +53,10 @@ def integration_words(case, slots):
 class SpotWords:
     """Per-release products at a few stream positions, for fast set searches."""
 
-    def __init__(self, case, positions):
+    def __init__(self, case, positions, reference=None):
         self.case = case
         self.positions = list(positions)
+        reference_x, reference_y = reference or (case.reference_x, case.reference_y)
         rows, columns = pairs(PAYLOAD_WORDS["beam"])
         self.plan = []
         for channel, word in self.positions:
@@ -62,11 +65,11 @@ class SpotWords:
             elif word < COVARIANCE_WORDS + PORTS:
                 port = word - COVARIANCE_WORDS
                 if port < ELEMENT_PORTS:
-                    self.plan.append((channel, "elem_a", port, case.reference_x))
+                    self.plan.append((channel, "elem_a", port, reference_x))
                 else:
-                    self.plan.append((channel, "elem_b", port - ELEMENT_PORTS, case.reference_y))
+                    self.plan.append((channel, "elem_b", port - ELEMENT_PORTS, reference_y))
             else:
-                reference = case.reference_x if word == STREAM_WORDS - 2 else case.reference_y
+                reference = reference_x if word == STREAM_WORDS - 2 else reference_y
                 self.plan.append((channel, "power", reference, reference))
 
     def products(self, slots):

@@ -144,7 +144,7 @@ def test_dumps_cut_short(tmp_path, capsys):
 
 def test_frames_cut_by_an_ethernet_reset(tmp_path, capsys):
     path, lines = write_case(tmp_path, {"samples": 1000, "length": 300, "events": [
-        {"type": "eth_reset", "from_sample": 700, "to_sample": 720}]})
+        {"type": "eth_reset", "from_sample": 700}]})
     assert check_dump.main([str(tmp_path), str(path)]) == 0
     capsys.readouterr()
 
@@ -158,6 +158,14 @@ def test_frames_cut_by_an_ethernet_reset(tmp_path, capsys):
     ordered = sorted(lines + [flipped], key=lambda line: int(line.split()[0]))
     code, out = run(tmp_path, ordered, capsys)
     assert code == 1 and "bad FCS" in out
+
+    # The reset loses one run of packets of the dump it meets, and no more
+    missing = [index for index, (before, after) in enumerate(zip(lines, lines[1:]))
+               if parse_frame(bytes.fromhex(after.split()[1]), NETWORK).identification
+               != parse_frame(bytes.fromhex(before.split()[1]), NETWORK).identification + 1]
+    assert len(missing) == 1
+    code, out = run(tmp_path, lines[:missing[0] - 5] + lines[missing[0] - 4:], capsys)
+    assert code == 1 and "packets missing in 2 runs, 1 Ethernet reset loses one run of up to 5" in out
 
 
 # ----------------------------------------------------------------------------
@@ -288,3 +296,98 @@ def test_settled_rule_after_resets_and_commits():
     assert rule.predict(2.5e-3) is False and rule.predict(3e-3 + delay + 6e-6) is True
     rule.clear(2.2e-3, "commit")
     assert rule.predict(3.5e-3) is False
+
+    # With the sets' tags known, only a set of the new tag settles
+    sets = [AcceptedSet(0, 1000e6, 100e6, 0, tag=0), AcceptedSet(1, 2000e6, 1200e6, 1, tag=1),
+            AcceptedSet(2, 3000e6, 2100e6, 2, tag=2)]
+    rule = SettledRule(sets, weight_latency=4, tick0_s=0.0)
+    rule.clear(1.1e-3, "commit", 2)
+    assert rule.predict(2e-3 + delay + 6e-6) is False and rule.predict(3e-3 + delay + 6e-6) is True
+    rule = SettledRule(sets, weight_latency=4, tick0_s=0.0)
+    rule.clear(1.1e-3, "commit")
+    assert rule.predict(2e-3 + delay + 6e-6) is True
+
+
+def test_sync_word_errors(tmp_path, capsys):
+    # A damaged sync word costs its frame's record, dropped for CRC
+    path, lines = write_case(tmp_path, {"samples": 1000, "length": 300, "events": [
+        {"type": "sync_error", "link": "elem_b", "sample": 450, "lane": 1, "bit": 3}]})
+    statuses = {parse_frame(bytes.fromhex(line.split()[1]), NETWORK).header.status for line in lines[92:184]}
+    assert statuses == {0x00ca}
+    assert check_dump.main([str(tmp_path), str(path)]) == 0
+    capsys.readouterr()
+
+    def edit(header, words):
+        header.status = 0x0001
+
+    code, out = run(tmp_path, lines[:92] + [rewrite(line, edit) for line in lines[92:184]] + lines[184:], capsys)
+    assert code == 1 and "integration 1 (B 1300): status 0x0001, model 0x00ca" in out
+
+
+# ----------------------------------------------------------------------------
+# Host commits, domain resets and the run logs
+# ----------------------------------------------------------------------------
+def host_case(directory):
+    """A scenario without a loop whose host moves the reference beams and
+    commits in slot 700. The commit takes effect where integration 3 opens,
+    a refresh set of tag 1 follows, and integrations 4 on are solved."""
+    scenario = {"samples": 2100, "length": 300, "seed": 4, "events": [
+        {"type": "host", "sample": 700, "writes": [{"address": 0x24, "words": [0x0504]}], "commit": True}]}
+    case = Case(scenario)
+    generate(case, str(directory))
+    closed = closed_integrations(case, simulate(case))
+    tag_one = {item.number for item in closed if item.number >= 3}
+
+    def marks(integration):
+        status = integration.status | (0 if integration.number >= 4 else 0x80)
+        one = integration.number in tag_one
+        return status, int(one), (4, 5) if one else None
+
+    write_dump(str(directory / "dump.txt"), emulate(case, marks=marks))
+    opened = closed[3].open_time
+    sets = [(886e-6, 0, 63e-6), (opened + 883e-6, 1, opened + 60e-6)]
+    write_weight_log(str(directory / "weight_receiver.log"),
+                     [((end + TICK0_S) * 1e12, number, (start + TICK0_S) * 1e12, None) for end, number, start in sets])
+    response = (700 * TIME_SAMPLE_S + 3e-6 + TICK0_S) * 1e12
+    (directory / "host.log").write_text("write 0024 1 0 %.1f\ncommit %.1f\n" % (response, response))
+    return opened
+
+
+def test_follows_a_host_commit(tmp_path, capsys):
+    opened = host_case(tmp_path)
+    assert check_dump.main([str(tmp_path), str(tmp_path / "dump.txt")]) == 0
+    capsys.readouterr()
+
+    # The reference beams of the commit set the correlator words
+    host = (tmp_path / "host.log").read_text()
+    (tmp_path / "host.log").write_text(host.replace("write 0024 1 0", "write 0024 0 2"))
+    assert check_dump.main([str(tmp_path), str(tmp_path / "dump.txt")]) == 1
+    assert "integration 3 (B 1900) channel 0 packet 20: 60 words differ" in capsys.readouterr().out
+
+    # A commit 10 us after the opening takes effect one integration later
+    late = (opened + 10e-6 + TICK0_S) * 1e12
+    (tmp_path / "host.log").write_text("write 0024 1 0 %.1f\ncommit %.1f\n" % (late, late))
+    assert check_dump.main([str(tmp_path), str(tmp_path / "dump.txt")]) == 1
+    assert "integration 3 (B 1900): configuration tag 1, expected 0" in capsys.readouterr().out
+
+    # Within 5 us of the opening either integration may take it
+    near = (opened + 4e-6 + TICK0_S) * 1e12
+    (tmp_path / "host.log").write_text("write 0024 1 0 %.1f\ncommit %.1f\n" % (near - 2e6, near))
+    assert check_dump.main([str(tmp_path), str(tmp_path / "dump.txt")]) == 0
+
+    (tmp_path / "host.log").unlink()
+    assert check_dump.main([str(tmp_path), str(tmp_path / "dump.txt")]) == 2
+
+
+def test_domain_resets_need_the_reset_log(tmp_path, capsys):
+    path, lines = write_case(tmp_path, {"samples": 1300, "length": 300, "events": [
+        {"type": "domain_reset", "domain": "solver", "sample": 400, "hold_us": 20},
+        {"type": "core_reset", "sample": 600}]})
+    assert check_dump.main([str(tmp_path), str(path)]) == 2
+    tick = TIME_SAMPLE_S * 1e12
+    (tmp_path / "resets.log").write_text("reset board 0 %.1f\nreset solver %.1f %.1f\nreset core %.1f %.1f\n" % (
+        TICK0_S * 1e12 / 2, TICK0_S * 1e12 + 400 * tick, TICK0_S * 1e12 + 400 * tick + 20e6,
+        TICK0_S * 1e12 + 600 * tick + 1.5e6, TICK0_S * 1e12 + 600 * tick + 1.5e6))
+    assert check_dump.main([str(tmp_path), str(path)]) == 0
+    (tmp_path / "resets.log").write_text("reset solver 1 2\n")
+    assert check_dump.main([str(tmp_path), str(path)]) == 2

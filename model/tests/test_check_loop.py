@@ -62,12 +62,14 @@ def rewrite_dump(path, edit):
 
 def test_accepts_the_emulated_run(clean, capsys):
     outdir, folder, run = clean
-    assert [item.kind for item in run.sets] == ["refresh", "solve", "solve", "solve"]
+    assert [item.kind for item in run.sets] == ["refresh", "refresh", "solve", "solve"]
     code, out = run_check(outdir, folder, capsys)
     assert code == 0, out
-    assert "set 2 accepted at 4713.730 us: the model's solve of integration 2" in out
-    assert "integration 0 (B 1000) status 0x00a0 tag 1: not solved, opened before the weights settled" in out
-    assert out.strip().splitlines()[-1] == "check_loop: 1515 passed, 0 failed"
+    assert "set 2 accepted at 4520.730 us: the model's solve of integration 2" in out
+    assert "integration 0 (B 1000) status 0x00a0 tag 0: not solved, no commit took effect since the reset" in out
+    assert "integration 1 (B 1300) status 0x0081 tag 1: not solved, opened before the weights settled" in out
+    assert "integration 3 tag 1: solved on beams formed with set 1 (tag 1)" in out
+    assert out.strip().splitlines()[-1] == "check_loop: 1517 passed, 0 failed"
     assert check_dump.main([str(outdir), str(folder / "dump.txt")]) == 0
 
 
@@ -108,13 +110,13 @@ def test_rejects_weights_taken_into_use_one_sample_late(clean, tmp_path, capsys)
     folder = copy_run(clean, tmp_path)
     log = folder / "beamformer.log"
     lines = log.read_text().splitlines()
-    fields = lines[2].split()
+    fields = lines[3].split()
     fields[2] = str(int(fields[2]) + 1)
-    lines[2] = " ".join(fields)
+    lines[3] = " ".join(fields)
     log.write_text("\n".join(lines) + "\n")
     code, out = run_check(outdir, folder, capsys)
     assert code == 1
-    assert "set 1 applied from slot %d" % (int(fields[2]) - 1000) in out
+    assert "set 2 applied from slot %d" % (int(fields[2]) - 1000) in out
     assert "formed by the rule, 0 not" not in out
 
 
@@ -137,13 +139,13 @@ def test_rejects_a_wrong_bit_7(clean, tmp_path, capsys):
     folder = copy_run(clean, tmp_path)
 
     def edit(header):
-        if header.integration == 2:
+        if header.integration == 3:
             header.status |= 0x80
 
     rewrite_dump(folder / "dump.txt", edit)
     code, out = run_check(outdir, folder, capsys)
     assert code == 1
-    assert "integration 2 (B 1600) status 0x0081 tag 1: not solved, opened 1061.2 us after settling, " \
+    assert "integration 3 (B 1900) status 0x0081 tag 1: not solved, opened 1061.2 us after settling, " \
            "bit 7 should be clear" in out
     assert check_dump.main([str(outdir), str(folder / "dump.txt")]) == 1
     assert "bit 7 set, but the weights were settled 1061.2 us before it opened" in capsys.readouterr().out
@@ -151,7 +153,7 @@ def test_rejects_a_wrong_bit_7(clean, tmp_path, capsys):
 
 def test_commit_after_the_first_integrations(tmp_path, capsys):
     # Nothing is solved before the commit takes effect
-    outdir, folder, run = make_run(tmp_path, loop_scenario(3000), Timing(commit_integration=3))
+    outdir, folder, run = make_run(tmp_path, loop_scenario(2100), Timing(commit_integration=3))
     assert run.solved[0] > 3 and run.tags[2] == 0 and run.tags[3] == 1
     code, out = run_check(outdir, folder, capsys)
     assert code == 0, out

@@ -53,6 +53,20 @@ def test_gen_case_writes_the_loop_files(written):
     assert not base[0][:, 4, 94:].any() and not base[0][:, 9, :94].any()
 
 
+def test_rotated_reference_base_set():
+    case = Case(dict(SCENARIO, samples=10, loop=dict(LOOP, base_set1="rotated_reference")))
+    base = case.loop.base
+    assert np.array_equal(base[0], Case(dict(SCENARIO, samples=10)).loop.base[0])
+    others = [beam for beam in range(BEAMS) if beam not in (4, 9)]
+    assert np.array_equal(base[1][:, others], base[0][:, others])
+    assert np.array_equal(base[1][:, [4, 9], :, 0], -base[0][:, [4, 9], :, 1])
+    assert np.array_equal(base[1][:, [4, 9], :, 1], base[0][:, [4, 9], :, 0])
+    assert base[0][:, [4, 9]].any()
+    assert case.loop.description()["base_set1"] == "rotated_reference"
+    with pytest.raises(ScenarioError):
+        complete({"samples": 10, "loop": dict(LOOP, base_set1="rotated")})
+
+
 def test_beams_stay_well_inside_eight_bits(written):
     outdir, case = written
     frames = read_words(outdir / "beam.frames.hex", 4).reshape(700, 4, 76)
