@@ -1283,11 +1283,16 @@ has left the output cells. A reset of the transmit domain or of the SDRAM
 domain cuts a set: its remaining frames are not sent, the cut set is never
 reported as sent, and the link continues with keep-alive frames. After an
 SDRAM-domain reset the frame on the wire is finished with its CRC inverted on
-all four lanes, so the far end rejects it. A transmit-domain reset resets the
-output cells at once, which truncates the frame and stops the forwarded
-clock. After a transmit-domain reset, including the first start, the link
-sends 64 keep-alive frames (215.3 us, the last followed by two idle words)
-before the first weight frame, so that the far end relocks.
+all four lanes, so the far end rejects it. A transmit-domain reset puts the
+idle pattern on the lanes from the next word, which truncates the frame,
+while the forwarded clock keeps running. The output cells are reset only
+while the transmit PLL is unlocked, so neither a board reset nor a
+transmit-domain reset shortens a clock pulse. After a transmit-domain reset,
+including the first start, the link sends idle words for one keep-alive
+period (3.37 us), so that a far end still counting the words of a cut frame
+reaches its end, and then 64 keep-alive frames (215.3 us, the last followed
+by two idle words) before the first weight frame, so that the far end
+relocks.
 
 15.14 SDRAM controller
 ----------------------

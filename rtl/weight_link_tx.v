@@ -84,6 +84,18 @@ module weight_link_tx #(
         .rst_out (link_rst)
     );
 
+    // The output cells are reset only while the PLL is unlocked. An
+    // asynchronous reset of the clock cell would cut a clock pulse short,
+    // so a domain reset changes the lanes at a word boundary instead and
+    // the forwarded clock keeps running.
+    wire serializer_rst;
+
+    reset_sync serializer_reset (
+        .clk     (tx_word_clk),
+        .rst_in  (~tx_pll_locked),
+        .rst_out (serializer_rst)
+    );
+
     reset_sync buffer_reset (
         .clk     (tx_word_clk),
         .rst_in  (link_rst | frame_rst),
@@ -261,13 +273,24 @@ module weight_link_tx #(
 
     assign release_frame = crc_begins && frame_weight && !crc_spoiled;
 
+    // The word grid runs on through a link reset, so the far end keeps its
+    // word alignment and sees idle words while the link is held
+    always @(posedge tx_word_clk or posedge serializer_rst) begin
+        if (serializer_rst) begin
+            phase    <= 2'd0;
+            boundary <= 1'b0;
+        end else begin
+            phase    <= phase + 2'd1;
+            boundary <= build_time;
+        end
+    end
+
     always @(posedge tx_word_clk or posedge link_rst) begin
         if (link_rst) begin
-            phase             <= 2'd0;
             in_frame          <= 1'b0;
             position          <= 7'd0;
             gap_done          <= 1'b1;
-            since_start       <= 7'd127;
+            since_start       <= 7'd0;
             plan              <= W_IDLE;
             plan_weight       <= 1'b0;
             frame_weight      <= 1'b0;
@@ -281,13 +304,10 @@ module weight_link_tx #(
             crc_good          <= 1'b0;
             report_armed      <= 1'b0;
             restart_count     <= {RESTART_WIDTH{1'b0}};
-            boundary          <= 1'b0;
             starts            <= 1'b0;
             crc_begins        <= 1'b0;
             frame_ends        <= 1'b0;
         end else begin
-            phase      <= phase + 2'd1;
-            boundary   <= build_time;
             starts     <= build_time && (plan == W_SYNC);
             crc_begins <= build_time && (plan == W_CRC);
             frame_ends <= build_time && in_frame && (plan == W_IDLE);
@@ -402,10 +422,20 @@ module weight_link_tx #(
                 .crc_out (lane_crc_next[lane])
             );
 
+            // A link reset lets the word on the lanes finish, so a cut
+            // frame ends at a word boundary
+            always @(posedge tx_word_clk or posedge serializer_rst) begin
+                if (serializer_rst)
+                    lane_word[lane] <= IDLE_WORD;
+                else if (boundary)
+                    lane_word[lane] <= next_word[lane];
+                else
+                    lane_word[lane] <= {lane_word[lane][11:0], 4'd0};
+            end
+
             always @(posedge tx_word_clk or posedge link_rst) begin
                 if (link_rst) begin
                     next_word[lane] <= IDLE_WORD;
-                    lane_word[lane] <= IDLE_WORD;
                     lane_crc[lane]  <= 16'hFFFF;
                 end else begin
                     if (build_time) begin
@@ -418,11 +448,6 @@ module weight_link_tx #(
                         default:   next_word[lane] <= IDLE_WORD;
                         endcase
                     end
-
-                    if (boundary)
-                        lane_word[lane] <= next_word[lane];
-                    else
-                        lane_word[lane] <= {lane_word[lane][11:0], 4'd0};
 
                     if (boundary) begin
                         if (plan == W_SYNC)
@@ -448,7 +473,7 @@ module weight_link_tx #(
             ODDRX2F ddr (
                 .SCLK (tx_word_clk),
                 .ECLK (edge_clk),
-                .RST  (link_rst),
+                .RST  (serializer_rst),
                 .D0   (lane_word[lane][15]),
                 .D1   (lane_word[lane][14]),
                 .D2   (lane_word[lane][13]),
@@ -461,7 +486,7 @@ module weight_link_tx #(
     ODDRX2F clock_ddr (
         .SCLK (tx_word_clk),
         .ECLK (edge_clk),
-        .RST  (link_rst),
+        .RST  (serializer_rst),
         .D0   (1'b1),
         .D1   (1'b0),
         .D2   (1'b1),

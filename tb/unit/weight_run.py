@@ -444,8 +444,8 @@ def check_case(name, case, output, receiver, status, results, report):
         elif distance > KEEP_ALIVE_BITS:
             messages.append("frame %d bits after the one before, at %s" % (distance,
                                                                           us(frame.start)))
-    first_take = log.takes[0][0] if log.takes else float("inf")
-    before = [frame for frame in keep_alive if frame.end < first_take]
+    first_weight = min([frame.start for frame in log.frames if not frame.keep_alive] or [float("inf")])
+    before = [frame for frame in keep_alive if frame.end < first_weight]
     last_end = max([frame.end for frame in log.frames if not frame.keep_alive] or [0.0])
     after = [frame for frame in keep_alive if frame.start > last_end]
     if len(before) < 2:
