@@ -50,5 +50,27 @@ this record was first written and not yet fixed: the register file drops
 that cycle, and the real part of `GAIN[j]` returns the gain of element
 `j - 1`.
 
-Not checked: the latency at 100-ms integrations; the run with the register
-file and SDRAM changes of `fbdee61` to `7b8d742`.
+## Run of c40bc8c
+
+`make loop-latency` was run again on commit `c40bc8c`, whose register file
+pulses its gain reads and whose SDRAM testbench model drives DQ through one
+enabled assignment per byte lane under Verilator, so this run is reproduced
+by the committed tree. It took 4,727 s on a shared machine, 400 s of it for
+the stimulus and the build. Every latency figure is the same as above to
+0.1 us, and `check_loop` passed every check:
+
+```
+  latency 2   1084.6     9.4    0.2    5.9   46.9  204.3    0.1  827.2
+  latency 11  1082.5     9.4    0.2    5.9   46.9  204.3    0.1  825.0
+tb_top: loop latency measured on 10 integrations, 0 over 2000.0 us
+PASS loop_latency  4292 s  check_dump: 1104 passed, 0 failed; check_loop: 35627 passed, 0 failed
+```
+
+| Check | Before (`87d7856` build, patched SDRAM model) | After (`c40bc8c`) |
+|---|---|---|
+| Loop latency, 10 integrations | 1.0825 to 1.0846 ms | 1.0825 to 1.0846 ms |
+| check_loop | 35,617 passed, 10 failed (gains) | 35,627 passed, 0 failed |
+
+Not checked: the latency at 100-ms integrations; the later commits, which
+keep the weight link's clock running through resets (`2e6a80c`) and send
+no set before the first commit after a core reset.
