@@ -40,7 +40,6 @@ lint:
 	python3 scripts/flow/lint_cells.py $(LINT)/ecp5_cells.v $(RTL)
 	verilator $(LINT_FLAGS)
 	verilator $(LINT_FLAGS) -DSYNTHESIS
-	verilator $(LINT_FLAGS) -DSC_TESTBENCH_REGISTER_PORT
 
 # ============================================================================
 # Synthesis

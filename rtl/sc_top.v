@@ -52,15 +52,6 @@ module sc_top #(
     output wire        phy_reset_n,
 
     output wire [3:0]  led
-`ifdef SC_TESTBENCH_REGISTER_PORT
-    ,
-    input  wire        tb_reg_valid,
-    input  wire        tb_reg_write,
-    input  wire [15:0] tb_reg_address,
-    input  wire [31:0] tb_reg_write_data,
-    output wire        tb_reg_ready,
-    output wire [31:0] tb_reg_read_data
-`endif
 );
 
     localparam ELEMENT_WORDS  = 94;
@@ -573,13 +564,10 @@ module sc_top #(
     // ------------------------------------------------------------------------
     // Register bridge and PHY management
     // ------------------------------------------------------------------------
-    // Unused while the testbench register port replaces the bridge
-    /* verilator lint_off UNUSEDSIGNAL */
     wire        bridge_reg_valid;
     wire        bridge_reg_write;
     wire [15:0] bridge_reg_address;
     wire [31:0] bridge_reg_write_data;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     wire        host_valid;
     wire        host_write;
@@ -655,19 +643,10 @@ module sc_top #(
     assign cfg_solver_config = {cfg_weight_set, cfg_table_shift, cfg_solver_gain,
                                 cfg_h_bank};
 
-`ifdef SC_TESTBENCH_REGISTER_PORT
-    assign reg_valid        = tb_reg_valid;
-    assign reg_write        = tb_reg_write;
-    assign reg_address      = tb_reg_address;
-    assign reg_write_data   = tb_reg_write_data;
-    assign tb_reg_ready     = reg_ready;
-    assign tb_reg_read_data = reg_read_data;
-`else
     assign reg_valid        = bridge_reg_valid;
     assign reg_write        = bridge_reg_write;
     assign reg_address      = bridge_reg_address;
     assign reg_write_data   = bridge_reg_write_data;
-`endif
 
     reg_file #(
         .BEAMS              (BEAMS),

@@ -21,14 +21,14 @@ out=$(cd "$out" && pwd)
 rm -rf "$out/obj" "$out/Vtb_top"
 shopt -s nullglob
 sources=("$root"/rtl/*.v "$root"/sim/*.v)
-testbench=("$root/tb/top/lvds_sender.sv" "$root/tb/top/rgmii_phy.sv" "$root/tb/top/sdram_model.sv"
-           "$root/tb/top/weight_receiver.sv" "$root/tb/top/beamformer.sv" "$root/tb/top/tb_top.sv")
+testbench=("$root/tb/top/lvds_sender.sv" "$root/tb/top/rgmii_phy.sv" "$root/tb/top/host_port.sv"
+           "$root/tb/top/sdram_model.sv" "$root/tb/top/weight_receiver.sv" "$root/tb/top/beamformer.sv"
+           "$root/tb/top/tb_top.sv")
 
 # Warnings from the testbench and the primitive models are listed, not fatal
 verilator --binary --timing \
     --top-module tb_top \
     --timescale 1ps/1fs \
-    +define+SC_TESTBENCH_REGISTER_PORT \
     -I"$root/rtl" -I"$root/sim" \
     -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-ZERODLY \
     -O3 -CFLAGS -O2 \

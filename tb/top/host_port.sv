@@ -226,26 +226,38 @@ module host_port #(
     // ------------------------------------------------------------------------
 
     // Each entry is {RX_DV, RX_ER, byte}. The PHY delays RXC internally, so
-    // data changes midway between RXC edges.
+    // data changes midway between RXC edges. The period may be changed at run
+    // time. rx_start_ps is the rising edge that took the first preamble
+    // nibble of the last frame.
     logic [9:0] rx_queue [$];
+    real        rxc_period_ps = RXC_PERIOD_PS;
+    real        rx_start_ps   = -1.0;
+    bit         rx_last_idle  = 1'b1;
 
     initial begin : receive_driver
         logic [9:0] entry;
+        real        quarter_ps;
+        bit         starting;
         rxc    = 1'b0;
         rx_ctl = 1'b0;
         rxd    = 4'h0;
         forever begin
-            entry  = (rx_queue.size() > 0) ? rx_queue.pop_front() : 10'd0;
+            entry        = (rx_queue.size() > 0) ? rx_queue.pop_front() : 10'd0;
+            starting     = entry[9] && rx_last_idle;
+            rx_last_idle = !entry[9];
+            quarter_ps   = rxc_period_ps / 4.0;
             rx_ctl = entry[9];
             rxd    = entry[3:0];
-            #(RXC_PERIOD_PS / 4.0);
+            #(quarter_ps);
             rxc = 1'b1;
-            #(RXC_PERIOD_PS / 4.0);
+            if (starting)
+                rx_start_ps = $realtime;
+            #(quarter_ps);
             rx_ctl = entry[9] ^ entry[8];
             rxd    = entry[7:4];
-            #(RXC_PERIOD_PS / 4.0);
+            #(quarter_ps);
             rxc = 1'b0;
-            #(RXC_PERIOD_PS / 4.0);
+            #(quarter_ps);
         end
     end
 
@@ -303,6 +315,23 @@ module host_port #(
 
     logic [47:0] arp_sent_mac;
     logic [31:0] arp_sent_ip;
+
+    // Frames to a foreign unicast address, which the board must drop
+    int foreign_count = 0;
+
+    task automatic send_foreign(input int count);
+        frame_t frame;
+        for (int n = 0; n < count; n++) begin
+            frame = {};
+            put(frame, 48'h02_00_00_00_00_99, 6);
+            put(frame, host_mac, 6);
+            put(frame, 16'h88B5, 2);
+            for (int i = 14; i < 60; i++)
+                frame.push_back(8'(foreign_count + i));
+            foreign_count++;
+            send_frame(frame);
+        end
+    endtask
 
     task automatic send_arp_request(input logic [31:0] target_ip,
                                     input logic [47:0] destination_mac = 48'hFFFF_FFFF_FFFF);
@@ -660,6 +689,93 @@ module host_port #(
         logic [31:0] unused [$];
         transact(WRITE_SDRAM, {15'd0, address}, words.size(), words, unused, status);
     endtask
+
+    // ------------------------------------------------------------------------
+    // Word buffers
+    // ------------------------------------------------------------------------
+    // For callers without queues. The words of a write are taken from
+    // request_words, those of a read land in reply_words, and reply_ps is the
+    // end of the response frame. send_once never repeats, for a request whose
+    // repeat would act again, and returns status -1 when nothing came back.
+    logic [31:0] request_words [64];
+    logic [31:0] reply_words [64];
+    int          reply_count = 0;
+    real         reply_ps    = -1.0;
+
+    task automatic transfer(input  logic [7:0]  command,
+                            input  logic [31:0] address,
+                            input  int          count,
+                            output int          status);
+        logic [31:0] words [$];
+        logic [31:0] read_words [$];
+        words = {};
+        if (command == WRITE_REGISTER || command == WRITE_SDRAM)
+            for (int i = 0; i < count && i < 64; i++)
+                words.push_back(request_words[i]);
+        transact(command, address, count, words, read_words, status);
+        take_reply(read_words, status);
+    endtask
+
+    task automatic send_once(input  logic [7:0]  command,
+                             input  logic [31:0] address,
+                             input  int          count,
+                             input  real         wait_us,
+                             output int          status);
+        logic [31:0] words [$];
+        logic [31:0] read_words [$];
+        int          sequence_number;
+        bit          found;
+        words = {};
+        if (command == WRITE_REGISTER || command == WRITE_SDRAM)
+            for (int i = 0; i < count && i < 64; i++)
+                words.push_back(request_words[i]);
+        sequence_number = next_sequence;
+        next_sequence   = (next_sequence + 1) % 65536;
+        send_request(sequence_number, command, count, address, words);
+        wait_response(sequence_number, wait_us, found);
+        status     = found ? int'(last_response.status) : -1;
+        read_words = {};
+        if (found)
+            for (int i = 0; i < int'(last_response.words); i++)
+                read_words.push_back(last_response.data[i]);
+        take_reply(read_words, status);
+    endtask
+
+    // post sends a request and returns at once with its sequence number, and
+    // collect waits once for that response. Between them the caller may
+    // send another request, so that the bridge finds both in its FIFO.
+    task automatic post(input  logic [7:0]  command,
+                        input  logic [31:0] address,
+                        input  int          count,
+                        output int          sequence_number);
+        logic [31:0] words [$];
+        words = {};
+        if (command == WRITE_REGISTER || command == WRITE_SDRAM)
+            for (int i = 0; i < count && i < 64; i++)
+                words.push_back(request_words[i]);
+        sequence_number = next_sequence;
+        next_sequence   = (next_sequence + 1) % 65536;
+        send_request(sequence_number, command, count, address, words);
+    endtask
+
+    task automatic collect(input int sequence_number, input real wait_us, output int status);
+        logic [31:0] read_words [$];
+        bit          found;
+        wait_response(sequence_number, wait_us, found);
+        status     = found ? int'(last_response.status) : -1;
+        read_words = {};
+        if (found)
+            for (int i = 0; i < int'(last_response.words); i++)
+                read_words.push_back(last_response.data[i]);
+        take_reply(read_words, status);
+    endtask
+
+    function automatic void take_reply(input logic [31:0] read_words [$], input int status);
+        reply_count = read_words.size();
+        reply_ps    = status < 0 ? -1.0 : real'(last_response.end_ps);
+        for (int i = 0; i < 64; i++)
+            reply_words[i] = (i < reply_count) ? read_words[i] : 32'h0;
+    endfunction
 
     // Board MAC address for an IP address, found is 0 without a reply
     task automatic arp_query(input logic [31:0] target_ip, output logic [47:0] mac,

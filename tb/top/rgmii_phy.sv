@@ -12,13 +12,10 @@ module rgmii_phy #(
     input  wire        txc,
     input  wire        tx_ctl,
     input  wire [3:0]  txd,
-    output logic       rxc,
-    output logic       rx_ctl,
-    output logic [3:0] rxd,
     input  wire        phy_reset_n,
     input  wire        excuse,
-    input  wire        foreign_request,
     output int         frames,
+    output int         host_frames,
     output int         errors,
     output logic       in_frame
 );
@@ -41,8 +38,9 @@ module rgmii_phy #(
     int    dump_file = 0;
 
     initial begin
-        frames   = 0;
-        errors   = 0;
+        frames      = 0;
+        host_frames = 0;
+        errors      = 0;
         in_frame = 1'b0;
         if (!$value$plusargs("dump=%s", dump_name)) begin
             $display("ERROR: PHY: +dump not given");
@@ -107,6 +105,10 @@ module rgmii_phy #(
     bit         seen_frame = 1'b0;
     real        frame_start_ps;
 
+    // Start and state of the last frame, valid when frames changes
+    real        last_start_ps = -1.0;
+    bit         last_whole    = 1'b0;
+
     always @(posedge txc) begin
         check_setup();
         if (in_frame && (($realtime - last_rise_ps) < 7900.0 || ($realtime - last_rise_ps) > 8100.0))
@@ -154,6 +156,17 @@ module rgmii_phy #(
         end
     endtask
 
+    // Bridge responses and ARP replies go to the host model, which checks
+    // them, and stay out of the dump file
+    function automatic bit for_host();
+        if (byte_count < 8 + 64)
+            return 1'b0;
+        if ({bytes[20], bytes[21]} == 16'h0806)
+            return 1'b1;
+        return {bytes[20], bytes[21]} == 16'h0800 && bytes[31] == 8'd17 &&
+               {bytes[50], bytes[51]} == 16'h5342;
+    endfunction
+
     task automatic finish_frame();
         logic [31:0] crc;
         logic [31:0] fcs;
@@ -165,7 +178,6 @@ module rgmii_phy #(
         excused       = frame_excused || excuse;
         seen_frame    = 1'b1;
         idle_count    = 0;
-        frames++;
         preamble_good = byte_count >= 8 && bytes[7] == 8'hD5;
         for (int i = 0; i < 7 && i < byte_count; i++)
             if (bytes[i] != 8'h55)
@@ -183,6 +195,9 @@ module rgmii_phy #(
         end
         whole = !frame_error && preamble_good && byte_count >= 8 + 64 && byte_count <= MAX_BYTES
                 && fcs_good;
+        last_start_ps = frame_start_ps;
+        last_whole    = whole;
+        frames++;
 
         // A frame cut by a reset is dropped as a host would drop it. Any
         // other bad frame goes into the dump and counts as an error.
@@ -190,6 +205,8 @@ module rgmii_phy #(
             violation($sformatf("frame of %0d bytes dropped, TX_ER %0d, preamble %0s, FCS %0s",
                                 byte_count, frame_error, preamble_good ? "good" : "bad",
                                 fcs_good ? "good" : "bad"), 1'b1);
+        end else if (whole && for_host()) begin
+            host_frames++;
         end else begin
             if (dump_file != 0)
                 $fwrite(dump_file, "%0d ", $rtoi(frame_start_ps / 1000.0));
@@ -217,63 +234,5 @@ module rgmii_phy #(
         if (dump_file != 0)
             $fflush(dump_file);
     endtask
-
-    // ------------------------------------------------------------------------
-    // Receive side towards the MAC
-    // ------------------------------------------------------------------------
-    // Idle, except a burst of frames for a foreign unicast address at every
-    // change of foreign_request, which the MAC must drop. Data changes midway
-    // between RXC edges.
-    logic [8:0] rx_queue [$];
-    int         foreign_count = 0;
-
-    task automatic queue_foreign_frame();
-        logic [7:0]   frame [64];
-        logic [31:0]  crc;
-        logic [111:0] header;
-        header = {48'h02_00_00_00_00_99, 48'h02_00_00_00_00_01, 16'h88B5};
-        for (int i = 0; i < 14; i++)
-            frame[i] = header[111 - 8 * i -: 8];
-        for (int i = 14; i < 60; i++)
-            frame[i] = 8'(foreign_count + i);
-        crc = 32'hFFFF_FFFF;
-        for (int i = 0; i < 60; i++)
-            crc = crc32_byte(crc, frame[i]);
-        crc = ~crc;
-        {frame[63], frame[62], frame[61], frame[60]} = crc;
-        for (int i = 0; i < 7; i++)
-            rx_queue.push_back({1'b1, 8'h55});
-        rx_queue.push_back({1'b1, 8'hD5});
-        for (int i = 0; i < 64; i++)
-            rx_queue.push_back({1'b1, frame[i]});
-        for (int i = 0; i < MIN_GAP; i++)
-            rx_queue.push_back(9'h000);
-        foreign_count++;
-    endtask
-
-    initial forever begin
-        @(foreign_request);
-        for (int i = 0; i < 4; i++)
-            queue_foreign_frame();
-    end
-
-    initial begin : receive_driver
-        logic [8:0] entry;
-        rxc    = 1'b0;
-        rx_ctl = 1'b0;
-        rxd    = 4'h0;
-        forever begin
-            entry = (rx_queue.size() > 0) ? rx_queue.pop_front() : 9'h000;
-            rx_ctl = entry[8];
-            rxd    = entry[3:0];
-            #2000;
-            rxc = 1'b1;
-            #2000;
-            rxd = entry[7:4];
-            #2000;
-            rxc = 1'b0;
-            #2000;
-        end
-    end
 
 endmodule

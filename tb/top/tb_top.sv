@@ -18,9 +18,7 @@ module tb_top #(
     localparam real SLOT_PS          = 3.375e6;
     localparam real BOARD_RESET_PS   = 1.0e6;
     localparam real RX_RESET_PS      = 200.0e3;
-    localparam real CORE_PROBE_PS    = 1.0e6;
     localparam real ETH_SETTLE_PS    = 2.0e6;
-    localparam real REGISTER_WAIT_PS = 200.0e6;
     localparam real QUIET_PS         = 40.0e6;
     localparam real DRAIN_PS         = 20.0e6;
     localparam real LOOP_DRAIN_PS    = 1.6e9;
@@ -69,6 +67,7 @@ module tb_top #(
     int    samples = 0;
     real   ppm_board;
     real   ppm_sample;
+    real   ppm_rxc;
     real   lag_ps;
     real   slot_ps;
     real   watchdog_ps;
@@ -110,6 +109,8 @@ module tb_top #(
             ppm_sample = 0.0;
         if (!$value$plusargs("lag_ps=%f", lag_ps))
             lag_ps = 1.0e6;
+        if (!$value$plusargs("ppm_rxc=%f", ppm_rxc))
+            ppm_rxc = 0.0;
         slot_ps = SLOT_PS * (1.0 - ppm_sample * 1.0e-6);
         loop_case           = plus_int("loop", 0) != 0;
         weight_latency      = plus_int("weight_latency", 0);
@@ -204,34 +205,52 @@ module tb_top #(
     );
 
     // ------------------------------------------------------------------------
-    // Ethernet PHY
+    // Ethernet PHY and host
     // ------------------------------------------------------------------------
+    // The PHY model takes the dump packets from the transmit pins. The host
+    // drives the receive pins with bridge requests and takes the responses
+    // from the transmit pins.
     wire       rgmii_txc;
     wire       rgmii_tx_ctl;
     wire [3:0] rgmii_txd;
     wire       rgmii_rxc;
     wire       rgmii_rx_ctl;
     wire [3:0] rgmii_rxd;
-    logic      eth_excuse      = 1'b1;
-    logic      foreign_request = 1'b0;
+    logic      eth_excuse = 1'b1;
     int        phy_frames;
+    int        phy_host_frames;
     int        phy_errors;
     wire       phy_in_frame;
     wire       phy_reset_n;
+    int        host_errors;
+    int        host_responses;
+    int        host_arp_replies;
+    int        host_dump_frames;
 
     rgmii_phy phy (
-        .txc             (rgmii_txc),
-        .tx_ctl          (rgmii_tx_ctl),
-        .txd             (rgmii_txd),
-        .rxc             (rgmii_rxc),
-        .rx_ctl          (rgmii_rx_ctl),
-        .rxd             (rgmii_rxd),
-        .phy_reset_n     (phy_reset_n),
-        .excuse          (eth_excuse),
-        .foreign_request (foreign_request),
-        .frames          (phy_frames),
-        .errors          (phy_errors),
-        .in_frame        (phy_in_frame)
+        .txc         (rgmii_txc),
+        .tx_ctl      (rgmii_tx_ctl),
+        .txd         (rgmii_txd),
+        .phy_reset_n (phy_reset_n),
+        .excuse      (eth_excuse),
+        .frames      (phy_frames),
+        .host_frames (phy_host_frames),
+        .errors      (phy_errors),
+        .in_frame    (phy_in_frame)
+    );
+
+    host_port host (
+        .txc         (rgmii_txc),
+        .tx_ctl      (rgmii_tx_ctl),
+        .txd         (rgmii_txd),
+        .rxc         (rgmii_rxc),
+        .rx_ctl      (rgmii_rx_ctl),
+        .rxd         (rgmii_rxd),
+        .excuse      (eth_excuse),
+        .errors      (host_errors),
+        .responses   (host_responses),
+        .arp_replies (host_arp_replies),
+        .dump_frames (host_dump_frames)
     );
 
     // ------------------------------------------------------------------------
@@ -252,14 +271,6 @@ module tb_top #(
     wire        phy_mdc;
     wire        phy_mdio;
     wire [3:0]  led;
-
-    real         answer_ps      = -1.0;
-    logic        reg_valid      = 1'b0;
-    logic        reg_write      = 1'b0;
-    logic [15:0] reg_address    = 16'h0000;
-    logic [31:0] reg_write_data = 32'h0000_0000;
-    wire         reg_ready;
-    wire [31:0]  reg_read_data;
 
     sc_top #(
         .LENGTH_MIN        (LENGTH_MIN),
@@ -299,13 +310,7 @@ module tb_top #(
         .phy_mdc           (phy_mdc),
         .phy_mdio          (phy_mdio),
         .phy_reset_n       (phy_reset_n),
-        .led               (led),
-        .tb_reg_valid      (reg_valid),
-        .tb_reg_write      (reg_write),
-        .tb_reg_address    (reg_address),
-        .tb_reg_write_data (reg_write_data),
-        .tb_reg_ready      (reg_ready),
-        .tb_reg_read_data  (reg_read_data)
+        .led               (led)
     );
 
     // ------------------------------------------------------------------------
@@ -347,15 +352,29 @@ module tb_top #(
     );
 
     // ------------------------------------------------------------------------
-    // Register port
+    // Register access through the host
     // ------------------------------------------------------------------------
-    // The port has no clock of its own. Valid is raised between core clock
-    // edges and dropped in the time step in which ready rises, so the next
-    // core edge already sees it low. A request made while the core is in
-    // reset stays pending until the register file accepts it. Processes
-    // share the port through bus_busy, and a sequence that must not be
-    // interleaved holds it with bus_acquire.
+    // Every access is a bridge request on the RGMII pins. The host keeps one
+    // request outstanding, so processes share it through bus_busy, and a
+    // sequence that must not be interleaved holds it with bus_acquire. The
+    // words of a write go in host.request_words, and those read come back
+    // in host.reply_words.
+    localparam logic [7:0] READ_REGISTER  = 8'd1;
+    localparam logic [7:0] WRITE_REGISTER = 8'd2;
+    localparam logic [7:0] READ_SDRAM     = 8'd3;
+    localparam logic [7:0] WRITE_SDRAM    = 8'd4;
+    localparam int         BLOCK_WORDS    = 64;
+    localparam real        HOST_WAIT_US   = 60.0;
+    localparam real        PULSE_WAIT_US  = 20.0;
+
     bit bus_busy = 1'b0;
+
+    initial begin
+        host.timeout_us = HOST_WAIT_US;
+        host.quiet      = 1'b1;
+        #1;
+        host.rxc_period_ps = 8000.0 / (1.0 + ppm_rxc * 1.0e-6);
+    end
 
     task automatic bus_acquire();
         while (bus_busy)
@@ -367,64 +386,51 @@ module tb_top #(
         bus_busy = 1'b0;
     endtask
 
-    task automatic register_access(input  bit          write,
-                                   input  logic [15:0] address,
-                                   input  logic [31:0] data,
-                                   output logic [31:0] read_data);
-        bus_acquire();
-        register_access_held(write, address, data, read_data);
-        bus_release();
-    endtask
+    function automatic string command_name(input logic [7:0] command);
+        case (command)
+            READ_REGISTER:  return "register read";
+            WRITE_REGISTER: return "register write";
+            READ_SDRAM:     return "SDRAM read";
+            default:        return "SDRAM write";
+        endcase
+    endfunction
 
-    task automatic register_access_held(input  bit          write,
-                                        input  logic [15:0] address,
-                                        input  logic [31:0] data,
-                                        output logic [31:0] read_data);
-        bit answered;
-        if (reg_ready)
-            wait (!reg_ready);
-        reg_write      = write;
-        reg_address    = address;
-        reg_write_data = data;
-        reg_valid      = 1'b1;
-        answered       = 1'b0;
-        fork
-            begin
-                @(posedge reg_ready);
-                answered  = 1'b1;
-                answer_ps = $realtime;
-            end
-            begin
-                #(REGISTER_WAIT_PS);
-            end
-        join_any
-        disable fork;
-        read_data = reg_read_data;
-        reg_valid = 1'b0;
-        if (!answered) begin
-            $display("%0s ERROR: register %s of 0x%04x not answered", stamp(),
-                     write ? "write" : "read", address);
+    // Status 1 is taken where the caller expects a domain in reset
+    task automatic held_request(input  logic [7:0]  command,
+                                input  logic [31:0] address,
+                                input  int          count,
+                                output int          status,
+                                input  bit          refused_ok = 1'b0);
+        host.transfer(command, address, count, status);
+        if (status > 0 && !(refused_ok && status == 1)) begin
+            $display("%0s ERROR: %0s of %0d words at 0x%05x answered with status %0d", stamp(),
+                     command_name(command), count, address, status);
             errors++;
-            read_data = 32'hxxxx_xxxx;
         end
     endtask
 
-    task automatic register_write(input logic [15:0] address, input logic [31:0] data);
-        logic [31:0] unused;
-        register_access(1'b1, address, data, unused);
-    endtask
-
-    task automatic register_read(input logic [15:0] address, output logic [31:0] data);
-        register_access(1'b0, address, 32'h0, data);
-    endtask
-
     task automatic held_write(input logic [15:0] address, input logic [31:0] data);
-        logic [31:0] unused;
-        register_access_held(1'b1, address, data, unused);
+        int status;
+        host.request_words[0] = data;
+        held_request(WRITE_REGISTER, {16'd0, address}, 1, status);
     endtask
 
     task automatic held_read(input logic [15:0] address, output logic [31:0] data);
-        register_access_held(1'b0, address, 32'h0, data);
+        int status;
+        held_request(READ_REGISTER, {16'd0, address}, 1, status);
+        data = (status == 0) ? host.reply_words[0] : 32'hxxxx_xxxx;
+    endtask
+
+    task automatic register_write(input logic [15:0] address, input logic [31:0] data);
+        bus_acquire();
+        held_write(address, data);
+        bus_release();
+    endtask
+
+    task automatic register_read(input logic [15:0] address, output logic [31:0] data);
+        bus_acquire();
+        held_read(address, data);
+        bus_release();
     endtask
 
     task automatic expect_board_id(input string context_name);
@@ -436,94 +442,805 @@ module tb_top #(
         end
     endtask
 
-    initial forever begin : spurious_ready
-        real rise_ps;
-        @(posedge reg_ready);
-        rise_ps = $realtime;
-        #1;
-        if (answer_ps != rise_ps && board_reset_n) begin
-            $display("%0s ERROR: register ready without a request", stamp());
+    // CONTROL writes as the register file executes them. A write that pulses
+    // the core reset is never answered on the register bus.
+    logic [31:0] control_value    = CONTROL_DEFAULT;
+    int          control_writes   = 0;
+    real         control_write_ps = -1.0;
+
+    always @(posedge dut.core_clk)
+        if (dut.registers.write_access && dut.registers.word == 14'd1) begin
+            control_writes++;
+            control_write_ps = $realtime;
+        end
+
+    // ------------------------------------------------------------------------
+    // Transfers after resets
+    // ------------------------------------------------------------------------
+    // After each reset a transfer is placed where the domain can first take
+    // it, and it must go through. Host requests start on the first RXC edge
+    // after the release that their data can meet. The bounds on the first
+    // frames are the MAC and transmitter pipelines with a few cycles to
+    // spare.
+    localparam real PROBE_WAIT_US      = 60.0;
+    localparam real ETH_FIRST_FRAME_PS = 200.0e3;
+    localparam real TX_FIRST_FRAME_PS  = KEEP_ALIVE_PS + 200.0e3;
+    localparam real SDRAM_GRACE_PS     = 100.0e3;
+    localparam real SDRAM_WAIT_PS      = 400.0e6;
+
+    int after_reset_checks = 0;
+
+    // A BOARD_ID read queued at once, so that its first preamble nibble goes
+    // out on the next RXC edge whose setup time it can meet. It is sent once
+    // and must be answered. With exact set, the release is an RXC edge and
+    // the frame must start on the next one.
+    task automatic probe_request(input string domain, input real release_ps, input bit exact = 1'b0);
+        int  sequence_number;
+        int  status;
+        real period_ps;
+        real offset_ps;
+        period_ps = host.rxc_period_ps;
+        if (host.rx_queue.size() != 0) begin
+            $display("%0s ERROR: %0s: host busy at the release, no request placed", stamp(), domain);
+            errors++;
+            return;
+        end
+        host.post(READ_REGISTER, {16'd0, BOARD_ID}, 1, sequence_number);
+        host.collect(sequence_number, PROBE_WAIT_US, status);
+        offset_ps = host.rx_start_ps - release_ps;
+        after_reset_checks++;
+        if (exact ? (offset_ps < 0.99 * period_ps || offset_ps > 1.01 * period_ps)
+                  : (offset_ps <= 0.0 || offset_ps > 1.26 * period_ps)) begin
+            $display("%0s ERROR: %0s: request started %0.1f ns after the release, not on the first RXC edge",
+                     stamp(), domain, offset_ps * 1.0e-3);
             errors++;
         end
+        if (status != 0 || host.reply_words[0] !== BOARD_ID_VALUE) begin
+            $display("%0s ERROR: %0s: request started %0.1f ns after the release answered with status %0d, data 0x%08x",
+                     stamp(), domain, offset_ps * 1.0e-3, status, host.reply_words[0]);
+            errors++;
+        end else begin
+            $display("%0s %0s: request started %0.1f ns after the release, answered", stamp(), domain,
+                     offset_ps * 1.0e-3);
+        end
+    endtask
+
+    // The first frame on the RGMII pins after an Ethernet transmit reset
+    // must be whole and start within ETH_FIRST_FRAME_PS of a frame becoming
+    // ready on the Ethernet side of either FIFO
+    task automatic eth_tx_first_frame(input real release_ps);
+        int  frames_before;
+        real ready_ps;
+        real until_ps;
+        frames_before = phy_frames;
+        until_ps      = $realtime + PROBE_WAIT_US * 1.0e6;
+        do
+            @(posedge dut.eth_clk);
+        while (!(dut.dump.frame_ready || dut.dump.response_frame_ready) && $realtime < until_ps);
+        ready_ps = $realtime;
+        while (phy_frames == frames_before && $realtime < until_ps)
+            @(posedge dut.eth_clk);
+        after_reset_checks++;
+        if (phy_frames == frames_before || !phy.last_whole ||
+            phy.last_start_ps - ready_ps > ETH_FIRST_FRAME_PS) begin
+            $display("%0s ERROR: eth_tx: first frame after the release %0s, %0.1f ns after one was ready",
+                     stamp(), phy_frames == frames_before ? "missing" : phy.last_whole ? "late" : "not whole",
+                     (phy.last_start_ps - ready_ps) * 1.0e-3);
+            errors++;
+        end else begin
+            $display("%0s eth_tx: first frame ready %0.1f ns after the release, on the pins %0.1f ns later",
+                     stamp(), (ready_ps - release_ps) * 1.0e-3, (phy.last_start_ps - ready_ps) * 1.0e-3);
+        end
+    endtask
+
+    // The first frame of the weight link after a transmit reset must be a
+    // good keep-alive frame starting within TX_FIRST_FRAME_PS. The link
+    // idles for one keep-alive period before it.
+    task automatic tx_first_frame(input real release_ps);
+        int  frames_before;
+        real until_ps;
+        frames_before = receiver_frames;
+        until_ps      = $realtime + 10.0 * KEEP_ALIVE_PS;
+        while ((receiver_frames == frames_before || weight_rx.frame_start_ps < release_ps) &&
+               $realtime < until_ps) begin
+            if (receiver_frames != frames_before && weight_rx.frame_start_ps < release_ps)
+                frames_before = receiver_frames;
+            @(posedge dut.tx_word_clk);
+        end
+        after_reset_checks++;
+        if (receiver_frames == frames_before || !weight_rx.frame_keep_alive || !weight_rx.frame_good ||
+            weight_rx.frame_start_ps - release_ps > TX_FIRST_FRAME_PS) begin
+            $display("%0s ERROR: tx_link: first frame after the release %0s, started %0.1f ns after it",
+                     stamp(), receiver_frames == frames_before ? "missing" :
+                     !weight_rx.frame_keep_alive ? "not a keep-alive frame" :
+                     !weight_rx.frame_good ? "bad" : "late",
+                     (weight_rx.frame_start_ps - release_ps) * 1.0e-3);
+            errors++;
+        end else begin
+            $display("%0s tx_link: keep-alive frame %0.1f ns after the release", stamp(),
+                     (weight_rx.frame_start_ps - release_ps) * 1.0e-3);
+        end
+    endtask
+
+    // An H_TABLE write and a GAIN read of element 0 queued behind the write
+    // that ends the solver reset. The write's status must follow the state
+    // it met: 2 with the table locked, 1 while the crossing to the solver was
+    // in reset, 0 otherwise. The read must return the reset gain of 1 with
+    // status 0, or zero with status 1 while the crossing was in reset.
+    logic [31:0] h_first = 32'h4000_0000;
+    real         table_access_ps;
+    bit          table_locked;
+    bit          table_in_reset;
+    real         crossing_release_ps = -1.0;
+
+    real         gain_access_ps;
+    bit          gain_in_reset;
+
+    always @(posedge dut.core_clk) begin
+        if (dut.registers.write_access && dut.registers.word == 14'h400) begin
+            table_access_ps = $realtime;
+            table_locked    = dut.table_lock;
+            table_in_reset  = dut.solver.link_core_reset;
+        end
+        if (dut.registers.access && !dut.registers.request_write && dut.registers.word == 14'h800) begin
+            gain_access_ps = $realtime;
+            gain_in_reset  = dut.solver.link_core_reset;
+        end
     end
+
+    always @(negedge dut.solver.link_core_reset)
+        crossing_release_ps = $realtime;
+
+    task automatic solver_release_with_write(output real release_ps);
+        int          clear_sequence;
+        int          probe_sequence;
+        int          gain_sequence;
+        int          clear_status;
+        int          status;
+        int          gain_status;
+        int          expected;
+        int          writes;
+        logic [31:0] gain;
+        writes = control_writes;
+        host.request_words[0] = control_value;
+        host.post(WRITE_REGISTER, {16'd0, CONTROL}, 1, clear_sequence);
+        host.request_words[0] = h_first;
+        host.post(WRITE_REGISTER, {16'd0, H_TABLE}, 1, probe_sequence);
+        host.post(READ_REGISTER, {16'd0, GAIN}, 1, gain_sequence);
+        host.collect(clear_sequence, PROBE_WAIT_US, clear_status);
+        host.collect(probe_sequence, PROBE_WAIT_US, status);
+        host.collect(gain_sequence, PROBE_WAIT_US, gain_status);
+        gain = host.reply_words[0];
+        if (clear_status != 0 || control_writes == writes) begin
+            $display("%0s ERROR: solver: reset not cleared, status %0d", stamp(), clear_status);
+            errors++;
+        end
+        wait (!dut.solver_rst);
+        release_ps = $realtime;
+        wait (!dut.solver.link_core_reset);
+        expected = table_locked ? 2 : table_in_reset ? 1 : 0;
+        after_reset_checks++;
+        if (status != expected) begin
+            $display("%0s ERROR: solver: H_TABLE write %0.1f ns after the crossing left reset answered with status %0d, %0d expected",
+                     stamp(), (table_access_ps - crossing_release_ps) * 1.0e-3, status, expected);
+            errors++;
+        end else begin
+            $display("%0s solver: H_TABLE write %0.1f ns after the crossing left reset, status %0d", stamp(),
+                     (table_access_ps - crossing_release_ps) * 1.0e-3, status);
+        end
+        expected = gain_in_reset ? 1 : 0;
+        after_reset_checks++;
+        if (gain_status != expected || gain !== (expected == 0 ? 32'd16384 : 32'd0)) begin
+            $display("%0s ERROR: solver: GAIN read %0.1f ns after the crossing left reset answered with status %0d, data %0d; status %0d expected",
+                     stamp(), (gain_access_ps - crossing_release_ps) * 1.0e-3, gain_status, $signed(gain),
+                     expected);
+            errors++;
+        end else begin
+            $display("%0s solver: GAIN read %0.1f ns after the crossing left reset, status %0d, data %0d", stamp(),
+                     (gain_access_ps - crossing_release_ps) * 1.0e-3, gain_status, $signed(gain));
+        end
+    endtask
+
+    // SDRAM reads of word 0 follow the write that ends the SDRAM reset back
+    // to back. A read presented before the controller is ready must be
+    // refused and one presented after it must be served, with a grace of
+    // SDRAM_GRACE_PS for the crossing of the ready flag.
+    real sdram_ready_ps = -1.0;
+    real sdram_access_ps;
+
+    always @(posedge dut.sdram_ready)
+        sdram_ready_ps = $realtime;
+
+    always @(posedge dut.host_valid)
+        sdram_access_ps = $realtime;
+
+    task automatic sdram_release_with_reads(output real release_ps);
+        int          status;
+        int          reads;
+        real         until_ps;
+        bit          served;
+        logic [31:0] expected;
+        held_write(CONTROL, control_value);
+        sdram_ready_ps = -1.0;
+        wait (!dut.sdram_rst);
+        release_ps = $realtime;
+        until_ps   = $realtime + SDRAM_WAIT_PS;
+        reads      = 0;
+        served     = 1'b0;
+        while (!served && $realtime < until_ps) begin
+            held_request(READ_SDRAM, 32'h0, 1, status, 1'b1);
+            reads++;
+            served = status == 0;
+            if (status == 0 && sdram_ready_ps < 0.0 || status == 1 && sdram_ready_ps >= 0.0 &&
+                sdram_access_ps > sdram_ready_ps + SDRAM_GRACE_PS) begin
+                $display("%0s ERROR: sdram: read %0.1f ns after the controller was ready answered with status %0d",
+                         stamp(), (sdram_access_ps - sdram_ready_ps) * 1.0e-3, status);
+                errors++;
+            end
+        end
+        after_reset_checks++;
+        expected = sdram_part.peek(0);
+        if (!served) begin
+            $display("%0s ERROR: sdram: no read served within %0.0f us of the release", stamp(),
+                     SDRAM_WAIT_PS * 1.0e-6);
+            errors++;
+        end else if (sdram_part.guaranteed(0) && host.reply_words[0] !== expected) begin
+            $display("%0s ERROR: sdram: word 0 read 0x%08x, 0x%08x expected", stamp(), host.reply_words[0],
+                     expected);
+            errors++;
+        end else begin
+            $display("%0s sdram: %0d reads, the first served %0.1f ns after the controller was ready", stamp(),
+                     reads, (sdram_access_ps - sdram_ready_ps) * 1.0e-3);
+        end
+    endtask
+
+    // The first frame of each link whose start is seen after the link FIFO's
+    // write side leaves reset must be recorded. Checked on the word clock.
+    bit          fifo_armed [3]  = '{1'b0, 1'b0, 1'b0};
+    bit          fifo_started [3];
+    bit          fifo_out [3]    = '{1'b0, 1'b0, 1'b0};
+    real         fifo_release_ps [3];
+    real         fifo_start_ps [3];
+    logic [31:0] fifo_sample [3];
+    logic [31:0] first_record [3];
+    bit          first_record_good [3];
+    string       link_names [3]    = '{"rx_beam", "rx_elem_a", "rx_elem_b"};
+
+    task automatic watch_records(input int          link,
+                                 input bit          write_reset,
+                                 input bit          start,
+                                 input bit          sample_write,
+                                 input logic [31:0] payload,
+                                 input bit          commit);
+        if (write_reset) begin
+            arm_records(link);
+            return;
+        end
+        if (!fifo_armed[link])
+            return;
+        if (!fifo_out[link]) begin
+            fifo_out[link]        = 1'b1;
+            fifo_release_ps[link] = $realtime;
+        end
+        if (start) begin
+            if (fifo_started[link]) begin
+                $display("%0s ERROR: %0s: first frame after the FIFO reset, started %0.1f ns after it, not recorded",
+                         stamp(), link_names[link], (fifo_start_ps[link] - fifo_release_ps[link]) * 1.0e-3);
+                errors++;
+                fifo_armed[link] = 1'b0;
+                return;
+            end
+            fifo_started[link]  = 1'b1;
+            fifo_start_ps[link] = $realtime;
+        end
+        if (fifo_started[link] && sample_write)
+            fifo_sample[link] = payload;
+        if (fifo_started[link] && commit) begin
+            first_record[link]      = fifo_sample[link];
+            first_record_good[link] = payload[7:0] == 8'h3F;
+            fifo_armed[link]      = 1'b0;
+            after_reset_checks++;
+            $display("%0s %0s: first frame after the FIFO reset recorded, sample %0d, started %0.1f ns after it",
+                     stamp(), link_names[link], fifo_sample[link],
+                     (fifo_start_ps[link] - fifo_release_ps[link]) * 1.0e-3);
+        end
+    endtask
+
+    // The write side may enter reset while the word clock is stopped
+    task automatic arm_records(input int link);
+        fifo_armed[link]   = 1'b1;
+        fifo_started[link] = 1'b0;
+        fifo_out[link]     = 1'b0;
+    endtask
+
+    always @(posedge dut.rx_beam.write_rst)
+        arm_records(0);
+
+    always @(posedge dut.rx_elem_a.write_rst)
+        arm_records(1);
+
+    always @(posedge dut.rx_elem_b.write_rst)
+        arm_records(2);
+
+    always @(posedge dut.rx_beam.rx_clk)
+        watch_records(0, dut.rx_beam.write_rst, dut.rx_beam.group_valid && dut.rx_beam.group_start,
+                      dut.rx_beam.write_enable && dut.rx_beam.write_tag == 2'b01,
+                      dut.rx_beam.write_payload[31:0], dut.rx_beam.write_commit);
+
+    always @(posedge dut.rx_elem_a.rx_clk)
+        watch_records(1, dut.rx_elem_a.write_rst, dut.rx_elem_a.group_valid && dut.rx_elem_a.group_start,
+                      dut.rx_elem_a.write_enable && dut.rx_elem_a.write_tag == 2'b01,
+                      dut.rx_elem_a.write_payload[31:0], dut.rx_elem_a.write_commit);
+
+    always @(posedge dut.rx_elem_b.rx_clk)
+        watch_records(2, dut.rx_elem_b.write_rst, dut.rx_elem_b.group_valid && dut.rx_elem_b.group_start,
+                      dut.rx_elem_b.write_enable && dut.rx_elem_b.write_tag == 2'b01,
+                      dut.rx_elem_b.write_payload[31:0], dut.rx_elem_b.write_commit);
+
+    // After a core reset the aligner believes the first good record of each
+    // link, so the first sample released is the latest of the three, unless
+    // two of them lie exactly 2^31 apart
+    bit core_release_due = 1'b0;
+
+    function automatic bit is_behind(input logic [31:0] a, input logic [31:0] b);
+        logic [31:0] difference;
+        difference = b - a;
+        return difference != 32'd0 && !difference[31];
+    endfunction
+
+    always @(posedge dut.core_clk)
+        if (core_release_due && dut.datapath.event_valid && dut.datapath.event_ready &&
+            dut.datapath.event_release) begin
+            logic [31:0] latest;
+            bit          comparable;
+            core_release_due = 1'b0;
+            latest     = first_record[0];
+            comparable = !fifo_armed[0] && !fifo_armed[1] && !fifo_armed[2] &&
+                         first_record_good[0] && first_record_good[1] && first_record_good[2];
+            for (int link = 0; link < 3; link++) begin
+                if (first_record[link] - first_record[0] == 32'h8000_0000)
+                    comparable = 1'b0;
+                if (is_behind(latest, first_record[link]))
+                    latest = first_record[link];
+            end
+            if (!comparable) begin
+                $display("%0s first release after the core reset, sample %0d, not compared", stamp(),
+                         dut.datapath.event_sample);
+            end else if (dut.datapath.event_sample != latest) begin
+                $display("%0s ERROR: first release after the core reset is sample %0d, first records %0d %0d %0d",
+                         stamp(), dut.datapath.event_sample, first_record[0], first_record[1],
+                         first_record[2]);
+                errors++;
+            end else begin
+                after_reset_checks++;
+                $display("%0s first release after the core reset is sample %0d", stamp(), latest);
+            end
+        end
 
     // ------------------------------------------------------------------------
     // Resets
     // ------------------------------------------------------------------------
-    logic [31:0] control_value = CONTROL_DEFAULT;
+    // Every reset made is logged to resets.log as "reset DOMAIN FROM_PS
+    // TO_PS", from the execution of its CONTROL write, or the board reset
+    // pin, to its release at the domain's synchronized reset.
+    localparam int SOLVER_BIT  = 11;
+    localparam int SDRAM_BIT   = 12;
+    localparam int ETH_RX_BIT  = 13;
+    localparam int TX_BIT      = 14;
+    localparam int CORE_BIT    = 15;
+    localparam int ETH_TX_BIT  = 17;
+
     logic [31:0] events [];
-    bit          eth_held      = 1'b0;
     real         eth_settle_ps = 1.0e18;
     bit          x_check       = 1'b0;
+    int          resets_file   = 0;
 
-    task automatic board_reset();
-        $display("%0s board reset", stamp());
-        board_reset_n = 1'b0;
-        x_check       = 1'b0;
-        eth_excuse    = 1'b1;
-        eth_settle_ps = 1.0e18;
-        #(BOARD_RESET_PS);
-        control_value = CONTROL_DEFAULT;
-        eth_held      = 1'b0;
-        fork
-            expect_board_id("board reset");
-        join_none
+    initial begin
         #1;
-        eth_settle_ps   = $realtime + ETH_SETTLE_PS;
-        board_reset_n   = 1'b1;
-        foreign_request = ~foreign_request;
-        wait fork;
-        x_check = 1'b1;
-    endtask
+        resets_file = $fopen("resets.log", "w");
+        if (resets_file == 0) begin
+            $display("ERROR: cannot write resets.log");
+            errors++;
+        end
+    end
 
-    // Back-to-back reads are kept up across the reset pulse, so one of them
-    // is pending in the first core cycle after the reset ends.
-    task automatic core_reset();
-        real until_ps;
-        $display("%0s core reset", stamp());
-        register_write(CONTROL, control_value | 32'h0000_8000);
-        until_ps = $realtime + CORE_PROBE_PS;
-        while ($realtime < until_ps)
-            expect_board_id("core reset");
-    endtask
+    final
+        if (resets_file != 0)
+            $fclose(resets_file);
 
-    task automatic receive_reset(input logic [2:0] links);
-        $display("%0s receive reset of links %03b", stamp(), links);
-        register_write(CONTROL, control_value | {21'h0, links, 8'h00});
-        #(RX_RESET_PS);
-        register_write(CONTROL, control_value);
-    endtask
-
-    task automatic ethernet_reset(input bit hold);
-        if (hold && !eth_held) begin
-            $display("%0s Ethernet reset asserted", stamp());
-            eth_excuse    = 1'b1;
-            eth_held      = 1'b1;
-            control_value = control_value | 32'h0000_2000;
-            register_write(CONTROL, control_value);
-        end else if (!hold && eth_held) begin
-            $display("%0s Ethernet reset released", stamp());
-            eth_held      = 1'b0;
-            control_value = control_value & ~32'h0000_2000;
-            foreign_request = ~foreign_request;
-            register_write(CONTROL, control_value);
-            eth_settle_ps = $realtime + ETH_SETTLE_PS;
+    task automatic log_reset(input string domain, input real from_ps, input real to_ps);
+        if (resets_file != 0) begin
+            $fdisplay(resets_file, "reset %0s %0.1f %0.1f", domain, from_ps, to_ps);
+            $fflush(resets_file);
         end
     endtask
 
+    // The Ethernet transmit domain's own reset excuses frames cut short on
+    // the pins, from its assertion until 2 us after its release
+    bit eth_in_reset = 1'b1;
+
+    always @(posedge dut.eth_rst) begin
+        eth_excuse    = 1'b1;
+        eth_in_reset  = 1'b1;
+        eth_settle_ps = 1.0e18;
+    end
+
+    always @(negedge dut.eth_rst) begin
+        eth_in_reset  = 1'b0;
+        eth_settle_ps = $realtime + ETH_SETTLE_PS;
+    end
+
     always @(posedge osc_25m)
-        if (!eth_held && board_reset_n && $realtime > eth_settle_ps)
+        if (!eth_in_reset && board_reset_n && $realtime > eth_settle_ps)
             eth_excuse <= 1'b0;
+
+    // Domains must be out of reset before the host is heard
+    task automatic wait_host_path();
+        wait (board_reset_n && !dut.core_rst && !dut.eth_rx_rst && !dut.eth_rst);
+    endtask
+
+    // The weight link idles while its domain is in reset, which the receiver
+    // reports as missing syncs. Its errors from the rise of tx_rst after
+    // power-up to the first good frame after the release are excused and
+    // counted.
+    int receiver_excused = 0;
+
+    always @(posedge dut.tx_rst)
+        if ($realtime > BOARD_RESET_PS) begin
+            int mark;
+            int frames;
+            mark = receiver_errors;
+            wait (!dut.tx_rst);
+            frames = receiver_frames;
+            while (receiver_frames == frames || !weight_rx.frame_good)
+                @(receiver_frames);
+            receiver_excused += receiver_errors - mark;
+        end
+
+    task automatic board_reset();
+        real asserted_ps;
+        real released_ps;
+        $display("%0s board reset", stamp());
+        bus_acquire();
+        asserted_ps   = $realtime;
+        board_reset_n = 1'b0;
+        x_check       = 1'b0;
+        #(BOARD_RESET_PS);
+        control_value = CONTROL_DEFAULT;
+        board_reset_n = 1'b1;
+        wait_host_path();
+        released_ps = $realtime;
+        log_reset("board", asserted_ps, released_ps);
+        probe_request("board", released_ps);
+        bus_release();
+        expect_board_id("board reset");
+        host.send_foreign(4);
+        x_check = 1'b1;
+    endtask
+
+    // A CONTROL write that pulses the core reset is sent once. Its response
+    // is normally lost in the reset, and a repeat would be executed again,
+    // because the reset also clears the bridge's stored response.
+    task automatic core_reset();
+        int  status;
+        int  writes;
+        real written_ps;
+        real released_ps;
+        $display("%0s core reset", stamp());
+        bus_acquire();
+        writes = control_writes;
+        host.request_words[0] = control_value | (32'h1 << CORE_BIT);
+        fork
+            host.send_once(WRITE_REGISTER, {16'd0, CONTROL}, 1, PULSE_WAIT_US, status);
+            begin
+                wait (control_writes != writes);
+                written_ps = control_write_ps;
+                wait (dut.core_rst);
+                core_release_due = 1'b1;
+                wait (!dut.core_rst);
+                released_ps = $realtime;
+                probe_request("core", released_ps);
+            end
+        join
+        bus_release();
+        log_reset("core", written_ps, released_ps);
+        expect_board_id("core reset");
+    endtask
+
+    task automatic receive_reset(input logic [2:0] links);
+        real   asserted_ps;
+        string names [3] = '{"rx_beam", "rx_elem_a", "rx_elem_b"};
+        $display("%0s receive reset of links %03b", stamp(), links);
+        bus_acquire();
+        held_write(CONTROL, control_value | {21'h0, links, 8'h00});
+        asserted_ps = control_write_ps;
+        fork
+            if (links[0]) wait_receive_release(0, names[0], asserted_ps);
+            if (links[1]) wait_receive_release(1, names[1], asserted_ps);
+            if (links[2]) wait_receive_release(2, names[2], asserted_ps);
+        join_none
+        #(RX_RESET_PS);
+        held_write(CONTROL, control_value);
+        bus_release();
+    endtask
+
+    // A link's receive domain leaves reset once its word clock runs again
+    task automatic wait_receive_release(input int link, input string name, input real asserted_ps);
+        case (link)
+            0:       begin wait (dut.rx_beam.rx_rst);   wait (!dut.rx_beam.rx_rst);   end
+            1:       begin wait (dut.rx_elem_a.rx_rst); wait (!dut.rx_elem_a.rx_rst); end
+            default: begin wait (dut.rx_elem_b.rx_rst); wait (!dut.rx_elem_b.rx_rst); end
+        endcase
+        log_reset(name, asserted_ps, $realtime);
+    endtask
+
+    // The Ethernet domains end their own reset after 1,023 core cycles. The
+    // write that starts an eth reset normally loses its response in the
+    // reset, and its repeat is answered from the bridge's stored response.
+    task automatic pulse_reset(input int position, input string domain);
+        int  writes;
+        real written_ps;
+        real released_ps;
+        $display("%0s %0s reset", stamp(), domain);
+        bus_acquire();
+        writes = control_writes;
+        fork
+            held_write(CONTROL, control_value | (32'h1 << position));
+            begin
+                wait (control_writes != writes);
+                written_ps = control_write_ps;
+                if (position == ETH_RX_BIT) begin
+                    wait (dut.eth_rx_rst);
+                    wait (!dut.eth_rx_rst);
+                    released_ps = $realtime;
+                    probe_request(domain, released_ps, 1'b1);
+                end else begin
+                    wait (dut.eth_rst);
+                    wait (!dut.eth_rst);
+                    released_ps = $realtime;
+                    eth_tx_first_frame(released_ps);
+                end
+                log_reset(domain, written_ps, released_ps);
+            end
+        join
+        bus_release();
+        host.send_foreign(4);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Scheduled domain resets and host actions
+    // ------------------------------------------------------------------------
+    // reset_hold.txt gives "SLOT DOMAIN HOLD_US" for every domain reset of the
+    // event words, and host_actions.txt "SLOT write ADDRESS WORD ..." or
+    // "SLOT commit" in order. Slots with host actions are marked in the
+    // event words with HOST_MARK, which the generator never sets.
+    localparam int          HOST_MARK    = 31;
+    localparam logic [31:0] KNOWN_EVENTS = 32'h0000_07FD;
+
+    int          hold_slot [$];
+    string       hold_domain [$];
+    real         hold_us [$];
+    int          action_slot [$];
+    bit          action_commit [$];
+    logic [15:0] action_address [$];
+    int          action_first [$];
+    int          action_count [$];
+    logic [31:0] action_words [$];
+    int          host_log = 0;
+
+    function automatic bit is_space(input byte character);
+        return character == " " || character == "\t" || character == "\n" || character == "\r";
+    endfunction
+
+    // Splits a line into its fields, at most 1,024
+    task automatic split_line(input string line, output string fields [$]);
+        int start;
+        fields = {};
+        start  = -1;
+        for (int i = 0; i <= line.len(); i++) begin
+            if (i == line.len() || is_space(line[i])) begin
+                if (start >= 0 && fields.size() < 1024)
+                    fields.push_back(line.substr(start, i - 1));
+                start = -1;
+            end else if (start < 0) begin
+                start = i;
+            end
+        end
+    endtask
+
+    function automatic bit is_hex(input string text);
+        if (text.len() == 0 || text.len() > 8)
+            return 1'b0;
+        for (int i = 0; i < text.len(); i++)
+            if (!(text[i] >= "0" && text[i] <= "9" || text[i] >= "a" && text[i] <= "f" ||
+                  text[i] >= "A" && text[i] <= "F"))
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    function automatic bit is_decimal(input string text);
+        if (text.len() == 0)
+            return 1'b0;
+        for (int i = 0; i < text.len(); i++)
+            if (!(text[i] >= "0" && text[i] <= "9"))
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    task automatic read_schedule();
+        int    file;
+        int    number;
+        string line;
+        string fields [$];
+
+        file = $fopen($sformatf("%0s/reset_hold.txt", dir), "r");
+        if (file == 0) begin
+            $display("ERROR: cannot open %0s/reset_hold.txt", dir);
+            errors++;
+        end else begin
+            number = 0;
+            while ($fgets(line, file) > 0) begin
+                number++;
+                split_line(line, fields);
+                if (fields.size() == 0)
+                    continue;
+                if (fields.size() != 3 || !is_decimal(fields[0]) || fields[0].atoi() >= samples ||
+                    !(fields[1] == "solver" || fields[1] == "sdram" || fields[1] == "tx_link" ||
+                      fields[1] == "eth_rx" || fields[1] == "eth_tx")) begin
+                    $display("ERROR: reset_hold.txt line %0d not understood: %0s", number, line);
+                    errors++;
+                    continue;
+                end
+                hold_slot.push_back(fields[0].atoi());
+                hold_domain.push_back(fields[1]);
+                hold_us.push_back(fields[2].atoreal());
+            end
+            $fclose(file);
+        end
+
+        file = $fopen($sformatf("%0s/host_actions.txt", dir), "r");
+        if (file == 0) begin
+            $display("ERROR: cannot open %0s/host_actions.txt", dir);
+            errors++;
+            return;
+        end
+        number = 0;
+        while ($fgets(line, file) > 0) begin
+            bit good;
+            number++;
+            split_line(line, fields);
+            if (fields.size() == 0)
+                continue;
+            good = fields.size() >= 2 && is_decimal(fields[0]) && fields[0].atoi() < samples;
+            if (good && fields[1] == "commit")
+                good = fields.size() == 2;
+            else if (good && fields[1] == "write") begin
+                good = fields.size() >= 4 && fields.size() < 1024;
+                for (int i = 2; i < fields.size() && good; i++)
+                    good = is_hex(fields[i]);
+            end else
+                good = 1'b0;
+            if (!good) begin
+                $display("ERROR: host_actions.txt line %0d not understood: %0s", number, line);
+                errors++;
+                continue;
+            end
+            action_slot.push_back(fields[0].atoi());
+            action_commit.push_back(fields[1] == "commit");
+            action_address.push_back(fields.size() > 2 ? 16'(fields[2].atohex()) : 16'h0);
+            action_first.push_back(action_words.size());
+            action_count.push_back(fields.size() > 3 ? fields.size() - 3 : 0);
+            for (int i = 3; i < fields.size(); i++)
+                action_words.push_back(fields[i].atohex());
+            events[fields[0].atoi()][HOST_MARK] = 1'b1;
+        end
+        $fclose(file);
+    endtask
+
+    // Held resets are set at the slot's tick and cleared HOLD_US after the
+    // set write was executed. The host is free in between.
+    task automatic scheduled_reset(input int slot, input int position, input string domain);
+        real hold_ps;
+        real asserted_ps;
+        real released_ps;
+        hold_ps = -1.0;
+        foreach (hold_slot[i])
+            if (hold_slot[i] == slot && hold_domain[i] == domain)
+                hold_ps = hold_us[i] * 1.0e6;
+        if (hold_ps <= 0.0) begin
+            $display("%0s ERROR: no hold time for the %0s reset of slot %0d", stamp(), domain, slot);
+            errors++;
+            return;
+        end
+        $display("%0s %0s reset for %0.3f us", stamp(), domain, hold_ps * 1.0e-6);
+        bus_acquire();
+        held_write(CONTROL, control_value | (32'h1 << position));
+        asserted_ps = control_write_ps;
+        bus_release();
+        if (asserted_ps + hold_ps > $realtime)
+            #(asserted_ps + hold_ps - $realtime);
+        bus_acquire();
+        case (domain)
+            "solver": solver_release_with_write(released_ps);
+            "sdram":  sdram_release_with_reads(released_ps);
+            default:
+                fork
+                    held_write(CONTROL, control_value);
+                    begin
+                        wait (!dut.tx_rst);
+                        released_ps = $realtime;
+                        tx_first_frame(released_ps);
+                    end
+                join
+        endcase
+        bus_release();
+        log_reset(domain, asserted_ps, released_ps);
+    endtask
+
+    // host.log takes "write ADDRESS COUNT STATUS TIME_PS" per write response
+    // and "commit TIME_PS" per COMMIT write response. A write refused for a
+    // locked table (status 2) is logged and not an error.
+    task automatic host_actions(input int slot);
+        int status;
+        int count;
+        if (host_log == 0) begin
+            $display("%0s ERROR: host.log not open", stamp());
+            errors++;
+            return;
+        end
+        foreach (action_slot[i]) begin
+            if (action_slot[i] != slot)
+                continue;
+            bus_acquire();
+            if (action_commit[i]) begin
+                host.request_words[0] = 32'h1;
+                held_request(WRITE_REGISTER, {16'd0, COMMIT}, 1, status);
+                $fdisplay(host_log, "commit %0.1f", host.reply_ps);
+                $display("%0s host commit, status %0d", stamp(), status);
+            end else begin
+                for (int first = 0; first < action_count[i]; first += BLOCK_WORDS) begin
+                    count = action_count[i] - first;
+                    if (count > BLOCK_WORDS)
+                        count = BLOCK_WORDS;
+                    for (int word = 0; word < count; word++) begin
+                        host.request_words[word] = action_words[action_first[i] + first + word];
+                        if (action_address[i] + 16'(4 * (first + word)) == H_TABLE)
+                            h_first = host.request_words[word];
+                    end
+                    host.transfer(WRITE_REGISTER, {16'd0, action_address[i]} + 32'(4 * first), count, status);
+                    if (status != 0 && status != 2) begin
+                        $display("%0s ERROR: host write at 0x%04x answered with status %0d", stamp(),
+                                 action_address[i] + 16'(4 * first), status);
+                        errors++;
+                    end
+                    $fdisplay(host_log, "write %04x %0d %0d %0.1f", action_address[i] + 16'(4 * first),
+                              count, status, host.reply_ps);
+                end
+                $display("%0s host wrote %0d words at 0x%04x", stamp(), action_count[i],
+                         action_address[i]);
+            end
+            $fflush(host_log);
+            bus_release();
+        end
+    endtask
+
+    initial begin
+        #1;
+        host_log = $fopen("host.log", "w");
+    end
+
+    final
+        if (host_log != 0)
+            $fclose(host_log);
 
     // ------------------------------------------------------------------------
     // Outputs after reset
     // ------------------------------------------------------------------------
     // Only a four-state simulator can show X here, the check is kept so that
     // the same testbench reports it there.
-    wire [42:0] outputs = {weight_clk, weight_data, sdram_clk, sdram_cke, sdram_cs_n,
+    wire [41:0] outputs = {weight_clk, weight_data, sdram_clk, sdram_cke, sdram_cs_n,
                            sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm,
-                           rgmii_txc, rgmii_tx_ctl, rgmii_txd, phy_mdc, phy_reset_n, led,
-                           reg_ready};
+                           rgmii_txc, rgmii_tx_ctl, rgmii_txd, phy_mdc, phy_reset_n, led};
     int         unknown_reports = 0;
 
     always @(posedge osc_25m)
@@ -590,8 +1307,9 @@ module tb_top #(
 
     initial begin : gain_reader
         int          number;
-        logic [31:0] real_part;
-        logic [31:0] imaginary_part;
+        int          count;
+        int          status;
+        logic [31:0] value;
         #2;
         if (loop_case) begin
             gains_file = $fopen("gains.log", "w");
@@ -607,11 +1325,14 @@ module tb_top #(
                 bus_acquire();
                 if (gains_file != 0)
                     $fwrite(gains_file, "gains %0d %0.1f", number, $realtime);
-                for (int element = 0; element < ELEMENTS; element++) begin
-                    held_read(GAIN + 16'(8 * element), real_part);
-                    held_read(GAIN + 16'(8 * element + 4), imaginary_part);
-                    if (gains_file != 0)
-                        $fwrite(gains_file, " %0d %0d", $signed(real_part), $signed(imaginary_part));
+                for (int first = 0; first < 2 * ELEMENTS; first += BLOCK_WORDS) begin
+                    count = (2 * ELEMENTS - first < BLOCK_WORDS) ? 2 * ELEMENTS - first : BLOCK_WORDS;
+                    held_request(READ_REGISTER, {16'd0, GAIN} + 32'(4 * first), count, status);
+                    for (int i = 0; i < count; i++) begin
+                        value = (status == 0) ? host.reply_words[i] : 32'hxxxx_xxxx;
+                        if (gains_file != 0)
+                            $fwrite(gains_file, " %0d", $signed(value));
+                    end
                 end
                 bus_release();
                 if (gains_file != 0)
@@ -653,6 +1374,7 @@ module tb_top #(
     task automatic loop_setup();
         logic [31:0] value;
         real         until_ps;
+        int          status;
 
         for (int index = 0; index < ELEMENTS; index++)
             h_table[index] = 32'hxxxx_xxxx;
@@ -664,6 +1386,7 @@ module tb_top #(
                 break;
             end
 
+        h_first = h_table[0];
         register_write(WEIGHT_LATENCY, weight_latency);
         register_write(SOLVER_GAIN, solver_gain);
         register_write(REFERENCE_BEAMS, reference_beams);
@@ -675,8 +1398,12 @@ module tb_top #(
         $display("%0s weights settled, writing H_TABLE", stamp());
 
         bus_acquire();
-        for (int index = 0; index < ELEMENTS; index++)
-            held_write(H_TABLE + 16'(4 * index), h_table[index]);
+        for (int first = 0; first < ELEMENTS; first += BLOCK_WORDS) begin
+            for (int i = 0; i < BLOCK_WORDS && first + i < ELEMENTS; i++)
+                host.request_words[i] = h_table[first + i];
+            held_request(WRITE_REGISTER, {16'd0, H_TABLE} + 32'(4 * first),
+                         ELEMENTS - first < BLOCK_WORDS ? ELEMENTS - first : BLOCK_WORDS, status);
+        end
         held_read(STATUS, value);
         if (!value[22]) begin
             $display("%0s ERROR: weights unsettled while H_TABLE was written", stamp());
@@ -705,6 +1432,7 @@ module tb_top #(
         #2;
         if (loop_case) begin
             wait (board_reset_n);
+            wait_host_path();
             #(2.0e6);
             loop_setup();
         end
@@ -871,49 +1599,43 @@ module tb_top #(
     localparam real SDRAM_HOLD_PS  = 1.0e6;
     localparam real TX_HOLD_PS     = 1.0e6;
     localparam real HALF_FRAME_PS  = 1.5e6;
-    localparam int  SOLVER_BIT     = 11;
-    localparam int  SDRAM_BIT      = 12;
-    localparam int  TX_BIT         = 14;
 
     int resets_done = 0;
 
-    // Each reset is also logged to resets.log as "reset DOMAIN FROM_PS TO_PS"
-    int resets_file = 0;
-
-    task automatic domain_reset_held(input int position, input real hold_ps, input string name,
+    // Set a held reset, keep it for hold_ps after the write was executed
+    // (and until a correction set waits, if asked), then clear it
+    task automatic domain_reset_held(input int position, input real hold_ps, input string domain,
                                      input bit until_handoff = 1'b0);
-        real   asserted_ps;
-        real   until_ps;
-        string domain;
-        $display("%0s %0s reset asserted", stamp(), name);
-        asserted_ps = $realtime;
+        real asserted_ps;
+        real until_ps;
+        $display("%0s %0s reset asserted", stamp(), domain);
         held_write(CONTROL, control_value | (32'h1 << position));
-        #(hold_ps);
+        asserted_ps = control_write_ps;
+        if (asserted_ps + hold_ps > $realtime)
+            #(asserted_ps + hold_ps - $realtime);
         if (until_handoff) begin
             until_ps = $realtime + 2.0 * LENGTH * slot_ps;
             while (!dut.handoff_valid && $realtime < until_ps)
                 @(posedge dut.sdram_core_clk);
             if (!dut.handoff_valid) begin
-                $display("%0s ERROR: no correction set waited during the %0s reset", stamp(), name);
+                $display("%0s ERROR: no correction set waited during the %0s reset", stamp(), domain);
                 errors++;
             end
         end
         held_write(CONTROL, control_value);
-        $display("%0s %0s reset released", stamp(), name);
-        domain = name;
-        if (name == "weight link")
-            domain = "tx_link";
-        else if (name == "SDRAM")
-            domain = "sdram";
-        if (resets_file == 0)
-            resets_file = $fopen("resets.log", "w");
-        if (resets_file != 0)
-            $fdisplay(resets_file, "reset %0s %0.1f %0.1f", domain, asserted_ps, $realtime);
+        wait_domain_release(domain);
+        $display("%0s %0s reset released", stamp(), domain);
+        log_reset(domain, asserted_ps, $realtime);
     endtask
 
-    final
-        if (resets_file != 0)
-            $fclose(resets_file);
+    task automatic wait_domain_release(input string domain);
+        case (domain)
+            "solver":  wait (!dut.solver_rst);
+            "sdram":   wait (!dut.sdram_rst);
+            "tx_link": wait (!dut.tx_rst);
+            default:   ;
+        endcase
+    endtask
 
     task automatic expect_set_after(input string name);
         int  sets_before;
@@ -951,12 +1673,12 @@ module tb_top #(
         bus_acquire();
         domain_reset_held(SOLVER_BIT, SOLVER_HOLD_PS, "solver");
 
-        // A gain read presented in the first core cycle after the crossing
-        // leaves reset must see the reset gain of 1
-        @(negedge dut.solver.link_core_reset);
+        // The first gain read after the crossing leaves reset must see the
+        // reset gain of 1
+        wait (!dut.solver.link_core_reset);
         held_read(GAIN, value);
         if (value != 32'd16384) begin
-            $display("%0s ERROR: gain 0 read %0d in the first cycle after the solver reset, 16384 expected",
+            $display("%0s ERROR: gain 0 read %0d first after the solver reset, 16384 expected",
                      stamp(), $signed(value));
             errors++;
         end
@@ -985,7 +1707,7 @@ module tb_top #(
         bit cut_seen;
         wait_set_frame(sdram_reset_set, 100);
         bus_acquire();
-        domain_reset_held(SDRAM_BIT, SDRAM_HOLD_PS, "SDRAM");
+        domain_reset_held(SDRAM_BIT, SDRAM_HOLD_PS, "sdram");
         bus_release();
 
         // The frame on the wire ends with every lane's CRC inverted, and the
@@ -1018,7 +1740,7 @@ module tb_top #(
         while (!(sdram_cke && !sdram_cs_n && !sdram_ras_n && !sdram_cas_n && sdram_we_n));
         refresh_ps = $realtime;
         fork
-            domain_reset_held(SDRAM_BIT, SDRAM_HOLD_PS, "SDRAM");
+            domain_reset_held(SDRAM_BIT, SDRAM_HOLD_PS, "sdram");
             begin
                 @(posedge dut.sdram_rst);
                 $display("%0s SDRAM reset reached the controller %0.1f ns after a REFRESH", stamp(),
@@ -1035,7 +1757,7 @@ module tb_top #(
         int  keep_alive;
         wait_set_frame(tx_reset_set, 150);
         bus_acquire();
-        domain_reset_held(TX_BIT, TX_HOLD_PS, "weight link", 1'b1);
+        domain_reset_held(TX_BIT, TX_HOLD_PS, "tx_link", 1'b1);
         bus_release();
 
         // The reset is held until the next correction set waits, which the
@@ -1088,10 +1810,108 @@ module tb_top #(
     // Lock and grid changes, for the log
     logic [31:0] status_seen = 32'h0;
     int          first_lock [3] = '{-1, -1, -1};
+    bit          status_busy    = 1'b0;
+
+    // STATUS is read every 16 slots when the host is free and no event is
+    // due in this slot or the next four, so that the read cannot delay an
+    // event
+    function automatic bit quiet_ahead(input int slot);
+        for (int k = slot; k <= slot + 4 && k < samples; k++)
+            if (events[k] != 32'h0)
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    // Events of one slot, in order, in a process of their own so that the
+    // next ticks are kept while the host is busy
+    int events_running = 0;
+
+    task automatic start_slot_events(input int slot);
+        fork
+            slot_events(slot);
+        join_none
+    endtask
+
+    // Every link loses lock once its sender stops at the end of the run, so
+    // the lock losses of the scenario are read two slots before that
+    task automatic start_lock_report();
+        fork
+            begin
+                int status;
+                bus_acquire();
+                held_request(READ_REGISTER, {16'd0, LOCK_LOSS}, 3, status);
+                $display("tb_top: lock losses before the senders stop: %0d %0d %0d", host.reply_words[0],
+                         host.reply_words[1], host.reply_words[2]);
+                bus_release();
+            end
+        join_none
+    endtask
+
+    task automatic start_watch_status(input int slot);
+        fork
+            watch_status(slot);
+        join_none
+    endtask
+
+    task automatic slot_events(input int slot);
+        logic [31:0] bits;
+        events_running++;
+        bits = events[slot];
+        if (bits[5])
+            board_reset();
+        if (bits[0])
+            core_reset();
+        if (bits[4:2] != 3'b000)
+            receive_reset(bits[4:2]);
+        if (bits[6])
+            scheduled_reset(slot, SOLVER_BIT, "solver");
+        if (bits[7])
+            scheduled_reset(slot, SDRAM_BIT, "sdram");
+        if (bits[8])
+            scheduled_reset(slot, TX_BIT, "tx_link");
+        if (bits[9])
+            pulse_reset(ETH_RX_BIT, "eth_rx");
+        if (bits[10])
+            pulse_reset(ETH_TX_BIT, "eth_tx");
+        if (bits[HOST_MARK])
+            host_actions(slot);
+        events_running--;
+    endtask
+
+    // The counters from COUNT_GOOD to COUNT_SETS_SENT are read with STATUS,
+    // and none may fall unless a core reset came between the two reads
+    localparam int COUNTERS = 22;
+
+    logic [31:0] counters_seen [COUNTERS];
+    int          counter_resets = -1;
+    int          core_resets    = 0;
+
+    always @(posedge dut.core_rst)
+        core_resets++;
 
     task automatic watch_status(input int slot);
         logic [31:0] status;
-        register_read(STATUS, status);
+        int          code;
+        int          resets;
+        status_busy = 1'b1;
+        bus_acquire();
+        resets = core_resets;
+        held_read(STATUS, status);
+        held_request(READ_REGISTER, {16'd0, COUNT_GOOD}, COUNTERS, code);
+        if (code == 0) begin
+            if (counter_resets == resets && core_resets == resets)
+                for (int i = 0; i < COUNTERS; i++)
+                    if (host.reply_words[i] < counters_seen[i]) begin
+                        $display("%0s ERROR: counter at 0x%04x fell from %0d to %0d", stamp(),
+                                 COUNT_GOOD + 16'(4 * i), counters_seen[i], host.reply_words[i]);
+                        errors++;
+                    end
+            for (int i = 0; i < COUNTERS; i++)
+                counters_seen[i] = host.reply_words[i];
+            counter_resets = core_resets == resets ? resets : -1;
+        end
+        bus_release();
+        status_busy = 1'b0;
         if ({status[16], status[2:0]} != {status_seen[16], status_seen[2:0]})
             $display("%0s slot %0d: links locked %03b, grid %0s", stamp(), slot, status[2:0],
                      status[16] ? "anchored" : "not anchored");
@@ -1126,10 +1946,15 @@ module tb_top #(
                 events_file = 0;
             end
             events[k] = event_bits;
+            if ((event_bits & ~KNOWN_EVENTS) != 32'h0) begin
+                $display("ERROR: slot %0d has unknown event bits 0x%08x", k, event_bits);
+                errors++;
+            end
         end
+        read_schedule();
 
-        $display("tb_top: %0d slots, L %0d, lag %0.0f ps, board %0.1f ppm, sample tick %0.1f ppm",
-                 samples, LENGTH, lag_ps, ppm_board, ppm_sample);
+        $display("tb_top: %0d slots, L %0d, lag %0.0f ps, board %0.1f ppm, sample tick %0.1f ppm, RXC %0.1f ppm",
+                 samples, LENGTH, lag_ps, ppm_board, ppm_sample, ppm_rxc);
 
         // Outside loop cases the base sets are zero, so that a four-state
         // run sends known weights
@@ -1142,28 +1967,25 @@ module tb_top #(
             end
 
         #(BOARD_RESET_PS - $realtime);
-        eth_settle_ps = $realtime + ETH_SETTLE_PS;
         board_reset_n = 1'b1;
+        wait_host_path();
         expect_board_id("power-up");
         x_check = 1'b1;
 
         for (int k = 0; k < samples; k++) begin
             if (TICK0_PS + k * slot_ps > $realtime)
                 #(TICK0_PS + k * slot_ps - $realtime);
-            event_bits = events[k];
-            if (event_bits[5])
-                board_reset();
-            if (event_bits[0])
-                core_reset();
-            if (event_bits[4:2] != 3'b000)
-                receive_reset(event_bits[4:2]);
-            ethernet_reset(event_bits[1]);
-            if (k % 199 == 150)
-                foreign_request = ~foreign_request;
-            if (!bus_busy)
-                watch_status(k);
+            if (events[k] != 32'h0)
+                start_slot_events(k);
+            if (k % 199 == 150 && quiet_ahead(k))
+                host.send_foreign(4);
+            if (k % 16 == 0 && !bus_busy && !status_busy && quiet_ahead(k))
+                start_watch_status(k);
+            if (k == samples - 2)
+                start_lock_report();
         end
-        ethernet_reset(1'b0);
+        #1;
+        wait (events_running == 0);
 
         // Drain until the last set and the last dump have left
         wait (beam_done && elem_a_done && elem_b_done);
@@ -1227,8 +2049,13 @@ module tb_top #(
         if (latency_probe)
             report_latency();
 
+        $display("tb_top: host %0d responses, %0d errors, %0d bridge frames at the PHY", host_responses,
+                 host_errors, phy_host_frames);
+        $display("tb_top: %0d transfers checked after resets", after_reset_checks);
+        if (receiver_excused != 0)
+            $display("tb_top: %0d weight receiver errors during transmit resets excused", receiver_excused);
         all_errors = errors + beam_errors + elem_a_errors + elem_b_errors + phy_errors +
-                     receiver_errors + former.errors;
+                     receiver_errors - receiver_excused + former.errors + host_errors;
         if (all_errors != 0) begin
             $display("tb_top: FAIL, %0d errors", all_errors);
             $fatal(1, "testbench errors");

@@ -6,7 +6,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/tb/four_state
+out=${FOUR_STATE_OUT:-$root/build/tb/four_state}
 scenario=$root/tests/cases/top/four_state.json
 mkdir -p "$out"
 
@@ -25,13 +25,14 @@ done
 (cd "$root" && python3 -m model.gen_case "$scenario" "$out/case") > "$out/gen_case.log" 2>&1 \
     || fail "gen_case failed, see $out/gen_case.log"
 
-iverilog -g2012 -DSC_TESTBENCH_REGISTER_PORT -I "$root/rtl" -I "$root/sim" -s tb_top \
+iverilog -g2012 -I "$root/rtl" -I "$root/sim" -s tb_top \
     -o "$out/tb_top.vvp" "$root"/rtl/*.v "$root"/sim/*.v \
-    "$root/tb/top/lvds_sender.sv" "$root/tb/top/rgmii_phy.sv" "$root/tb/top/sdram_model.sv" \
-    "$root/tb/top/weight_receiver.sv" "$root/tb/top/beamformer.sv" "$root/tb/top/tb_top.sv" \
+    "$root/tb/top/lvds_sender.sv" "$root/tb/top/rgmii_phy.sv" "$root/tb/top/host_port.sv" \
+    "$root/tb/top/sdram_model.sv" "$root/tb/top/weight_receiver.sv" "$root/tb/top/beamformer.sv" \
+    "$root/tb/top/tb_top.sv" \
     > "$out/build.log" 2>&1 || fail "iverilog failed, see $out/build.log"
 
-# The testbench writes the weight receiver's log into its working folder
+# The testbench writes its logs into its working folder
 (cd "$out" && timeout 1800 vvp -n "$out/tb_top.vvp" +dir="$out/case" +dump="$out/dump.txt" \
     $(cat "$out/case/case.args")) > "$out/sim.log" 2>&1
 code=$?

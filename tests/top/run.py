@@ -59,7 +59,7 @@ def read_list(path):
 # header of the specification, section 14.2.
 PAYLOAD = 14 + 20 + 8
 PACKETS = 4 * 23
-EXPECTATIONS = ("first_b", "good", "bad", "whole", "cut", "absent")
+EXPECTATIONS = ("first_b", "good", "bad", "whole", "cut", "lost", "absent", "lock_loss")
 
 # Testbench settings of a loop case, passed on as plusargs (tb/top/README.rst).
 # A scenario marked manual=1 runs only when it is named.
@@ -99,7 +99,7 @@ def check_expectations(dump_path, expectations):
         if not order or integrations[order[0]]["b"] != value:
             problems.append("first dump has B %s, the scenario is laid out for B %d"
                             % (integrations[order[0]]["b"] if order else "none", value))
-    for key in ("good", "bad", "whole", "cut"):
+    for key in ("good", "bad", "whole", "cut", "lost"):
         for number in expectations.get(key, []):
             entry = integrations.get(number)
             if entry is None:
@@ -116,6 +116,9 @@ def check_expectations(dump_path, expectations):
                                 % (number, len(entry["packets"]), entry["flags"]))
             if key == "cut" and not entry["flags"] & 2:
                 problems.append("integration %d dump not cut" % number)
+            if key == "lost" and (entry["flags"] & 2 or len(entry["packets"]) == PACKETS):
+                problems.append("integration %d dump has %d packets, flags 0x%x, packets lost and no cut "
+                                "expected" % (number, len(entry["packets"]), entry["flags"]))
     for number in expectations.get("absent", []):
         if number in integrations:
             problems.append("integration %d dumped" % number)
@@ -124,6 +127,21 @@ def check_expectations(dump_path, expectations):
                                          len(integrations[number]["packets"]))
                         for number in order)
     return problems, summary
+
+
+def lock_losses(sim_log):
+    """Sum of the LOCK_LOSS registers that the testbench reads before the
+    senders stop, or None if it did not report them."""
+    try:
+        with open(sim_log) as handle:
+            for line in handle:
+                match = re.match(r"^tb_top: lock losses before the senders stop: ([0-9]+) ([0-9]+) ([0-9]+)$",
+                                 line.strip())
+                if match:
+                    return sum(int(value) for value in match.groups())
+    except OSError:
+        pass
+    return None
 
 
 def run(command, log_path, timeout, cwd=ROOT):
@@ -284,6 +302,11 @@ class Case:
         expected, summary = check_expectations(dump, self.expectations)
         self.note += "; dumps " + (summary or "none")
         problems += expected
+        for value in self.expectations.get("lock_loss", []):
+            losses = lock_losses(os.path.join(self.rundir, "sim.log"))
+            if losses != value:
+                problems.append("%s lock losses counted, %d expected"
+                                % ("no" if losses is None else losses, value))
         if problems:
             return self.fail("; ".join(problems))
 
