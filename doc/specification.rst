@@ -556,7 +556,16 @@ waited out the reset is solved from gains of 1.
 Integration control keeps a *settled* flag, cleared by a commit that takes
 effect and by a core reset. It is set when the weight corrector reports that
 the last frame of a set carrying the configuration tag in force has been sent
-and a further ``WEIGHT_LATENCY`` plus 16 time samples have passed. The
+and a further ``WEIGHT_LATENCY`` plus 16 time samples have passed.
+
+Tag 0 is the configuration after a core reset, and commits never return to
+it (the tag goes from 65,535 to 1). No set is sent under tag 0, so after
+power-up or a core reset the beamformer keeps the weights it holds until the
+host has loaded a base set and committed, and the undefined SDRAM contents
+after power-up never reach it. Under tag 0 the flag is set 2^19 core cycles
+(4.19 ms) after the core reset, by which time every set of the configuration
+before the reset has been solved, handed over and sent. The host's writes of
+``h`` and of the shadow base set are then accepted. The
 beamformer applies a weight set ``WEIGHT_LATENCY`` after its last frame, a
 figure of the beamformer given to the board by register, and the 16 time
 samples cover the residency of a record in the link FIFOs and the beam lag.
@@ -569,7 +578,8 @@ boundary where a commit takes effect is therefore not solved, because its
 beams were formed with the old weights and the solver would read the new
 ``h``.
 
-While not settled, every anchor and boundary requests a *refresh*. The solver
+While not settled under a tag other than 0, every anchor and boundary
+requests a *refresh*. The solver
 then hands over a correction set computed from its current gains, without new
 correlations, tagged with the configuration in force, and the corrector
 streams every set with the base weights of the tag it carries. A commit
@@ -748,9 +758,9 @@ rx link         The link's lanes rescan and relock. Its link FIFO is emptied
                 bad, and a sample-number step on relock abandons it.
 core            Grid, aligner, counters and configuration return to their
                 reset state. Link FIFOs and the dump FIFO are emptied on both
-                sides. The first integration after it is bad. The weights
-                are unsettled until a set of the reset configuration has
-                been sent after the reset.
+                sides. The first integration after it is bad. No set is
+                sent until the host commits, and the weights count as
+                settled 4.19 ms after the reset (section 10.4).
 solver          The correlation stream is aborted and the correction handoff
                 is returned to its initial state on both sides. Gains and
                 corrections return to 1, and both ``h`` banks are kept.
@@ -1005,10 +1015,12 @@ at the next boundary is stopped, and its integration is not dumped, because
 its bank then takes the next integration. This happens only when an
 integration is shorter than its stream, at a length below the register's
 minimum. A refresh set is written at the first idle
-moment after an anchor or boundary at which the weights are not settled, and
-carries the configuration then in force. The settled flag is set after a set
-with the tag in force is reported sent and ``WEIGHT_LATENCY + 16`` further
-sample periods of the core's own timer have passed.
+moment after an anchor or boundary at which the weights are not settled and
+the tag in force is not 0, and carries the configuration then in force. The
+settled flag is set after a set with the tag in force is reported sent and
+``WEIGHT_LATENCY + 16`` further sample periods of the core's own timer have
+passed, and under tag 0 ``STARTUP_SETTLE`` core cycles after the core reset
+(a parameter of ``integration_control``, 2^19 in the design).
 
 15.6 Register file
 ------------------
@@ -1037,8 +1049,9 @@ Signal                         Width   Description
 =============================  ======  =======================================
 
 At ``config_apply`` an armed commit copies every shadow register into its
-active copy and increments the configuration tag. Active values change in the
-cycle after ``config_apply``.
+active copy and increments the configuration tag, which goes from 65,535 to
+1 because tag 0 belongs to the reset configuration. Active values change in
+the cycle after ``config_apply``.
 
 15.7 Core data path
 -------------------

@@ -18,7 +18,7 @@ from .receiver import simulate, tick_seconds
 from .runlog import (ConfigurationTracker, HostActions, RunLogError, core_reset_times, run_host_actions,
                      run_resets, scheduled_resets)
 from .scenario import Case, ScenarioError, complete
-from .settle import TICK0_S, LogError, SettledRule, read_weight_log
+from .settle import KEEP_ALIVE, TICK0_S, TOLERANCE_S, LogError, SettledRule, read_weight_log
 from .sums import SpotWords, integration_words
 
 MAX_LINES = 50
@@ -121,10 +121,15 @@ class Report:
 class Checker:
     """Dump checker of one case. `resets` lists the run's domain resets
     (runlog.DomainReset), by default those the scenario asks for at the ticks
-    of their slots, and `tracker` follows the configuration tags."""
+    of their slots, and `tracker` follows the configuration tags.
+    `weight_frames` lists the weight frames of the run as (start, line time
+    in ps, set number) and `commits` the times of the logged commits."""
 
-    def __init__(self, case, settled, network=None, resets=None, tracker=None, reset_times=None):
+    def __init__(self, case, settled, network=None, resets=None, tracker=None, reset_times=None,
+                 weight_frames=(), commits=()):
         self.case = case
+        self.weight_frames = weight_frames
+        self.commits = commits
         self.network = network or Network()
         self.settled = settled
         self.timeline = simulate(case, reset_times)
@@ -718,7 +723,7 @@ class Checker:
         # is followed by the first one with the new tag
         for before, after in zip(self.dumps, self.dumps[1:]):
             tags = [dump.frames[0].packet.header.config_tag for dump in (before, after)]
-            before.commit_closes = tags[1] > tags[0] and before.number + 1 == after.number \
+            before.commit_closes = tags[1] not in (tags[0], 0) and before.number + 1 == after.number \
                 and ((before.first_sample + self.length) & 0xFFFFFFFF) == after.first_sample
 
         for dump in self.dumps:
@@ -734,8 +739,24 @@ class Checker:
 
         self.check_identification(packets)
         self.check_recovery()
+        self.check_tag_zero()
         self.check_broken(broken)
         return self.report
+
+    def check_tag_zero(self):
+        """No set is sent under tag 0, so no weight frame leaves before the
+        first commit takes effect: where the first dump with a tag above 0
+        opened, or at a logged commit if that comes first."""
+        openings = [dump.open_time for dump in self.dumps if dump.tag != 0 and dump.open_time is not None]
+        first = min(openings + list(self.commits), default=float("inf"))
+        early = {}
+        for start, time_ps, number in self.weight_frames:
+            if start < first - TOLERANCE_S:
+                early.setdefault(number, (time_ps, 0))
+                early[number] = (early[number][0], early[number][1] + 1)
+        for number, (time_ps, count) in early.items():
+            self.fail("set %d: %d weight frames from %.3f us, before any commit took effect, and no set is "
+                      "sent under tag 0" % (number, count, time_ps * 1e-6))
 
     def tick_origin(self):
         """Dump file time of slot 0's tick, in seconds, estimated from the
@@ -839,7 +860,10 @@ def check(outdir, dump_path, tick0_s=TICK0_S):
     reset_times = core_reset_times(case, resets) if logged else None
     core_resets = sorted(reset.start for reset in resets if reset.domain in ("core", "board"))
     tracker = ConfigurationTracker((case.reference_x, case.reference_y), actions, core_resets, case.loop)
-    checker = Checker(case, settled, resets=resets, tracker=tracker, reset_times=reset_times)
+    weight_frames = [(start_ps * 1e-12 - tick0_s, start_ps, number >> 16)
+                     for start_ps, _, number, _ in log.timeline if number & 0xFFFF != KEEP_ALIVE]
+    checker = Checker(case, settled, resets=resets, tracker=tracker, reset_times=reset_times,
+                      weight_frames=weight_frames, commits=actions.commits)
     report = checker.run(frames)
     return report, len(frames)
 

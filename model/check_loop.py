@@ -19,7 +19,8 @@ from .loop_case import BEAMS, CHANNELS, PORTS, SET_WORDS, TABLE_WORDS, unpack_pa
 from .receiver import simulate, tick_seconds
 from .runlog import ConfigurationTracker, RunLogError, core_reset_times, run_host_actions, run_resets
 from .scenario import CONTROL_SKIP, CONTROL_STOP_MID_FRAME, CONTROL_STOPPED, Case, ScenarioError, complete
-from .settle import KEEP_ALIVE, TICK0_S, TOLERANCE_S, LogError, SettledRule, read_weight_log
+from .settle import (KEEP_ALIVE, TICK0_S, TOLERANCE_S, LogError, SettledRule, power_up_time, read_weight_log,
+                     startup_seconds)
 
 MAX_LINES = 60
 GAIN_VALUES = 2 * TABLE_WORDS
@@ -42,6 +43,10 @@ REFUSED = -1
 
 # SDRAM rows of 512 words (bank and row, address bits 16 to 9)
 ROW_WORDS = 512
+
+# The testbench polls STATUS once a slot until bit 22 rises, then writes the
+# 752 words of H_TABLE and commits
+SETUP_WRITE_MAX_S = 60e-6
 
 
 # ----------------------------------------------------------------------------
@@ -433,6 +438,42 @@ class LoopChecker:
                                       % (KEEP_ALIVE_RESTART_S * 1e6)))
 
     # ------------------------------------------------------------------------
+    # Nothing under tag 0
+    # ------------------------------------------------------------------------
+    def check_tag_zero(self):
+        """No set is sent under tag 0, so the first weight frame follows the
+        opening where the first commit takes effect. The testbench's own
+        commit follows bit 22 of STATUS, which rises 2^19 core cycles after
+        the power-up reset."""
+        tagged = [integration for integration in self.integrations
+                  if integration.tag != 0 and integration.open_time is not None]
+        first = tagged[0] if tagged else None
+        frames = [entry for entry in self.log.timeline if entry[2] & 0xFFFF != KEEP_ALIVE]
+        if frames:
+            start = frames[0][0] * 1e-12 - self.tick0
+            number = frames[0][2] >> 16
+            good = first is not None and start >= first.open_time - TOLERANCE_S
+            self.report.result(good, "set %d: first weight frame at %.3f us, %s" % (
+                number, frames[0][0] * 1e-6,
+                "no integration with a tag above 0 was dumped, and no set is sent under tag 0" if first is None
+                else "after integration %d opened with tag %d at %s" % (first.number, first.tag,
+                                                                         self.at(first.open_time))
+                if good else "before integration %d opened with tag %d at %s, and no set is sent under tag 0"
+                % (first.number, first.tag, self.at(first.open_time))))
+        if first is None or any(time < first.open_time + TOLERANCE_S for time in self.actions.commits):
+            return
+        settle = power_up_time(self.tick0) + startup_seconds(self.case.scenario["ppm"]["board"])
+        before = [integration for integration in self.integrations
+                  if integration.open_time is not None and integration.open_time < first.open_time]
+        early = first.open_time < settle - TOLERANCE_S
+        late = bool(before) and before[-1].open_time > settle + SETUP_WRITE_MAX_S + TOLERANCE_S
+        good = not early and not late
+        self.report.result(good, "integration %d: the testbench's commit took effect at %s, tag 0 settled at %s%s"
+                           % (first.number, self.at(first.open_time), self.at(settle), "" if good else
+                              ", before it" if early else ", and integration %d opened after the %.0f us of "
+                              "the setup writes" % (before[-1].number, SETUP_WRITE_MAX_S * 1e6)))
+
+    # ------------------------------------------------------------------------
     # The solver's chain of states
     # ------------------------------------------------------------------------
     def build_chain(self):
@@ -813,6 +854,7 @@ class LoopChecker:
         self.check_beams()
         self.place_integrations()
         self.follow_tags()
+        self.check_tag_zero()
         self.check_cut_sets()
         self.check_sets()
         self.check_solved_weights()

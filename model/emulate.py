@@ -7,20 +7,16 @@ import sys
 
 from .dump import (CHANNELS, FLAG_CUT, FLAG_LAST, PACKETS_PER_CHANNEL, Network, PacketHeader,
                    dump_packet, packet_layout, packet_wire_seconds)
-from .integration import TIME_SAMPLE_S, Grid
+from .integration import Grid
 from .lane import LINKS
 from .receiver import simulate
 from .runlog import scheduled_resets
 from .scenario import Case, ScenarioError, load
-from .settle import SET_FRAMES, SETTLE_MARGIN_SAMPLES, TICK0_S, write_weight_log
+from .settle import TICK0_S, write_weight_log
 from .sums import integration_words
 
 DUMP_DELAY_S = 256 * 8e-9 + 2.0e-6
 NOT_SETTLED = 1 << 7
-
-# First set after an anchor: a refresh through the solver, then 288 frames
-REFRESH_DELAY_S = 60e-6
-FRAME_S = 2.857e-6
 
 
 def device_view(scenario, relock_slots=0, startup_slots=0):
@@ -67,22 +63,11 @@ def closed_integrations(case, timeline):
 
 
 def emulated_sets(case, timeline, closed):
-    """Sets of an ideal device without a loop: one refresh set at the first
-    anchor after power-up and after every reset, as (start, end) in seconds
-    after slot 0's tick, and status bit 7 of every closed integration."""
-    delay = SETTLE_MARGIN_SAMPLES * TIME_SAMPLE_S / (1.0 + case.scenario["ppm"]["board"] * 1e-6)
-    resets = sorted(reset.time for reset in timeline.resets)
-    sets = []
-    bits = {}
-    for integration in closed:
-        cleared = max([time for time in resets if time <= integration.open_time], default=float("-inf"))
-        since = [item for item in sets if item[1] >= cleared]
-        if not since:
-            start = integration.open_time + REFRESH_DELAY_S
-            sets.append((start, start + SET_FRAMES * FRAME_S))
-        # Without a commit the tag stays 0 and nothing is solved
-        bits[id(integration)] = NOT_SETTLED
-    return sets, bits
+    """Sets of an ideal device without a loop, as (start, end) in seconds
+    after slot 0's tick, and status bit 7 of every closed integration.
+    Without a commit the tag stays 0, so no set is sent and nothing is
+    solved."""
+    return [], {id(integration): NOT_SETTLED for integration in closed}
 
 
 def emulate(case, network=None, view=None, marks=None):

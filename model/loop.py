@@ -16,9 +16,9 @@ from .integration import TIME_SAMPLE_S
 from .lane import lane_frames, sample_words, split_words
 from .loop_case import BEAMS, CHANNELS, PORTS, corrected_weights, form_beams, pack_pairs, port_slice
 from .receiver import simulate, tick_seconds
-from .runlog import CORE_CLOCK_HZ, PULSED_RESET_CYCLES, DomainReset, Settings, Shadow, TableBanks
+from .runlog import CORE_CLOCK_HZ, PULSED_RESET_CYCLES, DomainReset, Settings, Shadow, TableBanks, next_tag
 from .scenario import HELD_DOMAINS, REGISTER_H_TABLE
-from .settle import SET_FRAMES, SETTLE_MARGIN_SAMPLES, write_weight_log
+from .settle import SET_FRAMES, SETTLE_MARGIN_SAMPLES, power_up_time, startup_seconds, write_weight_log
 from .sums import correlator_sums
 
 NOT_SETTLED = 1 << 7
@@ -178,13 +178,16 @@ def case_elements(case):
 # ----------------------------------------------------------------------------
 @dataclass
 class Timing:
-    """Delays of the ideal device, in seconds, and the integration at whose
-    opening the testbench's own commit takes effect."""
+    """Delays of the ideal device, in seconds. The testbench commits its own
+    setup `setup` after tag 0 settles (one slot of polling STATUS, then the
+    752 words of H_TABLE), or at `setup_time` after slot 0's tick when that
+    is given, and the commit takes effect at the next opening."""
     refresh: float = 60e-6
     solve: float = COMMIT_DELAY_S
     frame: float = FRAME_S
     set_gap: float = 6e-6
-    commit_integration: int = 1
+    setup: float = 45e-6
+    setup_time: float = None
     host_response: float = 3e-6
     reset_delay: float = 2e-6
 
@@ -363,7 +366,10 @@ class Pipeline:
             self.restart_at = reset.end + KEEP_ALIVE_RESTART_S
 
     def settled(self, time, cleared_at, tag):
-        """The settled flag at `time` for the tag in force since `cleared_at`."""
+        """The settled flag at `time` for the tag in force since `cleared_at`,
+        the end of the power-up reset for tag 0."""
+        if tag == 0:
+            return time >= cleared_at + startup_seconds(self.case.scenario["ppm"]["board"])
         delay = (self.case.loop.weight_latency + SETTLE_MARGIN_SAMPLES) * TIME_SAMPLE_S \
             / (1.0 + self.case.scenario["ppm"]["board"] * 1e-6)
         return any(item.accepted and item.tag == tag and item.end > cleared_at and item.end + delay <= time
@@ -391,10 +397,12 @@ def emulated_resets(case, timing, extra=()):
 
 
 def emulate_loop(case, timing=None, resets=()):
-    """The closed loop of an ideal device on a loop case: a refresh set at
-    every anchor and boundary while not settled, one solved set per good
-    settled integration, the handoff and the corrector as specified, the
-    host events of the scenario, its domain resets and those given."""
+    """The closed loop of an ideal device on a loop case: no set under tag
+    0, a refresh set at every anchor and boundary while a later tag is not
+    settled, one solved set per good settled integration, the handoff and
+    the corrector as specified, the testbench's own commit once tag 0 has
+    settled, the host events of the scenario, its domain resets and those
+    given. Core and board resets are not followed."""
     timing = timing or Timing()
     loop = case.loop
     timeline = simulate(case)
@@ -417,8 +425,12 @@ def emulate_loop(case, timing=None, resets=()):
 
     tag = 0
     settings = Settings(0, tuple(loop.reference), 3, 0, 0, np.zeros((CHANNELS, PORTS, 2), dtype=np.int64))
-    cleared_at = -math.inf
+    cleared_at = power_up_time()
     armed = False
+    setup_time = timing.setup_time
+    if setup_time is None:
+        setup_time = cleared_at + startup_seconds(case.scenario["ppm"]["board"]) + timing.setup
+    setup_done = False
 
     # Host requests up to a time. H_TABLE writes are refused while a commit
     # is armed or the weights are not settled.
@@ -444,23 +456,25 @@ def emulate_loop(case, timing=None, resets=()):
         serve_host(opening)
         pipeline.advance(opening)
         pipeline.schedule_applies(opening)
-        commit_here = armed or integration.number == timing.commit_integration and tag == 0
+        setup_here = not setup_done and opening >= setup_time
+        setup_done = setup_done or setup_here
+        commit_here = armed or setup_here
         if commit_here:
             armed = False
             banks.commit()
-            tag += 1
+            tag = next_tag(tag)
             settings = Settings(tag, shadow.reference, shadow.gain_shift, shadow.table_shift, shadow.weight_set,
                                 banks.table())
             cleared_at = opening
         open_settled = not commit_here and pipeline.settled(opening, cleared_at, tag)
-        if not open_settled:
+        if not open_settled and tag != 0:
             pipeline.submit(Job(opening + timing.refresh, "refresh", tag, settings.weight_set, header=opening,
                                 settings=settings))
 
         following = integrations[position + 1] if position + 1 < len(integrations) else None
         commit_closes = following is not None and following.open_time == integration.close_time and \
             (armed or any(time < integration.close_time and kind == "commit" for time, kind, _, _ in host)
-             or following.number == timing.commit_integration and tag == 0)
+             or not setup_done and following.open_time >= setup_time)
         bit7 = 0 if open_settled and not commit_closes and tag != 0 else NOT_SETTLED
         run.status[integration.number] = integration.status | bit7
         run.tags[integration.number] = tag

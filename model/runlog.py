@@ -27,6 +27,12 @@ class RunLogError(Exception):
     pass
 
 
+def next_tag(tag):
+    """Configuration tag after a commit. Tag 0 belongs to the configuration
+    after a core reset, so the count goes from 65,535 to 1."""
+    return 1 if tag == 0xFFFF else tag + 1
+
+
 # ----------------------------------------------------------------------------
 # resets.log
 # ----------------------------------------------------------------------------
@@ -313,8 +319,8 @@ class ConfigurationTracker:
     the tag and the registers to their reset values and disarms a commit.
 
     A loop case is set up by the testbench itself: it writes SOLVER_GAIN,
-    REFERENCE_BEAMS and the h table of the case and commits once the
-    weights first settle, without a line in host.log. The first step of
+    REFERENCE_BEAMS and the h table of the case and commits once tag 0 has
+    settled after power-up, without a line in host.log. The first step of
     the tag from 0 that no logged commit explains is taken as that commit."""
 
     def __init__(self, reference, actions, reset_times, loop=None, tolerance_s=TOLERANCE_S):
@@ -367,16 +373,16 @@ class ConfigurationTracker:
         self.consume(open_time - self.tolerance)
         certain = self.armed
         near = self.near_commits(open_time)
-        allowed = {self.tag + 1} if certain else {self.tag}
+        allowed = {next_tag(self.tag)} if certain else {self.tag}
         if near and not certain:
-            allowed.add(self.tag + 1)
+            allowed.add(next_tag(self.tag))
         setup = self.setup and self.tag == 0 and not certain
         if setup:
             allowed.add(1)
         good = tag in allowed
         expected = " or ".join(str(value) for value in sorted(allowed))
 
-        if tag > self.tag:
+        if tag != self.tag and tag != 0:
             # The commit took effect at this opening, with the writes before it
             self.consume(open_time + (self.tolerance if near and not certain else 0.0))
             if setup and not certain and not near:

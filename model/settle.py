@@ -8,9 +8,16 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from .integration import TIME_SAMPLE_S
+from .runlog import CORE_CLOCK_HZ
 
 # Simulation time of slot 0's tick in the top-level testbench (FIRST_TICK_US)
 TICK0_S = 400e-6
+# Simulation time at which the testbench releases the board reset
+# (BOARD_RESET_PS). The core reset ends a few core cycles later, well within
+# the tolerance.
+BOARD_RESET_END_S = 1e-6
+# Tag 0 counts as settled 2^19 core cycles after the core reset
+STARTUP_SETTLE_CYCLES = 1 << 19
 TOLERANCE_S = 5e-6
 SETTLE_MARGIN_SAMPLES = 16
 SET_FRAMES = 288
@@ -189,6 +196,17 @@ def write_weight_log(path, sets):
 # ----------------------------------------------------------------------------
 # Settled rule
 # ----------------------------------------------------------------------------
+def startup_seconds(ppm_board=0.0):
+    """Time from the end of a core reset to the settling of tag 0, counted
+    in core cycles of the board oscillator."""
+    return STARTUP_SETTLE_CYCLES / (CORE_CLOCK_HZ * (1.0 + ppm_board * 1e-6))
+
+
+def power_up_time(tick0_s=TICK0_S):
+    """End of the power-up reset in seconds after slot 0's tick."""
+    return BOARD_RESET_END_S - tick0_s
+
+
 @dataclass
 class Clear:
     time: float
@@ -199,19 +217,22 @@ class Clear:
 class SettledRule:
     """Whether the weights were settled when an integration opened. Times
     are seconds after slot 0's tick. The flag is cleared by a core or board
-    reset and by a commit that takes effect, and set WEIGHT_LATENCY + 16
-    sample periods of the board oscillator after the first set of the tag
-    in force is sent. A set carries the tag of the solve or refresh that
-    made it. Where the sets' tags are known (AcceptedSet.tag), the first set
-    of the new tag that ends after the clear counts. Otherwise, after a
-    reset the first set whose last frame ends after it counts, and after a
-    commit the first set whose first frame starts after it. Times within the
-    tolerance of a rule's boundary may go either way."""
+    reset and by a commit that takes effect. After power-up and after a
+    reset the tag is 0, no set is sent, and the flag is set 2^19 core cycles
+    after the reset. After a commit it is set WEIGHT_LATENCY + 16 sample
+    periods of the board oscillator after the first set of the tag in force
+    is sent. A set carries the tag of the solve or refresh that made it.
+    Where the sets' tags are known (AcceptedSet.tag), the first set of the
+    new tag that ends after the commit counts, otherwise the first set whose
+    first frame starts after it. Times within the tolerance of a rule's
+    boundary may go either way."""
 
     def __init__(self, sets, weight_latency, ppm_board=0.0, tick0_s=TICK0_S, tolerance_s=TOLERANCE_S):
         self.sets = sorted(((item.start_s - tick0_s, item.end_s - tick0_s, item.tag) for item in sets),
                            key=lambda entry: entry[1])
         self.delay = (weight_latency + SETTLE_MARGIN_SAMPLES) * TIME_SAMPLE_S / (1.0 + ppm_board * 1e-6)
+        self.startup = startup_seconds(ppm_board)
+        self.power_up = power_up_time(tick0_s)
         self.tolerance = tolerance_s
         self.clears = []
 
@@ -225,19 +246,20 @@ class SettledRule:
         for item in self.clears:
             if item.time <= time:
                 last = item
+        if last is None:
+            return self.power_up + self.startup, self.power_up + self.startup
+        if last.kind == "reset":
+            return last.time + self.startup, last.time + self.startup
         early = late = math.inf
         for start, end, tag in self.sets:
-            if last is None:
-                certain = possible = True
-            elif last.tag is not None and tag is not None:
+            if last.tag is not None and tag is not None:
                 if tag != last.tag:
                     continue
                 certain = end >= last.time + self.tolerance
                 possible = end >= last.time - self.tolerance
             else:
-                mark = start if last.kind == "commit" else end
-                certain = mark >= last.time + self.tolerance
-                possible = mark >= last.time - self.tolerance
+                certain = start >= last.time + self.tolerance
+                possible = start >= last.time - self.tolerance
             if possible:
                 early = min(early, end + self.delay)
             if certain:

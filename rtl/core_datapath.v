@@ -8,7 +8,8 @@ module core_datapath #(
     parameter VECTOR_PERIOD  = 100,
     parameter PERIOD_EIGHTHS = 3375,
     parameter TIMER_MARGIN   = 125000,
-    parameter DUMP_DELAY     = 256
+    parameter DUMP_DELAY     = 256,
+    parameter STARTUP_SETTLE = 524288
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -207,7 +208,8 @@ module core_datapath #(
         .BEAMS          (BEAMS),
         .PERIOD_EIGHTHS (PERIOD_EIGHTHS),
         .TIMER_MARGIN   (TIMER_MARGIN),
-        .DUMP_DELAY     (DUMP_DELAY)
+        .DUMP_DELAY     (DUMP_DELAY),
+        .STARTUP_SETTLE (STARTUP_SETTLE)
     ) control (
         .clk                  (clk),
         .rst                  (rst),

@@ -7,7 +7,8 @@ module integration_control #(
     parameter BEAMS          = 72,
     parameter PERIOD_EIGHTHS = 3375,
     parameter TIMER_MARGIN   = 125000,
-    parameter DUMP_DELAY     = 256
+    parameter DUMP_DELAY     = 256,
+    parameter STARTUP_SETTLE = 524288
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -412,7 +413,7 @@ module integration_control #(
                     // The h table is the host's, so nothing is solved
                     // before the first commit after a core reset
                     open_settled  <= settled && !commit_seen && cfg_solve_enable;
-                    if (!settled || commit_seen)
+                    if (cfg_config_tag != 16'd0 && (!settled || commit_seen))
                         refresh_pending <= 1'b1;
                     number        <= next_number;
                     next_number   <= next_number + 32'd1;
@@ -477,6 +478,15 @@ module integration_control #(
     // beamformer's weight latency and 16 sample periods passed
     // ------------------------------------------------------------------------
 
+    // No set goes out under tag 0, the tag after a core reset, so the
+    // beamformer keeps the weights it has until the first commit. The
+    // weights count as settled once every set of the configuration before
+    // the reset can have left the solver and the corrector.
+    localparam STARTUP_WIDTH = $clog2(STARTUP_SETTLE + 1);
+    localparam [STARTUP_WIDTH-1:0] STARTUP_LAST = STARTUP_SETTLE;
+
+    reg [STARTUP_WIDTH-1:0] startup_cycles;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             tag_seen       <= 16'd0;
@@ -484,12 +494,18 @@ module integration_control #(
             settle_wait    <= 1'b0;
             settle_periods <= 17'd0;
             settle_phase   <= 12'd0;
+            startup_cycles <= {STARTUP_WIDTH{1'b0}};
         end else begin
             tag_seen <= cfg_config_tag;
 
             if (cfg_config_tag != tag_seen) begin
                 settled     <= 1'b0;
                 settle_wait <= 1'b0;
+            end else if (cfg_config_tag == 16'd0) begin
+                if (startup_cycles == STARTUP_LAST)
+                    settled <= 1'b1;
+                else
+                    startup_cycles <= startup_cycles + 1'b1;
             end else if (set_sent && set_sent_tag == cfg_config_tag && !settled) begin
                 settle_wait    <= 1'b1;
                 settle_periods <= {1'b0, cfg_weight_latency} + SETTLE_MARGIN;

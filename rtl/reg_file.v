@@ -243,7 +243,9 @@ module reg_file #(
                 cfg_solver_gain <= shadow_solver_gain;
                 cfg_table_shift <= shadow_table_shift;
                 cfg_weight_set  <= shadow_weight_set;
-                cfg_config_tag  <= cfg_config_tag + 16'd1;
+                // Tag 0 belongs to the reset configuration only
+                cfg_config_tag  <= cfg_config_tag == 16'hFFFF ? 16'd1 :
+                                   cfg_config_tag + 16'd1;
                 cfg_h_bank      <= ~cfg_h_bank;
                 cfg_solve_enable <= 1'b1;
             end

@@ -13,7 +13,7 @@ from model.gen_case import generate
 from model.integration import TIME_SAMPLE_S
 from model.receiver import simulate
 from model.scenario import Case
-from model.settle import SETTLE_MARGIN_SAMPLES, AcceptedSet, SettledRule, write_weight_log
+from model.settle import AcceptedSet, SettledRule, power_up_time, startup_seconds, write_weight_log
 
 NETWORK = Network()
 
@@ -248,27 +248,43 @@ def test_rejects_bit_7_missing_before_settling(clean, capsys):
     assert "bit 7 clear, but no commit took effect since the reset" in out
 
 
-def test_bit_7_either_way_near_settling(clean, tmp_path, capsys):
-    directory, lines = clean
-    target = tmp_path / "near"
-    shutil.copytree(directory, target)
-    case = Case(json.loads((directory / "scenario.json").read_text()))
-    timeline = simulate(case)
-    opened = closed_integrations(case, timeline)[1].open_time
-    delay = SETTLE_MARGIN_SAMPLES * TIME_SAMPLE_S
-    # With tag 0 bit 7 is required wherever the settling falls
-    for offset_us, allowed in ((-3.0, (0x81,)), (3.0, (0x81,)), (-6.0, (0x81,)), (6.0, (0x81,))):
-        end_ps = (opened - delay + offset_us * 1e-6 + TICK0_S) * 1e12
-        write_weight_log(str(target / "weight_receiver.log"), [(end_ps, 0, end_ps - 823e6, None)])
-        for status in (0x01, 0x81):
-            def edit(header, words):
-                header.status = status
+def test_bit_7_after_tag_0_settled(tmp_path, capsys):
+    # Tag 0 settles 2^19 core cycles after power-up, and the integrations
+    # opened later still carry bit 7, because nothing is solved before a
+    # commit
+    path, lines = write_case(tmp_path, {"samples": 1700, "length": 300, "seed": 9})
+    case = Case(json.loads((tmp_path / "scenario.json").read_text()))
+    settle = power_up_time() + startup_seconds(case.scenario["ppm"]["board"])
+    closed = closed_integrations(case, simulate(case))
+    later = [item for item in closed if item.open_time > settle + 6e-6]
+    assert later and later[0].number == 4
+    assert check_dump.main([str(tmp_path), str(path)]) == 0
+    capsys.readouterr()
 
-            edited = lines[:92] + [rewrite(line, edit) for line in lines[92:184]] + lines[184:]
-            (target / "edited.txt").write_text("\n".join(edited) + "\n")
-            code = check_dump.main([str(target), str(target / "edited.txt")])
-            capsys.readouterr()
-            assert code == (0 if status in allowed else 1), (offset_us, status)
+    def edit(header, words):
+        if header.integration == 4:
+            header.status &= ~0x80
+
+    code, out = run(tmp_path, [rewrite(line, edit) for line in lines], capsys)
+    assert code == 1
+    assert "integration 4 (B 2200): status 0x0001, model 0x0081" in out
+    assert "bit 7 clear, but no commit took effect since the reset" in out
+
+
+def test_rejects_a_set_under_tag_0(clean, tmp_path, capsys):
+    # Without a commit the emulated device sends no set, and a set in the
+    # weight log fails the run
+    directory, lines = clean
+    assert (directory / "weight_receiver.log").read_text() == ""
+    target = tmp_path / "set"
+    shutil.copytree(directory, target)
+    end_ps = (2e-3 + TICK0_S) * 1e12
+    write_weight_log(str(target / "weight_receiver.log"), [(end_ps, 0, end_ps - 823e6, None)])
+    code, out = run(target, lines, capsys)
+    assert code == 1
+    assert "set 0: 288 weight frames from 1577.000 us, before any commit took effect, and no set is sent " \
+           "under tag 0" in out
+    assert out.strip().splitlines()[-1] == "check_dump: 276 passed, 1 failed"
 
 
 def test_cannot_run_without_the_weight_log(clean, tmp_path, capsys):
@@ -285,17 +301,31 @@ def test_settled_rule_after_resets_and_commits():
     sets = [AcceptedSet(0, 1000e6, 100e6, 0), AcceptedSet(1, 2000e6, 1200e6, 1), AcceptedSet(2, 3000e6, 2100e6, 2)]
     rule = SettledRule(sets, weight_latency=4, tick0_s=0.0)
     delay = 20 * TIME_SAMPLE_S
-    assert rule.predict(1e-3 + delay - 6e-6) is False
-    assert rule.predict(1e-3 + delay) is None
-    assert rule.predict(1e-3 + delay + 6e-6) is True
 
-    # A reset needs a set that ends after it, a commit one that starts after it
-    rule.clear(1.5e-3, "reset")
-    assert rule.predict(1.9e-3) is False and rule.predict(2e-3 + delay + 6e-6) is True
+    # Tag 0 settles 2^19 core cycles after the power-up reset, whatever the sets
+    startup = (1 << 19) / 125e6
+    assert rule.predict(1e-6 + startup - 6e-6) is False
+    assert rule.predict(1e-6 + startup) is None
+    assert rule.predict(1e-6 + startup + 6e-6) is True
+
+    # After a commit the first set that starts after it settles
+    rule.clear(0.5e-3, "commit")
+    assert rule.predict(1e-3 + delay + 6e-6) is False
+    assert rule.predict(2e-3 + delay - 6e-6) is False
+    assert rule.predict(2e-3 + delay) is None
+    assert rule.predict(2e-3 + delay + 6e-6) is True
     rule.clear(2.05e-3, "commit")
     assert rule.predict(2.5e-3) is False and rule.predict(3e-3 + delay + 6e-6) is True
     rule.clear(2.2e-3, "commit")
     assert rule.predict(3.5e-3) is False
+
+    # After a reset, 2^19 core cycles again, which a fast board oscillator
+    # shortens (20.9 us at +5,000 ppm)
+    rule.clear(5e-3, "reset")
+    assert rule.predict(5e-3 + startup - 6e-6) is False and rule.predict(5e-3 + startup + 6e-6) is True
+    fast = SettledRule(sets, weight_latency=4, ppm_board=5000.0, tick0_s=0.0)
+    fast.clear(5e-3, "reset")
+    assert fast.predict(5e-3 + startup - 10e-6) is True
 
     # With the sets' tags known, only a set of the new tag settles
     sets = [AcceptedSet(0, 1000e6, 100e6, 0, tag=0), AcceptedSet(1, 2000e6, 1200e6, 1, tag=1),
@@ -345,7 +375,7 @@ def host_case(directory):
 
     write_dump(str(directory / "dump.txt"), emulate(case, marks=marks))
     opened = closed[3].open_time
-    sets = [(886e-6, 0, 63e-6), (opened + 883e-6, 1, opened + 60e-6)]
+    sets = [(opened + 883e-6, 0, opened + 60e-6)]
     write_weight_log(str(directory / "weight_receiver.log"),
                      [((end + TICK0_S) * 1e12, number, (start + TICK0_S) * 1e12, None) for end, number, start in sets])
     response = (700 * TIME_SAMPLE_S + 3e-6 + TICK0_S) * 1e12

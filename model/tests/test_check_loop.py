@@ -33,7 +33,7 @@ def make_run(directory, scenario, timing=None):
 
 @pytest.fixture(scope="module")
 def clean(tmp_path_factory):
-    return make_run(tmp_path_factory.mktemp("loop"), loop_scenario(1500))
+    return make_run(tmp_path_factory.mktemp("loop"), loop_scenario(2400))
 
 
 def copy_run(clean, tmp_path):
@@ -61,15 +61,21 @@ def rewrite_dump(path, edit):
 
 
 def test_accepts_the_emulated_run(clean, capsys):
+    # Tag 0 settles 4,194.304 us after the board reset, and the testbench's
+    # commit takes effect where integration 4 opens. The first set is its
+    # refresh.
     outdir, folder, run = clean
-    assert [item.kind for item in run.sets] == ["refresh", "refresh", "solve", "solve"]
+    assert [(item.kind, item.tag) for item in run.sets] == [("refresh", 1), ("solve", 1), ("solve", 1)]
     code, out = run_check(outdir, folder, capsys)
     assert code == 0, out
-    assert "set 2 accepted at 4520.730 us: the model's solve of integration 2" in out
+    assert "set 0: first weight frame at 4513.400 us, after integration 4 opened with tag 1 at 4453.400 us" in out
+    assert "integration 4: the testbench's commit took effect at 4453.400 us, tag 0 settled at 4195.304 us" in out
+    assert "set 1 accepted at 7558.216 us: the model's solve of integration 5" in out
     assert "integration 0 (B 1000) status 0x00a0 tag 0: not solved, no commit took effect since the reset" in out
-    assert "integration 1 (B 1300) status 0x0081 tag 1: not solved, opened before the weights settled" in out
-    assert "integration 3 tag 1: solved on beams formed with set 1 (tag 1)" in out
-    assert out.strip().splitlines()[-1] == "check_loop: 1517 passed, 0 failed"
+    assert "integration 3 (B 1900) status 0x0081 tag 0: not solved, no commit took effect since the reset" in out
+    assert "integration 4 (B 2200) status 0x0081 tag 1: not solved, opened before the weights settled" in out
+    assert "integration 6 tag 1: solved on beams formed with set 0 (tag 1)" in out
+    assert out.strip().splitlines()[-1] == "check_loop: 2419 passed, 0 failed"
     assert check_dump.main([str(outdir), str(folder / "dump.txt")]) == 0
 
 
@@ -79,21 +85,21 @@ def test_rejects_a_planted_wrong_weight(clean, tmp_path, capsys):
     log = folder / "weight_receiver.log"
     lines = log.read_text().splitlines()
     index = next(number for number, line in enumerate(lines) if line.startswith("frame")
-                 and line.split()[5] == "00020005")
+                 and line.split()[5] == "00010005")
     fields = lines[index].split()
     fields[10 + 17] = "%08x" % (int(fields[10 + 17], 16) ^ 0x00010000)
     lines[index] = " ".join(fields)
     log.write_text("\n".join(lines) + "\n")
     code, out = run_check(outdir, folder, capsys)
     assert code == 1
-    assert "set 2: 1 of 54144 weights differ from the model's solve of integration 2" in out
+    assert "set 1: 1 of 54144 weights differ from the model's solve of integration 5" in out
 
 
 def test_rejects_a_beam_formed_one_sample_late(clean, tmp_path, capsys):
     outdir, _, _ = clean
     folder = copy_run(clean, tmp_path)
     path = folder / "beam.frames.hex"
-    frames = read_words(path, 4).reshape(1500, 4, 76)
+    frames = read_words(path, 4).reshape(2400, 4, 76)
     apply = [line.split() for line in (folder / "beamformer.log").read_text().splitlines()][2]
     slot = int(apply[2]) - 1000
     late = frames.copy()
@@ -102,7 +108,7 @@ def test_rejects_a_beam_formed_one_sample_late(clean, tmp_path, capsys):
     code, out = run_check(outdir, folder, capsys)
     assert code == 1
     assert "beam frame of slot %d (sample %d), set 1" % (slot, slot + 1000) in out
-    assert "beams: 1500 slots sent, 1499 formed by the rule, 1 not" in out
+    assert "beams: 2400 slots sent, 2399 formed by the rule, 1 not" in out
 
 
 def test_rejects_weights_taken_into_use_one_sample_late(clean, tmp_path, capsys):
@@ -110,13 +116,13 @@ def test_rejects_weights_taken_into_use_one_sample_late(clean, tmp_path, capsys)
     folder = copy_run(clean, tmp_path)
     log = folder / "beamformer.log"
     lines = log.read_text().splitlines()
-    fields = lines[3].split()
+    fields = lines[2].split()
     fields[2] = str(int(fields[2]) + 1)
-    lines[3] = " ".join(fields)
+    lines[2] = " ".join(fields)
     log.write_text("\n".join(lines) + "\n")
     code, out = run_check(outdir, folder, capsys)
     assert code == 1
-    assert "set 2 applied from slot %d" % (int(fields[2]) - 1000) in out
+    assert "set 1 applied from slot %d" % (int(fields[2]) - 1000) in out
     assert "formed by the rule, 0 not" not in out
 
 
@@ -139,34 +145,67 @@ def test_rejects_a_wrong_bit_7(clean, tmp_path, capsys):
     folder = copy_run(clean, tmp_path)
 
     def edit(header):
-        if header.integration == 3:
+        if header.integration == 6:
             header.status |= 0x80
 
     rewrite_dump(folder / "dump.txt", edit)
     code, out = run_check(outdir, folder, capsys)
     assert code == 1
-    assert "integration 3 (B 1900) status 0x0081 tag 1: not solved, opened 1061.2 us after settling, " \
+    assert "integration 6 (B 2800) status 0x0081 tag 1: not solved, opened 1061.2 us after settling, " \
            "bit 7 should be clear" in out
     assert check_dump.main([str(outdir), str(folder / "dump.txt")]) == 1
     assert "bit 7 set, but the weights were settled 1061.2 us before it opened" in capsys.readouterr().out
 
 
-def test_commit_after_the_first_integrations(tmp_path, capsys):
-    # Nothing is solved before the commit takes effect
-    outdir, folder, run = make_run(tmp_path, loop_scenario(2100), Timing(commit_integration=3))
-    assert run.solved[0] > 3 and run.tags[2] == 0 and run.tags[3] == 1
-    code, out = run_check(outdir, folder, capsys)
-    assert code == 0, out
-    assert "integration 2 (B 1600) status 0x0081 tag 0: not solved, no commit took effect since the reset" in out
-    assert check_dump.main([str(outdir), str(folder / "dump.txt")]) == 0
-    capsys.readouterr()
+def test_rejects_a_set_before_the_commit(clean, tmp_path, capsys):
+    # Dumps that put the commit one integration later leave the first set
+    # under tag 0
+    outdir, _, _ = clean
+    folder = copy_run(clean, tmp_path)
 
     def edit(header):
-        if header.integration == 2:
+        if header.integration == 4:
+            header.config_tag = 0
+
+    rewrite_dump(folder / "dump.txt", edit)
+    code, out = run_check(outdir, folder, capsys)
+    assert code == 1
+    assert "set 0: first weight frame at 4513.400 us, before integration 5 opened with tag 1 at 5465.914 us, " \
+           "and no set is sent under tag 0" in out
+    assert check_dump.main([str(outdir), str(folder / "dump.txt")]) == 1
+    assert "set 0: 288 weight frames from 4513.400 us, before any commit took effect, and no set is sent " \
+           "under tag 0" in capsys.readouterr().out
+
+
+def test_testbench_commit_follows_tag_0_settling(tmp_path, capsys):
+    # A commit before tag 0 settled, and one integration after the setup
+    # writes could have ended
+    outdir, folder, run = make_run(tmp_path / "early", loop_scenario(2400), Timing(setup_time=2.5e-3))
+    assert run.tags[2] == 0 and run.tags[3] == 1
+    code, out = run_check(outdir, folder, capsys)
+    assert code == 1
+    assert "integration 3: the testbench's commit took effect at 3440.914 us, tag 0 settled at 4195.304 us, " \
+           "before it" in out
+    assert out.strip().splitlines()[-1].endswith(" 1 failed")
+
+    outdir, folder, run = make_run(tmp_path / "late", loop_scenario(2700), Timing(setup_time=5.5e-3))
+    assert run.tags[5] == 0 and run.tags[6] == 1 and run.solved[0] == 7
+    code, out = run_check(outdir, folder, capsys)
+    assert code == 1
+    assert "integration 6: the testbench's commit took effect at 6478.400 us, tag 0 settled at 4195.304 us, " \
+           "and integration 5 opened after the 60 us of the setup writes" in out
+    assert "integration 5 (B 2500) status 0x0081 tag 0: not solved, no commit took effect since the reset" in out
+    assert out.strip().splitlines()[-1].endswith(" 1 failed")
+
+    # Tag 0 settled long before integration 5 opened, and still nothing is solved
+    def edit(header):
+        if header.integration == 5:
             header.status &= ~0x80
 
     rewrite_dump(folder / "dump.txt", edit)
-    assert run_check(outdir, folder, capsys)[0] == 1
+    code, out = run_check(outdir, folder, capsys)
+    assert "integration 5 (B 2500) status 0x0001 tag 0: solved, no commit took effect since the reset, " \
+           "bit 7 should be set" in out
     assert check_dump.main([str(outdir), str(folder / "dump.txt")]) == 1
     assert "bit 7 clear, but no commit took effect since the reset" in capsys.readouterr().out
 

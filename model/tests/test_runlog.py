@@ -5,7 +5,7 @@ import numpy as np
 import pytest
 
 from model.runlog import (ConfigurationTracker, HostActions, HostResponse, RunLogError, TableBanks,
-                          match_host_log, read_host_log, read_resets, run_resets)
+                          match_host_log, next_tag, read_host_log, read_resets, run_resets)
 from model.scenario import Case
 
 TICK = 3.375e-6
@@ -139,6 +139,20 @@ def test_commits_before_one_opening_count_once_and_a_reset_clears_them():
     assert follow.observe(1.5e-3, 1).good
     outcome = follow.observe(2.5e-3, 0)
     assert outcome.good and outcome.settings.reference == REFERENCE
+
+
+def test_the_tag_goes_from_65535_to_1():
+    assert [next_tag(tag) for tag in (0, 1, 65534, 65535)] == [1, 2, 65535, 1]
+
+    # A tracker that has followed 65,535 commits expects 1 at the next, never 0
+    follow = tracker(commits=[1.1e-3, 2.1e-3])
+    follow.tag = 65534
+    assert follow.observe(1.5e-3, 65535).good
+    outcome = follow.observe(2.5e-3, 0)
+    assert not outcome.good and outcome.expected == "1"
+    follow = tracker(commits=[1.1e-3, 2.1e-3])
+    follow.tag = 65534
+    assert follow.observe(1.5e-3, 65535).good and follow.observe(2.5e-3, 1).good
 
 
 def test_the_testbench_commit_of_a_loop_case_is_taken_once():

@@ -24,9 +24,16 @@ FLAG_UNSETTLED = 0x80
 
 # testbench timing
 ORIGIN = 7700               # first time sample, after the weights settle
-SENT_CYCLE = 20             # set-sent report of tag 0
 TAIL = 14000                # cycles after the last sample for a last stream
 TIMER_MARGIN = 4000         # the 1 ms of the integration timer
+POWER_UP_RELEASE = 5        # first cycle out of the power-up reset
+
+# Tag 0 settles STARTUP_SETTLE cycles after the core reset. The testbench has
+# no solver or corrector, so no set of an older configuration can be in
+# flight, and 2^12 only has to end before the first time sample. A power of
+# two keeps the counter one bit wider than the count, as with the 2^19 of
+# the device.
+STARTUP_SETTLE = 4096
 
 # correlation stream
 STREAM_DATA = 760
@@ -52,6 +59,11 @@ class ScenarioError(Exception):
 def signed8(value):
     value &= 0xFF
     return value - 256 if value & 0x80 else value
+
+
+def next_tag(tag):
+    """Tag after a commit. Tag 0 belongs to the reset configuration only."""
+    return 1 if tag == 0xFFFF else tag + 1
 
 
 def behind(a, b):
@@ -88,8 +100,8 @@ class Scenario:
     """Records per link with delivery cycles, tb commands and reference markers."""
 
     def __init__(self, name, beams=72, length=8, reference_x=0, reference_y=1,
-                 lag=130, seed=1, start_cycle=ORIGIN, settle=True, weight_latency=0,
-                 solver=(3, 0, 0), ready=1):
+                 lag=130, seed=1, start_cycle=ORIGIN, weight_latency=0,
+                 solver=(3, 0, 0), ready=1, solve_tied=True):
         self.name = name
         self.beams = beams
         self.length = length
@@ -110,8 +122,8 @@ class Scenario:
         self.solver = solver        # k, s, base weight set
         self.ready = ready
         self.stalls = {}            # integration number: (data words, cycles)
-        if settle:
-            self.sent(SENT_CYCLE)
+        # cfg_solve_enable tied high, or low from a core reset to a commit
+        self.solve_tied = solve_tied
 
     def slot_cycle(self, slot):
         return self.start_cycle + int(round(slot * CYCLES_PER_SAMPLE))
@@ -147,6 +159,16 @@ class Scenario:
         self.command(cycle, "sent", tag)
         self.marker(cycle, "sent", tag)
 
+    def commit(self, cycle, length, reference_x, reference_y):
+        """Arm a commit of new active settings, taken at the next anchor or
+        boundary."""
+        self.command(cycle, "commit", length, reference_x, reference_y)
+        self.marker(cycle, "commit", length, reference_x, reference_y)
+
+    def core_reset(self, cycle, cycles=5):
+        self.command(cycle, "reset", cycles)
+        self.marker(cycle, "reset")
+
     def gain(self, cycle, k, s, weight_set):
         """Shadow solver settings, taken by the next commit."""
         self.command(cycle, "gain", k, s, weight_set)
@@ -178,7 +200,8 @@ class Scenario:
         return ["+length=%d" % self.length, "+reference_x=%d" % self.reference_x,
                 "+reference_y=%d" % self.reference_y, "+solver_gain=%d" % k,
                 "+table_shift=%d" % s, "+weight_set=%d" % weight_set,
-                "+weight_latency=%d" % self.weight_latency, "+ready=%d" % self.ready]
+                "+weight_latency=%d" % self.weight_latency, "+ready=%d" % self.ready,
+                "+solve_tied=%d" % int(self.solve_tied)]
 
 
 # ----------------------------------------------------------------------------
@@ -330,9 +353,13 @@ class Control:
         self.boundaries = []        # release cycles of every boundary
         self.openings = []          # release cycles of every anchor and boundary
         self.settle_times = []
-        self.reset()
+        self.solve_tied = scenario.solve_tied
+        self.reset(POWER_UP_RELEASE)
 
-    def reset(self):
+    def reset(self, release):
+        """Core reset whose first cycle out of reset is `release`. The
+        testbench's register model returns the tag to 0 and drops an armed
+        commit, and tag 0 settles on its own STARTUP_SETTLE cycles later."""
         self.open = None
         self.open_cycle = 0
         self.previous = None
@@ -340,8 +367,12 @@ class Control:
         self.next_number = 0
         self.reset_pending = True
         self.next_flags = 0
+        self.tag = 0
+        self.shadow = None
+        self.solve_enable = self.solve_tied
         self.settled = False
-        self.settle_time = None
+        self.settle_time = release + STARTUP_SETTLE + 1
+        self.settle_times.append(self.settle_time)
 
     def config(self):
         k, s, weight_set = self.solver
@@ -353,8 +384,9 @@ class Control:
         self.active = list(self.shadow)
         self.solver = list(self.solver_shadow)
         self.h_bank ^= 1
-        self.tag = (self.tag + 1) & 0xFFFF
+        self.tag = next_tag(self.tag)
         self.shadow = None
+        self.solve_enable = True
         self.settled = False
         self.settle_time = None
         return True
@@ -362,6 +394,8 @@ class Control:
     def sent(self, cycle, tag):
         if tag < 0:
             tag = self.tag
+        if self.tag == 0:
+            return
         if tag == self.tag and not self.settled and self.settle_time is None:
             self.settle_time = cycle + (self.weight_latency + 16) * CYCLES_PER_SAMPLE
             self.settle_times.append(self.settle_time)
@@ -378,12 +412,12 @@ class Control:
             self.next_number, first_sample, length, self.bank, self.tag,
             min(self.active[1], self.beams - 1), min(self.active[2], self.beams - 1),
             flags)
-        self.open.settled = self.settled
+        self.open.settled = self.settled and self.solve_enable
         self.open.config = self.config()
         self.next_number += 1
         self.next_flags = 0
         self.openings.append(cycle)
-        if not self.settled:
+        if not self.settled and self.tag != 0:
             self.sets.append(StreamSet(True, self.open.number, self.tag, self.config(),
                                        cycle))
         return applied
@@ -585,7 +619,8 @@ def run_reference(scenario, lost=()):
             for link in range(3):
                 drops_total[kind][link] += drops[kind][link]
         if segment > 0:
-            control.reset()
+            cycles = next(c[2] for c in scenario.commands if c[0] == low and c[1] == "reset")
+            control.reset(low + cycles + 2)
         markers = sorted((c, kind, args) for c, kind, args in scenario.markers
                          if low <= c < high and kind != "reset")
         for event in events:
@@ -750,10 +785,10 @@ def core_reset():
     s = Scenario("reset", length=8, reference_x=9, reference_y=10, lag=120, seed=19)
     for slot in range(30):
         s.frame(slot, 1000 + slot)
-    s.command(s.slot_cycle(33), "reset", 5)
-    s.marker(s.slot_cycle(33), "reset")
-    # a core reset unsettles the weights, so tag 0 is reported sent again
-    s.sent(s.slot_cycle(34))
+    # Tag 0 settles again STARTUP_SETTLE cycles after the reset, between the
+    # boundaries at 1036 and 1044, and a report of tag 0 does not shorten it
+    s.core_reset(s.slot_cycle(31))
+    s.sent(s.slot_cycle(34), 0)
     for slot in range(36, 66):
         s.frame(slot, 1000 + slot)
     s.end = s.slot_cycle(66) + 2500 + TAIL
@@ -815,12 +850,13 @@ def flush_sweep():
 
 
 def settle_delay():
-    # Unsettled from the start with a weight latency of 20, so the weights
-    # settle 36 sample periods after the report of tag 0, between the
+    # Tag 1 from the anchor on with a weight latency of 20, so the weights
+    # settle 36 sample periods after the report of tag 1, between the
     # boundaries at 1024 and 1048. The report of tag 7 that follows must
     # neither settle nor restart the wait.
     s = Scenario("settle_delay", length=24, reference_x=20, reference_y=21, lag=130,
-                 seed=31, settle=False, weight_latency=20, solver=(5, 2, 1))
+                 seed=31, weight_latency=20, solver=(5, 2, 1))
+    s.commit(1000, 24, 20, 21)
     for slot in range(100):
         s.frame(slot, 1000 + slot)
     s.sent(s.slot_cycle(6))
@@ -883,15 +919,47 @@ def back_pressure():
 
 
 def unsettled(scenario):
-    """The same scenario without the first set-sent report, so every anchor
-    and boundary brings a refresh set and the dumps of good integrations are
-    kept whatever the length."""
+    """The same scenario with its own settings committed before the first
+    time sample and tag 1 never reported sent, so every anchor and boundary
+    brings a refresh set and the dumps of good integrations are kept
+    whatever the length."""
     scenario.name += "_unsettled"
-    scenario.commands = [c for c in scenario.commands
-                         if not (c[1] == "sent" and c[0] == SENT_CYCLE)]
-    scenario.markers = [m for m in scenario.markers
-                        if not (m[1] == "sent" and m[0] == SENT_CYCLE)]
+    scenario.commit(1000, scenario.length, scenario.reference_x, scenario.reference_y)
     return scenario
+
+
+def startup_commit():
+    # cfg_solve_enable as the register file drives it. Nothing is streamed
+    # under tag 0, before the commit that takes effect at 1024 or after the
+    # core reset in slot 68, and reports of tag 0 are ignored. Tag 1 brings
+    # a refresh set at every boundary until its report settles it before
+    # 1048.
+    s = Scenario("startup_commit", length=8, reference_x=22, reference_y=23, lag=130,
+                 seed=36, solve_tied=False)
+    for slot in range(66):
+        s.frame(slot, 1000 + slot)
+    s.sent(s.slot_cycle(12), 0)
+    s.commit(s.slot_cycle(21), 8, 24, 25)
+    s.sent(s.slot_cycle(28) + 130)
+    s.core_reset(s.slot_cycle(68))
+    s.sent(s.slot_cycle(75), 0)
+    for slot in range(72, 120):
+        s.frame(slot, 1000 + slot)
+    s.end = s.slot_cycle(120) + 2500 + TAIL
+    return s
+
+
+def early_commit():
+    # A commit that takes effect at the anchor, before tag 0 would have
+    # settled: the startup count must not settle tag 1, only its report.
+    s = Scenario("early_commit", length=8, reference_x=26, reference_y=27, lag=130,
+                 seed=37, start_cycle=1500, solve_tied=False)
+    s.commit(100, 8, 26, 27)
+    for slot in range(50):
+        s.frame(slot, 1000 + slot)
+    s.sent(s.slot_cycle(20))
+    s.end = s.slot_cycle(50) + 2500 + TAIL
+    return s
 
 
 def scenarios():
@@ -899,7 +967,7 @@ def scenarios():
             overflow_flag(), timer_and_loop(), throughput(), core_reset(), flush(),
             flush_backlog(), flush_sweep(),
             settle_delay(), commit_settle(), stream_give_up(), stream_stop(),
-            back_pressure(),
+            back_pressure(), startup_commit(), early_commit(),
             unsettled(nominal()), unsettled(errors()), unsettled(behind_and_unconfirmed()),
             unsettled(beam_lag()), unsettled(overflow_flag()), unsettled(timer_and_loop()),
             unsettled(core_reset()), unsettled(flush()), unsettled(flush_backlog())]

@@ -7,10 +7,11 @@
 Builds core_tb with Verilator under build/core/tb, runs every scenario, checks
 the broadcast vectors, correlator sums, dump records, cuts, event counts, link
 FIFO flushes, the correlation stream and the settled flag against core_model,
-and prints 'N passed, M failed'. Exit status 1 on any failure, 2 when the test
-cannot run. CORE_RTL names another directory holding the six RTL files, for
-runs on a modified copy, and CORE_BUILD another build directory. The cell
-models of sim/ are found with -y."""
+checks that no set is streamed under tag 0, and prints 'N passed, M failed'.
+Exit status 1 on any failure, 2 when the test cannot run. CORE_RTL names
+another directory holding the six RTL files, for runs on a modified copy, and
+CORE_BUILD another build directory. The cell models of sim/ are found with
+-y."""
 
 import os
 import shutil
@@ -44,11 +45,19 @@ VECTOR_PERIOD = 100
 # and the release path.
 IN_FLIGHT = 5
 FLUSH_BOUND = (IN_FLIGHT - 1) * 4 * VECTOR_PERIOD + 100
+STARTUP = core_model.STARTUP_SETTLE
 VARIANTS = {
-    "default": {"TIMER_MARGIN": TIMER_MARGIN},
-    "late": {"TIMER_MARGIN": TIMER_MARGIN, "LATE_POINTER": 1, "LEVEL_LAG": 3},
-    "beams74": {"TIMER_MARGIN": TIMER_MARGIN, "BEAMS": 74, "VECTOR_PERIOD": 76},
+    "default": {"TIMER_MARGIN": TIMER_MARGIN, "STARTUP_SETTLE": STARTUP},
+    "late": {"TIMER_MARGIN": TIMER_MARGIN, "STARTUP_SETTLE": STARTUP, "LATE_POINTER": 1,
+             "LEVEL_LAG": 3},
+    "beams74": {"TIMER_MARGIN": TIMER_MARGIN, "STARTUP_SETTLE": STARTUP, "BEAMS": 74,
+                "VECTOR_PERIOD": 76},
 }
+# The startup wait is measured from the first edge out of reset to the first
+# edge that sees settled high. The specification gives it as STARTUP cycles
+# after the core reset without saying which edge is the first counted, so
+# one cycle more is allowed.
+STARTUP_SLACK = 1
 RUN_TIMEOUT = 300
 
 
@@ -83,7 +92,8 @@ def parse(lines):
            "S": [], "T": [], "P": [], "C": [], "Q": [], "STALL": {},
            "drops": {"crc": [0, 0, 0], "other": [0, 0, 0], "overflow": [0, 0, 0]},
            "flushed": [], "partial": [], "lost": [], "flush_waits": [],
-           "end": None, "rmw": None, "in_flight": None, "order": []}
+           "end": None, "rmw": None, "in_flight": None, "order": [], "U": [],
+           "startup": None, "closes": []}
     for line in lines:
         fields = line.split()
         if not fields:
@@ -108,6 +118,8 @@ def parse(lines):
             out["order"].append(("X", len(out["X"]) - 1))
         elif tag in ("G", "B", "A"):
             out[tag] += 1
+            if tag != "A":
+                out["closes"].append(int(fields[1]))
         elif tag == "R":
             out["drops"][fields[2]][int(fields[1])] += 1
         elif tag == "FLUSH":
@@ -124,6 +136,10 @@ def parse(lines):
             out[tag].append((int(fields[1]), int(fields[2])))
         elif tag == "Q":
             out["Q"].append(int(fields[1]))
+        elif tag == "U":
+            out["U"].append(int(fields[1]))
+        elif tag == "STARTUP":
+            out["startup"] = int(fields[1])
         elif tag == "STALL":
             out["STALL"][int(fields[2])] = (int(fields[1]), int(fields[3]))
         elif tag == "FAIL":
@@ -243,6 +259,7 @@ def check(scenario, out, results):
 
     check_stream(scenario, control, out, record)
     check_settle(scenario, out, record)
+    check_tag_zero(scenario, out, record)
 
     # accumulator revisit distance, asserted cycle by cycle in the testbench
     if out["rmw"] is not None and control.used:
@@ -419,18 +436,25 @@ def check_stream(scenario, control, out, record):
 
 
 def check_settle(scenario, out, record):
-    """Settled rises WEIGHT_LATENCY + 16 sample periods after the report of
-    the tag in force, and falls where a commit takes effect or the core is
-    reset."""
+    """Under tag 0 settled rises STARTUP cycles after the core reset ends,
+    and under any other tag WEIGHT_LATENCY + 16 sample periods after the
+    report of the tag in force. It falls where a commit takes effect or the
+    core is reset."""
     delay = (scenario.weight_latency + 16) * core_model.CYCLES_PER_SAMPLE
     resets = [(c, c + a + 3) for c, name, a, _, _ in scenario.commands if name == "reset"]
     applies = [c for c, _ in out["C"]]
+    releases = out["U"]
     problems = []
+    if out["startup"] != STARTUP:
+        problems.append("testbench built with STARTUP_SETTLE %s, the model has %d"
+                        % (out["startup"], STARTUP))
+    if not releases:
+        problems.append("no release of the power-up reset")
 
-    # the testbench's register model keeps its tag over a core reset
+    # the register model returns the tag to 0 at a core reset
     def tag_at(cycle):
         tag = 0
-        for c, value in out["C"]:
+        for c, value in sorted(out["C"] + [(r, 0) for r in releases]):
             if c < cycle:
                 tag = value
         return tag
@@ -441,10 +465,28 @@ def check_settle(scenario, out, record):
 
     rises = [c for c, v in out["T"] if v == 1]
     falls = [c for c, v in out["T"] if v == 0]
-    reports = [(c, tag) for c, tag in out["P"] if tag == tag_at(c)]
+    reports = [(c, tag) for c, tag in out["P"] if tag == tag_at(c) and tag != 0]
 
+    # tag 0: the startup count from each release of the reset
+    startups = []
+    for release in releases:
+        later = [c for c in applies if c > release] + \
+            [r for r, _ in resets if r > release] + [scenario.end]
+        due = [c for c in rises if release < c <= min(later)]
+        if release + STARTUP + STARTUP_SLACK + 2 < min(later) and not due:
+            problems.append("no rise of settled %d cycles after the reset released at %d"
+                            % (STARTUP, release))
     delays = []
     for rise in rises:
+        if tag_at(rise) == 0:
+            release = max([r for r in releases if r < rise], default=None)
+            measured = rise - release if release is not None else None
+            startups.append(measured)
+            if measured is None or not STARTUP <= measured <= STARTUP + STARTUP_SLACK:
+                problems.append("settled under tag 0 at %d, %s cycles after the reset was "
+                                "released, expected %d to %d" % (rise, measured, STARTUP,
+                                                                 STARTUP + STARTUP_SLACK))
+            continue
         causes = [c for c, _ in reports if c < rise and not interrupted(c, rise)]
         if not causes:
             problems.append("settled at %d without a report of the tag in force" % rise)
@@ -471,11 +513,33 @@ def check_settle(scenario, out, record):
         if state and state[-1] == 1 and not any(0 <= f - apply <= 3 for f in falls):
             problems.append("commit at %d left the weights settled" % apply)
     wrong = [(c, tag) for c, tag in out["P"] if tag != tag_at(c)]
-    if out["P"]:
-        print("     settle: %d reports, %d of another tag, %d rises after %s cycles "
-              "(%.1f expected), %d falls" % (len(out["P"]), len(wrong), len(rises),
-                                             delays, delay, len(falls)))
+    print("     settle: %d reports, %d of another tag, %d rises under tag 0 after %s cycles "
+          "(%d expected), %d after reports after %s cycles (%.1f expected), %d falls"
+          % (len(out["P"]), len(wrong), len(startups), startups, STARTUP, len(delays), delays,
+             delay, len(falls)))
     record("settle", not problems, "; ".join(problems[:4]))
+
+
+def check_tag_zero(scenario, out, record):
+    """No refresh set under tag 0, and with cfg_solve_enable from the
+    register model no set at all. Every commit that takes effect brings a
+    refresh set of its tag."""
+    sets, _ = split_sets(out["S"])
+    problems = []
+    tag_of = [((got["header"] >> 32) & 0xFFFF, bool(got["header"] >> 58 & 1), got["cycle"])
+              for got in sets]
+    for tag, refresh, cycle in tag_of:
+        if tag == 0 and (refresh or not scenario.solve_tied):
+            problems.append("%s set under tag 0 at %d" % ("refresh" if refresh else "solved", cycle))
+    # the first set after a commit, before the next boundary
+    closes = sorted(out["closes"])
+    for apply, tag in out["C"]:
+        following = [c for c in closes if c > apply] + [scenario.end]
+        first = [(value, refresh, cycle) for value, refresh, cycle in tag_of if cycle > apply]
+        if not first or first[0] != (tag, True, first[0][2]) or first[0][2] >= following[0]:
+            problems.append("no refresh set of tag %d between the commit at %d and the next "
+                            "boundary at %d" % (tag, apply, following[0]))
+    record("tag_zero", not problems, "; ".join(problems[:4]))
 
 
 def run(selection):

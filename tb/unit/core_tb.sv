@@ -6,12 +6,13 @@
 
 module core_tb;
 
-    parameter int BEAMS         = 72;
-    parameter int VECTOR_PERIOD = 100;
-    parameter int TIMER_MARGIN  = 4000;
-    parameter int DUMP_DELAY    = 256;
-    parameter bit LATE_POINTER  = 0;
-    parameter int LEVEL_LAG     = 0;
+    parameter int BEAMS          = 72;
+    parameter int VECTOR_PERIOD  = 100;
+    parameter int TIMER_MARGIN   = 4000;
+    parameter int DUMP_DELAY     = 256;
+    parameter int STARTUP_SETTLE = 4096;
+    parameter bit LATE_POINTER   = 0;
+    parameter int LEVEL_LAG      = 0;
 
     localparam int BEAM_SIZE      = BEAMS + 2;
     localparam int ELEMENT_SIZE   = 96;
@@ -57,6 +58,8 @@ module core_tb;
     logic        shadow_weight_set;
     logic        commit_armed = 1'b0;
     logic        config_apply;
+    logic        solve_enabled = 1'b0;
+    int          solve_tied = 1;
 
     // ------------------------------------------------------------------------
     // Device under test and link FIFO models
@@ -103,10 +106,11 @@ module core_tb;
     logic [15:0] cfg_weight_latency;
 
     core_datapath #(
-        .BEAMS         (BEAMS),
-        .VECTOR_PERIOD (VECTOR_PERIOD),
-        .TIMER_MARGIN  (TIMER_MARGIN),
-        .DUMP_DELAY    (DUMP_DELAY)
+        .BEAMS          (BEAMS),
+        .VECTOR_PERIOD  (VECTOR_PERIOD),
+        .TIMER_MARGIN   (TIMER_MARGIN),
+        .DUMP_DELAY     (DUMP_DELAY),
+        .STARTUP_SETTLE (STARTUP_SETTLE)
     ) dut (
         .clk                   (clk),
         .rst                   (rst),
@@ -139,7 +143,7 @@ module core_tb;
         .cfg_config_tag        (cfg_config_tag),
         .cfg_solver_config     (cfg_solver_config),
         .cfg_weight_latency    (cfg_weight_latency),
-        .cfg_solve_enable      (1'b1),
+        .cfg_solve_enable      (solve_tied != 0 || solve_enabled),
         .config_apply          (config_apply),
         .bc_valid              (bc_valid),
         .bc_beam               (bc_beam),
@@ -273,6 +277,8 @@ module core_tb;
             weight_latency = 0;
         if (!$value$plusargs("ready=%d", ready_mode))
             ready_mode = 1;
+        if (!$value$plusargs("solve_tied=%d", solve_tied))
+            solve_tied = 1;
         cfg_length         = 32'(length);
         cfg_reference_x    = 7'(reference_x);
         cfg_reference_y    = 7'(reference_y);
@@ -306,6 +312,7 @@ module core_tb;
             $finish;
         end
         $display("START %s %0d", path, commands.size());
+        $display("STARTUP %0d", STARTUP_SETTLE);
         directory = path;
     end
 
@@ -313,7 +320,10 @@ module core_tb;
     // Commands: configuration, resets, flushes, set-sent reports
     // ------------------------------------------------------------------------
 
-    int reset_left = 4;
+    int          reset_left = 4;
+    logic [15:0] next_tag;
+
+    assign next_tag = cfg_config_tag == 16'hFFFF ? 16'd1 : cfg_config_tag + 16'd1;
 
     always @(posedge clk) begin
         push_flush <= 3'b000;
@@ -362,11 +372,19 @@ module core_tb;
             cfg_length        <= shadow_length;
             cfg_reference_x   <= shadow_reference_x;
             cfg_reference_y   <= shadow_reference_y;
-            cfg_config_tag    <= cfg_config_tag + 16'd1;
+            cfg_config_tag    <= next_tag;
             cfg_solver_config <= {shadow_weight_set, shadow_table_shift, shadow_solver_gain,
                                   !cfg_solver_config[0]};
             commit_armed      <= 1'b0;
-            $display("C %0d %0d", cycle, cfg_config_tag + 16'd1);
+            solve_enabled     <= 1'b1;
+            $display("C %0d %0d", cycle, next_tag);
+        end
+
+        // A core reset returns the tag to 0, as the register file does
+        if (rst) begin
+            cfg_config_tag <= 16'd0;
+            commit_armed   <= 1'b0;
+            solve_enabled  <= 1'b0;
         end
 
         if (cycle >= end_cycle && end_cycle != 0) begin
@@ -676,8 +694,16 @@ module core_tb;
     // ------------------------------------------------------------------------
 
     logic settled_seen = 1'b0;
+    logic rst_seen = 1'b1;
 
+    // U marks the first edge at which the DUT is out of reset, T the edge
+    // after settled changed
     always @(posedge clk) begin
+        if (rst !== rst_seen) begin
+            if (!rst)
+                $display("U %0d", cycle);
+            rst_seen <= rst;
+        end
         if (settled !== settled_seen) begin
             $display("T %0d %0d", cycle, settled);
             settled_seen <= settled;

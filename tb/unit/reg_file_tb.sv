@@ -89,7 +89,7 @@ module reg_file_tb;
     logic [31:0] cfg_length;
     logic [6:0]  cfg_reference_x, cfg_reference_y;
     logic [3:0]  cfg_solver_gain, cfg_table_shift;
-    logic        cfg_weight_set, cfg_h_bank;
+    logic        cfg_weight_set, cfg_h_bank, cfg_solve_enable;
     logic [15:0] cfg_config_tag, cfg_weight_latency;
 
     logic        table_lock, table_write, table_bank, table_done;
@@ -145,6 +145,7 @@ module reg_file_tb;
         .cfg_config_tag     (cfg_config_tag),
         .cfg_weight_latency (cfg_weight_latency),
         .cfg_h_bank         (cfg_h_bank),
+        .cfg_solve_enable   (cfg_solve_enable),
         .table_lock         (table_lock),
         .table_write        (table_write),
         .table_bank         (table_bank),
@@ -404,6 +405,7 @@ module reg_file_tb;
               cfg_solver_gain == 4'd3 && cfg_table_shift == 4'd0 && !cfg_weight_set &&
               cfg_config_tag == 16'd0 && cfg_weight_latency == 16'd0 && !cfg_h_bank,
               {group, "/active_outputs"});
+        check(!cfg_solve_enable, {group, "/solve_disabled"});
         check(cfg_host_mac == 48'h0200_0000_0001 && cfg_host_ip == 32'h0A00_0001 &&
               cfg_host_port == 16'd16384 && cfg_board_mac == 48'h0200_0000_0002 &&
               cfg_board_ip == 32'h0A00_0002 && cfg_board_port == 16'd16385,
@@ -575,6 +577,7 @@ module reg_file_tb;
         apply_pulse();
         check(cfg_length == 32'd2963 && cfg_config_tag == 16'd0 && !cfg_h_bank,
               "commit/apply_without_commit");
+        check(!cfg_solve_enable, "commit/solve_disabled_without_commit");
 
         expect_write(COMMIT, 32'd1, 2'd0, "commit/arm");
         expect_read(COMMIT, 32'd1, "commit/armed");
@@ -596,6 +599,7 @@ module reg_file_tb;
                         cfg_length, cfg_reference_x, cfg_reference_y, cfg_solver_gain,
                         cfg_table_shift, cfg_weight_set, cfg_config_tag, cfg_h_bank,
                         table_bank));
+        check(cfg_solve_enable, "commit/solve_enabled");
         expect_read(COMMIT, 32'd0, "commit/disarmed");
         expect_read(CONFIG_TAG, 32'd1, "commit/CONFIG_TAG");
         expect_read(LENGTH_ACTIVE, 32'd4000, "commit/LENGTH_ACTIVE");
@@ -898,6 +902,40 @@ module reg_file_tb;
         end
 
         // --------------------------------------------------------------------
+        // Configuration tag: commits count it up to 65,535 and then on from
+        // 1, because tag 0 belongs to the reset configuration only
+        // --------------------------------------------------------------------
+
+        begin
+            logic [15:0] expected;
+            int          commits = 0;
+            int          wrong = 0;
+            int          zeros = 0;
+            while (cfg_config_tag != 16'hFFFF && commits < 65536) begin
+                expected = cfg_config_tag + 16'd1;
+                write_register(COMMIT, 32'd1);
+                apply_pulse();
+                commits++;
+                if (cfg_config_tag != expected)
+                    wrong++;
+                if (cfg_config_tag == 16'd0)
+                    zeros++;
+            end
+            check(cfg_config_tag == 16'hFFFF && wrong == 0 && zeros == 0, "tag/count_to_65535",
+                  $sformatf("tag %0d after %0d commits, %0d steps wrong, %0d at tag 0",
+                            cfg_config_tag, commits, wrong, zeros));
+            expect_read(CONFIG_TAG, 32'h0000_FFFF, "tag/CONFIG_TAG_65535");
+            write_register(COMMIT, 32'd1);
+            apply_pulse();
+            check(cfg_config_tag == 16'd1 && cfg_solve_enable, "tag/65535_to_1",
+                  $sformatf("tag %0d", cfg_config_tag));
+            expect_read(CONFIG_TAG, 32'd1, "tag/CONFIG_TAG_after_65535");
+            write_register(COMMIT, 32'd1);
+            apply_pulse();
+            check(cfg_config_tag == 16'd2, "tag/1_to_2", $sformatf("tag %0d", cfg_config_tag));
+        end
+
+        // --------------------------------------------------------------------
         // A core reset returns every register to its reset value
         // --------------------------------------------------------------------
 
@@ -922,7 +960,8 @@ module reg_file_tb;
     end
 
     initial begin
-        #2ms;
+        // the 65,535 commits of the tag check take 4.2 ms
+        #10ms;
         $display("FAIL time-out");
         $display("%0d passed, %0d failed", passed, failed + 1);
         $finish;
