@@ -23,7 +23,7 @@ HEADERS := $(sort $(wildcard rtl/*.vh))
 LPF     := constraints/sc_top.lpf
 STAGE   := scripts/flow/run_stage.sh
 
-.PHONY: all lint synth synth-units pnr pack pnr-seeds holdcheck pincheck
+.PHONY: all lint synth synth-units pnr pack pnr-seeds holdcheck crossings utilization pincheck
 
 all: lint pincheck pack
 
@@ -64,6 +64,7 @@ synth-units:
 # Place and route, packing
 # ============================================================================
 NEXTPNR_VERSION := $(shell nextpnr-ecp5 --version 2>&1)
+CROSSING_RULES  := tests/cases/crossings/sc_top.rules
 ECPPACK_VERSION := $(shell ecppack --version 2>/dev/null | head -n 1)
 
 # scripts/flow/pnr_seeds.sh runs the same stage with the same stamp.
@@ -97,6 +98,18 @@ pnr-seeds: synth
 	    "$(RUN)/sc_top.config" "$(RUN)/sc_top.bit" -- \
 	    ecppack --compress --input $(RUN)/sc_top.config --bit $(RUN)/sc_top.bit
 	@test "$$(cat $(FULL)/seeds.status)" = 0 || { echo "pnr-seeds: a seed failed"; exit 1; }
+
+# Crossing list and unit resources of a routed run folder, the committed
+# seed unless SEED is set
+crossings:
+	@test -f $(RUN)/routed.sdf || { echo "crossings: no $(RUN)/routed.sdf, run make pnr"; exit 1; }
+	@status=0; \
+	python3 scripts/crossings.py --sdf $(RUN)/routed.sdf --netlist $(RUN)/routed.json \
+	    --log $(RUN)/pnr.log --rules $(CROSSING_RULES) > $(RUN)/crossings.txt 2>&1 || status=1; \
+	tail -n 1 $(RUN)/crossings.txt; exit $$status
+
+utilization: synth
+	python3 scripts/flow/unit_utilization.py $(FULL)/synth.json | tee $(FULL)/utilization.md
 
 # Hold slacks of a routed run folder, the committed seed unless SEED is set
 holdcheck:
@@ -181,3 +194,18 @@ LATENCY_LIMIT_US ?= 2000
 
 loop-latency:
 	python3 tests/top/run.py --out build/loop_tb --latency-limit-us $(LATENCY_LIMIT_US) loop_latency
+
+# Every top-level scenario but loop_latency, the manual ones included
+.PHONY: top-all release
+
+top-all:
+	python3 tests/top/run.py -j 9 --all --out build/tb_all
+
+# Every full-size result of a release from the committed files: the seeds
+# with hold, the crossing list and unit resources of the committed seed,
+# every top-level scenario, the 10-ms loop and the Murphi models
+release: pnr-seeds
+	$(MAKE) crossings utilization
+	$(MAKE) top-all
+	$(MAKE) loop-latency
+	$(MAKE) model

@@ -29,6 +29,7 @@ CHECKS=(
     "unit_host|tb/unit/host_run.sh"
     "unit_dump|tb/unit/dump_run.sh"
     "hold|scripts/flow/hold_cases.sh"
+    "crossings|scripts/flow/crossing_cases.sh"
     "pincheck|make pincheck"
     "clockcheck|make clockcheck"
 )
