@@ -64,7 +64,10 @@ from the Murphi models and from writing the specification.
      - Results-affecting settings sit in shadow registers and take effect
        together at the boundary after a commit. Solver inputs carry the
        configuration tag.
-     - Not built: the register bridge is needed for a top-level commit test.
+     - Top-level case ``reference_move`` (the X reference beam and ``h``
+       rewritten over requests on both sides of a boundary, then a commit;
+       every dump's tag names the settings its correlations and gains follow,
+       checked by ``check_dump`` and ``check_loop``).
    * - DR-6
      - A 500-MHz VCO gives 125, 100 and 83.33 MHz but not 95 MHz, and no VCO
        gives both 95 and 100 MHz.
@@ -119,8 +122,11 @@ from the Murphi models and from writing the specification.
      - Core unit cases ``commit_settle`` and ``settle_delay`` (status bit 7,
        refresh sets with the new tag and base set, settling only on a report
        of the tag in force). Model test of ``check_loop`` with a commit at
-       integration 3. No top-level case with a rotated reference beam yet.
-       Message Murphi model hazard (a).
+       integration 3. Top-level case ``rotated_commit`` (a commit to base
+       set 1 with both reference beams turned by 90 degrees and a CRC error
+       in the boundary integration; the new set is streamed and no
+       integration is solved on beams formed with the old weights). Message
+       Murphi model hazard (a).
    * - R-13
      - A solver reset in mid-set returns its toggle to 0, which the corrector
        takes as a new set, and a half-written set is streamed with valid
@@ -200,8 +206,9 @@ from the Murphi models and from writing the specification.
      - No bank read is issued after a cut, and a packet that cannot be
        finished from reads already issued becomes a header-only last packet
        (specification, section 14.3).
-     - Top-level case ``eth_reset``. Dump unit case with an Ethernet reset
-       held across a cut.
+     - Dump unit case with an Ethernet reset held across a cut. Top-level
+       cases ``eth_reset`` and ``reset_each``, where the host's 1,023-cycle
+       Ethernet reset falls inside a dump.
    * - R-21
      - One bit error in a sync word makes the following sample-number word a
        second bad sync, so the lane drops lock and relocks over four frames.
@@ -211,3 +218,38 @@ from the Murphi models and from writing the specification.
        drop lock (specification, section 4.2).
      - Link receiver unit testbench, single sync error cases at four bit
        positions and two damaged syncs in a row; planted-fault row 6.
+       Top-level case ``sync_bit_error`` (one CRC-bad record, no lock loss).
+   * - R-22
+     - After power-up the base set in force holds whatever the SDRAM held.
+       The refresh set of tag 0 streams it with good CRCs, and the host can
+       neither write the set in force nor any set before the weights
+       settle, so the beamformer takes undefined weights into use.
+     - High
+     - No set is sent under tag 0, the weights count as settled 2^19 core
+       cycles after a core reset, and the tag never returns to 0
+       (specification, section 10.4).
+     - Core unit check ``tag_zero`` in every scenario and the ``settle``
+       check at 4,097 cycles; register file check of the tag from 65,535 to
+       1; model tests of the tag-0 rule.
+   * - R-23
+     - A transmit-domain or board reset resets the weight link's clock cell
+       asynchronously and cuts a forwarded clock pulse to 1.36 to 1.51 ns
+       against 1.786 ns.
+     - Medium
+     - The output cells are reset only while the transmit PLL is unlocked.
+       A domain reset ends the frame at a word boundary with idle words, and
+       the link idles one keep-alive period before its keep-alive frames
+       (specification, section 15.13).
+     - Weight link unit cases ``tx_reset`` and ``reset_sweep`` (gaps and
+       warm-up checks). The weight receiver's clock-edge check in every
+       top-level scenario.
+   * - R-24
+     - The register file holds its gain read one cycle past the solver's
+       done pulse, so the solver starts a second read, and the real part of
+       ``GAIN[j]`` returns element ``j - 1``.
+     - High
+     - The register file's table writes and gain reads are one-cycle
+       requests (specification, section 15.11).
+     - Top-level loop cases ``loop_short``, ``loop_link_faults`` and
+       ``loop_resets`` (every gains record equal to the model's) and the
+       10-ms run of ``make loop-latency``.
