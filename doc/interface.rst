@@ -299,48 +299,54 @@ core reset is executed again.
 =====================
 
 Where two requests can meet on one address or resource, the outcome is
-fixed as in the table below.
+fixed as in the table below, which also names the test that shows it.
 
-=============================================  ===============================
-Meeting                                        Outcome
-=============================================  ===============================
-Host SDRAM write against the weight stream     The host writes only the
-                                               shadow base set, and the
-                                               stream reads only the active
-                                               set. Writes are refused with
-                                               status 2 while a commit is
-                                               armed or the weights are not
-                                               settled. SDRAM access is
-                                               served refresh first, then the
-                                               stream, then the host.
-Commit while a weight set streams              The set in flight finishes
-                                               with the base set of its own
-                                               tag. The commit takes effect
-                                               at the next boundary or
-                                               anchor, and a refresh set of
-                                               the new tag follows.
-Register write at an integration boundary      A write to a shadow register
-                                               in the apply cycle lands in
-                                               the shadow and waits for the
-                                               next commit. The apply takes
-                                               the values from before that
-                                               write. Other registers take
-                                               effect at once, and the
-                                               network registers are sampled
-                                               when a dump starts.
-Commit written in the apply cycle              Kept for the next apply
-Two outstanding bridge requests                Section 3.2
-Core reset during a bridge request             No response, and the host
-                                               repeats the request
-Ethernet or eth_rx reset during a request      The request or its response is
-                                               lost, and the repeat is
-                                               answered as in section 3.2
-SDRAM reset during a host SDRAM access         Status 1 for the access, and
-                                               status 1 until the controller
-                                               is initialized
-Ethernet reset during a dump                   Specification, section 14.3
-Receive reset while a sample is being summed   Specification, section 4.3
-=============================================  ===============================
+==============================  ==================================  ==================================
+Meeting                         Outcome                             Test
+==============================  ==================================  ==================================
+Host SDRAM write against the    The host writes only the shadow     Bridge unit case
+weight stream                   base set, and the stream reads      ``refused_weight_set``, register
+                                only the active set. Writes are     file checks ``lock/weight_set_*``,
+                                refused with status 2 while a       SDRAM unit checks ``host_served``
+                                commit is armed or the weights are  and ``stream_rate``
+                                not settled. SDRAM access is
+                                served refresh first, then the
+                                stream, then the host.
+Commit while a weight set       The set in flight finishes with     Top-level case ``rotated_commit``
+streams                         the base set of its own tag. The
+                                commit takes effect at the next
+                                boundary or anchor, and a refresh
+                                set of the new tag follows.
+Register write at an            A write to a shadow register in     Register file checks
+integration boundary            the apply cycle lands in the        ``commit/write_in_apply*``,
+                                shadow and waits for the next       top-level case ``reference_move``
+                                commit. The apply takes the values
+                                from before that write. Other
+                                registers take effect at once, and
+                                the network registers are sampled
+                                when a dump starts.
+Commit written in the apply     Kept for the next apply             Register file checks
+cycle                                                               ``commit/armed_in_apply*``
+Two outstanding bridge          Section 3.2                         Bridge unit case ``outstanding``
+requests
+Register read during a dump     Responses and dump packets share    Bridge unit case
+                                the transmit path and each leaves   ``dump_interleave``, every
+                                whole. Their order is free.         top-level scenario
+Core reset during a bridge      No response, and the host repeats   Bridge unit case ``core_reset``,
+request                         the request                         top-level case ``reset_each``
+Ethernet or eth_rx reset        The request or its response is      Bridge unit cases ``eth_rx_reset``
+during a request                lost, and the repeat is answered    and ``eth_reset``, top-level case
+                                as in section 3.2                   ``reset_each``
+SDRAM reset during a host       Status 1 for the access, and        SDRAM unit case
+SDRAM access                    status 1 until the controller is    ``reset_host_write``, bridge unit
+                                initialized                         case ``sdram_status_1``, top-level
+                                                                    case ``reset_each``
+Ethernet reset during a dump    Specification, section 14.3         Dump unit case with a reset held
+                                                                    across a cut, top-level case
+                                                                    ``eth_reset``
+Receive reset while a sample    Specification, section 4.3          Core unit scenarios ``flush*``,
+is being summed                                                     top-level case ``rx_reset``
+==============================  ==================================  ==================================
 
 5 Dump packets
 ==============
