@@ -78,7 +78,8 @@ bridge). The solver uses 4 multipliers of its 8.
 `scripts/crossings.py` with `tests/cases/crossings/sc_top.rules` on the
 routed seed 1 (38 s) listed every path between two clock roots and passed:
 148 groups, 661 endpoints, each of a known kind and within its bound. The
-full list is `pnr-grade8-seeds-c40bc8c-crossings.txt`.
+list of the later run of `2e6a80c` is kept in
+`pnr-grade8-seeds-2e6a80c-crossings.txt`.
 
 | Kind | Groups | Endpoints | Closest to its bound |
 |---|---|---|---|
