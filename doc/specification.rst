@@ -253,16 +253,47 @@ acts on one record.
 3. When the three oldest records carry the same sample number, the time sample
    is released.
 4. Otherwise the first oldest record, in link order, whose sample number is
-   behind that of another oldest record is dropped and charged to its own
-   sample number. If none is behind another, which happens only when two of
-   them are exactly 2^31 apart, the beam link's record is dropped, so the
-   aligner never stops on such a pair.
+   behind that of another oldest record is chosen. If none is behind
+   another, which happens only when two of them are exactly 2^31 apart, the
+   beam link's record is chosen. The chosen record is dropped and charged to
+   its own sample number, unless the last ``R`` records taken from its link
+   were all dropped as chosen records and another oldest record still leads
+   it by more than ``B``. In that case the first oldest record, in link
+   order, that leads another by more than ``B`` is dropped instead and
+   charged to its own sample number.
 
 Sample numbers are compared modulo 2^32: ``a`` is behind ``b`` when
-``(b - a) mod 2^32`` lies between 1 and 2^31 - 1. Integration control uses
-the same comparison. After a reset of the core
-domain the expected sample number of every link is undefined and the first
-good record of each link is believed.
+``(b - a) mod 2^32`` lies between 1 and 2^31 - 1, and ``a`` leads ``b`` by
+more than ``B`` when ``(a - b) mod 2^32`` lies between ``B + 1`` and 2^31.
+A distance of exactly 2^31 is therefore a lead in both directions.
+Integration control uses the same comparison for "behind". After a reset of
+the core domain the expected sample number of every link is undefined and the
+first good record of each link is believed.
+
+The limits of rule 4 are derived in the table below.
+
+=======================================  =================================  =====
+Quantity                                 Derivation                         Value
+=======================================  =================================  =====
+Beam link lag, time samples              10 us / 3.375 us, rounded up       3
+Records a link FIFO holds, beam link     512 / (72 + 2), rounded down       6
+Records a link FIFO holds, element link  512 / (94 + 2), rounded down       5
+Lead limit ``B``                         3 + 6                              9
+Run limit ``R``                          Records of the beam link FIFO      6
+=======================================  =================================  =====
+
+A link whose records have gone stale in a full link FIFO during an outage of
+another link is behind by more than ``B`` only when frames were discarded, so
+after at most ``R`` drops its next record carries bit 6 and is dropped under
+rule 1, which ends the run. A link that is still far behind after ``R`` drops
+in a row is therefore sending current records, and the record that leads it
+is taken to be wrong. This ends a record carrying a wrong number under a good
+CRC, as after a reset, where the first records of a link are believed
+unchecked. A record exactly 2^31 from the others is dropped after the beam
+link has lost ``R`` records, and releases resume once the wrong records have
+been dropped. A link that is stepped far ahead of the others for good has
+every record dropped, and no sample is released until the others follow the
+step.
 
 Every released sample is passed to integration control with its sample
 number, and every dropped record with the sample number it is charged to and

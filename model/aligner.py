@@ -10,6 +10,11 @@ from .lane import (STATUS_CRC_MASK, STATUS_LOCKED, STATUS_OVERFLOW, STATUS_PADDE
 
 LINK_COUNT = 3
 
+# Rule 4 limits, specification section 5
+LEAD_LIMIT = 9
+BEHIND_RUN = 6
+HALF_RANGE = 1 << 31
+
 
 def drop_flags(status):
     """Integration flags charged for a record that is not good."""
@@ -21,6 +26,12 @@ def drop_flags(status):
     if status & STATUS_OVERFLOW:
         flags |= OVERFLOW
     return flags
+
+
+def leads(a, b):
+    """True when sample number a leads b by more than LEAD_LIMIT, a distance
+    of exactly half the range counting as a lead either way."""
+    return LEAD_LIMIT < ((a - b) & 0xFFFFFFFF) <= HALF_RANGE
 
 
 @dataclass
@@ -50,6 +61,7 @@ class Aligner:
             fifo.clear()
         self.expected = [None] * LINK_COUNT
         self.believed = [False] * LINK_COUNT
+        self.behind_run = [0] * LINK_COUNT
         self.step = False
 
     def push(self, link, record):
@@ -67,6 +79,7 @@ class Aligner:
     def _consume(self, link):
         record = self.fifos[link].popleft()
         self.believed[link] = False
+        self.behind_run[link] = 0
         return record
 
     def step_once(self):
@@ -124,6 +137,17 @@ class Aligner:
                 break
         if victim is None:
             victim = 0
+
+        # A link that keeps falling this far behind is not stale, so the leader goes
+        run = self.behind_run[victim]
+        if run >= BEHIND_RUN and any(leads(other.sample, heads[victim].sample) for other in heads):
+            leader = next(link for link, head in enumerate(heads)
+                          if any(leads(head.sample, other.sample) for other in heads))
+            head = self._consume(leader)
+            self.expected[leader] = (head.sample + 1) & 0xFFFFFFFF
+            return Drop(leader, head, "leading", [(head.sample, DROP_BEHIND)])
+
         head = self._consume(victim)
         self.expected[victim] = (head.sample + 1) & 0xFFFFFFFF
+        self.behind_run[victim] = min(run + 1, BEHIND_RUN)
         return Drop(victim, head, "behind", [(head.sample, DROP_BEHIND)])

@@ -507,6 +507,32 @@ module stream_aligner #(
         end
     endfunction
 
+    // Leads of more than LEAD_LIMIT either way. A distance of exactly 2^31
+    // counts as a lead in both directions.
+    localparam [3:0] LEAD_LIMIT = 4'd9;
+
+    function far_ahead;
+        input [31:0] diff;
+        begin
+            far_ahead = (!diff[31] && (diff[30:4] != 27'd0 || diff[3:0] > LEAD_LIMIT)) ||
+                        (diff[31] && diff[30:0] == 31'd0);
+        end
+    endfunction
+
+    function far_back;
+        input [31:0] diff;
+        begin
+            far_back = diff[31] && (diff[30:4] != {27{1'b1}} || diff[3:0] < 4'd0 - LEAD_LIMIT);
+        end
+    endfunction
+
+    function [2:0] first_bit;
+        input [2:0] bits;
+        begin
+            first_bit = bits[0] ? 3'b001 : bits[1] ? 3'b010 : bits[2] ? 3'b100 : 3'b000;
+        end
+    endfunction
+
     // The classification is registered in two stages to keep the 32-bit
     // arithmetic out of the decision path: differences first, then the
     // compares. After every change of the peeked records or the expected
@@ -524,10 +550,22 @@ module stream_aligner #(
     reg  [2:0] bad_over;
     reg  [2:0] mismatch;
     reg  [2:0] confirmed;
-    reg  [2:0] behind;
-    reg  [2:0] differs;
     reg        all_equal;
     reg  [1:0] settle;
+
+    reg  [2:0] behind;
+    reg  [2:0] differs;
+    reg  [2:0] trailing;
+    reg  [2:0] leading;
+
+    // Rule 4 victim, from the compares in a third stage. Only a rule 4 drop
+    // waits for it, one cycle longer than the other rules.
+    reg  [1:0] drop_link;
+    reg        drop_leading;
+    reg        drop_ready;
+    reg  [2:0] run_full;
+    wire [2:0] candidate = first_bit(behind != 3'd0 ? behind : differs);
+    wire       give_way  = (candidate & trailing & run_full) != 3'd0;
 
     integer i;
     integer j;
@@ -555,6 +593,8 @@ module stream_aligner #(
             confirmed <= 3'd0;
             behind    <= 3'd0;
             differs   <= 3'd0;
+            trailing  <= 3'd0;
+            leading   <= 3'd0;
             all_equal <= 1'b0;
         end else begin
             for (i = 0; i < 3; i = i + 1) begin
@@ -571,20 +611,39 @@ module stream_aligner #(
                           ahead(diff12) | back(diff01),
                           ahead(diff01) | ahead(diff02)};
             // Differences of exactly 2^31 leave no record behind; the first
-            // link that differs from another is then dropped to avoid a stall.
+            // link that differs from another is then taken as behind.
             differs   <= {diff02 != 32'd0 || diff12 != 32'd0,
                           diff01 != 32'd0 || diff12 != 32'd0,
                           diff01 != 32'd0 || diff02 != 32'd0};
+            trailing  <= {far_back(diff02) | far_back(diff12),
+                          far_back(diff01) | far_ahead(diff12),
+                          far_ahead(diff01) | far_ahead(diff02)};
+            leading   <= {far_ahead(diff02) | far_ahead(diff12),
+                          far_ahead(diff01) | far_back(diff12),
+                          far_back(diff01) | far_back(diff02)};
+        end
+    end
+
+    // A link that has lost BEHIND_RUN records in a row as behind and is
+    // still far behind cannot be stale, so the leader is dropped instead
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            drop_link    <= 2'd0;
+            drop_leading <= 1'b0;
+            drop_ready   <= 1'b0;
+        end else begin
+            drop_link    <= first_of(give_way ? leading : candidate);
+            drop_leading <= give_way;
+            drop_ready   <= settle == 2'd0;
         end
     end
 
     wire [1:0]  bad_link      = first_of(bad);
     wire [1:0]  believe_link  = first_of(~expect_valid);
     wire [1:0]  mismatch_link = first_of(mismatch);
-    wire [1:0]  behind_link   = first_of(behind != 3'd0 ? behind : differs);
 
     // ------------------------------------------------------------------------
-    // Rule engine: one rule step every four cycles
+    // Rule engine: one rule step every four cycles, five for a rule 4 drop
     // ------------------------------------------------------------------------
 
     localparam [3:0] ACT_NONE        = 4'd0;
@@ -601,6 +660,7 @@ module stream_aligner #(
     reg [2:0] decision_next;
     reg [3:0] action;
     reg [1:0] action_link;
+    reg       action_leading;
 
     always @* begin
         decision      = ACT_NONE;
@@ -624,22 +684,48 @@ module stream_aligner #(
                     decision_next[mismatch_link] = 1'b1;
             end else if (all_equal) begin
                 decision = ACT_RELEASE;
-            end else begin
+            end else if (drop_ready) begin
                 decision      = ACT_BEHIND;
-                decision_link = behind_link;
+                decision_link = drop_link;
             end
         end
     end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            action      <= ACT_NONE;
-            action_link <= 2'd0;
-            want_next   <= 3'd0;
+            action         <= ACT_NONE;
+            action_link    <= 2'd0;
+            action_leading <= 1'b0;
+            want_next      <= 3'd0;
         end else begin
-            action      <= decision;
-            action_link <= decision_link;
-            want_next   <= decision_next;
+            action         <= decision;
+            action_link    <= decision_link;
+            action_leading <= decision == ACT_BEHIND && drop_leading;
+            want_next      <= decision_next;
+        end
+    end
+
+    // Records of each link dropped in a row as behind, up to BEHIND_RUN
+    localparam [2:0] BEHIND_RUN = 3'd6;
+
+    reg [8:0] behind_run;
+    integer k;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            behind_run <= 9'd0;
+            run_full   <= 3'd0;
+        end else begin
+            for (k = 0; k < 3; k = k + 1) begin
+                if (consume[k]) begin
+                    if (action != ACT_BEHIND || action_leading) begin
+                        behind_run[3*k +: 3] <= 3'd0;
+                        run_full[k]          <= 1'b0;
+                    end else if (!run_full[k]) begin
+                        behind_run[3*k +: 3] <= behind_run[3*k +: 3] + 3'd1;
+                        run_full[k]          <= behind_run[3*k +: 3] == BEHIND_RUN - 3'd1;
+                    end
+                end
+            end
         end
     end
 

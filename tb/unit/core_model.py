@@ -14,6 +14,10 @@ ELEMENT_SIZE = PORTS + 2
 CYCLES_PER_SAMPLE = 421.875
 GOOD = 0x3F
 
+# aligner rule 4
+LEAD_LIMIT = 9
+BEHIND_RUN = 6
+
 FLAG_CRC = 0x02
 FLAG_LANES = 0x04
 FLAG_FEWER = 0x08
@@ -69,6 +73,11 @@ def next_tag(tag):
 def behind(a, b):
     """a is behind b modulo 2^32"""
     return 1 <= ((b - a) & MASK) <= 0x7FFFFFFF
+
+
+def far_ahead(a, b):
+    """a leads b by more than LEAD_LIMIT, or by exactly 2^31"""
+    return LEAD_LIMIT < ((a - b) & MASK) <= 0x80000000
 
 
 def good(status):
@@ -218,6 +227,7 @@ def align(queues):
     events = []
     drops = {"crc": [0, 0, 0], "other": [0, 0, 0], "overflow": [0, 0, 0]}
     position = [0, 0, 0]
+    run = [0, 0, 0]             # records dropped in a row as behind
 
     while all(position[i] < len(queues[i]) for i in range(3)):
         cur = [queues[i][position[i]] for i in range(3)]
@@ -242,6 +252,7 @@ def align(queues):
             if expected[i] is not None:
                 expected[i] = (r.sample + 1) & MASK
             position[i] += 1
+            run[i] = 0
             continue
 
         if None in expected:
@@ -263,6 +274,7 @@ def align(queues):
             events.append(("charge", expected[i], FLAG_BEHIND, cur[i]))
             expected[i] = (cur[i].sample + 1) & MASK
             position[i] += 1
+            run[i] = 0
             continue
 
         if cur[0].sample == cur[1].sample == cur[2].sample:
@@ -271,6 +283,7 @@ def align(queues):
             for i in range(3):
                 expected[i] = (expected[i] + 1) & MASK
                 position[i] += 1
+            run = [0, 0, 0]
             continue
 
         late = [any(behind(cur[i].sample, cur[j].sample) for j in range(3) if j != i)
@@ -279,6 +292,14 @@ def align(queues):
             late = [any(cur[i].sample != cur[j].sample for j in range(3) if j != i)
                     for i in range(3)]
         i = late.index(True)
+
+        # after a whole FIFO of behind drops the far leader is the one at fault
+        if run[i] >= BEHIND_RUN and any(far_ahead(cur[j].sample, cur[i].sample) for j in range(3)):
+            i = next(j for j in range(3)
+                     if any(far_ahead(cur[j].sample, cur[k].sample) for k in range(3)))
+            run[i] = 0
+        else:
+            run[i] = min(run[i] + 1, BEHIND_RUN)
         drops["other"][i] += 1
         events.append(("charge", cur[i].sample, FLAG_BEHIND, cur[i]))
         expected[i] = (expected[i] + 1) & MASK
@@ -795,6 +816,64 @@ def core_reset():
     return s
 
 
+def far_lead(name, first, lead, after_reset, seed):
+    """Element A's first four records lead by `lead` from sample `first` on.
+    The beam link sends seven records at once, so after its sixth drop the
+    lead left is lead - 6, and element B loses no frame to a full FIFO."""
+    s = Scenario(name, length=8, reference_x=5, reference_y=9, lag=120, seed=seed)
+    slot = first - 1000
+    for previous in range(slot - 12 if after_reset else 0, slot - 4 if after_reset else slot):
+        s.frame(previous, 1000 + previous)
+    if after_reset:
+        s.core_reset(s.slot_cycle(slot - 2) + 150)
+    start = s.slot_cycle(slot)
+    only = {link: {other: {"skip": True} for other in range(3) if other != link}
+            for link in range(3)}
+
+    # beam burst, leading records of element A, element B in step
+    for index in range(7):
+        s.frame(slot, first + index, only[0], cycle=start + 100 * index)
+    for index in range(4):
+        s.frame(slot, (first + lead + index) & MASK, only[1], cycle=start + 100 * index)
+    s.frame(slot, first, only[2])
+    for index in range(1, 7):
+        s.frame(slot + index, first + index, only[2])
+    for index in range(4, 7):
+        s.frame(slot + index - 3, first + index, only[1])
+
+    for later in range(slot + 7, slot + 40):
+        s.frame(later, 1000 + later)
+    s.end = s.slot_cycle(slot + 40) + 2500 + TAIL
+    return s
+
+
+def half_range():
+    return far_lead("half_range", 1040, 1 << 31, True, 23)
+
+
+def lead_above():
+    return far_lead("lead_above", 1012, LEAD_LIMIT + BEHIND_RUN + 1, False, 24)
+
+
+def lead_below():
+    """Both element links step ahead by LEAD_LIMIT + BEHIND_RUN at sample
+    1012 for good. The beam link sends the samples in between at once and
+    catches up by dropping every one of them, as the lead left after its
+    sixth drop is not more than LEAD_LIMIT."""
+    s = Scenario("lead_below", length=8, reference_x=5, reference_y=9, lag=120, seed=25)
+    lead = LEAD_LIMIT + BEHIND_RUN
+    for slot in range(12):
+        s.frame(slot, 1000 + slot)
+    start = s.slot_cycle(12)
+    beam_only = {1: {"skip": True}, 2: {"skip": True}}
+    for index in range(lead + 4):
+        s.frame(12, 1012 + index, beam_only, cycle=start + 80 * index)
+    for slot in range(12, 50):
+        s.frame(slot, 1000 + slot + lead, None if slot >= 16 else {0: {"skip": True}})
+    s.end = s.slot_cycle(50) + 2500 + TAIL
+    return s
+
+
 def flush():
     s = Scenario("flush", length=8, reference_x=11, reference_y=12, lag=300, seed=20)
     for slot in range(60):
@@ -968,6 +1047,7 @@ def scenarios():
             flush_backlog(), flush_sweep(),
             settle_delay(), commit_settle(), stream_give_up(), stream_stop(),
             back_pressure(), startup_commit(), early_commit(),
+            half_range(), lead_above(), lead_below(),
             unsettled(nominal()), unsettled(errors()), unsettled(behind_and_unconfirmed()),
             unsettled(beam_lag()), unsettled(overflow_flag()), unsettled(timer_and_loop()),
             unsettled(core_reset()), unsettled(flush()), unsettled(flush_backlog())]

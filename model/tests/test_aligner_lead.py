@@ -1,0 +1,112 @@
+# ============================================================================
+# test_aligner_lead.py  Rule 4 on records far ahead of the others
+# ============================================================================
+from model.aligner import Aligner, Drop, Release, leads
+from model.integration import DROP_BEHIND
+from model.lane import Record
+
+GOOD = 0x3F
+HALF = 1 << 31
+
+# Rule 4 limits as the specification gives them, not taken from the model
+LEAD_LIMIT = 9
+BEHIND_RUN = 6
+MASK = 0xFFFFFFFF
+
+
+def feed(aligner, records):
+    actions = []
+    for link, sample in records:
+        aligner.push(link, Record(sample & MASK, GOOD, link=link))
+        actions.extend(aligner.run())
+    return actions
+
+
+def releases(actions):
+    return [action.sample for action in actions if isinstance(action, Release)]
+
+
+def drops(actions):
+    return [(action.link, action.record.sample, action.reason)
+            for action in actions if isinstance(action, Drop)]
+
+
+def leading_run(first, lead):
+    """Element A's first four records lead by `lead`, the beam link sends
+    seven records at once and element B keeps in step with the beam."""
+    records = [(0, first + index) for index in range(7)]
+    records += [(1, first + lead + index) for index in range(4)]
+    records += [(2, first + index) for index in range(7)]
+    records += [(1, first + index) for index in range(4, 7)]
+    return records
+
+
+# ----------------------------------------------------------------------------
+# Lead comparison
+# ----------------------------------------------------------------------------
+def test_lead_limit_and_half_range():
+    assert leads(100 + LEAD_LIMIT + 1, 100)
+    assert not leads(100 + LEAD_LIMIT, 100)
+    assert leads(5, (5 - LEAD_LIMIT - 1) & MASK)
+    assert leads(HALF, 0) and leads(0, HALF)
+    assert not leads(HALF + 1, 0)
+    assert leads(0, HALF + 1)
+
+
+# ----------------------------------------------------------------------------
+# Records exactly 2^31 apart
+# ----------------------------------------------------------------------------
+def test_half_range_pair_after_reset_is_dropped_and_releases_resume():
+    aligner = Aligner()
+    actions = feed(aligner, leading_run(1040, HALF))
+    beam = [(0, 1040 + index, "behind") for index in range(BEHIND_RUN)]
+    element_a = [(1, (1040 + HALF + index) & MASK, "leading") for index in range(4)]
+    assert drops(actions)[:BEHIND_RUN + 4] == beam + element_a
+    assert releases(actions) == [1046]
+    for action in actions:
+        if isinstance(action, Drop):
+            assert action.charges == [(action.record.sample, DROP_BEHIND)]
+
+
+def test_half_range_pair_drops_the_beam_record_first():
+    aligner = Aligner()
+    actions = feed(aligner, [(0, 7), (1, 7 + HALF), (2, 7)])
+    assert drops(actions) == [(0, 7, "behind")]
+
+
+# ----------------------------------------------------------------------------
+# Leads around the limit
+# ----------------------------------------------------------------------------
+def test_lead_above_limit_after_six_drops_drops_the_leader():
+    aligner = Aligner()
+    feed(aligner, [(link, 1011) for link in range(3)])
+    actions = feed(aligner, leading_run(1012, LEAD_LIMIT + BEHIND_RUN + 1))
+    reasons = [reason for _, _, reason in drops(actions)]
+    assert reasons[:BEHIND_RUN] == ["behind"] * BEHIND_RUN
+    assert reasons[BEHIND_RUN:BEHIND_RUN + 4] == ["leading"] * 4
+    assert releases(actions) == [1018]
+
+
+def test_lead_at_limit_after_six_drops_keeps_dropping_behind():
+    aligner = Aligner()
+    lead = LEAD_LIMIT + BEHIND_RUN
+    feed(aligner, [(link, 1011) for link in range(3)])
+    records = [(1, 1012 + lead), (2, 1012 + lead), (1, 1013 + lead), (2, 1013 + lead)]
+    records += [(0, 1012 + index) for index in range(lead + 2)]
+    actions = feed(aligner, records)
+    assert drops(actions) == [(0, 1012 + index, "behind") for index in range(lead)]
+    assert releases(actions) == [1012 + lead, 1013 + lead]
+
+
+def test_run_restarts_after_any_other_drop():
+    aligner = Aligner()
+    feed(aligner, [(link, 1011) for link in range(3)])
+    lead = LEAD_LIMIT + BEHIND_RUN + 1
+    records = [(1, 1012 + lead), (2, 1012 + lead), (1, 1013 + lead), (2, 1013 + lead)]
+    records += [(0, 1012 + index) for index in range(BEHIND_RUN - 1)]
+    feed(aligner, records)
+    assert aligner.behind_run == [BEHIND_RUN - 1, 0, 0]
+    aligner.push(0, Record(1012 + BEHIND_RUN - 1, 0x3E, link=0))
+    actions = aligner.run()
+    assert drops(actions) == [(0, 1012 + BEHIND_RUN - 1, "bad")]
+    assert aligner.behind_run == [0, 0, 0]
