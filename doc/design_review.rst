@@ -175,9 +175,15 @@ from the Murphi models and from writing the specification.
        behind the other and the aligner stops for good.
      - High
      - When no oldest record is behind another, the beam link's record is
-       dropped (specification, section 5, rule 4).
-     - Message Murphi model, variant ``aligner-stall``. No top-level case
-       yet.
+       chosen, and after ``R`` such drops in a row from one link the record
+       leading it by more than ``B`` samples is dropped instead
+       (specification, section 5, rule 4). The first form, dropping the
+       beam record alone, still stalled: every later beam record is behind
+       the wrong one.
+     - Top-level case ``aligner_half_range``. Core unit scenarios
+       ``half_range``, ``lead_above`` and ``lead_below``. Message Murphi
+       model, variant ``aligner-stall``, which still holds the first form
+       of the rule and was not rerun.
    * - R-18
      - Element link B skips the first frame of an integration. Under a
        boundary rule that needed no step since the previous release, the
