@@ -796,6 +796,11 @@ class Checker:
             times = [dump_of[frame.line].close_time for frame in (before, after)]
             if any(self.excuse(time) for time in times):
                 continue
+            # A core or board reset restarts the identification counter
+            if None not in times and any(reset.domain in ("core", "board") and
+                                         times[0] <= reset.start <= times[1]
+                                         for reset in self.resets):
+                continue
             self.fail("line %d: IP identification %d after %d" % (after.line, after.packet.identification,
                                                                   before.packet.identification), [after])
 
