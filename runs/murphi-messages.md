@@ -406,3 +406,143 @@ A variant run with two threads once stopped on a different assertion than
 the one expected, because the first counterexample found depends on thread
 timing. The variants now run on one thread.
 
+
+## 10 Top-level tests
+
+The cases of section 6 were restated under the rules of the specification,
+section 10.4, as it now stands. No set is sent under tag 0, tag 0 counts as
+settled 2^19 core cycles (4.19 ms) after a core reset, and the first set
+after power-up is the refresh set of tag 1 that follows the testbench's own
+commit. Until that set is in use the beamformer keeps its initial weights
+(base set 0 uncorrected). At `L` = 300 the testbench's commit takes effect
+where integration 4 opens, at about 4.47 ms, so integration 5 is the first
+that can be solved, and every loop case below needs at least 2,460 slots.
+
+Each case maps to a top-level scenario and to the check that asserts its
+outcome, as listed below. Integrations are numbered from the anchor after
+the power-up reset. Check items are those of the model's loop checker
+(model description, section 7.1).
+
+| Case               | Test                        | Expected outcome under the present rules | Asserted by | Result |
+|--------------------|-----------------------------|------------------------------------------|-------------|--------|
+| no-settle          | every loop case below       | Integrations opened before the refresh set of tag 1 is in use plus `WEIGHT_LATENCY` plus 16 samples carry bit 7 and are not solved; every beam of a solved integration was formed with a set of its own tag | `check_loop` d and f, `check_dump` bit 7 | d and f pass in all five loop scenarios |
+| settle-early       | `murphi_settle_early`       | Integration 5, whose first two slots were formed with the initial weights, carries bit 7; integration 6 is the first solved | `check_loop` d and f | pass |
+| no-refresh         | `murphi_no_refresh`         | Refresh set of tag 2 on base set 1 with no good integration since the commit; integration 7 settled and solved | `check_loop` b and d; arrival time not asserted | pass |
+| host-early-load    | `murphi_host_early_load`    | `H_TABLE` writes refused (status 2) while the commit is armed and while the set of tag 1 streams; that set is whole, on base set 0 | set: `check_loop` b; status 2: no check | pass, status 2 read from `host.log` |
+| solver-reset-alone | `murphi_solver_reset_alone` | No weight frame at either reset; the next set is whole and is the model's solve from gains of 1 | `check_loop` b, c and g | pass, frames read from the weight log |
+| no-tmin            | `murphi_no_tmin`            | The step abandons the open integration and anchors in the same bank; the closed bank is read whole; the next swap comes after `T_min` | `check_dump` and the dump list | pass; solver not covered |
+| unframed-stream    | `murphi_core_reset_stream`  | Cut set dropped; no set under tag 0; after the host commits again, the refresh set of tag 1 and later solves match the model element by element | `check_loop` b and c | `check_loop` passes; run fails (section 10.2) |
+| gains-in-place     | `murphi_core_reset_stream`  | Gains after the refresh set equal those before the cut set | `check_loop` c | `check_loop` passes; run fails (section 10.2) |
+| aligner-stall      | `aligner_half_range`        | Both records dropped and charged; releases resume within a few frames | `check_dump` | fails, known aligner fault |
+
+### 10.1 Placement
+
+`murphi_settle_early` runs with the beam link 10 us behind the element links
+and a `WEIGHT_LATENCY` of 46. The refresh set of tag 1 ended at 5,320.8 us
+and came into use in slot 1505, two slots after integration 5 began (slot
+1503). Integration 5 opened at about 5,485 us. A settle time without the
+16-sample allowance would have ended at 5,476.1 us and let integration 5 be
+solved with those two beams. With the allowance the weights settled at
+5,530.1 us, integration 5 was dumped with status 0x81 and integration 6 was
+the first solved, 967.5 us after settling.
+
+In `murphi_no_refresh` the host writes `WEIGHT_SET` = 1 and commits at
+5,749.9 us, after tag 1 has settled. The commit takes effect at the boundary
+that closes integration 5. Element link A has a CRC error in slot 1799, the
+last of integration 5, and in slot 1950, so integrations 5 and 6 are bad
+(0xca). The refresh set of tag 2 on base set 1 was accepted at 7,337.1 us,
+about 850 us after the boundary. Integration 7 opened 56.4 us after settling
+and was solved on base set 1.
+
+In `murphi_host_early_load` the host commits base set 1 at 6,588.0 us, after
+integration 6 has opened, so the commit waits for the boundary that closes
+it. Three writes of 64 `H_TABLE` words follow. The table below lists their
+responses.
+
+| Response at  | Commit armed | Tag in force settled | Set on the wire               | Status |
+|--------------|--------------|----------------------|-------------------------------|--------|
+| 6,990.9 us   | yes          | yes (tag 1)          | set 1, tag 1, 6,747 to 7,570 us | 2    |
+| 7,532.9 us   | no           | no (tag 2)           | set 1, tag 1                  | 2      |
+| 8,848.7 us   | no           | yes (tag 2)          | none                          | 0      |
+
+Set 1 was accepted whole and matched the model's solve of integration 5 on
+base set 0. Set 2 was the refresh of tag 2 on base set 1.
+
+In `murphi_solver_reset_alone` the solver domain is reset for 20 us at
+5,800.9 us, when one set has been accepted and the solver is idle, and at
+8,642.6 us, when two have been accepted. The second reset comes 128 us after
+integration 7 closed, between the trailer of its correlation stream (about
+53 us after the close) and its handoff (about 257 us), while the solver
+computes the set. The testbench has no probe of the correction buffer write,
+so the phase of the solver at the reset is inferred from these figures. No
+weight frame started between 5,310.7 and 6,747.0 us nor between 7,567.0
+and 9,784.9 us. The solve of integration 7 was lost, and set 2, the solve of
+integration 8 from gains of 1, matched the model. Integration 6 carries a
+CRC error on element link B, so that no gain readback (about 400 us after
+every accepted set) holds up the second reset's `CONTROL` write. In a first
+placement without that error the write went out 405 us after its slot, and
+the reset cut a set on the wire instead.
+
+`murphi_no_tmin` is a scenario without a loop, because a loop case takes no
+step events: the testbench's beamformer pairs every beam with the element
+samples of its own slot. Thirty slots (101 us) after the boundary that
+closes integration 1, every sender restarts its count at `E + 5` of
+integration 2. The restart passes the sample window of rule 3 and fails
+`T_min` (284 time samples at `L` = 300, 958.5 us), so integration 2 is
+abandoned and not dumped, and integration 3 anchors at sample 1908. The
+dump of integration 1 ran from 2.44 to 3.30 ms, across the restart, and
+all 92 packets matched the model, so no swap came while the closed bank was
+read. The next boundary came about 1.11 ms after the previous one. `T_min`
+scales with `L`, so `L` = 2,963 adds nothing here. The solver's set across
+such a restart cannot be checked at the top level until the testbench's
+beamformer follows sample-number steps.
+
+In `murphi_core_reset_stream` the core is reset at 7,528.9 us, about 27 us
+after integration 6 closed and so about 21 us into its 47-us correlation
+stream. Integration 6 was not dumped, and its solve never reached the
+gains. Set 1, the solve of integration 5, was on the weight link during the
+reset and was accepted at 7,569.8 us, because a core reset leaves the SDRAM
+and weight link domains running. No weight frame followed under tag 0. At
+11,879.2 us, after tag 0 had settled, the host writes `SOLVER_GAIN` and the
+752 `H_TABLE` words and commits, since the core reset returned both to their
+reset values. The refresh set of tag 1 (set 2, from 12,613.5 us) carried the
+gains that set 1 left, and the solves of integrations 6 and 7 after the
+reset matched the model element by element.
+
+### 10.2 Runs
+
+The scenarios were run with a copy of `tests/top/run.py` that reads a
+private scenario list, on commit `0a9dadb` exported with `git archive` so
+that no uncommitted source entered the build, plus the new scenario files, with five simulations at a time on a shared machine
+(load average 16 to 17 on 15 cores). The build of `L300_X0_Y1` and the
+stimulus took 414 s. The results are listed below.
+
+| Scenario                    | Slots | Simulation | `check_dump`   | `check_loop`   | Verdict |
+|-----------------------------|-------|------------|----------------|----------------|---------|
+| `murphi_settle_early`       | 2,480 | 581 s      | 736 passed     | 2,503 passed   | pass    |
+| `murphi_no_refresh`         | 2,500 | 585 s      | 736 passed     | 2,519 passed   | pass    |
+| `murphi_host_early_load`    | 2,460 | 579 s      | 736 passed     | 2,480 passed   | pass    |
+| `murphi_solver_reset_alone` | 3,060 | 675 s      | 920 passed     | 3,089 passed   | pass    |
+| `murphi_core_reset_stream`  | 4,560 | 920 s      | 1,287 passed, 1 failed | 4,593 passed | fail |
+| `murphi_no_tmin`            | 950   | 477 s      | 276 passed     |                | pass    |
+| `aligner_half_range`        | 770   | 239 s      | no dump packet |                | fail    |
+
+`murphi_core_reset_stream` fails twice, both times outside the design. The
+testbench stops with `4 sets reported sent, 5 accepted by the receiver`,
+because the core reset clears `COUNT_SETS_SENT` while the weight receiver
+counts from power-up. The checks were then run by hand on the run folder,
+and `check_dump` failed one frame with `IP identification 0 after 551`: the
+formatter restarts the identification after a core reset, and the checker
+excuses the restart only when a dump's window meets the reset. An earlier
+run with the reset 20 us sooner, about 1 us into the stream, built from
+the working tree of that time, passed both checks and failed the testbench
+the same way. `aligner_half_range` fails as
+before: after the core reset the aligner releases no sample.
+
+A fault planted with `--plant-fault` in the `murphi_no_refresh` dump failed
+`check_dump` (`1 words differ`), and the dump list failed the same run when
+it was told to expect integration 7 absent. With the two refused writes of
+`murphi_host_early_load` rewritten as status 0 in `host.log`, both checkers
+still passed: no check asserts the refusal. Nor does any check fail a run
+whose refresh set never comes, because the checkers then predict bit 7 on
+every later integration and find it.
