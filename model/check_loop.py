@@ -47,6 +47,8 @@ ROW_WORDS = 512
 # The testbench polls STATUS once a slot until bit 22 rises, then writes the
 # 752 words of H_TABLE and commits
 SETUP_WRITE_MAX_S = 60e-6
+# A commit streams a refresh set of its tag within the loop's bound
+REFRESH_BOUND_S = 2e-3
 
 
 # ----------------------------------------------------------------------------
@@ -474,6 +476,29 @@ class LoopChecker:
                               "the setup writes" % (before[-1].number, SETUP_WRITE_MAX_S * 1e6)))
 
     # ------------------------------------------------------------------------
+    # A set after every commit
+    # ------------------------------------------------------------------------
+    def check_commit_sets(self):
+        """Every commit that takes effect streams a set of its tag, so a set
+        must be accepted within the loop bound of the opening where the tag
+        changes, unless a domain reset of the loop or the end of the run
+        falls in that window."""
+        opened = [integration for integration in self.integrations if integration.open_time is not None]
+        for before, after in zip(opened, opened[1:]):
+            if after.tag == before.tag or after.tag == 0:
+                continue
+            start, stop = after.open_time, after.open_time + REFRESH_BOUND_S
+            if stop > self.case.slots * self.tick or any(start - TOLERANCE_S <= reset.start <= stop
+                                           for reset in self.loop_resets):
+                continue
+            accepted = [item for item in self.log.sets
+                        if start - TOLERANCE_S <= item.end_s - self.tick0 <= stop + TOLERANCE_S]
+            self.report.result(bool(accepted), "tag %d from integration %d at %s: %s" % (
+                after.tag, after.number, self.at(start),
+                "set %d accepted at %.3f us" % (accepted[0].number, accepted[0].end_ps * 1e-6) if accepted
+                else "no set accepted within %.0f us" % (REFRESH_BOUND_S * 1e6)))
+
+    # ------------------------------------------------------------------------
     # The solver's chain of states
     # ------------------------------------------------------------------------
     def build_chain(self):
@@ -855,6 +880,7 @@ class LoopChecker:
         self.place_integrations()
         self.follow_tags()
         self.check_tag_zero()
+        self.check_commit_sets()
         self.check_cut_sets()
         self.check_sets()
         self.check_solved_weights()
