@@ -75,7 +75,7 @@ def test_accepts_the_emulated_run(clean, capsys):
     assert "integration 3 (B 1900) status 0x0081 tag 0: not solved, no commit took effect since the reset" in out
     assert "integration 4 (B 2200) status 0x0081 tag 1: not solved, opened before the weights settled" in out
     assert "integration 6 tag 1: solved on beams formed with set 0 (tag 1)" in out
-    assert out.strip().splitlines()[-1] == "check_loop: 2419 passed, 0 failed"
+    assert out.strip().splitlines()[-1] == "check_loop: 2420 passed, 0 failed"
     assert check_dump.main([str(outdir), str(folder / "dump.txt")]) == 0
 
 
