@@ -342,11 +342,14 @@ module stream_aligner #(
             // Hold towards the link FIFO. It covers a record from the cycle
             // in which the rules take it until its release has reached the
             // link FIFO, so a flush never removes a record that is still read.
+            // The rules take only a current record and never during a flush,
+            // so a current record outside a flush stands in for the take,
+            // which keeps the decision off a path across the device.
             always @(posedge clk or posedge rst) begin
                 if (rst)
                     hold <= 1'b0;
                 else
-                    hold <= held != 3'd0 || taking[link] || consume[link] ||
+                    hold <= held != 3'd0 || (cur_v && !flush) || consume[link] ||
                             request_release || release_r;
             end
 
