@@ -13,8 +13,7 @@ mkdir -p "$LOGS"
 CHECKS=(
     "build|make ci-build"
     "top|python3 tests/top/run.py -j 9"
-    # four_state is kept out while the corrected weights of the first
-    # refresh set show unknown values in Icarus (README, known issues)
+    "four_state|tests/top/four_state.sh"
     "mutation|python3 scripts/mutation.py run --table tests/mutants.csv --work $LOGS/mutants"
     "lint|make lint"
     "model|python3 -m pytest -q model/tests"

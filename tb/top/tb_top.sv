@@ -879,24 +879,6 @@ module tb_top #(
         wait (board_reset_n && !dut.core_rst && !dut.eth_rx_rst && !dut.eth_rst);
     endtask
 
-    // The weight link idles while its domain is in reset, which the receiver
-    // reports as missing syncs. Its errors from the rise of tx_rst after
-    // power-up to the first good frame after the release are excused and
-    // counted.
-    int receiver_excused = 0;
-
-    always @(posedge dut.tx_rst)
-        if ($realtime > BOARD_RESET_PS) begin
-            int mark;
-            int frames;
-            mark = receiver_errors;
-            wait (!dut.tx_rst);
-            frames = receiver_frames;
-            while (receiver_frames == frames || !weight_rx.frame_good)
-                @(receiver_frames);
-            receiver_excused += receiver_errors - mark;
-        end
-
     task automatic board_reset();
         real asserted_ps;
         real released_ps;
@@ -1029,11 +1011,13 @@ module tb_top #(
     int          host_log = 0;
 
     function automatic bit is_space(input byte character);
-        return character == " " || character == "\t" || character == "\n" || character == "\r";
+        return character == " " || character == "\t" || character == "\n" || character == 8'd13;
     endfunction
 
     // Splits a line into its fields, at most 1,024
-    task automatic split_line(input string line, output string fields [$]);
+    string fields [$];
+
+    task automatic split_line(input string line);
         int start;
         fields = {};
         start  = -1;
@@ -1071,7 +1055,6 @@ module tb_top #(
         int    file;
         int    number;
         string line;
-        string fields [$];
 
         file = $fopen($sformatf("%0s/reset_hold.txt", dir), "r");
         if (file == 0) begin
@@ -1081,7 +1064,7 @@ module tb_top #(
             number = 0;
             while ($fgets(line, file) > 0) begin
                 number++;
-                split_line(line, fields);
+                split_line(line);
                 if (fields.size() == 0)
                     continue;
                 if (fields.size() != 3 || !is_decimal(fields[0]) || fields[0].atoi() >= samples ||
@@ -1108,7 +1091,7 @@ module tb_top #(
         while ($fgets(line, file) > 0) begin
             bit good;
             number++;
-            split_line(line, fields);
+            split_line(line);
             if (fields.size() == 0)
                 continue;
             good = fields.size() >= 2 && is_decimal(fields[0]) && fields[0].atoi() < samples;
@@ -1132,7 +1115,7 @@ module tb_top #(
             action_count.push_back(fields.size() > 3 ? fields.size() - 3 : 0);
             for (int i = 3; i < fields.size(); i++)
                 action_words.push_back(fields[i].atohex());
-            events[fields[0].atoi()][HOST_MARK] = 1'b1;
+            events[fields[0].atoi()] = events[fields[0].atoi()] | (32'h1 << HOST_MARK);
         end
         $fclose(file);
     endtask
@@ -1160,19 +1143,19 @@ module tb_top #(
         if (asserted_ps + hold_ps > $realtime)
             #(asserted_ps + hold_ps - $realtime);
         bus_acquire();
-        case (domain)
-            "solver": solver_release_with_write(released_ps);
-            "sdram":  sdram_release_with_reads(released_ps);
-            default:
-                fork
-                    held_write(CONTROL, control_value);
-                    begin
-                        wait (!dut.tx_rst);
-                        released_ps = $realtime;
-                        tx_first_frame(released_ps);
-                    end
-                join
-        endcase
+        if (domain == "solver")
+            solver_release_with_write(released_ps);
+        else if (domain == "sdram")
+            sdram_release_with_reads(released_ps);
+        else
+            fork
+                held_write(CONTROL, control_value);
+                begin
+                    wait (!dut.tx_rst);
+                    released_ps = $realtime;
+                    tx_first_frame(released_ps);
+                end
+            join
         bus_release();
         log_reset(domain, asserted_ps, released_ps);
     endtask
@@ -1349,10 +1332,21 @@ module tb_top #(
     // ------------------------------------------------------------------------
     // Loop setup
     // ------------------------------------------------------------------------
-    // H_TABLE is locked until the weights settle on the first refresh set
-    // after reset, so the table and the commit follow that set.
+    // No set is sent under tag 0, and H_TABLE is locked until tag 0 counts
+    // as settled, SETTLE_CYCLES core cycles after the core reset. STATUS is
+    // polled from POLL_CYCLES before that, and the table and the commit
+    // follow at once, so that the commit takes effect at the next opening.
+    localparam int  SETTLE_CYCLES  = 524288;
+    localparam int  POLL_CYCLES    = 2500;
+    localparam real POLL_PS        = 1.0e6;
+    localparam real SETTLE_WAIT_PS = 100.0e6;
+
     logic [31:0] h_table [ELEMENTS];
     bit          commit_done = 1'b0;
+    int          core_cycles = 0;
+
+    always @(posedge dut.core_clk)
+        core_cycles <= dut.core_rst ? 0 : core_cycles + 1;
 
     task automatic sdram_backdoor();
         logic [31:0] base [SET_FRAMES * PORTS];
@@ -1374,6 +1368,7 @@ module tb_top #(
     task automatic loop_setup();
         logic [31:0] value;
         real         until_ps;
+        real         settled_ps;
         int          status;
 
         for (int index = 0; index < ELEMENTS; index++)
@@ -1391,11 +1386,27 @@ module tb_top #(
         register_write(SOLVER_GAIN, solver_gain);
         register_write(REFERENCE_BEAMS, reference_beams);
 
-        do begin
-            #(slot_ps);
+        // Bit 22 must still be clear when the polling starts
+        wait (core_cycles >= SETTLE_CYCLES - POLL_CYCLES);
+        register_read(STATUS, value);
+        if (value[22]) begin
+            $display("%0s ERROR: STATUS bit 22 set %0d core cycles after the core reset, %0d expected",
+                     stamp(), core_cycles, SETTLE_CYCLES);
+            errors++;
+        end
+        until_ps = $realtime + SETTLE_WAIT_PS;
+        while (!value[22] && $realtime < until_ps) begin
+            #(POLL_PS);
             register_read(STATUS, value);
-        end while (!value[22]);
-        $display("%0s weights settled, writing H_TABLE", stamp());
+        end
+        if (!value[22]) begin
+            $display("%0s ERROR: STATUS bit 22 still clear %0d core cycles after the core reset", stamp(),
+                     core_cycles);
+            errors++;
+        end
+        settled_ps = $realtime;
+        $display("%0s weights settled, %0d core cycles after the core reset, writing H_TABLE", stamp(),
+                 core_cycles);
 
         bus_acquire();
         for (int first = 0; first < ELEMENTS; first += BLOCK_WORDS) begin
@@ -1411,6 +1422,8 @@ module tb_top #(
         end
         held_write(COMMIT, 32'h1);
         bus_release();
+        $display("%0s H_TABLE and COMMIT written %0.1f us after bit 22 was seen", stamp(),
+                 ($realtime - settled_ps) * 1.0e-6);
 
         until_ps = $realtime + 4.0 * LENGTH * slot_ps;
         do begin
@@ -1703,22 +1716,34 @@ module tb_top #(
         expect_set_after("solver");
     endtask
 
+    // The frame on the wire ends with every lane's CRC inverted, and the set
+    // is never reported sent. The frames are watched from the reset on,
+    // because the write that clears it may come several frames later.
+    bit sdram_cut_seen;
+    bit sdram_cut_watched;
+
+    task automatic watch_sdram_cut();
+        @(posedge dut.sdram_rst);
+        for (int frame = 0; frame < 4 && !sdram_cut_seen; frame++) begin
+            @(receiver_frames);
+            if (!weight_rx.frame_keep_alive && weight_rx.frame_crc_good == 4'h0)
+                sdram_cut_seen = 1'b1;
+        end
+        sdram_cut_watched = 1'b1;
+    endtask
+
     task automatic sdram_set_case();
-        bit cut_seen;
         wait_set_frame(sdram_reset_set, 100);
+        sdram_cut_seen    = 1'b0;
+        sdram_cut_watched = 1'b0;
+        fork
+            watch_sdram_cut();
+        join_none
         bus_acquire();
         domain_reset_held(SDRAM_BIT, SDRAM_HOLD_PS, "sdram");
         bus_release();
-
-        // The frame on the wire ends with every lane's CRC inverted, and the
-        // set is never reported sent
-        cut_seen = 1'b0;
-        for (int frame = 0; frame < 4 && !cut_seen; frame++) begin
-            @(receiver_frames);
-            if (!weight_rx.frame_keep_alive && weight_rx.frame_crc_good == 4'h0)
-                cut_seen = 1'b1;
-        end
-        if (!cut_seen) begin
+        wait (sdram_cut_watched);
+        if (!sdram_cut_seen) begin
             $display("%0s ERROR: no frame with four bad CRCs after the SDRAM reset", stamp());
             errors++;
         end
@@ -2052,10 +2077,8 @@ module tb_top #(
         $display("tb_top: host %0d responses, %0d errors, %0d bridge frames at the PHY", host_responses,
                  host_errors, phy_host_frames);
         $display("tb_top: %0d transfers checked after resets", after_reset_checks);
-        if (receiver_excused != 0)
-            $display("tb_top: %0d weight receiver errors during transmit resets excused", receiver_excused);
         all_errors = errors + beam_errors + elem_a_errors + elem_b_errors + phy_errors +
-                     receiver_errors - receiver_excused + former.errors + host_errors;
+                     receiver_errors + former.errors + host_errors;
         if (all_errors != 0) begin
             $display("tb_top: FAIL, %0d errors", all_errors);
             $fatal(1, "testbench errors");

@@ -24,6 +24,12 @@ module weight_receiver #(
     localparam logic [15:0] SYNC_WORD   = 16'h1ACF;
     localparam logic [15:0] IDLE_WORD   = 16'h5555;
 
+    // A running link leaves fewer idle words than IDLE_LIMIT between
+    // frames. A longer run is a link held in reset, which restarts with
+    // RESTART_FRAMES keep-alive frames before its first weight frame.
+    localparam int          IDLE_LIMIT     = 128;
+    localparam int          RESTART_FRAMES = 64;
+
     localparam int HUNT  = 0;
     localparam int FRAME = 1;
     localparam int GAP   = 2;
@@ -232,8 +238,6 @@ module weight_receiver #(
                         start_frame(lane, gap[lane]);
                     end else if (shift[lane] == IDLE_WORD) begin
                         gap[lane]++;
-                        if (gap[lane] == 128)
-                            report_error($sformatf("lane %0d no sync within 128 words", lane));
                     end else begin
                         report_error($sformatf("lane %0d word %04h between frames",
                                                lane, shift[lane]));
@@ -311,10 +315,37 @@ module weight_receiver #(
             $fdisplay(log_file, "%0s", text);
         end
 
+        check_restart();
         collect();
         frame_count++;
         -> frame_done;
     endtask
+
+    // ------------------------------------------------------------------------
+    // Restart after a long idle run
+    // ------------------------------------------------------------------------
+    bit restarting     = 1'b0;
+    int restart_frames = 0;
+
+    function automatic void check_restart();
+        if (frame_gap >= IDLE_LIMIT) begin
+            restarting     = frame_keep_alive;
+            restart_frames = 0;
+            if (!frame_keep_alive)
+                report_error($sformatf("frame %08h first after %0d idle words, not a keep-alive frame",
+                                       frame_number, frame_gap));
+        end
+        if (!restarting || !frame_good)
+            return;
+        if (!frame_keep_alive) begin
+            report_error($sformatf("weight frame after %0d keep-alive frames of a restart", restart_frames));
+            restarting = 1'b0;
+        end else begin
+            restart_frames++;
+            if (restart_frames == RESTART_FRAMES)
+                restarting = 1'b0;
+        end
+    endfunction
 
     // ------------------------------------------------------------------------
     // Set acceptance

@@ -11,6 +11,7 @@ import re
 import shutil
 import subprocess
 import sys
+import threading
 import time
 import zlib
 
@@ -20,6 +21,10 @@ LIST = os.path.join(ROOT, "tests", "top", "cases.list")
 OUT = os.path.join(ROOT, "build", "tb")
 BUILD_SCRIPT = os.path.join(ROOT, "tb", "top", "build.sh")
 PLUSARG = re.compile(r"^\+[a-z_0-9]+=-?[0-9.eE+-]+$")
+
+# Each Verilator build compiles with two jobs, and counts as two cores of
+# the -j budget that the simulations share.
+BUILD_JOBS = 2
 
 # A common phase of the three senders saves simulation time steps in a loop
 # case, whose link timing the other scenarios cover.
@@ -45,7 +50,7 @@ def read_list(path):
             for field in fields[1:]:
                 key, _, value = field.partition("=")
                 if key not in EXPECTATIONS + OPTIONS or not re.match(r"^[0-9]+(,[0-9]+)*$", value) \
-                        or key in OPTIONS and "," in value:
+                        or key in OPTIONS and "," in value or key == "manual" and value not in ("0", "1", "2"):
                     raise SystemExit("run.py: %s line %d: cannot read '%s'" % (path, number, field))
                 expectations[key] = [int(item) for item in value.split(",")]
             entries[fields[0]] = expectations
@@ -62,7 +67,8 @@ PACKETS = 4 * 23
 EXPECTATIONS = ("first_b", "good", "bad", "whole", "cut", "lost", "absent", "lock_loss")
 
 # Testbench settings of a loop case, passed on as plusargs (tb/top/README.rst).
-# A scenario marked manual=1 runs only when it is named.
+# A scenario marked manual=1 runs with --all or when it is named, one marked
+# manual=2 only when it is named.
 OPTIONS = ("latency", "latency_count", "solver_reset", "sdram_reset_set", "sdram_reset_refresh",
            "tx_reset_set", "manual")
 
@@ -144,13 +150,13 @@ def lock_losses(sim_log):
     return None
 
 
-def run(command, log_path, timeout, cwd=ROOT):
+def run(command, log_path, timeout, cwd=ROOT, environment=None):
     """Return code of a command with its output in log_path, or None on a time-out."""
     os.makedirs(os.path.dirname(log_path), exist_ok=True)
     with open(log_path, "w") as handle:
         try:
             process = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
-                                     timeout=timeout, stdin=subprocess.DEVNULL)
+                                     timeout=timeout, stdin=subprocess.DEVNULL, env=environment)
         except subprocess.TimeoutExpired:
             handle.write("\nrun.py: time-out after %d s\n" % timeout)
             return None
@@ -199,6 +205,96 @@ def plant_fault(dump_path):
 
 
 # ----------------------------------------------------------------------------
+# Core budget and builds
+# ----------------------------------------------------------------------------
+class Cores:
+    """Cores shared by builds and simulations. Every waiter enters at once
+    and becomes ready when its build is done. Among the ready waiters the
+    one of highest rank goes first, so builds come before simulations and
+    long simulations before short ones."""
+
+    def __init__(self, total):
+        self.total = max(1, total)
+        self.free = self.total
+        self.waiting = []
+        self.condition = threading.Condition()
+
+    def enter(self, count, rank, ready):
+        ticket = {"count": min(count, self.total), "rank": rank, "ready": ready}
+        with self.condition:
+            self.waiting.append(ticket)
+        return ticket
+
+    def make_ready(self, tickets):
+        with self.condition:
+            for ticket in tickets:
+                ticket["ready"] = True
+            self.condition.notify_all()
+
+    def leave(self, ticket):
+        with self.condition:
+            if ticket in self.waiting:
+                self.waiting.remove(ticket)
+            self.condition.notify_all()
+
+    def take(self, ticket):
+        with self.condition:
+            while not ticket["ready"] or self.free < ticket["count"] or \
+                    max((item for item in self.waiting if item["ready"]),
+                        key=lambda item: item["rank"]) is not ticket:
+                self.condition.wait()
+            self.waiting.remove(ticket)
+            self.free -= ticket["count"]
+            self.condition.notify_all()
+        return ticket["count"]
+
+    def give(self, count):
+        with self.condition:
+            self.free += count
+            self.condition.notify_all()
+
+
+class Build:
+    """One Verilator binary per L and reference setting."""
+
+    def __init__(self, key, scenario, out):
+        self.key = key
+        self.parameters = ["-GLENGTH=%d" % scenario["length"], "-GREFERENCE_X=%d" % scenario["reference_x"],
+                           "-GREFERENCE_Y=%d" % scenario["reference_y"]]
+        self.outdir = os.path.join(out, "top", key)
+        self.log_path = os.path.join(out, "top", key + ".build.log")
+        self.binary = None
+        self.seconds = 0.0
+        self.done = threading.Event()
+        self.tickets = []
+
+    def make(self, cores):
+        taken = 0
+        try:
+            taken = cores.take(cores.enter(BUILD_JOBS, float("inf"), True))
+            log("run.py: building %s" % self.key)
+            start = time.time()
+            environment = dict(os.environ, BUILD_JOBS=str(taken))
+            code = run(["bash", BUILD_SCRIPT, self.outdir] + self.parameters, self.log_path, 3600,
+                       environment=environment)
+            self.seconds = time.time() - start
+            binary = os.path.join(self.outdir, "Vtb_top")
+            if code == 0 and os.access(binary, os.X_OK):
+                self.binary = binary
+                log("run.py: built %s in %.0f s" % (self.key, self.seconds))
+            else:
+                log("run.py: build of %s failed (exit %s) after %.0f s" % (self.key, code, self.seconds))
+                for line in tail(self.log_path, 20):
+                    log("  " + line)
+        finally:
+            # The simulations of this binary must be ready before its cores
+            # are given back, so that they come first
+            self.done.set()
+            cores.make_ready(self.tickets)
+            cores.give(taken)
+
+
+# ----------------------------------------------------------------------------
 # Steps of one case
 # ----------------------------------------------------------------------------
 class Case:
@@ -215,6 +311,7 @@ class Case:
         self.failure = None
         self.note = ""
         self.seconds = 0.0
+        self.check_seconds = 0.0
 
     def fail(self, text):
         if self.failure is None:
@@ -317,8 +414,11 @@ class Case:
 def main():
     parser = argparse.ArgumentParser(description="Top-level scenarios of sc_top")
     parser.add_argument("cases", nargs="*", help="scenario names (default: tests/top/cases.list)")
-    parser.add_argument("-j", "--jobs", type=int, default=6, help="simulations at a time")
-    parser.add_argument("--timeout", type=int, default=900, help="seconds per simulation")
+    parser.add_argument("--all", action="store_true",
+                        help="also the scenarios marked manual=1 (not those marked manual=2)")
+    parser.add_argument("-j", "--jobs", type=int, default=6,
+                        help="cores for builds and simulations, two a build and one a simulation")
+    parser.add_argument("--timeout", type=int, default=900, help="least time-out of a simulation, in seconds")
     parser.add_argument("--check-only", action="store_true",
                         help="check the dumps of the last run again, without building or simulating")
     parser.add_argument("--plant-fault", action="store_true",
@@ -328,8 +428,11 @@ def main():
                         help="loop latency bound of the cases that measure it")
     options = parser.parse_args()
 
+    if options.all and options.cases:
+        parser.error("--all runs the listed scenarios, name none with it")
     listed = read_list(LIST)
-    names = options.cases or [name for name in listed if not listed[name].get("manual", [0])[0]]
+    level = 1 if options.all else 0
+    names = options.cases or [name for name in listed if listed[name].get("manual", [0])[0] <= level]
     out = os.path.abspath(options.out)
     cases = [Case(name, listed.get(name, {}), out) for name in names]
     extra = ["+latency_limit_us=%d" % options.latency_limit_us]
@@ -367,42 +470,54 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
         list(pool.map(lambda case: case.failure or case.generate(not options.check_only), cases))
 
-    # One build per parameter set
-    binaries = {}
-    keys = {variant(case.scenario) for case in cases if case.failure is None}
-    for key in sorted(keys) if not options.check_only else []:
-        scenario = next(case.scenario for case in cases if case.failure is None and variant(case.scenario) == key)
-        outdir = os.path.join(out, "top", key)
-        log("run.py: building %s" % key)
-        code = run(["bash", BUILD_SCRIPT, outdir, "-GLENGTH=%d" % scenario["length"],
-                    "-GREFERENCE_X=%d" % scenario["reference_x"],
-                    "-GREFERENCE_Y=%d" % scenario["reference_y"]],
-                   os.path.join(out, "top", key + ".build.log"), 3600)
-        binary = os.path.join(outdir, "Vtb_top")
-        binaries[key] = binary if code == 0 and os.access(binary, os.X_OK) else None
-        if binaries[key] is None:
-            for line in tail(os.path.join(out, "top", key + ".build.log"), 20):
-                log("  " + line)
+    # Each variant's simulations start as soon as its own build is done
+    cores = Cores(options.jobs)
+    builds = {}
     for case in cases:
-        if case.failure is None and binaries.get(variant(case.scenario)) is None and not options.check_only:
-            case.fail("build failed")
-    log("run.py: stimulus and build took %.0f s" % (time.time() - start))
-
-    # Simulation and check, longest first
-    def simulate_and_check(case):
         if case.failure is None and not options.check_only:
-            # Allow at least 5 us of simulated time a second
-            timeout = max(options.timeout, int(case.scenario["samples"] * 3.375 / 5.0) + 300)
-            case.simulate(binaries[variant(case.scenario)], timeout, extra)
+            key = variant(case.scenario)
+            if key not in builds:
+                builds[key] = Build(key, case.scenario, out)
+
+    tickets = {}
+    for case in cases:
         if case.failure is None:
-            case.check(options.plant_fault)
+            tickets[case.name] = cores.enter(1, case.scenario["samples"], options.check_only)
+            if not options.check_only:
+                builds[variant(case.scenario)].tickets.append(tickets[case.name])
+
+    def simulate_and_check(case):
+        taken = 0
+        try:
+            if case.failure is None and not options.check_only:
+                build = builds[variant(case.scenario)]
+                build.done.wait()
+                if build.binary is None:
+                    case.fail("build of %s failed" % build.key)
+            if case.failure is None:
+                taken = cores.take(tickets[case.name])
+            if case.failure is None and not options.check_only:
+                # Allow 2 us of simulated time a second, which a loaded machine
+                # still gives
+                timeout = max(options.timeout, int(case.scenario["samples"] * 3.375 / 2.0) + 600)
+                case.simulate(builds[variant(case.scenario)].binary, timeout, extra)
+            if case.failure is None:
+                begin = time.time()
+                case.check(options.plant_fault)
+                case.check_seconds = time.time() - begin
+        finally:
+            if not taken and case.name in tickets:
+                cores.leave(tickets[case.name])
+            cores.give(taken)
         verdict = "FAIL" if case.failure else "PASS"
         detail = case.failure if case.failure else case.note
-        log("%s %-22s %5.0f s  %s" % (verdict, case.name, case.seconds, detail))
+        log("%s %-22s %5.0f s + %4.0f s  %s" % (verdict, case.name, case.seconds, case.check_seconds, detail))
 
-    runnable = sorted(cases, key=lambda case: -(case.scenario or {}).get("samples", 0))
-    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
-        list(pool.map(simulate_and_check, runnable))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(builds) + len(cases)) as pool:
+        futures = [pool.submit(build.make, cores) for build in builds.values()]
+        futures += [pool.submit(simulate_and_check, case) for case in cases]
+        for future in futures:
+            future.result()
 
     passed = sum(1 for case in cases if case.failure is None)
     failed = len(cases) - passed

@@ -1,0 +1,772 @@
+// ============================================================================
+// host_port_icarus.sv  RGMII bridge host for Icarus Verilog runs
+// ============================================================================
+`timescale 1ps / 1fs
+
+// Icarus 13 has no queues of structs or of queues, no queue or ref arguments
+// and no associative arrays. Frames are therefore built in one byte buffer,
+// read in place from the transmit buffer, and queue arguments of host_port.sv
+// become the request_words and reply_words buffers.
+module host_port #(
+    parameter real RXC_PERIOD_PS = 8000.0,
+    parameter int  MIN_GAP       = 12,
+    parameter int  MAX_BYTES     = 2048,
+    parameter bit  KEEP_DUMPS    = 1'b0
+) (
+    input  wire        txc,
+    input  wire        tx_ctl,
+    input  wire [3:0]  txd,
+    output logic       rxc,
+    output logic       rx_ctl,
+    output logic [3:0] rxd,
+    input  wire        excuse,
+    output int         errors,
+    output int         responses,
+    output int         arp_replies,
+    output int         dump_frames
+);
+
+    localparam logic [15:0] MAGIC          = 16'h5342;
+    localparam logic [31:0] DUMP_MAGIC     = 32'h5343_4431;
+    localparam logic [7:0]  READ_REGISTER  = 8'd1;
+    localparam logic [7:0]  WRITE_REGISTER = 8'd2;
+    localparam logic [7:0]  READ_SDRAM     = 8'd3;
+    localparam logic [7:0]  WRITE_SDRAM    = 8'd4;
+    localparam int          BLOCK_WORDS    = 64;
+
+    // Up to 64 words in one vector, word i in bits 32 i + 31 to 32 i
+    typedef logic [32 * BLOCK_WORDS - 1:0] block_t;
+
+    // ------------------------------------------------------------------------
+    // Addresses and settings
+    // ------------------------------------------------------------------------
+    // The defaults are the register reset values of both ends
+    logic [47:0] host_mac      = 48'h02_00_00_00_00_01;
+    logic [31:0] host_ip       = 32'h0A00_0001;
+    logic [15:0] host_udp_port = 16'd16384;
+    logic [47:0] board_mac     = 48'h02_00_00_00_00_02;
+    logic [31:0] board_ip      = 32'h0A00_0002;
+    logic [15:0] board_port    = 16'd16385;
+
+    int  next_sequence = 1;
+    real timeout_us    = 100.0;
+    int  attempts      = 4;
+    bit  quiet         = 1'b0;
+
+    // The words of a write are taken from request_words, those of a read
+    // land in reply_words, and reply_ps is the end of the response frame,
+    // -1 when nothing came back
+    logic [31:0] request_words [BLOCK_WORDS];
+    logic [31:0] reply_words [BLOCK_WORDS];
+    int          reply_count = 0;
+    real         reply_ps    = -1.0;
+
+    initial begin
+        errors      = 0;
+        responses   = 0;
+        arp_replies = 0;
+        dump_frames = 0;
+    end
+
+    function automatic string stamp();
+        return $sformatf("[%0.3f us]", $realtime * 1.0e-6);
+    endfunction
+
+    function automatic void error(input string text);
+        errors++;
+        $display("%0s ERROR: host: %0s", stamp(), text);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // CRC-32
+    // ------------------------------------------------------------------------
+    logic [31:0] crc_table [256];
+
+    initial begin : crc_table_fill
+        logic [31:0] value;
+        for (int entry = 0; entry < 256; entry++) begin
+            value = entry;
+            for (int step = 0; step < 8; step++)
+                value = value[0] ? ((value >> 1) ^ 32'hEDB8_8320) : (value >> 1);
+            crc_table[entry] = value;
+        end
+    end
+
+    function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [7:0] data);
+        return crc_table[crc[7:0] ^ data] ^ (crc >> 8);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Frame builder
+    // ------------------------------------------------------------------------
+    // A frame is built and queued in one time step, so callers in different
+    // processes never see each other's bytes here.
+    logic [7:0] build_bytes [MAX_BYTES];
+    int         build_length = 0;
+
+    function automatic void put(input logic [63:0] value, input int bytes);
+        for (int i = bytes - 1; i >= 0; i--) begin
+            build_bytes[build_length] = value[8 * i +: 8];
+            build_length++;
+        end
+    endfunction
+
+    function automatic void pad();
+        while (build_length < 60)
+            put(64'd0, 1);
+    endfunction
+
+    // IPv4 header at byte 14, checksum field zero while summed
+    function automatic void set_header_checksum();
+        logic [19:0] sum;
+        logic [15:0] checksum;
+        sum = 20'd0;
+        for (int i = 0; i < 10; i++)
+            sum += {4'd0, build_bytes[14 + 2 * i], build_bytes[15 + 2 * i]};
+        sum      = {4'd0, sum[15:0]} + {16'd0, sum[19:16]};
+        sum      = {4'd0, sum[15:0]} + {16'd0, sum[19:16]};
+        checksum = ~sum[15:0];
+        build_bytes[24] = checksum[15:8];
+        build_bytes[25] = checksum[7:0];
+    endfunction
+
+    function automatic block_t request_block();
+        block_t block;
+        for (int i = 0; i < BLOCK_WORDS; i++)
+            block[32 * i +: 32] = request_words[i];
+        return block;
+    endfunction
+
+    // Bridge request from this host to the board. A write carries the first
+    // count words of the block, at most 64.
+    function automatic void build_request(input logic [15:0] sequence_number,
+                                          input logic [7:0]  command,
+                                          input int          count,
+                                          input logic [31:0] address,
+                                          input block_t      block);
+        int words;
+        words = 0;
+        if (command == WRITE_REGISTER || command == WRITE_SDRAM)
+            words = (count < BLOCK_WORDS) ? count : BLOCK_WORDS;
+        build_length = 0;
+
+        // Ethernet, IPv4 and UDP headers
+        put(board_mac, 6);
+        put(host_mac, 6);
+        put(16'h0800, 2);
+        put(16'h4500, 2);
+        put(16'(40 + 4 * words), 2);
+        put(32'h0000_4000, 4);
+        put(16'h4011, 2);
+        put(16'h0000, 2);
+        put(host_ip, 4);
+        put(board_ip, 4);
+        put(host_udp_port, 2);
+        put(board_port, 2);
+        put(16'(20 + 4 * words), 2);
+        put(16'h0000, 2);
+
+        // Bridge header and words
+        put(MAGIC, 2);
+        put(sequence_number, 2);
+        put({command, 8'(count), 16'd0}, 4);
+        put(address, 4);
+        for (int i = 0; i < words; i++)
+            put(block[32 * i +: 32], 4);
+
+        set_header_checksum();
+        pad();
+    endfunction
+
+    function automatic void build_arp(input logic [47:0] destination_mac,
+                                      input logic [15:0] operation,
+                                      input logic [31:0] target_ip);
+        build_length = 0;
+        put(destination_mac, 6);
+        put(host_mac, 6);
+        put(16'h0806, 2);
+        put(32'h0001_0800, 4);
+        put(16'h0604, 2);
+        put(operation, 2);
+        put(host_mac, 6);
+        put(host_ip, 4);
+        put(48'd0, 6);
+        put(target_ip, 4);
+        pad();
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Receive side towards the board
+    // ------------------------------------------------------------------------
+    // Each entry is {RX_DV, RX_ER, byte}. The PHY delays RXC internally, so
+    // data changes midway between RXC edges. rx_start_ps is the rising edge
+    // that took the first preamble nibble of the last frame.
+    logic [9:0] rx_queue [$];
+    real        rxc_period_ps = RXC_PERIOD_PS;
+    real        rx_start_ps   = -1.0;
+    bit         rx_last_idle  = 1'b1;
+
+    initial begin : receive_driver
+        logic [9:0] entry;
+        real        quarter_ps;
+        bit         starting;
+        rxc    = 1'b0;
+        rx_ctl = 1'b0;
+        rxd    = 4'h0;
+        forever begin
+            entry = 10'd0;
+            if (rx_queue.size() > 0)
+                entry = rx_queue.pop_front();
+            starting     = entry[9] && rx_last_idle;
+            rx_last_idle = !entry[9];
+            quarter_ps   = rxc_period_ps / 4.0;
+            rx_ctl = entry[9];
+            rxd    = entry[3:0];
+            #(quarter_ps);
+            rxc = 1'b1;
+            if (starting)
+                rx_start_ps = $realtime;
+            #(quarter_ps);
+            rx_ctl = entry[9] ^ entry[8];
+            rxd    = entry[7:4];
+            #(quarter_ps);
+            rxc = 1'b0;
+            #(quarter_ps);
+        end
+    end
+
+    // The built frame goes out with preamble, SFD and FCS. bad_fcs inverts
+    // one FCS bit, and error_byte raises RX_ER on that frame byte.
+    task automatic send_frame(input bit bad_fcs = 1'b0, input int error_byte = -1);
+        logic [31:0] fcs;
+        fcs = 32'hFFFF_FFFF;
+        for (int i = 0; i < build_length; i++)
+            fcs = crc_step(fcs, build_bytes[i]);
+        fcs = ~fcs ^ (bad_fcs ? 32'h0000_0100 : 32'd0);
+        for (int i = 0; i < 7; i++)
+            rx_queue.push_back({2'b10, 8'h55});
+        rx_queue.push_back({2'b10, 8'hD5});
+        for (int i = 0; i < build_length; i++)
+            rx_queue.push_back({1'b1, i == error_byte, build_bytes[i]});
+        for (int i = 0; i < 4; i++)
+            rx_queue.push_back({2'b10, fcs[8 * i +: 8]});
+        for (int i = 0; i < MIN_GAP; i++)
+            rx_queue.push_back(10'd0);
+    endtask
+
+    // Returns when the last queued byte has left
+    task automatic wait_sent();
+        while (rx_queue.size() > 0)
+            @(posedge rxc);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Requests
+    // ------------------------------------------------------------------------
+    // Source of the last request sent with each sequence number, which its
+    // response must go back to
+    bit          sent      [65536];
+    logic [47:0] sent_mac  [65536];
+    logic [31:0] sent_ip   [65536];
+    logic [15:0] sent_port [65536];
+
+    task automatic send_request(input int          sequence_number,
+                                input logic [7:0]  command,
+                                input int          count,
+                                input logic [31:0] address,
+                                input block_t      block,
+                                input bit          bad_fcs    = 1'b0,
+                                input int          error_byte = -1);
+        build_request(16'(sequence_number), command, count, address, block);
+        sent[sequence_number]      = 1'b1;
+        sent_mac[sequence_number]  = host_mac;
+        sent_ip[sequence_number]   = host_ip;
+        sent_port[sequence_number] = host_udp_port;
+        send_frame(bad_fcs, error_byte);
+    endtask
+
+    // Frames to a foreign unicast address, which the board must drop
+    int foreign_count = 0;
+
+    task automatic send_foreign(input int count);
+        for (int n = 0; n < count; n++) begin
+            build_length = 0;
+            put(48'h02_00_00_00_00_99, 6);
+            put(host_mac, 6);
+            put(16'h88B5, 2);
+            for (int i = 14; i < 60; i++)
+                put(64'(8'(foreign_count + i)), 1);
+            foreign_count++;
+            send_frame();
+        end
+    endtask
+
+    logic [47:0] arp_sent_mac;
+    logic [31:0] arp_sent_ip;
+
+    task automatic send_arp_request(input logic [31:0] target_ip,
+                                    input logic [47:0] destination_mac = 48'hFFFF_FFFF_FFFF);
+        arp_sent_mac = host_mac;
+        arp_sent_ip  = host_ip;
+        build_arp(destination_mac, 16'h0001, target_ip);
+        send_frame();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Transmit side from the board
+    // ------------------------------------------------------------------------
+    typedef struct packed {
+        logic [15:0] magic;
+        logic [15:0] sequence_number;
+        logic [7:0]  command;
+        logic [7:0]  count;
+        logic [7:0]  status;
+        logic [7:0]  reserved;
+        logic [31:0] address;
+        logic [6:0]  words;
+        logic [47:0] destination_mac;
+        logic [31:0] destination_ip;
+        logic [15:0] destination_port;
+        logic [47:0] source_mac;
+        logic [31:0] source_ip;
+        logic [15:0] source_port;
+        logic [10:0] length;
+        logic [63:0] start_ps;
+        logic [63:0] end_ps;
+    } response_t;
+
+    typedef struct packed {
+        logic [47:0] destination_mac;
+        logic [47:0] source_mac;
+        logic [15:0] operation;
+        logic [47:0] sender_mac;
+        logic [31:0] sender_ip;
+        logic [47:0] target_mac;
+        logic [31:0] target_ip;
+        logic [10:0] length;
+        logic [63:0] start_ps;
+    } arp_reply_t;
+
+    // Responses are kept as two queues of equal length, the header and the
+    // words. Dump frames are kept, when asked for, as one byte queue with
+    // their lengths.
+    logic [$bits(response_t)-1:0]  response_queue [$];
+    block_t                        response_data [$];
+    logic [$bits(arp_reply_t)-1:0] arp_queue [$];
+    logic [7:0]                    dump_bytes [$];
+    int                            dump_lengths [$];
+    response_t                     last_response;
+    block_t                        last_data;
+    arp_reply_t                    last_arp;
+
+    int          excused_frames = 0;
+    logic [7:0]  tx_bytes [MAX_BYTES];
+    int          tx_count     = 0;
+    int          frame_length = 0;
+    bit          tx_in_frame  = 1'b0;
+    bit          tx_error     = 1'b0;
+    bit          tx_excused   = 1'b0;
+    int          tx_idle      = 1000;
+    bit          tx_seen      = 1'b0;
+    logic [63:0] tx_start;
+    logic [3:0]  tx_low;
+    logic        tx_valid;
+
+    always @(posedge txc) begin
+        tx_low   = txd;
+        tx_valid = tx_ctl;
+    end
+
+    always @(negedge txc)
+        take_byte(tx_valid, tx_valid ^ tx_ctl, {txd, tx_low});
+
+    task automatic take_byte(input bit valid, input bit symbol_error, input logic [7:0] data);
+        if (valid) begin
+            if (!tx_in_frame) begin
+                if (tx_seen && tx_idle < MIN_GAP && !excuse)
+                    error($sformatf("inter-frame gap of %0d bytes", tx_idle));
+                tx_in_frame = 1'b1;
+                tx_count    = 0;
+                tx_error    = 1'b0;
+                tx_excused  = 1'b0;
+                tx_start    = $time;
+            end
+            tx_excused = tx_excused || excuse;
+            tx_error   = tx_error || symbol_error;
+            if (tx_count < MAX_BYTES)
+                tx_bytes[tx_count] = data;
+            tx_count++;
+        end else begin
+            if (symbol_error && !excuse && !tx_excused)
+                error("TX_ER outside a frame");
+            if (tx_in_frame) begin
+                tx_excused = tx_excused || excuse;
+                finish_frame();
+            end
+            tx_in_frame = 1'b0;
+            tx_idle     = (tx_idle < 1000000) ? tx_idle + 1 : tx_idle;
+        end
+    endtask
+
+    // The received frame, without preamble and FCS, is read in place
+    function automatic logic [7:0] frame_byte(input int offset);
+        return (offset < frame_length) ? tx_bytes[8 + offset] : 8'h00;
+    endfunction
+
+    function automatic logic [31:0] field(input int offset, input int bytes);
+        logic [31:0] value;
+        value = 32'd0;
+        for (int i = 0; i < bytes; i++)
+            value = {value[23:0], frame_byte(offset + i)};
+        return value;
+    endfunction
+
+    function automatic logic [15:0] half(input int offset);
+        logic [31:0] value;
+        value = field(offset, 2);
+        return value[15:0];
+    endfunction
+
+    function automatic logic [47:0] mac_field(input int offset);
+        return {half(offset), field(offset + 2, 4)};
+    endfunction
+
+    function automatic logic [15:0] header_sum();
+        logic [19:0] sum;
+        sum = 20'd0;
+        for (int i = 0; i < 10; i++)
+            sum += {4'd0, half(14 + 2 * i)};
+        sum = {4'd0, sum[15:0]} + {16'd0, sum[19:16]};
+        sum = {4'd0, sum[15:0]} + {16'd0, sum[19:16]};
+        return sum[15:0];
+    endfunction
+
+    // An unknown byte fails the FCS comparison, which is therefore four-state
+    task automatic finish_frame();
+        bit          preamble_good;
+        logic [31:0] fcs;
+        logic [31:0] crc;
+
+        tx_seen = 1'b1;
+        tx_idle = 0;
+        preamble_good = tx_count >= 8 && tx_bytes[7] === 8'hD5;
+        for (int i = 0; i < 7 && i < tx_count; i++)
+            preamble_good = preamble_good && tx_bytes[i] === 8'h55;
+
+        if (!preamble_good || tx_error || tx_count < 8 + 64 || tx_count > 8 + 1518) begin
+            if (tx_excused)
+                excused_frames++;
+            else
+                error($sformatf("frame of %0d bytes, TX_ER %0d, preamble %0s", tx_count,
+                                tx_error, preamble_good ? "good" : "bad"));
+            return;
+        end
+
+        frame_length = tx_count - 12;
+        crc = 32'hFFFF_FFFF;
+        for (int i = 0; i < frame_length; i++)
+            crc = crc_step(crc, tx_bytes[8 + i]);
+        crc = ~crc;
+        fcs = {tx_bytes[tx_count - 1], tx_bytes[tx_count - 2],
+               tx_bytes[tx_count - 3], tx_bytes[tx_count - 4]};
+        if (fcs !== crc) begin
+            if (tx_excused)
+                excused_frames++;
+            else
+                error($sformatf("FCS %08x, expected %08x", fcs, crc));
+        end else begin
+            classify();
+        end
+    endtask
+
+    // ARP replies, bridge responses and dump packets by EtherType and magic
+    function automatic void classify();
+        logic [15:0] ethertype;
+        ethertype = half(12);
+        if (ethertype == 16'h0806)
+            take_arp();
+        if (ethertype == 16'h0800 && frame_length >= 46 && frame_byte(23) == 8'd17) begin
+            if (half(42) == MAGIC) begin
+                take_response();
+            end else if (field(42, 4) == DUMP_MAGIC) begin
+                dump_frames++;
+                if (KEEP_DUMPS) begin
+                    for (int i = 0; i < frame_length; i++)
+                        dump_bytes.push_back(frame_byte(i));
+                    dump_lengths.push_back(frame_length);
+                end
+            end
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Response and ARP reply checks
+    // ------------------------------------------------------------------------
+    function automatic void take_response();
+        response_t response;
+        block_t    data;
+        int        ip_total;
+        int        udp_length;
+        int        carried;
+        int        sequence_number;
+        string     fault;
+
+        response                  = '0;
+        response.destination_mac  = mac_field(0);
+        response.source_mac       = mac_field(6);
+        response.source_ip        = field(26, 4);
+        response.destination_ip   = field(30, 4);
+        response.source_port      = half(34);
+        response.destination_port = half(36);
+        response.magic            = half(42);
+        response.sequence_number  = half(44);
+        response.command          = frame_byte(46);
+        response.count            = frame_byte(47);
+        response.status           = frame_byte(48);
+        response.reserved         = frame_byte(49);
+        response.address          = field(50, 4);
+        response.length           = 11'(frame_length);
+        response.start_ps         = tx_start;
+        response.end_ps           = $time;
+        sequence_number           = int'(response.sequence_number);
+
+        ip_total   = int'(field(16, 2));
+        udp_length = int'(field(38, 2));
+        carried    = (udp_length - 20) / 4;
+        data       = '0;
+        for (int i = 0; i < BLOCK_WORDS && i < carried; i++)
+            data[32 * i +: 32] = field(54 + 4 * i, 4);
+        response.words = 7'((carried > BLOCK_WORDS) ? BLOCK_WORDS : (carried < 0 ? 0 : carried));
+
+        // Header and length fields
+        fault = "";
+        if (field(14, 2) != 32'h4500)
+            fault = {fault, " version, IHL or type of service"};
+        if (ip_total != udp_length + 20)
+            fault = {fault, " IP and UDP lengths"};
+        if (field(18, 4) != 32'h0000_4000)
+            fault = {fault, " identification or DF"};
+        if (field(22, 2) != 32'h4011)
+            fault = {fault, " TTL or protocol"};
+        if (header_sum() != 16'hFFFF)
+            fault = {fault, " header checksum"};
+        if (field(40, 2) != 32'd0)
+            fault = {fault, " UDP checksum"};
+        if (frame_length != ((14 + ip_total < 60) ? 60 : 14 + ip_total))
+            fault = {fault, $sformatf(" frame length %0d for IP length %0d", frame_length,
+                                      ip_total)};
+        if (response.reserved != 8'd0 || response.status > 8'd3)
+            fault = {fault, " status or zero byte"};
+        if (udp_length < 20 || (udp_length - 20) % 4 != 0 ||
+            carried != ((response.command == READ_REGISTER ||
+                         response.command == READ_SDRAM) ? int'(response.count) : 0))
+            fault = {fault, $sformatf(" %0d words carried for command %0d count %0d", carried,
+                                      response.command, response.count)};
+        if (response.source_mac != board_mac || response.source_ip != board_ip ||
+            response.source_port != board_port)
+            fault = {fault, " source address"};
+        if (!sent[sequence_number])
+            fault = {fault, " sequence number never sent"};
+        else if (response.destination_mac != sent_mac[sequence_number] ||
+                 response.destination_ip != sent_ip[sequence_number] ||
+                 response.destination_port != sent_port[sequence_number])
+            fault = {fault, " destination differs from the request's source"};
+        if (fault != "")
+            error($sformatf("response %0d:%0s", sequence_number, fault));
+
+        response_queue.push_back(response);
+        response_data.push_back(data);
+        responses++;
+        if (!quiet)
+            $display("%0s host: response %0d command %0d count %0d status %0d", stamp(),
+                     sequence_number, response.command, response.count, response.status);
+    endfunction
+
+    function automatic void take_arp();
+        arp_reply_t reply;
+        reply.destination_mac = mac_field(0);
+        reply.source_mac      = mac_field(6);
+        reply.operation       = half(20);
+        reply.sender_mac      = mac_field(22);
+        reply.sender_ip       = field(28, 4);
+        reply.target_mac      = mac_field(32);
+        reply.target_ip       = field(38, 4);
+        reply.length          = 11'(frame_length);
+        reply.start_ps        = tx_start;
+        if (field(14, 4) != 32'h0001_0800 || field(18, 2) != 32'h0604 ||
+            reply.operation != 16'h0002 || frame_length != 60)
+            error("ARP reply header or length");
+        if (reply.source_mac != board_mac || reply.sender_mac != board_mac ||
+            reply.sender_ip != board_ip)
+            error("ARP reply sender");
+        if (reply.destination_mac != arp_sent_mac || reply.target_mac != arp_sent_mac ||
+            reply.target_ip != arp_sent_ip)
+            error("ARP reply target differs from the request's sender");
+        arp_queue.push_back(reply);
+        arp_replies++;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Waiting for answers
+    // ------------------------------------------------------------------------
+    // Takes the first response with this sequence number into last_response
+    // and last_data
+    task automatic wait_response(input int sequence_number, input real wait_us,
+                                 output bit found);
+        real       deadline;
+        response_t candidate;
+        deadline = $realtime + wait_us * 1.0e6;
+        found    = 1'b0;
+        forever begin
+            for (int i = 0; i < response_queue.size(); i++) begin
+                candidate = response_queue[i];
+                if (candidate.sequence_number == 16'(sequence_number)) begin
+                    last_response = candidate;
+                    last_data     = response_data[i];
+                    response_queue.delete(i);
+                    response_data.delete(i);
+                    found = 1'b1;
+                    break;
+                end
+            end
+            if (found || $realtime >= deadline)
+                break;
+            #10000.0;
+        end
+    endtask
+
+    task automatic wait_arp(input real wait_us, output bit found);
+        real deadline;
+        deadline = $realtime + wait_us * 1.0e6;
+        found    = 1'b0;
+        while (arp_queue.size() == 0 && $realtime < deadline)
+            #10000.0;
+        if (arp_queue.size() > 0) begin
+            last_arp = arp_queue.pop_front();
+            found    = 1'b1;
+        end
+    endtask
+
+    function automatic int pending_responses();
+        return response_queue.size() + arp_queue.size();
+    endfunction
+
+    function automatic void clear_responses();
+        response_queue.delete();
+        response_data.delete();
+        arp_queue.delete();
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Replies
+    // ------------------------------------------------------------------------
+    function automatic void take_reply(input bit found, input int status);
+        reply_count = found ? int'(last_response.words) : 0;
+        reply_ps    = status < 0 ? -1.0 : real'(last_response.end_ps);
+        for (int i = 0; i < BLOCK_WORDS; i++)
+            reply_words[i] = (i < reply_count) ? last_data[32 * i +: 32] : 32'h0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Transactions
+    // ------------------------------------------------------------------------
+    // One request with a fresh sequence number, repeated with the same number
+    // when no response arrives within timeout_us. status is -1 when every
+    // attempt went unanswered.
+    task automatic transact(input  logic [7:0]  command,
+                            input  logic [31:0] address,
+                            input  int          count,
+                            output int          status);
+        int     sequence_number;
+        bit     found;
+        block_t block;
+
+        // A repeat carries the words of the first attempt
+        block           = request_block();
+        sequence_number = next_sequence;
+        next_sequence   = (next_sequence + 1) % 65536;
+        found           = 1'b0;
+        for (int attempt = 0; attempt < attempts && !found; attempt++) begin
+            send_request(sequence_number, command, count, address, block);
+            wait_response(sequence_number, timeout_us, found);
+        end
+        if (!found) begin
+            error($sformatf("no response to request %0d after %0d attempts", sequence_number,
+                            attempts));
+            status = -1;
+        end else begin
+            status = int'(last_response.status);
+        end
+        take_reply(found, status);
+    endtask
+
+    task automatic transfer(input  logic [7:0]  command,
+                            input  logic [31:0] address,
+                            input  int          count,
+                            output int          status);
+        transact(command, address, count, status);
+    endtask
+
+    task automatic reg_read(input logic [15:0] address, input int count, output int status);
+        transact(READ_REGISTER, {16'd0, address}, count, status);
+    endtask
+
+    task automatic reg_write(input logic [15:0] address, input int count, output int status);
+        transact(WRITE_REGISTER, {16'd0, address}, count, status);
+    endtask
+
+    task automatic sdram_read(input logic [16:0] address, input int count, output int status);
+        transact(READ_SDRAM, {15'd0, address}, count, status);
+    endtask
+
+    task automatic sdram_write(input logic [16:0] address, input int count, output int status);
+        transact(WRITE_SDRAM, {15'd0, address}, count, status);
+    endtask
+
+    // Sent once, for a request whose repeat would act again
+    task automatic send_once(input  logic [7:0]  command,
+                             input  logic [31:0] address,
+                             input  int          count,
+                             input  real         wait_us,
+                             output int          status);
+        int sequence_number;
+        bit found;
+        sequence_number = next_sequence;
+        next_sequence   = (next_sequence + 1) % 65536;
+        send_request(sequence_number, command, count, address, request_block());
+        wait_response(sequence_number, wait_us, found);
+        status = found ? int'(last_response.status) : -1;
+        take_reply(found, status);
+    endtask
+
+    // post sends a request and returns at once with its sequence number, and
+    // collect waits once for that response. Between them the caller may
+    // send another request, so that the bridge finds both in its FIFO.
+    task automatic post(input  logic [7:0]  command,
+                        input  logic [31:0] address,
+                        input  int          count,
+                        output int          sequence_number);
+        sequence_number = next_sequence;
+        next_sequence   = (next_sequence + 1) % 65536;
+        send_request(sequence_number, command, count, address, request_block());
+    endtask
+
+    task automatic collect(input int sequence_number, input real wait_us, output int status);
+        bit found;
+        wait_response(sequence_number, wait_us, found);
+        status = found ? int'(last_response.status) : -1;
+        take_reply(found, status);
+    endtask
+
+    // Board MAC address for an IP address, found is 0 without a reply
+    task automatic arp_query(input logic [31:0] target_ip, output logic [47:0] mac,
+                             output bit found);
+        send_arp_request(target_ip);
+        wait_arp(timeout_us, found);
+        mac = found ? last_arp.sender_mac : 48'd0;
+        if (found && last_arp.sender_ip != target_ip)
+            error($sformatf("ARP reply for %08x to a query for %08x", last_arp.sender_ip,
+                            target_ip));
+    endtask
+
+endmodule
