@@ -3,22 +3,22 @@
 `make pnr-seeds` ran seeds 1 (committed) to 4 side by side on commit
 `c512a4d`, the design of this landing: no weight set under tag 0, the
 aligner's lead rule for records 2^31 apart, and the aligner's hold driven
-from each port. Seeds 1, 3 and 4 met every clock and hold, so the release
-rule holds (the committed seed and at least one other). Seed 2 was still
-routing when this record was written.
+from each port. All four seeds met every clock and hold, so the release
+rule holds (the committed seed and at least one other). Seed 2 routed for
+about 80 minutes on a machine shared with simulations.
 
-| Clock (MHz) | Constraint | Seed 1 (committed) | Seed 3 | Seed 4 |
-|---|---|---|---|---|
-| core_clk | 125 | 127.88 | 140.15 | 137.51 |
-| sdram_core_clk | 100 | 141.12 | 137.51 | 152.74 |
-| solver_clk | 83.33 | 122.23 | 131.77 | 121.70 |
-| tx_word_clk | 140 | 199.96 | 181.19 | 198.81 |
-| eth_clk | 125 | 185.91 | 187.20 | 179.18 |
-| rgmii_rxc | 125 | 204.29 | 211.01 | 220.56 |
-| beam_word_clk | 140 | 234.25 | 209.47 | 196.89 |
-| elem_a_word_clk | 140 | 221.39 | 225.99 | 214.96 |
-| elem_b_word_clk | 140 | 240.33 | 224.87 | 236.13 |
-| Hold, worst slack (holdcheck) | | +0.394 ns | +0.394 ns | +0.317 ns |
+| Clock (MHz) | Constraint | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 125 | 127.88 | 132.24 | 140.15 | 137.51 |
+| sdram_core_clk | 100 | 141.12 | 117.66 | 137.51 | 152.74 |
+| solver_clk | 83.33 | 122.23 | 123.96 | 131.77 | 121.70 |
+| tx_word_clk | 140 | 199.96 | 183.05 | 181.19 | 198.81 |
+| eth_clk | 125 | 185.91 | 192.23 | 187.20 | 179.18 |
+| rgmii_rxc | 125 | 204.29 | 209.29 | 211.01 | 220.56 |
+| beam_word_clk | 140 | 234.25 | 215.15 | 209.47 | 196.89 |
+| elem_a_word_clk | 140 | 221.39 | 214.13 | 225.99 | 214.96 |
+| elem_b_word_clk | 140 | 240.33 | 229.57 | 224.87 | 236.13 |
+| Hold, worst slack (holdcheck) | | +0.394 ns | +0.394 ns | +0.394 ns | +0.317 ns |
 
 The design used 34,846 LUT4 (41 %), 145 DP16KD, 98 MULT18X18D and 4
 EHXPLLL. The placement picture of seed 1 is `pnr-grade8-seeds-c512a4d.png`.
@@ -82,5 +82,4 @@ nextpnr's 34,846).
 | Reset synchronizer | 60 | 92 | 4.763 of 7.142 ns |
 | Reset synchronizer (rule) | 15 | 21 | 2.138 of 7.142 ns |
 
-Not checked: seed 2 (still routing at the time of this record); the
-crossings of seeds 3 and 4; grade 7.
+Not checked: the crossings of seeds 2 to 4; grade 7.
