@@ -92,3 +92,43 @@ FAIL top (check_dump: weight_receiver.log missing)
 With the testbench of `f2b662f` and the design of `a89c0a3`, the nine
 scenarios of `tests/cases/top` passed (`9 passed, 0 failed` in 1,031 s with
 `-j 9`, nominal 726 s). The whole suite was not timed after that change.
+
+## Run of 43a38c4
+
+`.ci/run` was run with no `HOME` and `CI=true` in a fresh worktree of
+`43a38c4`, the design of `c512a4d` with the testbench of this landing,
+while the place-and-route run of `c512a4d` (four nextpnr processes) and
+other top-level simulations shared the 15-core machine (load average 6 to
+16), so the times are upper figures. The top-level check now runs 14
+scenarios, `loop_short` among them, and builds its two testbench variants
+in parallel.
+
+```
+PASS build 330s
+PASS top 2330s
+PASS four_state 492s
+PASS mutation 848s
+PASS lint 18s
+PASS model 101s
+PASS pair_schedule 7s
+PASS unit_cov 507s
+PASS unit_rx 163s
+PASS unit_core 66s
+PASS unit_reg 32s
+PASS unit_weight 35s
+PASS unit_solver 94s
+PASS unit_sdram 101s
+PASS unit_host 71s
+PASS unit_dump 301s
+PASS hold 44s
+PASS crossings 50s
+PASS pincheck 8s
+PASS clockcheck 1s
+```
+
+In the top-level check the two builds took 477 and 500 s side by side, the
+thirteen shorter scenarios 340 to 820 s of simulation each, and
+`loop_short` 1,813 s (check_loop 8,880 passed, 0 failed). The suite ended
+with `20 passed, 0 failed` after 2,333 s (38.9 min), over the 20-minute
+aim: `loop_short` alone, the 25-integration closed loop that CI must run,
+takes longer than 20 minutes with its build on this machine.
