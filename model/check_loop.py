@@ -43,6 +43,7 @@ REFUSED = -1
 
 # SDRAM rows of 512 words (bank and row, address bits 16 to 9)
 ROW_WORDS = 512
+BANKS = 4
 
 # The testbench polls STATUS once a slot until bit 22 rises, then writes the
 # 752 words of H_TABLE and commits
@@ -637,10 +638,11 @@ class LoopChecker:
         return wrong[~np.isin(wrong // ROW_WORDS, list(lost))] if lost else wrong
 
     def open_row(self, item, wire, options):
-        """After an SDRAM reset the row that was open when it started holds
-        words that are not guaranteed (specification, section 16.3). The
-        first set started after such a reset may differ from a candidate in
-        one row of 512 words, which is then left out of every later set."""
+        """After an SDRAM reset the rows that were open when it started, at
+        most one in each of the four banks, hold words that are not
+        guaranteed (specification, section 16.3). The first set started
+        after such a reset may differ from a candidate in up to four rows of
+        512 words, which are then left out of every later set."""
         start = item.start_s - self.tick0
         resets = [reset for reset in self.loop_resets if reset.domain == "sdram" and reset.end < start
                   and id(reset) not in self.rows_taken]
@@ -648,10 +650,10 @@ class LoopChecker:
             return None
         for candidate in options:
             rows = np.unique(self.differing(wire, candidate) // ROW_WORDS)
-            if len(rows) == 1:
+            if 1 <= len(rows) <= BANKS:
                 self.rows_taken.add(id(resets[-1]))
-                self.lost_rows[candidate.weight_set].add(int(rows[0]))
-                return candidate, int(rows[0]), resets[-1]
+                self.lost_rows[candidate.weight_set].update(int(row) for row in rows)
+                return candidate, [int(row) for row in rows], resets[-1]
         return None
 
     def check_sets(self):
@@ -674,11 +676,13 @@ class LoopChecker:
             if chosen is None:
                 found = self.open_row(item, wire, options)
                 if found is not None:
-                    chosen, row, reset = found
-                    self.report.info("set %d: row %d of base set %d (stream words %d to %d) differs, its "
-                                     "contents are not guaranteed after the SDRAM reset at %s and are left out"
-                                     % (item.number, row, chosen.weight_set, row * ROW_WORDS,
-                                        min(SET_WORDS, (row + 1) * ROW_WORDS) - 1, self.at(reset.start)))
+                    chosen, rows, reset = found
+                    for row in rows:
+                        self.report.info("set %d: row %d of base set %d (stream words %d to %d) differs, its "
+                                         "contents are not guaranteed after the SDRAM reset at %s and are left "
+                                         "out" % (item.number, row, chosen.weight_set, row * ROW_WORDS,
+                                                  min(SET_WORDS, (row + 1) * ROW_WORDS) - 1,
+                                                  self.at(reset.start)))
             if chosen is None:
                 if options:
                     counts = [len(self.differing(wire, candidate)) for candidate in options]

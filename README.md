@@ -86,7 +86,7 @@ name the commit and run record they come from.
 | Murphi counterexamples as tests | Eight of nine cases pass at the top level, one stops the testbench | `runs/murphi-messages.md`, section 10 |
 | Unit testbenches of every unit | Pass | CI dry run of `43a38c4` (`runs/ci-dry-run.md`) |
 | Registers, SDRAM window, commit, gain readback and MDIO through the RGMII pins | Met at the top level | `tb/top/README.rst`; scenarios of `tests/top/cases.list` |
-| Top-level testbench against the model, every scenario | 18 of 19 listed scenarios pass, `loop_resets` fails (known issue 2); of the six Murphi scenarios five pass and one stops the testbench (known issue 3) | `python3 tests/top/run.py --all` on the working tree between `ffed2f7` and `43a38c4` (design of `ffed2f7`); Murphi scenarios on `0a9dadb` (`runs/murphi-messages.md`, section 10); the CI set on `43a38c4` in the CI dry run |
+| Top-level testbench against the model, every scenario | 18 of 19 listed scenarios pass, `loop_resets` failed `check_loop` before the checker fix of known issue 2; of the six Murphi scenarios five pass and one stops the testbench (known issue 3) | `python3 tests/top/run.py --all` on the working tree between `ffed2f7` and `43a38c4` (design of `ffed2f7`); Murphi scenarios on `0a9dadb` (`runs/murphi-messages.md`, section 10); the CI set on `43a38c4` in the CI dry run |
 | Closed loop at the top level, bit-exact with the model | Met: `loop_short` (25 integrations at L = 350, 8,880 `check_loop` checks), `loop_link_faults`, `reference_move` and `rotated_commit` pass with no failure; `loop_resets` fails, known issue 2 | same run as the row above |
 | 2-ms loop latency at 10-ms integrations | Met, 1.0825 to 1.0846 ms on 10 integrations, `check_loop` 35,627 passed, 0 failed | `runs/loop-latency.md`, run of `c40bc8c` |
 | Pin plan with every port pinned, banks and standards | Met | `make pincheck`, `doc/pinout.rst` |
@@ -108,11 +108,15 @@ listed here.
    checks end within 848 s (mutation). The scenarios that each took near 20
    minutes (`nominal`, `reset_each`, `drift_all`, the loop scenarios other
    than `loop_short` and the Murphi cases) run with `make top-all` instead.
-2. `loop_resets` fails `check_loop` (16 failures in the run of the
-   testbench engineer on the tree of `43a38c4`): the first SDRAM-domain
-   reset leaves rows open in two banks past `tRAS` max, their contents are
-   not guaranteed, and the checker leaves out only one lost row per reset.
-   Every other set and gains record matches. It runs with `make top-all`.
+2. `loop_resets` was last simulated before this checker fix: its run on the
+   working tree between `ffed2f7` and `43a38c4` failed `check_loop` with 16
+   failures, because the first SDRAM-domain reset left rows open in two
+   banks and the checker left out only one row per reset. With `check_loop`
+   accepting one lost row per bank (`model/check_loop.py`), the same run
+   folder gives 5,767 passed, 0 failed; the scenario was not simulated again.
+   The loop checker's allowance of 60 us for the testbench's setup writes
+   after bit 22 is shorter than the 172 to 235 us measured; the loop
+   scenarios pass only because the next integration opens later.
 3. `murphi_core_reset_stream` stops the testbench: a core reset clears
    `COUNT_SETS_SENT`, while the testbench compares it with every set the
    weight receiver accepted since power-up. `check_dump` and `check_loop`
