@@ -86,7 +86,7 @@ name the commit and run record they come from.
 | Murphi counterexamples as tests | Eight of nine cases pass at the top level, one stops the testbench | `runs/murphi-messages.md`, section 10 |
 | Unit testbenches of every unit | Pass | CI dry run of `43a38c4` (`runs/ci-dry-run.md`) |
 | Registers, SDRAM window, commit, gain readback and MDIO through the RGMII pins | Met at the top level | `tb/top/README.rst`; scenarios of `tests/top/cases.list` |
-| Top-level testbench against the model, every scenario | 18 of 19 listed scenarios pass, `loop_resets` failed `check_loop` before the checker fix of known issue 2; of the six Murphi scenarios five pass and one stops the testbench (known issue 3) | `python3 tests/top/run.py --all` on the working tree between `ffed2f7` and `43a38c4` (design of `ffed2f7`); Murphi scenarios on `0a9dadb` (`runs/murphi-messages.md`, section 10); the CI set on `43a38c4` in the CI dry run |
+| Top-level testbench against the model, every scenario | 18 of 19 listed scenarios pass, `loop_resets` failed `check_loop` before the checker fix of known issue 2; of the six Murphi scenarios five pass and one stops the testbench (known issue 3) | `runs/top-scenarios-43a38c4.md`: `python3 tests/top/run.py --all` on the working tree between `ffed2f7` and `43a38c4` (design of `ffed2f7`); Murphi scenarios on `0a9dadb` (`runs/murphi-messages.md`, section 10); the CI set on `43a38c4` in the CI dry run |
 | Closed loop at the top level, bit-exact with the model | Met: `loop_short` (25 integrations at L = 350, 8,880 `check_loop` checks), `loop_link_faults`, `reference_move` and `rotated_commit` pass with no failure; `loop_resets` fails, known issue 2 | same run as the row above |
 | 2-ms loop latency at 10-ms integrations | Met, 1.0825 to 1.0846 ms on 10 integrations, `check_loop` 35,627 passed, 0 failed | `runs/loop-latency.md`, run of `c40bc8c` |
 | Pin plan with every port pinned, banks and standards | Met | `make pincheck`, `doc/pinout.rst` |
