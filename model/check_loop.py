@@ -46,8 +46,8 @@ ROW_WORDS = 512
 BANKS = 4
 
 # The testbench polls STATUS once a slot until bit 22 rises, then writes the
-# 752 words of H_TABLE and commits
-SETUP_WRITE_MAX_S = 60e-6
+# 752 words of H_TABLE and commits, which took 172 to 235 us in the runs
+SETUP_WRITE_MAX_S = 300e-6
 # A commit streams a refresh set of its tag within the loop's bound
 REFRESH_BOUND_S = 2e-3
 

@@ -143,9 +143,19 @@ module MULT18X18D #(
     /* verilator lint_on WIDTHEXPAND */
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [3:0] clocks  = {CLK3, CLK2, CLK1, CLK0};
     wire [3:0] enables = {CE3, CE2, CE1, CE0};
     wire [3:0] resets  = {RST3, RST2, RST1, RST0};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Each stage's clock is one port, chosen when the parameters are known,
+    // so that a simulator sees that port's own edge rather than a bit of a
+    // vector built from the four clock ports
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire a_clock = A_CLOCK == 1 ? CLK1 : A_CLOCK == 2 ? CLK2 : A_CLOCK == 3 ? CLK3 : CLK0;
+    wire b_clock = B_CLOCK == 1 ? CLK1 : B_CLOCK == 2 ? CLK2 : B_CLOCK == 3 ? CLK3 : CLK0;
+    wire c_clock = C_CLOCK == 1 ? CLK1 : C_CLOCK == 2 ? CLK2 : C_CLOCK == 3 ? CLK3 : CLK0;
+    wire p_clock = P_CLOCK == 1 ? CLK1 : P_CLOCK == 2 ? CLK2 : P_CLOCK == 3 ? CLK3 : CLK0;
+    wire o_clock = O_CLOCK == 1 ? CLK1 : O_CLOCK == 2 ? CLK2 : O_CLOCK == 3 ? CLK3 : CLK0;
     /* verilator lint_on UNUSEDSIGNAL */
 
     // ------------------------------------------------------------------------
@@ -190,11 +200,11 @@ module MULT18X18D #(
             reg [18:0] held;
             initial held = 19'd0;
             if (ASYNC) begin : g_async
-                always @(posedge clocks[A_CLOCK] or posedge resets[A_RESET])
+                always @(posedge a_clock or posedge resets[A_RESET])
                     if (resets[A_RESET])       held <= 19'd0;
                     else if (enables[A_ENABLE]) held <= a_in;
             end else begin : g_sync
-                always @(posedge clocks[A_CLOCK])
+                always @(posedge a_clock)
                     if (resets[A_RESET])       held <= 19'd0;
                     else if (enables[A_ENABLE]) held <= a_in;
             end
@@ -207,11 +217,11 @@ module MULT18X18D #(
             reg [18:0] held;
             initial held = 19'd0;
             if (ASYNC) begin : g_async
-                always @(posedge clocks[B_CLOCK] or posedge resets[B_RESET])
+                always @(posedge b_clock or posedge resets[B_RESET])
                     if (resets[B_RESET])       held <= 19'd0;
                     else if (enables[B_ENABLE]) held <= b_in;
             end else begin : g_sync
-                always @(posedge clocks[B_CLOCK])
+                always @(posedge b_clock)
                     if (resets[B_RESET])       held <= 19'd0;
                     else if (enables[B_ENABLE]) held <= b_in;
             end
@@ -224,11 +234,11 @@ module MULT18X18D #(
             reg [17:0] held;
             initial held = 18'd0;
             if (ASYNC) begin : g_async
-                always @(posedge clocks[C_CLOCK] or posedge resets[C_RESET])
+                always @(posedge c_clock or posedge resets[C_RESET])
                     if (resets[C_RESET])       held <= 18'd0;
                     else if (enables[C_ENABLE]) held <= c_in;
             end else begin : g_sync
-                always @(posedge clocks[C_CLOCK])
+                always @(posedge c_clock)
                     if (resets[C_RESET])       held <= 18'd0;
                     else if (enables[C_ENABLE]) held <= c_in;
             end
@@ -241,11 +251,11 @@ module MULT18X18D #(
             reg [36:0] held;
             initial held = 37'd0;
             if (ASYNC) begin : g_async
-                always @(posedge clocks[P_CLOCK] or posedge resets[P_RESET])
+                always @(posedge p_clock or posedge resets[P_RESET])
                     if (resets[P_RESET])       held <= 37'd0;
                     else if (enables[P_ENABLE]) held <= product_in;
             end else begin : g_sync
-                always @(posedge clocks[P_CLOCK])
+                always @(posedge p_clock)
                     if (resets[P_RESET])       held <= 37'd0;
                     else if (enables[P_ENABLE]) held <= product_in;
             end
@@ -258,11 +268,11 @@ module MULT18X18D #(
             reg [36:0] held;
             initial held = 37'd0;
             if (ASYNC) begin : g_async
-                always @(posedge clocks[O_CLOCK] or posedge resets[O_RESET])
+                always @(posedge o_clock or posedge resets[O_RESET])
                     if (resets[O_RESET])       held <= 37'd0;
                     else if (enables[O_ENABLE]) held <= product_stage;
             end else begin : g_sync
-                always @(posedge clocks[O_CLOCK])
+                always @(posedge o_clock)
                     if (resets[O_RESET])       held <= 37'd0;
                     else if (enables[O_ENABLE]) held <= product_stage;
             end

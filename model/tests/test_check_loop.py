@@ -193,7 +193,7 @@ def test_testbench_commit_follows_tag_0_settling(tmp_path, capsys):
     code, out = run_check(outdir, folder, capsys)
     assert code == 1
     assert "integration 6: the testbench's commit took effect at 6478.400 us, tag 0 settled at 4195.304 us, " \
-           "and integration 5 opened after the 60 us of the setup writes" in out
+           "and integration 5 opened after the 300 us of the setup writes" in out
     assert "integration 5 (B 2500) status 0x0081 tag 0: not solved, no commit took effect since the reset" in out
     assert out.strip().splitlines()[-1].endswith(" 1 failed")
 

@@ -25,13 +25,16 @@ testbench=("$root/tb/top/lvds_sender.sv" "$root/tb/top/rgmii_phy.sv" "$root/tb/t
            "$root/tb/top/sdram_model.sv" "$root/tb/top/weight_receiver.sv" "$root/tb/top/beamformer.sv"
            "$root/tb/top/tb_top.sv")
 
-# Warnings from the testbench and the primitive models are listed, not fatal
+# Warnings from the testbench and the primitive models are listed, not fatal.
+# Large functions are split because one C++ function holding all the logic
+# of a clock compiles for minutes on one core.
 verilator --binary --timing \
     --top-module tb_top \
     --timescale 1ps/1fs \
     -I"$root/rtl" -I"$root/sim" \
     -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-ZERODLY \
     -O3 -CFLAGS -O2 \
+    --output-split 5000 --output-split-cfuncs 1000 \
     --build-jobs "${BUILD_JOBS:-2}" \
     --Mdir "$out/obj" -o "$out/Vtb_top" \
     "$@" \

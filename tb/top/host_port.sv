@@ -238,9 +238,12 @@ module host_port #(
         logic [9:0] entry;
         real        quarter_ps;
         bit         starting;
+        real        phase_ps;
         rxc    = 1'b0;
         rx_ctl = 1'b0;
         rxd    = 4'h0;
+        if ($value$plusargs("rxc_phase_ps=%f", phase_ps) && phase_ps > 0.0)
+            #(phase_ps);
         forever begin
             entry        = (rx_queue.size() > 0) ? rx_queue.pop_front() : 10'd0;
             starting     = entry[9] && rx_last_idle;

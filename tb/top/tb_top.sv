@@ -1914,6 +1914,27 @@ module tb_top #(
     always @(posedge dut.core_rst)
         core_resets++;
 
+    // A core reset clears COUNT_SETS_SENT, while the weight link and the
+    // receiver run through it. The register then counts the sets whose
+    // report reaches the core after the reset ends: at most the sets that
+    // the receiver accepted since the reset began, at least those accepted
+    // since 2 us after it ended, which covers the report's crossing.
+    localparam real SENT_REPORT_PS = 2.0e6;
+
+    int sets_before_core_reset = 0;
+    int sets_after_core_reset  = 0;
+
+    always @(posedge dut.core_rst) begin
+        sets_before_core_reset = receiver_sets;
+        sets_after_core_reset  = receiver_sets;
+    end
+
+    always @(negedge dut.core_rst) begin
+        #(SENT_REPORT_PS);
+        if (!dut.core_rst)
+            sets_after_core_reset = receiver_sets;
+    end
+
     task automatic watch_status(input int slot);
         logic [31:0] status;
         int          code;
@@ -2059,9 +2080,10 @@ module tb_top #(
         // Every set reported sent reached the far end whole, and no other
         if (loop_case) begin
             register_read(COUNT_SETS_SENT, value);
-            if (value != receiver_sets) begin
-                $display("%0s ERROR: %0d sets reported sent, %0d accepted by the receiver", stamp(),
-                         value, receiver_sets);
+            if (value > receiver_sets - sets_before_core_reset ||
+                    value < receiver_sets - sets_after_core_reset) begin
+                $display("%0s ERROR: %0d sets reported sent, %0d to %0d accepted by the receiver", stamp(),
+                         value, receiver_sets - sets_after_core_reset, receiver_sets - sets_before_core_reset);
                 errors++;
             end
             if (resets_done != int'(solver_reset_stream > 0) + int'(sdram_reset_set > 0) +

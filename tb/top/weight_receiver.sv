@@ -97,13 +97,15 @@ module weight_receiver #(
     // ------------------------------------------------------------------------
     // Forwarded clock and data transitions
     // ------------------------------------------------------------------------
-    // Data may move only within 0.2 UI of a clock edge. Each bit is sampled
-    // half a bit time after the edge that launched it. A clock stop drops
-    // lock on every lane, so a truncated frame is never completed with the
-    // bits sent after the restart.
+    // Data may move only within 0.2 UI of a clock edge. Each bit is taken at
+    // the next edge as the level that the lane held half a bit time earlier,
+    // which needs no time step of its own. A clock stop drops lock on every
+    // lane, so a truncated frame is never completed with the bits sent after
+    // the restart.
     real        edge_ps      = -1.0;
     real        change_ps [4];
     logic [3:0] data_seen    = 4'd0;
+    logic [3:0] data_before  = 4'd0;
     longint     bit_index    = 0;
     real        bit_edge_ps [16];
 
@@ -113,10 +115,24 @@ module weight_receiver #(
 
     always @(weight_data) begin
         for (int lane = 0; lane < 4; lane++)
-            if (weight_data[lane] !== data_seen[lane])
-                change_ps[lane] = $realtime;
+            if (weight_data[lane] !== data_seen[lane]) begin
+                data_before[lane] = data_seen[lane];
+                change_ps[lane]   = $realtime;
+            end
         data_seen = weight_data;
     end
+
+    // The data process may run before or after the clock process in the
+    // same time step, and both orders give the same level
+    function automatic logic [3:0] level_at(input real sample_ps);
+        logic [3:0] value;
+        for (int lane = 0; lane < 4; lane++)
+            value[lane] = (change_ps[lane] > sample_ps) ? data_before[lane] : data_seen[lane];
+        return value;
+    endfunction
+
+    // A simulator may also run this block once at time 0 with no edge
+    logic clock_seen = 1'b0;
 
     always @(weight_clk) begin
         real now;
@@ -125,7 +141,7 @@ module weight_receiver #(
 
         now     = $realtime;
         running = 1'b0;
-        if (!$isunknown(weight_clk)) begin
+        if (weight_clk !== clock_seen && !$isunknown(weight_clk)) begin
             if (edge_ps >= 0.0) begin
                 interval = now - edge_ps;
                 if (interval < 0.9 * BIT_PS || (interval > 1.1 * BIT_PS && interval < 1.5 * BIT_PS))
@@ -140,10 +156,11 @@ module weight_receiver #(
                         change_ps[lane] < now - 0.2 * BIT_PS)
                         report_error($sformatf("lane %0d moved %0.1f ps after a clock edge",
                                                lane, change_ps[lane] - edge_ps));
+            if (running)
+                take_bits(level_at(now - BIT_PS / 2.0), edge_ps);
             edge_ps = now;
-            #(BIT_PS / 2.0);
-            take_bits(weight_data, now);
         end
+        clock_seen = weight_clk;
     end
 
     // ------------------------------------------------------------------------

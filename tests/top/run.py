@@ -22,13 +22,16 @@ OUT = os.path.join(ROOT, "build", "tb")
 BUILD_SCRIPT = os.path.join(ROOT, "tb", "top", "build.sh")
 PLUSARG = re.compile(r"^\+[a-z_0-9]+=-?[0-9.eE+-]+$")
 
-# Each Verilator build compiles with two jobs, and counts as two cores of
-# the -j budget that the simulations share.
+# The builds share the -j budget before any simulation starts, at least two
+# jobs each.
 BUILD_JOBS = 2
 
 # A common phase of the three senders saves simulation time steps in a loop
-# case, whose link timing the other scenarios cover.
+# case, whose link timing the other scenarios cover. For the same reason the
+# PHY model's RXC takes the phase of the Ethernet PLL's outputs (1.301 ns on
+# a 2-ns grid, from the oscillator's first edge).
 LOOP_PHASE_PS = 100000
+LOOP_RXC_PHASE_PS = 1301
 
 
 # ----------------------------------------------------------------------------
@@ -268,10 +271,10 @@ class Build:
         self.done = threading.Event()
         self.tickets = []
 
-    def make(self, cores):
+    def make(self, cores, jobs):
         taken = 0
         try:
-            taken = cores.take(cores.enter(BUILD_JOBS, float("inf"), True))
+            taken = cores.take(cores.enter(jobs, float("inf"), True))
             log("run.py: building %s" % self.key)
             start = time.time()
             environment = dict(os.environ, BUILD_JOBS=str(taken))
@@ -348,7 +351,8 @@ class Case:
                                   "+weight_latency=%d" % self.loop["weight_latency"],
                                   "+solver_gain=%d" % (self.loop["table_shift"] << 8 | self.loop["gain_shift"]),
                                   "+reference_beams=%d" % (reference_y << 8 | reference_x),
-                                  "+phase_ps=%d" % LOOP_PHASE_PS]
+                                  "+phase_ps=%d" % LOOP_PHASE_PS,
+                                  "+rxc_phase_ps=%d" % LOOP_RXC_PHASE_PS]
             except (OSError, ValueError, KeyError, TypeError) as error:
                 return self.fail("loop.json unreadable: %s" % error)
         elif self.options:
@@ -417,7 +421,7 @@ def main():
     parser.add_argument("--all", action="store_true",
                         help="also the scenarios marked manual=1 (not those marked manual=2)")
     parser.add_argument("-j", "--jobs", type=int, default=6,
-                        help="cores for builds and simulations, two a build and one a simulation")
+                        help="cores for builds and simulations, shared by the builds first, then one a simulation")
     parser.add_argument("--timeout", type=int, default=900, help="least time-out of a simulation, in seconds")
     parser.add_argument("--check-only", action="store_true",
                         help="check the dumps of the last run again, without building or simulating")
@@ -514,7 +518,8 @@ def main():
         log("%s %-22s %5.0f s + %4.0f s  %s" % (verdict, case.name, case.seconds, case.check_seconds, detail))
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(builds) + len(cases)) as pool:
-        futures = [pool.submit(build.make, cores) for build in builds.values()]
+        jobs = max(BUILD_JOBS, options.jobs // max(1, len(builds)))
+        futures = [pool.submit(build.make, cores, jobs) for build in builds.values()]
         futures += [pool.submit(simulate_and_check, case) for case in cases]
         for future in futures:
             future.result()
