@@ -20,7 +20,14 @@ const
   STREAM_DEPTH      : 1;
   FAULTS            : 1;
 
-  BEHIND_INCLUSIVE  : true;
+  -- Lead limit B and run limit R of rule 4. R is the depth of a link FIFO,
+  -- as in the design. B is the largest limit below half the range. It is
+  -- also the most that a stale oldest record can trail without a discarded
+  -- frame, because both links send in the same tick.
+  LEAD_LIMIT        : 2;
+  BEHIND_RUN        : RECORDS;
+
+  HALF_RANGE_CHOICE : true;
   CHECK_TIME        : true;
   SETTLE_WEIGHTS    : true;
   REFRESH_ON_COMMIT : true;
@@ -63,7 +70,8 @@ type
     AL_BELIEVE_BEAM, AL_BELIEVE_ELEMENT,
     AL_CONFIRM_BEAM, AL_CONFIRM_ELEMENT,
     AL_REJECT_BEAM, AL_REJECT_ELEMENT,
-    AL_BEHIND_BEAM, AL_BEHIND_ELEMENT, AL_BEHIND_BOTH,
+    AL_BEHIND_BEAM, AL_BEHIND_ELEMENT,
+    AL_LEAD_BEAM, AL_LEAD_ELEMENT,
     AL_RELEASE
   };
 
@@ -133,6 +141,7 @@ var
 
   -- stream aligner
   expected       : array [link_t] of sample_t;
+  run            : array [link_t] of 0..BEHIND_RUN;
 
   -- integration control and banks
   anchored       : boolean;
@@ -199,11 +208,13 @@ end;
 
 function behind(a: sample_t; b: sample_t): boolean;
 begin
-  if BEHIND_INCLUSIVE then
-    return distance(a, b) >= 1 & distance(a, b) <= SAMPLES / 2;
-  else
-    return distance(a, b) >= 1 & distance(a, b) <= SAMPLES / 2 - 1;
-  end;
+  return distance(a, b) >= 1 & distance(a, b) <= SAMPLES / 2 - 1;
+end;
+
+-- Exactly half the range is a lead in both directions
+function leads(a: sample_t; b: sample_t): boolean;
+begin
+  return distance(b, a) > LEAD_LIMIT & distance(b, a) <= SAMPLES / 2;
 end;
 
 function next_tag(t: tag_t): tag_t;
@@ -515,7 +526,10 @@ begin
 end;
 
 function aligner_plan(): plan_t;
-var b, e: sample_t;
+var
+  b, e   : sample_t;
+  chosen : link_t;
+  trails : boolean;
 begin
   if fifo[BEAM].count = 0 | fifo[ELEMENT].count = 0 then
     return AL_WAIT;
@@ -555,16 +569,24 @@ begin
   if b = e then
     return AL_RELEASE;
   end;
-  if behind(b, e) & behind(e, b) then
-    return AL_BEHIND_BOTH;
-  end;
   if behind(b, e) then
-    return AL_BEHIND_BEAM;
+    chosen := BEAM;
+    trails := leads(e, b);
+  elsif behind(e, b) then
+    chosen := ELEMENT;
+    trails := leads(b, e);
+  elsif HALF_RANGE_CHOICE then
+    chosen := BEAM;
+    trails := leads(e, b);
+  else
+    return AL_STALL;
   end;
-  if behind(e, b) then
-    return AL_BEHIND_ELEMENT;
+
+  -- lead exception, first leading record in link order
+  if run[chosen] = BEHIND_RUN & trails then
+    return leads(b, e) ? AL_LEAD_BEAM : AL_LEAD_ELEMENT;
   end;
-  return AL_STALL;
+  return chosen = BEAM ? AL_BEHIND_BEAM : AL_BEHIND_ELEMENT;
 end;
 
 -- Every drop sets the expected number to the record's own header plus one,
@@ -581,6 +603,7 @@ begin
   if r.status = REC_OVERFLOW then
     charge(r.sample);
   end;
+  run[l] := 0;
   fifo_pop(l);
 end;
 
@@ -588,13 +611,20 @@ procedure reject(l: link_t);
 begin
   charge(expected[l]);
   expected[l] := plus(fifo[l].entry[0].sample, 1);
+  run[l] := 0;
   fifo_pop(l);
 end;
 
-procedure drop_behind(l: link_t);
+-- A link FIFO flush leaves the run as it is, as in stream_aligner.v
+procedure drop_chosen(l: link_t; leading: boolean);
 begin
   charge(fifo[l].entry[0].sample);
   expected[l] := plus(fifo[l].entry[0].sample, 1);
+  if leading then
+    run[l] := 0;
+  elsif run[l] < BEHIND_RUN then
+    run[l] := run[l] + 1;
+  end;
   fifo_pop(l);
 end;
 
@@ -624,11 +654,10 @@ begin
   case AL_CONFIRM_ELEMENT: expected[ELEMENT] := fifo[ELEMENT].entry[0].sample;
   case AL_REJECT_BEAM:     reject(BEAM);
   case AL_REJECT_ELEMENT:  reject(ELEMENT);
-  case AL_BEHIND_BEAM:     drop_behind(BEAM);
-  case AL_BEHIND_ELEMENT:  drop_behind(ELEMENT);
-  case AL_BEHIND_BOTH:
-    drop_behind(BEAM);
-    drop_behind(ELEMENT);
+  case AL_BEHIND_BEAM:     drop_chosen(BEAM, false);
+  case AL_BEHIND_ELEMENT:  drop_chosen(ELEMENT, false);
+  case AL_LEAD_BEAM:       drop_chosen(BEAM, true);
+  case AL_LEAD_ELEMENT:    drop_chosen(ELEMENT, true);
   case AL_RELEASE:
     s := fifo[BEAM].entry[0].sample;
     e := fifo[BEAM].entry[0].epoch;
@@ -637,6 +666,8 @@ begin
     fifo_pop(ELEMENT);
     expected[BEAM] := plus(s, 1);
     expected[ELEMENT] := plus(s, 1);
+    run[BEAM] := 0;
+    run[ELEMENT] := 0;
     release(s, e, w);
   else
     error "aligner step without an action";
@@ -841,6 +872,8 @@ begin
   overflowed[BEAM] := false;
   overflowed[ELEMENT] := false;
   undefine expected;
+  run[BEAM] := 0;
+  run[ELEMENT] := 0;
   anchored := false;
   undefine first_sample;
   undefine last_release;

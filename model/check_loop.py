@@ -2,6 +2,7 @@
 # check_loop.py  Checks a loop run against the model's closed loop
 # ============================================================================
 import json
+import math
 import os
 import sys
 from dataclasses import dataclass, field
@@ -17,8 +18,10 @@ from .loop import (COMMIT_DELAY_S, HEADER_DELAY_S, KEEP_ALIVE_RESTART_S, NOT_SET
                    STALL_LIMIT_S, LoopModel, WeightSchedule, all_beams, case_elements)
 from .loop_case import BEAMS, CHANNELS, PORTS, SET_WORDS, TABLE_WORDS, unpack_pairs
 from .receiver import simulate, tick_seconds
-from .runlog import ConfigurationTracker, RunLogError, core_reset_times, run_host_actions, run_resets
-from .scenario import CONTROL_SKIP, CONTROL_STOP_MID_FRAME, CONTROL_STOPPED, Case, ScenarioError, complete
+from .runlog import (HOST_LOG, STATUS_DONE, ConfigurationTracker, RunLogError, core_reset_times, read_host_log,
+                     run_host_actions, run_resets)
+from .scenario import (CONTROL_SKIP, CONTROL_STOP_MID_FRAME, CONTROL_STOPPED, H_TABLE_WORDS, REGISTER_H_TABLE, Case,
+                       ScenarioError, complete)
 from .settle import (KEEP_ALIVE, TICK0_S, TOLERANCE_S, LogError, SettledRule, power_up_time, read_weight_log,
                      startup_seconds)
 
@@ -50,6 +53,15 @@ BANKS = 4
 SETUP_WRITE_MAX_S = 300e-6
 # A commit streams a refresh set of its tag within the loop's bound
 REFRESH_BOUND_S = 2e-3
+
+# Host write statuses
+STATUS_IN_RESET = 1
+STATUS_LOCKED = 2
+STATUS_NONE = -1
+# host.log gives the end of a response, and the words were executed between
+# the end of the previous response and this bound before it (a request takes
+# 1.5 to 11 us, most of it waiting behind a dump frame)
+REQUEST_S = 11e-6
 
 
 # ----------------------------------------------------------------------------
@@ -245,6 +257,7 @@ class LoopChecker:
         self.tick0 = tick0_s
         self.at = Times(tick0_s)
         self.load_case(outdir)
+        self.folder = folder
         self.load_run(folder)
 
     def load_case(self, outdir):
@@ -800,6 +813,204 @@ class LoopChecker:
                                                        % ("set" if expected else "clear")))
 
     # ------------------------------------------------------------------------
+    # Host write statuses against the table lock
+    # ------------------------------------------------------------------------
+    def tag_changes(self):
+        """Openings where the dumped tag changes, as check_settling finds
+        them, as (time, tag)."""
+        changes = []
+        tag = 0
+        previous = None
+        for integration in self.integrations:
+            if integration.open_time is None:
+                continue
+            if previous is not None and any(previous.open_time < reset.time <= integration.open_time
+                                            for reset in self.core_resets):
+                tag = 0
+            if integration.tag != tag:
+                changes.append((integration.open_time, integration.tag))
+                tag = integration.tag
+            previous = integration
+        return changes
+
+    def armed_spans(self, responses):
+        """Spans in which a commit may be armed, as (line, start_early,
+        start_late, end_early, end_late, label). A logged commit ends at
+        the first tag change after it, or the next one when it lies within
+        the tolerance of that opening, and a core or board reset disarms
+        it. The testbench's own commit is armed during its setup writes
+        after tag 0 settles."""
+        changes = [time for time, _ in self.tag_changes()]
+        resets = [reset.start for reset in self.resets if reset.domain in ("core", "board")]
+
+        def end_of(time):
+            following = [change for change in changes if change >= time - TOLERANCE_S]
+            early = late = math.inf
+            if following:
+                early = following[0] - TOLERANCE_S
+                late = following[0] + TOLERANCE_S
+                if following[0] - time <= TOLERANCE_S:
+                    late = following[1] + TOLERANCE_S if len(following) > 1 else math.inf
+            for reset in resets:
+                if reset >= time - TOLERANCE_S:
+                    early = min(early, reset - TOLERANCE_S)
+                    late = min(late, reset + TOLERANCE_S)
+                    break
+            return early, late
+
+        settle = power_up_time(self.tick0) + startup_seconds(self.case.scenario["ppm"]["board"])
+        spans = [(0, settle - TOLERANCE_S, settle + SETUP_WRITE_MAX_S + TOLERANCE_S)
+                 + end_of(settle) + ("the testbench's commit",)]
+        for response in responses:
+            if response.kind == "commit":
+                spans.append((response.line, -math.inf, -math.inf) + end_of(response.time)
+                             + ("the commit of line %d" % response.line,))
+        return spans
+
+    def lock_states(self, rule, spans, line, first, last):
+        """Possible table lock states over the time a write may have been
+        executed, as a set of (locked, reason)."""
+        points = [first, last]
+        for clear in rule.clears:
+            if first < clear.time <= last:
+                points += [clear.time - 1e-9, clear.time]
+        states = set()
+        for time in points:
+            armed = set()
+            for span_line, start_early, start_late, end_early, end_late, label in spans:
+                if span_line >= line:
+                    continue
+                if start_late <= time < end_early:
+                    armed.add(label)
+                elif start_early <= time < end_late:
+                    armed.add(None)
+            settled = rule.predict(time)
+            for value in ([True, False] if settled is None else [settled]):
+                if not value:
+                    states.add((True, "weights not settled"))
+                certain = sorted(label for label in armed if label is not None)
+                if certain:
+                    states.add((True, "%s armed" % certain[0]))
+                elif value:
+                    states.add((False, "weights settled"))
+                    if None in armed:
+                        states.add((True, "a commit may be armed"))
+        return states
+
+    def paired_requests(self, responses):
+        """Request of every write response, replays included, by the rule
+        of runlog.match_host_log."""
+        requests = self.case.host_requests()
+        paired = {}
+        position = 0
+        for number, (slot, kind, address, words) in enumerate(requests):
+            if position >= len(responses):
+                break
+            response = responses[position]
+            paired[response.line] = words
+            position += 1
+            following = requests[number + 1] if number + 1 < len(requests) else None
+            while position < len(responses) and responses[position].kind == kind \
+                    and responses[position].address == response.address \
+                    and (following is None or following[1:3] != (kind, address)
+                         or responses[position].time < following[0] * self.tick):
+                paired[responses[position].line] = words
+                position += 1
+        return paired
+
+    def meets_reset(self, domains, first, last):
+        return any(reset.domain in domains and reset.start - TOLERANCE_S <= last and first <= reset.end + TOLERANCE_S
+                   for reset in self.resets)
+
+    def check_host_status(self):
+        """Every H_TABLE write is refused with status 2 when the table is
+        locked and done when it is not. Other registers take writes at any
+        time. Status 1 is allowed for a write that meets a core or board
+        reset, and for an H_TABLE write on a free table that meets a solver
+        reset."""
+        path = os.path.join(self.folder, HOST_LOG)
+        if not os.path.exists(path):
+            return
+        try:
+            responses = read_host_log(path, self.tick0)
+        except RunLogError as error:
+            raise CannotRun(str(error))
+        paired = self.paired_requests(responses)
+        rule = SettledRule(self.log.sets, self.weight_latency, self.case.scenario["ppm"]["board"], self.tick0)
+        for reset in self.core_resets:
+            rule.clear(reset.time, "reset", 0)
+        for time, tag in self.tag_changes():
+            rule.clear(time, "commit", tag)
+        spans = self.armed_spans(responses)
+        counts = {"refused": 0, "done": 0, "either": 0, "other": 0, "reset": 0}
+
+        previous = -math.inf
+        for response in responses:
+            if response.kind != "write":
+                previous = response.time
+                continue
+            words = paired.get(response.line)
+            if words is None:
+                raise CannotRun("%s line %d: no host request of the scenario for it" % (path, response.line))
+            first, last = max(previous, response.time - REQUEST_S), response.time
+            previous = response.time
+            label = "host.log line %d: write 0x%04x of %d word%s, status %d at %s" % (
+                response.line, response.address, len(words), "" if len(words) == 1 else "s", response.status,
+                self.at(response.time))
+
+            core_reset = self.meets_reset(("core", "board"), first, last)
+            table = REGISTER_H_TABLE <= response.address < REGISTER_H_TABLE + 4 * H_TABLE_WORDS
+            status, count = response.status, response.count
+
+            # Words executed, as runlog counts them
+            executed = 0 if status not in (STATUS_DONE, STATUS_NONE) and count == len(words) else count
+            if status == STATUS_NONE:
+                self.report.result(False, "%s: no response" % label)
+                continue
+            states = self.lock_states(rule, spans, response.line, first, last) if table else set()
+            locked = {state for state, _ in states}
+
+            # A locked table refuses before the write crosses to the solver
+            solver_reset = False in locked and self.meets_reset(("solver",), first, last)
+            if status == STATUS_IN_RESET and (core_reset or solver_reset):
+                counts["reset"] += 1
+                self.report.result(True, "%s: refused in a domain reset after %d words" % (label, executed))
+                continue
+            if not table:
+                good = status == STATUS_DONE and executed == len(words)
+                counts["other"] += good
+                self.report.result(good, "%s: %s" % (label, "done" if good else
+                                                     "expected status 0 and every word executed, the "
+                                                     "register takes writes at any time"))
+                continue
+
+            reasons = {state: sorted(reason for value, reason in states if value == state)[0] for state in locked}
+            refused = status == STATUS_LOCKED and executed == 0
+            done = status == STATUS_DONE and executed == len(words)
+            if len(locked) == 2:
+                good = refused or done
+                counts["either"] += good
+                text = "the lock may have changed during the request, %s" % (
+                    "either status taken" if good else "expected status 2 with no word executed or status 0 "
+                    "with every word executed")
+            elif True in locked:
+                good = refused
+                counts["refused"] += good
+                text = "table locked, %s%s" % (reasons[True], "" if good else
+                                              ", expected status 2 with no word executed")
+            else:
+                good = done
+                counts["done"] += good
+                text = "table free, %s%s" % (reasons[False], "" if good else
+                                            ", expected status 0 with every word executed")
+            if not good and executed not in (0, len(words)):
+                text += " (%d of %d words executed)" % (executed, len(words))
+            self.report.result(good, "%s: %s" % (label, text))
+        self.report.info("host writes: %d H_TABLE refused while locked, %d done while free, %d near a lock "
+                         "change, %d to other registers done, %d refused in a domain reset"
+                         % (counts["refused"], counts["done"], counts["either"], counts["other"], counts["reset"]))
+
+    # ------------------------------------------------------------------------
     # Gains read back, check (c)
     # ------------------------------------------------------------------------
     def gains_of(self, state):
@@ -889,6 +1100,7 @@ class LoopChecker:
         self.check_sets()
         self.check_solved_weights()
         self.check_settling()
+        self.check_host_status()
         self.check_gains()
         return self.report
 

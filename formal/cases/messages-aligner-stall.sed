@@ -1,5 +1,5 @@
 # ============================================================================
-# messages-aligner-stall.sed  Aligner compares sample numbers with an exclusive half range
+# messages-aligner-stall.sed  Rule 4 chooses no record half the range apart
 # ============================================================================
 # expect: aligner holds two records neither of which is behind the other
-s/^  BEHIND_INCLUSIVE  : true;/  BEHIND_INCLUSIVE  : false;/
+s/^  HALF_RANGE_CHOICE : true;/  HALF_RANGE_CHOICE : false;/

@@ -223,3 +223,81 @@ def test_cannot_run_without_its_inputs(clean, tmp_path, capsys):
         assert run_check(outdir, folder, capsys)[0] == 2
     assert check_loop.main([str(outdir)]) == 2
     assert check_loop.main([str(tmp_path), str(tmp_path)]) == 2
+
+
+# ----------------------------------------------------------------------------
+# Host write statuses
+# ----------------------------------------------------------------------------
+def host_event(sample, address, words, commit=False):
+    return {"type": "host", "sample": sample, "writes": [{"address": address, "words": words}], "commit": commit}
+
+
+@pytest.fixture(scope="module")
+def host_writes(tmp_path_factory):
+    # WEIGHT_SET and a commit, then H_TABLE while the commit is armed, while
+    # its refresh set is not yet settled, and once it is
+    scenario = loop_scenario(2460)
+    scenario["events"] = [host_event(1830, 0x2C, [1], commit=True), host_event(1950, 0x1000, [0x10000000] * 64),
+                          host_event(2110, 0x1000, [0x10000000] * 64), host_event(2420, 0x1000, [0x10000000] * 64)]
+    return make_run(tmp_path_factory.mktemp("host"), scenario)
+
+
+def edit_host_log(folder, line, edit):
+    path = folder / "host.log"
+    lines = path.read_text().splitlines()
+    fields = lines[line - 1].split()
+    edit(fields)
+    lines[line - 1] = " ".join(fields)
+    path.write_text("\n".join(lines) + "\n")
+
+
+def test_host_statuses_follow_the_table_lock(host_writes, capsys):
+    outdir, folder, run = host_writes
+    assert [line.split()[3] for line in run.host_log if line.startswith("write")] == ["0", "2", "2", "0"]
+    code, out = run_check(outdir, folder, capsys)
+    assert code == 0, out
+    assert "host.log line 1: write 0x002c of 1 word, status 0 at 6579.250 us: done" in out
+    assert "host.log line 3: write 0x1000 of 64 words, status 2 at 6984.250 us: table locked, " \
+           "the commit of line 2 armed" in out
+    assert "host.log line 4: write 0x1000 of 64 words, status 2 at 7524.250 us: table locked, " \
+           "weights not settled" in out
+    assert "host.log line 5: write 0x1000 of 64 words, status 0 at 8570.500 us: table free, weights settled" in out
+    assert "host writes: 2 H_TABLE refused while locked, 1 done while free, 0 near a lock change, " \
+           "1 to other registers done, 0 refused in a domain reset" in out
+
+
+def test_rejects_a_refused_write_logged_as_done(host_writes, tmp_path, capsys):
+    outdir = host_writes[0]
+    folder = copy_run(host_writes, tmp_path)
+    edit_host_log(folder, 4, lambda fields: fields.__setitem__(slice(2, 4), ["64", "0"]))
+    code, out = run_check(outdir, folder, capsys)
+    assert code == 1
+    assert "host.log line 4: write 0x1000 of 64 words, status 0 at 7524.250 us: table locked, weights not " \
+           "settled, expected status 2 with no word executed" in out
+    assert out.strip().splitlines()[-1].endswith(" 1 failed")
+
+
+def test_rejects_a_done_write_logged_as_refused(host_writes, tmp_path, capsys):
+    outdir = host_writes[0]
+    folder = copy_run(host_writes, tmp_path)
+    edit_host_log(folder, 5, lambda fields: fields.__setitem__(slice(2, 4), ["0", "2"]))
+    edit_host_log(folder, 1, lambda fields: fields.__setitem__(3, "2"))
+    code, out = run_check(outdir, folder, capsys)
+    assert code == 1
+    assert "host.log line 5: write 0x1000 of 64 words, status 2 at 8570.500 us: table free, weights settled, " \
+           "expected status 0 with every word executed" in out
+    assert "host.log line 1: write 0x002c of 1 word, status 2 at 6579.250 us: expected status 0 and every " \
+           "word executed, the register takes writes at any time" in out
+
+
+def test_takes_either_status_near_settling(host_writes, tmp_path, capsys):
+    # The refresh set of tag 2 settles the weights at 8468.032 us
+    outdir = host_writes[0]
+    for count, status in (("0", "2"), ("64", "0")):
+        folder = copy_run(host_writes, tmp_path / status)
+        edit_host_log(folder, 4, lambda fields: fields.__setitem__(slice(2, 5), [count, status, "8475000000.0"]))
+        code, out = run_check(outdir, folder, capsys)
+        assert code == 0, out
+        assert "host.log line 4: write 0x1000 of 64 words, status %s at 8475.000 us: the lock may have changed " \
+               "during the request, either status taken" % status in out
+        assert "host writes: 1 H_TABLE refused while locked, 1 done while free, 1 near a lock change" in out

@@ -422,8 +422,12 @@ module sdram_model #(
             end
     endtask
 
+    // A level is scheduled only when it changes, because every scheduled
+    // level costs the simulator a time step of its own
     logic [31:0] planned_known   = 32'bz;
     logic [31:0] planned_unknown = 32'bz;
+    logic [3:0]  planned_enable  = 4'b0000;
+    logic [31:0] planned_value   = 32'd0;
 
     task automatic schedule_output(input logic [3:0] next_lanes, input logic [31:0] next_word);
         real         times [0:3];
@@ -441,8 +445,12 @@ module sdram_model #(
                 lane_levels(times[step], out_lanes, next_lanes, out_word, next_word, known, unknown,
                             driven, level);
 `ifdef VERILATOR
-                pin_enable <= #(times[step] + OUTPUT_DELAY_NS) driven;
-                pin_value  <= #(times[step] + OUTPUT_DELAY_NS) level;
+                if (driven != planned_enable)
+                    pin_enable <= #(times[step] + OUTPUT_DELAY_NS) driven;
+                if (level != planned_value)
+                    pin_value <= #(times[step] + OUTPUT_DELAY_NS) level;
+                planned_enable = driven;
+                planned_value  = level;
 `endif
                 if (known !== planned_known)
                     drive_strong <= #(times[step] + OUTPUT_DELAY_NS) known;

@@ -1197,7 +1197,7 @@ module tb_top #(
                         errors++;
                     end
                     $fdisplay(host_log, "write %04x %0d %0d %0.1f", action_address[i] + 16'(4 * first),
-                              count, status, host.reply_ps);
+                              status < 0 ? 0 : int'(host.last_response.count), status, host.reply_ps);
                 end
                 $display("%0s host wrote %0d words at 0x%04x", stamp(), action_count[i],
                          action_address[i]);

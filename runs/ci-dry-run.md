@@ -132,3 +132,43 @@ thirteen shorter scenarios 340 to 820 s of simulation each, and
 with `20 passed, 0 failed` after 2,333 s (38.9 min), over the 20-minute
 aim: `loop_short` alone, the 25-integration closed loop that CI must run,
 takes longer than 20 minutes with its build on this machine.
+
+## Run of d2a247c
+
+`d2a247c` brought the top-level simulation speed of `sim-speed.md`, one
+shared build with split C++ functions, `loop_short` at `L` = 300, and
+`nominal`, `reset_each` and `drift_all` back in the CI set. `.ci/run` was
+run with `CI=true`, an empty `HOME` and only `PATH` in the environment, in a
+fresh worktree, while the 10-ms loop run, a Murphi model check (two threads)
+and a pytest run shared the machine (load average 13 to 20 on 15 cores).
+
+```
+PASS build 326s
+PASS top 1219s
+PASS four_state 557s
+PASS mutation 912s
+PASS lint 17s
+PASS model 88s
+PASS pair_schedule 9s
+PASS unit_cov 569s
+PASS unit_rx 168s
+PASS unit_core 92s
+PASS unit_reg 45s
+PASS unit_weight 38s
+PASS unit_solver 136s
+PASS unit_sdram 156s
+PASS unit_host 92s
+PASS unit_dump 316s
+PASS hold 46s
+PASS crossings 63s
+PASS pincheck 10s
+PASS clockcheck 0s
+20 passed, 0 failed
+```
+
+The suite took 1,221 s, 21 s over the aim. In the top-level check the build
+took 92 s, and `loop_short` simulated for 1,071 s (`check_loop` 7,629
+passed, 0 failed), ending the check. The 16 other scenarios took 222 to
+762 s each. `nominal`, `reset_each` and `drift_all` (746 to 762 s) were put
+back under `make top-all` after this run, to leave the cores to
+`loop_short`.

@@ -218,7 +218,7 @@ drops nothing and the aligner stops for good. Error: `aligner holds two records
 neither of which is behind the other`. Fix: "behind" includes a distance of
 exactly half the range, and rule 4 drops every oldest record that is behind any
 other oldest record. With three links this also settles which record is "the
-newest".
+newest". The design later took the rule of section 11 instead.
 
 ## 4 Timing argument behind the model
 
@@ -241,7 +241,8 @@ written in.
 1. Section 5: `a` is behind `b` when `(b - a) mod 2^32` lies between 1 and
    2^31 inclusive, and rule 4 drops every oldest record that is behind any
    other oldest record, so both of two records exactly 2^31 apart are
-   dropped. Integration control uses the same comparison. (Not yet stated.)
+   dropped. Integration control uses the same comparison. (Replaced by the
+   rule of section 11, which the specification states.)
 2. Section 5: every dropped record sets the expected number to its own
    sample number plus one, whether it was dropped under rule 1 (CRCs, lanes,
    lock or bit 6), rule 2 (unconfirmed) or rule 4 (behind). This holds even
@@ -428,12 +429,12 @@ the power-up reset. Check items are those of the model's loop checker
 | no-settle          | every loop case below       | Integrations opened before the refresh set of tag 1 is in use plus `WEIGHT_LATENCY` plus 16 samples carry bit 7 and are not solved; every beam of a solved integration was formed with a set of its own tag | `check_loop` d and f, `check_dump` bit 7 | d and f pass in all five loop scenarios |
 | settle-early       | `murphi_settle_early`       | Integration 5, whose first two slots were formed with the initial weights, carries bit 7; integration 6 is the first solved | `check_loop` d and f | pass |
 | no-refresh         | `murphi_no_refresh`         | Refresh set of tag 2 on base set 1 with no good integration since the commit; integration 7 settled and solved | `check_loop` b and d; arrival time not asserted | pass |
-| host-early-load    | `murphi_host_early_load`    | `H_TABLE` writes refused (status 2) while the commit is armed and while the set of tag 1 streams; that set is whole, on base set 0 | set: `check_loop` b; status 2: no check | pass, status 2 read from `host.log` |
+| host-early-load    | `murphi_host_early_load`    | `H_TABLE` writes refused (status 2) while the commit is armed and while the set of tag 1 streams; that set is whole, on base set 0 | set: `check_loop` b; status 2: `check_loop`'s host status check (added later) | pass, status 2 read from `host.log` |
 | solver-reset-alone | `murphi_solver_reset_alone` | No weight frame at either reset; the next set is whole and is the model's solve from gains of 1 | `check_loop` b, c and g | pass, frames read from the weight log |
 | no-tmin            | `murphi_no_tmin`            | The step abandons the open integration and anchors in the same bank; the closed bank is read whole; the next swap comes after `T_min` | `check_dump` and the dump list | pass; solver not covered |
-| unframed-stream    | `murphi_core_reset_stream`  | Cut set dropped; no set under tag 0; after the host commits again, the refresh set of tag 1 and later solves match the model element by element | `check_loop` b and c | `check_loop` passes; run fails (section 10.2) |
-| gains-in-place     | `murphi_core_reset_stream`  | Gains after the refresh set equal those before the cut set | `check_loop` c | `check_loop` passes; run fails (section 10.2) |
-| aligner-stall      | `aligner_half_range`        | Both records dropped and charged; releases resume within a few frames | `check_dump` | fails, known aligner fault |
+| unframed-stream    | `murphi_core_reset_stream`  | Cut set dropped; no set under tag 0; after the host commits again, the refresh set of tag 1 and later solves match the model element by element | `check_loop` b and c | `check_loop` passes; run failed in section 10.2, passes on `d2a247c` (`sim-speed.md`) |
+| gains-in-place     | `murphi_core_reset_stream`  | Gains after the refresh set equal those before the cut set | `check_loop` c | as above |
+| aligner-stall      | `aligner_half_range`        | Both records dropped and charged (under the rule of section 11 the beam record is dropped first); releases resume within a few frames | `check_dump` | failed then, passes since the lead rule |
 
 ### 10.1 Placement
 
@@ -546,3 +547,103 @@ it was told to expect integration 7 absent. With the two refused writes of
 still passed: no check asserts the refusal. Nor does any check fail a run
 whose refresh set never comes, because the checkers then predict bit 7 on
 every later integration and find it.
+
+## 11 Lead rule of the aligner
+
+### 11.1 Rule as modeled
+
+The aligner of the model now follows rule 4 of the specification, section 5,
+as `stream_aligner.v` builds it. A sample number is behind another when the
+distance lies between 1 and one less than half the range, for the aligner and
+for integration control alike. The first oldest record in link order that is
+behind the other is chosen, and the beam record is chosen when the two are
+exactly half the range apart. The chosen record is dropped and charged to its
+own sample number. When the last `R` records taken from its link were all
+dropped as chosen records and the other record leads it by more than `B`, the
+first record in link order that leads the other by more than `B` is dropped
+instead and charged to its own sample number. A lead of more than `B` is a
+distance from `B + 1` up to half the range, so half the range is a lead in
+both directions.
+
+Each link keeps a run count, as the RTL does. A record dropped as chosen adds
+one, up to `R`. Any other record taken from the link clears it: a release, a
+drop under rule 1 or 2, or a drop as the leading record. A core reset clears
+the count, and a flush of the link FIFO leaves it as it is. This rule replaces
+the one of section 3.5 and of rule 1 in section 5, under which both records
+half the range apart were dropped.
+
+The constants of the rule are scaled as listed below.
+
+| Constant            | Model | Design | Meaning |
+|---------------------|-------|--------|---------|
+| `LEAD_LIMIT` (`B`)  | 2     | 9      | Largest limit below half of `SAMPLES`. It equals `RECORDS - 1`, the most that a stale record trails without a discarded frame, because the model has no beam lag. |
+| `BEHIND_RUN` (`R`)  | 3     | 6      | Depth of a link FIFO (`RECORDS`) |
+| `HALF_RANGE_CHOICE` | true  |        | Rule 4 chooses the beam record when neither record is behind |
+
+### 11.2 Results
+
+`make -C formal BUILD=../build/murphi-lead model` gave the figures below,
+with the state counts of section 2 for comparison. The model passed and every
+variant failed with its stated error. The state grew from 223 to 229 bits. The
+whole target took 6 min 25 s on 15 cores at a load average of 4 to 10, and a
+first run of the model alone, beside a one-thread scratch run, took 174 s. The
+lane pipeline figures did not change.
+
+| Run                            | States, section 2 | States     | Rules fired | Time  | Verdict           |
+|--------------------------------|-------------------|------------|-------------|-------|-------------------|
+| `messages`                     | 13,353,614        | 14,931,496 | 65,047,401  | 162 s | no error          |
+| `messages-aligner-stall`       | 36                | 36         | 63          | 0 s   | fails as expected |
+| `messages-gains-in-place`      | 284,633           | 288,636    | 818,072     | 4 s   | fails as expected |
+| `messages-host-early-load`     | 37,598            | 37,868     | 102,743     | 1 s   | fails as expected |
+| `messages-no-refresh`          | 1,212,284         | 1,351,438  | 5,858,869   | 29 s  | fails as expected |
+| `messages-no-settle`           | 10,829            | 10,971     | 22,855      | 0 s   | fails as expected |
+| `messages-no-tmin`             | 87,170            | 87,984     | 226,636     | 1 s   | fails as expected |
+| `messages-settle-early`        | 86,298            | 86,936     | 219,048     | 1 s   | fails as expected |
+| `messages-solver-reset-alone`  | 4,258             | 4,285      | 8,547       | 0 s   | fails as expected |
+| `messages-unframed-stream`     | 196,288           | 198,703    | 547,598     | 2 s   | fails as expected |
+
+Records half the range apart no longer stop the aligner, so the
+`aligner-stall` variant now clears `HALF_RANGE_CHOICE`, which is rule 4
+without the beam choice. Its trace is the one of section 3.5: the element
+link's first frame after power-up carries a number half the range from the
+beam link's under a good CRC, both records are believed, and the third
+aligner step finds neither behind the other. Error: `aligner holds two records
+neither of which is behind the other`.
+
+### 11.3 Reach of the lead exception
+
+At the model's constants the lead exception never fires. A scratch copy of the
+model with `cover` statements in the aligner step was run on one thread, with
+the counts below.
+
+| Cover                                         | `B` = 2, `R` = 3 | `B` = 1, `R` = 1 | `B` = 0, `R` = 2 |
+|-----------------------------------------------|------------------|------------------|------------------|
+| Beam record chosen half the range apart       | 294,850          | 150,629          | 150,629          |
+| Record dropped as chosen with a full run      | 0                | 499,147          | 0                |
+| Record dropped as leading                     | 0                | 294,829          | 435,815          |
+| Other errors                                  | none             | none             | none             |
+
+With one fault per run the leading record stays while the trailing link drops,
+and every drop brings the trailing record one number closer. A lead is at most
+half the range (3), so after `R` drops no lead of more than `B` is left. The
+exception is reached only when `B + R` is at most 2, and for the limits above
+that takes `SAMPLES` of at least 12. The two scratch runs with short limits
+break the derivation of section 5 of the specification and still found no
+error, because a good record dropped as leading only marks an integration bad,
+which the model's checks allow.
+
+The sender restart steps both links at once and the corrupted header is a
+single record, so no link is stepped ahead of the other for good. The liveness
+property needed no exclusion, and none was made.
+
+### 11.4 Not covered
+
+* The lead exception at the model's constants, as shown above. The run count
+  and the choice of the leading record are modeled, but the model never takes
+  that path, and the argument that a stale link ends its run with bit 6 is not
+  checked.
+* No property tells a good record dropped as leading from a wrong one, so a
+  variant with a run limit below the FIFO depth or a lead limit below the
+  stale gap would pass. No such variant was added.
+* With two links the choice among three records, the first record that
+  differs from another when none is behind, reduces to the beam record.
