@@ -172,3 +172,47 @@ passed, 0 failed), ending the check. The 16 other scenarios took 222 to
 762 s each. `nominal`, `reset_each` and `drift_all` (746 to 762 s) were put
 back under `make top-all` after this run, to leave the cores to
 `loop_short`.
+
+## Run of f4df278
+
+`f4df278` left `nominal`, `reset_each` and `drift_all` to `make top-all`
+and schedules the SDRAM model's output levels only when they change. The
+dry run was made as before, with the 10-ms loop run sharing the machine for
+its first eight minutes.
+
+```
+PASS build 282s
+PASS top 1070s
+PASS four_state 472s
+PASS mutation 793s
+PASS lint 16s
+PASS model 90s
+PASS pair_schedule 6s
+PASS unit_cov 493s
+PASS unit_rx 142s
+PASS unit_core 79s
+PASS unit_reg 40s
+PASS unit_weight 36s
+PASS unit_solver 127s
+PASS unit_sdram 143s
+PASS unit_host 71s
+PASS unit_dump 283s
+PASS hold 35s
+PASS crossings 48s
+PASS pincheck 7s
+PASS clockcheck 1s
+20 passed, 0 failed
+```
+
+The suite took 1,073 s (17.9 min), within the 20-minute aim by 127 s. The
+build of the top-level testbench took 98 s and `loop_short` simulated for
+958 s (`check_loop` 7,629 passed, 0 failed), again the longest step.
+
+| Run | Suite | Top-level check | `loop_short` simulation | Build |
+|---|---|---|---|---|
+| `43a38c4` | 2,333 s | 2,330 s | 1,813 s (`L` = 350) | 477 and 500 s |
+| `d2a247c` | 1,221 s | 1,219 s | 1,071 s (`L` = 300) | 92 s |
+| `f4df278` | 1,073 s | 1,070 s | 958 s | 98 s |
+
+The margin rests on `loop_short`, whose time grows with the machine's
+load. Not measured on the CI machine itself.

@@ -74,3 +74,30 @@ PASS loop_latency  4292 s  check_dump: 1104 passed, 0 failed; check_loop: 35627 
 Not checked: the latency at 100-ms integrations; the later commits, which
 keep the weight link's clock running through resets (`2e6a80c`) and send
 no set before the first commit after a core reset.
+
+## Run of 6ad5071
+
+`make loop-latency` was run on commit `6ad5071`, the design of `c512a4d`,
+which sends no set under tag 0 and keeps the weight link's clock running
+through resets. Tag 0 settled at 4,197.7 us, the testbench wrote `H_TABLE`
+and `COMMIT` 145.7 us later, and the commit took effect at the next
+boundary (10,445.7 us), so integration 1 carried the refresh set and
+integrations 2 to 11 were solved, as before. The run took 6,565 s beside
+other work, 415 s of it for the build. The latency figures equal those of
+`c40bc8c` to 0.1 us.
+
+```
+  latency 2   1084.6     9.4    0.2    5.9   46.9  204.3    0.1  827.2
+  latency 11  1082.5     9.4    0.2    5.9   46.9  204.3    0.1  825.0
+tb_top: loop latency measured on 10 integrations, 0 over 2000.0 us
+PASS loop_latency            6097 s +   42 s  check_dump: 1104 passed, 0 failed; check_loop: 35637 passed, 0 failed
+```
+
+| Check | `c40bc8c` | `6ad5071` |
+|---|---|---|
+| Loop latency, 10 integrations | 1.0825 to 1.0846 ms | 1.0825 to 1.0846 ms |
+| check_loop | 35,627 passed, 0 failed | 35,637 passed, 0 failed |
+
+The testbench of `6ad5071` predates the speed changes of `sim-speed.md`,
+which leave the design untouched. Not checked: the latency at 100-ms
+integrations.
