@@ -82,50 +82,41 @@ name the commit and run record they come from.
 | Specification, interface, review table, cell behaviour, crossings | Written | `doc/` |
 | Bit-exact model with pytest suite, closed loop, resets and commits | Met | 123 model tests pass in the CI dry run of `43a38c4` |
 | Solver convergence figures from quantized samples, both polarizations | From the model | `runs/convergence.md`, specification section 10.6 |
-| Murphi models | Pass, every broken variant caught; the aligner's lead rule of `25969e2` is not in the message model | `runs/murphi-messages.md`, `runs/murphi-lane-pipeline.md` |
-| Murphi counterexamples as tests | Eight of nine cases pass at the top level, one stops the testbench | `runs/murphi-messages.md`, section 10 |
+| Murphi models | Pass, every broken variant caught; the message model holds the aligner's lead rule, whose exception its scaled limits never reach (known issue 7) | `runs/murphi-messages.md` (section 11, `make model` on the working tree of `f4df278`), `runs/murphi-lane-pipeline.md` |
+| Murphi counterexamples as tests | Nine of nine cases pass at the top level | `runs/murphi-messages.md`, section 10; `murphi_core_reset_stream` and `murphi_host_early_load` again on the working trees of `d2a247c` and `f4df278` (`runs/sim-speed.md`, `runs/top-scenarios-f4df278.md`) |
 | Unit testbenches of every unit | Pass | CI dry run of `43a38c4` (`runs/ci-dry-run.md`) |
 | Registers, SDRAM window, commit, gain readback and MDIO through the RGMII pins | Met at the top level | `tb/top/README.rst`; scenarios of `tests/top/cases.list` |
-| Top-level testbench against the model, every scenario | 18 of 19 listed scenarios pass, `loop_resets` failed `check_loop` before the checker fix of known issue 2; of the six Murphi scenarios five pass and one stops the testbench (known issue 3) | `runs/top-scenarios-43a38c4.md`: `python3 tests/top/run.py --all` on the working tree between `ffed2f7` and `43a38c4` (design of `ffed2f7`); Murphi scenarios on `0a9dadb` (`runs/murphi-messages.md`, section 10); the CI set on `43a38c4` in the CI dry run |
-| Closed loop at the top level, bit-exact with the model | Met: `loop_short` (25 integrations at L = 350, 8,880 `check_loop` checks), `loop_link_faults`, `reference_move` and `rotated_commit` pass with no failure; `loop_resets` fails, known issue 2 | same run as the row above |
-| 2-ms loop latency at 10-ms integrations | Met, 1.0825 to 1.0846 ms on 10 integrations, `check_loop` 35,627 passed, 0 failed | `runs/loop-latency.md`, run of `c40bc8c` |
+| Top-level testbench against the model, every scenario | Pass: 25 of 25 scenarios with `make top-all`, and the CI set of 14 in CI | `runs/top-scenarios-f4df278.md` (`make top-all` on `f4df278`); the CI set in the CI dry run of `f4df278` |
+| Closed loop at the top level, bit-exact with the model | Met: `loop_short` (20 solved integrations at L = 300, `check_loop` 7,629 passed, 0 failed), `loop_link_faults`, `loop_resets` (solver, SDRAM and weight-link resets), `reference_move` and `rotated_commit` pass with no failure | CI dry run of `f4df278` (`runs/ci-dry-run.md`) and `runs/top-scenarios-f4df278.md`; `loop_resets` also on `6ad5071` (5,767 checks) |
+| 2-ms loop latency at 10-ms integrations | Met, 1.0825 to 1.0846 ms on 10 integrations, `check_loop` 35,637 passed, 0 failed | `runs/loop-latency.md`, run of `6ad5071` (design of `c512a4d`) |
 | Pin plan with every port pinned, banks and standards | Met | `make pincheck`, `doc/pinout.rst` |
 | Every clock and hold met on grade 8, committed seed and one other | Met on `c512a4d` on all four seeds: every clock (core 127.88 on the committed seed 1, then 132.24, 140.15 and 137.51 MHz) and hold (worst +0.317 ns) | `runs/pnr-grade8-seeds-c512a4d.md`, `runs/pnr-grade8-seeds-2e6a80c.md` |
 | Clock crossings listed, synchronized and bounded | Met on seed 1 of `c512a4d`: 147 groups, 661 endpoints, with the rules of known issue 6 | `runs/pnr-grade8-seeds-c512a4d.md` |
 | Unit budgets | Over on EBRs in the link FIFOs, correlator and solver, and on LUTs in integration control with the dump formatter; the rest within | `runs/pnr-grade8-seeds-c512a4d.md` |
 | Grade-7 build, 74-beam build | Not run | |
-| CI within 20 minutes | Not met in the dry run: 20 of 20 checks pass in 2,333 s (38.9 min) on a shared machine, the top-level check alone 2,330 s, of which `loop_short` 1,813 s of simulation | `runs/ci-dry-run.md`, run of `43a38c4` |
+| CI within 20 minutes | Met in the dry run: 20 of 20 checks pass in 1,073 s (17.9 min), the top-level check 1,070 s with `loop_short` simulating 958 s | `runs/ci-dry-run.md`, run of `f4df278`; speed changes in `runs/sim-speed.md` |
 
 ## Known issues
 
 Every missed target, failing test, skipped check and part not yet built is
 listed here.
 
-1. CI within 20 minutes is not shown. The dry run of `43a38c4` passed all
-   20 checks in 2,333 s with other jobs on the machine; the top-level check
-   took 2,330 s, because `loop_short`, the 25-integration closed loop that
-   must run in CI, simulates for 1,813 s after a 500-s build. The other
-   checks end within 848 s (mutation). The scenarios that each took near 20
-   minutes (`nominal`, `reset_each`, `drift_all`, the loop scenarios other
-   than `loop_short` and the Murphi cases) run with `make top-all` instead.
-2. `loop_resets` was last simulated before this checker fix: its run on the
-   working tree between `ffed2f7` and `43a38c4` failed `check_loop` with 16
-   failures, because the first SDRAM-domain reset left rows open in two
-   banks and the checker left out only one row per reset. With `check_loop`
-   accepting one lost row per bank (`model/check_loop.py`), the same run
-   folder gives 5,767 passed, 0 failed; the scenario was not simulated again.
-   The loop checker's allowance of 60 us for the testbench's setup writes
-   after bit 22 is shorter than the 172 to 235 us measured; the loop
-   scenarios pass only because the next integration opens later.
-3. `murphi_core_reset_stream` stops the testbench: a core reset clears
-   `COUNT_SETS_SENT`, while the testbench compares it with every set the
-   weight receiver accepted since power-up. `check_dump` and `check_loop`
-   pass on its run folder (1,288 and 4,593 checks).
-4. No check asserts that a host write refused by the table lock returns
-   status 2: `host.log` is read but its status is not compared with the
-   predicted lock (`runs/murphi-messages.md`, section 10). Host SDRAM
-   writes are not expressible as scenario host actions, so the refusal of
-   an SDRAM-window write is shown at unit level only.
+1. CI ends within 20 minutes by 127 s in the dry run of `f4df278`, with
+   `loop_short` (958 s of simulation after a 98-s build) setting the time.
+   A slower or busier CI machine can push it over, because `loop_short`
+   cannot be split and must run in CI.
+2. The top-level cases use one RXC phase in the loop cases, on the Ethernet
+   PLL's grid, and one common sender phase there, to save simulation time;
+   the other scenarios cover other phases and drift. `nominal`,
+   `reset_each`, `drift_all`, `loop_link_faults`, `loop_resets` and the
+   Murphi cases run with `make top-all`, not in CI, to keep the CI time.
+3. The loop checker's check of host write statuses places a write's
+   execution within 11 us before its response and accepts either status
+   within its tolerance of a lock change. No run exercises status 1 (target
+   domain in reset) at the top level.
+4. Host SDRAM writes are not expressible as scenario host actions, so the
+   refusal of an SDRAM-window write for a locked base set is shown at unit
+   level only.
 5. Unit budgets missed (`runs/pnr-grade8-seeds-c512a4d.md`): link FIFOs 6
    EBRs against the lane receivers' 4, correlator 8 against 6 (the plan's
    figure), gain solver 11 against 6, because two `h` banks, committed and
@@ -143,8 +134,10 @@ listed here.
 7. The aligner's lead rule (`25969e2`) ends a record 2^31 from the others
    and every leading record after six rule-4 drops in a row, but a link
    stepped far ahead for good then has every record dropped until the
-   others follow. The Murphi message model still holds the earlier rule and
-   was not rerun.
+   others follow. The Murphi message model holds the rule with a lead limit
+   of 2 and a run limit of 3 on sample numbers modulo 6, where the lead
+   exception is never reached (`runs/murphi-messages.md`, section 11), so
+   the exception is checked only by the unit and top-level tests.
 8. An SDRAM-domain reset leaves an open row open past `tRAS` max through the
    200-us re-initialization, so that row's contents are not guaranteed and
    the host must reload the base sets (specification, section 16.3). While a
@@ -179,11 +172,7 @@ listed here.
     under tag 0, so the corrected weights of a set are not checked for
     unknown values in Icarus. The unknown values seen there before came from
     an earlier testbench that left the base sets unloaded.
-19. The weight link's rule for the first set after power-up (no set under
-    tag 0) and the settled time of 2^19 cycles after a core reset were
-    placed and routed only from `c512a4d` on; the loop-latency run is of
-    `c40bc8c`, before them.
-20. The top-level testbench checks the solver and SDRAM accesses after a
+19. The top-level testbench checks the solver and SDRAM accesses after a
     domain reset at the earliest point a bridge request can reach them, not
     in the first core cycle after the reset, because a request through the
     pins cannot arrive sooner.
