@@ -80,17 +80,17 @@ name the commit and run record they come from.
 | Target | State | Figure and source |
 |---|---|---|
 | Specification, interface, review table, cell behaviour, crossings | Written | `doc/` |
-| Bit-exact model with pytest suite, closed loop, resets and commits | Met | 123 model tests pass in the CI dry run of `43a38c4` |
+| Bit-exact model with pytest suite, closed loop, resets and commits | Met | 127 model tests pass in the CI dry run of `f4df278` |
 | Solver convergence figures from quantized samples, both polarizations | From the model | `runs/convergence.md`, specification section 10.6 |
 | Murphi models | Pass, every broken variant caught; the message model holds the aligner's lead rule, whose exception its scaled limits never reach (known issue 7) | `runs/murphi-messages.md` (section 11, `make model` on the working tree of `f4df278`), `runs/murphi-lane-pipeline.md` |
 | Murphi counterexamples as tests | Nine of nine cases pass at the top level | `runs/murphi-messages.md`, section 10; `murphi_core_reset_stream` and `murphi_host_early_load` again on the working trees of `d2a247c` and `f4df278` (`runs/sim-speed.md`, `runs/top-scenarios-f4df278.md`) |
-| Unit testbenches of every unit | Pass | CI dry run of `43a38c4` (`runs/ci-dry-run.md`) |
+| Unit testbenches of every unit | Pass | CI dry run of `f4df278` (`runs/ci-dry-run.md`) |
 | Registers, SDRAM window, commit, gain readback and MDIO through the RGMII pins | Met at the top level | `tb/top/README.rst`; scenarios of `tests/top/cases.list` |
 | Top-level testbench against the model, every scenario | Pass: 25 of 25 scenarios with `make top-all`, and the CI set of 14 in CI | `runs/top-scenarios-f4df278.md` (`make top-all` on `f4df278`); the CI set in the CI dry run of `f4df278` |
 | Closed loop at the top level, bit-exact with the model | Met: `loop_short` (20 solved integrations at L = 300, `check_loop` 7,629 passed, 0 failed), `loop_link_faults`, `loop_resets` (solver, SDRAM and weight-link resets), `reference_move` and `rotated_commit` pass with no failure | CI dry run of `f4df278` (`runs/ci-dry-run.md`) and `runs/top-scenarios-f4df278.md`; `loop_resets` also on `6ad5071` (5,767 checks) |
 | 2-ms loop latency at 10-ms integrations | Met, 1.0825 to 1.0846 ms on 10 integrations, `check_loop` 35,637 passed, 0 failed | `runs/loop-latency.md`, run of `6ad5071` (design of `c512a4d`) |
 | Pin plan with every port pinned, banks and standards | Met | `make pincheck`, `doc/pinout.rst` |
-| Every clock and hold met on grade 8, committed seed and one other | Met on `c512a4d` on all four seeds: every clock (core 127.88 on the committed seed 1, then 132.24, 140.15 and 137.51 MHz) and hold (worst +0.317 ns) | `runs/pnr-grade8-seeds-c512a4d.md`, `runs/pnr-grade8-seeds-2e6a80c.md` |
+| Every clock and hold met on grade 8, committed seed and one other | Met on `c512a4d`, whose `rtl/` the later commits keep, on all four seeds: every clock (core 127.88 on the committed seed 1, then 132.24, 140.15 and 137.51 MHz) and hold (worst +0.317 ns) | `runs/pnr-grade8-seeds-c512a4d.md`, `runs/pnr-grade8-seeds-2e6a80c.md` |
 | Clock crossings listed, synchronized and bounded | Met on seed 1 of `c512a4d`: 147 groups, 661 endpoints, with the rules of known issue 6 | `runs/pnr-grade8-seeds-c512a4d.md` |
 | Unit budgets | Over on EBRs in the link FIFOs, correlator and solver, and on LUTs in integration control with the dump formatter; the rest within | `runs/pnr-grade8-seeds-c512a4d.md` |
 | Grade-7 build, 74-beam build | Not run | |
