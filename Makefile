@@ -201,11 +201,23 @@ loop-latency:
 top-all:
 	python3 tests/top/run.py -j 9 --all --out build/tb_all
 
+# Line coverage of rtl/ by the CI set of top-level scenarios, 90 % or more
+.PHONY: coverage netlist-smoke
+
+coverage:
+	tests/coverage/run.sh -j 4
+
+# The smoke scenario on the synthesized netlist, about 30 minutes
+netlist-smoke:
+	tests/netlist/smoke.sh build/netlist
+
 # Every full-size result of a release from the committed files: the seeds
 # with hold, the crossing list and unit resources of the committed seed,
 # every top-level scenario, the 10-ms loop and the Murphi models
 release: pnr-seeds
 	$(MAKE) crossings utilization
 	$(MAKE) top-all
+	$(MAKE) coverage
+	$(MAKE) netlist-smoke
 	$(MAKE) loop-latency
 	$(MAKE) model

@@ -20,8 +20,6 @@ netlist.
    * - ``sync_bit``
      - Two flops on the capture clock. The first takes the far signal
        directly and drives only the second.
-   * - ``event_sync``
-     - A toggle on the launch clock through ``sync_bit``.
    * - ``reset_sync``
      - A chain of flops asynchronously set by the far reset and released
        through its stages.

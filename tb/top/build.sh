@@ -22,6 +22,7 @@ rm -rf "$out/obj" "$out/Vtb_top"
 shopt -s nullglob
 sources=("$root"/rtl/*.v "$root"/sim/*.v)
 testbench=("$root/tb/top/lvds_sender.sv" "$root/tb/top/rgmii_phy.sv" "$root/tb/top/host_port.sv"
+           "$root/tb/top/mdio_phy.sv"
            "$root/tb/top/sdram_model.sv" "$root/tb/top/weight_receiver.sv" "$root/tb/top/beamformer.sv"
            "$root/tb/top/tb_top.sv")
 
@@ -31,7 +32,7 @@ testbench=("$root/tb/top/lvds_sender.sv" "$root/tb/top/rgmii_phy.sv" "$root/tb/t
 verilator --binary --timing \
     --top-module tb_top \
     --timescale 1ps/1fs \
-    -I"$root/rtl" -I"$root/sim" \
+    -I"$root/rtl" -I"$root/sim" -I"$root/tb/top" \
     -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-ZERODLY \
     -O3 -CFLAGS -O2 \
     --output-split 5000 --output-split-cfuncs 1000 \

@@ -272,6 +272,9 @@ module tb_top #(
     wire        phy_mdio;
     wire [3:0]  led;
 
+`ifdef SC_NETLIST
+    sc_top dut (
+`else
     sc_top #(
         .LENGTH_MIN        (LENGTH_MIN),
         .LENGTH_RESET      (LENGTH),
@@ -281,6 +284,7 @@ module tb_top #(
         .REFERENCE_Y_RESET (REFERENCE_Y),
         .RX_SCAN_DWELL     (RX_SCAN_DWELL)
     ) dut (
+`endif
         .osc_25m           (osc_25m),
         .board_reset_n     (board_reset_n),
         .beam_clk          (beam_clk),
@@ -448,11 +452,13 @@ module tb_top #(
     int          control_writes   = 0;
     real         control_write_ps = -1.0;
 
+`ifndef SC_NETLIST
     always @(posedge dut.core_clk)
         if (dut.registers.write_access && dut.registers.word == 14'd1) begin
             control_writes++;
             control_write_ps = $realtime;
         end
+`endif
 
     // ------------------------------------------------------------------------
     // Transfers after resets
@@ -514,9 +520,11 @@ module tb_top #(
         real until_ps;
         frames_before = phy_frames;
         until_ps      = $realtime + PROBE_WAIT_US * 1.0e6;
+`ifndef SC_NETLIST
         do
             @(posedge dut.eth_clk);
         while (!(dut.dump.frame_ready || dut.dump.response_frame_ready) && $realtime < until_ps);
+`endif
         ready_ps = $realtime;
         while (phy_frames == frames_before && $realtime < until_ps)
             @(posedge dut.eth_clk);
@@ -576,6 +584,7 @@ module tb_top #(
     real         gain_access_ps;
     bit          gain_in_reset;
 
+`ifndef SC_NETLIST
     always @(posedge dut.core_clk) begin
         if (dut.registers.write_access && dut.registers.word == 14'h400) begin
             table_access_ps = $realtime;
@@ -590,6 +599,7 @@ module tb_top #(
 
     always @(negedge dut.solver.link_core_reset)
         crossing_release_ps = $realtime;
+`endif
 
     task automatic solver_release_with_write(output real release_ps);
         int          clear_sequence;
@@ -617,7 +627,9 @@ module tb_top #(
         end
         wait (!dut.solver_rst);
         release_ps = $realtime;
+`ifndef SC_NETLIST
         wait (!dut.solver.link_core_reset);
+`endif
         expected = table_locked ? 2 : table_in_reset ? 1 : 0;
         after_reset_checks++;
         if (status != expected) begin
@@ -651,8 +663,10 @@ module tb_top #(
     always @(posedge dut.sdram_ready)
         sdram_ready_ps = $realtime;
 
+`ifndef SC_NETLIST
     always @(posedge dut.host_valid)
         sdram_access_ps = $realtime;
+`endif
 
     task automatic sdram_release_with_reads(output real release_ps);
         int          status;
@@ -753,6 +767,7 @@ module tb_top #(
         fifo_out[link]     = 1'b0;
     endtask
 
+`ifndef SC_NETLIST
     always @(posedge dut.rx_beam.write_rst)
         arm_records(0);
 
@@ -776,6 +791,7 @@ module tb_top #(
         watch_records(2, dut.rx_elem_b.write_rst, dut.rx_elem_b.group_valid && dut.rx_elem_b.group_start,
                       dut.rx_elem_b.write_enable && dut.rx_elem_b.write_tag == 2'b01,
                       dut.rx_elem_b.write_payload[31:0], dut.rx_elem_b.write_commit);
+`endif
 
     // After a core reset the aligner believes the first good record of each
     // link, so the first sample released is the latest of the three, unless
@@ -788,6 +804,7 @@ module tb_top #(
         return difference != 32'd0 && !difference[31];
     endfunction
 
+`ifndef SC_NETLIST
     always @(posedge dut.core_clk)
         if (core_release_due && dut.datapath.event_valid && dut.datapath.event_ready &&
             dut.datapath.event_release) begin
@@ -816,6 +833,7 @@ module tb_top #(
                 $display("%0s first release after the core reset is sample %0d", stamp(), latest);
             end
         end
+`endif
 
     // ------------------------------------------------------------------------
     // Resets
@@ -948,11 +966,13 @@ module tb_top #(
 
     // A link's receive domain leaves reset once its word clock runs again
     task automatic wait_receive_release(input int link, input string name, input real asserted_ps);
+`ifndef SC_NETLIST
         case (link)
             0:       begin wait (dut.rx_beam.rx_rst);   wait (!dut.rx_beam.rx_rst);   end
             1:       begin wait (dut.rx_elem_a.rx_rst); wait (!dut.rx_elem_a.rx_rst); end
             default: begin wait (dut.rx_elem_b.rx_rst); wait (!dut.rx_elem_b.rx_rst); end
         endcase
+`endif
         log_reset(name, asserted_ps, $realtime);
     endtask
 
@@ -1495,6 +1515,7 @@ module tb_top #(
         return result > c ? result : c;
     endfunction
 
+`ifndef SC_NETLIST
     always @(posedge dut.core_clk) begin
         logic [31:0] last;
         int          slot;
@@ -1551,6 +1572,7 @@ module tb_top #(
             read_wait = 1'b0;
         end
     end
+`endif
 
     always @(receiver_sets)
         if (receiver_sets > 0 && set_ends < first_reads) begin
@@ -1626,6 +1648,7 @@ module tb_top #(
         asserted_ps = control_write_ps;
         if (asserted_ps + hold_ps > $realtime)
             #(asserted_ps + hold_ps - $realtime);
+`ifndef SC_NETLIST
         if (until_handoff) begin
             until_ps = $realtime + 2.0 * LENGTH * slot_ps;
             while (!dut.handoff_valid && $realtime < until_ps)
@@ -1635,6 +1658,7 @@ module tb_top #(
                 errors++;
             end
         end
+`endif
         held_write(CONTROL, control_value);
         wait_domain_release(domain);
         $display("%0s %0s reset released", stamp(), domain);
@@ -1688,7 +1712,9 @@ module tb_top #(
 
         // The first gain read after the crossing leaves reset must see the
         // reset gain of 1
+`ifndef SC_NETLIST
         wait (!dut.solver.link_core_reset);
+`endif
         held_read(GAIN, value);
         if (value != 32'd16384) begin
             $display("%0s ERROR: gain 0 read %0d first after the solver reset, 16384 expected",
@@ -1998,6 +2024,21 @@ module tb_top #(
             end
         end
         read_schedule();
+`ifdef SC_NETLIST
+        // The netlist keeps only the top-level nets of sc_top, and the
+        // checks around domain resets and the loop probes need the units'
+        // own signals, so such a scenario is refused rather than half run.
+        for (int k = 0; k < samples; k++)
+            if ((events[k] & KNOWN_EVENTS) != 32'h0) begin
+                $display("ERROR: slot %0d has reset events, which the netlist build does not run", k);
+                errors++;
+                break;
+            end
+        if (loop_case) begin
+            $display("ERROR: loop case given to the netlist build");
+            errors++;
+        end
+`endif
 
         $display("tb_top: %0d slots, L %0d, lag %0.0f ps, board %0.1f ppm, sample tick %0.1f ppm, RXC %0.1f ppm",
                  samples, LENGTH, lag_ps, ppm_board, ppm_sample, ppm_rxc);
@@ -2099,6 +2140,7 @@ module tb_top #(
         $display("tb_top: host %0d responses, %0d errors, %0d bridge frames at the PHY", host_responses,
                  host_errors, phy_host_frames);
         $display("tb_top: %0d transfers checked after resets", after_reset_checks);
+        host_access_report();
         all_errors = errors + beam_errors + elem_a_errors + elem_b_errors + phy_errors +
                      receiver_errors + former.errors + host_errors;
         if (all_errors != 0) begin
@@ -2115,5 +2157,7 @@ module tb_top #(
         $display("%0s ERROR: watchdog, run did not end", stamp());
         $fatal(1, "watchdog");
     end
+
+    `include "host_access.svh"
 
 endmodule

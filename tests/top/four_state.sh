@@ -32,9 +32,10 @@ rm -f "$out/tb_top.vvp" "$out/sim.log" "$out/dump.txt"
 # the run uses the Icarus host model of the same name. Every lane of this
 # scenario ends its eye scan by 107 us, so the senders start at 150 us and
 # not 400 us, which saves four minutes of the run.
-iverilog -g2012 -I "$root/rtl" -I "$root/sim" -s tb_top -Ptb_top.FIRST_TICK_US=150 \
+iverilog -g2012 -I "$root/rtl" -I "$root/sim" -I "$root/tb/top" -s tb_top -Ptb_top.FIRST_TICK_US=150 \
     -o "$out/tb_top.vvp" "$root"/rtl/*.v "$root"/sim/*.v \
     "$root/tb/top/lvds_sender.sv" "$root/tb/top/rgmii_phy.sv" "$root/tb/top/host_port_icarus.sv" \
+    "$root/tb/top/mdio_phy.sv" \
     "$root/tb/top/sdram_model.sv" "$root/tb/top/weight_receiver.sv" "$root/tb/top/beamformer.sv" \
     "$root/tb/top/tb_top.sv" \
     > "$out/build.log" 2>&1 || fail "iverilog failed, see $out/build.log"

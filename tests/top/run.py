@@ -69,11 +69,13 @@ PAYLOAD = 14 + 20 + 8
 PACKETS = 4 * 23
 EXPECTATIONS = ("first_b", "good", "bad", "whole", "cut", "lost", "absent", "lock_loss")
 
-# Testbench settings of a loop case, passed on as plusargs (tb/top/README.rst).
+# Testbench settings, passed on as plusargs (tb/top/README.rst). Only
+# host_access may be given to a scenario without a loop.
 # A scenario marked manual=1 runs with --all or when it is named, one marked
 # manual=2 only when it is named.
 OPTIONS = ("latency", "latency_count", "solver_reset", "sdram_reset_set", "sdram_reset_refresh",
-           "tx_reset_set", "manual")
+           "tx_reset_set", "host_access", "manual")
+ANY_CASE_OPTIONS = ("host_access",)
 
 
 def summarize(dump_path):
@@ -355,9 +357,9 @@ class Case:
                                   "+rxc_phase_ps=%d" % LOOP_RXC_PHASE_PS]
             except (OSError, ValueError, KeyError, TypeError) as error:
                 return self.fail("loop.json unreadable: %s" % error)
-        elif self.options:
+        elif set(self.options) - set(ANY_CASE_OPTIONS):
             return self.fail("testbench settings %s given for a scenario without a loop"
-                             % ", ".join(sorted(self.options)))
+                             % ", ".join(sorted(set(self.options) - set(ANY_CASE_OPTIONS))))
         self.plusargs += ["+%s=%d" % (key, value) for key, value in sorted(self.options.items())]
 
     def simulate(self, binary, timeout, extra):

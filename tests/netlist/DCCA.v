@@ -1,0 +1,14 @@
+// ============================================================================
+// DCCA.v  Clock buffer with enable, for the netlist simulation
+// ============================================================================
+`timescale 1ps / 1fs
+
+module DCCA (
+    input  CLKI,
+    input  CE,
+    output CLKO
+);
+
+    assign CLKO = CLKI & CE;
+
+endmodule

@@ -63,6 +63,8 @@ FPGA tools where the image lacks them) and then calls `make test`.
 | `make crossings` | Crossing list of a routed run, classified and bounded, against `tests/cases/crossings/sc_top.rules` |
 | `make utilization` | Each unit's LUTs, flip-flops, EBRs and multipliers against its budget |
 | `make top-all` | Every top-level scenario except `loop_latency`, the manual ones included |
+| `make coverage` | Line coverage of `rtl/` by the CI set of scenarios, against 90 % |
+| `make netlist-smoke` | The smoke scenario on the synthesized netlist (`SC_NETLIST` build of `tb_top`), outside CI, about 30 minutes |
 | `make loop-latency` | The 10-ms loop in Verilator, latency and `check_loop` on 10 integrations |
 | `make release` | All of the above full-size results from the committed files, and `make model` |
 | `make pincheck`, `make clockcheck` | Constraint checks |
@@ -85,15 +87,17 @@ name the commit and run record they come from.
 | Murphi models | Pass, every broken variant caught; the message model holds the aligner's lead rule, whose exception its scaled limits never reach (known issue 7) | `runs/murphi-messages.md` (section 11, `make model` on the working tree of `f4df278`), `runs/murphi-lane-pipeline.md` |
 | Murphi counterexamples as tests | Nine of nine cases pass at the top level | `runs/murphi-messages.md`, section 10; `murphi_core_reset_stream` and `murphi_host_early_load` again on the working trees of `d2a247c` and `f4df278` (`runs/sim-speed.md`, `runs/top-scenarios-f4df278.md`) |
 | Unit testbenches of every unit | Pass | CI dry run of `f4df278` (`runs/ci-dry-run.md`) |
-| Registers, SDRAM window, commit, gain readback and MDIO through the RGMII pins | Met at the top level | `tb/top/README.rst`; scenarios of `tests/top/cases.list` |
+| Registers, SDRAM window, commit, gain readback and MDIO through the RGMII pins | Met at the top level: commit and gain readback in the loop cases, registers, SDRAM window writes with their refusal, MDIO and ARP in `host_access`; the loop cases still load their base sets through the SDRAM model's backdoor (known issue 4) | `tb/top/README.rst`, sections 3 and 4; `runs/host-access.md` |
 | Top-level testbench against the model, every scenario | Pass: 25 of 25 scenarios with `make top-all`, and the CI set of 14 in CI | `runs/top-scenarios-f4df278.md` (`make top-all` on `f4df278`); the CI set in the CI dry run of `f4df278` |
 | Closed loop at the top level, bit-exact with the model | Met: `loop_short` (20 solved integrations at L = 300, `check_loop` 7,629 passed, 0 failed), `loop_link_faults`, `loop_resets` (solver, SDRAM and weight-link resets), `reference_move` and `rotated_commit` pass with no failure | CI dry run of `f4df278` (`runs/ci-dry-run.md`) and `runs/top-scenarios-f4df278.md`; `loop_resets` also on `6ad5071` (5,767 checks) |
 | 2-ms loop latency at 10-ms integrations | Met, 1.0825 to 1.0846 ms on 10 integrations, `check_loop` 35,637 passed, 0 failed | `runs/loop-latency.md`, run of `6ad5071` (design of `c512a4d`) |
 | Pin plan with every port pinned, banks and standards | Met | `make pincheck`, `doc/pinout.rst` |
-| Every clock and hold met on grade 8, committed seed and one other | Met on `c512a4d`, whose `rtl/` the later commits keep, on all four seeds: every clock (core 127.88 on the committed seed 1, then 132.24, 140.15 and 137.51 MHz) and hold (worst +0.317 ns) | `runs/pnr-grade8-seeds-c512a4d.md`, `runs/pnr-grade8-seeds-2e6a80c.md` |
+| Every clock and hold met on grade 8, committed seed and one other | Met on `c512a4d` on all four seeds (the only later change under `rtl/` removes `event_sync.v`, which no module instantiated): every clock (core 127.88 on the committed seed 1, then 132.24, 140.15 and 137.51 MHz) and hold (worst +0.317 ns) | `runs/pnr-grade8-seeds-c512a4d.md`, `runs/pnr-grade8-seeds-2e6a80c.md` |
 | Clock crossings listed, synchronized and bounded | Met on seed 1 of `c512a4d`: 147 groups, 661 endpoints, with the rules of known issue 6 | `runs/pnr-grade8-seeds-c512a4d.md` |
 | Unit budgets | Over on EBRs in the link FIFOs, correlator and solver, and on LUTs in integration control with the dump formatter; the rest within | `runs/pnr-grade8-seeds-c512a4d.md` |
 | Grade-7 build, 74-beam build | Not run | |
+| Line coverage of the RTL by the testbench, 90 % | Met by the top-level CI set alone: 93.72 % (4,073 of 4,346 lines); unit testbenches and manual scenarios not counted | `runs/coverage.md`, `make coverage` on `acace76` |
+| Smoke test on the synthesized netlist | Passes: links lock, the grid anchors and `check_dump` passes 184 of 184, with a dump identical to the RTL run's | `runs/netlist-smoke.md`, run of the working tree after `acace76` |
 | CI within 20 minutes | Met in the dry run: 20 of 20 checks pass in 1,073 s (17.9 min), the top-level check 1,070 s with `loop_short` simulating 958 s | `runs/ci-dry-run.md`, run of `f4df278`; speed changes in `runs/sim-speed.md` |
 
 ## Known issues
@@ -114,9 +118,12 @@ listed here.
    execution within 11 us before its response and accepts either status
    within its tolerance of a lock change. No run exercises status 1 (target
    domain in reset) at the top level.
-4. Host SDRAM writes are not expressible as scenario host actions, so the
-   refusal of an SDRAM-window write for a locked base set is shown at unit
-   level only.
+4. The loop cases load both base sets through the SDRAM model's backdoor
+   before the board reset ends, because 54,144 words a set through the
+   bridge would add milliseconds to every loop run. `host_access` writes,
+   refuses and reads back a 64-word block of the SDRAM window through the
+   pins, but no full base set is loaded that way at the top level, and
+   SDRAM writes are not expressible as scenario host actions.
 5. Unit budgets missed (`runs/pnr-grade8-seeds-c512a4d.md`): link FIFOs 6
    EBRs against the lane receivers' 4, correlator 8 against 6 (the plan's
    figure), gain solver 11 against 6, because two `h` banks, committed and
@@ -176,3 +183,18 @@ listed here.
     domain reset at the earliest point a bridge request can reach them, not
     in the first core cycle after the reset, because a request through the
     pins cannot arrive sooner.
+20. Line coverage counts the top-level CI set of `acace76` only
+    (`runs/coverage.md`), which had no scenario sending an MDIO command, an
+    ARP request or an SDRAM window write, so `mdio_master.v` (37.8 %) and
+    `sdram_host_port.v` (58.5 %) were covered only in part. `host_access`,
+    added to the CI set later, makes those accesses, and coverage was not
+    measured again. The unit testbenches are not counted, and a line
+    counts as covered when any point on it was hit.
+21. The netlist smoke test runs one scenario with no loop and no reset
+    events, zero-delay and two-state, and leaves out the testbench checks
+    that read signals inside the design (listed in `runs/netlist-smoke.md`).
+    Its weight link frames start one 140-MHz word clock (7.14 ns) earlier
+    than in the RTL run, with the same contents; the cause was not looked
+    into. The block RAM of the weight frame buffer, written 36 and read 18
+    bits wide, is simulated only there, with a model of the smoke test's
+    own, because the RTL simulation uses a behavioural memory for it.
