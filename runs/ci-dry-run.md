@@ -216,3 +216,42 @@ build of the top-level testbench took 98 s and `loop_short` simulated for
 
 The margin rests on `loop_short`, whose time grows with the machine's
 load. Not measured on the CI machine itself.
+
+## Run of 1c27d82
+
+`1c27d82` added `host_access` to the CI set and the PHY model on the
+management pins. The dry run was made as before, with the netlist smoke
+simulation (one core) sharing the machine.
+
+```
+PASS build 281s
+PASS top 1083s
+PASS four_state 466s
+PASS mutation 755s
+PASS lint 16s
+PASS model 91s
+PASS pair_schedule 6s
+PASS unit_cov 466s
+PASS unit_rx 126s
+PASS unit_core 77s
+PASS unit_reg 42s
+PASS unit_weight 35s
+PASS unit_solver 112s
+PASS unit_sdram 119s
+PASS unit_host 64s
+PASS unit_dump 239s
+PASS hold 31s
+PASS crossings 45s
+PASS pincheck 7s
+PASS clockcheck 1s
+20 passed, 0 failed
+```
+
+The suite took 1,086 s (18.1 min). The testbench build took 216 s this
+time, beside the other checks' own builds, and `loop_short` simulated for
+854 s; `host_access` took 318 s.
+
+| Run | Suite | Top-level check | `loop_short` simulation | Build |
+|---|---|---|---|---|
+| `f4df278` | 1,073 s | 1,070 s | 958 s | 98 s |
+| `1c27d82` | 1,086 s | 1,083 s | 854 s | 216 s |

@@ -152,3 +152,24 @@ netlist smoke: FAIL
   9, a `sim.log` without the lock lines and a dump without integration 1.
   The netlist binary given `core_reset.json` printed
   `ERROR: slot 150 has reset events, which the netlist build does not run`.
+
+## 4 Run of 1c27d82
+
+`tests/netlist/smoke.sh build/netlist2` was run again from a clean build
+folder on the content of `1c27d82`, whose testbench has the host sweep and
+the PHY model on the management pins, with 8 build jobs while a CI dry run
+shared the machine.
+
+```
+smoke.sh: synthesis 225 s
+prepare.py: 144 DP16KD, 1 DP16KD_W36R18
+smoke.sh: build 521 s, 75146 warnings
+smoke.sh: simulation 662 s
+check_dump: 184 passed, 0 failed
+expect.py: locked at slots 16,16,16, anchored at slot 16, dumps 0:B92, 1:G92, lock losses 0
+netlist smoke: PASS
+```
+
+Its `dump.txt` is identical to that of the RTL run of section 3. The
+script now redoes the synthesis and the build when the content of their
+inputs changes, not their dates.
