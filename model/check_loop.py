@@ -18,8 +18,8 @@ from .loop import (COMMIT_DELAY_S, HEADER_DELAY_S, KEEP_ALIVE_RESTART_S, NOT_SET
                    STALL_LIMIT_S, LoopModel, WeightSchedule, all_beams, case_elements)
 from .loop_case import BEAMS, CHANNELS, PORTS, SET_WORDS, TABLE_WORDS, unpack_pairs
 from .receiver import simulate, tick_seconds
-from .runlog import (HOST_LOG, STATUS_DONE, ConfigurationTracker, RunLogError, core_reset_times, read_host_log,
-                     run_host_actions, run_resets)
+from .runlog import (STATUS_DONE, ConfigurationTracker, RunLogError, core_reset_times, run_host_actions,
+                     run_resets)
 from .scenario import (CONTROL_SKIP, CONTROL_STOP_MID_FRAME, CONTROL_STOPPED, H_TABLE_WORDS, REGISTER_H_TABLE, Case,
                        ScenarioError, complete)
 from .settle import (KEEP_ALIVE, TICK0_S, TOLERANCE_S, LogError, SettledRule, power_up_time, read_weight_log,
@@ -257,7 +257,6 @@ class LoopChecker:
         self.tick0 = tick0_s
         self.at = Times(tick0_s)
         self.load_case(outdir)
-        self.folder = folder
         self.load_run(folder)
 
     def load_case(self, outdir):
@@ -897,27 +896,6 @@ class LoopChecker:
                         states.add((True, "a commit may be armed"))
         return states
 
-    def paired_requests(self, responses):
-        """Request of every write response, replays included, by the rule
-        of runlog.match_host_log."""
-        requests = self.case.host_requests()
-        paired = {}
-        position = 0
-        for number, (slot, kind, address, words) in enumerate(requests):
-            if position >= len(responses):
-                break
-            response = responses[position]
-            paired[response.line] = words
-            position += 1
-            following = requests[number + 1] if number + 1 < len(requests) else None
-            while position < len(responses) and responses[position].kind == kind \
-                    and responses[position].address == response.address \
-                    and (following is None or following[1:3] != (kind, address)
-                         or responses[position].time < following[0] * self.tick):
-                paired[responses[position].line] = words
-                position += 1
-        return paired
-
     def meets_reset(self, domains, first, last):
         return any(reset.domain in domains and reset.start - TOLERANCE_S <= last and first <= reset.end + TOLERANCE_S
                    for reset in self.resets)
@@ -928,14 +906,7 @@ class LoopChecker:
         time. Status 1 is allowed for a write that meets a core or board
         reset, and for an H_TABLE write on a free table that meets a solver
         reset."""
-        path = os.path.join(self.folder, HOST_LOG)
-        if not os.path.exists(path):
-            return
-        try:
-            responses = read_host_log(path, self.tick0)
-        except RunLogError as error:
-            raise CannotRun(str(error))
-        paired = self.paired_requests(responses)
+        responses = self.actions.responses
         rule = SettledRule(self.log.sets, self.weight_latency, self.case.scenario["ppm"]["board"], self.tick0)
         for reset in self.core_resets:
             rule.clear(reset.time, "reset", 0)
@@ -949,9 +920,7 @@ class LoopChecker:
             if response.kind != "write":
                 previous = response.time
                 continue
-            words = paired.get(response.line)
-            if words is None:
-                raise CannotRun("%s line %d: no host request of the scenario for it" % (path, response.line))
+            words = self.actions.request_words[response.line]
             first, last = max(previous, response.time - REQUEST_S), response.time
             previous = response.time
             label = "host.log line %d: write 0x%04x of %d word%s, status %d at %s" % (

@@ -158,10 +158,14 @@ def read_host_log(path, tick0_s):
 @dataclass
 class HostActions:
     """Register words the host wrote, as (time, byte address, value), and
-    the times of its commits."""
+    the times of its commits. responses holds every line of host.log, and
+    request_words the words of the request that each write line answers,
+    replays included, by its line number."""
     writes: list = field(default_factory=list)
     commits: list = field(default_factory=list)
     refused: list = field(default_factory=list)
+    responses: list = field(default_factory=list)
+    request_words: dict = field(default_factory=dict)
 
 
 def match_host_log(case, responses, tick, path=HOST_LOG):
@@ -169,7 +173,7 @@ def match_host_log(case, responses, tick, path=HOST_LOG):
     repeated for one request counts once. The words a response counts were
     executed, and the model takes them at the response time."""
     requests = case.host_requests()
-    actions = HostActions()
+    actions = HostActions(responses=list(responses))
     position = 0
     for number, (slot, kind, address, words) in enumerate(requests):
         if position >= len(responses):
@@ -182,6 +186,7 @@ def match_host_log(case, responses, tick, path=HOST_LOG):
                               % (path, response.line, response.kind, kind, slot,
                                  "" if address is None else " at 0x%04x" % address))
         if kind == "write":
+            actions.request_words[response.line] = words
             if not 0 <= response.count <= len(words):
                 raise RunLogError("%s line %d: %d words executed of %d" % (path, response.line, response.count,
                                                                            len(words)))
@@ -206,6 +211,8 @@ def match_host_log(case, responses, tick, path=HOST_LOG):
                 and responses[position].address == response.address \
                 and (following is None or following[1:3] != (kind, address)
                      or responses[position].time < following[0] * tick):
+            if kind == "write":
+                actions.request_words[responses[position].line] = words
             position += 1
     if position < len(responses):
         raise RunLogError("%s line %d: no host request of the scenario left for it"
