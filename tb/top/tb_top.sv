@@ -1937,9 +1937,6 @@ module tb_top #(
     int          counter_resets = -1;
     int          core_resets    = 0;
 
-    always @(posedge dut.core_rst)
-        core_resets++;
-
     // A core reset clears COUNT_SETS_SENT, while the weight link and the
     // receiver run through it. The register then counts the sets whose
     // report reaches the core after the reset ends: at most the sets that
@@ -1951,6 +1948,7 @@ module tb_top #(
     int sets_after_core_reset  = 0;
 
     always @(posedge dut.core_rst) begin
+        core_resets++;
         sets_before_core_reset = receiver_sets;
         sets_after_core_reset  = receiver_sets;
     end
