@@ -82,14 +82,14 @@ name the commit and run record they come from.
 | Target | State | Figure and source |
 |---|---|---|
 | Specification, interface, review table, cell behaviour, crossings | Written | `doc/` |
-| Bit-exact model with pytest suite, closed loop, resets and commits | Met | 127 model tests pass in the CI dry run of `1c27d82` |
+| Bit-exact model with pytest suite, closed loop, resets and commits | Met | 127 model tests pass in the CI dry run of `cbf57e1` |
 | Solver convergence figures from quantized samples, both polarizations | From the model | `runs/convergence.md`, specification section 10.6 |
 | Murphi models | Pass, every broken variant caught; the message model holds the aligner's lead rule, whose exception its scaled limits never reach (known issue 7) | `runs/murphi-messages.md` (section 11, `make model` on the working tree of `f4df278`), `runs/murphi-lane-pipeline.md` |
 | Murphi counterexamples as tests | Nine of nine cases pass at the top level | `runs/murphi-messages.md`, section 10; `murphi_core_reset_stream` and `murphi_host_early_load` again on the working trees of `d2a247c` and `f4df278` (`runs/sim-speed.md`, `runs/top-scenarios-f4df278.md`) |
-| Unit testbenches of every unit | Pass | CI dry run of `1c27d82` (`runs/ci-dry-run.md`) |
+| Unit testbenches of every unit | Pass | CI dry run of `cbf57e1` (`runs/ci-dry-run.md`) |
 | Registers, SDRAM window, commit, gain readback and MDIO through the RGMII pins | Met at the top level: commit and gain readback in the loop cases, registers, SDRAM window writes with their refusal, MDIO and ARP in `host_access`; the loop cases still load their base sets through the SDRAM model's backdoor (known issue 4) | `tb/top/README.rst`, sections 3 and 4; `runs/host-access.md` |
-| Top-level testbench against the model, every scenario | Pass: 25 of 25 scenarios with `make top-all` on `f4df278`, and the CI set of 15, `host_access` added, in the CI dry run of `1c27d82` | `runs/top-scenarios-f4df278.md`, `runs/ci-dry-run.md` |
-| Closed loop at the top level, bit-exact with the model | Met: `loop_short` (20 solved integrations at L = 300, `check_loop` 7,629 passed, 0 failed), `loop_link_faults`, `loop_resets` (solver, SDRAM and weight-link resets), `reference_move` and `rotated_commit` pass with no failure | CI dry run of `f4df278` (`runs/ci-dry-run.md`) and `runs/top-scenarios-f4df278.md`; `loop_resets` also on `6ad5071` (5,767 checks) |
+| Top-level testbench against the model, every scenario | Pass: 25 of 25 scenarios with `make top-all` on `f4df278`, and the CI set of 15, `host_access` added, in the CI dry run of `cbf57e1` | `runs/top-scenarios-f4df278.md`, `runs/ci-dry-run.md` |
+| Closed loop at the top level, bit-exact with the model | Met: `loop_short` (20 solved integrations at L = 300, `check_loop` 7,629 passed, 0 failed), `loop_link_faults`, `loop_resets` (solver, SDRAM and weight-link resets), `reference_move` and `rotated_commit` pass with no failure | CI dry run of `f4df278` (`runs/ci-dry-run.md`) and `runs/top-scenarios-f4df278.md`; `loop_resets` also on `6ad5071` (same record) |
 | 2-ms loop latency at 10-ms integrations | Met, 1.0825 to 1.0846 ms on 10 integrations, `check_loop` 35,637 passed, 0 failed | `runs/loop-latency.md`, run of `6ad5071` (design of `c512a4d`) |
 | Pin plan with every port pinned, banks and standards | Met | `make pincheck`, `doc/pinout.rst` |
 | Every clock and hold met on grade 8, committed seed and one other | Met on `c512a4d` on all four seeds (the only later change under `rtl/` removes `event_sync.v`, which no module instantiated): every clock (core 127.88 on the committed seed 1, then 132.24, 140.15 and 137.51 MHz) and hold (worst +0.317 ns) | `runs/pnr-grade8-seeds-c512a4d.md`, `runs/pnr-grade8-seeds-2e6a80c.md` |
@@ -98,15 +98,16 @@ name the commit and run record they come from.
 | Grade-7 build, 74-beam build | Not run | |
 | Line coverage of the RTL by the testbench, 90 % | Met by the top-level CI set alone: 93.72 % (4,073 of 4,346 lines); unit testbenches and manual scenarios not counted | `runs/coverage.md`, `make coverage` on `acace76` |
 | Smoke test on the synthesized netlist | Passes: links lock, the grid anchors and `check_dump` passes 184 of 184, with a dump identical to the RTL run's | `runs/netlist-smoke.md`, section 4, run of `1c27d82` |
-| CI within 20 minutes | Met in the dry run: 20 of 20 checks pass in 1,086 s (18.1 min), the top-level check 1,083 s with `loop_short` simulating 854 s | `runs/ci-dry-run.md`, run of `1c27d82`; speed changes in `runs/sim-speed.md` |
+| CI within 20 minutes | Met in the dry runs, narrowly: 20 of 20 checks pass in 1,145 s (19.1 min) on `cbf57e1` and 1,086 s on `1c27d82`, the top-level check ending with `loop_short` (922 and 854 s of simulation) | `runs/ci-dry-run.md`, runs of `cbf57e1` and `1c27d82`; speed changes in `runs/sim-speed.md` |
 
 ## Known issues
 
 Every missed target, failing test, skipped check and part not yet built is
 listed here.
 
-1. CI ends within 20 minutes by 114 s in the dry run of `1c27d82`, with
-   `loop_short` (854 s of simulation after a 216-s build) setting the time.
+1. CI ended within 20 minutes by only 55 s in the dry run of `cbf57e1`
+   (114 s on `1c27d82`), with `loop_short` (922 s of simulation after a
+   202-s build) setting the time.
    A slower or busier CI machine can push it over, because `loop_short`
    cannot be split and must run in CI.
 2. The top-level cases use one RXC phase in the loop cases, on the Ethernet

@@ -255,3 +255,30 @@ time, beside the other checks' own builds, and `loop_short` simulated for
 |---|---|---|---|---|
 | `f4df278` | 1,073 s | 1,070 s | 958 s | 98 s |
 | `1c27d82` | 1,086 s | 1,083 s | 854 s | 216 s |
+
+## Run of cbf57e1
+
+`cbf57e1` takes the requests of the host status check from the host log's
+own pairing and merges two testbench blocks on the core reset's edge. The
+dry run was made as before, with nothing else on the machine.
+
+```
+PASS build 250s
+PASS top 1143s
+PASS four_state 450s
+PASS mutation 771s
+PASS unit_cov 460s
+PASS unit_dump 288s
+(14 shorter checks passed, 115 s or less each)
+20 passed, 0 failed
+```
+
+The suite took 1,145 s (19.1 min), 55 s inside the aim. The testbench build
+took 202 s beside the other checks' builds and `loop_short` 922 s of
+simulation, more than in the run of `1c27d82`, so the margin is thin and
+varies by about a minute from run to run.
+
+| Run | Suite | Top-level check | `loop_short` simulation | Build |
+|---|---|---|---|---|
+| `1c27d82` | 1,086 s | 1,083 s | 854 s | 216 s |
+| `cbf57e1` | 1,145 s | 1,143 s | 922 s | 202 s |

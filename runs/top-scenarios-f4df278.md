@@ -37,12 +37,14 @@ passed, which is 25 of 25.
 | `aligner_half_range` | 240 + 1 | 184 / 0 |  | pass |
 
 Against the run of `43a38c4` (`top-scenarios-43a38c4.md`), `loop_resets`
-now passes as simulated, not only on a re-check of its folder, and
-`murphi_core_reset_stream` passes with the testbench's count of sets sent
-taken from the last core reset. `loop_short` runs at `L` = 300 and solves
-integrations 5 to 24. The `check_loop` counts of the loop cases grew by the
-host write statuses that the checker now compares with the table lock
-(`murphi_host_early_load`: two refused writes, one done).
+now passes as simulated, not only on a re-check of its folder. It had
+passed the same way on `6ad5071` (`python3 tests/top/run.py loop_resets`,
+1,123 s of simulation, `check_dump` 1,656 and `check_loop` 5,767 passed,
+none failed). `murphi_core_reset_stream` passes with the testbench's count
+of sets sent taken from the last core reset. `loop_short` runs at `L` = 300
+and solves integrations 5 to 24. The `check_loop` counts of the loop cases
+grew by the host write statuses that the checker now compares with the
+table lock (`murphi_host_early_load`: two refused writes, one done).
 
 Not run here: `loop_latency` (`loop-latency.md`, run of `6ad5071`) and the
 four-state Icarus run, which CI runs.
