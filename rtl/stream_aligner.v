@@ -557,6 +557,7 @@ module stream_aligner #(
     reg  [1:0] settle;
 
     reg  [2:0] behind;
+    reg  [2:0] passed;
     reg  [2:0] differs;
     reg  [2:0] trailing;
     reg  [2:0] leading;
@@ -565,9 +566,12 @@ module stream_aligner #(
     // waits for it, one cycle longer than the other rules.
     reg  [1:0] drop_link;
     reg        drop_leading;
+    reg  [2:0] drop_chosen;
     reg        drop_ready;
     reg  [2:0] run_full;
-    wire [2:0] candidate = first_bit(behind != 3'd0 ? behind : differs);
+    wire [2:0] oldest    = behind & ~passed;
+    wire [2:0] candidate = first_bit(oldest != 3'd0 ? oldest :
+                                     behind != 3'd0 ? behind : differs);
     wire       give_way  = (candidate & trailing & run_full) != 3'd0;
 
     integer i;
@@ -595,6 +599,7 @@ module stream_aligner #(
             mismatch  <= 3'd0;
             confirmed <= 3'd0;
             behind    <= 3'd0;
+            passed    <= 3'd0;
             differs   <= 3'd0;
             trailing  <= 3'd0;
             leading   <= 3'd0;
@@ -613,6 +618,9 @@ module stream_aligner #(
             behind    <= {back(diff02) | back(diff12),
                           ahead(diff12) | back(diff01),
                           ahead(diff01) | ahead(diff02)};
+            passed    <= {ahead(diff02) | ahead(diff12),
+                          ahead(diff01) | back(diff12),
+                          back(diff01) | back(diff02)};
             // Differences of exactly 2^31 leave no record behind; the first
             // link that differs from another is then taken as behind.
             differs   <= {diff02 != 32'd0 || diff12 != 32'd0,
@@ -633,10 +641,12 @@ module stream_aligner #(
         if (rst) begin
             drop_link    <= 2'd0;
             drop_leading <= 1'b0;
+            drop_chosen  <= 3'd0;
             drop_ready   <= 1'b0;
         end else begin
             drop_link    <= first_of(give_way ? leading : candidate);
             drop_leading <= give_way;
+            drop_chosen  <= candidate;
             drop_ready   <= settle == 2'd0;
         end
     end
@@ -664,6 +674,7 @@ module stream_aligner #(
     reg [3:0] action;
     reg [1:0] action_link;
     reg       action_leading;
+    reg [2:0] action_chosen;
 
     always @* begin
         decision      = ACT_NONE;
@@ -699,16 +710,20 @@ module stream_aligner #(
             action         <= ACT_NONE;
             action_link    <= 2'd0;
             action_leading <= 1'b0;
+            action_chosen  <= 3'd0;
             want_next      <= 3'd0;
         end else begin
             action         <= decision;
             action_link    <= decision_link;
             action_leading <= decision == ACT_BEHIND && drop_leading;
+            action_chosen  <= drop_chosen;
             want_next      <= decision_next;
         end
     end
 
-    // Records of each link dropped in a row as behind, up to BEHIND_RUN
+    // Records of each link dropped in a row as behind, up to BEHIND_RUN.
+    // A leader dropped for a full run starts that run again, so a trailing
+    // link keeps losing records and never fills with stale ones.
     localparam [2:0] BEHIND_RUN = 3'd6;
 
     reg [8:0] behind_run;
@@ -719,7 +734,10 @@ module stream_aligner #(
             run_full   <= 3'd0;
         end else begin
             for (k = 0; k < 3; k = k + 1) begin
-                if (consume[k]) begin
+                if (action_leading && action_chosen[k]) begin
+                    behind_run[3*k +: 3] <= 3'd0;
+                    run_full[k]          <= 1'b0;
+                end else if (consume[k]) begin
                     if (action != ACT_BEHIND || action_leading) begin
                         behind_run[3*k +: 3] <= 3'd0;
                         run_full[k]          <= 1'b0;
