@@ -102,6 +102,21 @@ module weight_corrector (
     assign read_take = streaming && !take_done && frame_ok && read_valid &&
                        frame_free[take_half];
 
+    // The transmitter sends the halves in turn from the last handshake
+    // reset, so a set starts in the half after the last frame posted. A set
+    // cut after an odd number of frames would otherwise start in the half
+    // that the transmitter does not expect.
+    reg next_half;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            next_half <= 1'b0;
+        else if (!frame_ready)
+            next_half <= 1'b0;
+        else if (frame_post && frame_free[frame_half])
+            next_half <= ~frame_half;
+    end
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             take_done        <= 1'b0;
@@ -114,7 +129,7 @@ module weight_corrector (
             correction_index <= 10'd0;
         end else if (!streaming || set_cut) begin
             take_done        <= 1'b0;
-            take_half        <= 1'b0;
+            take_half        <= next_half;
             take_lane        <= 2'd0;
             take_word        <= 6'd0;
             take_beam        <= 7'd0;
