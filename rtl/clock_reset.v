@@ -17,8 +17,10 @@ module clock_reset #(
     input  wire       control_eth_tx_reset,
     input  wire       control_tx_reset,
     input  wire       core_reset_pulse,
+    input  wire       phy_reset_start,
 
     output wire       board_reset,
+    output reg        phy_reset_active,
 
     output wire       core_clk,
     output wire       core_rst,
@@ -277,6 +279,29 @@ module clock_reset #(
         .rst_in  (core_base_rst | stretch_active),
         .rst_out (core_rst)
     );
+
+    // ------------------------------------------------------------------------
+    // PHY reset
+    // ------------------------------------------------------------------------
+    // The host reaches the board only through the PHY, so the PHY reset of
+    // CONTROL bit 16 ends by itself. It is counted here, under the core
+    // reset's own base, so a core reset requested with it does not end it.
+    localparam [21:0] PHY_RESET_CYCLES = 22'd2097152;
+
+    reg [21:0] phy_reset_count;
+
+    always @(posedge core_clk or posedge core_base_rst) begin
+        if (core_base_rst) begin
+            phy_reset_count  <= 22'd0;
+            phy_reset_active <= 1'b0;
+        end else begin
+            if (phy_reset_start)
+                phy_reset_count <= PHY_RESET_CYCLES;
+            else if (phy_reset_count != 22'd0)
+                phy_reset_count <= phy_reset_count - 22'd1;
+            phy_reset_active <= phy_reset_start | (phy_reset_count != 22'd0);
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Other domain resets

@@ -12,6 +12,7 @@ module reg_bridge (
     input  wire [31:0] rx_frame_data,
     output reg         rx_frame_done,
     input  wire        rx_frame_reset,
+    input  wire        hold,
 
     input  wire [47:0] cfg_board_mac,
     input  wire [31:0] cfg_board_ip,
@@ -196,8 +197,9 @@ module reg_bridge (
     wire reading = (state == S_HEADER) || (state == S_BODY);
     wire drained = !issue_more && !fetched && !word_valid;
 
+    // No request is taken while a core reset waits for its response
     assign rx_frame_read = !rx_frame_reset &&
-                           (((state == S_IDLE) && rx_frame_ready) ||
+                           (((state == S_IDLE) && rx_frame_ready && !hold) ||
                             (reading && issue_more));
 
     wire        header_word = word_valid && (state == S_HEADER);

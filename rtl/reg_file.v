@@ -33,7 +33,11 @@ module reg_file #(
     output reg         cfg_dump_enable,
     output wire [7:0]  cfg_domain_reset,
     output reg         core_reset_pulse,
-    output reg         cfg_phy_reset,
+    output reg         phy_reset_start,
+    input  wire        phy_reset_active,
+    input  wire        response_commit,
+    input  wire        response_idle,
+    output wire        bridge_hold,
 
     output reg  [31:0] cfg_length,
     output reg  [6:0]  cfg_reference_x,
@@ -357,8 +361,6 @@ module reg_file #(
             cfg_loop_enable    <= LOOP_ENABLE_RESET;
             cfg_dump_enable    <= DUMP_ENABLE_RESET;
             held_reset         <= 6'd0;
-            cfg_phy_reset      <= 1'b0;
-            core_reset_pulse   <= 1'b0;
             cfg_weight_latency <= 16'd0;
             host_mac_high      <= 16'h0200;
             host_mac_low       <= 32'h0000_0001;
@@ -369,17 +371,12 @@ module reg_file #(
             cfg_board_ip       <= 32'h0A00_0002;
             cfg_board_port     <= 16'd16385;
         end else begin
-            core_reset_pulse <= write_access && word == WORD_CONTROL &&
-                                request_data[15];
-
-
             if (write_access) begin
                 case (word)
                     WORD_CONTROL: begin
                         cfg_loop_enable  <= request_data[0];
                         cfg_dump_enable  <= request_data[1];
                         held_reset       <= {request_data[14], request_data[12:8]};
-                        cfg_phy_reset    <= request_data[16];
                     end
                     WORD_WEIGHT_LATENCY: cfg_weight_latency <= request_data[15:0];
                     WORD_HOST_MAC_HIGH:  host_mac_high      <= request_data[15:0];
@@ -434,6 +431,69 @@ module reg_file #(
     end
 
     assign cfg_domain_reset = {eth_tx_reset, held_reset[5], eth_rx_reset, held_reset[4:0]};
+
+    // ------------------------------------------------------------------------
+    // Core and PHY resets after the response
+    // ------------------------------------------------------------------------
+    // Both resets cut the path of the write's own response, so they start
+    // once the bridge has committed it, the response FIFO has stayed empty
+    // for RESPONSE_TAIL cycles and the MAC has finished the frame. A
+    // response that never leaves, as with the eth domain in reset, is given
+    // up RESET_WAIT cycles after the write.
+    localparam [8:0]  RESPONSE_TAIL = 9'd256;
+    localparam [14:0] RESET_WAIT    = 15'd16384;
+
+    reg        core_reset_due;
+    reg        phy_reset_due;
+    reg        response_seen;
+    reg        response_gone;
+    reg [8:0]  response_tail;
+    reg [14:0] reset_wait;
+
+    wire reset_request = write_access && word == WORD_CONTROL &&
+                         (request_data[15] || request_data[16]);
+    wire reset_fire    = (core_reset_due || phy_reset_due) && !reset_request &&
+                         (response_tail == RESPONSE_TAIL || reset_wait == RESET_WAIT);
+
+    assign bridge_hold = core_reset_due;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            core_reset_due   <= 1'b0;
+            phy_reset_due    <= 1'b0;
+            response_seen    <= 1'b0;
+            response_gone    <= 1'b0;
+            response_tail    <= 9'd0;
+            reset_wait       <= 15'd0;
+            core_reset_pulse <= 1'b0;
+            phy_reset_start  <= 1'b0;
+        end else begin
+            core_reset_pulse <= reset_fire && core_reset_due;
+            phy_reset_start  <= reset_fire && phy_reset_due;
+            response_gone    <= response_idle;
+
+            if (reset_request) begin
+                core_reset_due <= core_reset_due | request_data[15];
+                phy_reset_due  <= phy_reset_due | request_data[16];
+                response_seen  <= 1'b0;
+                response_tail  <= 9'd0;
+                reset_wait     <= 15'd0;
+            end else if (reset_fire) begin
+                core_reset_due <= 1'b0;
+                phy_reset_due  <= 1'b0;
+            end else if (core_reset_due || phy_reset_due) begin
+                reset_wait <= reset_wait + 15'd1;
+                if (response_commit)
+                    response_seen <= 1'b1;
+                // The free count lags the commit, so the tail counts only
+                // empty cycles in a row
+                if (!response_seen || !response_gone)
+                    response_tail <= 9'd0;
+                else if (response_tail != RESPONSE_TAIL)
+                    response_tail <= response_tail + 9'd1;
+            end
+        end
+    end
 
     assign cfg_host_mac  = {host_mac_high, host_mac_low};
     assign cfg_board_mac = {board_mac_high, board_mac_low};
@@ -490,7 +550,7 @@ module reg_file #(
         case (address)
             WORD_BOARD_ID:         read_value = BOARD_ID;
             WORD_CONTROL:          read_value = {14'd0, cfg_domain_reset[7],
-                                                 cfg_phy_reset, 1'b0,
+                                                 phy_reset_due | phy_reset_active, 1'b0,
                                                  cfg_domain_reset[6:0],
                                                  6'd0, cfg_dump_enable,
                                                  cfg_loop_enable};

@@ -88,6 +88,8 @@ module sc_top #(
 
     wire [7:0] domain_reset;
     wire       core_reset_pulse;
+    wire       phy_reset_start;
+    wire       phy_reset_active;
 
     clock_reset #(
         .CORE_CLOCK_MHZ       (CORE_CLOCK_MHZ)
@@ -102,7 +104,9 @@ module sc_top #(
         .control_eth_tx_reset (domain_reset[7]),
         .control_tx_reset     (domain_reset[6]),
         .core_reset_pulse     (core_reset_pulse),
+        .phy_reset_start      (phy_reset_start),
         .board_reset          (board_reset),
+        .phy_reset_active     (phy_reset_active),
         .core_clk             (core_clk),
         .core_rst             (core_rst),
         .solver_clk           (solver_clk),
@@ -312,7 +316,7 @@ module sc_top #(
     wire        cfg_weight_set;
     wire        cfg_h_bank;
     wire        cfg_solve_enable;
-    wire        cfg_phy_reset;
+    wire        bridge_hold;
     wire [1:0]  reg_status;
     wire        table_lock;
     wire        table_write;
@@ -585,6 +589,7 @@ module sc_top #(
         .rx_frame_data   (rx_frame_data),
         .rx_frame_done   (rx_frame_done),
         .rx_frame_reset  (rx_frame_reset),
+        .hold            (bridge_hold),
         .cfg_board_mac   (cfg_board_mac),
         .cfg_board_ip    (cfg_board_ip),
         .cfg_board_port  (cfg_board_port),
@@ -630,7 +635,7 @@ module sc_top #(
     );
 
     assign phy_mdio    = mdio_oe ? mdio_out : 1'bz;
-    assign phy_reset_n = ~(board_reset | cfg_phy_reset);
+    assign phy_reset_n = ~(board_reset | phy_reset_active);
 
     // ------------------------------------------------------------------------
     // Register file
@@ -671,7 +676,11 @@ module sc_top #(
         .cfg_dump_enable    (cfg_dump_enable),
         .cfg_domain_reset   (domain_reset),
         .core_reset_pulse   (core_reset_pulse),
-        .cfg_phy_reset      (cfg_phy_reset),
+        .phy_reset_start    (phy_reset_start),
+        .phy_reset_active   (phy_reset_active),
+        .response_commit    (response_commit),
+        .response_idle      (response_free == 7'd64),
+        .bridge_hold        (bridge_hold),
         .cfg_length         (cfg_length),
         .cfg_reference_x    (cfg_reference_x),
         .cfg_reference_y    (cfg_reference_y),
