@@ -80,6 +80,9 @@ Address  Name                   Type  Content
                                       and bit 17 eth for 1,023 cycles and
                                       reads 1 meanwhile, bit 15 pulses a core
                                       reset, bit 16 holds the PHY in reset
+                                      for 2^21 cycles and reads 1 from the
+                                      write until then; bits 15 and 16 act
+                                      after the response (section 2.1)
 0x0008   ``COMMIT``             RW    Write 1 to bit 0 to arm a commit; bit 0 reads
                                       1 while armed
 0x000C   ``STATUS``             RO    Bits 2:0 link locked (beam, A, B), bits 14:3
@@ -153,6 +156,17 @@ back clamped. ``WEIGHT_LATENCY`` is 16 bits wide and resets to 0.
 refused with status 2 while a commit is armed or the weights are not settled
 (specification, section 10.4). The ``WEIGHT_SET`` register is a shadow
 register like ``LENGTH`` and takes writes at any time.
+
+A ``CONTROL`` write with bit 15 or bit 16 set is answered before its reset
+starts, because the core and PHY resets would lose the response. The reset
+starts 256 core cycles after the response has left the response FIFO, or
+2^14 cycles (131 us at 125 MHz) after the write if it has not left by then,
+as with the eth domain in reset. A second such write meanwhile adds its
+resets to those waiting and starts the wait again. While a core reset
+waits the bridge takes no new request, so a request that arrives meanwhile
+is lost in the reset and repeated by the host. A write of bit 16 while the
+PHY reset runs starts its 2^21 cycles again, and a core reset does not end
+it.
 
 A commit armed in the same cycle as an apply is kept for the next apply, and
 the apply takes the shadow values as they were before any write of that
@@ -334,6 +348,9 @@ Register read during a dump     Responses and dump packets share    Bridge unit 
                                 whole. Their order is free.         top-level scenario
 Core reset during a bridge      No response, and the host repeats   Bridge unit case ``core_reset``,
 request                         the request                         top-level case ``reset_each``
+Request after a ``CONTROL``     The write is answered, the request  Top-level case
+write of bit 15                 is lost in the core reset, and the  ``core_reset_write``
+                                host repeats it
 Ethernet or eth_rx reset        The request or its response is      Bridge unit cases ``eth_rx_reset``
 during a request                lost, and the repeat is answered    and ``eth_reset``, top-level case
                                 as in section 3.2                   ``reset_each``

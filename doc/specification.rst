@@ -252,15 +252,18 @@ acts on one record.
    skipped frame looks the same as a step of one.
 3. When the three oldest records carry the same sample number, the time sample
    is released.
-4. Otherwise the first oldest record, in link order, whose sample number is
-   behind that of another oldest record is chosen. If none is behind
-   another, which happens only when two of them are exactly 2^31 apart, the
-   beam link's record is chosen. The chosen record is dropped and charged to
-   its own sample number, unless the last ``R`` records taken from its link
-   were all dropped as chosen records and another oldest record still leads
-   it by more than ``B``. In that case the first oldest record, in link
-   order, that leads another by more than ``B`` is dropped instead and
-   charged to its own sample number.
+4. Otherwise the oldest record is chosen: the first oldest record, in link
+   order, that is behind another oldest record and that no oldest record is
+   behind. If there is none, because the three are spread round the number
+   circle, the first that is behind another is chosen, and if none is
+   behind another, which happens only when two of them are exactly 2^31
+   apart, the beam link's record is chosen. The chosen record is dropped and
+   charged to its own sample number, unless the last ``R`` records taken
+   from its link were all dropped as chosen records and another oldest
+   record still leads it by more than ``B``. In that case the first oldest
+   record, in link order, that leads another by more than ``B`` is dropped
+   instead and charged to its own sample number, and the run of the chosen
+   link starts again from zero.
 
 Sample numbers are compared modulo 2^32: ``a`` is behind ``b`` when
 ``(b - a) mod 2^32`` lies between 1 and 2^31 - 1, and ``a`` leads ``b`` by
@@ -282,18 +285,28 @@ Lead limit ``B``                         3 + 6                              9
 Run limit ``R``                          Records of the beam link FIFO      6
 =======================================  =================================  =====
 
-A link whose records have gone stale in a full link FIFO during an outage of
-another link is behind by more than ``B`` only when frames were discarded, so
-after at most ``R`` drops its next record carries bit 6 and is dropped under
-rule 1, which ends the run. A link that is still far behind after ``R`` drops
-in a row is therefore sending current records, and the record that leads it
-is taken to be wrong. This ends a record carrying a wrong number under a good
-CRC, as after a reset, where the first records of a link are believed
-unchecked. A record exactly 2^31 from the others is dropped after the beam
-link has lost ``R`` records, and releases resume once the wrong records have
-been dropped. A link that is stepped far ahead of the others for good has
-every record dropped, and no sample is released until the others follow the
-step.
+Records that have gone stale in a full link FIFO during an outage of another
+link are older than every current record, so rule 4 drops them first, one
+step each, and frees the FIFO that discards frames before it takes a record
+from any other link. The record that follows a run of discarded frames
+carries bit 6 and is dropped under rule 1. Releases therefore resume within
+a few samples of the relock at every beam lag up to 10 us. Dropping the
+first behind record in link order instead can drop the beam record while a
+lagging element FIFO stays full, so that the links overtake each other by
+five samples for good.
+
+A link that is still far behind after ``R`` drops in a row is sending
+current records, and the record that leads it is taken to be wrong. This
+ends a record carrying a wrong number under a good CRC, as after a reset,
+where the first records of a link are believed unchecked. A record exactly
+2^31 from the others is dropped after the beam link has lost ``R`` records,
+and releases resume once the wrong records have been dropped. Because the
+run of the trailing link starts again after each such drop, a trailing link
+keeps losing ``R`` records for every leading record dropped, so its FIFO
+never fills with records of an old numbering. A link that is stepped far
+ahead of, or behind, the others for good therefore has samples released
+again as soon as the others follow the step, and until then no sample is
+released.
 
 Every released sample is passed to integration control with its sample
 number, and every dropped record with the sample number it is charged to and
@@ -639,7 +652,9 @@ written when the reset hit is discarded, and is never streamed. A set that
 the corrector is streaming when the handshake is reset is cut, as by an
 SDRAM-domain reset: the handshake reset reaches the corrector as
 ``handoff_abort``, its remaining frames are not sent and it is never
-reported sent.
+reported sent. The frames already posted to the transmitter's frame buffer
+leave whole, with good CRCs, so the beamformer sees fewer than 288 frames of
+that set number and discards it (section 11).
 
 A set committed while the handoff still holds the previous one waits. A set
 committed meanwhile replaces it: when the buffer frees, it is copied from
@@ -775,11 +790,16 @@ tx_link         280 MHz,     Transmit PLL, ECLKSYNCB, CLKDIVF    PLL output
 
 Every domain has its own reset, asserted asynchronously and released
 synchronously. It is asserted by the board reset, by the loss of its PLL
-lock or forwarded clock, and by its bit in ``CONTROL``. The ``CONTROL`` bits
-of the eth and eth_rx domains reset them for 1,023 core cycles and then
-release them, because the host reaches ``CONTROL`` only through those
-domains. Every other bit holds its reset until the host clears it. What a
-reset of one domain alone does is given below.
+lock or forwarded clock, and by its bit in ``CONTROL``. The host reaches
+``CONTROL`` only through the PHY and the eth, eth_rx and core domains, so
+none of their resets is held by a register bit. The ``CONTROL`` bits of the
+eth and eth_rx domains reset them for 1,023 core cycles and then release
+them. Bit 15 pulses the core reset, and bit 16 holds the PHY reset pin low
+for 2^21 core cycles (16.8 ms at 125 MHz, 22.1 ms at 95 MHz). These two
+cut the path of the write's own response, so they start only after it has
+been sent (interface document, section 2.1). Every other bit holds its
+reset until the host clears it. What a reset of one domain alone does is
+given below.
 
 ==============  ===============================================================
 Domain reset    Effect
@@ -1294,7 +1314,11 @@ one weight (real part in 31:16) at ``{frame, lane, port k}``, because one
 frame's 376 half-words would not fit in the 285 SDRAM cycles of a frame. A
 frame passes from corrector to transmitter by a request and acknowledge
 handshake per buffer half, carrying the sample number field of section 11,
-the tag and a last-frame-of-set flag.
+the tag and a last-frame-of-set flag. The transmitter sends the halves in
+turn from half 0 after every reset of the handshake, and the corrector
+starts every set in the half after the last frame that it posted, so a set
+cut after an odd number of frames does not turn the next set's frames round
+in pairs.
 
 ==========================  =====  ==========  ==================================
 Port                        Dir    Domain      Description
