@@ -59,7 +59,10 @@ Port                   Dir    Standard    Description
 ``phy_mdc``            out    LVCMOS33    PHY management clock
 ``phy_mdio``           inout  LVCMOS33    PHY management data
 ``phy_reset_n``        out    LVCMOS33    PHY reset, active low
-``led[3:0]``           out    LVCMOS33    Status LEDs
+``led[3:0]``           out    LVCMOS33    High for link lock (bits 0 to 2:
+                                          beam, A, B), and bit 3 while a
+                                          dump runs and 2^23 core cycles
+                                          (67 ms) after it
 =====================  =====  ==========  =====================================
 
 2 Register map
@@ -88,11 +91,16 @@ Address  Name                   Type  Content
 0x000C   ``STATUS``             RO    Bits 2:0 link locked (beam, A, B), bits 14:3
                                       lane locked (beam lane 0 lowest), bit 16
                                       grid anchored, bit 17 dump busy, bit 18
-                                      RGMII receive activity, bits 21:19
-                                      forwarded clock running (beam, A, B),
-                                      bit 22 weights settled
+                                      RGMII receive activity (set for 2^20
+                                      RXC cycles, 8.4 ms, after received
+                                      data), bits 21:19 forwarded clock
+                                      running (beam, A, B; 0 while the link
+                                      is held in reset), bit 22 weights
+                                      settled
 0x0010   ``CONFIG_TAG``         RO    Configuration tag in force
-0x0014   ``LAST_INTEGRATION``   RO    Number of the last closed integration
+0x0014   ``LAST_INTEGRATION``   RO    Number of the last integration closed at
+                                      a boundary, 0 until one has closed after
+                                      a core reset
 0x0020   ``LENGTH``             shdw  Integration length ``L``, 2,963 to 29,630;
                                       other values are clamped
 0x0024   ``REFERENCE_BEAMS``    shdw  Bits 6:0 X reference beam, bits 14:8 Y
@@ -120,10 +128,15 @@ Address  Name                   Type  Content
 0x0084   ``COUNT_BAD``          RO    Bad integrations closed at a boundary
 0x0088   ``COUNT_ABANDONED``    RO    Abandoned integrations
 0x008C   ``COUNT_DUMP_CUT``     RO    Dumps cut short
-0x0090   ``DROP_CRC[3]``        RO    Records dropped for CRC, one per link
+0x0090   ``DROP_CRC[3]``        RO    Records dropped with a CRC error, whatever
+                                      else is wrong with them, one per link
 0x00A0   ``DROP_OTHER[3]``      RO    Records dropped for other reasons, per link
-0x00B0   ``OVERFLOW[3]``        RO    Link FIFO overflows, per link
-0x00C0   ``LOCK_LOSS[3]``       RO    Link lock losses, per link
+0x00B0   ``OVERFLOW[3]``        RO    Records that arrived with status bit 6, so
+                                      one per run of frames discarded by a full
+                                      link FIFO, per link
+0x00C0   ``LOCK_LOSS[3]``       RO    Link lock losses, per link, a link reset
+                                      through ``CONTROL`` and a stopped
+                                      forwarded clock included
 0x00D0   ``COUNT_SOLVED``       RO    Integrations streamed to the solver
 0x00D4   ``COUNT_SETS_SENT``    RO    Correction sets reported sent
 
@@ -154,8 +167,11 @@ back clamped. ``WEIGHT_LATENCY`` is 16 bits wide and resets to 0.
 ``H_TABLE`` reads return zero, and its writes go to the solver. Writes to
 ``H_TABLE``, and host SDRAM writes to the base weight set not in force, are
 refused with status 2 while a commit is armed or the weights are not settled
-(specification, section 10.4). The ``WEIGHT_SET`` register is a shadow
-register like ``LENGTH`` and takes writes at any time.
+(specification, section 10.4). The lock is checked before the access, so an
+``H_TABLE`` write gets status 2 rather than 1 while the table is locked and
+the solver domain is in reset. Host SDRAM writes to the base weight set in
+force are always refused with status 2. The ``WEIGHT_SET`` register is a
+shadow register like ``LENGTH`` and takes writes at any time.
 
 A ``CONTROL`` write with bit 15 or bit 16 set is answered before its reset
 starts, because the core and PHY resets would lose the response. The reset
@@ -241,16 +257,21 @@ Status  Meaning
 A response carries the magic ``0x5342`` and echoes the sequence number,
 command and first address of its request. Its word count gives the words executed, 0 when the request was
 malformed or refused at its first word. A read response carries those words
-and a write response carries none. Responses are padded to 60 bytes, with IP
-identification 0, DF set, TTL 64 and a UDP checksum of zero. They are sent
+and a write response carries none. A response shorter than 60 bytes is
+padded after the IP datagram, so its UDP length is always 20 + 4 x words
+bytes (12 + 4 x words of payload). Responses carry IP identification 0, DF
+set, TTL 64 and a UDP checksum of zero. They are sent
 from ``BOARD_MAC``, ``BOARD_IP`` and ``BOARD_PORT`` as sampled when the request
 was taken, so a write to ``BOARD_IP`` is answered from the old address.
 
 A request is malformed, answered with status 3 and not executed, when its
 magic is not ``0x5342``, its status byte is not zero, its command is not 1 to
-4, its word count is 0 or above 64, a register access reaches past byte
-address ``0xFFFC``, an SDRAM access reaches past word ``2^17 - 1``, or a write
-carries fewer than ``12 + 4 x count`` bytes. Byte 7 is ignored. The header is
+4, its word count is 0 or above 64, a register access reaches past word
+address ``0x3FFF``, an SDRAM access reaches past word ``2^17 - 1``, or a write
+carries fewer than ``12 + 4 x count`` bytes. Byte 7 is ignored. The register
+limit is checked on the word address, byte address bits 1 and 0 being
+ignored, so one word at ``0xFFFF`` or ``0xFFFD`` and two words from
+``0xFFF9`` are accepted. The header is
 checked before the sequence number, so a malformed request is never taken as
 a repeat, and it leaves the stored response unchanged.
 

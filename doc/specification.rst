@@ -124,11 +124,16 @@ Parameter                                            Limit
 Bit rate                                             560 Mb/s +-300 ppm
 Skew between lanes of one link, at the receiver pins  32 bit times
 Data to forwarded clock edge, per lane                +-0.2 UI (assumed)
-Beam link lag behind the element links               10 us
+Beam link lag behind each element link               0 to 10 us
+Offset between element links A and B                 Up to 10 us, within the
+                                                     beam lag limit of each
 ===================================================  ==========================
 
 The beams are formed upstream from the elements, so the beam frame of sample
-``n`` may arrive up to 10 us after the element frames of sample ``n``.
+``n`` may arrive up to 10 us after the element frames of sample ``n``, and
+never before them. The element frames of one sample on links A and B may
+arrive in either order, as long as each stays within the beam lag limit.
+The lead limit and the FIFO depths of section 5 rest on these limits.
 
 4 Link receiver
 ===============
@@ -209,8 +214,11 @@ Bit   Meaning when set
 
 A record is written only when ``N + 2`` words are free. Otherwise the frame
 is discarded and bit 6 is set in the next record written. A record that is cut
-by a lane dropping lock is completed with zero payload words and bit 7 set.
-The write pointer becomes visible to the core side only after the status word
+by a lane dropping lock would be completed with zero payload words and bit 7
+set. A lane drops lock only between frames, however, and a link writes no
+record while any of its lanes is unlocked. Status bit 5 is therefore always
+set and bit 7 never, and the samples lost to an unlocked lane show only as
+fewer than ``L`` released. The write pointer becomes visible to the core side only after the status word
 is written, so the core sees whole records only.
 
 The core side reads any word of the FIFO at an offset from its read pointer,
@@ -485,7 +493,8 @@ discards the marks held for the next integration.
 
 Every integration is numbered, abandoned ones included. A closed
 integration's record holds its number, its first sample number ``B``, ``L``,
-the status flags of section 14.2 and the configuration tag in force. The
+the status flags of section 14.2 and the configuration tag in force when the
+integration opened. The
 dump of a closed integration starts no sooner than 256 core cycles after the
 last vector of the integration left the broadcast bus. A dump that is still
 running at the next boundary is cut short, and its last packet is flagged.
@@ -656,10 +665,10 @@ reported sent. The frames already posted to the transmitter's frame buffer
 leave whole, with good CRCs, so the beamformer sees fewer than 288 frames of
 that set number and discards it (section 11).
 
-A set committed while the handoff still holds the previous one waits. A set
-committed meanwhile replaces it: when the buffer frees, it is copied from
-the corrections in force, with the tag and base weight set of the later
-set.
+A set committed while the handoff still holds a set that the corrector has
+not yet taken waits in the solver. A set committed while one waits replaces
+the waiting one: when the buffer frees, it is copied from the corrections in
+force, with the tag and base weight set of the later set.
 
 10.6 Convergence
 ----------------
@@ -806,7 +815,8 @@ Domain reset    Effect
 ==============  ===============================================================
 rx link         The link's lanes rescan and relock. Its link FIFO is emptied
                 on both sides. Frames lost meanwhile make the open integration
-                bad, and a sample-number step on relock abandons it.
+                bad, and the samples after the relock are taken by the
+                rules of section 8.1.
 core            Grid, aligner, counters and configuration return to their
                 reset state. Link FIFOs and the dump FIFO are emptied on both
                 sides. The first integration after it is bad. No set is
@@ -893,13 +903,15 @@ Bit   Meaning when set
 0     Good
 1     A record was dropped with a CRC error
 2     A record was dropped because its lanes disagreed, a lane was unlocked or
-      the record was padded
+      the record was padded. A record with both faults sets bits 1 and 2
 3     Fewer than ``L`` samples were released
 4     A link FIFO overflowed
 5     First integration after a core reset
 6     A record was dropped as behind or unconfirmed
-7     Not solved: the weights were not settled, or no commit has taken
-      effect since the core reset
+7     Not solved: the integration opened while the weights were not
+      settled or before the first commit since the core reset took effect,
+      or a commit takes effect at its closing boundary. A bad integration
+      carries this bit only for these reasons
 ====  ========================================================================
 
 14.3 Dump sequencing
@@ -912,8 +924,7 @@ cut, and a cut while no dump runs is ignored.
 
 The IPv4 type of service is 0 and the identification counts packets from 0
 after a core reset, wrapping at 2^16. Frames are separated by 13 idle byte
-times. TXC is driven from the 90-degree Ethernet clock, so the PHY's own
-transmit delay must be off.
+times. The transmit pin timing is given in section 15.17.
 
 While the Ethernet domain is in reset the frame FIFO is empty and refuses
 writes, and the formatter waits. After the reset it rebuilds the interrupted
@@ -1070,7 +1081,9 @@ moment after an anchor or boundary at which the weights are not settled and
 the tag in force is not 0, and carries the configuration then in force. The
 settled flag is set after a set with the tag in force is reported sent and
 ``WEIGHT_LATENCY + 16`` further sample periods of the core's own timer have
-passed, and under tag 0 ``STARTUP_SETTLE`` core cycles after the core reset
+passed. ``WEIGHT_LATENCY`` is read when the set is reported sent, so a later
+write does not change a settle timer that is running. Under tag 0 it is set
+``STARTUP_SETTLE`` core cycles after the core reset
 (a parameter of ``integration_control``, 2^19 in the design).
 
 15.6 Register file
@@ -1434,6 +1447,73 @@ The margin holds only if the clock-tree insertion delay from PCLKT1_0 to the
 I/O cells is matched on the data inputs, which the design does not do with
 a delay cell. Only 1000 Mb/s is received.
 
+15.17 RGMII transmit timing
+---------------------------
+
+TXD and TX_CTL leave ODDRX1F cells on ``eth_clk``, the first nibble after
+the rising edge and the second after the falling edge. TXC leaves an
+ODDRX1F on ``eth_clk90`` with D0 high and D1 low, so each TXC edge comes
+2 ns, a quarter period, after the data transition at the pins. The PHY's
+own transmit delay must be off, and the PHY then needs the input setup and
+hold of RGMII v2.0 for a clock delayed at the source. The budget per 4-ns
+nibble is below. The FPGA and board figures are assumed, as in section
+16.4, and must be replaced by those of the device data sheet and the board.
+
+==================================================  ==================
+Figure                                              Value
+==================================================  ==================
+PHY input setup and hold, RGMII v2.0 (``TsetupR``,  1.0 ns each
+``TholdR``, clock delayed at the source)
+FPGA skew between TXC and the data outputs          0.5 ns (assumed)
+PLL jitter and phase error, ``eth_clk`` to          +-0.2 ns (assumed)
+``eth_clk90``
+Duty-cycle distortion between the falling edges of  +-0.2 ns (assumed)
+the two clocks
+Board mismatch, TXC to data                         0.2 ns (assumed)
+==================================================  ==================
+
+The margins at the PHY pins follow.
+
+==========================  ========  ==============  =================
+Nibble                      Window    Figures taken   Margin each side
+==========================  ========  ==============  =================
+First, rising TXC edge      2.0 ns    0.9 ns          +0.1 ns
+Second, falling TXC edge    2.0 ns    1.1 ns          -0.1 ns
+==========================  ========  ==============  =================
+
+The second nibble misses by 0.1 ns with these figures. The 4-ns nibble
+leaves 2 ns on each side of the clock edge, RGMII v2.0 takes 1 ns of each,
+and the assumed output skew, PLL error and board mismatch take 0.9 ns
+before the falling edges add their distortion. Setup and hold are equal, so
+no TXC phase gains on both.
+
+15.18 Weight link output timing
+-------------------------------
+
+The four lanes and the forwarded clock of the weight link leave ODDRX2F
+cells in bank 3 on one edge clock (``ECLKSYNCB`` from the transmit PLL) and
+its CLKDIVF word clock. The forwarded clock carries the pattern 1010, so its
+edges are launched by the same edge-clock edges as the data transitions.
+Jitter, phase error and duty-cycle distortion of the edge clock therefore
+move data and clock together, and they narrow the bit but do not offset the
+clock from the data. The sender limits of section 3.2 apply at the far
+end's pins, with a unit interval of 1.786 ns. The budget is below.
+
+==================================================  ==================
+Figure                                              Value
+==================================================  ==================
+Data to forwarded clock edge allowed, section 3.2   +-0.357 ns (+-0.2 UI)
+Lane skew allowed, section 3.2                      57.1 ns (32 bit times)
+FPGA skew between any two outputs, ODDRX2F on one   0.16 ns (assumed)
+edge clock
+Board mismatch between any two of the link's pairs  0.1 ns (assumed)
+==================================================  ==================
+
+The data-to-clock offset at the far end is at most 0.26 ns either way, which
+leaves 0.097 ns of margin on each side, and the lane skew is at most 0.26 ns
+against 57.1 ns. The receiver's own sampling point is set by its delay line,
+so no further figure of the far end enters the budget.
+
 16 SDRAM
 ========
 
@@ -1503,7 +1583,9 @@ that long exceeds ``tRAS`` max (100 us), so the contents of a row open when
 the reset hits are not guaranteed. Otherwise a reset that keeps refresh away
 for up to 2 ms in all leaves the contents intact, because the controller
 refreshes every row within 61.4 ms. The host reloads the base weight sets
-after an SDRAM-domain reset in mid-access or longer than 2 ms.
+after an SDRAM-domain reset in mid-access or longer than 2 ms. Writes to the
+set in force are always refused, so the host first loads the other set,
+commits to it, and then reloads the first set.
 
 16.4 Pin timing
 ---------------
