@@ -486,37 +486,63 @@ module integration_control #(
     localparam [STARTUP_WIDTH-1:0] STARTUP_LAST = STARTUP_SETTLE;
 
     reg [STARTUP_WIDTH-1:0] startup_cycles;
+    reg                     startup_done;
+    reg                     periods_done;
+
+    // The tag compares are registered, so the settled flag follows a commit
+    // and a set report one cycle late. They left the register file's tag
+    // and the settle decision on one path across the device.
+    reg tag_changed;
+    reg tag_zero;
+    reg sent_in_force;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            tag_seen       <= 16'd0;
+            tag_seen      <= 16'd0;
+            tag_changed   <= 1'b0;
+            tag_zero      <= 1'b1;
+            sent_in_force <= 1'b0;
+        end else begin
+            tag_seen      <= cfg_config_tag;
+            tag_changed   <= cfg_config_tag != tag_seen;
+            tag_zero      <= cfg_config_tag == 16'd0;
+            sent_in_force <= set_sent && set_sent_tag == cfg_config_tag;
+        end
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
             settled        <= 1'b0;
             settle_wait    <= 1'b0;
             settle_periods <= 17'd0;
+            periods_done   <= 1'b0;
             settle_phase   <= 12'd0;
             startup_cycles <= {STARTUP_WIDTH{1'b0}};
+            startup_done   <= 1'b0;
         end else begin
-            tag_seen <= cfg_config_tag;
-
-            if (cfg_config_tag != tag_seen) begin
+            if (tag_changed) begin
                 settled     <= 1'b0;
                 settle_wait <= 1'b0;
-            end else if (cfg_config_tag == 16'd0) begin
-                if (startup_cycles == STARTUP_LAST)
+            end else if (tag_zero) begin
+                if (startup_done) begin
                     settled <= 1'b1;
-                else
+                end else begin
                     startup_cycles <= startup_cycles + 1'b1;
-            end else if (set_sent && set_sent_tag == cfg_config_tag && !settled) begin
+                    startup_done   <= startup_cycles == STARTUP_LAST - 1'b1;
+                end
+            end else if (sent_in_force && !settled) begin
                 settle_wait    <= 1'b1;
                 settle_periods <= {1'b0, cfg_weight_latency} + SETTLE_MARGIN;
+                periods_done   <= 1'b0;
                 settle_phase   <= 12'd0;
             end else if (settle_wait) begin
-                if (settle_periods == 17'd0) begin
+                if (periods_done) begin
                     settled     <= 1'b1;
                     settle_wait <= 1'b0;
                 end else if (settle_phase + 12'd8 >= PERIOD) begin
                     settle_phase   <= settle_phase + 12'd8 - PERIOD;
                     settle_periods <= settle_periods - 17'd1;
+                    periods_done   <= settle_periods == 17'd1;
                 end else begin
                     settle_phase <= settle_phase + 12'd8;
                 end
