@@ -615,13 +615,16 @@ begin
   fifo_pop(l);
 end;
 
--- A link FIFO flush leaves the run as it is, as in stream_aligner.v
+-- A link FIFO flush leaves the run as it is, as in stream_aligner.v. A
+-- leader's drop restarts its own run and that of the chosen link, which with
+-- two links are both runs.
 procedure drop_chosen(l: link_t; leading: boolean);
 begin
   charge(fifo[l].entry[0].sample);
   expected[l] := plus(fifo[l].entry[0].sample, 1);
   if leading then
-    run[l] := 0;
+    run[BEAM] := 0;
+    run[ELEMENT] := 0;
   elsif run[l] < BEHIND_RUN then
     run[l] := run[l] + 1;
   end;

@@ -129,25 +129,31 @@ class Aligner:
             self.step = False
             return release
 
-        # Rule 4, records behind the newest
-        victim = None
-        for link, head in enumerate(heads):
-            if any(behind(head.sample, other.sample) for other in heads):
-                victim = link
-                break
-        if victim is None:
-            victim = 0
+        # Rule 4, the oldest record that trails another
+        trailing = [link for link, head in enumerate(heads)
+                    if any(behind(head.sample, other.sample) for other in heads)]
+        oldest = [link for link in trailing
+                  if not any(behind(other.sample, heads[link].sample) for other in heads)]
+        if oldest:
+            chosen = oldest[0]
+        elif trailing:
+            chosen = trailing[0]
+        else:
+            chosen = 0
 
-        # A link that keeps falling this far behind is not stale, so the leader goes
-        run = self.behind_run[victim]
-        if run >= BEHIND_RUN and any(leads(other.sample, heads[victim].sample) for other in heads):
+        # A link that keeps falling this far behind is not stale, so the
+        # leader goes. The chosen link's run starts again, so the next
+        # exception for it needs another BEHIND_RUN drops.
+        run = self.behind_run[chosen]
+        if run >= BEHIND_RUN and any(leads(other.sample, heads[chosen].sample) for other in heads):
             leader = next(link for link, head in enumerate(heads)
                           if any(leads(head.sample, other.sample) for other in heads))
             head = self._consume(leader)
             self.expected[leader] = (head.sample + 1) & 0xFFFFFFFF
+            self.behind_run[chosen] = 0
             return Drop(leader, head, "leading", [(head.sample, DROP_BEHIND)])
 
-        head = self._consume(victim)
-        self.expected[victim] = (head.sample + 1) & 0xFFFFFFFF
-        self.behind_run[victim] = min(run + 1, BEHIND_RUN)
-        return Drop(victim, head, "behind", [(head.sample, DROP_BEHIND)])
+        head = self._consume(chosen)
+        self.expected[chosen] = (head.sample + 1) & 0xFFFFFFFF
+        self.behind_run[chosen] = min(run + 1, BEHIND_RUN)
+        return Drop(chosen, head, "behind", [(head.sample, DROP_BEHIND)])

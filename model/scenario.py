@@ -56,7 +56,7 @@ EVENT_FIELDS = {
     "sample_number_error": {"link": None, "sample": None, "value": None,
                             "lanes": [0, 1, 2, 3], "fix_crc": False},
     "stall": {"link": None, "sample": None, "words": None},
-    "skip": {"link": None, "sample": None},
+    "skip": {"link": None, "sample": None, "frames": 1},
     "clock_stop": {"link": None, "from_sample": None, "to_sample": None, "mid_frame": False},
     "step": {"link": None, "sample": None, "delta": None},
     "core_reset": {"sample": None},
@@ -204,6 +204,8 @@ def _complete_event(event, samples):
             raise ScenarioError("sample_number_error.fix_crc must be true or false")
     if name == "stall":
         _integer(full["words"], "stall.words", 0, CONTROL_STALL_MASK)
+    if name == "skip":
+        _integer(full["frames"], "skip.frames", 1, samples - full["sample"])
     if name == "step":
         _integer(full["delta"], "step.delta", -(1 << 31), (1 << 31) - 1)
     if name == "clock_stop" and not isinstance(full["mid_frame"], bool):
@@ -362,7 +364,7 @@ class Case:
                 control[event["sample"]] = (control[event["sample"]] & ~np.uint32(CONTROL_STALL_MASK)) \
                     | min(stall, CONTROL_STALL_MASK)
             elif event["type"] == "skip":
-                control[event["sample"]] |= CONTROL_SKIP
+                control[event["sample"]:event["sample"] + event["frames"]] |= CONTROL_SKIP
             elif event["type"] == "clock_stop":
                 first, last = event["from_sample"], event["to_sample"]
                 control[first:last + 1] |= CONTROL_STOPPED

@@ -120,3 +120,29 @@ def test_first_good_record_is_believed_after_reset():
     actions = feed(aligner, [(0, 7, 0x3E), (1, 900, GOOD), (2, 900, GOOD), (0, 900, GOOD)])
     assert drops(actions) == [(0, 7, "bad", [])]
     assert releases(actions) == [(900, False)]
+
+
+def test_oldest_record_is_dropped_first():
+    aligner = Aligner()
+    feed(aligner, in_step([99]))
+    records = [(0, 105, GOOD), (0, 106, GOOD), (1, 103, GOOD), (1, 104, GOOD), (2, 100, GOOD), (2, 101, GOOD)]
+    actions = feed(aligner, records)
+    assert drops(actions) == [(2, 100, "behind", [(100, DROP_BEHIND)]), (2, 101, "behind", [(101, DROP_BEHIND)])]
+
+    # Equal oldest records go in link order
+    records = [(1, 105, GOOD), (1, 106, GOOD)] + [(2, sample, GOOD) for sample in range(102, 107)]
+    actions = feed(aligner, records)
+    assert [(link, sample) for link, sample, _, _ in drops(actions)] == \
+        [(2, 102), (1, 103), (2, 103), (1, 104), (2, 104)]
+    assert releases(actions) == [(105, True), (106, False)]
+
+
+def test_records_round_the_circle_drop_the_beam_record():
+    aligner = Aligner()
+    actions = feed(aligner, [(1, 0x60000010, GOOD), (2, 0xC0000010, GOOD), (0, 0x00000010, GOOD)])
+    assert drops(actions) == [(0, 0x00000010, "behind", [(0x00000010, DROP_BEHIND)])]
+
+    # The beam steps to just behind B, which leaves element A behind both
+    # and so the oldest
+    actions = feed(aligner, [(0, 0xC0000000, GOOD), (0, 0xC0000001, GOOD)])
+    assert drops(actions)[0] == (1, 0x60000010, "behind", [(0x60000010, DROP_BEHIND)])

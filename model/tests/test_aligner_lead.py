@@ -32,12 +32,13 @@ def drops(actions):
 
 
 def leading_run(first, lead):
-    """Element A's first four records lead by `lead`, the beam link sends
-    seven records at once and element B keeps in step with the beam."""
-    records = [(0, first + index) for index in range(7)]
-    records += [(1, first + lead + index) for index in range(4)]
-    records += [(2, first + index) for index in range(7)]
-    records += [(1, first + index) for index in range(4, 7)]
+    """Element A's first four records lead by `lead` and its next ones are in
+    step, element B is in step throughout, and the beam link's records come
+    last, one at a time."""
+    records = [(1, first + lead + index) for index in range(4)]
+    records += [(1, first + index) for index in range(4, 21)]
+    records += [(2, first + index) for index in range(21)]
+    records += [(0, first + index) for index in range(21)]
     return records
 
 
@@ -59,10 +60,24 @@ def test_lead_limit_and_half_range():
 def test_half_range_pair_after_reset_is_dropped_and_releases_resume():
     aligner = Aligner()
     actions = feed(aligner, leading_run(1040, HALF))
-    beam = [(0, 1040 + index, "behind") for index in range(BEHIND_RUN)]
-    element_a = [(1, (1040 + HALF + index) & MASK, "leading") for index in range(4)]
-    assert drops(actions)[:BEHIND_RUN + 4] == beam + element_a
-    assert releases(actions) == [1046]
+
+    # Nothing is behind at first, so the beam record goes. The beam and B
+    # then trail A alike and lose one record each per beam record, until a
+    # run of six of either drops a record of A as the leader and restarts
+    # that run.
+    def pairs(first, last):
+        return [drop for sample in range(first, last + 1) for drop in ((2, sample, "behind"),
+                                                                       (0, sample + 1, "behind"))]
+
+    leading = [(1, (1040 + HALF + index) & MASK, "leading") for index in range(4)]
+    expected = [(0, 1040, "behind")] + pairs(1040, 1044) + [(2, 1045, "behind"), leading[0]]
+    expected += [(0, 1046, "behind"), leading[1]] + pairs(1046, 1050) + [(2, 1051, "behind"), leading[2]]
+    expected += [(0, 1052, "behind"), leading[3]]
+
+    # A's own records from 1044 are a confirmed step behind the others
+    expected += [(1, sample, "behind") for sample in range(1044, 1053)] + [(2, 1052, "behind")]
+    assert drops(actions) == expected
+    assert releases(actions) == list(range(1053, 1061))
     for action in actions:
         if isinstance(action, Drop):
             assert action.charges == [(action.record.sample, DROP_BEHIND)]
@@ -79,12 +94,34 @@ def test_half_range_pair_drops_the_beam_record_first():
 # ----------------------------------------------------------------------------
 def test_lead_above_limit_after_six_drops_drops_the_leader():
     aligner = Aligner()
+    lead = LEAD_LIMIT + BEHIND_RUN + 1
     feed(aligner, [(link, 1011) for link in range(3)])
-    actions = feed(aligner, leading_run(1012, LEAD_LIMIT + BEHIND_RUN + 1))
+    records = [(link, 1012 + lead + index) for link in (1, 2) for index in range(4)]
+    records += [(0, 1012 + index) for index in range(lead + 4)]
+    actions = feed(aligner, records)
+
+    # One leader goes after six drops and the beam's run starts again. Six
+    # drops later the lead is down to five, which the beam catches up by
+    # dropping. B's 1028 then trails A's 1029 and goes last.
+    expected = [(0, 1012 + index, "behind") for index in range(BEHIND_RUN)]
+    expected += [(1, 1012 + lead, "leading")]
+    expected += [(0, sample, "behind") for sample in range(1012 + BEHIND_RUN, 1012 + lead + 1)]
+    expected += [(2, 1012 + lead, "behind")]
+    assert drops(actions) == expected
+    assert releases(actions) == [1012 + lead + 1, 1012 + lead + 2, 1012 + lead + 3]
+
+
+def test_lead_exception_restarts_the_chosen_run():
+    aligner = Aligner()
+    lead = LEAD_LIMIT + 3 * BEHIND_RUN
+    feed(aligner, [(link, 1011) for link in range(3)])
+    records = [(link, 1012 + lead + index) for link in (1, 2) for index in range(6)]
+    records += [(0, 1012 + index) for index in range(3 * BEHIND_RUN + 2)]
+    actions = feed(aligner, records)
     reasons = [reason for _, _, reason in drops(actions)]
-    assert reasons[:BEHIND_RUN] == ["behind"] * BEHIND_RUN
-    assert reasons[BEHIND_RUN:BEHIND_RUN + 4] == ["leading"] * 4
-    assert releases(actions) == [1018]
+    run = ["behind"] * BEHIND_RUN
+    assert reasons == run + ["leading"] + run + ["leading"] + run + ["leading"] + ["behind"] * 2
+    assert aligner.behind_run == [2, 0, 0]
 
 
 def test_lead_at_limit_after_six_drops_keeps_dropping_behind():

@@ -118,3 +118,15 @@ def test_gen_case_rejects_a_bad_scenario(tmp_path):
         source.write_text(json.dumps(scenario))
         assert gen_case.main([str(source), str(tmp_path / "out")]) == 2
     assert gen_case.main([str(tmp_path / "missing.json"), str(tmp_path / "out")]) == 2
+
+
+def test_skip_of_several_frames(tmp_path):
+    case = Case({"samples": 12, "events": [{"type": "skip", "link": "elem_b", "sample": 4, "frames": 6}]})
+    assert [slot for slot in range(12) if case.control["elem_b"][slot] & (1 << 16)] == list(range(4, 10))
+    assert not case.control["beam"].any() and not case.control["elem_a"].any()
+
+    source = tmp_path / "case.json"
+    for frames in (0, 9, 1.5):
+        source.write_text(json.dumps({"samples": 12, "events": [
+            {"type": "skip", "link": "elem_b", "sample": 4, "frames": frames}]}))
+        assert gen_case.main([str(source), str(tmp_path / "out")]) == 2, frames

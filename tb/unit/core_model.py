@@ -286,15 +286,18 @@ def align(queues):
             run = [0, 0, 0]
             continue
 
+        # the oldest record behind another, else the first behind another,
+        # else the beam record when two lie exactly 2^31 apart
         late = [any(behind(cur[i].sample, cur[j].sample) for j in range(3) if j != i)
                 for i in range(3)]
-        if not any(late):
-            late = [any(cur[i].sample != cur[j].sample for j in range(3) if j != i)
-                    for i in range(3)]
-        i = late.index(True)
+        oldest = [late[i] and not any(behind(cur[j].sample, cur[i].sample) for j in range(3))
+                  for i in range(3)]
+        i = oldest.index(True) if any(oldest) else late.index(True) if any(late) else 0
 
-        # after a whole FIFO of behind drops the far leader is the one at fault
+        # after a whole FIFO of behind drops the far leader is the one at
+        # fault, and the chosen link's run starts again
         if run[i] >= BEHIND_RUN and any(far_ahead(cur[j].sample, cur[i].sample) for j in range(3)):
+            run[i] = 0
             i = next(j for j in range(3)
                      if any(far_ahead(cur[j].sample, cur[k].sample) for k in range(3)))
             run[i] = 0
@@ -816,43 +819,36 @@ def core_reset():
     return s
 
 
-def far_lead(name, first, lead, after_reset, seed):
-    """Element A's first four records lead by `lead` from sample `first` on.
-    The beam link sends seven records at once, so after its sixth drop the
-    lead left is lead - 6, and element B loses no frame to a full FIFO."""
+def far_lead(name, first, lead, after_reset, seed, resume):
+    """Element A's first four records lead by `lead` from sample `first` on,
+    and A sends nothing more until slot `resume` after the first. The beam
+    link and element B stay in step and lose a record each per slot, and
+    each run of six drops of either link drops one leading record. The gap
+    keeps A's FIFO from filling in the meantime."""
     s = Scenario(name, length=8, reference_x=5, reference_y=9, lag=120, seed=seed)
     slot = first - 1000
     for previous in range(slot - 12 if after_reset else 0, slot - 4 if after_reset else slot):
         s.frame(previous, 1000 + previous)
     if after_reset:
         s.core_reset(s.slot_cycle(slot - 2) + 150)
-    start = s.slot_cycle(slot)
-    only = {link: {other: {"skip": True} for other in range(3) if other != link}
-            for link in range(3)}
 
-    # beam burst, leading records of element A, element B in step
-    for index in range(7):
-        s.frame(slot, first + index, only[0], cycle=start + 100 * index)
-    for index in range(4):
-        s.frame(slot, (first + lead + index) & MASK, only[1], cycle=start + 100 * index)
-    s.frame(slot, first, only[2])
-    for index in range(1, 7):
-        s.frame(slot + index, first + index, only[2])
-    for index in range(4, 7):
-        s.frame(slot + index - 3, first + index, only[1])
+    # leading records of element A, then a gap on A alone
+    for index in range(resume):
+        edit = {"sample": (first + lead + index) & MASK} if index < 4 else {"skip": True}
+        s.frame(slot + index, first + index, {1: edit})
 
-    for later in range(slot + 7, slot + 40):
+    for later in range(slot + resume, slot + 40):
         s.frame(later, 1000 + later)
     s.end = s.slot_cycle(slot + 40) + 2500 + TAIL
     return s
 
 
 def half_range():
-    return far_lead("half_range", 1040, 1 << 31, True, 23)
+    return far_lead("half_range", 1040, 1 << 31, True, 23, 13)
 
 
 def lead_above():
-    return far_lead("lead_above", 1012, LEAD_LIMIT + BEHIND_RUN + 1, False, 24)
+    return far_lead("lead_above", 1012, LEAD_LIMIT + BEHIND_RUN + 1, False, 24, 18)
 
 
 def lead_below():
