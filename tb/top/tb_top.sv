@@ -2094,6 +2094,11 @@ module tb_top #(
         end
 
         $display("tb_top: %0d Ethernet frames at %0.3f ms", phy_frames, $realtime * 1.0e-9);
+`ifndef SC_NETLIST
+        if (releases > 0)
+            $display("tb_top: %0d samples released, the last (%0d) at %0.3f us", releases,
+                     release_sample[(releases - 1) % RELEASES], release_ps[(releases - 1) % RELEASES] * 1.0e-6);
+`endif
         report_register("STATUS", STATUS);
         report_register("CONFIG_TAG", CONFIG_TAG);
         report_register("LAST_INTEGRATION", LAST_INTEGRATION);
