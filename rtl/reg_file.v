@@ -450,12 +450,29 @@ module reg_file #(
     reg [8:0]  response_tail;
     reg [14:0] reset_wait;
 
-    wire reset_request = write_access && word == WORD_CONTROL &&
-                         (request_data[15] || request_data[16]);
-    wire reset_fire    = (core_reset_due || phy_reset_due) && !reset_request &&
-                         (response_tail == RESPONSE_TAIL || reset_wait == RESET_WAIT);
+    // The request is registered first, because the sequencer sits beside
+    // the response FIFO, away from the decode
+    reg  reset_request;
+    reg  request_core;
+    reg  request_phy;
+
+    wire reset_fire = (core_reset_due || phy_reset_due) && !reset_request &&
+                      (response_tail == RESPONSE_TAIL || reset_wait == RESET_WAIT);
 
     assign bridge_hold = core_reset_due;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            reset_request <= 1'b0;
+            request_core  <= 1'b0;
+            request_phy   <= 1'b0;
+        end else begin
+            reset_request <= write_access && word == WORD_CONTROL &&
+                             (request_data[15] || request_data[16]);
+            request_core  <= request_data[15];
+            request_phy   <= request_data[16];
+        end
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -473,8 +490,8 @@ module reg_file #(
             response_gone    <= response_idle;
 
             if (reset_request) begin
-                core_reset_due <= core_reset_due | request_data[15];
-                phy_reset_due  <= phy_reset_due | request_data[16];
+                core_reset_due <= core_reset_due | request_core;
+                phy_reset_due  <= phy_reset_due | request_phy;
                 response_seen  <= 1'b0;
                 response_tail  <= 9'd0;
                 reset_wait     <= 15'd0;
