@@ -83,8 +83,8 @@ Address  Name                   Type  Content
                                       and bit 17 eth for 1,023 cycles and
                                       reads 1 meanwhile, bit 15 pulses a core
                                       reset, bit 16 holds the PHY in reset
-                                      for 2^21 cycles and reads 1 from the
-                                      write until then; bits 15 and 16 act
+                                      for 2^21 + 1 cycles and reads 1 from
+                                      the write until then; bits 15 and 16 act
                                       after the response (section 2.1)
 0x0008   ``COMMIT``             RW    Write 1 to bit 0 to arm a commit; bit 0 reads
                                       1 while armed
@@ -180,9 +180,11 @@ starts 256 core cycles after the response has left the response FIFO, or
 as with the eth domain in reset. A second such write meanwhile adds its
 resets to those waiting and starts the wait again. While a core reset
 waits the bridge takes no new request, so a request that arrives meanwhile
-is lost in the reset and repeated by the host. A write of bit 16 while the
-PHY reset runs starts its 2^21 cycles again, and a core reset does not end
-it.
+is lost in the reset and repeated by the host. The bridge is not held while
+only a PHY reset waits, so the response to a request that follows the write
+can be lost in the PHY reset, and its repeat is answered from the stored
+response. A write of bit 16 while the PHY reset runs starts its count
+again, and a core reset does not end it.
 
 A commit armed in the same cycle as an apply is kept for the next apply, and
 the apply takes the shadow values as they were before any write of that
@@ -367,8 +369,8 @@ requests
 Register read during a dump     Responses and dump packets share    Bridge unit case
                                 the transmit path and each leaves   ``dump_interleave``, every
                                 whole. Their order is free.         top-level scenario
-Core reset during a bridge      No response, and the host repeats   Bridge unit case ``core_reset``,
-request                         the request                         top-level case ``reset_each``
+Core reset during a bridge      No response, and the host repeats   Bridge unit case ``core_reset``
+request                         the request
 Request after a ``CONTROL``     The write is answered, the request  Top-level case
 write of bit 15                 is lost in the core reset, and the  ``core_reset_write``
                                 host repeats it

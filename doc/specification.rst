@@ -804,7 +804,7 @@ lock or forwarded clock, and by its bit in ``CONTROL``. The host reaches
 none of their resets is held by a register bit. The ``CONTROL`` bits of the
 eth and eth_rx domains reset them for 1,023 core cycles and then release
 them. Bit 15 pulses the core reset, and bit 16 holds the PHY reset pin low
-for 2^21 core cycles (16.8 ms at 125 MHz, 22.1 ms at 95 MHz). These two
+for 2^21 + 1 core cycles (16.8 ms at 125 MHz, 22.1 ms at 95 MHz). These two
 cut the path of the write's own response, so they start only after it has
 been sent (interface document, section 2.1). Every other bit holds its
 reset until the host clears it. What a reset of one domain alone does is

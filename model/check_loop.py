@@ -36,6 +36,10 @@ GAINS_READ_MAX_S = 1e-3
 BEAM_FRAME_WORDS = PAYLOAD_WORDS["beam"] + 4
 ELEMENT_FRAME_WORDS = PAYLOAD_WORDS["elem_a"] + 4
 LOOP_DOMAINS = ("solver", "sdram", "tx_link")
+# Resets that may cut a set on the weight link
+CUTTING_DOMAINS = LOOP_DOMAINS + ("board",)
+SET_FRAMES = 288
+FRAME_S = 2.857e-6
 
 # Time after a reset's end during which the corrector takes no set, so
 # that the sets of several solves may merge into one
@@ -451,6 +455,62 @@ class LoopChecker:
                 self.report.result(good, "%s: first weight frame %.1f us after its release%s"
                                    % (label, wait * 1e6, "" if good else ", 64 keep-alive frames take %.1f us"
                                       % (KEEP_ALIVE_RESTART_S * 1e6)))
+
+    # ------------------------------------------------------------------------
+    # Frame order on the weight link
+    # ------------------------------------------------------------------------
+    def weight_runs(self):
+        """Weight frames in arrival order, split where the set number changes
+        or a frame of channel 0 beam 0 follows others, as lists of (start_ps,
+        end_ps, set number, index, good)."""
+        runs = []
+        for start_ps, end_ps, number, good in self.log.timeline:
+            if number & 0xFFFF == KEEP_ALIVE:
+                continue
+            channel, beam = (number >> 8) & 0xFF, number & 0xFF
+            index = BEAMS * channel + beam if channel < CHANNELS and beam < BEAMS else -1
+            frame = (start_ps, end_ps, number >> 16, index, good)
+            if not runs or runs[-1][-1][2] != frame[2] or index == 0:
+                runs.append([])
+            runs[-1].append(frame)
+        return runs
+
+    def check_set_order(self):
+        """Every set leaves in the frame order of the specification, section
+        11, channel 0 beam 0 first, each frame good. A set may stop short,
+        and its last frame may be bad, only where a solver, SDRAM, weight
+        link or board reset cuts it. Every set whose 288 frames all arrive
+        good and in order is accepted."""
+        accepted = {item.start_ps for item in self.log.sets}
+        whole = cut = 0
+        for run in self.weight_runs():
+            first, last = run[0], run[-1]
+            start, end = first[0] * 1e-12 - self.tick0, last[1] * 1e-12 - self.tick0
+            label = "set %d from %.3f us" % (first[2], first[0] * 1e-6)
+            indices = [frame[3] for frame in run]
+            wrong = next((place for place, index in enumerate(indices) if index != place), None)
+            if wrong is not None:
+                index = indices[wrong]
+                self.report.result(False, "%s: %s in place %d of %d frames" % (
+                    label, "channel %d beam %d" % divmod(index, BEAMS) if index >= 0 else "a frame of no channel",
+                    wrong, len(run)))
+                continue
+            bad = [place for place, frame in enumerate(run) if not frame[4]]
+            if len(run) == SET_FRAMES and not bad:
+                whole += 1
+                good = first[0] in accepted
+                self.report.result(good, None if good else "%s: 288 good frames in order, not accepted" % label)
+                continue
+            resets = [reset for reset in self.resets if reset.domain in CUTTING_DOMAINS
+                      and start - TOLERANCE_S <= reset.start <= end + FRAME_S + TOLERANCE_S]
+            good = bool(resets) and bad in ([], [len(run) - 1])
+            cut += good
+            self.report.result(good, "%s: %d frames%s, %s" % (
+                label, len(run), ", the last bad" if bad == [len(run) - 1] else
+                ", %d bad" % len(bad) if bad else "",
+                "cut by the %s reset at %s" % (resets[0].domain, self.at(resets[0].start)) if good else
+                "no reset cuts it" if not resets else "bad frames before its last"))
+        self.report.info("weight link: %d sets whole and in order, %d cut by a reset" % (whole, cut))
 
     # ------------------------------------------------------------------------
     # Nothing under tag 0
@@ -1059,6 +1119,7 @@ class LoopChecker:
         for reset in self.resets:
             self.report.info("%s reset from %s to %s" % (reset.domain, self.at(reset.start),
                                                           self.at(reset.end)))
+        self.check_set_order()
         self.check_applies()
         self.check_beams()
         self.place_integrations()

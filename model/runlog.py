@@ -13,7 +13,11 @@ from .scenario import (HELD_DOMAINS, REGISTER_H_TABLE, REGISTER_REFERENCE_BEAMS,
 RESETS_LOG = "resets.log"
 HOST_LOG = "host.log"
 RESET_DOMAINS = ("rx_beam", "rx_elem_a", "rx_elem_b", "core", "solver", "sdram", "tx_link", "eth_rx",
-                 "eth_tx", "board")
+                 "eth_tx", "board", "phy")
+# A PHY held in reset drops every frame on the RGMII pins, so the checkers
+# take its reset as they take an Ethernet transmit reset, which loses the
+# frames on the wire
+LINK_DOWN_DOMAINS = {"phy": "eth_tx"}
 TOLERANCE_S = 5e-6
 CORE_CLOCK_HZ = 125e6
 PULSED_RESET_CYCLES = 1023
@@ -45,7 +49,8 @@ class DomainReset:
 
 
 def read_resets(path, tick0_s):
-    """Domain resets of a run, times in seconds after slot 0's tick."""
+    """Domain resets of a run, times in seconds after slot 0's tick. A PHY
+    reset is returned as an Ethernet transmit reset."""
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
@@ -64,7 +69,7 @@ def read_resets(path, tick0_s):
             raise RunLogError("%s line %d: not 'reset DOMAIN FROM_PS TO_PS'" % (path, number))
         if end < start:
             raise RunLogError("%s line %d: reset ends before it starts" % (path, number))
-        resets.append(DomainReset(fields[1], start, end, number))
+        resets.append(DomainReset(LINK_DOWN_DOMAINS.get(fields[1], fields[1]), start, end, number))
     return resets
 
 

@@ -75,7 +75,8 @@ def test_accepts_the_emulated_run(clean, capsys):
     assert "integration 3 (B 1900) status 0x0081 tag 0: not solved, no commit took effect since the reset" in out
     assert "integration 4 (B 2200) status 0x0081 tag 1: not solved, opened before the weights settled" in out
     assert "integration 6 tag 1: solved on beams formed with set 0 (tag 1)" in out
-    assert out.strip().splitlines()[-1] == "check_loop: 2420 passed, 0 failed"
+    assert "weight link: 3 sets whole and in order, 0 cut by a reset" in out
+    assert out.strip().splitlines()[-1] == "check_loop: 2423 passed, 0 failed"
     assert check_dump.main([str(outdir), str(folder / "dump.txt")]) == 0
 
 
@@ -93,6 +94,40 @@ def test_rejects_a_planted_wrong_weight(clean, tmp_path, capsys):
     code, out = run_check(outdir, folder, capsys)
     assert code == 1
     assert "set 1: 1 of 54144 weights differ from the model's solve of integration 5" in out
+
+
+def test_rejects_frames_swapped_in_pairs(clean, tmp_path, capsys):
+    # Frames of a set sent as beam 1, beam 0, beam 3, beam 2, each good, as
+    # after a handoff reset that left the buffer halves out of step
+    outdir, _, _ = clean
+    folder = copy_run(clean, tmp_path)
+    log = folder / "weight_receiver.log"
+    lines = log.read_text().splitlines()
+    first = next(number for number, line in enumerate(lines) if line.startswith("frame")
+                 and line.split()[5] == "00010000")
+    for pair in range(0, 4, 2):
+        lines[first + pair], lines[first + pair + 1] = lines[first + pair + 1], lines[first + pair]
+    lines = [line for line in lines if not line.startswith("set") or line.split()[2] != "1"]
+    log.write_text("\n".join(lines) + "\n")
+    code, out = run_check(outdir, folder, capsys)
+    assert code == 1
+    assert "set 1 from 6738.257 us: channel 0 beam 1 in place 0 of 1 frames" in out
+    assert "set 1 from 6735.400 us: channel 0 beam 3 in place 1 of 287 frames" in out
+
+
+def test_rejects_a_set_stopped_short_without_a_reset(clean, tmp_path, capsys):
+    outdir, _, _ = clean
+    folder = copy_run(clean, tmp_path)
+    log = folder / "weight_receiver.log"
+    lines = log.read_text().splitlines()
+    lines = [line for line in lines if not (line.startswith("frame") and line.split()[5][:4] == "0001"
+                                            and int(line.split()[5][4:6], 16) * 72 + int(line.split()[5][6:], 16)
+                                            >= 177)
+             and not line.startswith("set") or line.startswith("set") and line.split()[2] != "1"]
+    log.write_text("\n".join(lines) + "\n")
+    code, out = run_check(outdir, folder, capsys)
+    assert code == 1
+    assert "set 1 from 6735.400 us: 177 frames, no reset cuts it" in out
 
 
 def test_rejects_a_beam_formed_one_sample_late(clean, tmp_path, capsys):

@@ -18,6 +18,10 @@ def test_reads_the_reset_log(tmp_path):
     resets = read_resets(path, 400e-6)
     assert [(reset.domain, round(reset.start * 1e6, 3), round(reset.end * 1e6, 3)) for reset in resets] == \
         [("solver", 4078.007, 4098.015), ("eth_tx", 100.0, 100.008)]
+    # The PHY drops the frames on the pins, as an Ethernet transmit reset does
+    path.write_text("reset phy 2500000000 19277000000\n")
+    assert [(reset.domain, round(reset.start * 1e6, 3)) for reset in read_resets(path, 400e-6)] == \
+        [("eth_tx", 2100.0)]
     for bad in ("reset solver 12\n", "reset gpu 1 2\n", "reset core 5 2\n", "set 1 2 3\n"):
         path.write_text(bad)
         with pytest.raises(RunLogError):

@@ -49,6 +49,12 @@ module host_port #(
     int  attempts      = 4;
     bit  quiet         = 1'b0;
 
+    // The PHY is held in reset while phy_held is set. Frames to the board
+    // leave the queue with RX_DV low and frames from the board are dropped,
+    // while RXC keeps running.
+    bit  phy_held      = 1'b0;
+    int  held_frames   = 0;
+
     initial begin
         errors      = 0;
         responses   = 0;
@@ -246,6 +252,8 @@ module host_port #(
             #(phase_ps);
         forever begin
             entry        = (rx_queue.size() > 0) ? rx_queue.pop_front() : 10'd0;
+            if (phy_held)
+                entry = 10'd0;
             starting     = entry[9] && rx_last_idle;
             rx_last_idle = !entry[9];
             quarter_ps   = rxc_period_ps / 4.0;
@@ -392,6 +400,7 @@ module host_port #(
     bit          tx_in_frame = 1'b0;
     bit          tx_error    = 1'b0;
     bit          tx_excused  = 1'b0;
+    bit          tx_held     = 1'b0;
     int          tx_idle     = 1000;
     bit          tx_seen     = 1'b0;
     logic [63:0] tx_start;
@@ -415,9 +424,11 @@ module host_port #(
                 tx_count    = 0;
                 tx_error    = 1'b0;
                 tx_excused  = 1'b0;
+                tx_held     = 1'b0;
                 tx_start    = $time;
             end
             tx_excused = tx_excused || excuse;
+            tx_held    = tx_held || phy_held;
             tx_error   = tx_error || symbol_error;
             if (tx_count < MAX_BYTES)
                 tx_bytes[tx_count] = data;
@@ -441,6 +452,10 @@ module host_port #(
 
         tx_seen = 1'b1;
         tx_idle = 0;
+        if (tx_held || phy_held) begin
+            held_frames++;
+            return;
+        end
         preamble_good = tx_count >= 8 && tx_bytes[7] == 8'hD5;
         for (int i = 0; i < 7 && i < tx_count; i++)
             preamble_good = preamble_good && tx_bytes[i] == 8'h55;

@@ -53,6 +53,12 @@ module host_port #(
     int  attempts      = 4;
     bit  quiet         = 1'b0;
 
+    // The PHY is held in reset while phy_held is set. Frames to the board
+    // leave the queue with RX_DV low and frames from the board are dropped,
+    // while RXC keeps running.
+    bit  phy_held      = 1'b0;
+    int  held_frames   = 0;
+
     // The words of a write are taken from request_words, those of a read
     // land in reply_words, and reply_ps is the end of the response frame,
     // -1 when nothing came back
@@ -217,6 +223,8 @@ module host_port #(
             entry = 10'd0;
             if (rx_queue.size() > 0)
                 entry = rx_queue.pop_front();
+            if (phy_held)
+                entry = 10'd0;
             starting     = entry[9] && rx_last_idle;
             rx_last_idle = !entry[9];
             quarter_ps   = rxc_period_ps / 4.0;
@@ -366,6 +374,7 @@ module host_port #(
     bit          tx_in_frame  = 1'b0;
     bit          tx_error     = 1'b0;
     bit          tx_excused   = 1'b0;
+    bit          tx_held      = 1'b0;
     int          tx_idle      = 1000;
     bit          tx_seen      = 1'b0;
     logic [63:0] tx_start;
@@ -389,9 +398,11 @@ module host_port #(
                 tx_count    = 0;
                 tx_error    = 1'b0;
                 tx_excused  = 1'b0;
+                tx_held     = 1'b0;
                 tx_start    = $time;
             end
             tx_excused = tx_excused || excuse;
+            tx_held    = tx_held || phy_held;
             tx_error   = tx_error || symbol_error;
             if (tx_count < MAX_BYTES)
                 tx_bytes[tx_count] = data;
@@ -449,6 +460,10 @@ module host_port #(
 
         tx_seen = 1'b1;
         tx_idle = 0;
+        if (tx_held || phy_held) begin
+            held_frames++;
+            return;
+        end
         preamble_good = tx_count >= 8 && tx_bytes[7] === 8'hD5;
         for (int i = 0; i < 7 && i < tx_count; i++)
             preamble_good = preamble_good && tx_bytes[i] === 8'h55;

@@ -102,6 +102,8 @@ module rgmii_phy #(
     int         byte_count;
     int         idle_count = 0;
     bit         frame_error;
+    bit         frame_held;
+    int         held_frames = 0;
     bit         seen_frame = 1'b0;
     real        frame_start_ps;
 
@@ -132,13 +134,14 @@ module rgmii_phy #(
                 frame_error    = 1'b0;
                 frame_excused  = excuse;
                 frame_start_ps = $realtime;
-                if (!phy_reset_n)
-                    violation("frame sent while the PHY is held in reset", excuse);
+                frame_held     = 1'b0;
                 if (seen_frame && idle_count < MIN_GAP)
                     violation($sformatf("inter-frame gap of %0d bytes", idle_count), excuse);
             end
             if (excuse)
                 frame_excused = 1'b1;
+            if (phy_reset_n !== 1'b1)
+                frame_held = 1'b1;
             if (error)
                 frame_error = 1'b1;
             if (byte_count < MAX_BYTES)
@@ -199,9 +202,12 @@ module rgmii_phy #(
         last_whole    = whole;
         frames++;
 
-        // A frame cut by a reset is dropped as a host would drop it. Any
-        // other bad frame goes into the dump and counts as an error.
-        if (!whole && excused) begin
+        // A PHY held in reset drops every frame that meets the reset. A
+        // frame cut by a domain reset is dropped as a host would drop it.
+        // Any other bad frame goes into the dump and counts as an error.
+        if (frame_held) begin
+            held_frames++;
+        end else if (!whole && excused) begin
             violation($sformatf("frame of %0d bytes dropped, TX_ER %0d, preamble %0s, FCS %0s",
                                 byte_count, frame_error, preamble_good ? "good" : "bad",
                                 fcs_good ? "good" : "bad"), 1'b1);

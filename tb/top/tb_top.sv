@@ -85,6 +85,11 @@ module tb_top #(
     int    sdram_reset_set;
     int    sdram_reset_refresh;
     int    tx_reset_set;
+    int    solver_cut_frames;
+
+    // Host settings of any case
+    int    phy_reset_slot;
+    bit    core_reset_write;
 
     function automatic int plus_int(input string name, input int fallback);
         int parsed;
@@ -123,6 +128,9 @@ module tb_top #(
         sdram_reset_set     = plus_int("sdram_reset_set", 0);
         sdram_reset_refresh = plus_int("sdram_reset_refresh", 0);
         tx_reset_set        = plus_int("tx_reset_set", 0);
+        solver_cut_frames   = plus_int("solver_cut_frames", 0);
+        phy_reset_slot      = plus_int("phy_reset_write", -1);
+        core_reset_write    = plus_int("core_reset_write", 0) != 0;
 
         if ($value$plusargs("watchdog_us=%f", watchdog_ps))
             watchdog_ps = watchdog_ps * 1.0e6;
@@ -369,7 +377,6 @@ module tb_top #(
     localparam logic [7:0] WRITE_SDRAM    = 8'd4;
     localparam int         BLOCK_WORDS    = 64;
     localparam real        HOST_WAIT_US   = 60.0;
-    localparam real        PULSE_WAIT_US  = 20.0;
 
     bit bus_busy = 1'b0;
 
@@ -918,32 +925,108 @@ module tb_top #(
         x_check = 1'b1;
     endtask
 
-    // A CONTROL write that pulses the core reset is sent once. Its response
-    // is normally lost in the reset, and a repeat would be executed again,
-    // because the reset also clears the bridge's stored response.
-    task automatic core_reset();
+    // A CONTROL write that pulses the core reset is sent once, because the
+    // reset clears the bridge's stored response and a repeat would reset the
+    // core again. The register file holds the reset until the response has
+    // left, so a response that comes back must end on the pins before
+    // core_rst rises. With strict set it must come back with status 0 and
+    // the reset must start within CORE_HOLD_CYCLES of the write. A
+    // WEIGHT_LATENCY read is then sent at once, which the bridge holds
+    // until the reset loses it, and its repeat with the same sequence
+    // number must be executed after the reset. The reset is logged from the
+    // rise of core_rst.
+    localparam int  CORE_HOLD_CYCLES = 16384;
+    localparam real CORE_WAIT_US     = 60.0;
+    localparam real HELD_WAIT_US     = 20.0;
+
+    task automatic core_reset(input bit strict = 1'b0);
         int  status;
         int  writes;
+        int  held_sequence;
+        int  held_status;
+        int  following;
         real written_ps;
+        real started_ps;
         real released_ps;
+        real reply_ps;
+        real held_ps;
         $display("%0s core reset", stamp());
         bus_acquire();
-        writes = control_writes;
+        writes        = control_writes;
+        reply_ps      = -1.0;
+        held_sequence = -1;
         host.request_words[0] = control_value | (32'h1 << CORE_BIT);
         fork
-            host.send_once(WRITE_REGISTER, {16'd0, CONTROL}, 1, PULSE_WAIT_US, status);
+            begin
+                host.send_once(WRITE_REGISTER, {16'd0, CONTROL}, 1, CORE_WAIT_US, status);
+                reply_ps = host.reply_ps;
+                if (strict) begin
+                    host.post(READ_REGISTER, {16'd0, WEIGHT_LATENCY}, 1, held_sequence);
+                    held_ps = $realtime;
+                end
+            end
             begin
                 wait (control_writes != writes);
                 written_ps = control_write_ps;
                 wait (dut.core_rst);
+                started_ps = $realtime;
                 core_release_due = 1'b1;
                 wait (!dut.core_rst);
                 released_ps = $realtime;
                 probe_request("core", released_ps);
             end
         join
+
+        // The held read is lost, and its repeat is executed
+        if (held_sequence >= 0) begin
+            host.collect(held_sequence, HELD_WAIT_US, held_status);
+            if (held_ps > started_ps) begin
+                $display("%0s ERROR: read sent %0.3f us after the core reset started, not held", stamp(),
+                         (held_ps - started_ps) * 1.0e-6);
+                errors++;
+            end else if (held_status >= 0) begin
+                $display("%0s ERROR: read sent %0.3f us before the core reset started answered at its first try",
+                         stamp(), (started_ps - held_ps) * 1.0e-6);
+                errors++;
+            end
+            following          = host.next_sequence;
+            host.next_sequence = held_sequence;
+            host.post(READ_REGISTER, {16'd0, WEIGHT_LATENCY}, 1, held_sequence);
+            host.next_sequence = following;
+            host.collect(held_sequence, HOST_WAIT_US, held_status);
+            after_reset_checks++;
+            if (held_status != 0 || host.reply_words[0] !== 32'd0) begin
+                $display("%0s ERROR: repeat of the read lost in the core reset answered with status %0d, data %0d",
+                         stamp(), held_status, host.reply_words[0]);
+                errors++;
+            end else if (held_ps <= started_ps) begin
+                $display("%0s read sent %0.3f us before the core reset lost in it, its repeat executed", stamp(),
+                         (started_ps - held_ps) * 1.0e-6);
+            end
+        end
         bus_release();
-        log_reset("core", written_ps, released_ps);
+        log_reset("core", started_ps, released_ps);
+
+        if (status < 0) begin
+            $display("%0s core reset %0.3f us after its write, the write not answered", stamp(),
+                     (started_ps - written_ps) * 1.0e-6);
+            if (strict) begin
+                $display("%0s ERROR: core reset write not answered at the first try", stamp());
+                errors++;
+            end
+        end else if (status != 0 || reply_ps > started_ps) begin
+            $display("%0s ERROR: core reset write answered with status %0d, %0.3f us after the reset started",
+                     stamp(), status, (reply_ps - started_ps) * 1.0e-6);
+            errors++;
+        end else begin
+            $display("%0s core reset %0.3f us after its write, %0.3f us after the response ended", stamp(),
+                     (started_ps - written_ps) * 1.0e-6, (started_ps - reply_ps) * 1.0e-6);
+        end
+        if (strict && started_ps - written_ps > CORE_HOLD_CYCLES * 8.0e3 * 1.01) begin
+            $display("%0s ERROR: core reset %0.3f us after its write, later than %0d core cycles", stamp(),
+                     (started_ps - written_ps) * 1.0e-6, CORE_HOLD_CYCLES);
+            errors++;
+        end
         expect_board_id("core reset");
     endtask
 
@@ -1017,6 +1100,7 @@ module tb_top #(
     // "SLOT commit" in order. Slots with host actions are marked in the
     // event words with HOST_MARK, which the generator never sets.
     localparam int          HOST_MARK    = 31;
+    localparam int          PHY_MARK     = 30;
     localparam logic [31:0] KNOWN_EVENTS = 32'h0000_07FD;
 
     int          hold_slot [$];
@@ -1276,13 +1360,17 @@ module tb_top #(
     end
 
     // Sets accepted, in order
-    int accepted_number [$];
-    int accepted_total = 0;
-    int gains_started  = 0;
+    int  accepted_number [$];
+    real accepted_start_ps [$];
+    real accepted_end_ps [$];
+    int  accepted_total = 0;
+    int  gains_started  = 0;
 
     always @(receiver_sets)
         if (receiver_sets > 0) begin
             accepted_number.push_back(int'(weight_rx.set_number));
+            accepted_start_ps.push_back(weight_rx.set_start_ps);
+            accepted_end_ps.push_back(weight_rx.set_end_ps);
             accepted_total++;
             $display("%0s weight set %0d accepted, %0d in all", stamp(), weight_rx.set_number,
                      receiver_sets);
@@ -1833,6 +1921,161 @@ module tb_top #(
         expect_set_after("weight link");
     endtask
 
+    // With solver_cut_frames=N the solver domain is reset for 10 us as the
+    // N-th frame of the first set ends on the link, and the host is taken a
+    // few frames ahead so that the write leaves at once. The frames of the
+    // cut set still on the wire must be good, and there must be an odd
+    // number of them, because an odd cut is what the scenario is for. Every
+    // later weight frame must come in the order of the specification,
+    // section 11, two idle words after the one before unless keep-alive
+    // frames lie between them, and every later set must be accepted.
+    localparam real SOLVER_CUT_HOLD_PS = 10.0e6;
+    localparam int  CUT_AHEAD_FRAMES   = 12;
+    localparam int  FRAME_GAP_WORDS    = 2;
+    localparam int  CUT_SETS           = 2;
+
+    bit          cut_watch      = 1'b0;
+    int          cut_frame      = 0;
+    logic [15:0] cut_set;
+    int          cut_sent       = 0;
+    int          cut_faults     = 0;
+    bit          later_open     = 1'b0;
+    logic [15:0] later_set;
+    int          later_next     = 0;
+    int          later_started  = 0;
+    int          later_whole    = 0;
+    int          later_accepted = 0;
+    int          later_late     = 0;
+    bit          after_keep_alive = 1'b0;
+
+    function automatic string frame_name(input int index);
+        return $sformatf("channel %0d beam %0d", index / 72, index % 72);
+    endfunction
+
+    task automatic cut_fault(input string text);
+        if (cut_faults < 10)
+            $display("%0s ERROR: after the solver reset, %0s", stamp(), text);
+        cut_faults++;
+        errors++;
+    endtask
+
+    task automatic watch_cut_order();
+        logic [15:0] number;
+        int          index;
+        number = weight_rx.frame_number[31:16];
+        index  = weight_rx.frame_index;
+        if (!weight_rx.frame_good) begin
+            cut_fault($sformatf("frame %08x with CRC flags %1h", weight_rx.frame_number,
+                                weight_rx.frame_crc_good));
+            later_open = 1'b0;
+            return;
+        end
+        if (weight_rx.frame_keep_alive) begin
+            after_keep_alive = 1'b1;
+            return;
+        end
+
+        // Frames of the cut set already handed to the link
+        if (later_started == 0 && number == cut_set) begin
+            if (index != cut_sent)
+                cut_fault($sformatf("set %0d: %0s after %0d frames of the cut set", number, frame_name(index),
+                                    cut_sent));
+            cut_sent++;
+            after_keep_alive = 1'b0;
+            return;
+        end
+
+        if (index == 0) begin
+            if (later_open)
+                cut_fault($sformatf("set %0d cut after %0d frames", later_set, later_next));
+            later_started++;
+            later_open = 1'b1;
+            later_set  = number;
+            later_next = 1;
+            if (number != cut_set + 16'(later_started))
+                cut_fault($sformatf("set numbered %0d, %0d expected", number, cut_set + 16'(later_started)));
+        end else if (!later_open || number != later_set || index != later_next) begin
+            cut_fault($sformatf("set %0d: %0s in place %0d", number, frame_name(index),
+                                later_open ? later_next : 0));
+            later_open = 1'b0;
+        end else begin
+            if (after_keep_alive)
+                later_late++;
+            else if (weight_rx.frame_gap != FRAME_GAP_WORDS)
+                cut_fault($sformatf("set %0d: %0s %0d idle words after the frame before", number,
+                                    frame_name(index), weight_rx.frame_gap));
+            later_next++;
+            if (later_next == SET_FRAMES) begin
+                later_open = 1'b0;
+                later_whole++;
+            end
+        end
+        after_keep_alive = 1'b0;
+    endtask
+
+    always @(receiver_frames)
+        if (cut_watch && receiver_frames > cut_frame)
+            watch_cut_order();
+
+    always @(receiver_sets)
+        if (cut_watch && receiver_sets > 0) begin
+            later_accepted++;
+            if (weight_rx.set_number == cut_set)
+                cut_fault($sformatf("set %0d, which the reset cut, accepted", cut_set));
+        end
+
+    task automatic solver_cut_case();
+        real until_ps;
+        do
+            @(receiver_frames);
+        while (!(weight_rx.frame_good && !weight_rx.frame_keep_alive && receiver_sets == 0 &&
+                 weight_rx.frame_index >= solver_cut_frames - CUT_AHEAD_FRAMES));
+        bus_acquire();
+        while (!(weight_rx.frame_good && !weight_rx.frame_keep_alive &&
+                 weight_rx.frame_index >= solver_cut_frames - 1))
+            @(receiver_frames);
+        if (weight_rx.frame_index != solver_cut_frames - 1) begin
+            $display("%0s ERROR: host free only after frame %0d of the first set, the solver reset was due after frame %0d",
+                     stamp(), weight_rx.frame_index + 1, solver_cut_frames);
+            errors++;
+            bus_release();
+            return;
+        end
+        cut_set   = weight_rx.frame_number[31:16];
+        cut_sent  = solver_cut_frames;
+        cut_frame = receiver_frames;
+        cut_watch = 1'b1;
+        $display("%0s frame %0d of set %0d ended, solver reset", stamp(), solver_cut_frames, cut_set);
+        domain_reset_held(SOLVER_BIT, SOLVER_CUT_HOLD_PS, "solver");
+        bus_release();
+        resets_done++;
+        expect_set_after("solver");
+
+        // Registers once the later sets are in, or near the end of the run
+        until_ps = TICK0_PS + (samples - 40) * slot_ps;
+        while (later_accepted < CUT_SETS && $realtime < until_ps)
+            #(slot_ps);
+        #((weight_latency + 24) * slot_ps);
+        cut_register_check("after the later sets");
+    endtask
+
+    task automatic cut_report();
+        $display("tb_top: solver reset after frame %0d of set %0d, %0d frames of it sent, %0d later sets started, %0d whole, %0d accepted, %0d frames late",
+                 solver_cut_frames, cut_set, cut_sent, later_started, later_whole, later_accepted, later_late);
+        if (!cut_watch)
+            return;
+        if (cut_sent % 2 == 0 || cut_sent >= SET_FRAMES) begin
+            $display("%0s ERROR: the solver reset cut set %0d after %0d frames, an odd number below %0d expected",
+                     stamp(), cut_set, cut_sent, SET_FRAMES);
+            errors++;
+        end
+        if (later_started < CUT_SETS || later_whole != later_started || later_accepted != later_started) begin
+            $display("%0s ERROR: %0d sets started after the solver reset, %0d whole and %0d accepted, %0d expected of each",
+                     stamp(), later_started, later_whole, later_accepted, CUT_SETS);
+            errors++;
+        end
+    endtask
+
     initial begin : loop_resets
         #2;
         if (loop_case) begin
@@ -1845,6 +2088,8 @@ module tb_top #(
                 sdram_refresh_case();
             if (tx_reset_set > 0)
                 tx_set_case();
+            if (solver_cut_frames > 0)
+                solver_cut_case();
         end
     end
 
@@ -1910,7 +2155,9 @@ module tb_top #(
         bits = events[slot];
         if (bits[5])
             board_reset();
-        if (bits[0])
+        if (bits[0] && core_reset_write)
+            core_reset_write_case();
+        else if (bits[0])
             core_reset();
         if (bits[4:2] != 3'b000)
             receive_reset(bits[4:2]);
@@ -1926,6 +2173,8 @@ module tb_top #(
             pulse_reset(ETH_TX_BIT, "eth_tx");
         if (bits[HOST_MARK])
             host_actions(slot);
+        if (bits[PHY_MARK])
+            phy_reset_write_case();
         events_running--;
     endtask
 
@@ -1995,6 +2244,263 @@ module tb_top #(
         status_seen = status;
     endtask
 
+    // COUNT_SETS_SENT must count the sets that the receiver accepted, within
+    // the bounds of a core reset as at the end of the run, and STATUS bit 22
+    // must be set exactly when a set that started after the last change of
+    // the configuration tag was accepted WEIGHT_LATENCY plus 16 time samples
+    // before the read
+    localparam int SETTLE_SAMPLES = 16;
+
+    real tag_change_ps = 0.0;
+
+`ifndef SC_NETLIST
+    always @(dut.cfg_config_tag)
+        tag_change_ps = $realtime;
+`endif
+
+    task automatic cut_register_check(input string moment);
+        logic [31:0] status_word;
+        logic [31:0] sent;
+        real         read_ps;
+        int          taken;
+        bit          good;
+        bus_acquire();
+        held_read(STATUS, status_word);
+        read_ps = $realtime;
+        held_read(COUNT_SETS_SENT, sent);
+        bus_release();
+        taken = 0;
+        foreach (accepted_end_ps[i])
+            if (accepted_start_ps[i] > tag_change_ps &&
+                accepted_end_ps[i] + (weight_latency + SETTLE_SAMPLES) * slot_ps < read_ps)
+                taken++;
+        after_reset_checks++;
+        good = 1'b1;
+        if (sent > receiver_sets - sets_before_core_reset || sent < receiver_sets - sets_after_core_reset) begin
+            $display("%0s ERROR: COUNT_SETS_SENT %0d %0s, the receiver accepted %0d", stamp(), sent, moment,
+                     receiver_sets);
+            errors++;
+            good = 1'b0;
+        end
+        if (status_word[22] != (taken > 0)) begin
+            $display("%0s ERROR: STATUS bit 22 %0s %0s, and the beamformer took %0d sets of the tag in force",
+                     stamp(), status_word[22] ? "set" : "clear", moment, taken);
+            errors++;
+            good = 1'b0;
+        end
+        if (good)
+            $display("%0s COUNT_SETS_SENT %0d and STATUS bit 22 %0s %0s agree with the %0d sets accepted", stamp(),
+                     sent, status_word[22] ? "set" : "clear", moment, receiver_sets);
+    endtask
+
+    // The core reset of the scenario with the checks of a host that relies
+    // on its response: WEIGHT_LATENCY is set first and must read back at its
+    // reset value afterwards, and no second core reset may follow.
+    localparam logic [31:0] LATENCY_MARK = 32'd77;
+
+    int core_resets_at_write = -1;
+
+    task automatic core_reset_write_case();
+        logic [31:0] value;
+        register_write(WEIGHT_LATENCY, LATENCY_MARK);
+        register_read(WEIGHT_LATENCY, value);
+        if (value !== LATENCY_MARK) begin
+            $display("%0s ERROR: WEIGHT_LATENCY read %0d before the core reset, %0d written", stamp(), value,
+                     LATENCY_MARK);
+            errors++;
+        end
+        core_resets_at_write = core_resets;
+        core_reset(1'b1);
+        register_read(WEIGHT_LATENCY, value);
+        after_reset_checks++;
+        if (value !== 32'd0) begin
+            $display("%0s ERROR: WEIGHT_LATENCY read %0d after the core reset, 0 expected", stamp(), value);
+            errors++;
+        end else begin
+            $display("%0s WEIGHT_LATENCY back at 0 after the core reset", stamp());
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // PHY reset by register
+    // ------------------------------------------------------------------------
+    // With phy_reset_write=SLOT the host waits from that slot until a dump
+    // ends, so that neither edge of the PHY reset cuts a dump, and writes
+    // CONTROL with bit 16 set. STATUS bit 17 falls while the last packets
+    // still wait in the frame FIFO, so the pins must then stay quiet for
+    // PINS_QUIET_PS as well. The write must be answered with status 0
+    // before phy_reset_n falls, phy_reset_n must stay low for
+    // PHY_RESET_CYCLES core cycles within PHY_CYCLE_MARGIN, and a register
+    // read must be answered again within PHY_ANSWER_PS of its rise. The host
+    // is held throughout, because the PHY drops every request in between.
+    localparam int  PHY_BIT          = 16;
+    localparam int  PHY_RESET_CYCLES = 2097152;
+    localparam int  PHY_CYCLE_MARGIN = 8;
+    localparam real PHY_ANSWER_PS    = 1.0e9;
+    localparam real PHY_RETRY_US     = 20.0;
+    localparam real DUMP_WAIT_PS     = 5.0e9;
+    localparam real PINS_QUIET_PS    = 20.0e6;
+
+    int  core_clock_count = 0;
+    real phy_fall_ps      = -1.0;
+    real phy_rise_ps      = -1.0;
+    int  phy_fall_cycle   = 0;
+    int  phy_rise_cycle   = 0;
+    bit  phy_reset_done   = 1'b0;
+
+    always @(posedge dut.core_clk)
+        core_clock_count <= core_clock_count + 1;
+
+    always @(negedge phy_reset_n)
+        if (board_reset_n) begin
+            phy_fall_ps    = $realtime;
+            phy_fall_cycle = core_clock_count;
+        end
+
+    always @(posedge phy_reset_n)
+        if (phy_fall_ps >= 0.0 && phy_rise_ps < phy_fall_ps) begin
+            phy_rise_ps    = $realtime;
+            phy_rise_cycle = core_clock_count;
+        end
+
+    initial begin : phy_hold
+        forever begin
+            host.phy_held = phy_reset_n !== 1'b1;
+            @(phy_reset_n);
+        end
+    end
+
+    task automatic phy_reset_write_case();
+        logic [31:0] value;
+        int          status;
+        int          writes;
+        int          held_cycles;
+        int          frames_seen;
+        real         written_ps;
+        real         reply_ps;
+        real         until_ps;
+        real         answer_ps;
+        real         quiet_ps;
+        $display("%0s PHY reset write", stamp());
+        phy_reset_done = 1'b1;
+        bus_acquire();
+
+        // Wait for the end of a dump
+        until_ps = $realtime + DUMP_WAIT_PS;
+        do
+            held_read(STATUS, value);
+        while (!value[17] && $realtime < until_ps);
+        while (value[17] && $realtime < until_ps)
+            held_read(STATUS, value);
+        if (value[17]) begin
+            $display("%0s ERROR: PHY reset: no dump ended within %0.0f us", stamp(), DUMP_WAIT_PS * 1.0e-6);
+            errors++;
+        end
+        frames_seen = phy_frames;
+        quiet_ps    = $realtime;
+        while ($realtime - quiet_ps < PINS_QUIET_PS) begin
+            #(1.0e6);
+            if (phy_frames != frames_seen || phy_in_frame) begin
+                frames_seen = phy_frames;
+                quiet_ps    = $realtime;
+            end
+        end
+
+        // The write and its response
+        writes      = control_writes;
+        phy_fall_ps = -1.0;
+        host.request_words[0] = control_value | (32'h1 << PHY_BIT);
+        host.send_once(WRITE_REGISTER, {16'd0, CONTROL}, 1, HOST_WAIT_US, status);
+        reply_ps   = host.reply_ps;
+        written_ps = control_write_ps;
+        if (control_writes == writes) begin
+            $display("%0s ERROR: PHY reset write not executed", stamp());
+            errors++;
+        end
+        if (status < 0) begin
+            $display("%0s ERROR: PHY reset write not answered", stamp());
+            errors++;
+        end else if (status != 0) begin
+            $display("%0s ERROR: PHY reset write answered with status %0d", stamp(), status);
+            errors++;
+        end
+
+        // phy_reset_n falls after the response
+        until_ps = written_ps + CORE_HOLD_CYCLES * 8.0e3 * 1.01 + 1.0e6;
+        while (phy_fall_ps < 0.0 && $realtime < until_ps)
+            #(100.0e3);
+        if (phy_fall_ps < 0.0) begin
+            $display("%0s ERROR: phy_reset_n did not fall within %0d core cycles of the write", stamp(),
+                     CORE_HOLD_CYCLES);
+            errors++;
+            bus_release();
+            return;
+        end
+        if (status == 0 && phy_fall_ps < reply_ps) begin
+            $display("%0s ERROR: phy_reset_n fell %0.3f us before the response to its write ended", stamp(),
+                     (reply_ps - phy_fall_ps) * 1.0e-6);
+            errors++;
+        end
+        if (status == 0)
+            $display("%0s phy_reset_n fell %0.3f us after the write, %0.3f us after its response", stamp(),
+                     (phy_fall_ps - written_ps) * 1.0e-6, (phy_fall_ps - reply_ps) * 1.0e-6);
+        else
+            $display("%0s phy_reset_n fell %0.3f us after the write", stamp(), (phy_fall_ps - written_ps) * 1.0e-6);
+
+        // and rises PHY_RESET_CYCLES later
+        until_ps = phy_fall_ps + PHY_RESET_CYCLES * 8.0e3 * 1.01 + PHY_ANSWER_PS;
+        while (phy_rise_ps < phy_fall_ps && $realtime < until_ps)
+            #(1.0e6);
+        if (phy_rise_ps < phy_fall_ps) begin
+            $display("%0s ERROR: phy_reset_n still low %0.3f ms after it fell", stamp(),
+                     ($realtime - phy_fall_ps) * 1.0e-9);
+            errors++;
+            log_reset("phy", phy_fall_ps, $realtime);
+            bus_release();
+            return;
+        end
+        held_cycles = phy_rise_cycle - phy_fall_cycle;
+        log_reset("phy", phy_fall_ps, phy_rise_ps);
+        after_reset_checks++;
+        if (held_cycles < PHY_RESET_CYCLES - PHY_CYCLE_MARGIN || held_cycles > PHY_RESET_CYCLES + PHY_CYCLE_MARGIN) begin
+            $display("%0s ERROR: phy_reset_n low for %0d core cycles, %0d +- %0d expected", stamp(), held_cycles,
+                     PHY_RESET_CYCLES, PHY_CYCLE_MARGIN);
+            errors++;
+        end else begin
+            $display("%0s phy_reset_n low for %0d core cycles (%0.3f ms)", stamp(), held_cycles,
+                     (phy_rise_ps - phy_fall_ps) * 1.0e-9);
+        end
+
+        // Registers answer again
+        answer_ps = -1.0;
+        while (answer_ps < 0.0 && $realtime < phy_rise_ps + PHY_ANSWER_PS) begin
+            host.send_once(READ_REGISTER, {16'd0, BOARD_ID}, 1, PHY_RETRY_US, status);
+            if (status == 0 && host.reply_words[0] === BOARD_ID_VALUE) begin
+                answer_ps = host.reply_ps;
+            end else if (status >= 0) begin
+                $display("%0s ERROR: BOARD_ID read after the PHY reset answered with status %0d, data 0x%08x",
+                         stamp(), status, host.reply_words[0]);
+                errors++;
+            end
+        end
+        after_reset_checks++;
+        if (answer_ps < 0.0) begin
+            $display("%0s ERROR: no register read answered within %0.0f us of the PHY reset's end", stamp(),
+                     PHY_ANSWER_PS * 1.0e-6);
+            errors++;
+        end else begin
+            $display("%0s BOARD_ID read answered %0.3f us after the PHY reset ended", stamp(),
+                     (answer_ps - phy_rise_ps) * 1.0e-6);
+        end
+        held_read(CONTROL, value);
+        if (value !== control_value) begin
+            $display("%0s ERROR: CONTROL read 0x%08x after the PHY reset, 0x%08x expected", stamp(), value,
+                     control_value);
+            errors++;
+        end
+        bus_release();
+    endtask
+
     task automatic report_register(input string name, input logic [15:0] address);
         register_read(address, value);
         $display("  %-18s 0x%08x %0d", name, value, value);
@@ -2022,7 +2528,17 @@ module tb_top #(
             end
         end
         read_schedule();
+        if (phy_reset_slot >= samples) begin
+            $display("ERROR: +phy_reset_write=%0d is past the last slot", phy_reset_slot);
+            errors++;
+        end else if (phy_reset_slot >= 0) begin
+            events[phy_reset_slot] = events[phy_reset_slot] | (32'h1 << PHY_MARK);
+        end
 `ifdef SC_NETLIST
+        if (phy_reset_slot >= 0 || core_reset_write) begin
+            $display("ERROR: host reset checks given to the netlist build");
+            errors++;
+        end
         // The netlist keeps only the top-level nets of sc_top, and the
         // checks around domain resets and the loop probes need the units'
         // own signals, so such a scenario is refused rather than half run.
@@ -2131,7 +2647,8 @@ module tb_top #(
                 errors++;
             end
             if (resets_done != int'(solver_reset_stream > 0) + int'(sdram_reset_set > 0) +
-                               int'(sdram_reset_refresh > 0) + int'(tx_reset_set > 0)) begin
+                               int'(sdram_reset_refresh > 0) + int'(tx_reset_set > 0) +
+                               int'(solver_cut_frames > 0)) begin
                 $display("%0s ERROR: %0d domain resets made, more were asked for", stamp(), resets_done);
                 errors++;
             end
@@ -2139,9 +2656,27 @@ module tb_top #(
         end
         if (latency_probe)
             report_latency();
+        if (solver_cut_frames > 0) begin
+            cut_register_check("at the end");
+            cut_report();
+        end
+        if (core_reset_write && core_resets_at_write < 0) begin
+            $display("%0s ERROR: no core reset write made", stamp());
+            errors++;
+        end else if (core_reset_write && core_resets != core_resets_at_write + 1) begin
+            $display("%0s ERROR: %0d core resets after the core reset write, 1 expected", stamp(),
+                     core_resets - core_resets_at_write);
+            errors++;
+        end
+        if (phy_reset_slot >= 0 && !phy_reset_done) begin
+            $display("%0s ERROR: PHY reset write not made", stamp());
+            errors++;
+        end
 
         $display("tb_top: host %0d responses, %0d errors, %0d bridge frames at the PHY", host_responses,
                  host_errors, phy_host_frames);
+        $display("tb_top: PHY in reset dropped %0d frames from the board, %0d seen by the host", phy.held_frames,
+                 host.held_frames);
         $display("tb_top: %0d transfers checked after resets", after_reset_checks);
         host_access_report();
         all_errors = errors + beam_errors + elem_a_errors + elem_b_errors + phy_errors +

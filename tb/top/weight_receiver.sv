@@ -53,6 +53,7 @@ module weight_receiver #(
     // Last set taken into use, valid at set_done
     // ------------------------------------------------------------------------
     event        set_done;
+    real         set_start_ps;
     real         set_end_ps;
     logic [15:0] set_number;
     logic [31:0] set_weight [SET_FRAMES][PORTS];
@@ -371,6 +372,7 @@ module weight_receiver #(
     // CRCs. A good keep-alive frame neither counts nor breaks a set, and any
     // bad frame discards the set being collected.
     bit          collecting = 1'b0;
+    real         collect_start_ps;
     logic [15:0] collect_number;
     int          collect_next;
     logic [31:0] collect_weight [SET_FRAMES][PORTS];
@@ -389,8 +391,9 @@ module weight_receiver #(
             if (frame_index == 0) begin
                 discard(frame_end_ps, "restarted");
                 collecting     = 1'b1;
-                collect_number = frame_number[31:16];
-                collect_next   = 0;
+                collect_number   = frame_number[31:16];
+                collect_next     = 0;
+                collect_start_ps = frame_start_ps;
             end
             if (collecting && frame_index == collect_next &&
                 frame_number[31:16] == collect_number) begin
@@ -401,8 +404,9 @@ module weight_receiver #(
                     for (int index = 0; index < SET_FRAMES; index++)
                         for (int port = 0; port < PORTS; port++)
                             set_weight[index][port] = collect_weight[index][port];
-                    set_number = collect_number;
-                    set_end_ps = frame_end_ps;
+                    set_number   = collect_number;
+                    set_start_ps = collect_start_ps;
+                    set_end_ps   = frame_end_ps;
                     collecting = 1'b0;
                     if (log_file != 0)
                         $fdisplay(log_file, "set %0.1f %0d accepted", set_end_ps, set_number);

@@ -125,6 +125,7 @@ module host_tb;
     wire [31:0] rx_frame_data;
     wire        rx_frame_done;
     wire        rx_frame_reset;
+    logic       bridge_hold = 1'b0;
 
     wire [47:0] cfg_board_mac;
     wire [31:0] cfg_board_ip;
@@ -195,6 +196,7 @@ module host_tb;
         .rx_frame_data   (rx_frame_data),
         .rx_frame_done   (rx_frame_done),
         .rx_frame_reset  (rx_frame_reset),
+        .hold            (bridge_hold),
         .cfg_board_mac   (cfg_board_mac),
         .cfg_board_ip    (cfg_board_ip),
         .cfg_board_port  (cfg_board_port),
@@ -2412,6 +2414,62 @@ module host_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Case: hold while a core reset waits
+    // ------------------------------------------------------------------------
+
+    // The register file holds the bridge from a CONTROL write of bit 15
+    // until the core reset starts. A request that arrives meanwhile waits
+    // in the receive FIFO and is lost in the reset, and its repeat is
+    // executed. A hold that ends without a reset only delays the request.
+    task automatic case_core_reset_hold();
+        bit found;
+        int mark;
+        int held;
+        int delayed;
+
+        begin_case("core_reset_hold");
+
+        // Held, then lost in the reset
+        mark = register_log.size();
+        held = fresh();
+        @(negedge core_clk);
+        bridge_hold = 1'b1;
+        host.send_request(held, WRITE_REGISTER, 1, {16'd0, WEIGHT_LATENCY}, {32'h0000_0D02});
+        host.wait_response(held, SILENCE_US, found);
+        check(!found && register_log.size() == mark, "request not taken while held");
+        // The hold ends one cycle before the reset, as the register file
+        // drops it with the pulse that starts the reset
+        @(negedge core_clk);
+        bridge_hold = 1'b0;
+        @(negedge core_clk);
+        core_reset_pulse();
+        check(register_log.size() == mark, "request held until the reset lost it");
+        send_after_reset(held, WRITE_REGISTER, 1, {16'd0, WEIGHT_LATENCY}, {32'h0000_0D02},
+                         "repeat of the held request", found);
+        expect_response(found, held, WRITE_REGISTER, 1, 0, {16'd0, WEIGHT_LATENCY},
+                        "repeat of the held request");
+        check(register_log.size() == mark + 1 && weight_latency == 16'h0D02,
+              "repeat of the held request executed once");
+        eth_excuse = 1'b0;
+
+        // Held, then released without a reset
+        mark    = register_log.size();
+        delayed = fresh();
+        @(negedge core_clk);
+        bridge_hold = 1'b1;
+        host.send_request(delayed, READ_REGISTER, 1, {16'd0, WEIGHT_LATENCY}, no_words);
+        host.wait_response(delayed, SILENCE_US, found);
+        check(!found && register_log.size() == mark, "read not taken while held");
+        @(negedge core_clk);
+        bridge_hold = 1'b0;
+        host.wait_response(delayed, RESPONSE_US, found);
+        expect_response(found, delayed, READ_REGISTER, 1, 0, {16'd0, WEIGHT_LATENCY}, "read after the hold");
+        expect_data({32'h0000_0D02}, "read after the hold");
+        check(register_log.size() == mark + 1, "read after the hold executed once");
+        end_case();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
 
@@ -2456,6 +2514,7 @@ module host_tb;
         case_eth_rx_reset();
         case_eth_reset();
         case_core_reset();
+        case_core_reset_hold();
 
         summary();
         $finish;

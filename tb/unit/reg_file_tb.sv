@@ -84,7 +84,11 @@ module reg_file_tb;
     logic [1:0]  reg_status;
     logic        config_apply = 1'b0;
 
-    logic        cfg_loop_enable, cfg_dump_enable, core_reset_pulse, cfg_phy_reset;
+    logic        cfg_loop_enable, cfg_dump_enable, core_reset_pulse, phy_reset_start;
+    logic        phy_reset_active = 1'b0;
+    logic        response_commit  = 1'b0;
+    logic        response_idle    = 1'b1;
+    logic        bridge_hold;
     logic [7:0]  cfg_domain_reset;
     logic [31:0] cfg_length;
     logic [6:0]  cfg_reference_x, cfg_reference_y;
@@ -135,7 +139,11 @@ module reg_file_tb;
         .cfg_dump_enable    (cfg_dump_enable),
         .cfg_domain_reset   (cfg_domain_reset),
         .core_reset_pulse   (core_reset_pulse),
-        .cfg_phy_reset      (cfg_phy_reset),
+        .phy_reset_start    (phy_reset_start),
+        .phy_reset_active   (phy_reset_active),
+        .response_commit    (response_commit),
+        .response_idle      (response_idle),
+        .bridge_hold        (bridge_hold),
         .cfg_length         (cfg_length),
         .cfg_reference_x    (cfg_reference_x),
         .cfg_reference_y    (cfg_reference_y),
@@ -271,6 +279,64 @@ module reg_file_tb;
     end
 
     // ------------------------------------------------------------------------
+    // PHY reset counter of clock_reset, and the response FIFO as the bridge
+    // and the MAC use it
+    // ------------------------------------------------------------------------
+
+    localparam int PHY_RESET_CYCLES = 2097152;
+    localparam int RESPONSE_TAIL    = 256;
+    localparam int RESET_WAIT       = 16384;
+
+    int cycle = 0;
+    int phy_count = 0;
+    int phy_starts = 0;
+    int core_pulses = 0;
+    int phy_start_cycle = -1;
+    int core_pulse_cycle = -1;
+    int idle_cycle = -1;
+
+    always @(posedge clk) begin
+        cycle++;
+        if (phy_reset_start) begin
+            phy_starts++;
+            phy_start_cycle = cycle;
+            phy_count       = PHY_RESET_CYCLES;
+        end else if (phy_count > 0) begin
+            phy_count--;
+        end
+        if (core_reset_pulse) begin
+            core_pulses++;
+            core_pulse_cycle = cycle;
+        end
+        phy_reset_active <= phy_reset_start || phy_count > 0;
+    end
+
+    // The bridge commits the response delay cycles after the write is done,
+    // and the MAC takes drain cycles to empty the FIFO
+    task automatic respond(input int delay, input int drain);
+        repeat (delay) @(negedge clk);
+        response_commit = 1'b1;
+        response_idle   = 1'b0;
+        @(negedge clk);
+        response_commit = 1'b0;
+        repeat (drain) @(negedge clk);
+        response_idle = 1'b1;
+        idle_cycle    = cycle;
+    endtask
+
+    // Cycles from the write until a reset output pulses, at most limit
+    task automatic wait_reset_output(input bit phy, input int limit, output int waited);
+        int starts;
+        starts = phy ? phy_starts : core_pulses;
+        waited = 0;
+        while ((phy ? phy_starts : core_pulses) == starts && waited < limit) begin
+            @(posedge clk);
+            #1;
+            waited++;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Bus access: presented on a falling edge, held until reg_ready. cycles
     // counts rising edges from the one that sees the request to the one
     // after which reg_ready is high.
@@ -400,7 +466,7 @@ module reg_file_tb;
             expect_read(address, 32'd0, $sformatf("%s/counter_0x%04h", group, address));
         end
         check(cfg_loop_enable && cfg_dump_enable && cfg_domain_reset == 8'd0 &&
-              !cfg_phy_reset && !core_reset_pulse, {group, "/control_outputs"});
+              !phy_reset_start && !core_reset_pulse && !bridge_hold, {group, "/control_outputs"});
         check(cfg_length == 32'd2963 && cfg_reference_x == 7'd0 && cfg_reference_y == 7'd1 &&
               cfg_solver_gain == 4'd3 && cfg_table_shift == 4'd0 && !cfg_weight_set &&
               cfg_config_tag == 16'd0 && cfg_weight_latency == 16'd0 && !cfg_h_bank,
@@ -462,14 +528,14 @@ module reg_file_tb;
             logic [31:0] mask [11] = '{32'h0000_FFFF, 32'h0000_FFFF, 32'hFFFF_FFFF,
                                        32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0000_FFFF,
                                        32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF,
-                                       32'h0000_0F0F, 32'h0001_5F03};
+                                       32'h0000_0F0F, 32'h0000_5F03};
             logic [31:0] pattern [3] = '{32'hFFFF_FFFF, 32'h5A5A_A5A5, 32'h0000_0000};
             foreach (address[i]) begin
                 foreach (pattern[p]) begin
                     logic [31:0] data;
-                    // Bits 13, 15 and 17 of CONTROL start timed resets,
-                    // checked below
-                    data = address[i] == CONTROL ? pattern[p] & ~32'h0002_A000 : pattern[p];
+                    // Bits 13, 15, 16 and 17 of CONTROL start timed
+                    // resets, checked below
+                    data = address[i] == CONTROL ? pattern[p] & ~32'h0003_A000 : pattern[p];
                     expect_write(address[i], data, 2'd0,
                                  $sformatf("readback/write_0x%04h_%0d", address[i], p));
                     expect_read(address[i], data & mask[i],
@@ -793,15 +859,11 @@ module reg_file_tb;
         // CONTROL: enables, domain resets, core reset pulse, PHY reset
         // --------------------------------------------------------------------
 
-        write_register(CONTROL, 32'h0001_0000);
-        check(cfg_phy_reset && !cfg_loop_enable && !cfg_dump_enable && cfg_domain_reset == 8'd0,
-              "control/phy_reset");
-        expect_read(CONTROL, 32'h0001_0000, "control/phy_reset_readback");
         for (int bit_index = 8; bit_index < 15; bit_index++) begin
             if (bit_index == 13)
                 continue;
             write_register(CONTROL, 32'h0000_0003 | (32'd1 << bit_index));
-            check(cfg_domain_reset == 8'(1 << (bit_index - 8)) && !cfg_phy_reset &&
+            check(cfg_domain_reset == 8'(1 << (bit_index - 8)) && !phy_reset_start &&
                   cfg_loop_enable && cfg_dump_enable,
                   $sformatf("control/domain_reset_%0d", bit_index));
         end
@@ -831,18 +893,141 @@ module reg_file_tb;
                   $sformatf("control/eth_reset_%0d_ends", bit_index), $sformatf("%0d cycles", cycles));
             expect_read(CONTROL, 32'h0000_0003, $sformatf("control/eth_reset_%0d_cleared", bit_index));
         end
+        write_register(CONTROL, 32'h0000_0003);
+
+        // --------------------------------------------------------------------
+        // CONTROL bits 15 and 16 act after the write's response has left
+        // --------------------------------------------------------------------
+
+        // Core reset: the bridge is held from the write, and the pulse
+        // follows RESPONSE_TAIL cycles after the FIFO has emptied
         begin
-            int pulses = 0;
+            int waited;
+            int pulses;
+            pulses = core_pulses;
+            write_register(CONTROL, 32'h0000_8003);
+            check(bridge_hold && core_pulses == pulses, "core_reset/held_after_write",
+                  $sformatf("hold %0d, %0d pulses", bridge_hold, core_pulses - pulses));
+            expect_read(CONTROL, 32'h0000_0003, "core_reset/readback");
+            repeat (500) @(negedge clk);
+            check(bridge_hold && core_pulses == pulses, "core_reset/waits_for_the_response");
             fork
-                write_register(CONTROL, 32'h0000_8003);
-                repeat (8) begin
-                    @(posedge clk);
-                    #1;
-                    if (core_reset_pulse)
-                        pulses++;
-                end
+                respond(6, 40);
+                wait_reset_output(1'b0, 2000, waited);
             join
-            check(pulses == 1, "control/core_reset_pulse", $sformatf("%0d cycles", pulses));
+            check(core_pulses == pulses + 1 && core_pulse_cycle - idle_cycle >= RESPONSE_TAIL &&
+                  core_pulse_cycle - idle_cycle <= RESPONSE_TAIL + 4, "core_reset/after_response",
+                  $sformatf("%0d pulses, %0d cycles after the FIFO emptied", core_pulses - pulses,
+                            core_pulse_cycle - idle_cycle));
+            @(negedge clk);
+            check(!core_reset_pulse && !bridge_hold && phy_starts == 0, "core_reset/one_pulse_then_free");
+            repeat (RESET_WAIT + 100) @(negedge clk);
+            check(core_pulses == pulses + 1, "core_reset/once");
+
+            // A response that never leaves is given up RESET_WAIT cycles after
+            // the write
+            pulses = core_pulses;
+            write_register(CONTROL, 32'h0000_8003);
+            wait_reset_output(1'b0, RESET_WAIT + 100, waited);
+            check(core_pulses == pulses + 1 && waited >= RESET_WAIT - 4 && waited <= RESET_WAIT + 4,
+                  "core_reset/time_out", $sformatf("pulse %0d cycles after the write", waited));
+            $display("core reset time-out after %0d cycles", waited);
+            check(!bridge_hold, "core_reset/hold_ends_at_time_out");
+
+            // A response committed but still in the FIFO at the time-out
+            pulses = core_pulses;
+            write_register(CONTROL, 32'h0000_8003);
+            fork
+                respond(10, RESET_WAIT);
+                wait_reset_output(1'b0, RESET_WAIT + 100, waited);
+            join_any
+            wait (response_idle);
+            check(core_pulses == pulses + 1 && waited >= RESET_WAIT - 4 && waited <= RESET_WAIT + 4,
+                  "core_reset/time_out_fifo_busy", $sformatf("pulse %0d cycles after the write", waited));
+        end
+
+        // PHY reset: bit 16 reads 1 from the write, the start follows the
+        // response, the PHY reset runs PHY_RESET_CYCLES, a second write starts
+        // it again, a write of 0 leaves it running, and the bridge is never
+        // held for it
+        begin
+            int waited;
+            int starts;
+            int restart_cycle;
+            starts = phy_starts;
+            write_register(CONTROL, 32'h0001_0003);
+            expect_read(CONTROL, 32'h0001_0003, "phy_reset/reads_1_from_the_write");
+            repeat (500) @(negedge clk);
+            check(phy_starts == starts && !bridge_hold, "phy_reset/waits_for_the_response");
+            fork
+                respond(4, 25);
+                wait_reset_output(1'b1, 2000, waited);
+            join
+            check(phy_starts == starts + 1 && phy_start_cycle - idle_cycle >= RESPONSE_TAIL &&
+                  phy_start_cycle - idle_cycle <= RESPONSE_TAIL + 4, "phy_reset/after_response",
+                  $sformatf("%0d starts, %0d cycles after the FIFO emptied", phy_starts - starts,
+                            phy_start_cycle - idle_cycle));
+            check(cfg_loop_enable && cfg_dump_enable && cfg_domain_reset == 8'd0, "phy_reset/enables_kept");
+            repeat (1000) @(negedge clk);
+            expect_read(CONTROL, 32'h0001_0003, "phy_reset/reads_1_while_it_runs");
+
+            // A write of 0 does nothing
+            starts = phy_starts;
+            write_register(CONTROL, 32'h0000_0003);
+            repeat (RESET_WAIT + 100) @(negedge clk);
+            check(phy_starts == starts && phy_reset_active, "phy_reset/zero_ignored");
+            expect_read(CONTROL, 32'h0001_0003, "phy_reset/reads_1_after_zero");
+
+            // A second write starts it again
+            write_register(CONTROL, 32'h0001_0003);
+            fork
+                respond(4, 25);
+                wait_reset_output(1'b1, 2000, waited);
+            join
+            restart_cycle = phy_start_cycle;
+            check(phy_starts == starts + 1, "phy_reset/restart", $sformatf("%0d starts", phy_starts - starts));
+            while (phy_reset_active) begin
+                @(posedge clk);
+                #1;
+            end
+            check(cycle - restart_cycle >= PHY_RESET_CYCLES && cycle - restart_cycle <= PHY_RESET_CYCLES + 4,
+                  "phy_reset/length_from_the_restart", $sformatf("%0d cycles", cycle - restart_cycle));
+            repeat (2) @(negedge clk);
+            expect_read(CONTROL, 32'h0000_0003, "phy_reset/reads_0_after_it_ends");
+
+            // Time-out without a response
+            starts = phy_starts;
+            write_register(CONTROL, 32'h0001_0003);
+            wait_reset_output(1'b1, RESET_WAIT + 100, waited);
+            check(phy_starts == starts + 1 && waited >= RESET_WAIT - 4 && waited <= RESET_WAIT + 4 &&
+                  !bridge_hold, "phy_reset/time_out", $sformatf("start %0d cycles after the write", waited));
+
+            // Bits 15 and 16 together, and a second write that adds its
+            // reset to the one waiting
+            starts = phy_starts;
+            waited = core_pulses;
+            write_register(CONTROL, 32'h0001_8003);
+            @(negedge clk);
+            check(bridge_hold, "phy_reset/both_hold");
+            respond(4, 25);
+            repeat (RESPONSE_TAIL + 10) @(negedge clk);
+            check(phy_starts == starts + 1 && core_pulses == waited + 1 && phy_start_cycle == core_pulse_cycle,
+                  "phy_reset/both_together", $sformatf("%0d starts, %0d pulses", phy_starts - starts,
+                                                       core_pulses - waited));
+            starts = phy_starts;
+            waited = core_pulses;
+            write_register(CONTROL, 32'h0001_0003);
+            repeat (100) @(negedge clk);
+            write_register(CONTROL, 32'h0000_8003);
+            respond(4, 25);
+            repeat (RESPONSE_TAIL + 10) @(negedge clk);
+            check(phy_starts == starts + 1 && core_pulses == waited + 1 && phy_start_cycle == core_pulse_cycle,
+                  "phy_reset/second_write_adds", $sformatf("%0d starts, %0d pulses", phy_starts - starts,
+                                                          core_pulses - waited));
+            while (phy_reset_active) begin
+                @(posedge clk);
+                #1;
+            end
         end
         write_register(CONTROL, 32'h0000_0003);
 
@@ -960,8 +1145,9 @@ module reg_file_tb;
     end
 
     initial begin
-        // the 65,535 commits of the tag check take 4.2 ms
-        #10ms;
+        // the 65,535 commits of the tag check take 4.2 ms, and the PHY resets
+        // two runs of 16.8 ms
+        #50ms;
         $display("FAIL time-out");
         $display("%0d passed, %0d failed", passed, failed + 1);
         $finish;

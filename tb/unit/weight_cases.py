@@ -56,6 +56,7 @@ class Case:
         self.transmit_starts = 1
         self.warm_ups = 1
         self.sdram_restarts = 0
+        self.aborts = []
         self.ready_delay = 200
         self.cache = {}
 
@@ -89,6 +90,8 @@ class Case:
                             "outcome": outcome}
         if reset is None:
             self.command("offer", tag, weight_set, correction)
+        elif reset[0] == "abort":
+            self.command("abort", reset[1], tag, weight_set, correction)
         else:
             self.reset(reset[0], reset[1], tag, weight_set, correction)
             if reset[0] == "tx":
@@ -293,6 +296,35 @@ def reset_sweep(seed):
     return case
 
 
+def aborts(seed):
+    """Solver-side handoff resets after an odd and after an even number of
+    posted frames, each followed by a whole set, which must start in the
+    buffer half after the last frame posted and go out in order."""
+    case = Case("aborts", seed)
+    random_bases(case)
+    first = random_corrections(case)
+    second = random_corrections(case)
+    case.command("gaps", 5, 3)
+    case.command("wait_us", 8)
+    case.offer(0, first, outcome="cut")
+    case.command("wait_index", 175)
+    case.command("wait_us", 1.0)
+    case.offer(1, second, reset=("abort", 10000))
+    case.aborts.append("odd")
+    case.command("wait_sent")
+    case.command("wait_us", 10)
+    case.offer(1, first, outcome="cut")
+    case.command("wait_index", 100)
+    case.command("wait_us", 1.0)
+    case.offer(0, second, reset=("abort", 10000))
+    case.aborts.append("even")
+    case.command("wait_sent")
+    case.command("wait_us", 12)
+    case.command("end")
+    case.run_us = 3000
+    return case
+
+
 def tx_reset(seed):
     return resets(seed, "tx_reset", "tx")
 
@@ -308,4 +340,5 @@ CASES = {
     "tx_reset": tx_reset,
     "sdram_reset": sdram_reset,
     "reset_sweep": reset_sweep,
+    "aborts": aborts,
 }

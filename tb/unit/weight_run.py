@@ -160,6 +160,7 @@ class Log:
         self.read_starts = []
         self.sents = []
         self.resets = []
+        self.aborts = []
         self.start = None
         self.posts = []
         self.fails = []
@@ -201,7 +202,9 @@ class Log:
         elif tag == "start":
             self.start = float(fields[1])
         elif tag == "post":
-            self.posts.append((float(fields[1]), int(fields[2], 16)))
+            self.posts.append((float(fields[1]), int(fields[2], 16), int(fields[3])))
+        elif tag == "abort":
+            self.aborts.append((float(fields[1]), float(fields[2])))
         elif tag == "port":
             self.port = {fields[2]: int(fields[3]), fields[4]: int(fields[5]),
                          fields[6]: int(fields[7])}
@@ -567,7 +570,7 @@ def check_case(name, case, output, receiver, status, results, report):
     exercised = 0
     for start in starts:
         stop = min([when for when in tx_asserts if when > start] + [float("inf")])
-        posts = [when for when, _ in log.posts if start < when < stop]
+        posts = [when for when, _, _ in log.posts if start < when < stop]
         if not posts:
             continue
         exercised += 1
@@ -601,7 +604,7 @@ def check_case(name, case, output, receiver, status, results, report):
             if domain != "sdram":
                 continue
             stop = min([when for _, when, _ in resets if when > release] + [float("inf")])
-            posts = [when for when, _ in log.posts if release < when < stop]
+            posts = [when for when, _, _ in log.posts if release < when < stop]
             if not posts:
                 continue
             exercised += 1
@@ -627,6 +630,53 @@ def check_case(name, case, output, receiver, status, results, report):
             messages.append("%d sdram resets followed by a posted frame, %d expected" % (
                 exercised, case.sdram_restarts))
         record("no_warm_up", messages)
+
+    # Buffer halves. The corrector posts the two halves in turn across set
+    # ends and handoff aborts, from half 0 after every reset of the buffer
+    # handshake, which a transmit or SDRAM reset makes.
+    messages = []
+    handshake = sorted(asserted for domain, asserted, _ in resets if domain in ("tx", "sdram"))
+    expected = 0
+    position = 0
+    for when, number, half in log.posts:
+        while position < len(handshake) and handshake[position] < when:
+            expected = 0
+            position += 1
+        if half != expected:
+            messages.append("frame %08x posted to half %d at %s, half %d expected" % (
+                number, half, us(when), expected))
+        expected = 1 - half
+    if not log.posts:
+        messages.append("no frame posted")
+    record("halves", messages)
+
+    # Handoff aborts. The frames posted before the abort leave whole and
+    # good, the set is never accepted, and each abort falls after the
+    # number of posted frames that the case is meant for.
+    if case.aborts or log.aborts:
+        messages = []
+        if len(log.aborts) != len(case.aborts):
+            messages.append("%d aborts made, %d in the case" % (len(log.aborts), len(case.aborts)))
+        for (asserted, released), parity in zip(log.aborts, case.aborts):
+            before = [number for when, number, _ in log.posts if when < asserted]
+            if not before:
+                messages.append("no frame posted before the abort at %s" % us(asserted))
+                continue
+            cut_number = before[-1] >> 16
+            posted = sum(1 for number in before if number >> 16 == cut_number)
+            frames = [frame for frame in log.frames if not frame.keep_alive and frame.set_number == cut_number]
+            good = [frame for frame in frames if frame.good]
+            if posted % 2 != (parity == "odd"):
+                messages.append("abort at %s after %d posted frames, an %s number expected" % (
+                    us(asserted), posted, parity))
+            if len(good) != posted or len(frames) != posted:
+                messages.append("set %d: %d frames posted before the abort at %s, %d sent, %d good" % (
+                    cut_number, posted, us(asserted), len(frames), len(good)))
+            if any(set_number == cut_number and when > asserted for when, set_number in log.accepted):
+                messages.append("set %d accepted after the abort that cut it" % cut_number)
+            report.append("%s: abort at %s after %d posted frames of set %d, %d sent" % (
+                name, us(asserted), posted, cut_number, len(frames)))
+        record("abort", messages)
 
     # Link errors and clock stops
     messages = [text for check, text in log.fails if check == "link"]

@@ -78,6 +78,7 @@ module weight_tb;
     logic        handoff_valid      = 1'b0;
     logic [15:0] handoff_tag        = 16'd0;
     logic        handoff_weight_set = 1'b0;
+    logic        handoff_abort      = 1'b0;
     wire         handoff_take;
     wire  [9:0]  correction_index;
     logic [35:0] correction_data;
@@ -113,6 +114,7 @@ module weight_tb;
         .handoff_valid      (handoff_valid),
         .handoff_tag        (handoff_tag),
         .handoff_weight_set (handoff_weight_set),
+        .handoff_abort      (handoff_abort),
         .handoff_take       (handoff_take),
         .correction_index   (correction_index),
         .correction_data    (correction_data),
@@ -371,7 +373,7 @@ module weight_tb;
 
     always @(posedge sdram_clk)
         if (!sdram_rst && frame_post && frame_free[frame_half])
-            $display("post %0.1f %08h", $realtime, frame_number);
+            $display("post %0.1f %08h %0d", $realtime, frame_number, frame_half);
 
     real word_edge_ps = -1.0;
 
@@ -440,6 +442,27 @@ module weight_tb;
             present(tag, weight_set, correction);
     endtask
 
+    // A solver-side reset of the correction handoff reaches the corrector as
+    // handoff_abort, synchronous to the SDRAM clock, and withdraws the set
+    // on offer. The buffer handshake to the link stays out of reset.
+    task automatic pulse_abort(input real length_ns, input int tag, input int weight_set,
+                               input int correction);
+        real asserted;
+        @(posedge sdram_clk);
+        #100;
+        asserted      = $realtime;
+        handoff_abort = 1'b1;
+        handoff_valid = 1'b0;
+        offer_serial++;
+        #(length_ns * 1000.0);
+        @(posedge sdram_clk);
+        #100;
+        handoff_abort = 1'b0;
+        $display("abort %0.1f %0.1f", asserted, $realtime);
+        if (tag >= 0)
+            present(tag, weight_set, correction);
+    endtask
+
     initial begin : script
         int    file;
         int    code;
@@ -499,6 +522,10 @@ module weight_tb;
                 code = $fscanf(file, "%s %f %d %d %d", domain, value, tag, weight_set,
                                correction);
                 pulse_reset(domain, value, tag, weight_set, correction);
+            end
+            "abort": begin
+                code = $fscanf(file, "%f %d %d %d", value, tag, weight_set, correction);
+                pulse_abort(value, tag, weight_set, correction);
             end
             "stall": begin
                 code = $fscanf(file, "%d %d", stall_word[stall_count], stall_cycles[stall_count]);

@@ -70,12 +70,16 @@ PACKETS = 4 * 23
 EXPECTATIONS = ("first_b", "good", "bad", "whole", "cut", "lost", "absent", "lock_loss")
 
 # Testbench settings, passed on as plusargs (tb/top/README.rst). Only
-# host_access may be given to a scenario without a loop.
+# the host settings may be given to a scenario without a loop.
 # A scenario marked manual=1 runs with --all or when it is named, one marked
 # manual=2 only when it is named.
 OPTIONS = ("latency", "latency_count", "solver_reset", "sdram_reset_set", "sdram_reset_refresh",
-           "tx_reset_set", "host_access", "manual")
-ANY_CASE_OPTIONS = ("host_access",)
+           "tx_reset_set", "solver_cut_frames", "host_access", "phy_reset_write", "core_reset_write", "manual")
+ANY_CASE_OPTIONS = ("host_access", "phy_reset_write", "core_reset_write")
+
+# The PHY reset holds the host for 16.8 ms and checks no link timing, so
+# its scenario takes the common sender and RXC phases of a loop case
+COMMON_PHASE_OPTIONS = ("phy_reset_write",)
 
 
 def summarize(dump_path):
@@ -360,6 +364,8 @@ class Case:
         elif set(self.options) - set(ANY_CASE_OPTIONS):
             return self.fail("testbench settings %s given for a scenario without a loop"
                              % ", ".join(sorted(set(self.options) - set(ANY_CASE_OPTIONS))))
+        elif set(self.options) & set(COMMON_PHASE_OPTIONS):
+            self.plusargs += ["+phase_ps=%d" % LOOP_PHASE_PS, "+rxc_phase_ps=%d" % LOOP_RXC_PHASE_PS]
         self.plusargs += ["+%s=%d" % (key, value) for key, value in sorted(self.options.items())]
 
     def simulate(self, binary, timeout, extra):
