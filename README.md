@@ -82,39 +82,43 @@ name the commit and run record they come from.
 | Target | State | Figure and source |
 |---|---|---|
 | Specification, interface, review table, cell behaviour, crossings | Written | `doc/` |
-| Bit-exact model with pytest suite, closed loop, resets and commits | Met | 127 model tests pass in the CI dry run of `cbf57e1` |
+| Bit-exact model with pytest suite, closed loop, resets and commits | Met | 193 model tests pass in the CI dry run of `35de170` (`runs/ci-dry-run.md`) |
 | Solver convergence figures from quantized samples, both polarizations | From the model | `runs/convergence.md`, specification section 10.6 |
-| Murphi models | Pass, every broken variant caught; the message model holds the aligner's lead rule, whose exception its scaled limits never reach (known issue 7) | `runs/murphi-messages.md` (section 11, `make model` on the working tree of `f4df278`), `runs/murphi-lane-pipeline.md` |
+| Murphi models | Pass, every broken variant caught; the message model holds rule 4 of the aligner with the run restart, whose lead exception its scaled limits never reach (known issue 7) | `runs/aligner-rule4.md` (`make -C formal model` on the model of `746f385`), `runs/murphi-messages.md`, `runs/murphi-lane-pipeline.md` |
 | Murphi counterexamples as tests | Nine of nine cases pass at the top level | `runs/murphi-messages.md`, section 10; `murphi_core_reset_stream` and `murphi_host_early_load` again on the working trees of `d2a247c` and `f4df278` (`runs/sim-speed.md`, `runs/top-scenarios-f4df278.md`) |
-| Unit testbenches of every unit | Pass | CI dry run of `cbf57e1` (`runs/ci-dry-run.md`) |
+| Unit testbenches of every unit | Pass | CI dry run of `35de170` (`runs/ci-dry-run.md`) |
 | Registers, SDRAM window, commit, gain readback and MDIO through the RGMII pins | Met at the top level: commit and gain readback in the loop cases, registers, SDRAM window writes with their refusal, MDIO and ARP in `host_access`; the loop cases still load their base sets through the SDRAM model's backdoor (known issue 4) | `tb/top/README.rst`, sections 3 and 4; `runs/host-access.md` |
-| Top-level testbench against the model, every scenario | Pass: 25 of 25 scenarios with `make top-all` on `f4df278`, and the CI set of 15, `host_access` added, in the CI dry run of `cbf57e1` | `runs/top-scenarios-f4df278.md`, `runs/ci-dry-run.md` |
-| Closed loop at the top level, bit-exact with the model | Met: `loop_short` (20 solved integrations at L = 300, `check_loop` 7,629 passed, 0 failed), `loop_link_faults`, `loop_resets` (solver, SDRAM and weight-link resets), `reference_move` and `rotated_commit` pass with no failure | CI dry run of `f4df278` (`runs/ci-dry-run.md`) and `runs/top-scenarios-f4df278.md`; `loop_resets` also on `6ad5071` (same record) |
+| Top-level testbench against the model, every scenario | 31 of 32 scenarios pass with `make top-all` on `67b8f77`; `aligner_late_step_element` fails `check_dump` (known issue 24). The CI set of 17 passes in the CI dry run of `35de170` | `runs/top-scenarios-67b8f77.md`, `runs/ci-dry-run.md` |
+| Closed loop at the top level, bit-exact with the model | Met: `loop_short` (20 solved integrations at L = 300, `check_loop` 7,650 passed, 0 failed), `loop_link_faults`, `loop_resets` (solver, SDRAM and weight-link resets), `solver_reset_odd_cut`, `reference_move` and `rotated_commit` pass with no failure, every set in frame order | `runs/top-scenarios-67b8f77.md` |
 | 2-ms loop latency at 10-ms integrations | Met, 1.0825 to 1.0846 ms on 10 integrations, `check_loop` 35,637 passed, 0 failed | `runs/loop-latency.md`, run of `6ad5071` (design of `c512a4d`) |
-| Pin plan with every port pinned, banks and standards | Met | `make pincheck`, `doc/pinout.rst` |
-| Every clock and hold met on grade 8, committed seed and one other | Met on `c512a4d` on all four seeds (the only later change under `rtl/` removes `event_sync.v`, which no module instantiated): every clock (core 127.88 on the committed seed 1, then 132.24, 140.15 and 137.51 MHz) and hold (worst +0.317 ns) | `runs/pnr-grade8-seeds-c512a4d.md`, `runs/pnr-grade8-seeds-2e6a80c.md` |
-| Clock crossings listed, synchronized and bounded | Met on seed 1 of `c512a4d`: 147 groups, 661 endpoints, with the rules of known issue 6 | `runs/pnr-grade8-seeds-c512a4d.md` |
-| Unit budgets | Over on EBRs in the link FIFOs, correlator and solver, and on LUTs in integration control with the dump formatter; the rest within | `runs/pnr-grade8-seeds-c512a4d.md` |
+| Pin plan with every port pinned, banks and standards | Met: 98 port bits on 118 pins | `make pincheck` on `910a1da` (`runs/pnr-grade8-seeds-910a1da.md`), `doc/pinout.rst` |
+| Every clock and hold met on grade 8, committed seed and one other | Met on `910a1da` on all four seeds: every clock (core 141.42 on the committed seed 1, then 136.74, 136.35 and 134.30 MHz) and hold (worst +0.394 ns), bitstream packed; no ECO | `runs/pnr-grade8-seeds-910a1da.md` |
+| Clock crossings listed, synchronized and bounded | Met on seed 1 of `910a1da`: 150 groups, 661 endpoints, with the rules of known issue 6 | `runs/pnr-grade8-seeds-910a1da.md` |
+| Unit budgets | Over on EBRs in the link FIFOs, correlator and solver, and on LUTs in integration control with the dump formatter and in the lane receivers (known issue 5); the rest within | `runs/pnr-grade8-seeds-910a1da.md` |
+| Timing budget of every external interface, assumed figures marked | Written for SDRAM, RGMII receive, RGMII transmit and the weight link output; RGMII transmit misses by 0.1 ns on its second nibble (known issue 23), the others have positive margins | Specification, sections 15.16 to 15.18 and 16.4 |
 | Grade-7 build, 74-beam build | Not run | |
 | Line coverage of the RTL by the testbench, 90 % | Met by the top-level CI set alone: 93.72 % (4,073 of 4,346 lines); unit testbenches and manual scenarios not counted | `runs/coverage.md`, `make coverage` on `acace76` |
-| Smoke test on the synthesized netlist | Passes: links lock, the grid anchors and `check_dump` passes 184 of 184, with a dump identical to the RTL run's | `runs/netlist-smoke.md`, section 4, run of `1c27d82` |
-| CI within 20 minutes | Met in the dry runs, narrowly: 20 of 20 checks pass in 1,145 s (19.1 min) on `cbf57e1` and 1,086 s on `1c27d82`, the top-level check ending with `loop_short` (922 and 854 s of simulation) | `runs/ci-dry-run.md`, runs of `cbf57e1` and `1c27d82`; speed changes in `runs/sim-speed.md` |
+| Smoke test on the synthesized netlist | Passes: links lock, the grid anchors and `check_dump` passes 184 of 184, with a dump identical to the RTL run's | `runs/netlist-smoke.md`, section 5, run of `67b8f77` (design of `910a1da`) |
+| Four-state run in Icarus, no unknown output after reset | Passes | `four_state` in the CI dry run of `35de170` (`runs/ci-dry-run.md`), known issue 18 |
+| CI within 20 minutes | Met in the dry run of `35de170`: 20 of 20 checks in 672 s (11.2 min), the top-level check ending with `loop_short` (541 s of simulation); 1,145 s on `cbf57e1` on a busier machine | `runs/ci-dry-run.md`; speed changes in `runs/sim-speed.md` |
 
 ## Known issues
 
 Every missed target, failing test, skipped check and part not yet built is
 listed here.
 
-1. CI ended within 20 minutes by only 55 s in the dry run of `cbf57e1`
-   (114 s on `1c27d82`), with `loop_short` (922 s of simulation after a
-   202-s build) setting the time.
-   A slower or busier CI machine can push it over, because `loop_short`
-   cannot be split and must run in CI.
+1. CI took 672 s in the dry run of `35de170` on an unloaded 15-core
+   machine, but 1,145 s, only 55 s inside 20 minutes, in the dry run of
+   `cbf57e1` on a busier one, with `loop_short` (541 and 922 s of
+   simulation) setting the time. A slower or busier CI machine can push it
+   over, because `loop_short` cannot be split and must run in CI.
 2. The top-level cases use one RXC phase in the loop cases, on the Ethernet
    PLL's grid, and one common sender phase there, to save simulation time;
    the other scenarios cover other phases and drift. `nominal`,
-   `reset_each`, `drift_all`, `loop_link_faults`, `loop_resets` and the
-   Murphi cases run with `make top-all`, not in CI, to keep the CI time.
+   `reset_each`, `drift_all`, `loop_link_faults`, `loop_resets`,
+   `solver_reset_odd_cut`, `phy_reset_write`, `core_reset_write`,
+   `aligner_late_step_element` and the Murphi cases run with
+   `make top-all`, not in CI, to keep the CI time.
 3. The loop checker's check of host write statuses places a write's
    execution within 11 us before its response and accepts either status
    within its tolerance of a lock change. No run exercises status 1 (target
@@ -125,12 +129,16 @@ listed here.
    refuses and reads back a 64-word block of the SDRAM window through the
    pins, but no full base set is loaded that way at the top level, and
    SDRAM writes are not expressible as scenario host actions.
-5. Unit budgets missed (`runs/pnr-grade8-seeds-c512a4d.md`): link FIFOs 6
+5. Unit budgets missed (`runs/pnr-grade8-seeds-910a1da.md`): link FIFOs 6
    EBRs against the lane receivers' 4, correlator 8 against 6 (the plan's
    figure), gain solver 11 against 6, because two `h` banks, committed and
    working gains, the corrections in force and two handoff buffers each need
-   their own; integration control with the dump formatter 2,948 LUTs
-   against 2,500. Single covariance lanes take 530 to 677 LUTs against 521,
+   their own; integration control with the dump formatter 2,538 LUTs
+   against 2,500, and the lane receivers with their link FIFOs 5,001 LUTs
+   against 4,800. `make utilization` charges cells to units by name, and
+   the lane receivers, which did not change, gained 663 LUTs against
+   `d9d73c0` while the total grew by 175; where those cells come from was
+   not traced. Single covariance lanes take 530 to 677 LUTs against 521,
    while the 28-lane array is within its 14,600.
 6. The crossing check accepts multi-bit synchronizers only where a rule
    names them Gray-coded or independent, and Gray coding itself is not
@@ -139,13 +147,15 @@ listed here.
    the line when the file changes (the check fails on a rule that matches
    nothing). Pin-to-register paths and clock-tree skew are not analysed for
    hold or crossings.
-7. The aligner's lead rule (`25969e2`) ends a record 2^31 from the others
-   and every leading record after six rule-4 drops in a row, but a link
-   stepped far ahead for good then has every record dropped until the
-   others follow. The Murphi message model holds the rule with a lead limit
-   of 2 and a run limit of 3 on sample numbers modulo 6, where the lead
-   exception is never reached (`runs/murphi-messages.md`, section 11), so
-   the exception is checked only by the unit and top-level tests.
+7. A link stepped far ahead of or behind the others for good has no sample
+   released until the others follow the step (specification, section 5).
+   The Murphi message model holds rule 4 with a lead limit of 2 and a run
+   limit of 3 on sample numbers modulo 6, where the lead exception and its
+   run restart are never reached (`runs/murphi-messages.md`, section 11,
+   and `runs/aligner-rule4.md`), so they are checked only by the model, unit
+   and top-level tests. The livelock after an outage shows only with the
+   link FIFO timing of `model/aligner_timing.py` or on the device, not in
+   the model's nominal receive timeline.
 8. An SDRAM-domain reset leaves an open row open past `tRAS` max through the
    200-us re-initialization, so that row's contents are not guaranteed and
    the host must reload the base sets (specification, section 16.3). While a
@@ -205,3 +215,37 @@ listed here.
     configuration nor the clock select parameters that Yosys writes.
     Extending `sim/DP16KD.v` would remove both. `tb/top/host_port_icarus.sv`
     still repeats most of `tb/top/host_port.sv` for Icarus.
+23. The RGMII transmit budget (specification, section 15.17) misses by
+    0.1 ns on the second nibble of each clock cycle with its assumed
+    figures, and keeps +0.1 ns on the first. The 4-ns nibble leaves 2 ns on
+    each side of the TXC edge, RGMII v2.0 takes 1 ns of each, and the
+    output skew, PLL phase error and board mismatch that the SDRAM budget
+    assumes take 0.9 ns before the duty-cycle distortion of the falling
+    edges adds 0.2 ns. The figures are not confirmed against the device
+    data sheet or a board. The weight link output keeps 0.097 ns of its
+    +-0.2 UI, also on assumed figures (section 15.18).
+24. `aligner_late_step_element` (element link A numbering 30 lower, the
+    others following 25 samples later) fails `check_dump` in integration 0
+    (`runs/aligner-rule4.md`, `runs/top-scenarios-67b8f77.md`). The device
+    releases again and integration 1 is good, but integration 0 lacks
+    samples 1155 to 1158, which the checker's nominal timeline, where a
+    released record is freed at once, does not predict. It runs with
+    `make top-all`, not in CI.
+25. The PHY reset of `CONTROL` bit 16 holds `phy_reset_n` low for 2^21 + 1
+    core cycles. Its read-back, its restart by a second write and a write
+    of 0 are checked only by the register-file bench, because the host
+    cannot reach the board during the reset. A request answered while a
+    PHY reset waits can lose its response in that reset, which no run
+    exercises. `phy_reset_write` relies on `L` = 329 and no ppm offset to
+    keep the dumps whole at both reset edges. The weight handoff scenario
+    reaches the odd cut through a refresh set at a boundary, not by
+    disabling and enabling the loop, because the model does not follow
+    `CONTROL` bit 0 (`runs/control-resets-weight-cut.md`).
+26. Out of context (`runs/pnr-grade8-seeds-910a1da.md`), `core_datapath`
+    reaches 155.47 MHz and the MAC, bridge and dump path's core clock
+    165.0 MHz against the 167-MHz target a third above 125 MHz, the latter
+    inside the unchanged `dump_formatter`. `scripts/ooc_weight.sh` fails
+    because nextpnr reports no core clock for the weight path, on
+    `d9d73c0` as on the current design, and the cause was not looked into.
+    No ECO scripts or patches exist; every layout figure comes from the
+    full place and route of `910a1da`.

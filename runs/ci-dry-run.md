@@ -282,3 +282,33 @@ varies by about a minute from run to run.
 |---|---|---|---|---|
 | `1c27d82` | 1,086 s | 1,083 s | 854 s | 216 s |
 | `cbf57e1` | 1,145 s | 1,143 s | 922 s | 202 s |
+
+## Run of 35de170
+
+`35de170` carries the aligner, weight handoff and `CONTROL` repairs, and
+the CI set gains `aligner_outage_lag` and `aligner_late_step`, 17
+scenarios in all. The dry run was made as before in a fresh worktree, with
+`env -i PATH="$PATH" CI=true HOME= .ci/run`, while a loop latency run used
+one other core. This session's machine has 15 cores and no other load.
+
+```
+PASS build 182s
+PASS top 671s
+PASS four_state 196s
+PASS mutation 389s
+PASS unit_cov 271s
+PASS unit_dump 113s
+(14 shorter checks passed, 75 s or less each)
+20 passed, 0 failed
+```
+
+The suite took 672 s (11.2 min). The testbench build took 123 s,
+`loop_short` 541 s of simulation and the two new scenarios 98 and 103 s.
+The drop from 1,145 s is mostly the machine: `loop_short` ran 587 s in
+`make top-all` on the same design beside other work. How the time moves on
+a slower or busier CI machine was not measured.
+
+| Run | Suite | Top-level check | `loop_short` simulation | Build |
+|---|---|---|---|---|
+| `cbf57e1` | 1,145 s | 1,143 s | 922 s | 202 s |
+| `35de170` | 672 s | 671 s | 541 s | 123 s |

@@ -173,3 +173,23 @@ netlist smoke: PASS
 Its `dump.txt` is identical to that of the RTL run of section 3. The
 script now redoes the synthesis and the build when the content of their
 inputs changes, not their dates.
+
+## 5 Run of 910a1da
+
+`make netlist-smoke` was run on the content of `67b8f77` (the design of
+`910a1da`, the layout of `pnr-grade8-seeds-910a1da.md`) beside place and
+route, the top-level scenarios and the loop latency run.
+
+```
+prepare.py: 144 DP16KD, 1 DP16KD_W36R18
+smoke.sh: build 875 s, 75233 warnings
+smoke.sh: simulation 402 s
+check_dump: 184 passed, 0 failed
+expect.py: locked at slots 16,16,16, anchored at slot 16, dumps 0:B92, 1:G92, lock losses 0
+netlist smoke: PASS
+```
+
+The RTL binary of the same tree (`L300_X0_Y1` of `make top-all`) was run on
+the same generated case and passed `check_dump` 184 of 184. Its `dump.txt`
+is identical to the netlist run's. The weight link frame times of the two
+runs were not compared this time.
