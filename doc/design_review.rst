@@ -8,8 +8,9 @@ sutherlin-cal Calibration Board FPGA: Review
 The architecture was reviewed before design work by working concrete cases
 through it. Each fault that could be shown with a failing case is listed
 below with its severity, its fix and the test or run that covers it. Rows
-R-11 to R-15 come from a second review of the plan. Rows from R-16 on come
-from the Murphi models and from writing the specification.
+R-11 to R-15 come from a second review of the plan. Rows R-16 to R-24 come
+from the Murphi models and from writing the specification, and rows from
+R-25 on from top-level runs through the pins.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +260,46 @@ from the Murphi models and from writing the specification.
      - Top-level loop cases ``loop_short``, ``loop_link_faults`` and
        ``loop_resets`` (every gains record equal to the model's) and the
        10-ms run of ``make loop-latency``.
+   * - R-25
+     - Element link B sends idle words in place of six frames with the beam
+       link 9.5 us late. Rule 4 drops the beam record while element A's full
+       FIFO discards frames, and no sample is released again.
+     - High
+     - Rule 4 drops the oldest record first (specification, section 5).
+     - Top-level case ``aligner_outage_lag``; timing tests of
+       ``model/aligner_timing.py`` at every lag from 0 to 10 us.
+   * - R-26
+     - The beam link steps its numbering by 40 and the element links follow
+       25 samples later. The lead exception keeps dropping the beam while
+       the element FIFOs fill with records of the old numbering, for good.
+     - High
+     - A lead drop restarts the chosen link's run (specification,
+       section 5).
+     - Top-level cases ``aligner_late_step`` and
+       ``aligner_late_step_element`` (known issue 24 of the README); timing
+       and lead tests of the model.
+   * - R-27
+     - A solver reset cuts a set after 177 frames. The next sets go out
+       with their frames swapped in pairs, the beamformer discards them, and
+       the board counts them sent and settles.
+     - High
+     - The corrector starts a set in the half after its last posted frame
+       (specification, sections 10.5 and 15.13).
+     - Top-level case ``solver_reset_odd_cut``, weight unit case
+       ``aborts``, the frame order check of ``check_loop``.
+   * - R-28
+     - A write of ``CONTROL`` bit 16 holds the PHY in reset until a board
+       reset, so the host cannot reach the board.
+     - High
+     - The PHY reset ends by itself after 2^21 + 1 core cycles and starts
+       after the write is answered (interface document, section 2.1).
+     - Top-level case ``phy_reset_write``, register file checks.
+   * - R-29
+     - The write of ``CONTROL`` bit 15 resets the bridge before its
+       response is queued, so it is never answered, and each repeat resets
+       the core again.
+     - Medium
+     - The core reset starts after the response has left, and the bridge
+       takes no request meanwhile (interface document, section 2.1).
+     - Top-level case ``core_reset_write``, register file and bridge unit
+       cases.
