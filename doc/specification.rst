@@ -1425,6 +1425,13 @@ Port                        Width  Description
 ``table_lock``              1      Out, a commit is armed or the weights are
                                    not settled
 ``cfg_weight_set``          1      Out, base weight set in force
+``response_commit``         1      In, the bridge committed a response
+``response_idle``           1      In, the response FIFO is empty
+``bridge_hold``             1      Out, a core reset waits, so the bridge
+                                   takes no new request (its ``hold`` input)
+``phy_reset_start``         1      Out, pulse, start the PHY reset count of
+                                   ``clock_reset``
+``phy_reset_active``        1      In, the PHY reset is running
 ==========================  =====  ===========================================
 
 15.16 RGMII receive timing
