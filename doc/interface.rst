@@ -155,7 +155,8 @@ Address  Name                   Type  Content
 2.1 Access rules
 ----------------
 
-Byte address bits 1 and 0 are ignored. Unmapped addresses read zero and
+Byte address bits 1 and 0 are ignored, so the last word of the register
+window is at ``0xFFFC`` to ``0xFFFF`` (section 3.1). Unmapped addresses read zero and
 ignore writes, and a write returns zero as read data. An access completes
 three cycles after it is presented, because the request and the read data
 are registered on the way, and none is accepted while the core domain is in
