@@ -90,7 +90,7 @@ name the commit and run record they come from.
 | Registers, SDRAM window, commit, gain readback and MDIO through the RGMII pins | Met at the top level: commit and gain readback in the loop cases, registers, SDRAM window writes with their refusal, MDIO and ARP in `host_access`; the loop cases still load their base sets through the SDRAM model's backdoor (known issue 4) | `tb/top/README.rst`, sections 3 and 4; `runs/host-access.md` |
 | Top-level testbench against the model, every scenario | 31 of 32 scenarios pass with `make top-all` on `67b8f77`; `aligner_late_step_element` fails `check_dump` (known issue 24). The CI set of 17 passes in the CI dry run of `35de170` | `runs/top-scenarios-67b8f77.md`, `runs/ci-dry-run.md` |
 | Closed loop at the top level, bit-exact with the model | Met: `loop_short` (20 solved integrations at L = 300, `check_loop` 7,650 passed, 0 failed), `loop_link_faults`, `loop_resets` (solver, SDRAM and weight-link resets), `solver_reset_odd_cut`, `reference_move` and `rotated_commit` pass with no failure, every set in frame order | `runs/top-scenarios-67b8f77.md` |
-| 2-ms loop latency at 10-ms integrations | Met, 1.0825 to 1.0846 ms on 10 integrations, `check_loop` 35,637 passed, 0 failed | `runs/loop-latency.md`, run of `6ad5071` (design of `c512a4d`) |
+| 2-ms loop latency at 10-ms integrations | Met, 1.0825 to 1.0846 ms on 10 integrations, `check_loop` 35,648 passed, 0 failed | `runs/loop-latency.md`, run of `67b8f77` (design of `910a1da`) |
 | Pin plan with every port pinned, banks and standards | Met: 98 port bits on 118 pins | `make pincheck` on `910a1da` (`runs/pnr-grade8-seeds-910a1da.md`), `doc/pinout.rst` |
 | Every clock and hold met on grade 8, committed seed and one other | Met on `910a1da` on all four seeds: every clock (core 141.42 on the committed seed 1, then 136.74, 136.35 and 134.30 MHz) and hold (worst +0.394 ns), bitstream packed; no ECO | `runs/pnr-grade8-seeds-910a1da.md` |
 | Clock crossings listed, synchronized and bounded | Met on seed 1 of `910a1da`: 150 groups, 661 endpoints, with the rules of known issue 6 | `runs/pnr-grade8-seeds-910a1da.md` |

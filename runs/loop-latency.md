@@ -101,3 +101,26 @@ PASS loop_latency            6097 s +   42 s  check_dump: 1104 passed, 0 failed;
 The testbench of `6ad5071` predates the speed changes of `sim-speed.md`,
 which leave the design untouched. Not checked: the latency at 100-ms
 integrations.
+
+## Run of 67b8f77
+
+`make loop-latency` was run again on a fresh worktree of `67b8f77`, the
+design of `910a1da` with the aligner, weight handoff and `CONTROL` repairs
+and the settled flag one cycle later, beside the top-level scenarios, the
+netlist smoke test and a CI dry run. The build took 139 s and the
+simulation 2,262 s.
+
+```
+  latency 2   1084.6     9.4    0.2    5.9   46.9  204.3    0.1  827.2
+  latency 11  1082.5     9.4    0.2    5.9   46.9  204.3    0.1  825.0
+tb_top: loop latency measured on 10 integrations, 0 over 2000.0 us
+PASS loop_latency            2262 s +   23 s  check_dump: 1104 passed, 0 failed; check_loop: 35648 passed, 0 failed
+```
+
+| Check | `6ad5071` | `67b8f77` |
+|---|---|---|
+| Loop latency, 10 integrations | 1.0825 to 1.0846 ms | 1.0825 to 1.0846 ms |
+| check_loop | 35,637 passed, 0 failed | 35,648 passed, 0 failed |
+
+The 11 further checks come from the frame order check of `check_loop`,
+one per set. Not checked: the latency at 100-ms integrations.
