@@ -97,7 +97,7 @@ name the commit and run record they come from.
 | Unit budgets | Over on EBRs in the link FIFOs, correlator and solver, and on LUTs in integration control with the dump formatter and in the lane receivers (known issue 5); the rest within | `runs/pnr-grade8-seeds-910a1da.md` |
 | Timing budget of every external interface, assumed figures marked | Written for SDRAM, RGMII receive, RGMII transmit and the weight link output; RGMII transmit misses by 0.1 ns on its second nibble (known issue 23), the others have positive margins | Specification, sections 15.16 to 15.18 and 16.4 |
 | Grade-7 build, 74-beam build | Not run | |
-| Line coverage of the RTL by the testbench, 90 % | Met by the top-level CI set alone: 93.72 % (4,073 of 4,346 lines); unit testbenches and manual scenarios not counted | `runs/coverage.md`, `make coverage` on `acace76` |
+| Line coverage of the RTL by the testbench, 90 % | Met by the top-level CI set alone: 96.05 % (4,250 of 4,425 lines); unit testbenches and manual scenarios not counted | `runs/coverage.md`, section 7, `make coverage` on `35de170` |
 | Smoke test on the synthesized netlist | Passes: links lock, the grid anchors and `check_dump` passes 184 of 184, with a dump identical to the RTL run's | `runs/netlist-smoke.md`, section 5, run of `67b8f77` (design of `910a1da`) |
 | Four-state run in Icarus, no unknown output after reset | Passes | `four_state` in the CI dry run of `35de170` (`runs/ci-dry-run.md`), known issue 18 |
 | CI within 20 minutes | Met in the dry run of `35de170`: 20 of 20 checks in 672 s (11.2 min), the top-level check ending with `loop_short` (541 s of simulation); 1,145 s on `cbf57e1` on a busier machine | `runs/ci-dry-run.md`; speed changes in `runs/sim-speed.md` |
@@ -194,19 +194,18 @@ listed here.
     domain reset at the earliest point a bridge request can reach them, not
     in the first core cycle after the reset, because a request through the
     pins cannot arrive sooner.
-20. Line coverage counts the top-level CI set of `acace76` only
-    (`runs/coverage.md`), which had no scenario sending an MDIO command, an
-    ARP request or an SDRAM window write, so `mdio_master.v` (37.8 %) and
-    `sdram_host_port.v` (58.5 %) were covered only in part. `host_access`,
-    added to the CI set later, makes those accesses, and coverage was not
-    measured again. The unit testbenches are not counted, and a line
+20. Line coverage counts the top-level CI set only (`runs/coverage.md`,
+    section 7, run of `35de170`). The unit testbenches and the manual
+    scenarios are not counted, so the PHY reset count of `clock_reset.v`,
+    exercised only by `phy_reset_write`, is not covered there, and a line
     counts as covered when any point on it was hit.
 21. The netlist smoke test runs one scenario with no loop and no reset
     events, zero-delay and two-state, and leaves out the testbench checks
     that read signals inside the design (listed in `runs/netlist-smoke.md`).
-    Its weight link frames start one 140-MHz word clock (7.14 ns) earlier
-    than in the RTL run, with the same contents; the cause was not looked
-    into. The block RAM of the weight frame buffer, written 36 and read 18
+    In the run of `1c27d82` its weight link frames started one 140-MHz word
+    clock (7.14 ns) earlier than in the RTL run, with the same contents; the
+    cause was not looked into, and the frame times of the runs of `67b8f77`
+    were not compared. The block RAM of the weight frame buffer, written 36 and read 18
     bits wide, is simulated only there, with a model of the smoke test's
     own, because the RTL simulation uses a behavioural memory for it.
 22. `tests/netlist/DP16KD_W36R18.v` repeats the ports and much of

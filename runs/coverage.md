@@ -177,3 +177,32 @@ does not elaborate carries no point and is not counted, for example the
 parameter check of `cov_array.v` and the code under `ifdef SYNTHESIS`. The
 figure therefore holds for this build only, and no 36-lane or 74-beam build
 was measured.
+
+## 7 Run of 35de170
+
+`make coverage` (`tests/coverage/run.sh -j 4`) was run on a fresh worktree
+of `35de170`, the design of `910a1da` with the CI set of 17 scenarios
+(`host_access`, `aligner_outage_lag` and `aligner_late_step` added since
+section 1). The build took 175 s and the scenarios 2,396 s, and every one
+passed its checks (`loop_short` with `check_loop: 7650 passed, 0 failed`).
+
+```
+total                                 4425    4250    96.0
+PASS line coverage 96.05 % against 90.00 %
+run.sh: PASS
+```
+
+| File | Lines | Hit `acace76` | Hit `35de170` |
+|---|---|---|---|
+| `mdio_master.v` | 45 | 17 (37.8 %) | 45 (100.0 %) |
+| `sdram_host_port.v` | 53 | 31 (58.5 %) | 50 (94.3 %) |
+| `reg_file.v` | 267, now 303 | 246 (92.1 %) | 300 (99.0 %) |
+| `stream_aligner.v` | 371, now 382 | 365 (98.4 %) | 376 (98.4 %) |
+| `weight_corrector.v` | 132, now 139 | 131 (99.2 %) | 138 (99.3 %) |
+| Total | 4,346, now 4,425 | 4,073 (93.72 %) | 4,250 (96.05 %) |
+
+The gains in `mdio_master.v`, `sdram_host_port.v` and `reg_file.v` come
+from `host_access`. The manual scenarios and the unit testbenches are still
+not counted. `clock_reset.v` has 17 of 20 lines hit (85.0 %), because no
+scenario of the CI set writes `CONTROL` bit 16, so the PHY reset count is
+covered only by `phy_reset_write`, which runs with `make top-all`.
