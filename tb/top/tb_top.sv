@@ -2098,9 +2098,7 @@ module tb_top #(
     // ------------------------------------------------------------------------
     int          events_file;
     int          all_errors;
-    int          quiet_frames;
     logic [31:0] event_bits;
-    real         quiet_since_ps;
     logic [31:0] value;
 
     // Lock and grid changes, for the log
@@ -2370,17 +2368,30 @@ module tb_top #(
         end
     end
 
+    // Returns once no frame has crossed the transmit pins for quiet_ps
+    task automatic wait_pins_quiet(input real quiet_ps);
+        int  frames_seen;
+        real since_ps;
+        frames_seen = phy_frames;
+        since_ps    = $realtime;
+        while ($realtime - since_ps < quiet_ps) begin
+            #(1.0e6);
+            if (phy_frames != frames_seen || phy_in_frame) begin
+                frames_seen = phy_frames;
+                since_ps    = $realtime;
+            end
+        end
+    endtask
+
     task automatic phy_reset_write_case();
         logic [31:0] value;
         int          status;
         int          writes;
         int          held_cycles;
-        int          frames_seen;
         real         written_ps;
         real         reply_ps;
         real         until_ps;
         real         answer_ps;
-        real         quiet_ps;
         $display("%0s PHY reset write", stamp());
         phy_reset_done = 1'b1;
         bus_acquire();
@@ -2396,15 +2407,7 @@ module tb_top #(
             $display("%0s ERROR: PHY reset: no dump ended within %0.0f us", stamp(), DUMP_WAIT_PS * 1.0e-6);
             errors++;
         end
-        frames_seen = phy_frames;
-        quiet_ps    = $realtime;
-        while ($realtime - quiet_ps < PINS_QUIET_PS) begin
-            #(1.0e6);
-            if (phy_frames != frames_seen || phy_in_frame) begin
-                frames_seen = phy_frames;
-                quiet_ps    = $realtime;
-            end
-        end
+        wait_pins_quiet(PINS_QUIET_PS);
 
         // The write and its response
         writes      = control_writes;
@@ -2599,15 +2602,7 @@ module tb_top #(
                 errors++;
             end
         end
-        quiet_frames   = phy_frames;
-        quiet_since_ps = $realtime;
-        while ($realtime - quiet_since_ps < QUIET_PS) begin
-            #(1.0e6);
-            if (phy_frames != quiet_frames || phy_in_frame) begin
-                quiet_frames   = phy_frames;
-                quiet_since_ps = $realtime;
-            end
-        end
+        wait_pins_quiet(QUIET_PS);
 
         $display("tb_top: %0d Ethernet frames at %0.3f ms", phy_frames, $realtime * 1.0e-9);
 `ifndef SC_NETLIST
