@@ -85,9 +85,9 @@ name the commit and run record they come from.
 | Bit-exact model with pytest suite, closed loop, resets and commits | Met | 193 model tests pass in the CI dry run of `35de170` (`runs/ci-dry-run.md`) |
 | Solver convergence figures from quantized samples, both polarizations | From the model | `runs/convergence.md`, specification section 10.6 |
 | Murphi models | Pass, every broken variant caught; the message model holds rule 4 of the aligner with the run restart, whose lead exception its scaled limits never reach (known issue 7) | `runs/aligner-rule4.md` (`make -C formal model` on the model of `746f385`), `runs/murphi-messages.md`, `runs/murphi-lane-pipeline.md` |
-| Murphi counterexamples as tests | Nine of nine cases pass at the top level | `runs/murphi-messages.md`, section 10; `murphi_core_reset_stream` and `murphi_host_early_load` again on the working trees of `d2a247c` and `f4df278` (`runs/sim-speed.md`, `runs/top-scenarios-f4df278.md`) |
+| Murphi counterexamples as tests | Nine of nine cases pass at the top level | `runs/murphi-messages.md`, section 10; the six `murphi_*` scenarios again in `make top-all` on `67b8f77` (`runs/top-scenarios-67b8f77.md`) |
 | Unit testbenches of every unit | Pass | CI dry run of `35de170` (`runs/ci-dry-run.md`) |
-| Registers, SDRAM window, commit, gain readback and MDIO through the RGMII pins | Met at the top level: commit and gain readback in the loop cases, registers, SDRAM window writes with their refusal, MDIO and ARP in `host_access`; the loop cases still load their base sets through the SDRAM model's backdoor (known issue 4) | `tb/top/README.rst`, sections 3 and 4; `runs/host-access.md` |
+| Registers, SDRAM window, commit, gain readback and MDIO through the RGMII pins | Met at the top level: commit and gain readback in the loop cases, registers, SDRAM window writes with their refusal, MDIO and ARP in `host_access`, which passes again in `make top-all` on `67b8f77`; the loop cases still load their base sets through the SDRAM model's backdoor (known issue 4) | `tb/top/README.rst`, sections 3 and 4; `runs/host-access.md`, `runs/top-scenarios-67b8f77.md` |
 | Top-level testbench against the model, every scenario | 31 of 32 scenarios pass with `make top-all` on `67b8f77`; `aligner_late_step_element` fails `check_dump` (known issue 24). The CI set of 17 passes in the CI dry run of `35de170` | `runs/top-scenarios-67b8f77.md`, `runs/ci-dry-run.md` |
 | Closed loop at the top level, bit-exact with the model | Met: `loop_short` (20 solved integrations at L = 300, `check_loop` 7,650 passed, 0 failed), `loop_link_faults`, `loop_resets` (solver, SDRAM and weight-link resets), `solver_reset_odd_cut`, `reference_move` and `rotated_commit` pass with no failure, every set in frame order | `runs/top-scenarios-67b8f77.md` |
 | 2-ms loop latency at 10-ms integrations | Met, 1.0825 to 1.0846 ms on 10 integrations, `check_loop` 35,648 passed, 0 failed | `runs/loop-latency.md`, run of `67b8f77` (design of `910a1da`) |
@@ -247,4 +247,8 @@ listed here.
     because nextpnr reports no core clock for the weight path, on
     `d9d73c0` as on the current design, and the cause was not looked into.
     No ECO scripts or patches exist; every layout figure comes from the
-    full place and route of `910a1da`.
+    full place and route of `910a1da`. `sc_top.v` compares the response
+    FIFO's free count with a literal 64, the depth that `dump_path.v` sets
+    by its own address width, so the two must change together; taking the
+    empty flag from `dump_path` would remove the literal but change the
+    netlist that the layout run signed off.
