@@ -98,7 +98,7 @@ name the commit and run record they come from.
 | Timing budget of every external interface, assumed figures marked | Written for SDRAM, RGMII receive, RGMII transmit and the weight link output; RGMII transmit misses by 0.1 ns on its second nibble (known issue 23), the others have positive margins | Specification, sections 15.16 to 15.18 and 16.4 |
 | Grade-7 build, 74-beam build | Not run | |
 | Line coverage of the RTL by the testbench, 90 % | Met by the top-level CI set alone: 96.05 % (4,250 of 4,425 lines); unit testbenches and manual scenarios not counted | `runs/coverage.md`, section 7, `make coverage` on `35de170` |
-| Smoke test on the synthesized netlist | Passes: links lock, the grid anchors and `check_dump` passes 184 of 184, with a dump identical to the RTL run's | `runs/netlist-smoke.md`, section 5, run of `67b8f77` (design of `910a1da`) |
+| Smoke test on the synthesized netlist | Passes: links lock, the grid anchors and `check_dump` passes 184 of 184, with a dump identical to the RTL run's | `runs/netlist-smoke.md`, section 5, runs of `67b8f77` and `6f9961f` (design of `910a1da`) |
 | Four-state run in Icarus, no unknown output after reset | Passes | `four_state` in the CI dry run of `35de170` (`runs/ci-dry-run.md`), known issue 18 |
 | CI within 20 minutes | Met in the dry run of `35de170`: 20 of 20 checks in 672 s (11.2 min), the top-level check ending with `loop_short` (541 s of simulation); 1,145 s on `cbf57e1` on a busier machine | `runs/ci-dry-run.md`; speed changes in `runs/sim-speed.md` |
 

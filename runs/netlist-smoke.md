@@ -193,3 +193,8 @@ The RTL binary of the same tree (`L300_X0_Y1` of `make top-all`) was run on
 the same generated case and passed `check_dump` 184 of 184. Its `dump.txt`
 is identical to the netlist run's. The weight link frame times of the two
 runs were not compared this time.
+
+After the testbench's two waits for quiet transmit pins became one task
+(`6f9961f`), the smoke test was run again on that commit: build 720 s,
+simulation 501 s, `check_dump` 184 passed, 0 failed, `netlist smoke: PASS`,
+and its `dump.txt` is identical to the RTL run's of section 5.
