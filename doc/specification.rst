@@ -240,15 +240,18 @@ discarded by a flush are not charged, so their loss shows as fewer than
 5 Stream aligner
 ================
 
-The aligner looks at the oldest record of each link in the core domain. It
-acts only when all three links hold at least one complete record. A record is
-good when its status has bits 0 to 5 set and bits 6 and 7 clear. Rule 1
-looks at the links in the order beam, element A, element B.
+The aligner looks at the oldest record of each link in the core domain.
+Rules 1 to 4 act only when all three links hold at least one complete record,
+and rule 5 acts while the aligner waits. A record is good when its status has
+bits 0 to 5 set and bits 6 and 7 clear. Rule 1 looks at the links in the order
+beam, element A, element B.
 
-The aligner keeps for every link the expected next sample number, which is
-the sample number of the link's previous record plus one, whether that record
-was released or dropped. The rules below are applied in order, and each step
-acts on one record.
+The aligner keeps for every link the expected next sample number. A record
+that is released, or dropped under rule 4 or 5, sets it to the record's own
+sample number plus one. A record dropped under rule 1 or 2 is not believed,
+so it moves the expected number on by one instead, unless it carries bit 6,
+which follows discarded frames and sets the expected number from the record.
+The rules below are applied in order, and each step acts on one record.
 
 1. A record that is not good is dropped and charged to the expected sample
    number of its link. A set bit 6 also charges its own sample number.
@@ -257,7 +260,8 @@ acts on one record.
    higher. Until that record arrives the aligner waits. If the next record
    does not confirm it, the unconfirmed record is dropped and charged to the
    expected sample number. A confirmed jump is a *step* of that link. A
-   skipped frame looks the same as a step of one.
+   skipped frame looks the same as a step of one, and a single misnumbered
+   frame costs only its own sample.
 3. When the three oldest records carry the same sample number, the time sample
    is released.
 4. Otherwise the oldest record is chosen: the first oldest record, in link
@@ -272,6 +276,16 @@ acts on one record.
    record, in link order, that leads another by more than ``B`` is dropped
    instead and charged to its own sample number, and the run of the chosen
    link starts again from zero.
+5. While the aligner waits, a link that holds no record stands at its
+   expected number, and a link whose oldest record is not good or not
+   numbered as expected stands at its expected number plus one, which it
+   can no longer supply. These are the *floors* of the waiting links. A good
+   oldest record of another link that carries its expected number, and is
+   behind a floor by no more than ``B``, is chosen and dropped as under
+   rule 4 and charged to its own sample number. The exception of rule 4
+   applies among such records, with the first of them, in link order, that
+   leads the chosen record by more than ``B`` dropped instead. Rule 5 waits
+   while the expected number of any link is undefined.
 
 Sample numbers are compared modulo 2^32: ``a`` is behind ``b`` when
 ``(b - a) mod 2^32`` lies between 1 and 2^31 - 1, and ``a`` leads ``b`` by
@@ -292,6 +306,20 @@ Records a link FIFO holds, element link  512 / (94 + 2), rounded down       5
 Lead limit ``B``                         3 + 6                              9
 Run limit ``R``                          Records of the beam link FIFO      6
 =======================================  =================================  =====
+
+An element link FIFO must hold every record from the start of its frame
+until its sample has been read out. The beam frame of the same sample starts
+at most 10 us later and takes 2.2 us (76 words). The correlator then reads
+the 94 words of each element record in 380 issue cycles, four channels of
+each word and the reference power, which is 3.1 us at 125 MHz and 4.1 us at
+95 MHz, and the broadcast ends sooner. A record is therefore freed within
+16.3 us of its frame start, before the fifth later frame starts at
+16.875 us, so 5 records are enough at any timing of section 3.2. The offset
+between element links A and B does not add to this, because the beam lags
+the earlier element link by 10 us at most. A bad or misnumbered frame adds
+nothing either. Rule 1 frees the bad record at once, and rule 5 drops the
+other links' records of that sample when the sample would have been
+released, not one sample period later when the link's next record arrives.
 
 Records that have gone stale in a full link FIFO during an outage of another
 link are older than every current record, so rule 4 drops them first, one

@@ -34,6 +34,11 @@ def leads(a, b):
     return LEAD_LIMIT < ((a - b) & 0xFFFFFFFF) <= HALF_RANGE
 
 
+def near_behind(a, b):
+    """True when sample number a is behind b by LEAD_LIMIT at most."""
+    return 1 <= ((b - a) & 0xFFFFFFFF) <= LEAD_LIMIT
+
+
 @dataclass
 class Release:
     sample: int
@@ -82,9 +87,49 @@ class Aligner:
         self.behind_run[link] = 0
         return record
 
+    def _floor(self, link):
+        """The lowest sample number that a waiting link can still supply, or
+        None when it is not waiting: its expected number while it holds no
+        record, and the one after while its oldest record is not good or not
+        numbered as expected."""
+        expected = self.expected[link]
+        if not self.fifos[link]:
+            return expected
+        head = self.fifos[link][0]
+        if head.good and (self.believed[link] or head.sample == expected):
+            return None
+        return (expected + 1) & 0xFFFFFFFF
+
+    def _drop_early(self):
+        """Rule 5, a record that a waiting link can no longer match."""
+        if None in self.expected:
+            return None
+        floors = [self._floor(link) for link in range(LINK_COUNT)]
+        current = [link for link in range(LINK_COUNT) if floors[link] is None]
+        chosen = next((link for link in current
+                       if any(floor is not None and near_behind(self.fifos[link][0].sample, floor)
+                              for floor in floors)), None)
+        if chosen is None:
+            return None
+
+        # The exception of rule 4, among the records that are current
+        sample = self.fifos[chosen][0].sample
+        run = self.behind_run[chosen]
+        leader = next((link for link in current if leads(self.fifos[link][0].sample, sample)), None)
+        if run >= BEHIND_RUN and leader is not None:
+            head = self._consume(leader)
+            self.expected[leader] = (head.sample + 1) & 0xFFFFFFFF
+            self.behind_run[chosen] = 0
+            return Drop(leader, head, "leading", [(head.sample, DROP_BEHIND)])
+
+        head = self._consume(chosen)
+        self.expected[chosen] = (head.sample + 1) & 0xFFFFFFFF
+        self.behind_run[chosen] = min(run + 1, BEHIND_RUN)
+        return Drop(chosen, head, "behind", [(head.sample, DROP_BEHIND)])
+
     def step_once(self):
         if not all(self.fifos):
-            return None
+            return self._drop_early()
         heads = [fifo[0] for fifo in self.fifos]
 
         # Rule 1, records that are not good
@@ -94,9 +139,13 @@ class Aligner:
             self._consume(link)
             flags = drop_flags(head.status)
             charges = []
-            if self.expected[link] is not None:
-                charges.append((self.expected[link], flags))
-                self.expected[link] = (head.sample + 1) & 0xFFFFFFFF
+            expected = self.expected[link]
+            if expected is not None:
+                charges.append((expected, flags))
+                if head.status & STATUS_OVERFLOW:
+                    self.expected[link] = (head.sample + 1) & 0xFFFFFFFF
+                else:
+                    self.expected[link] = (expected + 1) & 0xFFFFFFFF
             if head.status & STATUS_OVERFLOW:
                 charges.append((head.sample, flags))
             return Drop(link, head, "bad", charges)
@@ -110,14 +159,14 @@ class Aligner:
                 self.believed[link] = True
                 continue
             if len(self.fifos[link]) < 2:
-                return None
+                return self._drop_early()
             following = self.fifos[link][1]
             if following.good and following.sample == ((head.sample + 1) & 0xFFFFFFFF):
                 self.believed[link] = True
                 self.step = True
                 continue
             self._consume(link)
-            self.expected[link] = (head.sample + 1) & 0xFFFFFFFF
+            self.expected[link] = (expected + 1) & 0xFFFFFFFF
             return Drop(link, head, "unconfirmed", [(expected, DROP_BEHIND)])
 
         # Rule 3, release

@@ -22,15 +22,25 @@ FREE, END, START = range(3)
 
 @dataclass
 class Link:
-    """What one link sends: number steps as (slot, delta) for good, and idle
-    words in place of `outage` frames from slot `outage_from` on."""
+    """What one link sends: number steps as (slot, delta) for good, idle
+    words in place of `outage` frames from slot `outage_from` on, a CRC error
+    in each slot of `crc_errors`, and single frames numbered wrong by delta
+    under a good CRC as (slot, delta) in `misnumbered`."""
     steps: tuple = ()
     outage_from: int = -1
     outage: int = 0
+    crc_errors: tuple = ()
+    misnumbered: tuple = ()
 
     def number(self, first_sample, slot):
         offset = sum(delta for start, delta in self.steps if slot >= start)
+        offset += sum(delta for at, delta in self.misnumbered if slot == at)
         return (first_sample + slot + offset) & 0xFFFFFFFF
+
+    def status(self, slot):
+        """Status of this slot's record before the FIFO adds bit 6: lane 0's
+        CRC fails in the slots of crc_errors."""
+        return STATUS_GOOD_MASK & ~(1 if slot in self.crc_errors else 0)
 
     def sends(self, slot):
         return not self.outage_from <= slot < self.outage_from + self.outage
@@ -69,8 +79,11 @@ class Run:
         return counts
 
 
-def simulate(links, slots, lag_us, first_sample=1000, aligner=None, free_delay_us=FREE_DELAY_US):
+def simulate(links, slots, lag_us, first_sample=1000, aligner=None, free_delay_us=FREE_DELAY_US,
+             element_lag_us=(0.0, 0.0)):
     """Run three links (beam, element A, element B) for a number of slots.
+    The beam frames start lag_us after the slot, and the frames of element A
+    and B element_lag_us after it.
     A frame takes the FIFO space of a whole record at its start, or is
     discarded and the next record carries bit 6. Its record reaches the
     aligner at the frame's end, and the aligner's rules act at once."""
@@ -89,7 +102,7 @@ def simulate(links, slots, lag_us, first_sample=1000, aligner=None, free_delay_u
 
     # Frame schedule
     for link in range(3):
-        lag = lag_us if link == 0 else 0.0
+        lag = lag_us if link == 0 else element_lag_us[link - 1]
         for slot in range(slots):
             if links[link].records(slot, FRAME_WORDS[link]):
                 start = slot * SLOT_US + lag
@@ -114,7 +127,7 @@ def simulate(links, slots, lag_us, first_sample=1000, aligner=None, free_delay_u
             continue
         if (link, slot) not in reserved:
             continue
-        status = STATUS_GOOD_MASK | (STATUS_OVERFLOW if reserved.pop((link, slot)) else 0)
+        status = links[link].status(slot) | (STATUS_OVERFLOW if reserved.pop((link, slot)) else 0)
         aligner.push(link, Record(links[link].number(first_sample, slot), status, link=link, slot=slot))
 
         # Aligner

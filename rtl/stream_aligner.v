@@ -529,6 +529,28 @@ module stream_aligner #(
         end
     endfunction
 
+    // Behind the floor by 1 to LEAD_LIMIT, from the difference of the
+    // expected numbers taken either way round
+    function near_up;
+        input [31:0] diff;
+        input        past;
+        begin
+            near_up = diff[31:4] == 28'd0 &&
+                      (past ? diff[3:0] <= LEAD_LIMIT - 4'd1
+                            : diff[3:0] != 4'd0 && diff[3:0] <= LEAD_LIMIT);
+        end
+    endfunction
+
+    function near_down;
+        input [31:0] diff;
+        input        past;
+        begin
+            near_down = (past && diff == 32'd0) ||
+                        (diff[31:4] == {28{1'b1}} &&
+                         diff[3:0] >= (past ? 4'd0 - (LEAD_LIMIT - 4'd1) : 4'd0 - LEAD_LIMIT));
+        end
+    endfunction
+
     function [2:0] first_bit;
         input [2:0] bits;
         begin
@@ -562,6 +584,15 @@ module stream_aligner #(
     reg  [2:0] trailing;
     reg  [2:0] leading;
 
+    // Rule 5: differences of the expected numbers, and per victim i and
+    // waiting link j whether i is behind j's floor by LEAD_LIMIT at most.
+    // The floor is one past the expected number when j holds a record.
+    reg  [31:0] expect01;
+    reg  [31:0] expect02;
+    reg  [31:0] expect12;
+    reg  [5:0]  near_floor;
+    reg  [5:0]  lead_pair;
+
     // Rule 4 victim, from the compares in a third stage. Only a rule 4 drop
     // waits for it, one cycle longer than the other rules.
     reg  [1:0] drop_link;
@@ -569,6 +600,12 @@ module stream_aligner #(
     reg  [2:0] drop_chosen;
     reg        drop_ready;
     reg  [2:0] run_full;
+    // Rule 5 victim and, after a full run, its leader
+    reg  [1:0] early_link;
+    reg        early_leading;
+    reg  [2:0] early_chosen;
+    reg        early_ready;
+
     wire [2:0] oldest    = behind & ~passed;
     wire [2:0] candidate = first_bit(oldest != 3'd0 ? oldest :
                                      behind != 3'd0 ? behind : differs);
@@ -582,6 +619,9 @@ module stream_aligner #(
         diff01 <= sample1 - sample0;
         diff02 <= sample2 - sample0;
         diff12 <= sample2 - sample1;
+        expect01 <= expected[63:32] - expected[31:0];
+        expect02 <= expected[95:64] - expected[31:0];
+        expect12 <= expected[95:64] - expected[63:32];
         for (j = 0; j < 3; j = j + 1) begin
             step_diff[32*j +: 32] <= nxt_sample[32*j +: 32] - cur_sample[32*j +: 32];
             next_good[j]          <= status_good(nxt_status[8*j +: 8], nxt_tag_ok[j]);
@@ -603,6 +643,8 @@ module stream_aligner #(
             differs   <= 3'd0;
             trailing  <= 3'd0;
             leading   <= 3'd0;
+            near_floor <= 6'd0;
+            lead_pair  <= 6'd0;
             all_equal <= 1'b0;
         end else begin
             for (i = 0; i < 3; i = i + 1) begin
@@ -632,6 +674,15 @@ module stream_aligner #(
             leading   <= {far_ahead(diff02) | far_ahead(diff12),
                           far_ahead(diff01) | far_back(diff12),
                           far_back(diff01) | far_back(diff02)};
+
+            // Pairs as {victim, waiting link}: 01 02 10 12 20 21
+            near_floor <= {near_down(expect12, cur_valid[1]), near_down(expect02, cur_valid[0]),
+                           near_up(expect12, cur_valid[2]),   near_down(expect01, cur_valid[0]),
+                           near_up(expect02, cur_valid[2]),   near_up(expect01, cur_valid[1])};
+            // Pairs as {leader, victim}, in the same order
+            lead_pair  <= {far_ahead(diff12), far_ahead(diff02),
+                           far_back(diff12),  far_ahead(diff01),
+                           far_back(diff02),  far_back(diff01)};
         end
     end
 
@@ -651,12 +702,42 @@ module stream_aligner #(
         end
     end
 
+    // A link waits when it holds no record, or when its oldest record is bad
+    // or not numbered as expected. A current record behind a waiting link's
+    // floor is dropped without waiting for that link, so a single bad frame
+    // does not hold the other link FIFOs for another sample.
+    wire [2:0] waiting     = ~cur_valid | bad | mismatch;
+    wire [2:0] current     = cur_valid & ~bad & ~mismatch;
+    wire [2:0] victims     = current & {waiting[1] & near_floor[5] | waiting[0] & near_floor[4],
+                                        waiting[2] & near_floor[3] | waiting[0] & near_floor[2],
+                                        waiting[2] & near_floor[1] | waiting[1] & near_floor[0]};
+    wire [2:0] victim      = first_bit(victims);
+    wire [2:0] over_victim = current & {victim[1] & lead_pair[5] | victim[0] & lead_pair[4],
+                                        victim[2] & lead_pair[3] | victim[0] & lead_pair[2],
+                                        victim[2] & lead_pair[1] | victim[1] & lead_pair[0]};
+    wire       early_give  = (victim & run_full) != 3'd0 && over_victim != 3'd0;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            early_link    <= 2'd0;
+            early_leading <= 1'b0;
+            early_chosen  <= 3'd0;
+            early_ready   <= 1'b0;
+        end else begin
+            early_link    <= first_of(early_give ? over_victim : victims);
+            early_leading <= early_give;
+            early_chosen  <= victim;
+            early_ready   <= settle == 2'd0 && victims != 3'd0 && expect_valid == 3'b111;
+        end
+    end
+
     wire [1:0]  bad_link      = first_of(bad);
     wire [1:0]  believe_link  = first_of(~expect_valid);
     wire [1:0]  mismatch_link = first_of(mismatch);
 
     // ------------------------------------------------------------------------
-    // Rule engine: one rule step every four cycles, five for a rule 4 drop
+    // Rule engine: one rule step every four cycles, five for a drop under
+    // rule 4 or 5
     // ------------------------------------------------------------------------
 
     localparam [3:0] ACT_NONE        = 4'd0;
@@ -671,6 +752,7 @@ module stream_aligner #(
     reg [3:0] decision;
     reg [1:0] decision_link;
     reg [2:0] decision_next;
+    reg       decision_early;
     reg [3:0] action;
     reg [1:0] action_link;
     reg       action_leading;
@@ -680,6 +762,7 @@ module stream_aligner #(
         decision      = ACT_NONE;
         decision_link = 2'd0;
         decision_next = 3'd0;
+        decision_early = 1'b0;
 
         // No record is taken while a link FIFO waits to flush
         if (!event_valid && settle == 2'd0 && action == ACT_NONE &&
@@ -692,16 +775,27 @@ module stream_aligner #(
                 decision_link = believe_link;
             end else if (mismatch != 3'd0) begin
                 decision_link = mismatch_link;
-                if (nxt_valid[mismatch_link])
+                if (nxt_valid[mismatch_link]) begin
                     decision = confirmed[mismatch_link] ? ACT_CONFIRM : ACT_UNCONFIRMED;
-                else
+                end else begin
                     decision_next[mismatch_link] = 1'b1;
+                    if (early_ready) begin
+                        decision       = ACT_BEHIND;
+                        decision_link  = early_link;
+                        decision_early = 1'b1;
+                    end
+                end
             end else if (all_equal) begin
                 decision = ACT_RELEASE;
             end else if (drop_ready) begin
                 decision      = ACT_BEHIND;
                 decision_link = drop_link;
             end
+        end else if (!event_valid && settle == 2'd0 && action == ACT_NONE &&
+                     fifo_flush_all == 3'd0 && early_ready) begin
+            decision       = ACT_BEHIND;
+            decision_link  = early_link;
+            decision_early = 1'b1;
         end
     end
 
@@ -715,8 +809,9 @@ module stream_aligner #(
         end else begin
             action         <= decision;
             action_link    <= decision_link;
-            action_leading <= decision == ACT_BEHIND && drop_leading;
-            action_chosen  <= drop_chosen;
+            action_leading <= decision == ACT_BEHIND &&
+                              (decision_early ? early_leading : drop_leading);
+            action_chosen  <= decision_early ? early_chosen : drop_chosen;
             want_next      <= decision_next;
         end
     end
@@ -780,9 +875,17 @@ module stream_aligner #(
             expect_load_next <= 3'd0;
 
             case (decision)
-                // The next expected number follows the dropped record's own
-                // header, whether the record was good or not
-                ACT_DROP_BAD, ACT_UNCONFIRMED, ACT_BEHIND:
+                // A record that is not believed moves the expected number on
+                // by one. After discarded frames, and after a record dropped
+                // as behind or leading, it follows the record's own header.
+                ACT_DROP_BAD:
+                    if (bad_over[decision_link])
+                        expect_load_next <= decision_onehot;
+                    else
+                        expect_increment <= decision_onehot;
+                ACT_UNCONFIRMED:
+                    expect_increment <= decision_onehot;
+                ACT_BEHIND:
                     expect_load_next <= decision_onehot;
                 ACT_BELIEVE, ACT_CONFIRM:
                     expect_load <= decision_onehot;

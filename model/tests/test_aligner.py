@@ -46,12 +46,22 @@ def test_bad_record_is_charged_to_the_expected_number():
     aligner = Aligner()
     records = in_step([100]) + [(0, 101, GOOD), (1, 101, 0x3F & ~0x04), (2, 101, GOOD)] + in_step([102])
     actions = feed(aligner, records)
-    assert drops(actions)[0] == (1, 101, "bad", [(101, DROP_CRC)])
+    assert (1, 101, "bad", [(101, DROP_CRC)]) in drops(actions)
 
-    # The others' records of 101 are then behind link 1's 102
-    assert sorted(drops(actions)[1:]) == [(0, 101, "behind", [(101, DROP_BEHIND)]),
-                                          (2, 101, "behind", [(101, DROP_BEHIND)])]
+    # The others' records of 101 are behind link 1, which cannot supply 101
+    assert sorted(drops(actions)) == [(0, 101, "behind", [(101, DROP_BEHIND)]),
+                                      (1, 101, "bad", [(101, DROP_CRC)]),
+                                      (2, 101, "behind", [(101, DROP_BEHIND)])]
     assert releases(actions) == [(100, False), (102, False)]
+
+
+def test_bad_record_moves_the_expected_number_on_by_one():
+    # A CRC error in the header leaves a wrong number in the record
+    aligner = Aligner()
+    records = in_step([100]) + [(0, 101, GOOD), (2, 101, GOOD), (1, 0x4065, 0x3E)] + in_step([102])
+    actions = feed(aligner, records)
+    assert releases(actions) == [(100, False), (102, False)]
+    assert aligner.expected == [103, 103, 103]
 
 
 def test_lanes_disagreeing_and_lock_loss_are_lane_drops():
@@ -67,12 +77,13 @@ def test_record_behind_the_others_is_dropped():
     records = in_step([50, 51], skip={(2, 51)}) + in_step([52])
     actions = feed(aligner, records)
 
-    # Link 2 jumped from 50 to 52, so the aligner waits for 53 to confirm it
-    assert releases(actions) == [(50, False)] and not drops(actions)
-    actions = feed(aligner, in_step([53]))
+    # Link 2 jumped from 50 to 52 and waits for 53 to confirm it. It cannot
+    # supply 51 either way, so the others' records of 51 go at once.
+    assert releases(actions) == [(50, False)]
     assert drops(actions) == [(0, 51, "behind", [(51, DROP_BEHIND)]),
                               (1, 51, "behind", [(51, DROP_BEHIND)])]
-    assert releases(actions) == [(52, True), (53, False)]
+    actions = feed(aligner, in_step([53]))
+    assert releases(actions) == [(52, True), (53, False)] and not drops(actions)
 
 
 def test_unconfirmed_jump_is_dropped():
@@ -80,23 +91,40 @@ def test_unconfirmed_jump_is_dropped():
     records = in_step([10]) + [(0, 11, GOOD), (1, 9999, GOOD), (2, 11, GOOD),
                                (0, 12, GOOD), (1, 12, GOOD), (2, 12, GOOD)]
     actions = feed(aligner, records)
-    assert drops(actions)[0] == (1, 9999, "unconfirmed", [(11, DROP_BEHIND)])
+    assert (1, 9999, "unconfirmed", [(11, DROP_BEHIND)]) in drops(actions)
+    assert sorted(drops(actions)) == [(0, 11, "behind", [(11, DROP_BEHIND)]),
+                                      (1, 9999, "unconfirmed", [(11, DROP_BEHIND)]),
+                                      (2, 11, "behind", [(11, DROP_BEHIND)])]
 
-    # The expected number follows the dropped record, so 12 needs 13 to
-    # confirm it and is then released as a step
-    assert releases(actions) == [(10, False)]
-    actions = feed(aligner, in_step([13]))
-    assert drops(actions) == [(0, 11, "behind", [(11, DROP_BEHIND)]), (2, 11, "behind", [(11, DROP_BEHIND)])]
-    assert releases(actions) == [(12, True), (13, False)]
+    # The expected number moves on by one, so 12 is released without a step
+    assert releases(actions) == [(10, False), (12, False)]
 
 
 def test_jump_waits_for_its_confirmation():
     aligner = Aligner()
     actions = feed(aligner, in_step([20]) + [(0, 30, GOOD), (1, 21, GOOD), (2, 21, GOOD)])
-    assert releases(actions) == [(20, False)] and not drops(actions)
+    assert releases(actions) == [(20, False)]
+    assert drops(actions) == [(1, 21, "behind", [(21, DROP_BEHIND)]), (2, 21, "behind", [(21, DROP_BEHIND)])]
+    assert not aligner.step
+    actions = feed(aligner, [(1, 22, GOOD), (2, 22, GOOD)])
+    assert not actions
     actions = feed(aligner, [(0, 31, GOOD)])
-    assert (1, 21, "behind", [(21, DROP_BEHIND)]) in drops(actions)
-    assert aligner.step
+    assert aligner.step and not releases(actions)
+
+
+def test_waiting_link_drops_only_records_near_its_floor():
+    # Link 0's record after discarded frames moves its expected number on to
+    # its own number plus one. Records 9 behind that go at once, records 10
+    # behind wait for link 0's next record.
+    for number, at_once in ((209, True), (210, False)):
+        aligner = Aligner()
+        feed(aligner, in_step([200]))
+        actions = feed(aligner, [(1, 201, GOOD), (2, 201, GOOD), (0, number, GOOD | 0x40)])
+        behind = [(link, sample) for link, sample, reason, _ in drops(actions) if reason == "behind"]
+        assert behind == ([(1, 201), (2, 201)] if at_once else [])
+        actions = feed(aligner, [(0, number + 1, GOOD)])
+        behind = [(link, sample) for link, sample, reason, _ in drops(actions) if reason == "behind"]
+        assert behind == ([] if at_once else [(1, 201), (2, 201)])
 
 
 def test_confirmed_step_of_every_link():

@@ -61,21 +61,20 @@ def test_half_range_pair_after_reset_is_dropped_and_releases_resume():
     aligner = Aligner()
     actions = feed(aligner, leading_run(1040, HALF))
 
-    # Nothing is behind at first, so the beam record goes. The beam and B
-    # then trail A alike and lose one record each per beam record, until a
-    # run of six of either drops a record of A as the leader and restarts
-    # that run.
+    # Nothing is behind at first, so the beam record goes. B's record is then
+    # behind the beam link, which holds nothing, and goes too. The beam and B
+    # keep losing one record each per beam record, until a run of six of
+    # either drops a record of A as the leader and restarts that run.
     def pairs(first, last):
-        return [drop for sample in range(first, last + 1) for drop in ((2, sample, "behind"),
-                                                                       (0, sample + 1, "behind"))]
+        return [drop for sample in range(first, last + 1) for drop in ((0, sample, "behind"),
+                                                                       (2, sample, "behind"))]
 
     leading = [(1, (1040 + HALF + index) & MASK, "leading") for index in range(4)]
-    expected = [(0, 1040, "behind")] + pairs(1040, 1044) + [(2, 1045, "behind"), leading[0]]
-    expected += [(0, 1046, "behind"), leading[1]] + pairs(1046, 1050) + [(2, 1051, "behind"), leading[2]]
-    expected += [(0, 1052, "behind"), leading[3]]
+    expected = pairs(1040, 1045) + [leading[0], (0, 1046, "behind"), leading[1], (2, 1046, "behind")]
+    expected += pairs(1047, 1051) + [leading[2], (0, 1052, "behind"), leading[3], (2, 1052, "behind")]
 
     # A's own records from 1044 are a confirmed step behind the others
-    expected += [(1, sample, "behind") for sample in range(1044, 1053)] + [(2, 1052, "behind")]
+    expected += [(1, sample, "behind") for sample in range(1044, 1053)]
     assert drops(actions) == expected
     assert releases(actions) == list(range(1053, 1061))
     for action in actions:

@@ -68,3 +68,35 @@ def test_clean_links_release_every_slot():
     run = simulate([Link(), Link(), Link()], 50, 10.0)
     assert [slots for _, _, slots in run.releases] == [(slot,) * 3 for slot in range(50)]
     assert run.drops == [] and run.discarded == [0, 0, 0]
+
+
+# ----------------------------------------------------------------------------
+# Single bad or misnumbered frames at every link timing of section 3.2
+# ----------------------------------------------------------------------------
+FAULTS = {
+    "crc": {"crc_errors": (FAULT,)},
+    "crc_two": {"crc_errors": (FAULT, FAULT + 1)},
+    "crc_three": {"crc_errors": (FAULT, FAULT + 1, FAULT + 2)},
+    "number_high": {"misnumbered": ((FAULT, 7),)},
+    "number_low": {"misnumbered": ((FAULT, -5),)},
+}
+
+# (beam lag, element A lag, element B lag) in us from the sample tick
+TIMINGS = [(lag, 0.0, 0.0) for lag in (0.0, 2.5, 5.0, 7.5, 9.0, 9.5, 9.9, 10.0)]
+TIMINGS += [(10.0, 0.0, 10.0), (10.0, 10.0, 0.0), (10.0, 0.0, 5.0), (10.0, 5.0, 0.0),
+            (15.0, 5.0, 10.0), (20.0, 10.0, 10.0)]
+
+
+@pytest.mark.parametrize("free_delay_us", [2.5, 4.0])
+@pytest.mark.parametrize("timing", TIMINGS)
+@pytest.mark.parametrize("fault", sorted(FAULTS))
+@pytest.mark.parametrize("faulty", [0, 1, 2])
+def test_single_fault_costs_its_own_samples(faulty, fault, timing, free_delay_us):
+    links = [Link(), Link(), Link()]
+    links[faulty] = Link(**FAULTS[fault])
+    lag_us, lag_a_us, lag_b_us = timing
+    slots = FAULT + 40
+    run = simulate(links, slots, lag_us, free_delay_us=free_delay_us, element_lag_us=(lag_a_us, lag_b_us))
+    assert run.discarded == [0, 0, 0]
+    faulted = set(FAULTS[fault].get("crc_errors", ())) | {slot for slot, _ in FAULTS[fault].get("misnumbered", ())}
+    assert set(range(slots)) - set(run.released_slots()) == faulted
