@@ -97,12 +97,12 @@ def sender_schedule(case, link):
     """(slot, finish time, idle words before the frame) of every frame sent.
 
     The word schedule follows the sender: a frame starts at the first word
-    boundary after its slot start and at least two idle words after the
-    previous frame, plus its stall words."""
+    boundary after its slot start plus the link's lag, at least two idle
+    words after the previous frame, plus its stall words."""
     scenario = case.scenario
     word = 16.0 / (BIT_RATE * (1.0 + scenario["ppm"][link] * 1.0e-6))
     tick = tick_seconds(scenario)
-    lag = scenario["beam_lag_ns"] * 1.0e-9 if link == "beam" else 0.0
+    lag = (scenario["beam_lag_ns"] if link == "beam" else scenario["element_lag_ns"][link]) * 1.0e-9
     frame_words = PAYLOAD_WORDS[link] + 4
     skew = max(scenario["skew_bits"][link]) / BIT_RATE
     control = case.control[link]

@@ -50,6 +50,7 @@ DEFAULTS = {
     "relock_slots": 200,
 }
 PPM_KEYS = ("beam", "elem_a", "elem_b", "sample_clock", "board", "rxc")
+ELEMENT_LINKS = ("elem_a", "elem_b")
 
 EVENT_FIELDS = {
     "crc_error": {"link": None, "sample": None, "lane": None, "word": 0, "bit": 0},
@@ -96,7 +97,7 @@ def complete(scenario):
     """The scenario with every default filled in, checked."""
     if not isinstance(scenario, dict):
         raise ScenarioError("a scenario is a JSON object")
-    known = set(DEFAULTS) | {"samples", "ppm", "skew_bits", "events", "loop"}
+    known = set(DEFAULTS) | {"samples", "ppm", "skew_bits", "element_lag_ns", "events", "loop"}
     unknown = set(scenario) - known
     if unknown:
         raise ScenarioError("unknown keys: %s" % ", ".join(sorted(unknown)))
@@ -114,6 +115,21 @@ def complete(scenario):
     _integer(full["reference_y"], "reference_y", 0, PAYLOAD_WORDS["beam"] - 1)
     _number(full["beam_lag_ns"], "beam_lag_ns", 0, MAX_LAG_NS)
     _integer(full["relock_slots"], "relock_slots", 1)
+
+    # Element lags count from the tick, as the beam lag does, so a beam link
+    # 0 to 10 us behind each element link also keeps A and B within 10 us.
+    lags = full.get("element_lag_ns", {})
+    if not isinstance(lags, dict):
+        raise ScenarioError("element_lag_ns must map elem_a and elem_b to numbers")
+    for key in set(lags) - set(ELEMENT_LINKS):
+        raise ScenarioError("unknown element_lag_ns key %s" % key)
+    lags = {link: _number(lags.get(link, 0), "element_lag_ns." + link, 0, MAX_LAG_NS) for link in ELEMENT_LINKS}
+    for link in ELEMENT_LINKS:
+        behind = full["beam_lag_ns"] - lags[link]
+        if not 0 <= behind <= MAX_LAG_NS:
+            raise ScenarioError("beam_lag_ns = %g puts the beam link %g ns behind %s, outside 0 to %d ns"
+                                % (full["beam_lag_ns"], behind, link, MAX_LAG_NS))
+    full["element_lag_ns"] = lags
 
     ppm = dict(full.get("ppm", {}))
     for key in set(ppm) - set(PPM_KEYS):
@@ -425,6 +441,10 @@ class Case:
                      "+ppm_sample=%s" % text(ppm["sample_clock"]),
                      "+ppm_board=%s" % text(ppm["board"]),
                      "+ppm_rxc=%s" % text(ppm["rxc"])]
+        # Element lags go out only when set, so that earlier stimulus is unchanged
+        for link in ELEMENT_LINKS:
+            if self.scenario["element_lag_ns"][link]:
+                arguments.append("+lag_%s_ps=%s" % (link, text(self.scenario["element_lag_ns"][link] * 1000)))
         for link in LINKS:
             for lane, bits in enumerate(self.scenario["skew_bits"][link]):
                 arguments.append("+skew_%s_%d_fs=%d" % (link, lane, round(bits * FEMTOSECONDS_PER_BIT)))

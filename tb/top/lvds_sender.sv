@@ -56,7 +56,7 @@ module lvds_sender #(
 
     function automatic longint slot_boundary(input int slot);
         real start;
-        start = TICK0_PS + slot * slot_ps + (LAGGED ? lag_ps : 0.0) - phase_ps;
+        start = TICK0_PS + slot * slot_ps + lag_ps - phase_ps;
         if (start <= 0.0)
             return 0;
         return longint'($ceil(start / word_ps - 1.0e-9));
@@ -154,7 +154,7 @@ module lvds_sender #(
         end
         ppm        = plus_real($sformatf("ppm_%0s", NAME), 0.0);
         ppm_sample = plus_real("ppm_sample", 0.0);
-        lag_ps     = plus_real("lag_ps", 1.0e6);
+        lag_ps     = LAGGED ? plus_real("lag_ps", 1.0e6) : plus_real($sformatf("lag_%0s_ps", NAME), 0.0);
         skew_max_ps = 0.0;
         for (int l = 0; l < 4; l++) begin
             skew_fs[l] = plus_real($sformatf("skew_%0s_%0d_fs", NAME, l), 0.0);

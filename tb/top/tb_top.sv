@@ -69,6 +69,8 @@ module tb_top #(
     real   ppm_sample;
     real   ppm_rxc;
     real   lag_ps;
+    real   lag_elem_a_ps;
+    real   lag_elem_b_ps;
     real   slot_ps;
     real   watchdog_ps;
     int    errors = 0;
@@ -114,6 +116,10 @@ module tb_top #(
             ppm_sample = 0.0;
         if (!$value$plusargs("lag_ps=%f", lag_ps))
             lag_ps = 1.0e6;
+        if (!$value$plusargs("lag_elem_a_ps=%f", lag_elem_a_ps))
+            lag_elem_a_ps = 0.0;
+        if (!$value$plusargs("lag_elem_b_ps=%f", lag_elem_b_ps))
+            lag_elem_b_ps = 0.0;
         if (!$value$plusargs("ppm_rxc=%f", ppm_rxc))
             ppm_rxc = 0.0;
         slot_ps = SLOT_PS * (1.0 - ppm_sample * 1.0e-6);
@@ -2184,6 +2190,13 @@ module tb_top #(
     int          counter_resets = -1;
     int          core_resets    = 0;
 
+    // OVERFLOW is logged from the read in which every link is first seen
+    // locked, so that frames discarded while the links lock can be told from
+    // later ones
+    localparam int OVERFLOW_INDEX = (OVERFLOW - COUNT_GOOD) / 4;
+
+    bit          overflow_at_lock_logged = 1'b0;
+
     // A core reset clears COUNT_SETS_SENT, while the weight link and the
     // receiver run through it. The register then counts the sets whose
     // report reaches the core after the reset ends: at most the sets that
@@ -2239,6 +2252,13 @@ module tb_top #(
                     $display("%0s links first locked at slots %0d, %0d and %0d", stamp(),
                              first_lock[0], first_lock[1], first_lock[2]);
             end
+        if (code == 0 && !overflow_at_lock_logged && first_lock[0] >= 0 && first_lock[1] >= 0 &&
+                first_lock[2] >= 0) begin
+            $display("tb_top: overflows when the links were first seen locked: %0d %0d %0d",
+                     counters_seen[OVERFLOW_INDEX], counters_seen[OVERFLOW_INDEX + 1],
+                     counters_seen[OVERFLOW_INDEX + 2]);
+            overflow_at_lock_logged = 1'b1;
+        end
         status_seen = status;
     endtask
 
@@ -2559,6 +2579,8 @@ module tb_top #(
 
         $display("tb_top: %0d slots, L %0d, lag %0.0f ps, board %0.1f ppm, sample tick %0.1f ppm, RXC %0.1f ppm",
                  samples, LENGTH, lag_ps, ppm_board, ppm_sample, ppm_rxc);
+        if (lag_elem_a_ps != 0.0 || lag_elem_b_ps != 0.0)
+            $display("tb_top: element links lag %0.0f ps (A) and %0.0f ps (B)", lag_elem_a_ps, lag_elem_b_ps);
 
         // Outside loop cases the base sets are zero, so that a four-state
         // run sends known weights

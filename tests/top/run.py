@@ -67,7 +67,7 @@ def read_list(path):
 # header of the specification, section 14.2.
 PAYLOAD = 14 + 20 + 8
 PACKETS = 4 * 23
-EXPECTATIONS = ("first_b", "good", "bad", "whole", "cut", "lost", "absent", "lock_loss")
+EXPECTATIONS = ("first_b", "good", "bad", "whole", "cut", "lost", "absent", "lock_loss", "overflow")
 
 # Testbench settings, passed on as plusargs (tb/top/README.rst). Only
 # the host settings may be given to a scenario without a loop.
@@ -157,6 +157,30 @@ def lock_losses(sim_log):
     except OSError:
         pass
     return None
+
+
+def overflows(sim_log):
+    """Rise of OVERFLOW on the beam link and element links A and B, from the
+    read in which the testbench first saw every link locked to its report at
+    the end of the run, or None if either was not logged for all three."""
+    first = None
+    last = {}
+    try:
+        with open(sim_log) as handle:
+            for line in handle:
+                text = line.strip()
+                match = re.match(r"^tb_top: overflows when the links were first seen locked: "
+                                 r"([0-9]+) ([0-9]+) ([0-9]+)$", text)
+                if match:
+                    first = [int(value) for value in match.groups()]
+                match = re.match(r"^OVERFLOW\[([0-2])\]\s+0x[0-9a-f]+\s+([0-9]+)$", text)
+                if match:
+                    last[int(match.group(1))] = int(match.group(2))
+    except OSError:
+        pass
+    if first is None or len(last) != 3:
+        return None
+    return [last[link] - first[link] for link in range(3)]
 
 
 def run(command, log_path, timeout, cwd=ROOT, environment=None):
@@ -416,6 +440,13 @@ class Case:
             if losses != value:
                 problems.append("%s lock losses counted, %d expected"
                                 % ("no" if losses is None else losses, value))
+        for value in self.expectations.get("overflow", []):
+            counts = overflows(os.path.join(self.rundir, "sim.log"))
+            if counts is None:
+                problems.append("OVERFLOW not logged at lock and at the end, a rise of %d expected" % value)
+            elif sum(counts) != value:
+                problems.append("OVERFLOW rose by %d %d %d (beam, A, B) after lock, %d expected in all"
+                                % (tuple(counts) + (value,)))
         if problems:
             return self.fail("; ".join(problems))
 
