@@ -303,3 +303,16 @@ R-25 on from top-level runs through the pins.
        takes no request meanwhile (interface document, section 2.1).
      - Top-level case ``core_reset_write``, register file and bridge unit
        cases.
+   * - R-30
+     - The beam lags the element links by 9.9 us and the beam frames of the
+       last three samples of an integration fail CRC. Each wait for the next
+       beam record fills the element FIFOs, which discard the first frame
+       of the next integration, so that integration is bad too.
+     - High
+     - Rule 5 drops the records of a sample that a waiting link cannot
+       supply at once, and a record dropped under rule 1 or 2 moves the
+       expected number on by one (specification, section 5).
+     - Top-level cases ``aligner_crc_before_boundary``,
+       ``aligner_unconfirmed_lag``, ``aligner_element_offset`` and
+       ``aligner_element_offset_b``; timing tests of
+       ``model/aligner_timing.py`` at 14 link timings.

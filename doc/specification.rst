@@ -241,10 +241,11 @@ discarded by a flush are not charged, so their loss shows as fewer than
 ================
 
 The aligner looks at the oldest record of each link in the core domain.
-Rules 1 to 4 act only when all three links hold at least one complete record,
-and rule 5 acts while the aligner waits. A record is good when its status has
-bits 0 to 5 set and bits 6 and 7 clear. Rule 1 looks at the links in the order
-beam, element A, element B.
+Rule 1 acts on a record as soon as it is complete, rules 2 to 4 act only when
+all three links hold at least one complete record, and rule 5 acts while the
+aligner waits. A record is good when its status has bits 0 to 5 set and bits
+6 and 7 clear. Rules 1, 2 and 5 look at the links in the order beam,
+element A, element B.
 
 The aligner keeps for every link the expected next sample number. A record
 that is released, or dropped under rule 4 or 5, sets it to the record's own
@@ -255,13 +256,15 @@ The rules below are applied in order, and each step acts on one record.
 
 1. A record that is not good is dropped and charged to the expected sample
    number of its link. A set bit 6 also charges its own sample number.
-2. A good record whose sample number differs from the expected one is
-   believed only when the link's next record is good and numbered one
-   higher. Until that record arrives the aligner waits. If the next record
-   does not confirm it, the unconfirmed record is dropped and charged to the
-   expected sample number. A confirmed jump is a *step* of that link. A
-   skipped frame looks the same as a step of one, and a single misnumbered
-   frame costs only its own sample.
+2. A good record whose sample number differs from the expected one is a
+   *jump*. It is believed when another link's oldest record is a jump to the
+   same number, confirmed or not, or else when the link's next record is
+   good and numbered one higher. Until that record arrives the aligner
+   waits. If the next record does not confirm it, the unconfirmed record is
+   dropped and charged to the expected sample number. A confirmed jump is a
+   *step* of that link, so a step of every link at one sample needs no
+   further record. A skipped frame looks the same as a step of one, and a
+   single misnumbered frame costs only its own sample.
 3. When the three oldest records carry the same sample number, the time sample
    is released.
 4. Otherwise the oldest record is chosen: the first oldest record, in link
@@ -276,16 +279,18 @@ The rules below are applied in order, and each step acts on one record.
    record, in link order, that leads another by more than ``B`` is dropped
    instead and charged to its own sample number, and the run of the chosen
    link starts again from zero.
-5. While the aligner waits, a link that holds no record stands at its
-   expected number, and a link whose oldest record is not good or not
-   numbered as expected stands at its expected number plus one, which it
-   can no longer supply. These are the *floors* of the waiting links. A good
-   oldest record of another link that carries its expected number, and is
-   behind a floor by no more than ``B``, is chosen and dropped as under
+5. While the aligner waits, every link that is not current stands at a
+   *floor*, the lowest sample number it can still supply. A link that holds
+   no record stands at its expected number, a link whose oldest record is a
+   jump back stands at that record's number, and a link whose oldest record
+   is bad or a jump forward stands at its expected number plus one. A link
+   is current when its oldest record is good and carries its expected number
+   or is a confirmed jump. The first current record, in link order, that is
+   behind a floor by no more than ``B`` is chosen and dropped as under
    rule 4 and charged to its own sample number. The exception of rule 4
-   applies among such records, with the first of them, in link order, that
-   leads the chosen record by more than ``B`` dropped instead. Rule 5 waits
-   while the expected number of any link is undefined.
+   applies among the current records, with the first of them, in link
+   order, that leads the chosen record by more than ``B`` dropped instead.
+   Rule 5 waits while the expected number of any link is undefined.
 
 Sample numbers are compared modulo 2^32: ``a`` is behind ``b`` when
 ``(b - a) mod 2^32`` lies between 1 and 2^31 - 1, and ``a`` leads ``b`` by
@@ -317,9 +322,11 @@ each word and the reference power, which is 3.1 us at 125 MHz and 4.1 us at
 16.875 us, so 5 records are enough at any timing of section 3.2. The offset
 between element links A and B does not add to this, because the beam lags
 the earlier element link by 10 us at most. A bad or misnumbered frame adds
-nothing either. Rule 1 frees the bad record at once, and rule 5 drops the
+nothing either. Rule 1 frees the bad record on arrival, and rule 5 drops the
 other links' records of that sample when the sample would have been
 released, not one sample period later when the link's next record arrives.
+A step of every link at one sample is confirmed by the first records of the
+new numbering, without waiting for the next record of the last link.
 
 Records that have gone stale in a full link FIFO during an outage of another
 link are older than every current record, so rule 4 drops them first, one

@@ -66,6 +66,7 @@ class Aligner:
             fifo.clear()
         self.expected = [None] * LINK_COUNT
         self.believed = [False] * LINK_COUNT
+        self.jumped = [False] * LINK_COUNT
         self.behind_run = [0] * LINK_COUNT
         self.step = False
 
@@ -84,20 +85,30 @@ class Aligner:
     def _consume(self, link):
         record = self.fifos[link].popleft()
         self.believed[link] = False
+        self.jumped[link] = False
         self.behind_run[link] = 0
         return record
+
+    def _jump(self, link):
+        """True when the link's oldest record is a jump, confirmed or not."""
+        head = self.fifos[link][0]
+        expected = self.expected[link]
+        return self.jumped[link] or (expected is not None and head.sample != expected)
 
     def _floor(self, link):
         """The lowest sample number that a waiting link can still supply, or
         None when it is not waiting: its expected number while it holds no
-        record, and the one after while its oldest record is not good or not
-        numbered as expected."""
+        record, the number of its oldest record when that is a jump back, and
+        the expected number plus one while its oldest record is bad or a jump
+        forward."""
         expected = self.expected[link]
         if not self.fifos[link]:
             return expected
         head = self.fifos[link][0]
         if head.good and (self.believed[link] or head.sample == expected):
             return None
+        if head.good and behind(head.sample, expected):
+            return head.sample
         return (expected + 1) & 0xFFFFFFFF
 
     def _drop_early(self):
@@ -128,14 +139,11 @@ class Aligner:
         return Drop(chosen, head, "behind", [(head.sample, DROP_BEHIND)])
 
     def step_once(self):
-        if not all(self.fifos):
-            return self._drop_early()
-        heads = [fifo[0] for fifo in self.fifos]
-
-        # Rule 1, records that are not good
-        for link, head in enumerate(heads):
-            if head.good:
+        # Rule 1, records that are not good, as soon as they arrive
+        for link, fifo in enumerate(self.fifos):
+            if not fifo or fifo[0].good:
                 continue
+            head = fifo[0]
             self._consume(link)
             flags = drop_flags(head.status)
             charges = []
@@ -150,19 +158,34 @@ class Aligner:
                 charges.append((head.sample, flags))
             return Drop(link, head, "bad", charges)
 
-        # Rule 2, jumps wait for the next record of their link
+        if not all(self.fifos):
+            return self._drop_early()
+        heads = [fifo[0] for fifo in self.fifos]
+
+        # Rule 2, a jump waits for the next record of its link unless another
+        # link's oldest record is a jump to the same number
         for link, head in enumerate(heads):
             if self.believed[link]:
                 continue
             expected = self.expected[link]
             if expected is None or head.sample == expected:
+                self.expected[link] = head.sample
                 self.believed[link] = True
+                continue
+            if any(other != link and heads[other].good and heads[other].sample == head.sample
+                   and self._jump(other) for other in range(LINK_COUNT)):
+                self.expected[link] = head.sample
+                self.believed[link] = True
+                self.jumped[link] = True
+                self.step = True
                 continue
             if len(self.fifos[link]) < 2:
                 return self._drop_early()
             following = self.fifos[link][1]
             if following.good and following.sample == ((head.sample + 1) & 0xFFFFFFFF):
+                self.expected[link] = head.sample
                 self.believed[link] = True
+                self.jumped[link] = True
                 self.step = True
                 continue
             self._consume(link)

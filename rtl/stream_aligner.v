@@ -576,6 +576,7 @@ module stream_aligner #(
     reg  [2:0] mismatch;
     reg  [2:0] confirmed;
     reg        all_equal;
+    reg  [2:0] equal_pair;
     reg  [1:0] settle;
 
     reg  [2:0] behind;
@@ -591,7 +592,10 @@ module stream_aligner #(
     reg  [31:0] expect02;
     reg  [31:0] expect12;
     reg  [5:0]  near_floor;
+    reg  [5:0]  near_head;
     reg  [5:0]  lead_pair;
+    reg  [95:0] jump_diff;
+    reg  [2:0]  jump_back;
 
     // Rule 4 victim, from the compares in a third stage. Only a rule 4 drop
     // waits for it, one cycle longer than the other rules.
@@ -627,6 +631,7 @@ module stream_aligner #(
             next_good[j]          <= status_good(nxt_status[8*j +: 8], nxt_tag_ok[j]);
             mismatch_raw[j]       <= expect_valid[j] &&
                                      cur_sample[32*j +: 32] != expected[32*j +: 32];
+            jump_diff[32*j +: 32] <= expected[32*j +: 32] - cur_sample[32*j +: 32];
         end
     end
 
@@ -644,8 +649,11 @@ module stream_aligner #(
             trailing  <= 3'd0;
             leading   <= 3'd0;
             near_floor <= 6'd0;
+            near_head  <= 6'd0;
             lead_pair  <= 6'd0;
+            jump_back  <= 3'd0;
             all_equal <= 1'b0;
+            equal_pair <= 3'd0;
         end else begin
             for (i = 0; i < 3; i = i + 1) begin
                 bad[i]       <= !status_good(cur_status[8*i +: 8], cur_tag_ok[i]);
@@ -657,6 +665,7 @@ module stream_aligner #(
                 confirmed[i] <= next_good[i] && step_diff[32*i +: 32] == 32'd1;
             end
             all_equal <= diff01 == 32'd0 && diff02 == 32'd0;
+            equal_pair <= {diff12 == 32'd0, diff02 == 32'd0, diff01 == 32'd0};
             behind    <= {back(diff02) | back(diff12),
                           ahead(diff12) | back(diff01),
                           ahead(diff01) | ahead(diff02)};
@@ -679,6 +688,12 @@ module stream_aligner #(
             near_floor <= {near_down(expect12, cur_valid[1]), near_down(expect02, cur_valid[0]),
                            near_up(expect12, cur_valid[2]),   near_down(expect01, cur_valid[0]),
                            near_up(expect02, cur_valid[2]),   near_up(expect01, cur_valid[1])};
+            // A jump back stands at its own number instead
+            near_head  <= {near_down(diff12, 1'b0), near_down(diff02, 1'b0),
+                           near_up(diff12, 1'b0),   near_down(diff01, 1'b0),
+                           near_up(diff02, 1'b0),   near_up(diff01, 1'b0)};
+            for (i = 0; i < 3; i = i + 1)
+                jump_back[i] <= ahead(jump_diff[32*i +: 32]);
             // Pairs as {leader, victim}, in the same order
             lead_pair  <= {far_ahead(diff12), far_ahead(diff02),
                            far_back(diff12),  far_ahead(diff01),
@@ -708,9 +723,16 @@ module stream_aligner #(
     // does not hold the other link FIFOs for another sample.
     wire [2:0] waiting     = ~cur_valid | bad | mismatch;
     wire [2:0] current     = cur_valid & ~bad & ~mismatch;
-    wire [2:0] victims     = current & {waiting[1] & near_floor[5] | waiting[0] & near_floor[4],
-                                        waiting[2] & near_floor[3] | waiting[0] & near_floor[2],
-                                        waiting[2] & near_floor[1] | waiting[1] & near_floor[0]};
+    wire [2:0] back_jump   = cur_valid & ~bad & mismatch & jump_back;
+    wire [5:0] near_either = {back_jump[1] ? near_head[5] : near_floor[5],
+                              back_jump[0] ? near_head[4] : near_floor[4],
+                              back_jump[2] ? near_head[3] : near_floor[3],
+                              back_jump[0] ? near_head[2] : near_floor[2],
+                              back_jump[2] ? near_head[1] : near_floor[1],
+                              back_jump[1] ? near_head[0] : near_floor[0]};
+    wire [2:0] victims     = current & {waiting[1] & near_either[5] | waiting[0] & near_either[4],
+                                        waiting[2] & near_either[3] | waiting[0] & near_either[2],
+                                        waiting[2] & near_either[1] | waiting[1] & near_either[0]};
     wire [2:0] victim      = first_bit(victims);
     wire [2:0] over_victim = current & {victim[1] & lead_pair[5] | victim[0] & lead_pair[4],
                                         victim[2] & lead_pair[3] | victim[0] & lead_pair[2],
@@ -731,7 +753,15 @@ module stream_aligner #(
         end
     end
 
-    wire [1:0]  bad_link      = first_of(bad);
+    // A jump is confirmed at once by another link's jump to the same number,
+    // whether that one is confirmed already or not
+    reg  [2:0]  jumped;
+    wire [2:0]  jump_now      = (cur_valid & mismatch) | jumped;
+    wire [2:0]  matched       = {equal_pair[1] & jump_now[0] | equal_pair[2] & jump_now[1],
+                                 equal_pair[0] & jump_now[0] | equal_pair[2] & jump_now[2],
+                                 equal_pair[0] & jump_now[1] | equal_pair[1] & jump_now[2]};
+    wire [2:0]  bad_present   = bad & cur_valid;
+    wire [1:0]  bad_link      = first_of(bad_present);
     wire [1:0]  believe_link  = first_of(~expect_valid);
     wire [1:0]  mismatch_link = first_of(mismatch);
 
@@ -764,38 +794,45 @@ module stream_aligner #(
         decision_next = 3'd0;
         decision_early = 1'b0;
 
-        // No record is taken while a link FIFO waits to flush
+        // No record is taken while a link FIFO waits to flush. A bad record
+        // goes as soon as it is seen, the other rules but rule 5 need a
+        // record on every link.
         if (!event_valid && settle == 2'd0 && action == ACT_NONE &&
-            fifo_flush_all == 3'd0 && &cur_valid) begin
-            if (bad != 3'd0) begin
+            fifo_flush_all == 3'd0) begin
+            if (bad_present != 3'd0) begin
                 decision      = ACT_DROP_BAD;
                 decision_link = bad_link;
-            end else if (expect_valid != 3'b111) begin
-                decision      = ACT_BELIEVE;
-                decision_link = believe_link;
-            end else if (mismatch != 3'd0) begin
-                decision_link = mismatch_link;
-                if (nxt_valid[mismatch_link]) begin
-                    decision = confirmed[mismatch_link] ? ACT_CONFIRM : ACT_UNCONFIRMED;
-                end else begin
-                    decision_next[mismatch_link] = 1'b1;
-                    if (early_ready) begin
-                        decision       = ACT_BEHIND;
-                        decision_link  = early_link;
-                        decision_early = 1'b1;
+            end else if (&cur_valid) begin
+                if (expect_valid != 3'b111) begin
+                    decision      = ACT_BELIEVE;
+                    decision_link = believe_link;
+                end else if (mismatch != 3'd0) begin
+                    // A jump that another link's record carries too is a
+                    // step of both and needs no next record
+                    decision_link = mismatch_link;
+                    if (matched[mismatch_link]) begin
+                        decision = ACT_CONFIRM;
+                    end else if (nxt_valid[mismatch_link]) begin
+                        decision = confirmed[mismatch_link] ? ACT_CONFIRM : ACT_UNCONFIRMED;
+                    end else begin
+                        decision_next[mismatch_link] = 1'b1;
+                        if (early_ready) begin
+                            decision       = ACT_BEHIND;
+                            decision_link  = early_link;
+                            decision_early = 1'b1;
+                        end
                     end
+                end else if (all_equal) begin
+                    decision = ACT_RELEASE;
+                end else if (drop_ready) begin
+                    decision      = ACT_BEHIND;
+                    decision_link = drop_link;
                 end
-            end else if (all_equal) begin
-                decision = ACT_RELEASE;
-            end else if (drop_ready) begin
-                decision      = ACT_BEHIND;
-                decision_link = drop_link;
+            end else if (early_ready) begin
+                decision       = ACT_BEHIND;
+                decision_link  = early_link;
+                decision_early = 1'b1;
             end
-        end else if (!event_valid && settle == 2'd0 && action == ACT_NONE &&
-                     fifo_flush_all == 3'd0 && early_ready) begin
-            decision       = ACT_BEHIND;
-            decision_link  = early_link;
-            decision_early = 1'b1;
         end
     end
 
@@ -821,8 +858,19 @@ module stream_aligner #(
     // link keeps losing records and never fills with stale ones.
     localparam [2:0] BEHIND_RUN = 3'd6;
 
-    reg [8:0] behind_run;
     integer k;
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            jumped <= 3'd0;
+        else
+            for (k = 0; k < 3; k = k + 1)
+                if (consume[k])
+                    jumped[k] <= 1'b0;
+                else if (action == ACT_CONFIRM && action_link == k[1:0])
+                    jumped[k] <= 1'b1;
+    end
+
+    reg [8:0] behind_run;
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             behind_run <= 9'd0;

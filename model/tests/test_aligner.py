@@ -36,10 +36,18 @@ def test_clean_stream_is_released_in_order():
     assert not drops(actions)
 
 
-def test_nothing_happens_until_every_link_holds_a_record():
+def test_only_bad_records_go_until_every_link_holds_a_record():
     aligner = Aligner()
     actions = feed(aligner, [(0, 5, GOOD), (1, 5, 0x37), (0, 6, GOOD), (1, 6, GOOD)])
-    assert actions == []
+    assert drops(actions) == [(1, 5, "bad", [])] and not releases(actions)
+
+
+def test_step_of_every_link_needs_no_confirmation():
+    # Each link's first record of the new numbering confirms the others'
+    aligner = Aligner()
+    actions = feed(aligner, in_step([100, 101, 700]))
+    assert releases(actions) == [(100, False), (101, False), (700, True)]
+    assert not drops(actions)
 
 
 def test_bad_record_is_charged_to_the_expected_number():
@@ -77,13 +85,37 @@ def test_record_behind_the_others_is_dropped():
     records = in_step([50, 51], skip={(2, 51)}) + in_step([52])
     actions = feed(aligner, records)
 
-    # Link 2 jumped from 50 to 52 and waits for 53 to confirm it. It cannot
-    # supply 51 either way, so the others' records of 51 go at once.
-    assert releases(actions) == [(50, False)]
+    # Link 2 jumped from 50 to 52 and waits for 53 to confirm it, because
+    # the others' records of 52 are no jump. It cannot supply 51 either way,
+    # so the others' records of 51 go at once.
     assert drops(actions) == [(0, 51, "behind", [(51, DROP_BEHIND)]),
                               (1, 51, "behind", [(51, DROP_BEHIND)])]
+    assert releases(actions) == [(50, False)]
     actions = feed(aligner, in_step([53]))
     assert releases(actions) == [(52, True), (53, False)] and not drops(actions)
+
+
+def test_number_one_high_is_not_confirmed_by_the_others():
+    # Link 1 sends 102 in place of 101 and then 102 again. The others' 102
+    # is no jump, so link 1's first 102 is unconfirmed and only 101 is lost.
+    aligner = Aligner()
+    records = in_step([100]) + [(1, 102, GOOD), (2, 101, GOOD), (0, 101, GOOD)] + in_step([102, 103])
+    actions = feed(aligner, records)
+    assert releases(actions) == [(100, False), (102, False), (103, False)]
+    assert sorted((link, sample, reason) for link, sample, reason, _ in drops(actions)) == \
+        [(0, 101, "behind"), (1, 102, "unconfirmed"), (2, 101, "behind")]
+
+
+def test_jump_alone_waits_for_its_next_record():
+    aligner = Aligner()
+    feed(aligner, in_step([50]))
+    actions = feed(aligner, [(0, 51, GOOD), (1, 51, GOOD), (2, 60, GOOD)])
+    assert drops(actions) == [(0, 51, "behind", [(51, DROP_BEHIND)]),
+                              (1, 51, "behind", [(51, DROP_BEHIND)])]
+    actions = feed(aligner, [(0, 52, GOOD), (1, 52, GOOD)])
+    assert not actions
+    actions = feed(aligner, [(2, 61, GOOD)])
+    assert not releases(actions) and aligner.step
 
 
 def test_unconfirmed_jump_is_dropped():

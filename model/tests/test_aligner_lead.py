@@ -85,7 +85,9 @@ def test_half_range_pair_after_reset_is_dropped_and_releases_resume():
 def test_half_range_pair_drops_the_beam_record_first():
     aligner = Aligner()
     actions = feed(aligner, [(0, 7), (1, 7 + HALF), (2, 7)])
-    assert drops(actions) == [(0, 7, "behind")]
+
+    # B's record is then behind the floor of the beam link, which holds nothing
+    assert drops(actions) == [(0, 7, "behind"), (2, 7, "behind")]
 
 
 # ----------------------------------------------------------------------------

@@ -100,3 +100,18 @@ def test_single_fault_costs_its_own_samples(faulty, fault, timing, free_delay_us
     assert run.discarded == [0, 0, 0]
     faulted = set(FAULTS[fault].get("crc_errors", ())) | {slot for slot, _ in FAULTS[fault].get("misnumbered", ())}
     assert set(range(slots)) - set(run.released_slots()) == faulted
+
+
+# ----------------------------------------------------------------------------
+# A step of every link at one sample
+# ----------------------------------------------------------------------------
+@pytest.mark.parametrize("free_delay_us", [2.5, 4.0])
+@pytest.mark.parametrize("timing", TIMINGS)
+@pytest.mark.parametrize("delta", [280, 40, 1, -3])
+def test_step_of_every_link_costs_nothing(delta, timing, free_delay_us):
+    lag_us, lag_a_us, lag_b_us = timing
+    links = [Link(steps=((FAULT, delta),)) for _ in range(3)]
+    slots = FAULT + 40
+    run = simulate(links, slots, lag_us, free_delay_us=free_delay_us, element_lag_us=(lag_a_us, lag_b_us))
+    assert run.discarded == [0, 0, 0]
+    assert run.released_slots() == list(range(slots))
