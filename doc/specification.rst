@@ -285,9 +285,9 @@ The rules below are applied in order, and each step acts on one record.
    jump back stands at that record's number, and a link whose oldest record
    is bad or a jump forward stands at its expected number plus one. A link
    is current when its oldest record is good and carries its expected number
-   or is a confirmed jump. The first current record, in link order, that is
-   behind a floor by no more than ``B`` is chosen and dropped as under
-   rule 4 and charged to its own sample number. The exception of rule 4
+   or is a jump that rule 2 has confirmed. The first current record, in
+   link order, that is behind a floor by no more than ``B`` is chosen and
+   dropped as under rule 4 and charged to its own sample number. The exception of rule 4
    applies among the current records, with the first of them, in link
    order, that leads the chosen record by more than ``B`` dropped instead.
    Rule 5 waits while the expected number of any link is undefined.

@@ -761,6 +761,26 @@ module stream_aligner #(
                                  equal_pair[0] & jump_now[0] | equal_pair[2] & jump_now[2],
                                  equal_pair[0] & jump_now[1] | equal_pair[1] & jump_now[2]};
     wire [2:0]  bad_present   = bad & cur_valid;
+
+    // Rule 2 plan for the first jump in link order. A jump that another
+    // link's jump carries too is a step of both and needs no next record.
+    reg  [1:0]  jump_link;
+    reg         jump_confirm;
+    reg         jump_reject;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            jump_link    <= 2'd0;
+            jump_confirm <= 1'b0;
+            jump_reject  <= 1'b0;
+        end else begin
+            jump_link    <= mismatch_link;
+            jump_confirm <= matched[mismatch_link] ||
+                            (nxt_valid[mismatch_link] && confirmed[mismatch_link]);
+            jump_reject  <= !matched[mismatch_link] && nxt_valid[mismatch_link] &&
+                            !confirmed[mismatch_link];
+        end
+    end
     wire [1:0]  bad_link      = first_of(bad_present);
     wire [1:0]  believe_link  = first_of(~expect_valid);
     wire [1:0]  mismatch_link = first_of(mismatch);
@@ -807,15 +827,17 @@ module stream_aligner #(
                     decision      = ACT_BELIEVE;
                     decision_link = believe_link;
                 end else if (mismatch != 3'd0) begin
-                    // A jump that another link's record carries too is a
-                    // step of both and needs no next record
-                    decision_link = mismatch_link;
-                    if (matched[mismatch_link]) begin
+                    // Rule 2 acts on the registered plan, one cycle after
+                    // the compares have settled
+                    decision_link = jump_link;
+                    if (!drop_ready) begin
+                        decision = ACT_NONE;
+                    end else if (jump_confirm) begin
                         decision = ACT_CONFIRM;
-                    end else if (nxt_valid[mismatch_link]) begin
-                        decision = confirmed[mismatch_link] ? ACT_CONFIRM : ACT_UNCONFIRMED;
+                    end else if (jump_reject) begin
+                        decision = ACT_UNCONFIRMED;
                     end else begin
-                        decision_next[mismatch_link] = 1'b1;
+                        decision_next[jump_link] = 1'b1;
                         if (early_ready) begin
                             decision       = ACT_BEHIND;
                             decision_link  = early_link;

@@ -7,6 +7,7 @@ written from the specification, sections 5, 6.3, 7, 8, 10.3, 10.4, 15.5.1 and
 15.10, independently of the RTL."""
 
 import random
+from collections import Counter
 
 MASK = 0xFFFFFFFF
 PORTS = 94
@@ -96,6 +97,7 @@ class Record:
         self.status = status
         self.payload = payload      # N words, each a list of four 16-bit lanes
         self.cycle = cycle
+        self.ready = cycle          # status word written, set by arrivals()
 
     def words(self):
         out = [(1 << 70) | self.sample]
@@ -133,6 +135,11 @@ class Scenario:
         self.stalls = {}            # integration number: (data words, cycles)
         # cfg_solve_enable tied high, or low from a core reset to a commit
         self.solve_tied = solve_tied
+        # aligner decisions the scenario is written to reach: ('drop', link,
+        # sample, rule, exception), ('release', sample) for a release that
+        # must not wait for its link's next record, and ('lost', samples)
+        # for exactly the beam samples that are never released
+        self.expect = []
 
     def slot_cycle(self, slot):
         return self.start_cycle + int(round(slot * CYCLES_PER_SAMPLE))
@@ -217,77 +224,210 @@ class Scenario:
 # Stream aligner, section 5
 # ----------------------------------------------------------------------------
 
-def align(queues):
-    """Apply the release and drop rules to three record queues.
+# Rule 5 acts on what the link FIFOs hold while the aligner waits, so the
+# reference follows the testbench's delivery. A record is visible once its
+# status word is written, and the aligner is taken to act on every arrival
+# before the next one comes. Arrivals on different links closer than
+# ARRIVAL_SPREAD cycles may be seen in either order, so the reference refuses
+# a scenario whose outcome changes when such arrivals are taken together.
+#
+# The testbench compares what this predicts exactly: the released samples in
+# order, the charges with their flags as a multiset per integration, the drop
+# counts and the kind of every drop per link in order. The order of charges
+# within an integration and the cycle of each event are not compared. A drop
+# must come no sooner than the arrival that allows it. A drop under rule 1 or
+# 5, and a release after an untrusted record or a jump believed on another
+# link's jump, must come no later than the arrival of the record that would
+# otherwise have been waited for. Such a deadline is given only when it lies
+# ARRIVAL_SPREAD cycles or more after the arrival that allows the step, to
+# keep the RTL's own latency out of it.
 
-    Returns the events in order, ('charge', sample, flags, record) and
-    ('release', sample, step, records), and the drop counts per link."""
-    expected = [None, None, None]
-    stepped = False
-    events = []
-    drops = {"crc": [0, 0, 0], "other": [0, 0, 0], "overflow": [0, 0, 0]}
-    position = [0, 0, 0]
-    run = [0, 0, 0]             # records dropped in a row as behind
+ARRIVAL_SPREAD = 40
 
-    while all(position[i] < len(queues[i]) for i in range(3)):
-        cur = [queues[i][position[i]] for i in range(3)]
 
-        bad = [not good(r.status) for r in cur]
-        if any(bad):
-            i = bad.index(True)
-            r = cur[i]
-            crc = (r.status & 0x0F) != 0x0F
-            lanes = not r.status & 0x10 or not r.status & 0x20 or r.status & 0x80
-            over = bool(r.status & 0x40)
-            drops["crc" if crc else "other"][i] += 1
-            if over:
-                drops["overflow"][i] += 1
-            flags = (FLAG_CRC if crc else 0) | (FLAG_LANES if lanes else 0) | \
-                (FLAG_OVER if over else 0)
-            if expected[i] is not None:
-                events.append(("charge", expected[i], flags, r))
-            if over:
-                events.append(("charge", r.sample, flags, r))
-            # the next expected number follows the record's own header
-            if expected[i] is not None:
-                expected[i] = (r.sample + 1) & MASK
-            position[i] += 1
-            run[i] = 0
-            continue
+def arrivals(records, size):
+    """Set the cycle at which each record's status word is written, with the
+    pushes of one link one word a cycle and back to back."""
+    free = None
+    for record in sorted(records, key=lambda r: r.cycle):
+        start = record.cycle if free is None else max(record.cycle, free)
+        record.ready = start + size
+        free = start + size
 
-        if None in expected:
-            i = expected.index(None)
-            expected[i] = cur[i].sample
-            continue
 
-        mismatch = [cur[i].sample != expected[i] for i in range(3)]
-        if any(mismatch):
-            i = mismatch.index(True)
-            if position[i] + 1 >= len(queues[i]):
-                break
-            nxt = queues[i][position[i] + 1]
-            if good(nxt.status) and nxt.sample == (cur[i].sample + 1) & MASK:
+class Aligner:
+    """Rules 1 to 5 on three record queues whose records carry `ready`."""
+
+    def __init__(self, queues, spread=0):
+        self.queues = queues
+        self.spread = spread
+        self.visible = [0, 0, 0]
+        self.position = [0, 0, 0]
+        self.expected = [None, None, None]
+        self.run = [0, 0, 0]                # records dropped in a row as chosen
+        # The link's oldest record follows one dropped under rule 1 without
+        # bit 6 or under rule 2, or is a jump believed on another link's
+        # jump. Its release must not wait for the link's next record.
+        self.prompt = [False, False, False]
+        self.stepped = False
+        self.events = []
+        self.drops = {"crc": [0, 0, 0], "other": [0, 0, 0], "overflow": [0, 0, 0]}
+        self.dropped = [[], [], []]         # per link, in order
+        self.now = 0
+        self.cycle = 0
+
+    def run_all(self):
+        pending = sorted((r.ready, link, index) for link in range(3)
+                         for index, r in enumerate(self.queues[link]))
+        pointer = 0
+        while pointer < len(pending):
+            self.now = pending[pointer][0]
+            self.cycle = 0
+            while pointer < len(pending) and pending[pointer][0] <= self.now + self.spread:
+                _, link, index = pending[pointer]
+                self.visible[link] = index + 1
+                self.cycle = max(self.cycle, self.queues[link][index].cycle)
+                pointer += 1
+            while self.step():
+                pass
+        return self.events, self.drops
+
+    def record(self, link, offset=0):
+        index = self.position[link] + offset
+        return self.queues[link][index] if index < self.visible[link] else None
+
+    def after(self, link, offset):
+        """Arrival cycle of a record not yet visible, or None at the end."""
+        index = self.position[link] + offset
+        return self.queues[link][index].ready if index < len(self.queues[link]) else None
+
+    def deadline(self, waits):
+        """Latest of the arrivals waited for, None when one never comes or
+        the wait would be too short to tell."""
+        if not waits or None in waits or max(waits) < self.now + ARRIVAL_SPREAD:
+            return None
+        return max(waits)
+
+    def jump(self, link):
+        r = self.record(link)
+        return r is not None and good(r.status) and self.expected[link] is not None \
+            and r.sample != self.expected[link]
+
+    def confirmed(self, link):
+        r, following = self.record(link), self.record(link, 1)
+        return following is not None and good(following.status) and \
+            following.sample == (r.sample + 1) & MASK
+
+    def info(self, rule, link, deadline=None, exception=False):
+        return {"rule": rule, "link": link, "earliest": self.now, "cycle": self.cycle,
+                "deadline": deadline, "exception": exception}
+
+    def charge(self, sample, flags, record, info):
+        self.events.append(("charge", sample & MASK, flags, record, info))
+
+    def take(self, link, kind, info):
+        record = self.record(link)
+        self.dropped[link].append(dict(info, kind=kind, sample=record.sample))
+        self.drops[kind][link] += 1
+        self.position[link] += 1
+
+    def step(self):
+        cur = [self.record(i) for i in range(3)]
+        if self.fault(cur):
+            return True
+
+        # the first good record of each link after a reset is believed
+        for i in range(3):
+            if cur[i] is not None and self.expected[i] is None:
+                self.expected[i] = cur[i].sample
+                return True
+
+        if None not in cur and self.rules(cur):
+            return True
+        return self.floors(cur)
+
+    def fault(self, cur):
+        """Rule 1 on the first bad oldest record, in link order, whatever
+        the other links hold."""
+        bad = [r is not None and not good(r.status) for r in cur]
+        if not any(bad):
+            return False
+        expected = self.expected
+        i = bad.index(True)
+        r = cur[i]
+        crc = (r.status & 0x0F) != 0x0F
+        lanes = not r.status & 0x10 or not r.status & 0x20 or r.status & 0x80
+        over = bool(r.status & 0x40)
+        flags = (FLAG_CRC if crc else 0) | (FLAG_LANES if lanes else 0) | \
+            (FLAG_OVER if over else 0)
+        empty = [self.after(k, 0) for k in range(3) if k != i and cur[k] is None]
+        info = self.info(1, i, self.deadline(empty))
+        if expected[i] is not None:
+            self.charge(expected[i], flags, r, info)
+        if over:
+            self.charge(r.sample, flags, r, info)
+            self.drops["overflow"][i] += 1
+
+        # bit 6 sets the expected number from the record, any other fault
+        # moves it on by one
+        if expected[i] is not None:
+            expected[i] = (r.sample + 1 if over else expected[i] + 1) & MASK
+        self.take(i, "crc" if crc else "other", info)
+        self.prompt[i] = not over
+        self.run[i] = 0
+        return True
+
+    def rules(self, cur):
+        expected = self.expected
+
+        # rule 2. Jumps of two or three links to one number believe each
+        # other, and all of them are believed in one step because believing
+        # one ends its being a jump. Otherwise the first jump, in link order,
+        # waits for its link's next record.
+        jumps = [self.jump(i) for i in range(3)]
+        paired = [jumps[i] and any(j != i and jumps[j] and cur[j].sample == cur[i].sample
+                                   for j in range(3)) for i in range(3)]
+        if any(paired):
+            for i in range(3):
+                if paired[i]:
+                    expected[i] = cur[i].sample
+                    self.prompt[i] = True
+            self.stepped = True
+            return True
+        if any(jumps):
+            i = jumps.index(True)
+            if self.confirmed(i):
                 expected[i] = cur[i].sample
-                stepped = True
-                continue
-            drops["other"][i] += 1
-            events.append(("charge", expected[i], FLAG_BEHIND, cur[i]))
-            expected[i] = (cur[i].sample + 1) & MASK
-            position[i] += 1
-            run[i] = 0
-            continue
+                self.stepped = True
+                self.prompt[i] = False
+                return True
+            if self.record(i, 1) is None:
+                return False
+            info = self.info(2, i)
+            self.charge(expected[i], FLAG_BEHIND, cur[i], info)
+            expected[i] = (expected[i] + 1) & MASK
+            self.take(i, "other", info)
+            self.prompt[i] = True
+            self.run[i] = 0
+            return True
 
+        # rule 3
         if cur[0].sample == cur[1].sample == cur[2].sample:
-            events.append(("release", cur[0].sample, stepped, cur))
-            stepped = False
+            waits = [self.after(i, 1) for i in range(3)
+                     if self.prompt[i] and self.record(i, 1) is None]
+            waits = [w for w in waits if w is not None]
+            info = self.info(3, None, self.deadline([min(waits)]) if waits else None)
+            self.events.append(("release", cur[0].sample, self.stepped, cur, info))
+            self.stepped = False
             for i in range(3):
                 expected[i] = (expected[i] + 1) & MASK
-                position[i] += 1
-            run = [0, 0, 0]
-            continue
+                self.position[i] += 1
+            self.run = [0, 0, 0]
+            self.prompt = [False, False, False]
+            return True
 
-        # the oldest record behind another, else the first behind another,
-        # else the beam record when two lie exactly 2^31 apart
+        # rule 4: the oldest record behind another, else the first behind
+        # another, else the beam record when two lie exactly 2^31 apart
         late = [any(behind(cur[i].sample, cur[j].sample) for j in range(3) if j != i)
                 for i in range(3)]
         oldest = [late[i] and not any(behind(cur[j].sample, cur[i].sample) for j in range(3))
@@ -296,19 +436,100 @@ def align(queues):
 
         # after a whole FIFO of behind drops the far leader is the one at
         # fault, and the chosen link's run starts again
-        if run[i] >= BEHIND_RUN and any(far_ahead(cur[j].sample, cur[i].sample) for j in range(3)):
-            run[i] = 0
+        exception = self.run[i] >= BEHIND_RUN and \
+            any(far_ahead(cur[j].sample, cur[i].sample) for j in range(3))
+        if exception:
+            self.run[i] = 0
             i = next(j for j in range(3)
                      if any(far_ahead(cur[j].sample, cur[k].sample) for k in range(3)))
-            run[i] = 0
+            self.run[i] = 0
         else:
-            run[i] = min(run[i] + 1, BEHIND_RUN)
-        drops["other"][i] += 1
-        events.append(("charge", cur[i].sample, FLAG_BEHIND, cur[i]))
-        expected[i] = (expected[i] + 1) & MASK
-        position[i] += 1
+            self.run[i] = min(self.run[i] + 1, BEHIND_RUN)
+        self.drop_current(i, self.info(4, i, exception=exception))
+        return True
 
-    return events, drops
+    def drop_current(self, i, info):
+        r = self.record(i)
+        self.charge(r.sample, FLAG_BEHIND, r, info)
+        self.expected[i] = (r.sample + 1) & MASK
+        self.take(i, "other", info)
+        self.prompt[i] = False
+
+    def settles(self, link):
+        """Arrival after which rule 2 can decide the link's jump: its next
+        record and a record on every link that holds none."""
+        waits = [self.after(k, 0) for k in range(3) if k != link and self.record(k) is None]
+        if self.record(link, 1) is None:
+            waits.append(self.after(link, 1))
+        return None if None in waits else max(waits, default=self.now)
+
+    def floors(self, cur):
+        """Rule 5, while the aligner waits."""
+        expected = self.expected
+        if None in expected:
+            return False
+
+        # Floors of the links that are not current. A jump is current only
+        # once rule 2 has confirmed it, which needs a record on every link.
+        floor = {}
+        ends = {}
+        current = []
+        for j in range(3):
+            r = cur[j]
+            if r is None:
+                floor[j] = expected[j]
+                ends[j] = self.after(j, 0)
+            elif not good(r.status):
+                floor[j] = (expected[j] + 1) & MASK
+                ends[j] = self.now
+            elif r.sample == expected[j]:
+                current.append(j)
+            else:
+                floor[j] = r.sample if behind(r.sample, expected[j]) else (expected[j] + 1) & MASK
+                ends[j] = self.settles(j)
+
+        def reasons(j):
+            return [w for w in floor if 1 <= ((floor[w] - cur[j].sample) & MASK) <= LEAD_LIMIT]
+
+        # the first current record, in link order, behind a floor by B or less
+        eligible = [j for j in current if reasons(j)]
+        if not eligible:
+            return False
+        i = eligible[0]
+        info = self.info(5, i, self.deadline([ends[w] for w in reasons(i)]))
+
+        # rule 4's exception among the current records
+        leaders = [j for j in current if j != i and far_ahead(cur[j].sample, cur[i].sample)]
+        info["exception"] = self.run[i] >= BEHIND_RUN and bool(leaders)
+        if info["exception"]:
+            self.run[i] = 0
+            i = leaders[0]
+            info["link"] = i
+            self.run[i] = 0
+        else:
+            self.run[i] = min(self.run[i] + 1, BEHIND_RUN)
+        self.drop_current(i, info)
+        return True
+
+
+def align(queues, spread=0):
+    """Apply the release and drop rules to three record queues in the order
+    their records arrive.
+
+    Returns the events in order, ('charge', sample, flags, record, info) and
+    ('release', sample, step, records, info), the drop counts per link and the
+    drops of each link in order."""
+    aligner = Aligner(queues, spread)
+    events, drops = aligner.run_all()
+    return events, drops, aligner.dropped
+
+
+def outcome(events, dropped):
+    """What the testbench compares, for the check on close arrivals."""
+    releases = [event[1] for event in events if event[0] == "release"]
+    charges = sorted((event[1], event[2]) for event in events if event[0] == "charge")
+    kinds = [[d["kind"] for d in link] for link in dropped]
+    return releases, charges, kinds
 
 
 # ----------------------------------------------------------------------------
@@ -627,29 +848,43 @@ def check_guard(scenario, control):
 
 def run_reference(scenario, lost=()):
     """Run aligner and control over the scenario, honouring reset and
-    abandon markers. lost holds (link, sample) records removed by a flush."""
+    abandon markers. lost holds (link, sample) records removed by a flush.
+    The aligner's predictions are left in control.releases, control.charges,
+    control.dropped and control.release_keys."""
     control = Control(scenario)
+    control.releases = []
+    control.release_keys = []
+    control.charges = Counter()
+    control.dropped = [[], [], []]
     drops_total = {"crc": [0, 0, 0], "other": [0, 0, 0], "overflow": [0, 0, 0]}
     resets = sorted(c for c, kind, _ in scenario.markers if kind == "reset")
     bounds = [-1] + resets + [1 << 62]
     lost = set(lost)
+    for link in range(3):
+        arrivals(scenario.records[link], scenario.beams + 2 if link == 0 else ELEMENT_SIZE)
     for segment in range(len(bounds) - 1):
         low, high = bounds[segment], bounds[segment + 1]
         queues = [[r for r in sorted(scenario.records[link], key=lambda r: r.cycle)
                    if low <= r.cycle < high and (link, r.sample) not in lost]
                   for link in range(3)]
-        events, drops = align(queues)
-        for kind in drops_total:
-            for link in range(3):
+        events, drops, dropped = align(queues)
+        together, _, together_dropped = align(queues, ARRIVAL_SPREAD)
+        if outcome(events, dropped) != outcome(together, together_dropped):
+            raise ScenarioError("%s: the aligner's outcome depends on the order of arrivals "
+                                "less than %d cycles apart" % (scenario.name, ARRIVAL_SPREAD))
+        for link in range(3):
+            for kind in drops_total:
                 drops_total[kind][link] += drops[kind][link]
+            control.dropped[link] += [dict(d, segment=segment) for d in dropped[link]]
         if segment > 0:
             cycles = next(c[2] for c in scenario.commands if c[0] == low and c[1] == "reset")
             control.reset(low + cycles + 2)
         markers = sorted((c, kind, args) for c, kind, args in scenario.markers
                          if low <= c < high and kind != "reset")
+        key = (segment, None)
         for event in events:
             if event[0] == "release":
-                release_cycle = max(r.cycle for r in event[3])
+                release_cycle = max([event[4]["cycle"]] + [r.cycle for r in event[3]])
                 while markers and markers[0][0] <= release_cycle:
                     marker_cycle, kind, args = markers.pop(0)
                     if kind == "commit":
@@ -665,8 +900,12 @@ def run_reference(scenario, lost=()):
                         if not control.loop_enable:
                             control.abandon()
                 control.release(event[1], release_cycle, event[3])
+                key = (segment, None if control.open is None else control.open.number)
+                control.releases.append(dict(event[4], segment=segment, sample=event[1]))
+                control.release_keys.append(key)
             else:
                 control.charge(event[1], event[2])
+                control.charges[key + (event[1], event[2])] += 1
 
     # The timer abandons the integration left open at the end of the run.
     # Its start is taken 150 cycles after the release cycle, when the last
@@ -679,6 +918,23 @@ def run_reference(scenario, lost=()):
                                 % (scenario.name, scenario.end, expiry))
         if scenario.end > expiry:
             control.abandon()
+
+    for want in scenario.expect:
+        if want[0] == "release":
+            found = [r for r in control.releases
+                     if r["sample"] == want[1] and r["deadline"] is not None]
+        elif want[0] == "lost":
+            # a multiset, as a step back sends some numbers twice
+            sent = Counter(r.sample for r in scenario.records[0])
+            found = sent - Counter(r["sample"] for r in control.releases) == Counter(want[1])
+        else:
+            _, link, sample, rule, exception = want
+            found = [d for d in control.dropped[link]
+                     if (d["sample"], d["rule"], d["exception"]) == (sample, rule, exception)
+                     and (rule != 5 or d["deadline"] is not None)]
+        if not found:
+            raise ScenarioError("%s: the aligner reference never reaches %s" % (
+                scenario.name, want))
 
     stream_outcomes(scenario, control)
     check_guard(scenario, control)
@@ -716,6 +972,7 @@ def errors():
     }
     for slot in range(56):
         s.frame(slot, 1000 + slot, edits.get(slot))
+    s.expect = [("release", 1045)]
     s.end = s.slot_cycle(56) + 2500 + TAIL
     return s
 
@@ -746,7 +1003,43 @@ def step_boundary():
             sample -= 3                            # backwards
         s.frame(slot, sample)
         sample += 1
+    # the element jumps arrive first and the beam's jump is believed on them
+    s.expect = [("release", 1082), ("release", 1142), ("release", 1149), ("lost", ())]
     s.end = s.slot_cycle(170) + 2500 + TAIL
+    return s
+
+
+def step_lag():
+    """Every link steps 6 ahead at 1020 while the beam lags by a quarter
+    more than a sample period. The element records of 1026 and 1027 are in
+    before the beam's record of 1026, which the elements' jumps believe at
+    once, so nothing is lost and the release does not wait for the beam's
+    record of 1027."""
+    s = Scenario("step_lag", length=8, reference_x=16, reference_y=17,
+                 lag=int(1.25 * CYCLES_PER_SAMPLE), seed=43)
+    for slot in range(50):
+        s.frame(slot, 1000 + slot + (6 if slot >= 20 else 0))
+    s.expect = [("release", 1026), ("lost", ())]
+    s.end = s.slot_cycle(50) + 2500 + TAIL
+    return s
+
+
+def high_number():
+    """A single record numbered one high, on element A at 1012 and on
+    element B at 1030. Only that sample is lost. The others' records of the
+    number it carries do not believe it, as they are no jumps, so the
+    record is dropped under rule 2 once its link's true record of that
+    number is in."""
+    s = Scenario("high_number", length=8, reference_x=18, reference_y=19, lag=130, seed=44)
+    edits = {12: {1: {"sample": 1013}}, 30: {2: {"sample": 1031}}}
+    for slot in range(50):
+        s.frame(slot, 1000 + slot, edits.get(slot))
+    s.expect = [("drop", 2, 1012, 5, False), ("drop", 0, 1012, 5, False),
+                ("drop", 1, 1013, 2, False), ("release", 1013),
+                ("drop", 1, 1030, 5, False), ("drop", 0, 1030, 5, False),
+                ("drop", 2, 1031, 2, False), ("release", 1031),
+                ("lost", (1012, 1030))]
+    s.end = s.slot_cycle(50) + 2500 + TAIL
     return s
 
 
@@ -819,12 +1112,13 @@ def core_reset():
     return s
 
 
-def far_lead(name, first, lead, after_reset, seed, resume):
+def far_lead(name, first, lead, after_reset, seed, resume, faults=None):
     """Element A's first four records lead by `lead` from sample `first` on,
     and A sends nothing more until slot `resume` after the first. The beam
     link and element B stay in step and lose a record each per slot, and
     each run of six drops of either link drops one leading record. The gap
-    keeps A's FIFO from filling in the meantime."""
+    keeps A's FIFO from filling in the meantime. faults maps a sample number
+    to an edit of the beam record."""
     s = Scenario(name, length=8, reference_x=5, reference_y=9, lag=120, seed=seed)
     slot = first - 1000
     for previous in range(slot - 12 if after_reset else 0, slot - 4 if after_reset else slot):
@@ -835,7 +1129,10 @@ def far_lead(name, first, lead, after_reset, seed, resume):
     # leading records of element A, then a gap on A alone
     for index in range(resume):
         edit = {"sample": (first + lead + index) & MASK} if index < 4 else {"skip": True}
-        s.frame(slot + index, first + index, {1: edit})
+        edits = {1: edit}
+        if faults and slot + index + 1000 in faults:
+            edits[0] = faults[slot + index + 1000]
+        s.frame(slot + index, first + index, edits)
 
     for later in range(slot + resume, slot + 40):
         s.frame(later, 1000 + later)
@@ -867,6 +1164,66 @@ def lead_below():
     for slot in range(12, 50):
         s.frame(slot, 1000 + slot + lead, None if slot >= 16 else {0: {"skip": True}})
     s.end = s.slot_cycle(50) + 2500 + TAIL
+    return s
+
+
+def lead_floor():
+    """lead_above with a CRC error on the beam at 1014, which restarts the
+    beam's run. Element B loses each record under rule 5 while the aligner
+    waits for the beam, reaches six drops first, and its seventh choice
+    drops element A's leading record instead."""
+    s = far_lead("lead_floor", 1012, LEAD_LIMIT + BEHIND_RUN + 1, False, 26, 18,
+                 {1014: {"status": 0x37}})
+    s.expect = [("drop", 2, 1017, 5, False), ("drop", 1, 1028, 5, True),
+                ("drop", 2, 1018, 5, False)]
+    return s
+
+
+def beam_faults():
+    """Faults on the beam while both element links hold the same sample,
+    which rule 5 drops before the beam's next record arrives: a CRC error, a
+    good record numbered 7 ahead, and bad records whose headers are wrong.
+    The last fault is on element A. Each following record is released
+    without waiting for its link's next record."""
+    s = Scenario("beam_faults", length=8, reference_x=12, reference_y=13, lag=150, seed=41)
+    edits = {
+        10: {0: {"status": 0x37}},                          # CRC, right header
+        20: {0: {"sample": 1027}},                          # good CRC, 7 ahead
+        30: {0: {"status": 0x3D, "sample": 0x00ABCDEF}},    # CRC, header far ahead
+        40: {0: {"status": 0x2F, "sample": 1020}},          # lanes disagree, header behind
+        50: {1: {"status": 0x3E, "sample": 0xFFFFFFF0}},    # element A, CRC, header wrapped
+    }
+    for slot in range(60):
+        s.frame(slot, 1000 + slot, edits.get(slot))
+    s.expect = [("drop", 1, 1010, 5, False), ("drop", 2, 1010, 5, False),
+                ("drop", 1, 1020, 5, False), ("drop", 2, 1020, 5, False),
+                ("drop", 0, 1027, 2, False), ("release", 1021),
+                ("drop", 1, 1030, 5, False), ("release", 1031),
+                ("drop", 2, 1040, 5, False), ("release", 1041),
+                ("drop", 0, 1050, 5, False), ("release", 1051)]
+    s.end = s.slot_cycle(60) + 2500 + TAIL
+    return s
+
+
+def floor_distance():
+    """Element A's record after discarded frames (bit 6) comes after the
+    beam and element B have their records of the same sample. At 1012 its
+    header puts A's floor 9 ahead, so the beam and B drop at once and go on
+    dropping while A sends nothing. At 1040 the floor is 10 ahead, so
+    nothing is dropped until A's next record arrives."""
+    s = Scenario("floor_distance", length=8, reference_x=14, reference_y=15, lag=130,
+                 seed=42)
+    late = {"status": 0x7F, "delay": 280}
+    edits = {12: {1: dict(late, sample=1012 + LEAD_LIMIT - 1)},
+             40: {1: dict(late, sample=1040 + LEAD_LIMIT)},
+             41: {1: {"sample": 1040 + LEAD_LIMIT + 1}}}
+    for slot in list(range(13, 21)) + list(range(42, 51)):
+        edits[slot] = {1: {"skip": True}}
+    for slot in range(70):
+        s.frame(slot, 1000 + slot, edits.get(slot))
+    s.expect = [("drop", 0, 1012, 5, False), ("drop", 2, 1012, 5, False),
+                ("drop", 0, 1040, 4, False), ("drop", 2, 1040, 5, False)]
+    s.end = s.slot_cycle(70) + 2500 + TAIL
     return s
 
 
@@ -1043,7 +1400,8 @@ def scenarios():
             flush_backlog(), flush_sweep(),
             settle_delay(), commit_settle(), stream_give_up(), stream_stop(),
             back_pressure(), startup_commit(), early_commit(),
-            half_range(), lead_above(), lead_below(),
+            half_range(), lead_above(), lead_below(), lead_floor(), beam_faults(),
+            floor_distance(), step_lag(), high_number(),
             unsettled(nominal()), unsettled(errors()), unsettled(behind_and_unconfirmed()),
             unsettled(beam_lag()), unsettled(overflow_flag()), unsettled(timer_and_loop()),
             unsettled(core_reset()), unsettled(flush()), unsettled(flush_backlog())]

@@ -5,11 +5,12 @@
 """Usage: python3 tb/unit/core_run.py [scenario ...]
 
 Builds core_tb with Verilator under build/core/tb, runs every scenario, checks
-the broadcast vectors, correlator sums, dump records, cuts, event counts, link
-FIFO flushes, the correlation stream and the settled flag against core_model,
+the broadcast vectors, correlator sums, dump records, cuts, event counts, the
+aligner's releases, charges and drop timing, link FIFO flushes, the
+correlation stream and the settled flag against core_model,
 checks that no set is streamed under tag 0, and prints 'N passed, M failed'.
 Exit status 1 on any failure, 2 when the test cannot run. CORE_RTL names
-another directory holding the six RTL files, for runs on a modified copy, and
+another directory holding the seven RTL files, for runs on a modified copy, and
 CORE_BUILD another build directory. The cell models of sim/ are found with
 -y."""
 
@@ -17,6 +18,7 @@ import os
 import shutil
 import subprocess
 import sys
+from collections import Counter
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
@@ -93,7 +95,7 @@ def parse(lines):
            "drops": {"crc": [0, 0, 0], "other": [0, 0, 0], "overflow": [0, 0, 0]},
            "flushed": [], "partial": [], "lost": [], "flush_waits": [],
            "end": None, "rmw": None, "in_flight": None, "order": [], "U": [],
-           "startup": None, "closes": []}
+           "startup": None, "closes": [], "E": [], "R": []}
     for line in lines:
         fields = line.split()
         if not fields:
@@ -122,6 +124,9 @@ def parse(lines):
                 out["closes"].append(int(fields[1]))
         elif tag == "R":
             out["drops"][fields[2]][int(fields[1])] += 1
+            out["R"].append((int(fields[1]), fields[2], int(fields[3])))
+        elif tag == "E":
+            out["E"].append(tuple(int(f) for f in fields[1:7]))
         elif tag == "FLUSH":
             link = {"beam": 0, "elem_a": 1, "elem_b": 2}[fields[1]]
             out["flushed"] += [(link, int(s)) for s in fields[2:]]
@@ -257,6 +262,7 @@ def check(scenario, out, results):
         message.append("drops %s, expected %s" % (out["drops"], drops))
     record("events", not message, "; ".join(message))
 
+    check_aligner(scenario, control, out, record)
     check_stream(scenario, control, out, record)
     check_settle(scenario, out, record)
     check_tag_zero(scenario, out, record)
@@ -314,6 +320,111 @@ def check(scenario, out, results):
                    "worst %d, mean %.1f cycles per time sample" % (worst, mean))
             print("     throughput: worst %d, mean %.1f cycles per time sample over %d "
                   "backlogged samples" % (worst, mean, len(gaps)))
+
+
+def check_aligner(scenario, control, out, record):
+    """Releases in order and charges per integration against the reference,
+    and every drop and release between the arrival that allows it and, where
+    the reference gives one, the arrival it must not wait for."""
+    resets = sorted(c for c, name, _, _, _ in scenario.commands if name == "reset")
+
+    def segment(cycle):
+        return sum(1 for r in resets if r < cycle)
+
+    # released samples and charges
+    problems = []
+    observed = [(segment(e[0]), e[2]) for e in out["E"] if e[1]]
+    expected = [(r["segment"], r["sample"]) for r in control.releases]
+    if observed != expected:
+        wrong = next(i for i in range(len(observed) + 1)
+                     if i == len(observed) or i == len(expected) or observed[i] != expected[i])
+        problems.append("%d releases, expected %d, release %d is %s, expected %s" % (
+            len(observed), len(expected), wrong,
+            observed[wrong][1] if wrong < len(observed) else "missing",
+            expected[wrong][1] if wrong < len(expected) else "none"))
+    charges = Counter()
+    count = 0
+    key = None
+    for cycle, release, sample, flags, second, second_sample in out["E"]:
+        if release:
+            key = control.release_keys[count] if count < len(control.release_keys) \
+                else (segment(cycle), "extra")
+            count += 1
+            continue
+        if key is None or key[0] != segment(cycle):
+            key = (segment(cycle), None)
+        charges[key + (sample, flags)] += 1
+        if second:
+            charges[key + (second_sample, flags)] += 1
+
+    def listed(counter):
+        return ", ".join("%s of integration %s flags %02x" % (c[2], c[1], c[3])
+                         for c in sorted(counter.elements(), key=str)[:4]) or "none"
+
+    if charges != control.charges:
+        problems.append("charges missing: %s; unexpected: %s" % (
+            listed(control.charges - charges), listed(charges - control.charges)))
+    record("aligner", not problems, "; ".join(problems[:4]))
+
+    # drop timing
+    problems = []
+    margins = []
+    for link in range(3):
+        seen = [(kind, cycle) for number, kind, cycle in out["R"]
+                if number == link and kind != "overflow"]
+        want = control.dropped[link]
+        kinds = [k for k, _ in seen]
+        wanted = [d["kind"] for d in want]
+        if kinds != wanted:
+            wrong = next(i for i in range(len(kinds) + 1) if i == len(kinds) or
+                         i == len(wanted) or kinds[i] != wanted[i])
+            problems.append("link %d: %d drops, expected %d, drop %d is %s, expected %s" % (
+                link, len(kinds), len(wanted), wrong,
+                kinds[wrong] if wrong < len(kinds) else "missing",
+                "%s of %d" % (wanted[wrong], want[wrong]["sample"])
+                if wrong < len(wanted) else "none"))
+        # drops are paired in order up to the first one of another kind
+        for (kind, cycle), drop in zip(seen, want):
+            if kind != drop["kind"]:
+                break
+            if cycle < drop["earliest"]:
+                problems.append("link %d: drop of %d at %d, before the arrival at %d that "
+                                "allows it" % (link, drop["sample"], cycle, drop["earliest"]))
+            if drop["deadline"] is not None:
+                margins.append(drop["deadline"] - cycle)
+                if cycle > drop["deadline"]:
+                    problems.append("link %d: drop of %d under rule %d at %d, after the "
+                                    "arrival at %d that ends the wait" % (
+                                        link, drop["sample"], drop["rule"], cycle,
+                                        drop["deadline"]))
+    record("drop_timing", not problems, "; ".join(problems[:4]))
+
+    # release timing, each release paired with the first of its sample
+    problems = []
+    releases = {}
+    for e in out["E"]:
+        if e[1]:
+            releases.setdefault((segment(e[0]), e[2]), []).append(e[0])
+    prompt = []
+    for want in control.releases:
+        cycles = releases.get((want["segment"], want["sample"]))
+        if not cycles:
+            continue
+        cycle = cycles.pop(0)
+        if cycle < want["earliest"]:
+            problems.append("release of %d at %d, before its records arrived at %d" % (
+                want["sample"], cycle, want["earliest"]))
+        if want["deadline"] is not None:
+            prompt.append(want["deadline"] - cycle)
+            if cycle > want["deadline"]:
+                problems.append("release of %d at %d waited for the record arriving at %d" % (
+                    want["sample"], cycle, want["deadline"]))
+    record("release_timing", not problems, "; ".join(problems[:4]))
+    if margins or prompt:
+        print("     aligner: %d drops under rule 1 or 5%s, %d releases that must not wait%s" % (
+            len(margins), ", closest %d cycles before the deadline" % min(margins)
+            if margins else "", len(prompt),
+            ", closest %d cycles before the deadline" % min(prompt) if prompt else ""))
 
 
 def split_sets(words):

@@ -526,6 +526,12 @@ module core_tb;
             $display("B %0d", cycle);
         if (event_abandoned)
             $display("A %0d", cycle);
+        // Releases and charges as the aligner hands them over. A charge with
+        // a second sample number is one record charged twice.
+        if (!rst && dut.event_valid && dut.event_ready)
+            $display("E %0d %0d %0d %0d %0d %0d", cycle, dut.event_release,
+                     dut.event_sample, dut.event_flags, dut.event_second,
+                     dut.event_second_sample);
         for (int link = 0; link < 3; link++) begin
             if (event_drop_crc[link])
                 $display("R %0d crc %0d", link, cycle);
