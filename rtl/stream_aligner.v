@@ -761,6 +761,9 @@ module stream_aligner #(
                                  equal_pair[0] & jump_now[0] | equal_pair[2] & jump_now[2],
                                  equal_pair[0] & jump_now[1] | equal_pair[1] & jump_now[2]};
     wire [2:0]  bad_present   = bad & cur_valid;
+    wire [1:0]  bad_link      = first_of(bad_present);
+    wire [1:0]  believe_link  = first_of(~expect_valid);
+    wire [1:0]  mismatch_link = first_of(mismatch);
 
     // Rule 2 plan for the first jump in link order. A jump that another
     // link's jump carries too is a step of both and needs no next record.
@@ -781,9 +784,6 @@ module stream_aligner #(
                             !confirmed[mismatch_link];
         end
     end
-    wire [1:0]  bad_link      = first_of(bad_present);
-    wire [1:0]  believe_link  = first_of(~expect_valid);
-    wire [1:0]  mismatch_link = first_of(mismatch);
 
     // ------------------------------------------------------------------------
     // Rule engine: one rule step every four cycles, five for a drop under
