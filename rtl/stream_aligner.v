@@ -756,7 +756,7 @@ module stream_aligner #(
     // A jump is confirmed at once by another link's jump to the same number,
     // whether that one is confirmed already or not
     reg  [2:0]  jumped;
-    wire [2:0]  jump_now      = (cur_valid & mismatch) | jumped;
+    wire [2:0]  jump_now      = cur_valid & (mismatch | jumped);
     wire [2:0]  matched       = {equal_pair[1] & jump_now[0] | equal_pair[2] & jump_now[1],
                                  equal_pair[0] & jump_now[0] | equal_pair[2] & jump_now[2],
                                  equal_pair[0] & jump_now[1] | equal_pair[1] & jump_now[2]};
@@ -886,7 +886,7 @@ module stream_aligner #(
             jumped <= 3'd0;
         else
             for (k = 0; k < 3; k = k + 1)
-                if (consume[k])
+                if (consume[k] || fifo_flush_all[k])
                     jumped[k] <= 1'b0;
                 else if (action == ACT_CONFIRM && action_link == k[1:0])
                     jumped[k] <= 1'b1;
