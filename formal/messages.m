@@ -72,6 +72,7 @@ type
     AL_REJECT_BEAM, AL_REJECT_ELEMENT,
     AL_BEHIND_BEAM, AL_BEHIND_ELEMENT,
     AL_LEAD_BEAM, AL_LEAD_ELEMENT,
+    AL_EARLY_BEAM, AL_EARLY_ELEMENT,
     AL_RELEASE
   };
 
@@ -141,6 +142,7 @@ var
 
   -- stream aligner
   expected       : array [link_t] of sample_t;
+  jumped         : array [link_t] of boolean;
   run            : array [link_t] of 0..BEHIND_RUN;
 
   -- integration control and banks
@@ -217,6 +219,11 @@ begin
   return distance(b, a) > LEAD_LIMIT & distance(b, a) <= SAMPLES / 2;
 end;
 
+function near_behind(a: sample_t; b: sample_t): boolean;
+begin
+  return distance(a, b) >= 1 & distance(a, b) <= LEAD_LIMIT;
+end;
+
 function next_tag(t: tag_t): tag_t;
 begin
   return (t + 1) % TAGS;
@@ -232,6 +239,7 @@ begin
   fifo[l].count := fifo[l].count + 1;
 end;
 
+-- A confirmed jump belongs to the oldest record and leaves with it
 procedure fifo_pop(l: link_t);
 begin
   for i := 0 to RECORDS - 2 do
@@ -239,12 +247,14 @@ begin
   end;
   fifo[l].count := fifo[l].count - 1;
   undefine fifo[l].entry[RECORDS - 1];
+  jumped[l] := false;
 end;
 
 procedure fifo_flush(l: link_t);
 begin
   undefine fifo[l].entry;
   fifo[l].count := 0;
+  jumped[l] := false;
 end;
 
 procedure stream_push(m: message_t);
@@ -519,10 +529,69 @@ end;
 -- Stream aligner
 -- ----------------------------------------------------------------------------
 
+function bad_head(l: link_t): boolean;
+begin
+  if fifo[l].count = 0 then
+    return false;
+  end;
+  return fifo[l].entry[0].status != REC_GOOD;
+end;
+
+function current(l: link_t): boolean;
+begin
+  if fifo[l].count = 0 then
+    return false;
+  end;
+  return fifo[l].entry[0].status = REC_GOOD
+         & fifo[l].entry[0].sample = expected[l];
+end;
+
+-- jump confirmed by its next record
 function confirmed(l: link_t): boolean;
 begin
   return fifo[l].entry[1].status = REC_GOOD
          & fifo[l].entry[1].sample = plus(fifo[l].entry[0].sample, 1);
+end;
+
+-- jump matched by the other link's jump, confirmed or not
+function matched(l: link_t; other: link_t): boolean;
+begin
+  return fifo[other].entry[0].sample = fifo[l].entry[0].sample
+         & (fifo[other].entry[0].sample != expected[other] | jumped[other]);
+end;
+
+-- A waiting link cannot supply a number below its floor. A jump back may
+-- still be confirmed, so it stands at its own number.
+function link_floor(l: link_t): sample_t;
+begin
+  if fifo[l].count = 0 then
+    return expected[l];
+  end;
+  if fifo[l].entry[0].status = REC_GOOD
+     & behind(fifo[l].entry[0].sample, expected[l]) then
+    return fifo[l].entry[0].sample;
+  end;
+  return plus(expected[l], 1);
+end;
+
+-- Rule 5 is asked only while the aligner waits, so a link that is not current
+-- is waiting. With two links the chosen record is the only current one, and
+-- the lead exception of rule 4 never applies here.
+function early_plan(): plan_t;
+begin
+  if isundefined(expected[BEAM]) | isundefined(expected[ELEMENT]) then
+    return AL_WAIT;
+  end;
+  if current(BEAM) & !current(ELEMENT) then
+    if near_behind(fifo[BEAM].entry[0].sample, link_floor(ELEMENT)) then
+      return AL_EARLY_BEAM;
+    end;
+  elsif current(ELEMENT) & !current(BEAM) then
+    if near_behind(fifo[ELEMENT].entry[0].sample, link_floor(BEAM)) then
+      return AL_EARLY_ELEMENT;
+    end;
+  end;
+  return AL_WAIT;
 end;
 
 function aligner_plan(): plan_t;
@@ -531,16 +600,15 @@ var
   chosen : link_t;
   trails : boolean;
 begin
-  if fifo[BEAM].count = 0 | fifo[ELEMENT].count = 0 then
-    return AL_WAIT;
-  end;
-
-  -- rule 1
-  if fifo[BEAM].entry[0].status != REC_GOOD then
+  -- rule 1, on arrival
+  if bad_head(BEAM) then
     return AL_DROP_BEAM;
   end;
-  if fifo[ELEMENT].entry[0].status != REC_GOOD then
+  if bad_head(ELEMENT) then
     return AL_DROP_ELEMENT;
+  end;
+  if fifo[BEAM].count = 0 | fifo[ELEMENT].count = 0 then
+    return early_plan();
   end;
 
   -- rule 2, and the first record after a core reset
@@ -551,14 +619,20 @@ begin
     return AL_BELIEVE_ELEMENT;
   end;
   if fifo[BEAM].entry[0].sample != expected[BEAM] then
+    if matched(BEAM, ELEMENT) then
+      return AL_CONFIRM_BEAM;
+    end;
     if fifo[BEAM].count < 2 then
-      return AL_WAIT;
+      return early_plan();
     end;
     return confirmed(BEAM) ? AL_CONFIRM_BEAM : AL_REJECT_BEAM;
   end;
   if fifo[ELEMENT].entry[0].sample != expected[ELEMENT] then
+    if matched(ELEMENT, BEAM) then
+      return AL_CONFIRM_ELEMENT;
+    end;
     if fifo[ELEMENT].count < 2 then
-      return AL_WAIT;
+      return early_plan();
     end;
     return confirmed(ELEMENT) ? AL_CONFIRM_ELEMENT : AL_REJECT_ELEMENT;
   end;
@@ -589,16 +663,21 @@ begin
   return chosen = BEAM ? AL_BEHIND_BEAM : AL_BEHIND_ELEMENT;
 end;
 
--- Every drop sets the expected number to the record's own header plus one,
--- even when a CRC error makes that header untrusted. An expected number that
--- is undefined stays so, and the next good record is believed.
+-- The header of a record dropped under rule 1 or 2 is not believed, so the
+-- expected number moves on by one. A record with bit 6 follows discarded
+-- frames and sets it from its own header instead. An expected number that is
+-- undefined stays so, and the next good record is believed.
 procedure drop_bad(l: link_t);
 var r: record_t;
 begin
   r := fifo[l].entry[0];
   if !isundefined(expected[l]) then
     charge(expected[l]);
-    expected[l] := plus(r.sample, 1);
+    if r.status = REC_OVERFLOW then
+      expected[l] := plus(r.sample, 1);
+    else
+      expected[l] := plus(expected[l], 1);
+    end;
   end;
   if r.status = REC_OVERFLOW then
     charge(r.sample);
@@ -610,13 +689,14 @@ end;
 procedure reject(l: link_t);
 begin
   charge(expected[l]);
-  expected[l] := plus(fifo[l].entry[0].sample, 1);
+  expected[l] := plus(expected[l], 1);
   run[l] := 0;
   fifo_pop(l);
 end;
 
--- A link FIFO flush leaves the run as it is, as in stream_aligner.v. A
--- leader's drop restarts its own run and that of the chosen link, which with
+-- Drops under rules 4 and 5 follow the record's own header and count in the
+-- same run. A link FIFO flush leaves the run as it is, as in stream_aligner.v.
+-- A leader's drop restarts its own run and that of the chosen link, which with
 -- two links are both runs.
 procedure drop_chosen(l: link_t; leading: boolean);
 begin
@@ -653,14 +733,20 @@ begin
   case AL_DROP_ELEMENT:    drop_bad(ELEMENT);
   case AL_BELIEVE_BEAM:    expected[BEAM] := fifo[BEAM].entry[0].sample;
   case AL_BELIEVE_ELEMENT: expected[ELEMENT] := fifo[ELEMENT].entry[0].sample;
-  case AL_CONFIRM_BEAM:    expected[BEAM] := fifo[BEAM].entry[0].sample;
-  case AL_CONFIRM_ELEMENT: expected[ELEMENT] := fifo[ELEMENT].entry[0].sample;
+  case AL_CONFIRM_BEAM:
+    expected[BEAM] := fifo[BEAM].entry[0].sample;
+    jumped[BEAM] := true;
+  case AL_CONFIRM_ELEMENT:
+    expected[ELEMENT] := fifo[ELEMENT].entry[0].sample;
+    jumped[ELEMENT] := true;
   case AL_REJECT_BEAM:     reject(BEAM);
   case AL_REJECT_ELEMENT:  reject(ELEMENT);
   case AL_BEHIND_BEAM:     drop_chosen(BEAM, false);
   case AL_BEHIND_ELEMENT:  drop_chosen(ELEMENT, false);
   case AL_LEAD_BEAM:       drop_chosen(BEAM, true);
   case AL_LEAD_ELEMENT:    drop_chosen(ELEMENT, true);
+  case AL_EARLY_BEAM:      drop_chosen(BEAM, false);
+  case AL_EARLY_ELEMENT:   drop_chosen(ELEMENT, false);
   case AL_RELEASE:
     s := fifo[BEAM].entry[0].sample;
     e := fifo[BEAM].entry[0].epoch;

@@ -11,7 +11,7 @@ agents are listed below.
 |----------------------------|----------------|------------|
 | Sender and links           | rx             | One frame per tick on the beam link and on the element link. The element link can fail its CRC, with any sample number in the header, carry a wrong sample number under a good CRC, lose lock or have its receiver reset. The sender can restart its count at any number. |
 | Link FIFOs                 | rx to core     | Ordered queue of whole records per link. A full FIFO discards the frame and sets bit 6 in the next record. Flushed on a reset of either side. |
-| Stream aligner             | core           | Rules 1 to 4 of the specification, section 5, one record per step. Every dropped record sets the expected number to its own header plus one, as `stream_aligner.v` does. |
+| Stream aligner             | core           | Rules 1 to 5 of the specification, section 5, one record per step, with the expected number kept as described in section 12.1 |
 | Integration control, banks | core           | Rules of sections 8.1 and 8.2, with the `T_min` condition of rule 3 as described below. A bank holds the weight tag of the beams summed into it (ghost). |
 | Dump formatter             | core           | Reads the closed bank from the boundary until the next boundary, which cuts it |
 | Host and configuration     | core           | Loads the shadow h table and base weights, arms a commit, which takes effect at the next anchor or boundary |
@@ -248,8 +248,8 @@ written in.
    lock or bit 6), rule 2 (unconfirmed) or rule 4 (behind). This holds even
    when a CRC error has corrupted the number, in which case the next good
    record is believed only once the record after it confirms it. An expected
-   number that is undefined after a core reset stays undefined. (Section 5
-   states it, and the RTL and the Python model do the same.)
+   number that is undefined after a core reset stays undefined. (Replaced by
+   the rule of section 12, which the specification states.)
 3. Section 8.1: rule 3 with `T_min` keeps every swap away from a bank that the
    correlation stream reads. (Stated; the model confirms it.)
 4. Section 10.3: the correlation stream starts no sooner than the dump, 256
@@ -369,8 +369,9 @@ The first version of the aligner moved the expected number on by one after a
 record dropped for its CRCs, lanes or lock and after an unconfirmed record,
 and a record with bit 6 defined the expected number even while it was
 undefined after a core reset. Section 5, `stream_aligner.v` and the Python
-model take the dropped record's own number plus one in every case and leave
-an undefined number undefined, and the model now does the same. A record that
+model then took the dropped record's own number plus one in every case and
+left an undefined number undefined, and the model was changed to do the
+same (section 12 records the later rule). A record that
 fails its CRC then needs a sample number, and it may carry any of the six,
 because the error can sit in the sample number words. The CRC fault became a
 rule set over the six numbers, which adds 13 % to the states. The model still
@@ -647,3 +648,131 @@ property needed no exclusion, and none was made.
   stale gap would pass. No such variant was added.
 * With two links the choice among three records, the first record that
   differs from another when none is behind, reduces to the beam record.
+
+## 12 Rules 1, 2 and 5 of the aligner
+
+### 12.1 Rules as modeled
+
+The aligner of the model follows section 5 of the specification as it stands
+at `3456a79`. Rule 1 drops a bad record as soon as it is the oldest record of
+its link, beam link first, whether or not the other link holds a record. The
+record is charged to the expected number, which moves on by one. A record with
+bit 6 is charged to its own number as well, and the expected number follows
+that number instead. An expected number that is undefined after a core reset
+stays undefined. A record dropped under rule 2 as unconfirmed also moves the
+expected number on by one, and a release or a drop under rule 4 or 5 sets it
+from the record's own number.
+
+A good record whose number differs from the expected one is a jump. It is
+believed at once when the other link's oldest record carries the same number
+and is a jump as well, confirmed or not. Otherwise it is believed when the
+next record of its link is good and one higher, and dropped as unconfirmed
+when it is not. A believed jump loads the expected number, as in
+`stream_aligner.v`, and a flag per link marks the oldest record as a confirmed
+jump until the record is taken or the link FIFO is flushed.
+
+Rule 5 is asked while the aligner waits, which is when a link FIFO is empty
+and when rule 2 waits for the record after a jump. A link is current when its
+oldest record is good and carries the expected number, which a believed jump
+does. A link that is not current stands at its expected number while it holds
+no record and at the record's own number while its oldest record is a jump
+back. Otherwise it stands at its expected number plus one. A jump of exactly
+half the range counts as a jump forward. A bad record is never the oldest
+record here, because rule 1 has already dropped it. A current record that is behind the
+floor by 1 to `B` is dropped as a chosen record of rule 4, charged to its own
+number and counted in its link's run. Rule 5 waits while either expected
+number is undefined. With two links only one record can be current, so the
+choice in link order and the lead exception among the current records both
+reduce to that record.
+
+The element frame that fails its CRC still carries any of the six numbers,
+although no rule reads the header of a bad record. The state grew from 229
+bits (section 11.2) to 233.
+
+### 12.2 Results
+
+`make -C formal model` on `3456a79` with these changes gave the figures below
+(rumur v2025.02.02, two threads for the models and one for each variant). The
+model passed and every variant failed with its stated error. The liveness
+pass proved all 946,054 constraints left open after the search. The whole
+target took 5 min 18 s on 15 cores at a load average of 4.5 when it started,
+with 181 s in the message model.
+
+| Run                            | States, section 11.2 | States     | Rules fired | Time  | Verdict           |
+|--------------------------------|----------------------|------------|-------------|-------|-------------------|
+| `messages`                     | 14,931,496           | 12,773,045 | 56,149,961  | 181 s | no error          |
+| `lane_pipeline`                |                      | 451,045    | 1,076,499   | 8 s   | no error          |
+| `lane_pipeline-bank-at-write`  |                      | 3,871      | 7,831       | 0 s   | fails as expected |
+| `lane_pipeline-dump-early`     |                      | 8,649      | 18,355      | 0 s   | fails as expected |
+| `lane_pipeline-first-at-write` |                      | 15,027     | 30,644      | 0 s   | fails as expected |
+| `lane_pipeline-late-write`     |                      | 15,273     | 30,092      | 0 s   | fails as expected |
+| `lane_pipeline-short-period`   |                      | 52         | 89          | 0 s   | fails as expected |
+| `messages-aligner-stall`       | 36                   | 36         | 63          | 0 s   | fails as expected |
+| `messages-gains-in-place`      | 288,636              | 244,241    | 707,733     | 3 s   | fails as expected |
+| `messages-host-early-load`     | 37,868               | 32,151     | 90,238      | 0 s   | fails as expected |
+| `messages-no-refresh`          | 1,351,438            | 1,169,375  | 5,102,334   | 27 s  | fails as expected |
+| `messages-no-settle`           | 10,971               | 9,491      | 20,490      | 1 s   | fails as expected |
+| `messages-no-tmin`             | 87,984               | 59,229     | 154,227     | 1 s   | fails as expected |
+| `messages-settle-early`        | 86,936               | 70,898     | 183,939     | 1 s   | fails as expected |
+| `messages-solver-reset-alone`  | 4,285                | 3,616      | 7,547       | 0 s   | fails as expected |
+| `messages-unframed-stream`     | 198,703              | 167,719    | 473,220     | 3 s   | fails as expected |
+
+The lane pipeline figures are those of the lane pipeline run record. The
+message model has 14 % fewer states. The cause was not isolated, but a bad
+record now leaves on arrival instead of waiting in its FIFO for a record on
+the other link.
+
+Two scratch copies of the model with `cover` statements (not committed) show
+which of the new paths the search takes. The first adds only the covers and
+explores the same 12,773,045 states. The second also lets the corrupted
+header carry any of the five wrong numbers, which gives 13,551,626 states,
+and adds covers in the tick rule, where the aligner waits.
+Both found no error other than the covers that were not hit. Their liveness
+pass did not run, because rumur counts a cover that is not hit as an error.
+The counts are listed below.
+
+| Cover                                                       | Model      | Any wrong header |
+|-------------------------------------------------------------|------------|------------------|
+| Rule 1 drop while the other link FIFO is empty              | 137,004    | 137,004          |
+| Beam jump believed on an element jump                       | 353,050    | 353,050          |
+| Element jump believed on a confirmed beam jump              | 353,050    | 353,050          |
+| Beam jump believed on a confirmed element jump              | not hit    | not hit          |
+| Beam jump confirmed by its next record                      | not hit    | not hit          |
+| Element jump confirmed by its next record                   | 1,051,197  | 1,051,243        |
+| Jump dropped as unconfirmed                                 | 70,610     | 356,226          |
+| Rule 5 drop, other link FIFO empty                          | 479,738    | 479,738          |
+| Rule 5 drop of a beam record, element jump forward          | 820,531    | 961,752          |
+| Rule 5 drop of an element record, beam jump forward         | not hit    | not hit          |
+| Rule 5 drop at a jump back                                  | not hit    | not hit          |
+| Rule 5 wait at an element jump back                         | no cover   | 442,474          |
+| Lead exception of rule 4                                    | not hit    | not hit          |
+
+The sender restart steps both links in the same tick, so every beam jump is
+believed on the element jump. An element jump back arises only from a wrong
+header. In every state where rule 5 waits at one, the beam record is behind
+the element link's expected number plus one by 1 to `B`, so a floor of the
+expected number plus one would have dropped it. It is never behind the jump's
+own number by 1 to `B`, so no rule 5 drop at a jump back is reached.
+
+### 12.3 Not covered
+
+* The floor of a jump back is reached only in the second scratch copy. No
+  property of the model is expected to tell it from the floor of the
+  expected number plus one, because a record dropped too early or too late
+  only marks an integration bad, which the properties allow. No variant with
+  the old floor was run. The committed model keeps the corrupted header at
+  half the range only.
+* No broken variant was added for rule 1 on arrival, for a jump believed on
+  the other link's jump or for the floors. The model of section 11.2, which
+  had none of them, passed, so such a variant is not expected to fail. None
+  was run.
+* A beam jump confirmed by its own next record or by an element jump that was
+  confirmed first, a rule 5 drop of an element record at a beam jump and the
+  lead exception are not reached with one fault per run. The lead exception under rule 5
+  needs three links.
+* `stream_aligner.v` clears its `jumped` bit only when the record is taken,
+  not at a flush of the link FIFO. After a flush the link's next record then
+  counts as a jump even when it carries the expected number, and another
+  link's jump to that number is believed at once. The model clears the flag
+  at a flush, as section 5 reads. This was read in the code and not
+  simulated.
