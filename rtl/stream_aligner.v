@@ -880,17 +880,19 @@ module stream_aligner #(
     // link keeps losing records and never fills with stale ones.
     localparam [2:0] BEHIND_RUN = 3'd6;
 
-    integer k;
+    integer m;
     always @(posedge clk or posedge rst) begin
         if (rst)
             jumped <= 3'd0;
         else
-            for (k = 0; k < 3; k = k + 1)
-                if (consume[k] || fifo_flush_all[k])
-                    jumped[k] <= 1'b0;
-                else if (action == ACT_CONFIRM && action_link == k[1:0])
-                    jumped[k] <= 1'b1;
+            for (m = 0; m < 3; m = m + 1)
+                if (consume[m] || fifo_flush_all[m])
+                    jumped[m] <= 1'b0;
+                else if (action == ACT_CONFIRM && action_link == m[1:0])
+                    jumped[m] <= 1'b1;
     end
+
+    integer k;
 
     reg [8:0] behind_run;
     always @(posedge clk or posedge rst) begin
