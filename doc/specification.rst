@@ -313,20 +313,26 @@ Run limit ``R``                          Records of the beam link FIFO      6
 =======================================  =================================  =====
 
 An element link FIFO must hold every record from the start of its frame
-until its sample has been read out. The beam frame of the same sample starts
-at most 10 us later and takes 2.2 us (76 words). The correlator then reads
-the 94 words of each element record in 380 issue cycles, four channels of
-each word and the reference power, which is 3.1 us at 125 MHz and 4.1 us at
-95 MHz, and the broadcast ends sooner. A record is therefore freed within
-16.3 us of its frame start, before the fifth later frame starts at
-16.875 us, so 5 records are enough at any timing of section 3.2. The offset
-between element links A and B does not add to this, because the beam lags
-the earlier element link by 10 us at most. A bad or misnumbered frame adds
-nothing either. Rule 1 frees the bad record on arrival, and rule 5 drops the
-other links' records of that sample when the sample would have been
-released, not one sample period later when the link's next record arrives.
-A step of every link at one sample is confirmed by the first records of the
-new numbering, without waiting for the next record of the last link.
+until its sample has been read out, and its fifth later frame starts
+16.875 us after it. The sample is released when the last of its three
+records is complete in the core domain. With element B starting 10 us after
+element A, B's 98-word frame ends 12.8 us after A's frame started, and the
+release comes 12.89 us after it. With the element links together and the
+beam 10 us late, the beam's 76-word frame ends last, 12.17 us after the
+element frames started, and the release comes 12.35 us after. The correlator then reads the element records for 3.90 us at
+125 MHz, because its reference beam reads wait behind the broadcast of the
+first vector before it issues its 380 products. Both figures were measured
+in the top-level testbench (``runs/aligner-waiting-links.md``). A record is
+therefore freed within 16.79 us of its frame start, 0.09 us before the fifth
+later frame, and 5 records are enough at every timing of section 3.2 at
+125 MHz, with 0.6 us to spare when the element links are together. At
+95 MHz the same 487 cycles take 5.1 us, and 5 records are not enough at a
+beam lag of 10 us. A bad or misnumbered frame adds nothing to this. Rule 1
+frees the bad record on arrival, and rule 5 drops the other links' records
+of that sample when the sample would have been released, not one sample
+period later when the link's next record arrives. A step of every link at
+one sample is confirmed by the first records of the new numbering, without
+waiting for the next record of the last link.
 
 Records that have gone stale in a full link FIFO during an outage of another
 link are older than every current record, so rule 4 drops them first, one

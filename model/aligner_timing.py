@@ -13,8 +13,9 @@ WORD_US = 16.0 / 560.0
 FRAME_WORDS = (76, 98, 98)
 FIFO_RECORDS = (6, 5, 5)
 
-# A released record stays in its FIFO while the core reads it, about 2.5 us
-FREE_DELAY_US = 2.5
+# A released record stays in its FIFO while the core reads it, 3.9 us at
+# 125 MHz in the top-level testbench
+FREE_DELAY_US = 3.9
 
 # Event order at one instant
 FREE, END, START = range(3)
