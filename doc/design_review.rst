@@ -312,7 +312,10 @@ R-25 on from top-level runs through the pins.
      - Rule 5 drops the records of a sample that a waiting link cannot
        supply at once, and a record dropped under rule 1 or 2 moves the
        expected number on by one (specification, section 5).
-     - Top-level cases ``aligner_crc_before_boundary``,
-       ``aligner_unconfirmed_lag``, ``aligner_element_offset`` and
-       ``aligner_element_offset_b``; timing tests of
-       ``model/aligner_timing.py`` at 14 link timings.
+     - Top-level cases ``aligner_crc_before_boundary`` and
+       ``aligner_unconfirmed_lag``, the FIFO counters of
+       ``aligner_element_offset`` and ``aligner_element_offset_b``, whose
+       first integration the dump checker does not match; core unit cases
+       ``beam_faults``, ``floor_distance``, ``step_lag`` and
+       ``high_number``; timing tests of ``model/aligner_timing.py`` at 14
+       link timings.

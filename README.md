@@ -84,11 +84,12 @@ name the commit and run record they come from.
 | Specification, interface, review table, cell behaviour, crossings | Written | `doc/` |
 | Bit-exact model with pytest suite, closed loop, resets and commits | Met | 193 model tests pass in the CI dry run of `35de170` (`runs/ci-dry-run.md`) |
 | Solver convergence figures from quantized samples, both polarizations | From the model | `runs/convergence.md`, specification section 10.6 |
-| Murphi models | Pass, every broken variant caught; the message model holds rule 4 of the aligner with the run restart, whose lead exception its scaled limits never reach (known issue 7) | `runs/aligner-rule4.md` (`make -C formal model` on the model of `746f385`), `runs/murphi-messages.md`, `runs/murphi-lane-pipeline.md` |
+| Murphi models | Pass, every broken variant caught; the message model holds rules 1, 2 and 5 of the aligner as they now stand and rule 4 with the run restart, whose lead exception its scaled limits never reach (known issue 7) | `runs/murphi-messages.md`, section 12 (`make -C formal model` on the model of `2f6e723`), `runs/aligner-rule4.md`, `runs/murphi-lane-pipeline.md` |
 | Murphi counterexamples as tests | Nine of nine cases pass at the top level | `runs/murphi-messages.md`, section 10; the six `murphi_*` scenarios again in `make top-all` on `67b8f77` (`runs/top-scenarios-67b8f77.md`) |
 | Unit testbenches of every unit | Pass | CI dry run of `35de170` (`runs/ci-dry-run.md`) |
 | Registers, SDRAM window, commit, gain readback and MDIO through the RGMII pins | Met at the top level: commit and gain readback in the loop cases, registers, SDRAM window writes with their refusal, MDIO and ARP in `host_access`, which passes again in `make top-all` on `67b8f77`; the loop cases still load their base sets through the SDRAM model's backdoor (known issue 4) | `tb/top/README.rst`, sections 3 and 4; `runs/host-access.md`, `runs/top-scenarios-67b8f77.md` |
 | Top-level testbench against the model, every scenario | 31 of 32 scenarios pass with `make top-all` on `67b8f77`; `aligner_late_step_element` fails `check_dump` (known issue 24). The CI set of 17 passes in the CI dry run of `35de170` | `runs/top-scenarios-67b8f77.md`, `runs/ci-dry-run.md` |
+| Link FIFOs after a single bad or misnumbered frame at every sender timing of specification section 3.2 | Met at grade 8: no frame discarded after one to three bad frames, a frame numbered 7 high, or a step of every link, with the beam 9.5 to 9.9 us late or one element link 10 us ahead; the element FIFOs keep 0.09 us at a 10-us element offset (known issue 27) | `runs/aligner-waiting-links.md`; `aligner_crc_before_boundary` (CI), `aligner_unconfirmed_lag`, `aligner_element_offset` and `aligner_element_offset_b` (`make top-all`) |
 | Closed loop at the top level, bit-exact with the model | Met: `loop_short` (20 solved integrations at L = 300, `check_loop` 7,650 passed, 0 failed), `loop_link_faults`, `loop_resets` (solver, SDRAM and weight-link resets), `solver_reset_odd_cut`, `reference_move` and `rotated_commit` pass with no failure, every set in frame order | `runs/top-scenarios-67b8f77.md` |
 | 2-ms loop latency at 10-ms integrations | Met, 1.0825 to 1.0846 ms on 10 integrations, `check_loop` 35,648 passed, 0 failed | `runs/loop-latency.md`, run of `67b8f77` (design of `910a1da`) |
 | Pin plan with every port pinned, banks and standards | Met: 98 port bits on 118 pins | `make pincheck` on `910a1da` (`runs/pnr-grade8-seeds-910a1da.md`), `doc/pinout.rst` |
@@ -117,8 +118,10 @@ listed here.
    the other scenarios cover other phases and drift. `nominal`,
    `reset_each`, `drift_all`, `loop_link_faults`, `loop_resets`,
    `solver_reset_odd_cut`, `phy_reset_write`, `core_reset_write`,
-   `aligner_late_step_element` and the Murphi cases run with
-   `make top-all`, not in CI, to keep the CI time.
+   `aligner_late_step_element`, `aligner_unconfirmed_lag` and the Murphi
+   cases run with `make top-all`, not in CI, to keep the CI time, and
+   `aligner_element_offset` and `aligner_element_offset_b` for known
+   issue 27.
 3. The loop checker's check of host write statuses places a write's
    execution within 11 us before its response and accepts either status
    within its tolerance of a lock change. No run exercises status 1 (target
@@ -166,7 +169,10 @@ listed here.
    delay cell; only 1000 Mb/s is received.
 10. On grade 7 the Ethernet clock reached 157 to 159 MHz out of context
     against the 167-MHz target, through the frame FIFO's unregistered EBR
-    output. Grade-7 and 74-beam builds were not run.
+    output. Grade-7 and 74-beam builds were not run. At 95 MHz the
+    correlator would hold a released sample's element records for 5.1 us,
+    and the element FIFOs would overflow at a beam lag of 10 us
+    (specification, section 5).
 11. The DELAYF direction latch and limit rule and the tap step differ between
     the project's and the vendor's simulation models and are unconfirmed on
     silicon; the eye scan works under both (`doc/cell_behaviour.rst`).
@@ -252,3 +258,19 @@ listed here.
     by its own address width, so the two must change together; taking the
     empty flag from `dump_path` would remove the literal but change the
     netlist that the layout run signed off.
+27. `aligner_element_offset` and `aligner_element_offset_b` (one element
+    link 10 us ahead of the other) pass `overflow=0` but fail `check_dump`
+    on integration 0, the first after the reset: the leading element FIFO
+    discards one frame while the links lock, and the checker's nominal
+    timeline, with every link locked from the start, does not predict the
+    status bit 4 that this sets. They run with `make top-all`. At that
+    offset the element FIFOs keep only 0.09 us between freeing a record and
+    the start of the fifth later frame, measured on one clean run without
+    ppm offsets (`runs/aligner-waiting-links.md`), so a shorter sample
+    period or a later release would discard frames in steady state. The
+    core unit bench reference does not model the aligner being held up by
+    back-pressure or a flush pause, the Murphi model has no broken variant
+    for rules 1, 2 and 5 and reaches the floor of a jump back only in a
+    scratch copy (`runs/murphi-messages.md`, section 12.3), and a step of
+    one link that the others follow later still waits for its own next
+    record.
