@@ -206,3 +206,11 @@ from `host_access`. The manual scenarios and the unit testbenches are still
 not counted. `clock_reset.v` has 17 of 20 lines hit (85.0 %), because no
 scenario of the CI set writes `CONTROL` bit 16, so the PHY reset count is
 covered only by `phy_reset_write`, which runs with `make top-all`.
+
+## 8 Run of 187f3c7
+
+`make coverage` on `187f3c7`, with the aligner's rules 1, 2 and 5 and
+`aligner_crc_before_boundary` added to the CI set (18 runs merged), passed:
+4,325 of 4,501 lines, 96.09 %. `stream_aligner.v` has 451 of 458 lines hit
+(98.5 %). The manual scenarios and the unit testbenches are still not
+counted.

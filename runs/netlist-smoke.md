@@ -198,3 +198,20 @@ After the testbench's two waits for quiet transmit pins became one task
 (`6f9961f`), the smoke test was run again on that commit: build 720 s,
 simulation 501 s, `check_dump` 184 passed, 0 failed, `netlist smoke: PASS`,
 and its `dump.txt` is identical to the RTL run's of section 5.
+
+## 6 Run of 187f3c7
+
+`make netlist-smoke` on the RTL of `187f3c7` (the layout of
+`pnr-grade8-seeds-187f3c7.md`):
+
+```
+smoke.sh: synthesis 135 s
+prepare.py: 144 DP16KD, 1 DP16KD_W36R18
+smoke.sh: build 820 s, 75698 warnings
+smoke.sh: simulation 460 s
+check_dump: 184 passed, 0 failed
+expect.py: locked at slots 16,16,16, anchored at slot 16, dumps 0:B92, 1:G92, lock losses 0
+netlist smoke: PASS
+```
+
+The dump was not compared with an RTL run of the same case this time.
