@@ -92,15 +92,15 @@ name the commit and run record they come from.
 | Link FIFOs after a single bad or misnumbered frame at every sender timing of specification section 3.2 | Met at grade 8: no frame discarded after one to three bad frames, a frame numbered 7 high, or a step of every link, with the beam 9.5 to 9.9 us late or one element link 10 us ahead; the element FIFOs keep 0.09 us at a 10-us element offset (known issue 27) | `runs/aligner-waiting-links.md`; `aligner_crc_before_boundary` (CI), `aligner_unconfirmed_lag`, `aligner_element_offset` and `aligner_element_offset_b` (`make top-all`) |
 | Closed loop at the top level, bit-exact with the model | Met: `loop_short` (20 solved integrations at L = 300, `check_loop` 7,650 passed, 0 failed), `loop_link_faults`, `loop_resets` (solver, SDRAM and weight-link resets), `solver_reset_odd_cut`, `reference_move` and `rotated_commit` pass with no failure, every set in frame order | `runs/top-scenarios-67b8f77.md` |
 | 2-ms loop latency at 10-ms integrations | Met, 1.0825 to 1.0846 ms on 10 integrations, `check_loop` 35,648 passed, 0 failed | `runs/loop-latency.md`, run of `67b8f77` (design of `910a1da`) |
-| Pin plan with every port pinned, banks and standards | Met: 98 port bits on 118 pins | `make pincheck` on `910a1da` (`runs/pnr-grade8-seeds-910a1da.md`), `doc/pinout.rst` |
-| Every clock and hold met on grade 8, committed seed and one other | Met on `910a1da` on all four seeds: every clock (core 141.42 on the committed seed 1, then 136.74, 136.35 and 134.30 MHz) and hold (worst +0.394 ns), bitstream packed; no ECO | `runs/pnr-grade8-seeds-910a1da.md` |
-| Clock crossings listed, synchronized and bounded | Met on seed 1 of `910a1da`: 150 groups, 661 endpoints, with the rules of known issue 6 | `runs/pnr-grade8-seeds-910a1da.md` |
-| Unit budgets | Over on EBRs in the link FIFOs, correlator and solver, and on LUTs in integration control with the dump formatter and in the lane receivers (known issue 5); the rest within | `runs/pnr-grade8-seeds-910a1da.md` |
+| Pin plan with every port pinned, banks and standards | Met: 98 port bits on 118 pins | `make pincheck` on `187f3c7` (`runs/pnr-grade8-seeds-187f3c7.md`), `doc/pinout.rst` |
+| Every clock and hold met on grade 8, committed seed and one other | Met on `187f3c7` on the committed seed 1 and seeds 2 and 3: every clock (core 128.19, 128.19 and 132.33 MHz) and hold (worst +0.394 ns), bitstream packed; seeds 5 and 6 miss the core clock at 117.21 and 120.92 MHz inside the dump formatter (known issue 26); no ECO | `runs/pnr-grade8-seeds-187f3c7.md` |
+| Clock crossings listed, synchronized and bounded | Met on seed 1 of `187f3c7`: 148 groups, 661 endpoints, with the rules of known issue 6 | `runs/pnr-grade8-seeds-187f3c7.md` |
+| Unit budgets | Over on EBRs in the link FIFOs, correlator and solver (known issue 5); LUTs of every unit within on `187f3c7` by the name-based count | `runs/pnr-grade8-seeds-187f3c7.md` |
 | Timing budget of every external interface, assumed figures marked | Written for SDRAM, RGMII receive, RGMII transmit and the weight link output; RGMII transmit misses by 0.1 ns on its second nibble (known issue 23), the others have positive margins | Specification, sections 15.16 to 15.18 and 16.4 |
 | Grade-7 build, 74-beam build | Not run | |
-| Line coverage of the RTL by the testbench, 90 % | Met by the top-level CI set alone: 96.05 % (4,250 of 4,425 lines); unit testbenches and manual scenarios not counted | `runs/coverage.md`, section 7, `make coverage` on `35de170` |
-| Smoke test on the synthesized netlist | Passes: links lock, the grid anchors and `check_dump` passes 184 of 184, with a dump identical to the RTL run's | `runs/netlist-smoke.md`, section 5, runs of `67b8f77` and `6f9961f` (design of `910a1da`) |
-| Four-state run in Icarus, no unknown output after reset | Passes | `four_state` in the CI dry run of `35de170` (`runs/ci-dry-run.md`), known issue 18 |
+| Line coverage of the RTL by the testbench, 90 % | Met by the top-level CI set alone: 96.09 % (4,325 of 4,501 lines); unit testbenches and manual scenarios not counted | `runs/coverage.md`, section 8, `make coverage` on `187f3c7` |
+| Smoke test on the synthesized netlist | Passes: links lock, the grid anchors and `check_dump` passes 184 of 184 | `runs/netlist-smoke.md`, section 6, run of `187f3c7` |
+| Four-state run in Icarus, no unknown output after reset | Passes on `187f3c7` (`tests/top/four_state.sh`, 1 passed) | `runs/pnr-grade8-seeds-187f3c7.md`, known issue 18 |
 | CI within 20 minutes | Met in the dry run of `35de170`: 20 of 20 checks in 672 s (11.2 min), the top-level check ending with `loop_short` (541 s of simulation); 1,145 s on `cbf57e1` on a busier machine | `runs/ci-dry-run.md`; speed changes in `runs/sim-speed.md` |
 
 ## Known issues
@@ -132,17 +132,18 @@ listed here.
    refuses and reads back a 64-word block of the SDRAM window through the
    pins, but no full base set is loaded that way at the top level, and
    SDRAM writes are not expressible as scenario host actions.
-5. Unit budgets missed (`runs/pnr-grade8-seeds-910a1da.md`): link FIFOs 6
+5. Unit budgets missed (`runs/pnr-grade8-seeds-187f3c7.md`): link FIFOs 6
    EBRs against the lane receivers' 4, correlator 8 against 6 (the plan's
    figure), gain solver 11 against 6, because two `h` banks, committed and
    working gains, the corrections in force and two handoff buffers each need
-   their own; integration control with the dump formatter 2,538 LUTs
-   against 2,500, and the lane receivers with their link FIFOs 5,001 LUTs
-   against 4,800. `make utilization` charges cells to units by name, and
-   the lane receivers, which did not change, gained 663 LUTs against
-   `d9d73c0` while the total grew by 175; where those cells come from was
-   not traced. Single covariance lanes take 530 to 677 LUTs against 521,
-   while the 28-lane array is within its 14,600.
+   their own. `make utilization` charges cells to units by name, and three
+   syntheses of nearly the same aligner charged 4,218 to 4,883 LUTs to the
+   unchanged lane receivers (budget 4,800) and 2,464 to 3,053 to
+   integration control with the dump formatter (budget 2,500), while their
+   totals stayed within 140 LUTs; on `187f3c7` both are within, at 4,245
+   and 2,464. Where the moving cells come from was not traced. Single
+   covariance lanes take 530 to 677 LUTs against 521, while the 28-lane
+   array is within its 14,600.
 6. The crossing check accepts multi-bit synchronizers only where a rule
    names them Gray-coded or independent, and Gray coding itself is not
    proven. One rule names a register by its source line
@@ -249,11 +250,14 @@ listed here.
 26. Out of context (`runs/pnr-grade8-seeds-910a1da.md`), `core_datapath`
     reaches 155.47 MHz and the MAC, bridge and dump path's core clock
     165.0 MHz against the 167-MHz target a third above 125 MHz, the latter
-    inside the unchanged `dump_formatter`. `scripts/ooc_weight.sh` fails
-    because nextpnr reports no core clock for the weight path, on
+    inside the unchanged `dump_formatter`, where seeds 5 and 6 of the full
+    run of `187f3c7` miss the core clock; neither was placed out of context
+    again after the aligner change, and `stream_aligner` alone reaches 184
+    to 186 MHz (`runs/aligner-waiting-links.md`). `scripts/ooc_weight.sh`
+    fails because nextpnr reports no core clock for the weight path, on
     `d9d73c0` as on the current design, and the cause was not looked into.
     No ECO scripts or patches exist; every layout figure comes from the
-    full place and route of `910a1da`. `sc_top.v` compares the response
+    full place and route of `187f3c7`. `sc_top.v` compares the response
     FIFO's free count with a literal 64, the depth that `dump_path.v` sets
     by its own address width, so the two must change together; taking the
     empty flag from `dump_path` would remove the literal but change the

@@ -108,6 +108,7 @@ figures in place of the 16.3 us first derived.
 | `8fd4911` (rule 5) | 189.75 / 178.99 | 2,239 | 1,383 |
 | `3456a79` (rule 1 on arrival, matched jumps, jump-back floor) | 159.11 / 155.09 | 2,484 | 1,494 |
 | `98d9646` (rule 2 on a registered plan) | 194.97 / 197.51 | 2,415 | 1,498 |
+| `ff34727` (a flush clears the confirmed-jump flag) | 183.89 / 186.08 | 2,410 | 1,498 |
 
 On `3456a79` the worst path ran from the jump compares through the rule 2
 choice into the consume strobes (6.28 ns). Rule 2 now acts on its plan one
