@@ -82,11 +82,11 @@ name the commit and run record they come from.
 | Target | State | Figure and source |
 |---|---|---|
 | Specification, interface, review table, cell behaviour, crossings | Written | `doc/` |
-| Bit-exact model with pytest suite, closed loop, resets and commits | Met | 193 model tests pass in the CI dry run of `35de170` (`runs/ci-dry-run.md`) |
+| Bit-exact model with pytest suite, closed loop, resets and commits | Met | 745 model tests pass in the CI dry run of `7182bec` (`runs/ci-dry-run.md`) |
 | Solver convergence figures from quantized samples, both polarizations | From the model | `runs/convergence.md`, specification section 10.6 |
 | Murphi models | Pass, every broken variant caught; the message model holds rules 1, 2 and 5 of the aligner as they now stand and rule 4 with the run restart, whose lead exception its scaled limits never reach (known issue 7) | `runs/murphi-messages.md`, section 12 (`make -C formal model` on the model of `2f6e723`), `runs/aligner-rule4.md`, `runs/murphi-lane-pipeline.md` |
 | Murphi counterexamples as tests | Nine of nine cases pass at the top level | `runs/murphi-messages.md`, section 10; the six `murphi_*` scenarios again in `make top-all` on `67b8f77` (`runs/top-scenarios-67b8f77.md`) |
-| Unit testbenches of every unit | Pass | CI dry run of `35de170` (`runs/ci-dry-run.md`) |
+| Unit testbenches of every unit | Pass | CI dry run of `7182bec` (`runs/ci-dry-run.md`) |
 | Registers, SDRAM window, commit, gain readback and MDIO through the RGMII pins | Met at the top level: commit and gain readback in the loop cases, registers, SDRAM window writes with their refusal, MDIO and ARP in `host_access`, which passes again in `make top-all` on `67b8f77`; the loop cases still load their base sets through the SDRAM model's backdoor (known issue 4) | `tb/top/README.rst`, sections 3 and 4; `runs/host-access.md`, `runs/top-scenarios-67b8f77.md` |
 | Top-level testbench against the model, every scenario | 31 of 32 scenarios pass with `make top-all` on `67b8f77`; `aligner_late_step_element` fails `check_dump` (known issue 24). The CI set of 17 passes in the CI dry run of `35de170` | `runs/top-scenarios-67b8f77.md`, `runs/ci-dry-run.md` |
 | Link FIFOs after a single bad or misnumbered frame at every sender timing of specification section 3.2 | Met at grade 8: no frame discarded after one to three bad frames, a frame numbered 7 high, or a step of every link, with the beam 9.5 to 9.9 us late or one element link 10 us ahead; the element FIFOs keep 0.09 us at a 10-us element offset (known issue 27) | `runs/aligner-waiting-links.md`; `aligner_crc_before_boundary` (CI), `aligner_unconfirmed_lag`, `aligner_element_offset` and `aligner_element_offset_b` (`make top-all`) |
@@ -101,16 +101,16 @@ name the commit and run record they come from.
 | Line coverage of the RTL by the testbench, 90 % | Met by the top-level CI set alone: 96.09 % (4,325 of 4,501 lines); unit testbenches and manual scenarios not counted | `runs/coverage.md`, section 8, `make coverage` on `187f3c7` |
 | Smoke test on the synthesized netlist | Passes: links lock, the grid anchors and `check_dump` passes 184 of 184 | `runs/netlist-smoke.md`, section 6, run of `187f3c7` |
 | Four-state run in Icarus, no unknown output after reset | Passes on `187f3c7` (`tests/top/four_state.sh`, 1 passed) | `runs/pnr-grade8-seeds-187f3c7.md`, known issue 18 |
-| CI within 20 minutes | Met in the dry run of `35de170`: 20 of 20 checks in 672 s (11.2 min), the top-level check ending with `loop_short` (541 s of simulation); 1,145 s on `cbf57e1` on a busier machine | `runs/ci-dry-run.md`; speed changes in `runs/sim-speed.md` |
+| CI within 20 minutes | Met in the dry run of `7182bec`: 20 of 20 checks in 843 s (14.1 min), the top-level check ending with `loop_short` (661 s of simulation); 672 s on `35de170`, 1,145 s on `cbf57e1` on a busier machine | `runs/ci-dry-run.md`; speed changes in `runs/sim-speed.md` |
 
 ## Known issues
 
 Every missed target, failing test, skipped check and part not yet built is
 listed here.
 
-1. CI took 672 s in the dry run of `35de170` on an unloaded 15-core
-   machine, but 1,145 s, only 55 s inside 20 minutes, in the dry run of
-   `cbf57e1` on a busier one, with `loop_short` (541 and 922 s of
+1. CI took 843 s in the dry run of `7182bec` and 672 s in that of
+   `35de170` on an unloaded 15-core machine, but 1,145 s, only 55 s inside
+   20 minutes, in the dry run of `cbf57e1` on a busier one, with `loop_short` (541 and 922 s of
    simulation) setting the time. A slower or busier CI machine can push it
    over, because `loop_short` cannot be split and must run in CI.
 2. The top-level cases use one RXC phase in the loop cases, on the Ethernet

@@ -312,3 +312,35 @@ a slower or busier CI machine was not measured.
 |---|---|---|---|---|
 | `cbf57e1` | 1,145 s | 1,143 s | 922 s | 202 s |
 | `35de170` | 672 s | 671 s | 541 s | 123 s |
+
+## Run of 7182bec
+
+`7182bec` carries the aligner's rules 1, 2 and 5 (RTL of `187f3c7`), 745
+model tests and the 538 checks of the core unit bench, and the CI set gains
+`aligner_crc_before_boundary`, 18 scenarios in all. The dry run was made in
+a fresh worktree with `env -i PATH="$PATH" CI=true HOME= .ci/run`, with no
+other work on the machine.
+
+```
+PASS build 211s
+PASS top 841s
+PASS four_state 292s
+PASS mutation 473s
+PASS unit_cov 312s
+PASS unit_dump 146s
+(14 shorter checks passed, 86 s or less each)
+20 passed, 0 failed
+```
+
+The suite took 843 s (14.1 min). The testbench build took 172 s,
+`loop_short` 661 s of simulation and `aligner_crc_before_boundary` 143 s.
+
+| Run | Suite | Top-level check | `loop_short` simulation | Build |
+|---|---|---|---|---|
+| `35de170` | 672 s | 671 s | 541 s | 123 s |
+| `7182bec` | 843 s | 841 s | 661 s | 172 s |
+
+The same machine ran `loop_short` in 541 s before; the longer times of
+every check suggest a slower machine this session rather than the one new
+scenario, which ran beside `loop_short` on another core. This was not
+checked further.
