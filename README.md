@@ -85,12 +85,12 @@ name the commit and run record they come from.
 | Bit-exact model with pytest suite, closed loop, resets and commits | Met | 745 model tests pass in the CI dry run of `7182bec` (`runs/ci-dry-run.md`) |
 | Solver convergence figures from quantized samples, both polarizations | From the model | `runs/convergence.md`, specification section 10.6 |
 | Murphi models | Pass, every broken variant caught; the message model holds rules 1, 2 and 5 of the aligner as they now stand and rule 4 with the run restart, whose lead exception its scaled limits never reach (known issue 7) | `runs/murphi-messages.md`, section 12 (`make -C formal model` on the model of `2f6e723`), `runs/aligner-rule4.md`, `runs/murphi-lane-pipeline.md` |
-| Murphi counterexamples as tests | Nine of nine cases pass at the top level | `runs/murphi-messages.md`, section 10; the six `murphi_*` scenarios again in `make top-all` on `67b8f77` (`runs/top-scenarios-67b8f77.md`) |
+| Murphi counterexamples as tests | Nine of nine cases pass at the top level | `runs/murphi-messages.md`, section 10; the six `murphi_*` scenarios again in `make top-all` on `c5148dc` (`runs/top-scenarios-c5148dc.md`) |
 | Unit testbenches of every unit | Pass | CI dry run of `7182bec` (`runs/ci-dry-run.md`) |
-| Registers, SDRAM window, commit, gain readback and MDIO through the RGMII pins | Met at the top level: commit and gain readback in the loop cases, registers, SDRAM window writes with their refusal, MDIO and ARP in `host_access`, which passes again in `make top-all` on `67b8f77`; the loop cases still load their base sets through the SDRAM model's backdoor (known issue 4) | `tb/top/README.rst`, sections 3 and 4; `runs/host-access.md`, `runs/top-scenarios-67b8f77.md` |
-| Top-level testbench against the model, every scenario | 31 of 32 scenarios pass with `make top-all` on `67b8f77`; `aligner_late_step_element` fails `check_dump` (known issue 24). The CI set of 17 passes in the CI dry run of `35de170` | `runs/top-scenarios-67b8f77.md`, `runs/ci-dry-run.md` |
+| Registers, SDRAM window, commit, gain readback and MDIO through the RGMII pins | Met at the top level: commit and gain readback in the loop cases, registers, SDRAM window writes with their refusal, MDIO and ARP in `host_access`, which passes again in `make top-all` on `c5148dc`; the loop cases still load their base sets through the SDRAM model's backdoor (known issue 4) | `tb/top/README.rst`, sections 3 and 4; `runs/host-access.md`, `runs/top-scenarios-c5148dc.md` |
+| Top-level testbench against the model, every scenario | 33 of 36 scenarios pass with `make top-all` on `c5148dc` (design of `187f3c7`); `aligner_late_step_element` (known issue 24), `aligner_element_offset` and `aligner_element_offset_b` (known issue 27) fail `check_dump`. The CI set of 18 passes in the CI dry run of `7182bec` | `runs/top-scenarios-c5148dc.md`, `runs/ci-dry-run.md` |
 | Link FIFOs after a single bad or misnumbered frame at every sender timing of specification section 3.2 | Met at grade 8: no frame discarded after one to three bad frames, a frame numbered 7 high, or a step of every link, with the beam 9.5 to 9.9 us late or one element link 10 us ahead; the element FIFOs keep 0.09 us at a 10-us element offset (known issue 27) | `runs/aligner-waiting-links.md`; `aligner_crc_before_boundary` (CI), `aligner_unconfirmed_lag`, `aligner_element_offset` and `aligner_element_offset_b` (`make top-all`) |
-| Closed loop at the top level, bit-exact with the model | Met: `loop_short` (20 solved integrations at L = 300, `check_loop` 7,650 passed, 0 failed), `loop_link_faults`, `loop_resets` (solver, SDRAM and weight-link resets), `solver_reset_odd_cut`, `reference_move` and `rotated_commit` pass with no failure, every set in frame order | `runs/top-scenarios-67b8f77.md` |
+| Closed loop at the top level, bit-exact with the model | Met: `loop_short` (20 solved integrations at L = 300, `check_loop` 7,650 passed, 0 failed), `loop_link_faults`, `loop_resets` (solver, SDRAM and weight-link resets), `solver_reset_odd_cut`, `reference_move` and `rotated_commit` pass with no failure, every set in frame order | `runs/top-scenarios-c5148dc.md` |
 | 2-ms loop latency at 10-ms integrations | Met, 1.0825 to 1.0846 ms on 10 integrations, `check_loop` 35,648 passed, 0 failed | `runs/loop-latency.md`, run of `67b8f77` (design of `910a1da`) |
 | Pin plan with every port pinned, banks and standards | Met: 98 port bits on 118 pins | `make pincheck` on `187f3c7` (`runs/pnr-grade8-seeds-187f3c7.md`), `doc/pinout.rst` |
 | Every clock and hold met on grade 8, committed seed and one other | Met on `187f3c7` on the committed seed 1 and seeds 2 and 3: every clock (core 128.19, 128.19 and 132.33 MHz) and hold (worst +0.394 ns), bitstream packed; seeds 5 and 6 miss the core clock at 117.21 and 120.92 MHz inside the dump formatter (known issue 26); no ECO | `runs/pnr-grade8-seeds-187f3c7.md` |
@@ -232,10 +232,12 @@ listed here.
     +-0.2 UI, also on assumed figures (section 15.18).
 24. `aligner_late_step_element` (element link A numbering 30 lower, the
     others following 25 samples later) fails `check_dump` in integration 0
-    (`runs/aligner-rule4.md`, `runs/top-scenarios-67b8f77.md`). The device
-    releases again and integration 1 is good, but integration 0 lacks
-    samples 1155 to 1158, which the checker's nominal timeline, where a
-    released record is freed at once, does not predict. It runs with
+    (`runs/aligner-rule4.md`, `runs/top-scenarios-67b8f77.md`), and still
+    does on `c5148dc` (`runs/top-scenarios-c5148dc.md`). The device
+    releases again and integration 1 is good. On `67b8f77` integration 0
+    lacked samples 1155 to 1158, which the checker's nominal timeline,
+    where a released record is freed at once, does not predict; which
+    samples it lacks after the aligner change was not traced. It runs with
     `make top-all`, not in CI.
 25. The PHY reset of `CONTROL` bit 16 holds `phy_reset_n` low for 2^21 + 1
     core cycles. Its read-back, its restart by a second write and a write
