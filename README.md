@@ -33,7 +33,7 @@ FPGA tools where the image lacks them) and then calls `make test`.
 | pair_schedule | `tests/pair_schedule.sh` | Every pair covered once for 72/28, 72/36, 74/37 |
 | unit_cov | `tb/unit/cov_run.sh` | Covariance lane and array against a testbench reference |
 | unit_rx | `tb/unit/link_rx_run.sh` | Link receiver at bit level with skew, ppm, errors, resets, sync errors, both DELAYF models |
-| unit_core | `python3 tb/unit/core_run.py` | Aligner with its lead rule, broadcast, correlator, integration control, correlation stream, settling and tag 0 |
+| unit_core | `python3 tb/unit/core_run.py` | Aligner rules 1 to 5 against record arrival times, broadcast, correlator, integration control, correlation stream, settling and tag 0 |
 | unit_reg | `tb/unit/reg_file_run.sh` | Register map, shadows and commit, tag wrap, table lock, solver accesses, Ethernet reset timers, MDIO, counters |
 | unit_solver | `python3 tb/unit/solver_run.py` | Gain solver bit for bit against `model/solver.py`, aborts, refresh, handoff resets |
 | unit_weight | `python3 tb/unit/weight_run.py` | Weight corrector and link at bit level against the model, warm-up, stalls, resets with the clock running |
@@ -155,9 +155,9 @@ listed here.
    released until the others follow the step (specification, section 5).
    The Murphi message model holds rule 4 with a lead limit of 2 and a run
    limit of 3 on sample numbers modulo 6, where the lead exception and its
-   run restart are never reached (`runs/murphi-messages.md`, section 11,
-   and `runs/aligner-rule4.md`), so they are checked only by the model, unit
-   and top-level tests. The livelock after an outage shows only with the
+   run restart are never reached (`runs/murphi-messages.md`, sections 11
+   and 12, and `runs/aligner-rule4.md`), so they are checked only by the
+   model, unit and top-level tests. The livelock after an outage shows only with the
    link FIFO timing of `model/aligner_timing.py` or on the device, not in
    the model's nominal receive timeline.
 8. An SDRAM-domain reset leaves an open row open past `tRAS` max through the
