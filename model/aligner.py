@@ -125,8 +125,16 @@ class Aligner:
 
         # The exception of rule 4, among the records that are current
         sample = self.fifos[chosen][0].sample
-        run = self.behind_run[chosen]
         leader = next((link for link in current if leads(self.fifos[link][0].sample, sample)), None)
+        return self._drop_chosen(chosen, leader)
+
+    def _drop_chosen(self, chosen, leader):
+        """Rule 4's drop of the chosen record, or of `leader` instead once
+        the chosen link's run is full. A link that keeps falling this far
+        behind is not stale, so the leader goes, and the chosen link's run
+        starts again, so the next exception for it needs another BEHIND_RUN
+        drops."""
+        run = self.behind_run[chosen]
         if run >= BEHIND_RUN and leader is not None:
             head = self._consume(leader)
             self.expected[leader] = (head.sample + 1) & 0xFFFFFFFF
@@ -137,6 +145,14 @@ class Aligner:
         self.expected[chosen] = (head.sample + 1) & 0xFFFFFFFF
         self.behind_run[chosen] = min(run + 1, BEHIND_RUN)
         return Drop(chosen, head, "behind", [(head.sample, DROP_BEHIND)])
+
+    def _believe(self, link, jump):
+        """Rule 2 believes the link's oldest record, a jump or not."""
+        self.expected[link] = self.fifos[link][0].sample
+        self.believed[link] = True
+        if jump:
+            self.jumped[link] = True
+            self.step = True
 
     def step_once(self):
         # Rule 1, records that are not good, as soon as they arrive
@@ -169,24 +185,17 @@ class Aligner:
                 continue
             expected = self.expected[link]
             if expected is None or head.sample == expected:
-                self.expected[link] = head.sample
-                self.believed[link] = True
+                self._believe(link, False)
                 continue
             if any(other != link and heads[other].good and heads[other].sample == head.sample
                    and self._jump(other) for other in range(LINK_COUNT)):
-                self.expected[link] = head.sample
-                self.believed[link] = True
-                self.jumped[link] = True
-                self.step = True
+                self._believe(link, True)
                 continue
             if len(self.fifos[link]) < 2:
                 return self._drop_early()
             following = self.fifos[link][1]
             if following.good and following.sample == ((head.sample + 1) & 0xFFFFFFFF):
-                self.expected[link] = head.sample
-                self.believed[link] = True
-                self.jumped[link] = True
-                self.step = True
+                self._believe(link, True)
                 continue
             self._consume(link)
             self.expected[link] = (expected + 1) & 0xFFFFFFFF
@@ -213,19 +222,9 @@ class Aligner:
         else:
             chosen = 0
 
-        # A link that keeps falling this far behind is not stale, so the
-        # leader goes. The chosen link's run starts again, so the next
-        # exception for it needs another BEHIND_RUN drops.
-        run = self.behind_run[chosen]
-        if run >= BEHIND_RUN and any(leads(other.sample, heads[chosen].sample) for other in heads):
+        # The leader is the first oldest record that leads another
+        leader = None
+        if any(leads(other.sample, heads[chosen].sample) for other in heads):
             leader = next(link for link, head in enumerate(heads)
                           if any(leads(head.sample, other.sample) for other in heads))
-            head = self._consume(leader)
-            self.expected[leader] = (head.sample + 1) & 0xFFFFFFFF
-            self.behind_run[chosen] = 0
-            return Drop(leader, head, "leading", [(head.sample, DROP_BEHIND)])
-
-        head = self._consume(chosen)
-        self.expected[chosen] = (head.sample + 1) & 0xFFFFFFFF
-        self.behind_run[chosen] = min(run + 1, BEHIND_RUN)
-        return Drop(chosen, head, "behind", [(head.sample, DROP_BEHIND)])
+        return self._drop_chosen(chosen, leader)
