@@ -91,7 +91,7 @@ name the commit and run record they come from.
 | Top-level testbench against the model, every scenario | 33 of 36 scenarios pass with `make top-all` on `c5148dc` (design of `187f3c7`); `aligner_late_step_element` (known issue 24), `aligner_element_offset` and `aligner_element_offset_b` (known issue 27) fail `check_dump`. The CI set of 18 passes in the CI dry run of `7182bec` | `runs/top-scenarios-c5148dc.md`, `runs/ci-dry-run.md` |
 | Link FIFOs after a single bad or misnumbered frame at every sender timing of specification section 3.2 | Met at grade 8: no frame discarded after one to three bad frames, a frame numbered 7 high, or a step of every link, with the beam 9.5 to 9.9 us late or one element link 10 us ahead; the element FIFOs keep 0.09 us at a 10-us element offset (known issue 27) | `runs/aligner-waiting-links.md`; `aligner_crc_before_boundary` (CI), `aligner_unconfirmed_lag`, `aligner_element_offset` and `aligner_element_offset_b` (`make top-all`) |
 | Closed loop at the top level, bit-exact with the model | Met: `loop_short` (20 solved integrations at L = 300, `check_loop` 7,650 passed, 0 failed), `loop_link_faults`, `loop_resets` (solver, SDRAM and weight-link resets), `solver_reset_odd_cut`, `reference_move` and `rotated_commit` pass with no failure, every set in frame order | `runs/top-scenarios-c5148dc.md` |
-| 2-ms loop latency at 10-ms integrations | Met, 1.0825 to 1.0846 ms on 10 integrations, `check_loop` 35,648 passed, 0 failed | `runs/loop-latency.md`, run of `67b8f77` (design of `910a1da`) |
+| 2-ms loop latency at 10-ms integrations | Met on `910a1da`, 1.0825 to 1.0846 ms on 10 integrations, `check_loop` 35,648 passed, 0 failed; not run again on the aligner change of `187f3c7`, which does not touch the path from a boundary through the solver to the weight link | `runs/loop-latency.md`, run of `67b8f77` (design of `910a1da`) |
 | Pin plan with every port pinned, banks and standards | Met: 98 port bits on 118 pins | `make pincheck` on `187f3c7` (`runs/pnr-grade8-seeds-187f3c7.md`), `doc/pinout.rst` |
 | Every clock and hold met on grade 8, committed seed and one other | Met on `187f3c7` on the committed seed 1 and seeds 2 and 3: every clock (core 128.19, 128.19 and 132.33 MHz) and hold (worst +0.394 ns), bitstream packed; seeds 5 and 6 miss the core clock at 117.21 and 120.92 MHz inside the dump formatter (known issue 26); no ECO | `runs/pnr-grade8-seeds-187f3c7.md` |
 | Clock crossings listed, synchronized and bounded | Met on seed 1 of `187f3c7`: 148 groups, 661 endpoints, with the rules of known issue 6 | `runs/pnr-grade8-seeds-187f3c7.md` |
