@@ -187,8 +187,9 @@ or a word inside the frame, and it costs nothing in an idle word.
 
 The four lanes of a link are deskewed by their frame starts in distributed-RAM
 FIFOs of 16 words. The link then writes one record per frame into its
-dual-clock link FIFO, 512 words of 72 bits in two EBRs. A record has exactly
-``N + 2`` words.
+dual-clock link FIFO. The beam link's FIFO holds 512 words of 72 bits in two
+EBRs, and each element link's FIFO 1,024 words in four EBRs, ten records
+(section 5 derives the depths). A record has exactly ``N + 2`` words.
 
 ==========  =========  =======================================================
 Record      Tag        Bits 63 to 0
@@ -233,7 +234,8 @@ remaining record, drops ``fifo_flush`` and acknowledges, and the write side
 leaves reset only after a four-phase handshake on that acknowledge. A record
 cut by the reset never becomes visible, no record written before the reset
 survives, and no record written after it can be flushed. The flush waits at
-most for five samples in flight, below 1,700 core cycles (13.6 us). Records
+most for the samples in flight, six at most because the beam link FIFO holds
+six records, below 2,100 core cycles (16.8 us). Records
 discarded by a flush are not charged, so their loss shows as fewer than
 ``L`` samples. A reset of the core side empties both sides at once.
 
@@ -243,9 +245,12 @@ discarded by a flush are not charged, so their loss shows as fewer than
 The aligner looks at the oldest record of each link in the core domain.
 Rule 1 acts on a record as soon as it is complete, rules 2 to 4 act only when
 all three links hold at least one complete record, and rule 5 acts while the
-aligner waits. A record is good when its status has bits 0 to 5 set and bits
-6 and 7 clear. Rules 1, 2 and 5 look at the links in the order beam,
-element A, element B.
+aligner waits. A link holds a record once its FIFO shows the core domain a
+complete one, whether or not the aligner has yet read its header and status.
+A record is good when its status has bits 0 to 5 set and bits 6 and 7 clear.
+Rules 1, 2 and 5 look at the links in the order beam, element A, element B.
+The aligner tracks up to seven records of a link that it has taken and the
+link FIFO has not yet freed, and no rule acts while a link has seven.
 
 The aligner keeps for every link the expected next sample number. A record
 that is released, or dropped under rule 4 or 5, sets it to the record's own
@@ -290,7 +295,9 @@ The rules below are applied in order, and each step acts on one record.
    dropped as under rule 4 and charged to its own sample number. The exception of rule 4
    applies among the current records, with the first of them, in link
    order, that leads the chosen record by more than ``B`` dropped instead.
-   Rule 5 waits while the expected number of any link is undefined.
+   Rule 5 waits while the expected number of any link is undefined, and
+   while a link holds a record whose header and status have not yet been
+   read.
 
 Sample numbers are compared modulo 2^32: ``a`` is behind ``b`` when
 ``(b - a) mod 2^32`` lies between 1 and 2^31 - 1, and ``a`` leads ``b`` by
@@ -300,39 +307,53 @@ Integration control uses the same comparison for "behind". After a reset of
 the core domain the expected sample number of every link is undefined and the
 first good record of each link is believed.
 
-The limits of rule 4 are derived in the table below.
+The FIFO depths and the limits of rule 4 are derived in the table below.
 
 =======================================  =================================  =====
 Quantity                                 Derivation                         Value
 =======================================  =================================  =====
 Beam link lag, time samples              10 us / 3.375 us, rounded up       3
 Records a link FIFO holds, beam link     512 / (72 + 2), rounded down       6
-Records a link FIFO holds, element link  512 / (94 + 2), rounded down       5
-Lead limit ``B``                         3 + 6                              9
-Run limit ``R``                          Records of the beam link FIFO      6
+Records a link FIFO holds, element link  1,024 / (94 + 2), rounded down     10
+Lead limit ``B``                         3 + 10                             13
+Run limit ``R``                          Records of an element link FIFO    10
 =======================================  =================================  =====
 
+A link FIFO that has discarded no frame holds no record more than ``B``
+samples behind the newest record of another link. A lead of more than ``B``
+therefore means that frames were discarded, and after at most ``R`` drops the
+stale link's next record carries bit 6 and ends the run under rule 1.
+
 An element link FIFO must hold every record from the start of its frame
-until its sample has been read out, and its fifth later frame starts
-16.875 us after it. The sample is released when the last of its three
-records is complete in the core domain. With element B starting 10 us after
-element A, B's 98-word frame ends 12.8 us after A's frame started, and the
-release comes 12.89 us after it. With the element links together and the
-beam 10 us late, the beam's 76-word frame ends last, 12.17 us after the
-element frames started, and the release comes 12.35 us after. The correlator then reads the element records for 3.90 us at
+until its sample has been read out. The sample is released when the last of
+its three records is complete in the core domain. With element B starting
+10 us after element A, B's 98-word frame ends 12.8 us after A's frame
+started, and the release comes 12.89 us after it. With the element links
+together and the beam 10 us late, the beam's 76-word frame ends last,
+12.17 us after the element frames started, and the release comes 12.35 us
+after. The correlator then reads the element records for 3.90 us at
 125 MHz, because its reference beam reads wait behind the broadcast of the
 first vector before it issues its 380 products. Both figures were measured
-in the top-level testbench (``runs/aligner-waiting-links.md``). A record is
-therefore freed within 16.79 us of its frame start, 0.09 us before the fifth
-later frame, and 5 records are enough at every timing of section 3.2 at
-125 MHz, with 0.6 us to spare when the element links are together. At
-95 MHz the same 487 cycles take 5.1 us, and 5 records are not enough at a
-beam lag of 10 us. A bad or misnumbered frame adds nothing to this. Rule 1
-frees the bad record on arrival, and rule 5 drops the other links' records
-of that sample when the sample would have been released, not one sample
-period later when the link's next record arrives. A step of every link at
-one sample is confirmed by the first records of the new numbering, without
-waiting for the next record of the last link.
+in the top-level testbench (``runs/aligner-waiting-links.md``). Without a
+fault a record is therefore freed within 16.79 us of its frame start, and
+at 95 MHz, where the same 487 cycles take 5.1 us, within 18.0 us.
+
+A single bad, skipped or misnumbered frame delays the release of later
+samples by at most one sample period. Rule 1 frees a bad record on arrival,
+and rule 5 drops the other links' records of its sample when the sample
+would have been released. A skipped frame, or a frame numbered high, holds
+the other links' records of the next sample until the link's next record
+confirms the jump, one sample period later. A frame numbered low stands at
+its own number under rule 5 and delays the next release only by the drops
+of its sample. A step of every link at one sample is confirmed by the first
+records of the new numbering, without waiting for the next record of the
+last link. After one such fault a record is freed within 20.17 us of its
+frame start at 125 MHz and 21.4 us at 95 MHz. The tenth later frame starts
+33.75 us after it, so 10 records keep at least 12.3 us, more than three
+sample periods, at every timing of section 3.2 at both clock rates. Five
+records, the depth of a 512-word FIFO, would keep only 0.09 us without a
+fault, and a single skipped frame on a lagging link would make the other
+element FIFOs discard a frame.
 
 Records that have gone stale in a full link FIFO during an outage of another
 link are older than every current record, so rule 4 drops them first, one
@@ -342,7 +363,7 @@ carries bit 6 and is dropped under rule 1. Releases therefore resume within
 a few samples of the relock at every beam lag up to 10 us. Dropping the
 first behind record in link order instead can drop the beam record while a
 lagging element FIFO stays full, so that the links overtake each other by
-five samples for good.
+a FIFO's depth for good.
 
 A link that is still far behind after ``R`` drops in a row is sending
 current records, and the record that leads it is taken to be wrong. This
@@ -998,6 +1019,7 @@ of its link FIFO.
 Port                   Dir    Domain      Description
 =====================  =====  ==========  ======================================
 ``PAYLOAD_WORDS``      param              ``N``
+``FIFO_WORDS``         param              Link FIFO depth, 512 or 1,024 words
 ``rx_clk_pad``         in     pad         Forwarded clock, LVDS
 ``rx_data_pad[3:0]``   in     pad         Lane data, LVDS
 ``rx_reset_request``   in     async       Board or register reset of this link
@@ -1005,7 +1027,7 @@ Port                   Dir    Domain      Description
 ``core_clk``           in     core
 ``core_rst``           in     core
 ``fifo_read``          in     core        Read the word at ``fifo_offset``
-``fifo_offset[8:0]``   in     core        Offset from the read pointer
+``fifo_offset[9:0]``   in     core        Offset from the read pointer
 ``fifo_data[71:0]``    out    core        Read data, two cycles after
                                           ``fifo_read``
 ``fifo_release``       in     core        Free the oldest record
@@ -1170,7 +1192,7 @@ Port                              Width   Description
 ================================  ======  ====================================
 ``clk``, ``rst``                  1       Core clock and reset
 ``beam_fifo_read``                1       Link FIFO read port of the beam
-``beam_fifo_offset``              9       link, as in section 15.1
+``beam_fifo_offset``              10      link, as in section 15.1
 ``beam_fifo_data``                72
 ``beam_fifo_release``             1
 ``beam_fifo_level``               10

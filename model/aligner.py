@@ -11,8 +11,8 @@ from .lane import (STATUS_CRC_MASK, STATUS_LOCKED, STATUS_OVERFLOW, STATUS_PADDE
 LINK_COUNT = 3
 
 # Rule 4 limits, specification section 5
-LEAD_LIMIT = 9
-BEHIND_RUN = 6
+LEAD_LIMIT = 13
+BEHIND_RUN = 10
 HALF_RANGE = 1 << 31
 
 

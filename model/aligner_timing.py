@@ -11,7 +11,7 @@ from .lane import LOCK_FRAMES, STATUS_GOOD_MASK, STATUS_OVERFLOW, SYNC_TIMEOUT_W
 SLOT_US = 3.375
 WORD_US = 16.0 / 560.0
 FRAME_WORDS = (76, 98, 98)
-FIFO_RECORDS = (6, 5, 5)
+FIFO_RECORDS = (6, 10, 10)
 
 # A released record stays in its FIFO while the core reads it, 3.9 us at
 # 125 MHz in the top-level testbench

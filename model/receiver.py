@@ -14,7 +14,8 @@ from .scenario import (BIT_RATE, CONTROL_SKIP, CONTROL_STALL_MASK, CONTROL_STOP_
                        CONTROL_STOPPED)
 
 TIME_SAMPLE_S = 3.375e-6
-FIFO_WORDS = 512
+# Link FIFO depths in words, beam first (specification, section 4.3)
+FIFO_WORDS = (512, 1024, 1024)
 RECEIVE_LATENCY_WORDS = 8
 MIN_IDLE_WORDS = 2
 
@@ -294,7 +295,7 @@ def simulate(case, reset_times=None):
             continue
 
         # Link FIFO write side
-        if FIFO_WORDS - used[link] < record_words[link]:
+        if FIFO_WORDS[link] - used[link] < record_words[link]:
             overflowed[link] = True
             continue
         samples, statuses = status[LINKS[link]]

@@ -15,7 +15,7 @@ module core_datapath #(
     input  wire        rst,
 
     output wire        beam_fifo_read,
-    output wire [8:0]  beam_fifo_offset,
+    output wire [9:0]  beam_fifo_offset,
     input  wire [71:0] beam_fifo_data,
     output wire        beam_fifo_release,
     input  wire [9:0]  beam_fifo_level,
@@ -23,7 +23,7 @@ module core_datapath #(
     output wire        beam_fifo_hold,
 
     output wire        elem_a_fifo_read,
-    output wire [8:0]  elem_a_fifo_offset,
+    output wire [9:0]  elem_a_fifo_offset,
     input  wire [71:0] elem_a_fifo_data,
     output wire        elem_a_fifo_release,
     input  wire [9:0]  elem_a_fifo_level,
@@ -31,7 +31,7 @@ module core_datapath #(
     output wire        elem_a_fifo_hold,
 
     output wire        elem_b_fifo_read,
-    output wire [8:0]  elem_b_fifo_offset,
+    output wire [9:0]  elem_b_fifo_offset,
     input  wire [71:0] elem_b_fifo_data,
     output wire        elem_b_fifo_release,
     input  wire [9:0]  elem_b_fifo_level,

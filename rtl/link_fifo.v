@@ -1,10 +1,11 @@
 // ============================================================================
-// link_fifo.v  Dual-clock record FIFO, 512 x 72 in two EBRs
+// link_fifo.v  Dual-clock record FIFO in block RAM
 // ============================================================================
 `default_nettype none
 
 module link_fifo #(
-    parameter RECORD_WORDS = 74
+    parameter RECORD_WORDS = 74,
+    parameter FIFO_WORDS   = 512
 ) (
     input  wire        wr_clk,
     input  wire        wr_rst_in,
@@ -18,7 +19,7 @@ module link_fifo #(
     input  wire        rd_clk,
     input  wire        rd_rst_in,
     input  wire        rd_read,
-    input  wire [8:0]  rd_offset,
+    input  wire [9:0]  rd_offset,
     output reg  [71:0] rd_data,
     input  wire        rd_release,
     output reg  [9:0]  rd_level,
@@ -26,8 +27,10 @@ module link_fifo #(
     input  wire        rd_hold
 );
 
-    localparam integer MAX_RECORDS = 512 / RECORD_WORDS;
-    localparam [8:0] RECORD_STEP = RECORD_WORDS[8:0];
+    localparam integer ADDR_BITS   = (FIFO_WORDS > 512) ? 10 : 9;
+    localparam integer MAX_RECORDS = FIFO_WORDS / RECORD_WORDS;
+    localparam [9:0]   RECORD_SIZE = RECORD_WORDS[9:0];
+    localparam [ADDR_BITS-1:0] RECORD_STEP = RECORD_WORDS[ADDR_BITS-1:0];
 
     // A table of constants, so the product maps to one LUT level and no
     // carry chain
@@ -39,7 +42,7 @@ module link_fifo #(
             record_words_times = 10'd0;
             product            = 10'd0;
             for (count = 1; count < 16; count = count + 1) begin
-                product = product + {1'b0, RECORD_STEP};
+                product = product + RECORD_SIZE;
                 if (records == count[3:0])
                     record_words_times = product;
             end
@@ -124,21 +127,24 @@ module link_fifo #(
     // ------------------------------------------------------------------------
     // Storage
     // ------------------------------------------------------------------------
-    reg [71:0] memory [0:511];
+    reg [71:0] memory [0:FIFO_WORDS-1];
     reg [71:0] memory_q;
-    reg [8:0]  wr_base;
-    reg [8:0]  rd_base;
+    reg [ADDR_BITS-1:0] wr_base;
+    reg [ADDR_BITS-1:0] rd_base;
 
     wire       write_accept = wr_enable & ~wr_rst;
     wire       read_accept;
 
     always @(posedge wr_clk)
         if (write_accept)
-            memory[wr_base + {2'b00, wr_word}] <= wr_data;
+            memory[wr_base + {{(ADDR_BITS - 7){1'b0}}, wr_word}] <= wr_data;
 
     always @(posedge rd_clk)
         if (read_accept)
-            memory_q <= memory[rd_base + rd_offset];
+            memory_q <= memory[rd_base + rd_offset[ADDR_BITS-1:0]];
+
+    // The top offset bit is used only by the deeper FIFO
+    wire unused_offset = &{1'b0, rd_offset};
 
     // ------------------------------------------------------------------------
     // Write side
@@ -176,7 +182,7 @@ module link_fifo #(
         if (write_clear) begin
             wr_records      <= 4'd0;
             wr_records_gray <= 4'd0;
-            wr_base         <= 9'd0;
+            wr_base         <= {ADDR_BITS{1'b0}};
         end else begin
             wr_records      <= wr_records_next;
             wr_records_gray <= to_gray(wr_records_next);
@@ -218,7 +224,7 @@ module link_fifo #(
     // for a whole cycle, which covers a record taken just before it rose.
     wire       flush_start = flush_state == F_WAIT && flush_age == 2'd3 && !rd_hold;
 
-    assign read_accept = rd_read && ({1'b0, rd_offset} < rd_level);
+    assign read_accept = rd_read && rd_offset < rd_level;
 
     sync_bit #(.WIDTH(4)) write_count_sync (
         .clk (rd_clk),
@@ -273,7 +279,7 @@ module link_fifo #(
             rd_records      <= 4'd0;
             rd_records_gray <= 4'd0;
             wr_records_seen <= 4'd0;
-            rd_base         <= 9'd0;
+            rd_base         <= {ADDR_BITS{1'b0}};
             rd_level        <= 10'd0;
             rd_holding      <= 1'b0;
             read_pending    <= 1'b0;

@@ -5,6 +5,7 @@
 
 module link_rx #(
     parameter PAYLOAD_WORDS = 72,
+    parameter FIFO_WORDS    = 512,
     parameter SCAN_DWELL    = 48
 ) (
     input  wire        rx_clk_pad,
@@ -15,7 +16,7 @@ module link_rx #(
     input  wire        core_clk,
     input  wire        core_rst,
     input  wire        fifo_read,
-    input  wire [8:0]  fifo_offset,
+    input  wire [9:0]  fifo_offset,
     output wire [71:0] fifo_data,
     input  wire        fifo_release,
     output wire [9:0]  fifo_level,
@@ -465,7 +466,8 @@ module link_rx #(
     // Link FIFO
     // ------------------------------------------------------------------------
     link_fifo #(
-        .RECORD_WORDS (RECORD_WORDS)
+        .RECORD_WORDS (RECORD_WORDS),
+        .FIFO_WORDS   (FIFO_WORDS)
     ) fifo (
         .wr_clk     (rx_clk),
         .wr_rst_in  (rx_rst),

@@ -55,6 +55,7 @@ module sc_top #(
 );
 
     localparam ELEMENT_WORDS  = 94;
+    localparam ELEMENT_FIFO   = 1024;
 
     // Core cycles per time sample in eighths (3.375 us) and per 1 ms
     localparam PERIOD_EIGHTHS = 27 * CORE_CLOCK_MHZ;
@@ -134,7 +135,7 @@ module sc_top #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     wire        beam_fifo_read;
-    wire [8:0]  beam_fifo_offset;
+    wire [9:0]  beam_fifo_offset;
     wire [71:0] beam_fifo_data;
     wire        beam_fifo_release;
     wire [9:0]  beam_fifo_level;
@@ -145,7 +146,7 @@ module sc_top #(
     wire        beam_link_active;
 
     wire        elem_a_fifo_read;
-    wire [8:0]  elem_a_fifo_offset;
+    wire [9:0]  elem_a_fifo_offset;
     wire [71:0] elem_a_fifo_data;
     wire        elem_a_fifo_release;
     wire [9:0]  elem_a_fifo_level;
@@ -156,7 +157,7 @@ module sc_top #(
     wire        elem_a_link_active;
 
     wire        elem_b_fifo_read;
-    wire [8:0]  elem_b_fifo_offset;
+    wire [9:0]  elem_b_fifo_offset;
     wire [71:0] elem_b_fifo_data;
     wire        elem_b_fifo_release;
     wire [9:0]  elem_b_fifo_level;
@@ -190,6 +191,7 @@ module sc_top #(
 
     link_rx #(
         .PAYLOAD_WORDS    (ELEMENT_WORDS),
+        .FIFO_WORDS       (ELEMENT_FIFO),
         .SCAN_DWELL       (RX_SCAN_DWELL)
     ) rx_elem_a (
         .rx_clk_pad       (elem_a_clk),
@@ -212,6 +214,7 @@ module sc_top #(
 
     link_rx #(
         .PAYLOAD_WORDS    (ELEMENT_WORDS),
+        .FIFO_WORDS       (ELEMENT_FIFO),
         .SCAN_DWELL       (RX_SCAN_DWELL)
     ) rx_elem_b (
         .rx_clk_pad       (elem_b_clk),

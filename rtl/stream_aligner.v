@@ -10,7 +10,7 @@ module stream_aligner #(
     input  wire         rst,
 
     output wire         beam_fifo_read,
-    output wire [8:0]   beam_fifo_offset,
+    output wire [9:0]   beam_fifo_offset,
     input  wire [71:0]  beam_fifo_data,
     output wire         beam_fifo_release,
     input  wire [9:0]   beam_fifo_level,
@@ -18,7 +18,7 @@ module stream_aligner #(
     output wire         beam_fifo_hold,
 
     output wire         elem_a_fifo_read,
-    output wire [8:0]   elem_a_fifo_offset,
+    output wire [9:0]   elem_a_fifo_offset,
     input  wire [71:0]  elem_a_fifo_data,
     output wire         elem_a_fifo_release,
     input  wire [9:0]   elem_a_fifo_level,
@@ -26,7 +26,7 @@ module stream_aligner #(
     output wire         elem_a_fifo_hold,
 
     output wire         elem_b_fifo_read,
-    output wire [8:0]   elem_b_fifo_offset,
+    output wire [9:0]   elem_b_fifo_offset,
     input  wire [71:0]  elem_b_fifo_data,
     output wire         elem_b_fifo_release,
     input  wire [9:0]   elem_b_fifo_level,
@@ -141,6 +141,8 @@ module stream_aligner #(
     wire [2:0]   cur_tag_ok;
     wire [2:0]   nxt_tag_ok;
     wire [8:0]   look_seq_all;
+    wire [2:0]   unread;
+    wire [2:0]   taken_full;
     wire [2:0]   link_changed;
 
     wire [215:0] fifo_data_all  = {elem_b_fifo_data, elem_a_fifo_data, beam_fifo_data};
@@ -148,15 +150,15 @@ module stream_aligner #(
     wire [2:0]   fifo_flush_all = {elem_b_fifo_flush, elem_a_fifo_flush, beam_fifo_flush};
     wire [2:0]   fifo_hold_all;
     wire [2:0]   fifo_read_all;
-    wire [26:0]  fifo_offset_all;
+    wire [29:0]  fifo_offset_all;
     wire [2:0]   fifo_release_all;
 
     assign beam_fifo_read      = fifo_read_all[0];
     assign elem_a_fifo_read    = fifo_read_all[1];
     assign elem_b_fifo_read    = fifo_read_all[2];
-    assign beam_fifo_offset    = fifo_offset_all[8:0];
-    assign elem_a_fifo_offset  = fifo_offset_all[17:9];
-    assign elem_b_fifo_offset  = fifo_offset_all[26:18];
+    assign beam_fifo_offset    = fifo_offset_all[9:0];
+    assign elem_a_fifo_offset  = fifo_offset_all[19:10];
+    assign elem_b_fifo_offset  = fifo_offset_all[29:20];
     assign beam_fifo_release   = fifo_release_all[0];
     assign elem_a_fifo_release = fifo_release_all[1];
     assign elem_b_fifo_release = fifo_release_all[2];
@@ -208,7 +210,7 @@ module stream_aligner #(
 
             reg  [71:0] data_r;
             reg         read_r;
-            reg  [8:0]  offset_r;
+            reg  [9:0]  offset_r;
             reg         release_r;
 
             // Presence of records, from the level. The word counts and the
@@ -278,8 +280,8 @@ module stream_aligner #(
 
             wire [2:0]  read_position  = request_seq - head_seq;
             wire [12:0] position_words = record_words({1'b0, read_position}, SIZE);
-            wire [8:0]  read_offset    = position_words[8:0] + {2'd0, request_word};
-            wire        unused_position = &{1'b0, position_words[12:9]};
+            wire [9:0]  read_offset    = position_words[9:0] + {3'd0, request_word};
+            wire        unused_position = &{1'b0, position_words[12:10]};
 
             always @(posedge clk or posedge rst) begin
                 if (rst) begin
@@ -288,7 +290,7 @@ module stream_aligner #(
                     request_word    <= 7'd0;
                     request_release <= 1'b0;
                     read_r          <= 1'b0;
-                    offset_r        <= 9'd0;
+                    offset_r        <= 10'd0;
                     release_r       <= 1'b0;
                 end else begin
                     request_read    <= read_now;
@@ -448,7 +450,7 @@ module stream_aligner #(
             end
 
             assign fifo_read_all[link]          = read_r;
-            assign fifo_offset_all[9*link +: 9] = offset_r;
+            assign fifo_offset_all[10*link +: 10] = offset_r;
             assign fifo_release_all[link]       = release_r;
             if (link == 0) begin : beam_port
                 assign beam_quiet = quiet;
@@ -467,6 +469,8 @@ module stream_aligner #(
             assign expected[32*link +: 32]    = expect_number;
             assign expect_valid[link]         = expect_known;
             assign look_seq_all[3*link +: 3]  = look_seq;
+            assign unread[link]               = !cur_v && (cur_present || peek_state != PEEK_IDLE);
+            assign taken_full[link]           = held == 3'd7;
             assign link_changed[link]         = flush || (peek_pipe[4] && peek_pipe_status[4]);
             assign fifo_hold_all[link]        = hold;
         end
@@ -512,7 +516,7 @@ module stream_aligner #(
 
     // Leads of more than LEAD_LIMIT either way. A distance of exactly 2^31
     // counts as a lead in both directions.
-    localparam [3:0] LEAD_LIMIT = 4'd9;
+    localparam [3:0] LEAD_LIMIT = 4'd13;
 
     function far_ahead;
         input [31:0] diff;
@@ -720,7 +724,9 @@ module stream_aligner #(
     // A link waits when it holds no record, or when its oldest record is bad
     // or not numbered as expected. A current record behind a waiting link's
     // floor is dropped without waiting for that link, so a single bad frame
-    // does not hold the other link FIFOs for another sample.
+    // does not hold the other link FIFOs for another sample. A link whose
+    // next complete record is still being peeked has no known floor, so
+    // rule 5 waits for the peek.
     wire [2:0] waiting     = ~cur_valid | bad | mismatch;
     wire [2:0] current     = cur_valid & ~bad & ~mismatch;
     wire [2:0] back_jump   = cur_valid & ~bad & mismatch & jump_back;
@@ -749,7 +755,8 @@ module stream_aligner #(
             early_link    <= first_of(early_give ? over_victim : victims);
             early_leading <= early_give;
             early_chosen  <= victim;
-            early_ready   <= settle == 2'd0 && victims != 3'd0 && expect_valid == 3'b111;
+            early_ready   <= settle == 2'd0 && victims != 3'd0 && expect_valid == 3'b111 &&
+                             unread == 3'd0;
         end
     end
 
@@ -814,11 +821,13 @@ module stream_aligner #(
         decision_next = 3'd0;
         decision_early = 1'b0;
 
-        // No record is taken while a link FIFO waits to flush. A bad record
-        // goes as soon as it is seen, the other rules but rule 5 need a
-        // record on every link.
+        // No record is taken while a link FIFO waits to flush, or while a
+        // link has seven records taken and not yet freed, the most that its
+        // 3-bit sequence numbers can tell apart. A bad record goes as soon
+        // as it is seen, the other rules but rule 5 need a record on every
+        // link.
         if (!event_valid && settle == 2'd0 && action == ACT_NONE &&
-            fifo_flush_all == 3'd0) begin
+            fifo_flush_all == 3'd0 && taken_full == 3'd0) begin
             if (bad_present != 3'd0) begin
                 decision      = ACT_DROP_BAD;
                 decision_link = bad_link;
@@ -878,7 +887,7 @@ module stream_aligner #(
     // Records of each link dropped in a row as behind, up to BEHIND_RUN.
     // A leader dropped for a full run starts that run again, so a trailing
     // link keeps losing records and never fills with stale ones.
-    localparam [2:0] BEHIND_RUN = 3'd6;
+    localparam [3:0] BEHIND_RUN = 4'd10;
 
     integer m;
     always @(posedge clk or posedge rst) begin
@@ -894,23 +903,23 @@ module stream_aligner #(
 
     integer k;
 
-    reg [8:0] behind_run;
+    reg [11:0] behind_run;
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            behind_run <= 9'd0;
+            behind_run <= 12'd0;
             run_full   <= 3'd0;
         end else begin
             for (k = 0; k < 3; k = k + 1) begin
                 if (action_leading && action_chosen[k]) begin
-                    behind_run[3*k +: 3] <= 3'd0;
+                    behind_run[4*k +: 4] <= 4'd0;
                     run_full[k]          <= 1'b0;
                 end else if (consume[k]) begin
                     if (action != ACT_BEHIND || action_leading) begin
-                        behind_run[3*k +: 3] <= 3'd0;
+                        behind_run[4*k +: 4] <= 4'd0;
                         run_full[k]          <= 1'b0;
                     end else if (!run_full[k]) begin
-                        behind_run[3*k +: 3] <= behind_run[3*k +: 3] + 3'd1;
-                        run_full[k]          <= behind_run[3*k +: 3] == BEHIND_RUN - 3'd1;
+                        behind_run[4*k +: 4] <= behind_run[4*k +: 4] + 4'd1;
+                        run_full[k]          <= behind_run[4*k +: 4] == BEHIND_RUN - 4'd1;
                     end
                 end
             end
