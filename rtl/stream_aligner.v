@@ -186,6 +186,7 @@ module stream_aligner #(
             reg         quiet;
             reg         flush_previous;
             reg         hold;
+            reg         held_full;
 
             wire [2:0]  held = look_seq - head_seq;
 
@@ -355,6 +356,14 @@ module stream_aligner #(
                             request_release || release_r;
             end
 
+            // Registered, since a rule step follows a take by four cycles
+            always @(posedge clk or posedge rst) begin
+                if (rst)
+                    held_full <= 1'b0;
+                else
+                    held_full <= held == 3'd7;
+            end
+
             // Header and status peeks
             always @(posedge clk or posedge rst) begin
                 if (rst) begin
@@ -470,7 +479,7 @@ module stream_aligner #(
             assign expect_valid[link]         = expect_known;
             assign look_seq_all[3*link +: 3]  = look_seq;
             assign unread[link]               = !cur_v && (cur_present || peek_state != PEEK_IDLE);
-            assign taken_full[link]           = held == 3'd7;
+            assign taken_full[link]           = held_full;
             assign link_changed[link]         = flush || (peek_pipe[4] && peek_pipe_status[4]);
             assign fifo_hold_all[link]        = hold;
         end

@@ -6,10 +6,11 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 payload_words=${PAYLOAD_WORDS:-94}
+fifo_words=${FIFO_WORDS:-1024}
 seed=${SEED:-1}
 out=${OUT:-$root/build/rx/ooc-n$payload_words-s$seed}
 lut_budget=${LUT_BUDGET:-1600}
-ebr_budget=${EBR_BUDGET:-2}
+ebr_budget=${EBR_BUDGET:-$((fifo_words / 256))}
 
 for tool in yosys nextpnr-ecp5 python3; do
     command -v "$tool" > /dev/null || { echo "ooc_rx: $tool not found" >&2; exit 1; }
@@ -33,7 +34,7 @@ module ooc_link_rx (
     input  wire        core_clk,
     input  wire        core_rst,
     input  wire        fifo_read,
-    input  wire [8:0]  fifo_offset,
+    input  wire [9:0]  fifo_offset,
     output wire [71:0] fifo_data,
     input  wire        fifo_release,
     output wire [9:0]  fifo_level,
@@ -57,7 +58,7 @@ module ooc_link_rx (
     (* LOC = "N3", IO_TYPE = "LVDS" *)
     TRELLIS_IO #(.DIR("INPUT")) data3_io (.B(rx_data_pad[3]), .I(1'b0), .T(1'b1), .O(data_buffered[3]));
 
-    link_rx #(.PAYLOAD_WORDS($payload_words)) link (
+    link_rx #(.PAYLOAD_WORDS($payload_words), .FIFO_WORDS($fifo_words)) link (
         .rx_clk_pad       (clk_buffered),
         .rx_data_pad      (data_buffered),
         .rx_reset_request (rx_reset_request),
