@@ -7,6 +7,9 @@ from model.lane import Record
 
 GOOD = 0x3F
 
+# Lead limit B of section 5, not taken from the model
+LEAD_LIMIT = 13
+
 
 def feed(aligner, records):
     """Pushes (link, sample, status) records and runs the aligner after each."""
@@ -146,9 +149,9 @@ def test_jump_waits_for_its_confirmation():
 
 def test_waiting_link_drops_only_records_near_its_floor():
     # Link 0's record after discarded frames moves its expected number on to
-    # its own number plus one. Records 9 behind that go at once, records 10
-    # behind wait for link 0's next record.
-    for number, at_once in ((209, True), (210, False)):
+    # its own number plus one. Records B behind that go at once, records
+    # B + 1 behind wait for link 0's next record.
+    for number, at_once in ((200 + LEAD_LIMIT, True), (201 + LEAD_LIMIT, False)):
         aligner = Aligner()
         feed(aligner, in_step([200]))
         actions = feed(aligner, [(1, 201, GOOD), (2, 201, GOOD), (0, number, GOOD | 0x40)])

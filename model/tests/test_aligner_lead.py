@@ -9,8 +9,8 @@ GOOD = 0x3F
 HALF = 1 << 31
 
 # Rule 4 limits as the specification gives them, not taken from the model
-LEAD_LIMIT = 9
-BEHIND_RUN = 6
+LEAD_LIMIT = 13
+BEHIND_RUN = 10
 MASK = 0xFFFFFFFF
 
 
@@ -31,14 +31,14 @@ def drops(actions):
             for action in actions if isinstance(action, Drop)]
 
 
-def leading_run(first, lead):
+def leading_run(first, lead, count):
     """Element A's first four records lead by `lead` and its next ones are in
     step, element B is in step throughout, and the beam link's records come
-    last, one at a time."""
+    last, one at a time. Every link sends `count` records."""
     records = [(1, first + lead + index) for index in range(4)]
-    records += [(1, first + index) for index in range(4, 21)]
-    records += [(2, first + index) for index in range(21)]
-    records += [(0, first + index) for index in range(21)]
+    records += [(1, first + index) for index in range(4, count)]
+    records += [(2, first + index) for index in range(count)]
+    records += [(0, first + index) for index in range(count)]
     return records
 
 
@@ -59,24 +59,30 @@ def test_lead_limit_and_half_range():
 # ----------------------------------------------------------------------------
 def test_half_range_pair_after_reset_is_dropped_and_releases_resume():
     aligner = Aligner()
-    actions = feed(aligner, leading_run(1040, HALF))
+    first = 1040
+    count = 2 * BEHIND_RUN + 9
+    actions = feed(aligner, leading_run(first, HALF, count))
 
     # Nothing is behind at first, so the beam record goes. B's record is then
     # behind the beam link, which holds nothing, and goes too. The beam and B
-    # keep losing one record each per beam record, until a run of six of
-    # either drops a record of A as the leader and restarts that run.
-    def pairs(first, last):
-        return [drop for sample in range(first, last + 1) for drop in ((0, sample, "behind"),
-                                                                       (2, sample, "behind"))]
+    # keep losing one record each per beam record, until a full run of either
+    # drops a record of A as the leader and restarts that run.
+    def pairs(low, high):
+        return [drop for sample in range(low, high + 1) for drop in ((0, sample, "behind"),
+                                                                     (2, sample, "behind"))]
 
-    leading = [(1, (1040 + HALF + index) & MASK, "leading") for index in range(4)]
-    expected = pairs(1040, 1045) + [leading[0], (0, 1046, "behind"), leading[1], (2, 1046, "behind")]
-    expected += pairs(1047, 1051) + [leading[2], (0, 1052, "behind"), leading[3], (2, 1052, "behind")]
+    leading = [(1, (first + HALF + index) & MASK, "leading") for index in range(4)]
+    second = first + BEHIND_RUN
+    third = first + 2 * BEHIND_RUN
+    expected = pairs(first, second - 1)
+    expected += [leading[0], (0, second, "behind"), leading[1], (2, second, "behind")]
+    expected += pairs(second + 1, third - 1)
+    expected += [leading[2], (0, third, "behind"), leading[3], (2, third, "behind")]
 
-    # A's own records from 1044 are a confirmed step behind the others
-    expected += [(1, sample, "behind") for sample in range(1044, 1053)]
+    # A's own records from first + 4 on are a confirmed step behind the others
+    expected += [(1, sample, "behind") for sample in range(first + 4, third + 1)]
     assert drops(actions) == expected
-    assert releases(actions) == list(range(1053, 1061))
+    assert releases(actions) == list(range(third + 1, first + count))
     for action in actions:
         if isinstance(action, Drop):
             assert action.charges == [(action.record.sample, DROP_BEHIND)]
@@ -93,7 +99,7 @@ def test_half_range_pair_drops_the_beam_record_first():
 # ----------------------------------------------------------------------------
 # Leads around the limit
 # ----------------------------------------------------------------------------
-def test_lead_above_limit_after_six_drops_drops_the_leader():
+def test_lead_above_limit_after_a_full_run_drops_the_leader():
     aligner = Aligner()
     lead = LEAD_LIMIT + BEHIND_RUN + 1
     feed(aligner, [(link, 1011) for link in range(3)])
@@ -101,9 +107,9 @@ def test_lead_above_limit_after_six_drops_drops_the_leader():
     records += [(0, 1012 + index) for index in range(lead + 4)]
     actions = feed(aligner, records)
 
-    # One leader goes after six drops and the beam's run starts again. Six
-    # drops later the lead is down to five, which the beam catches up by
-    # dropping. B's 1028 then trails A's 1029 and goes last.
+    # One leader goes after a full run and the beam's run starts again. A
+    # full run later the lead is down to B - R + 2, which the beam catches up
+    # by dropping. B's record of the lead then trails A's next and goes last.
     expected = [(0, 1012 + index, "behind") for index in range(BEHIND_RUN)]
     expected += [(1, 1012 + lead, "leading")]
     expected += [(0, sample, "behind") for sample in range(1012 + BEHIND_RUN, 1012 + lead + 1)]
@@ -125,7 +131,7 @@ def test_lead_exception_restarts_the_chosen_run():
     assert aligner.behind_run == [2, 0, 0]
 
 
-def test_lead_at_limit_after_six_drops_keeps_dropping_behind():
+def test_lead_at_limit_after_a_full_run_keeps_dropping_behind():
     aligner = Aligner()
     lead = LEAD_LIMIT + BEHIND_RUN
     feed(aligner, [(link, 1011) for link in range(3)])

@@ -37,7 +37,9 @@ def test_beam_lag_stays_within_the_link_fifo():
                  "ppm": {"beam": -300, "elem_a": 300, "sample_clock": 100}})
     timeline = simulate(case)
     assert len(timeline.releases) == 30 and not timeline.charges
-    assert FIFO_WORDS == 512
+
+    # Beam, element A, element B, as section 4.3 gives them
+    assert FIFO_WORDS == (512, 1024, 1024)
 
 
 def test_step_and_clock_stop_open_windows():

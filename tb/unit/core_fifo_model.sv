@@ -6,6 +6,8 @@
 module core_fifo_model #(
     parameter string NAME         = "link",
     parameter int    SIZE         = 96,
+    // 512 words for the beam link, 1,024 for an element link
+    parameter int    DEPTH        = 512,
     // 1: the read pointer is sampled one cycle after fifo_read
     parameter bit    LATE_POINTER = 0,
     // extra cycles before fifo_level follows a release
@@ -28,7 +30,7 @@ module core_fifo_model #(
     input  int          write_reset_cycles,
 
     input  wire         fifo_read,
-    input  wire [8:0]   fifo_offset,
+    input  wire [9:0]   fifo_offset,
     output logic [71:0] fifo_data,
     input  wire         fifo_release,
     output logic [9:0]  fifo_level,
@@ -39,20 +41,21 @@ module core_fifo_model #(
     output int          records_released
 );
 
-    logic [71:0] memory [512];
+    logic [71:0] memory [DEPTH];
     int unsigned write_pointer;
     int unsigned visible_pointer;
     int unsigned read_pointer;
 
     logic        read_1;
-    logic [8:0]  offset_1;
-    logic [8:0]  address_1;
+    logic [9:0]  offset_1;
+    int unsigned address_1;
     logic        release_1;
     logic [9:0]  level_now;
     logic [9:0]  level_pipe [4];
 
     int unsigned held_samples [$];
     int unsigned pending_sample;
+    int          offset_most = 0;
 
     // ------------------------------------------------------------------------
     // Write-side reset and flush handshake
@@ -206,11 +209,11 @@ module core_fifo_model #(
             // write side. A status word written with the reset still
             // completes its record, and any other part record is dropped.
             if (write) begin
-                if (int'(write_pointer - read_pointer) >= 512) begin
+                if (int'(write_pointer - read_pointer) >= DEPTH) begin
                     $display("FAIL %s: write into a full FIFO", NAME);
                     errors <= errors + 1;
                 end
-                memory[write_pointer % 512] <= write_data;
+                memory[write_pointer % DEPTH] <= write_data;
                 write_pointer <= write_pointer + 1;
                 if (write_data[71:70] == 2'b01)
                     pending_sample <= write_data[31:0];
@@ -226,7 +229,7 @@ module core_fifo_model #(
             release_1 <= fifo_release;
             read_1    <= fifo_read;
             offset_1  <= fifo_offset;
-            address_1 <= 9'(read_pointer + fifo_offset);
+            address_1 <= (read_pointer + 32'(fifo_offset)) % DEPTH;
 
             if (fifo_read) begin
                 if (fifo_release) begin
@@ -237,6 +240,8 @@ module core_fifo_model #(
                     $display("FAIL %s: read in the cycle after a release", NAME);
                     errors <= errors + 1;
                 end
+                if (int'(fifo_offset) > offset_most)
+                    offset_most <= int'(fifo_offset);
                 if (32'(fifo_offset) >= visible_pointer - read_pointer) begin
                     $display("FAIL %s: read at offset %0d beyond %0d held words",
                              NAME, fifo_offset, visible_pointer - read_pointer);
@@ -273,7 +278,7 @@ module core_fifo_model #(
     // two-cycle read latency
     always_ff @(posedge clk) begin
         if (LATE_POINTER)
-            fifo_data <= read_1 ? memory[9'(read_pointer + offset_1)] : 72'hx;
+            fifo_data <= read_1 ? memory[(read_pointer + 32'(offset_1)) % DEPTH] : 72'hx;
         else
             fifo_data <= read_1 ? memory[address_1] : 72'hx;
     end
@@ -285,6 +290,9 @@ module core_fifo_model #(
     end
 
     assign fifo_level = (LEVEL_LAG == 0) ? level_now : level_pipe[LEVEL_LAG - 1];
+
+    final
+        $display("OFFSET %s %0d", NAME, offset_most);
 
 endmodule
 

@@ -16,8 +16,8 @@ CYCLES_PER_SAMPLE = 421.875
 GOOD = 0x3F
 
 # aligner rule 4
-LEAD_LIMIT = 9
-BEHIND_RUN = 6
+LEAD_LIMIT = 13
+BEHIND_RUN = 10
 
 FLAG_CRC = 0x02
 FLAG_LANES = 0x04
@@ -128,6 +128,7 @@ class Scenario:
         self.end = 0
         self.throughput = None      # least number of backlogged samples judged
         self.flush_expect = None    # least discarded, cut, lost records and wait
+        self.offset_least = 0       # least of the largest element FIFO offset read
         self.variants = ("default",)
         self.weight_latency = weight_latency
         self.solver = solver        # k, s, base weight set
@@ -227,7 +228,9 @@ class Scenario:
 # Rule 5 acts on what the link FIFOs hold while the aligner waits, so the
 # reference follows the testbench's delivery. A record is visible once its
 # status word is written, and the aligner is taken to act on every arrival
-# before the next one comes. Arrivals on different links closer than
+# before the next one comes. The link holds the record from then on, read or
+# not, so rule 5 never stands a link at its expected number while the FIFO
+# model shows a complete record of it. Arrivals on different links closer than
 # ARRIVAL_SPREAD cycles may be seen in either order, so the reference refuses
 # a scenario whose outcome changes when such arrivals are taken together.
 #
@@ -1116,7 +1119,7 @@ def far_lead(name, first, lead, after_reset, seed, resume, faults=None):
     """Element A's first four records lead by `lead` from sample `first` on,
     and A sends nothing more until slot `resume` after the first. The beam
     link and element B stay in step and lose a record each per slot, and
-    each run of six drops of either link drops one leading record. The gap
+    each full run of drops of either link drops one leading record. The gap
     keeps A's FIFO from filling in the meantime. faults maps a sample number
     to an edit of the beam record."""
     s = Scenario(name, length=8, reference_x=5, reference_y=9, lag=120, seed=seed)
@@ -1145,24 +1148,31 @@ def half_range():
 
 
 def lead_above():
-    return far_lead("lead_above", 1012, LEAD_LIMIT + BEHIND_RUN + 1, False, 24, 18)
+    lead = LEAD_LIMIT + BEHIND_RUN + 1
+    return far_lead("lead_above", 1012, lead, False, 24, lead + 2)
 
 
 def lead_below():
     """Both element links step ahead by LEAD_LIMIT + BEHIND_RUN at sample
     1012 for good. The beam link sends the samples in between at once and
-    catches up by dropping every one of them, as the lead left after its
-    sixth drop is not more than LEAD_LIMIT."""
+    catches up by dropping every one of them, as the lead left after a full
+    run of drops is not more than LEAD_LIMIT."""
     s = Scenario("lead_below", length=8, reference_x=5, reference_y=9, lag=120, seed=25)
     lead = LEAD_LIMIT + BEHIND_RUN
     for slot in range(12):
         s.frame(slot, 1000 + slot)
     start = s.slot_cycle(12)
+    spacing = 80
+
+    # The beam's own records resume once its burst has been written
+    resume = 13
+    while s.slot_cycle(resume) + s.lag < start + (lead + resume - 12) * spacing + 100:
+        resume += 1
     beam_only = {1: {"skip": True}, 2: {"skip": True}}
-    for index in range(lead + 4):
-        s.frame(12, 1012 + index, beam_only, cycle=start + 80 * index)
+    for index in range(lead + resume - 12):
+        s.frame(12, 1012 + index, beam_only, cycle=start + spacing * index)
     for slot in range(12, 50):
-        s.frame(slot, 1000 + slot + lead, None if slot >= 16 else {0: {"skip": True}})
+        s.frame(slot, 1000 + slot + lead, None if slot >= resume else {0: {"skip": True}})
     s.end = s.slot_cycle(50) + 2500 + TAIL
     return s
 
@@ -1170,12 +1180,12 @@ def lead_below():
 def lead_floor():
     """lead_above with a CRC error on the beam at 1014, which restarts the
     beam's run. Element B loses each record under rule 5 while the aligner
-    waits for the beam, reaches six drops first, and its seventh choice
-    drops element A's leading record instead."""
-    s = far_lead("lead_floor", 1012, LEAD_LIMIT + BEHIND_RUN + 1, False, 26, 18,
-                 {1014: {"status": 0x37}})
-    s.expect = [("drop", 2, 1017, 5, False), ("drop", 1, 1028, 5, True),
-                ("drop", 2, 1018, 5, False)]
+    waits for the beam, fills its run first, and its next choice drops
+    element A's leading record instead."""
+    lead = LEAD_LIMIT + BEHIND_RUN + 1
+    s = far_lead("lead_floor", 1012, lead, False, 26, lead + 2, {1014: {"status": 0x37}})
+    s.expect = [("drop", 2, 1011 + BEHIND_RUN, 5, False), ("drop", 1, 1012 + lead, 5, True),
+                ("drop", 2, 1012 + BEHIND_RUN, 5, False)]
     return s
 
 
@@ -1208,22 +1218,47 @@ def beam_faults():
 def floor_distance():
     """Element A's record after discarded frames (bit 6) comes after the
     beam and element B have their records of the same sample. At 1012 its
-    header puts A's floor 9 ahead, so the beam and B drop at once and go on
-    dropping while A sends nothing. At 1040 the floor is 10 ahead, so
-    nothing is dropped until A's next record arrives."""
+    header puts A's floor LEAD_LIMIT ahead, so the beam and B drop at once
+    and go on dropping while A sends nothing. At 1040 the floor is one
+    further ahead, so nothing is dropped until A's next record arrives."""
     s = Scenario("floor_distance", length=8, reference_x=14, reference_y=15, lag=130,
                  seed=42)
     late = {"status": 0x7F, "delay": 280}
     edits = {12: {1: dict(late, sample=1012 + LEAD_LIMIT - 1)},
              40: {1: dict(late, sample=1040 + LEAD_LIMIT)},
              41: {1: {"sample": 1040 + LEAD_LIMIT + 1}}}
-    for slot in list(range(13, 21)) + list(range(42, 51)):
+    for slot in list(range(13, 12 + LEAD_LIMIT)) + list(range(42, 42 + LEAD_LIMIT)):
         edits[slot] = {1: {"skip": True}}
     for slot in range(70):
         s.frame(slot, 1000 + slot, edits.get(slot))
     s.expect = [("drop", 0, 1012, 5, False), ("drop", 2, 1012, 5, False),
                 ("drop", 0, 1040, 4, False), ("drop", 2, 1040, 5, False)]
     s.end = s.slot_cycle(70) + 2500 + TAIL
+    return s
+
+
+def exception_peek():
+    """Element A steps 30 back at 1012 and sends its next BEHIND_RUN + 1
+    records at once. The last of them fills A's run, so the lead exception
+    drops the beam's record of 1012 while the beam FIFO already holds its
+    complete record of 1013. The beam link holds that record before it is
+    read, so rule 5 must wait for it rather than stand the beam at 1013,
+    which would drop element B's record of 1012. A comes back in step at
+    1015, and B's 1012 goes under rule 4 once A's 1016 confirms the step."""
+    s = Scenario("exception_peek", length=8, reference_x=24, reference_y=25, lag=130,
+                 seed=45)
+    for slot in range(12):
+        s.frame(slot, 1000 + slot)
+
+    # A's burst ends between the arrivals of the beam's and B's 1014 and 1015
+    start = s.slot_cycle(12)
+    burst = {0: {"skip": True}, 2: {"skip": True}}
+    for index in range(BEHIND_RUN + 1):
+        s.frame(12, 982 + index, burst, cycle=start + 60 + 105 * index)
+    for slot in range(12, 50):
+        s.frame(slot, 1000 + slot, None if slot >= 15 else {1: {"skip": True}})
+    s.expect = [("drop", 0, 1012, 4, True), ("drop", 2, 1012, 4, False)]
+    s.end = s.slot_cycle(50) + 2500 + TAIL
     return s
 
 
@@ -1257,6 +1292,27 @@ def flush_backlog():
     s.command(origin + 567, "flush", 0, 0)
     s.flush_expect = {"flushes": 1, "discarded": 1, "partial": 0, "lost": 0, "wait": 1600}
     s.end = origin + 2600 + 34 * 422 + 2500 + TAIL
+    return s
+
+
+def flush_six():
+    # Six samples on every link, the element records written first, so the
+    # samples are taken as fast as the beam records arrive and the beam FIFO
+    # holds all six. The sixth is taken once the first has finished, about
+    # 1,550 cycles after the origin, and the beam flush comes just after
+    # that. It must keep all six records and wait for the five samples
+    # still in flight.
+    s = Scenario("flush_six", length=8, reference_x=17, reference_y=18, lag=0, seed=27)
+    origin = s.start_cycle - 60
+    for slot in range(6):
+        s.frame(slot, 3000 + slot, {0: {"delay": 600}}, cycle=origin + 60)
+    for slot in range(6, 40):
+        s.frame(slot, 3000 + slot, cycle=origin + 3600 + (slot - 6) * 422)
+    s.command(origin + 1600, "flush", 0, 0)
+    s.flush_expect = {"flushes": 1, "discarded": 0, "partial": 0, "lost": 0, "wait": 1500,
+                      "kept": range(3000, 3006), "in_flight": 5}
+    s.offset_least = 512
+    s.end = origin + 3600 + 34 * 422 + 2500 + TAIL
     return s
 
 
@@ -1397,11 +1453,11 @@ def early_commit():
 def scenarios():
     return [nominal(), errors(), behind_and_unconfirmed(), step_boundary(), beam_lag(),
             overflow_flag(), timer_and_loop(), throughput(), core_reset(), flush(),
-            flush_backlog(), flush_sweep(),
+            flush_backlog(), flush_six(), flush_sweep(),
             settle_delay(), commit_settle(), stream_give_up(), stream_stop(),
             back_pressure(), startup_commit(), early_commit(),
             half_range(), lead_above(), lead_below(), lead_floor(), beam_faults(),
-            floor_distance(), step_lag(), high_number(),
+            floor_distance(), step_lag(), high_number(), exception_peek(),
             unsettled(nominal()), unsettled(errors()), unsettled(behind_and_unconfirmed()),
             unsettled(beam_lag()), unsettled(overflow_flag()), unsettled(timer_and_loop()),
             unsettled(core_reset()), unsettled(flush()), unsettled(flush_backlog())]

@@ -6,8 +6,8 @@
 
 Builds core_tb with Verilator under build/core/tb, runs every scenario, checks
 the broadcast vectors, correlator sums, dump records, cuts, event counts, the
-aligner's releases, charges and drop timing, link FIFO flushes, the
-correlation stream and the settled flag against core_model,
+aligner's releases, charges and drop timing, link FIFO flushes and read
+offsets, the correlation stream and the settled flag against core_model,
 checks that no set is streamed under tag 0, and prints 'N passed, M failed'.
 Exit status 1 on any failure, 2 when the test cannot run. CORE_RTL names
 another directory holding the seven RTL files, for runs on a modified copy, and
@@ -39,13 +39,13 @@ SOURCES = [os.path.join(ROOT, "tb/unit/core_tb.sv"),
 TIMER_MARGIN = 4000
 PIPELINE_DEPTH = 7
 VECTOR_PERIOD = 100
-# Longest wait of a read-side flush. At most five released samples are in
-# flight: one in the correlator's next stage, one being broadcast and
-# correlated, one in the dispatch slot, one in integration control and one in
-# the aligner's event register. Four of them still need the broadcaster, which
-# takes one at a time for four vector periods, and a margin covers dispatch
-# and the release path.
-IN_FLIGHT = 5
+# Longest wait of a read-side flush. A released sample holds its beam record
+# until it has been broadcast and correlated, so no more samples are in flight
+# than the beam link FIFO's six records. All but one of them still need the
+# broadcaster, which takes one at a time for four vector periods, and a
+# margin covers dispatch and the release path. The stages from the aligner's
+# event register to the correlator hold only five, so flush_six reaches five.
+IN_FLIGHT = 6
 FLUSH_BOUND = (IN_FLIGHT - 1) * 4 * VECTOR_PERIOD + 100
 STARTUP = core_model.STARTUP_SETTLE
 VARIANTS = {
@@ -95,7 +95,7 @@ def parse(lines):
            "drops": {"crc": [0, 0, 0], "other": [0, 0, 0], "overflow": [0, 0, 0]},
            "flushed": [], "partial": [], "lost": [], "flush_waits": [],
            "end": None, "rmw": None, "in_flight": None, "order": [], "U": [],
-           "startup": None, "closes": [], "E": [], "R": []}
+           "startup": None, "closes": [], "E": [], "R": [], "offset": {}}
     for line in lines:
         fields = line.split()
         if not fields:
@@ -153,6 +153,8 @@ def parse(lines):
             out["rmw"] = (int(fields[1]), int(fields[5]))
         elif tag == "INFLIGHT":
             out["in_flight"] = int(fields[1])
+        elif tag == "OFFSET":
+            out["offset"][fields[1]] = int(fields[2])
         elif tag == "END":
             out["end"] = (int(fields[1]), int(fields[2]))
         elif tag in ("START", "CMD", "RELEASED", "-", "%Warning:"):
@@ -278,6 +280,14 @@ def check(scenario, out, results):
            "no INFLIGHT line" if out["in_flight"] is None else
            "%d samples in flight, at most %d expected" % (out["in_flight"], IN_FLIGHT))
 
+    # largest read offset of each link FIFO, and reads deep enough into an
+    # element FIFO to need the tenth offset bit where the scenario asks
+    offsets = out["offset"]
+    deepest = max(offsets.get("elem_a", 0), offsets.get("elem_b", 0))
+    record("offsets", len(offsets) == 3 and deepest >= scenario.offset_least,
+           "offsets read %s, an element offset of %d expected"
+           % (offsets, scenario.offset_least))
+
     # link FIFO flushes: held records kept, the rest removed, bounded wait
     if scenario.flush_expect is not None or out["flush_waits"]:
         want = scenario.flush_expect or {}
@@ -295,6 +305,13 @@ def check(scenario, out, results):
                            % (max(waits), want["wait"]))
         if waits and max(waits) > FLUSH_BOUND:
             message.append("flush waited %d cycles, bound %d" % (max(waits), FLUSH_BOUND))
+        removed = [sample for link, sample in out["flushed"] + out["partial"] + out["lost"]
+                   if link == 0 and sample in want.get("kept", ())]
+        if removed:
+            message.append("beam records of %s removed, they were held" % removed)
+        if out["in_flight"] is not None and out["in_flight"] < want.get("in_flight", 0):
+            message.append("%d samples in flight, at least %d expected"
+                           % (out["in_flight"], want["in_flight"]))
         record("flush", not message, "; ".join(message))
         if waits:
             print("     flush: %d flushes, longest wait %d cycles; %d records discarded, "
@@ -658,6 +675,9 @@ def run(selection):
     for scenario in core_model.scenarios():
         cases.append(("default", scenario))
     cases.append(("late", core_model.nominal("nominal_late_pointer")))
+    late_peek = core_model.exception_peek()
+    late_peek.name += "_late_pointer"
+    cases.append(("late", late_peek))
     cases.append(("beams74", core_model.nominal("nominal_74_beams", beams=74)))
     if selection:
         cases = [(v, s) for v, s in cases if s.name in selection]

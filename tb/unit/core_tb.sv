@@ -16,6 +16,8 @@ module core_tb;
 
     localparam int BEAM_SIZE      = BEAMS + 2;
     localparam int ELEMENT_SIZE   = 96;
+    localparam int BEAM_DEPTH     = 512;
+    localparam int ELEMENT_DEPTH  = 1024;
     localparam int DUMP_LATENCY   = 4;
     localparam int PIPELINE_DEPTH = 7;
     localparam int DUMP_WORDS     = 2 * 4 * 95;
@@ -66,7 +68,7 @@ module core_tb;
     // ------------------------------------------------------------------------
 
     logic        beam_fifo_read, elem_a_fifo_read, elem_b_fifo_read;
-    logic [8:0]  beam_fifo_offset, elem_a_fifo_offset, elem_b_fifo_offset;
+    logic [9:0]  beam_fifo_offset, elem_a_fifo_offset, elem_b_fifo_offset;
     logic [71:0] beam_fifo_data, elem_a_fifo_data, elem_b_fifo_data;
     logic        beam_fifo_release, elem_a_fifo_release, elem_b_fifo_release;
     logic [9:0]  beam_fifo_level, elem_a_fifo_level, elem_b_fifo_level;
@@ -190,8 +192,8 @@ module core_tb;
     int          fifo_released [3];
     string       directory = "";
 
-    core_fifo_model #(.NAME("beam"), .SIZE(BEAM_SIZE), .LATE_POINTER(LATE_POINTER),
-                      .LEVEL_LAG(LEVEL_LAG)) beam_fifo (
+    core_fifo_model #(.NAME("beam"), .SIZE(BEAM_SIZE), .DEPTH(BEAM_DEPTH),
+                      .LATE_POINTER(LATE_POINTER), .LEVEL_LAG(LEVEL_LAG)) beam_fifo (
         .clk (clk), .rst (rst),
         .cycle (cycle), .directory (directory), .write_flush (push_flush[0]),
         .write_reset_cycles (write_reset_cycles[0]),
@@ -202,8 +204,8 @@ module core_tb;
         .records_released (fifo_released[0])
     );
 
-    core_fifo_model #(.NAME("elem_a"), .SIZE(ELEMENT_SIZE), .LATE_POINTER(LATE_POINTER),
-                      .LEVEL_LAG(LEVEL_LAG)) elem_a_fifo (
+    core_fifo_model #(.NAME("elem_a"), .SIZE(ELEMENT_SIZE), .DEPTH(ELEMENT_DEPTH),
+                      .LATE_POINTER(LATE_POINTER), .LEVEL_LAG(LEVEL_LAG)) elem_a_fifo (
         .clk (clk), .rst (rst),
         .cycle (cycle), .directory (directory), .write_flush (push_flush[1]),
         .write_reset_cycles (write_reset_cycles[1]),
@@ -214,8 +216,8 @@ module core_tb;
         .records_released (fifo_released[1])
     );
 
-    core_fifo_model #(.NAME("elem_b"), .SIZE(ELEMENT_SIZE), .LATE_POINTER(LATE_POINTER),
-                      .LEVEL_LAG(LEVEL_LAG)) elem_b_fifo (
+    core_fifo_model #(.NAME("elem_b"), .SIZE(ELEMENT_SIZE), .DEPTH(ELEMENT_DEPTH),
+                      .LATE_POINTER(LATE_POINTER), .LEVEL_LAG(LEVEL_LAG)) elem_b_fifo (
         .clk (clk), .rst (rst),
         .cycle (cycle), .directory (directory), .write_flush (push_flush[2]),
         .write_reset_cycles (write_reset_cycles[2]),

@@ -7,12 +7,14 @@
 module link_rx_tb;
 
     parameter int  PAYLOAD_WORDS = 72;
+    parameter int  FIFO_WORDS    = 512;
     parameter int  SCAN_DWELL    = 16;
     parameter real PPM           = 300.0;
     parameter int  SEED          = 1;
 
     localparam int  RECORD_WORDS = PAYLOAD_WORDS + 2;
     localparam int  FRAME_WORDS  = PAYLOAD_WORDS + 4;
+    localparam int  FULL_RECORDS = FIFO_WORDS / RECORD_WORDS;
     localparam int  SAMPLE_BITS  = 1890;
     localparam int  TICK_OFFSET  = 100;
     localparam int  FRAMES       = 1400;
@@ -32,7 +34,7 @@ module link_rx_tb;
     logic        core_clk = 1'b0;
     logic        core_rst = 1'b1;
     logic        fifo_read = 1'b0;
-    logic [8:0]  fifo_offset = 9'd0;
+    logic [9:0]  fifo_offset = 10'd0;
     wire  [71:0] fifo_data;
     logic        fifo_release = 1'b0;
     wire  [9:0]  fifo_level;
@@ -44,6 +46,7 @@ module link_rx_tb;
 
     link_rx #(
         .PAYLOAD_WORDS (PAYLOAD_WORDS),
+        .FIFO_WORDS    (FIFO_WORDS),
         .SCAN_DWELL    (SCAN_DWELL)
     ) dut (
         .rx_clk_pad       (fwd_clk),
@@ -269,15 +272,21 @@ module link_rx_tb;
     // and the record is released after its last word has returned. Sequence
     // requests are set on the falling edge and taken on the rising edge.
     logic [71:0] record [RECORD_WORDS];
-    logic [8:0]  pipe_offset [2];
+    logic [9:0]  pipe_offset [2];
     logic        pipe_valid  [2] = '{1'b0, 1'b0};
     logic        pipe_probe  [2] = '{1'b0, 1'b0};
+    logic        pipe_deep   [2] = '{1'b0, 1'b0};
     int          returned = 0;
     int          issued   = 0;
     logic        reading  = 1'b0;
     logic        stall    = 1'b0;
     logic        probe    = 1'b0;
     logic        probe_request = 1'b0;
+    logic        deep     = 1'b0;
+    logic        deep_request = 1'b0;
+    int          deep_issued   = 0;
+    int          deep_returned = 0;
+    logic [71:0] deep_header [FULL_RECORDS];
     int          core_reset_cycles = 0;
     int          records_checked = 0;
     int          last_frame      = -1;
@@ -364,12 +373,17 @@ module link_rx_tb;
         pipe_valid[1]  <= pipe_valid[0];
         pipe_offset[1] <= pipe_offset[0];
         pipe_probe[1]  <= pipe_probe[0];
+        pipe_deep[1]   <= pipe_deep[0];
         pipe_valid[0]  <= fifo_read;
         pipe_offset[0] <= fifo_offset;
         pipe_probe[0]  <= probe;
+        pipe_deep[0]   <= deep;
 
         if (pipe_valid[1] && pipe_probe[1]) begin
             check(fifo_data == 72'd0, $sformatf("first-cycle read returned %h", fifo_data));
+        end else if (pipe_valid[1] && pipe_deep[1]) begin
+            deep_header[pipe_offset[1] / RECORD_WORDS] <= fifo_data;
+            deep_returned <= deep_returned + 1;
         end else if (pipe_valid[1] && reading) begin
             record[pipe_offset[1]] <= fifo_data;
             returned <= returned + 1;
@@ -401,7 +415,7 @@ module link_rx_tb;
 
     // Only whole records are ever visible
     always @(posedge core_clk)
-        if (fifo_level % RECORD_WORDS != 0 || fifo_level > 512) begin
+        if (fifo_level % RECORD_WORDS != 0 || fifo_level > FIFO_WORDS) begin
             if (!level_bad)
                 $display("%t fifo_level %0d is not a whole number of records", $realtime, fifo_level);
             level_bad <= 1'b1;
@@ -434,7 +448,7 @@ module link_rx_tb;
     task automatic issue_probe();
         check(fifo_level == 10'd0, "fifo_level zero in the first cycle after a reset or flush");
         fifo_read    <= 1'b1;
-        fifo_offset  <= 9'd0;
+        fifo_offset  <= 10'd0;
         fifo_release <= 1'b1;
         probe        <= 1'b1;
         probes++;
@@ -444,6 +458,7 @@ module link_rx_tb;
         fifo_release <= 1'b0;
         fifo_read    <= 1'b0;
         probe        <= 1'b0;
+        deep         <= 1'b0;
 
         if (core_reset_cycles > 0) begin
             core_reset_cycles <= core_reset_cycles - 1;
@@ -467,12 +482,21 @@ module link_rx_tb;
                 pause_cycles <= pause_cycles - 1;
             end else if (issued < RECORD_WORDS) begin
                 fifo_read   <= 1'b1;
-                fifo_offset <= 9'(scrambled(issued));
+                fifo_offset <= 10'(scrambled(issued));
                 issued      <= issued + 1;
             end else if (returned == RECORD_WORDS) begin
                 check_record();
                 fifo_release <= 1'b1;
                 reading      <= 1'b0;
+            end
+        end else if (deep_request) begin
+            if (deep_issued < FULL_RECORDS) begin
+                fifo_read   <= 1'b1;
+                fifo_offset <= 10'(deep_issued * RECORD_WORDS);
+                deep        <= 1'b1;
+                deep_issued <= deep_issued + 1;
+            end else begin
+                deep_request <= 1'b0;
             end
         end else if (!core_rst && !stall && !fifo_release && !fifo_flush &&
                      fifo_level >= RECORD_WORDS) begin
@@ -570,7 +594,22 @@ module link_rx_tb;
         excused = 1'b1;
         overflow_window = 1'b1;
         #60000.0;
-        check(fifo_level == 10'((512 / RECORD_WORDS) * RECORD_WORDS), "fifo_level when full");
+        check(fifo_level == 10'(FULL_RECORDS * RECORD_WORDS), "fifo_level when full");
+
+        // Header of every record held, the last ones above offset 511 in a
+        // FIFO of 1,024 words
+        deep_issued   = 0;
+        deep_returned = 0;
+        deep_request  = 1'b1;
+        limit = $realtime + 1000.0;
+        while (deep_returned < FULL_RECORDS && $realtime < limit)
+            @(posedge core_clk);
+        check(deep_returned == FULL_RECORDS,
+              $sformatf("%0d of %0d headers read back when full", deep_returned, FULL_RECORDS));
+        for (int k = 0; k < FULL_RECORDS; k++)
+            check(deep_header[k] == {2'b01, 38'd0, FIRST_SAMPLE + 32'(last_frame + 1 + k)},
+                  $sformatf("header of held record %0d at offset %0d: %h", k, k * RECORD_WORDS,
+                            deep_header[k]));
         stall = 1'b0;
         settle(12, "overflow");
         check(overflow_seen, "overflow flag in the first record after the drop");
