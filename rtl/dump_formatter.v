@@ -183,7 +183,16 @@ module dump_formatter #(
     wire       port_switch     = !outstanding_empty && (outstanding_correlator != read_correlator);
     wire       issue           = (state == S_DATA) && issue_more && !port_switch && !cut_now;
     wire       data_valid      = (cov_dump_valid | cor_dump_valid) && !outstanding_empty;
-    wire [7:0] outstanding_next = outstanding + {7'd0, issue} - {7'd0, data_valid};
+
+    // The count's sums are formed from the count alone, so that issue, late
+    // in the cycle, only selects among them and keeps off the carry chain
+    wire [7:0] outstanding_up   = outstanding + 8'd1;
+    wire [7:0] outstanding_down = outstanding - 8'd1;
+    wire       outstanding_one  = outstanding == 8'd1;
+    wire [7:0] outstanding_next = (issue == data_valid) ? outstanding :
+                                  issue ? outstanding_up : outstanding_down;
+    wire       outstanding_none = !issue && (data_valid ? outstanding_one : outstanding_empty);
+
     wire [63:0] data_word      = cov_dump_valid ? cov_dump_data : cor_dump_data;
 
     // Lint waiver: LONG_RUNS is zero at 36 and 37 lanes, where every run has
@@ -319,7 +328,7 @@ module dump_formatter #(
             cor_dump_read  <= 1'b0;
             event_dump_cut    <= 1'b0;
             outstanding       <= outstanding_next;
-            outstanding_empty <= outstanding_next == 8'd0;
+            outstanding_empty <= outstanding_none;
 
             // Free space is registered and tested in S_WAIT only, so the first
             // test after a commit sees write_free already updated.
