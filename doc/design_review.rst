@@ -79,8 +79,8 @@ R-25 on from top-level runs through the pins.
      - With two element frames of FIFO, a beam lag above 4.6 us overflows
        every element FIFO.
      - Medium
-     - Link FIFOs of 512 words (five element frames, about 14 us), and a
-       stated largest lag of 10 us.
+     - A beam link FIFO of 512 words and element link FIFOs of 1,024 words
+       (ten element frames, 33.75 us), and a stated largest lag of 10 us.
      - Top-level case ``beam_lag_10us``.
    * - DR-8
      - 760 words of 64 bits need four EBRs per bank, and two
@@ -319,3 +319,33 @@ R-25 on from top-level runs through the pins.
        ``beam_faults``, ``floor_distance``, ``step_lag`` and
        ``high_number``; timing tests of ``model/aligner_timing.py`` at 14
        link timings.
+   * - R-31
+     - The element links arrive together and the beam 9.5 us behind them.
+       One beam frame is not sent. The element records of the next sample
+       wait one more sample period for the beam record that confirms the
+       jump, and five records of element FIFO, which leave 0.6 us at that
+       timing, cannot hold them, so both element FIFOs discard a frame. A
+       frame numbered low on a link at a 10-us element offset does the same
+       to the leading FIFO, which keeps only 0.09 us.
+     - High
+     - Element link FIFOs of 1,024 words, which keep 12.3 us after one
+       fault at 125 and 95 MHz, with the lead limit ``B`` = 13 and the run
+       limit ``R`` = 10 that follow from that depth (specification,
+       sections 4.3 and 5).
+     - Top-level cases ``aligner_skip_lag``, ``aligner_skip_offset``,
+       ``aligner_low_number_offset`` and ``aligner_low_number_offset_b``;
+       timing tests of ``model/aligner_timing.py`` for a skipped or
+       low-numbered frame on a lagging link at seven timings; core unit
+       case ``flush_six``.
+   * - R-32
+     - The beam lags the element links by 1.5 us and element A steps 30
+       samples back. After a lead-exception drop of the beam's record n
+       the beam FIFO holds n + 1 complete, but while its header is read the
+       aligner takes the beam as holding no record and drops element B's
+       record n under rule 5 against the beam's expected number.
+     - Medium
+     - A link holds a record once its FIFO shows a complete one, and rule 5
+       waits while a held record has not yet been read (specification,
+       section 5).
+     - Core unit case ``exception_peek``, top-level case
+       ``aligner_late_step_element``.

@@ -16,7 +16,7 @@ def main():
     with open(sys.argv[1]) as handle:
         text = handle.read()
 
-    counts = {"DP16KD": 0, "DP16KD_W36R18": 0}
+    counts = {"DP16KD": 0, "DP16KD_W36R18": 0, "DP16KD_W18": 0}
     problems = []
     pieces = []
     last = 0
@@ -37,6 +37,13 @@ def main():
             cell = "DP16KD"
         elif widths == ("36", "18"):
             cell = "DP16KD_W36R18"
+        elif widths == ("18", "18"):
+            cell = "DP16KD_W18"
+            # Its model starts from zero and takes no initial contents
+            for name, value in parameters.items():
+                if name.startswith("INITVAL_") and set(value.split("h")[-1]) != {"0"}:
+                    problems.append("%s has %s set" % (match.group(2), name))
+            body = re.sub(r"^    \.INITVAL_\w+\(.*\),\n", "", body, flags=re.M)
         else:
             problems.append("%s has widths %s and %s" % (match.group(2), widths[0], widths[1]))
             cell = "DP16KD"
@@ -57,7 +64,8 @@ def main():
         return 1
     with open(sys.argv[2], "w") as handle:
         handle.write("".join(pieces))
-    print("prepare.py: %d DP16KD, %d DP16KD_W36R18" % (counts["DP16KD"], counts["DP16KD_W36R18"]))
+    print("prepare.py: %d DP16KD, %d DP16KD_W36R18, %d DP16KD_W18"
+          % (counts["DP16KD"], counts["DP16KD_W36R18"], counts["DP16KD_W18"]))
     return 0
 
 
