@@ -129,11 +129,23 @@ def read_netlist(path):
             if bit not in net_names or (net_names[bit][0] and not net.get("hide_name")):
                 net_names[bit] = (net.get("hide_name", 0), name)
 
+    # A block RAM output that drives nothing is left out, so that an unused
+    # read port of an 18-bit block does not count as read
+    uses = defaultdict(int)
+    for cell in tops[0].get("cells", {}).values():
+        for bits in cell.get("connections", {}).values():
+            for bit in bits:
+                uses[bit] += 1
+    for port in tops[0].get("ports", {}).values():
+        for bit in port.get("bits", []):
+            uses[bit] += 1
+
     cells = {}
     sources = {}
     for name, cell in tops[0].get("cells", {}).items():
         nets = {port: net_names[bits[0]][1] for port, bits in cell.get("connections", {}).items()
-                if len(bits) == 1 and bits[0] in net_names}
+                if len(bits) == 1 and bits[0] in net_names
+                and not (cell.get("type") == "DP16KD" and port.startswith("DO") and uses[bits[0]] < 2)}
         parameters = {key: holdcheck.parameter(value) for key, value in cell.get("parameters", {}).items()}
         cells[name] = (cell.get("type"), parameters, nets)
         sources[name] = cell.get("attributes", {}).get("src", "")
