@@ -214,3 +214,13 @@ covered only by `phy_reset_write`, which runs with `make top-all`.
 4,325 of 4,501 lines, 96.09 %. `stream_aligner.v` has 451 of 458 lines hit
 (98.5 %). The manual scenarios and the unit testbenches are still not
 counted.
+
+## 9 Run of 81a98e1
+
+`make coverage` on `81a98e1`, with the 1,024-word element FIFOs, the rule-5
+wait for an unread record, the dump formatter's new outstanding count and
+`aligner_skip_lag` added to the CI set (19 runs merged), passed: 4,331 of
+4,507 lines, 96.09 %. `stream_aligner.v` has 455 of 462 lines hit (98.5 %),
+`link_fifo.v` 90 of 90 and `dump_formatter.v` 266 of 282 (94.3 %). Every
+scenario of the set passed its checks. The manual scenarios and the unit
+testbenches are not counted.
