@@ -276,8 +276,7 @@ R-25 on from top-level runs through the pins.
      - A lead drop restarts the chosen link's run (specification,
        section 5).
      - Top-level cases ``aligner_late_step`` and
-       ``aligner_late_step_element`` (known issue 24 of the README); timing
-       and lead tests of the model.
+       ``aligner_late_step_element``; timing and lead tests of the model.
    * - R-27
      - A solver reset cuts a set after 177 frames. The next sets go out
        with their frames swapped in pairs, the beamformer discards them, and

@@ -124,3 +124,24 @@ PASS loop_latency            2262 s +   23 s  check_dump: 1104 passed, 0 failed;
 
 The 11 further checks come from the frame order check of `check_loop`,
 one per set. Not checked: the latency at 100-ms integrations.
+
+## Run of 81a98e1
+
+`make loop-latency` was run on `81a98e1`, with the 1,024-word element FIFOs,
+the aligner's new limits and the dump formatter's new outstanding count,
+beside place and route and the top-level scenarios. The build took 154 s
+and the simulation 2,457 s.
+
+```
+  latency 2   1084.6     9.4    0.2    5.9   46.9  204.3    0.1  827.2
+  latency 11  1082.5     9.4    0.2    5.9   46.9  204.3    0.1  825.0
+tb_top: loop latency measured on 10 integrations, 0 over 2000.0 us
+PASS loop_latency            2457 s +   19 s  check_dump: 1104 passed, 0 failed; check_loop: 35648 passed, 0 failed
+```
+
+| Check | `67b8f77` | `81a98e1` |
+|---|---|---|
+| Loop latency, 10 integrations | 1.0825 to 1.0846 ms | 1.0825 to 1.0846 ms |
+| check_loop | 35,648 passed, 0 failed | 35,648 passed, 0 failed |
+
+Not checked: the latency at 100-ms integrations.
