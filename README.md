@@ -82,46 +82,48 @@ name the commit and run record they come from.
 | Target | State | Figure and source |
 |---|---|---|
 | Specification, interface, review table, cell behaviour, crossings | Written | `doc/` |
-| Bit-exact model with pytest suite, closed loop, resets and commits | Met | 745 model tests pass in the CI dry run of `7182bec` (`runs/ci-dry-run.md`) |
+| Bit-exact model with pytest suite, closed loop, resets and commits | Met | 802 model tests pass in the CI dry run of `6d7100a` (`runs/ci-dry-run.md`) |
 | Solver convergence figures from quantized samples, both polarizations | From the model | `runs/convergence.md`, specification section 10.6 |
-| Murphi models | Pass, every broken variant caught; the message model holds rules 1, 2 and 5 of the aligner as they now stand and rule 4 with the run restart, whose lead exception its scaled limits never reach (known issue 7) | `runs/murphi-messages.md`, section 12 (`make -C formal model` on the model of `2f6e723`), `runs/aligner-rule4.md`, `runs/murphi-lane-pipeline.md` |
-| Murphi counterexamples as tests | Nine of nine cases pass at the top level | `runs/murphi-messages.md`, section 10; the six `murphi_*` scenarios again in `make top-all` on `c5148dc` (`runs/top-scenarios-c5148dc.md`) |
-| Unit testbenches of every unit | Pass | CI dry run of `7182bec` (`runs/ci-dry-run.md`) |
-| Registers, SDRAM window, commit, gain readback and MDIO through the RGMII pins | Met at the top level: commit and gain readback in the loop cases, registers, SDRAM window writes with their refusal, MDIO and ARP in `host_access`, which passes again in `make top-all` on `c5148dc`; the loop cases still load their base sets through the SDRAM model's backdoor (known issue 4) | `tb/top/README.rst`, sections 3 and 4; `runs/host-access.md`, `runs/top-scenarios-c5148dc.md` |
-| Top-level testbench against the model, every scenario | 33 of 36 scenarios pass with `make top-all` on `c5148dc` (design of `187f3c7`); `aligner_late_step_element` (known issue 24), `aligner_element_offset` and `aligner_element_offset_b` (known issue 27) fail `check_dump`. The CI set of 18 passes in the CI dry run of `7182bec` | `runs/top-scenarios-c5148dc.md`, `runs/ci-dry-run.md` |
-| Link FIFOs after a single bad or misnumbered frame at every sender timing of specification section 3.2 | Met at grade 8: no frame discarded after one to three bad frames, a frame numbered 7 high, or a step of every link, with the beam 9.5 to 9.9 us late or one element link 10 us ahead; the element FIFOs keep 0.09 us at a 10-us element offset (known issue 27) | `runs/aligner-waiting-links.md`; `aligner_crc_before_boundary` (CI), `aligner_unconfirmed_lag`, `aligner_element_offset` and `aligner_element_offset_b` (`make top-all`) |
+| Murphi models | Pass, every broken variant caught; the message model holds rules 1, 2 and 5 of the aligner with records read whole and rule 4 with the run restart, whose lead exception its scaled limits never reach (known issues 7 and 24) | `runs/murphi-messages.md`, section 12 (`make -C formal model` on the model of `2f6e723`, run again on `2faff79` with the same result), `runs/aligner-rule4.md`, `runs/murphi-lane-pipeline.md` |
+| Murphi counterexamples as tests | Nine of nine cases pass at the top level | `runs/murphi-messages.md`, section 10; the six `murphi_*` scenarios again in `make top-all` on `81a98e1` (`runs/top-scenarios-81a98e1.md`) |
+| Unit testbenches of every unit | Pass | CI dry run of `6d7100a` (`runs/ci-dry-run.md`) |
+| Registers, SDRAM window, commit, gain readback and MDIO through the RGMII pins | Met at the top level: commit and gain readback in the loop cases, registers, SDRAM window writes with their refusal, MDIO and ARP in `host_access`, which passes again in `make top-all` on `81a98e1`; the loop cases still load their base sets through the SDRAM model's backdoor (known issue 4) | `tb/top/README.rst`, sections 3 and 4; `runs/host-access.md`, `runs/top-scenarios-81a98e1.md` |
+| Top-level testbench against the model, every scenario | Met: 40 of 40 scenarios pass with `make top-all` on `81a98e1`. The CI set of 19 passes in the CI dry run of `6d7100a` | `runs/top-scenarios-81a98e1.md`, `runs/ci-dry-run.md` |
+| Link FIFOs after a single bad, skipped or misnumbered frame at every sender timing of specification section 3.2 | Met at grade 8 on `81a98e1`: no frame discarded after one to three bad frames, a frame numbered high or low, a skipped frame on a lagging link or a step of every link, with the beam 9.5 to 10 us late or one element link 10 us ahead; ten records of element FIFO keep 12.3 us after one fault by the section 5 derivation (known issue 27) | `runs/aligner-element-fifo-depth.md`, `runs/aligner-waiting-links.md`; `aligner_crc_before_boundary` and `aligner_skip_lag` (CI), the other `aligner_*` cases (`make top-all`) |
 | Closed loop at the top level, bit-exact with the model | Met: `loop_short` (20 solved integrations at L = 300, `check_loop` 7,650 passed, 0 failed), `loop_link_faults`, `loop_resets` (solver, SDRAM and weight-link resets), `solver_reset_odd_cut`, `reference_move` and `rotated_commit` pass with no failure, every set in frame order | `runs/top-scenarios-c5148dc.md` |
-| 2-ms loop latency at 10-ms integrations | Met on `910a1da`, 1.0825 to 1.0846 ms on 10 integrations, `check_loop` 35,648 passed, 0 failed; not run again on the aligner change of `187f3c7`, which does not touch the path from a boundary through the solver to the weight link | `runs/loop-latency.md`, run of `67b8f77` (design of `910a1da`) |
-| Pin plan with every port pinned, banks and standards | Met: 98 port bits on 118 pins | `make pincheck` on `187f3c7` (`runs/pnr-grade8-seeds-187f3c7.md`), `doc/pinout.rst` |
-| Every clock and hold met on grade 8, committed seed and one other | Met on `187f3c7` on the committed seed 1 and seeds 2 and 3: every clock (core 128.19, 128.19 and 132.33 MHz) and hold (worst +0.394 ns), bitstream packed; seeds 5 and 6 miss the core clock at 117.21 and 120.92 MHz inside the dump formatter (known issue 26); no ECO | `runs/pnr-grade8-seeds-187f3c7.md` |
-| Clock crossings listed, synchronized and bounded | Met on seed 1 of `187f3c7`: 148 groups, 661 endpoints, with the rules of known issue 6 | `runs/pnr-grade8-seeds-187f3c7.md` |
-| Unit budgets | Over on EBRs in the link FIFOs, correlator and solver (known issue 5); LUTs of every unit within on `187f3c7` by the name-based count | `runs/pnr-grade8-seeds-187f3c7.md` |
+| 2-ms loop latency at 10-ms integrations | Met on `81a98e1`, 1.0825 to 1.0846 ms on 10 integrations, `check_loop` 35,648 passed, 0 failed | `runs/loop-latency.md`, run of `81a98e1` |
+| Pin plan with every port pinned, banks and standards | Met: 98 port bits on 118 pins | `make pincheck` on `81a98e1` (`runs/pnr-grade8-seeds-81a98e1.md`), `doc/pinout.rst` |
+| Every clock and hold met on grade 8, committed seed and one other | Met on `81a98e1` on the committed seed 1 and seeds 2 and 4: every clock (core 129.40, 130.43 and 135.50 MHz) and hold (worst +0.394 ns), bitstream packed; seed 3 misses the core clock at 119.16 MHz in the register bridge (known issue 26); no ECO | `runs/pnr-grade8-seeds-81a98e1.md` |
+| Clock crossings listed, synchronized and bounded | Met on seed 1 of `81a98e1`: 148 groups, 665 endpoints, with the rules of known issue 6 | `runs/pnr-grade8-seeds-81a98e1.md`, `runs/pnr-grade8-seeds-81a98e1-crossings.txt` |
+| Unit budgets | Over on EBRs in the link FIFOs, correlator and solver, and on LUTs of integration control with the dump formatter by the name-based count of `81a98e1` (known issue 5) | `runs/pnr-grade8-seeds-81a98e1.md` |
 | Timing budget of every external interface, assumed figures marked | Written for SDRAM, RGMII receive, RGMII transmit and the weight link output; RGMII transmit misses by 0.1 ns on its second nibble (known issue 23), the others have positive margins | Specification, sections 15.16 to 15.18 and 16.4 |
 | Grade-7 build, 74-beam build | Not run | |
-| Line coverage of the RTL by the testbench, 90 % | Met by the top-level CI set alone: 96.09 % (4,325 of 4,501 lines); unit testbenches and manual scenarios not counted | `runs/coverage.md`, section 8, `make coverage` on `187f3c7` |
-| Smoke test on the synthesized netlist | Passes: links lock, the grid anchors and `check_dump` passes 184 of 184 | `runs/netlist-smoke.md`, section 6, run of `187f3c7` |
-| Four-state run in Icarus, no unknown output after reset | Passes on `187f3c7` (`tests/top/four_state.sh`, 1 passed) | `runs/pnr-grade8-seeds-187f3c7.md`, known issue 18 |
-| CI within 20 minutes | Met in the dry run of `7182bec`: 20 of 20 checks in 843 s (14.1 min), the top-level check ending with `loop_short` (661 s of simulation); 672 s on `35de170`, 1,145 s on `cbf57e1` on a busier machine | `runs/ci-dry-run.md`; speed changes in `runs/sim-speed.md` |
+| Line coverage of the RTL by the testbench, 90 % | Met by the top-level CI set alone: 96.09 % (4,331 of 4,507 lines); unit testbenches and manual scenarios not counted | `runs/coverage.md`, section 9, `make coverage` on `81a98e1` |
+| Smoke test on the synthesized netlist | Passes: links lock, the grid anchors and `check_dump` passes 184 of 184 | `runs/netlist-smoke.md`, section 7, run of `81a98e1` |
+| Four-state run in Icarus, no unknown output after reset | Passes on `81a98e1` (`tests/top/four_state.sh`, 1 passed) | `runs/pnr-grade8-seeds-81a98e1.md`, known issue 18 |
+| CI within 20 minutes | Met in the dry run of `6d7100a`: 20 of 20 checks in 711 s (11.9 min), the top-level check ending with `loop_short` (562 s of simulation); 843 s on `7182bec`, 1,145 s on `cbf57e1` on a busier machine | `runs/ci-dry-run.md`; speed changes in `runs/sim-speed.md` |
 
 ## Known issues
 
 Every missed target, failing test, skipped check and part not yet built is
 listed here.
 
-1. CI took 843 s in the dry run of `7182bec` and 672 s in that of
-   `35de170` on an unloaded 15-core machine, but 1,145 s, only 55 s inside
-   20 minutes, in the dry run of `cbf57e1` on a busier one, with `loop_short` (541 and 922 s of
-   simulation) setting the time. A slower or busier CI machine can push it
-   over, because `loop_short` cannot be split and must run in CI.
+1. CI took 711 s in the dry run of `6d7100a`, 843 s in that of `7182bec`
+   and 672 s in that of `35de170`, but 1,145 s, only 55 s inside
+   20 minutes, in the dry run of `cbf57e1` on a busier machine, with
+   `loop_short` (541 to 922 s of simulation) setting the time. A slower or
+   busier CI machine can push it over, because `loop_short` cannot be split
+   and must run in CI.
 2. The top-level cases use one RXC phase in the loop cases, on the Ethernet
    PLL's grid, and one common sender phase there, to save simulation time;
    the other scenarios cover other phases and drift. `nominal`,
    `reset_each`, `drift_all`, `loop_link_faults`, `loop_resets`,
    `solver_reset_odd_cut`, `phy_reset_write`, `core_reset_write`,
-   `aligner_late_step_element`, `aligner_unconfirmed_lag` and the Murphi
-   cases run with `make top-all`, not in CI, to keep the CI time, and
-   `aligner_element_offset` and `aligner_element_offset_b` for known
-   issue 27.
+   `aligner_late_step_element`, `aligner_unconfirmed_lag`, the
+   element-offset cases of the aligner (`aligner_element_offset`,
+   `aligner_element_offset_b`, `aligner_skip_offset`,
+   `aligner_low_number_offset`, `aligner_low_number_offset_b`) and the
+   Murphi cases run with `make top-all`, not in CI, to keep the CI time.
 3. The loop checker's check of host write statuses places a write's
    execution within 11 us before its response and accepts either status
    within its tolerance of a lock change. No run exercises status 1 (target
@@ -132,18 +134,21 @@ listed here.
    refuses and reads back a 64-word block of the SDRAM window through the
    pins, but no full base set is loaded that way at the top level, and
    SDRAM writes are not expressible as scenario host actions.
-5. Unit budgets missed (`runs/pnr-grade8-seeds-187f3c7.md`): link FIFOs 6
-   EBRs against the lane receivers' 4, correlator 8 against 6 (the plan's
-   figure), gain solver 11 against 6, because two `h` banks, committed and
-   working gains, the corrections in force and two handoff buffers each need
-   their own. `make utilization` charges cells to units by name, and three
-   syntheses of nearly the same aligner charged 4,218 to 4,883 LUTs to the
-   unchanged lane receivers (budget 4,800) and 2,464 to 3,053 to
+5. Unit budgets missed (`runs/pnr-grade8-seeds-81a98e1.md`): link FIFOs 10
+   EBRs against the lane receivers' 4, because each element link FIFO takes
+   four to hold ten records (specification, section 5), correlator 8
+   against 6 (the plan's figure), gain solver 11 against 6, because two `h`
+   banks, committed and working gains, the corrections in force and two
+   handoff buffers each need their own. The device total is 149 EBRs
+   against the budget's 156. `make utilization` charges cells to units by
+   name, and syntheses of nearly the same design charged 4,218 to 4,883
+   LUTs to the lane receivers (budget 4,800) and 2,464 to 3,174 to
    integration control with the dump formatter (budget 2,500), while their
-   totals stayed within 140 LUTs; on `187f3c7` both are within, at 4,245
-   and 2,464. Where the moving cells come from was not traced. Single
-   covariance lanes take 530 to 677 LUTs against 521, while the 28-lane
-   array is within its 14,600.
+   totals stayed within 140 LUTs; on `81a98e1` these are 4,227 and 3,174,
+   the latter over, with a total of 35,366 against 35,351 on `187f3c7`.
+   Where the moving cells come from was not traced. Single covariance lanes
+   take 530 to 677 LUTs against 521, while the 28-lane array is within its
+   14,600.
 6. The crossing check accepts multi-bit synchronizers only where a rule
    names them Gray-coded or independent, and Gray coding itself is not
    proven. One rule names a register by its source line
@@ -172,8 +177,8 @@ listed here.
     against the 167-MHz target, through the frame FIFO's unregistered EBR
     output. Grade-7 and 74-beam builds were not run. At 95 MHz the
     correlator would hold a released sample's element records for 5.1 us,
-    and the element FIFOs would overflow at a beam lag of 10 us
-    (specification, section 5).
+    which the ten records of an element FIFO absorb by the section 5
+    derivation; no run at 95 MHz checks it.
 11. The DELAYF direction latch and limit rule and the tap step differ between
     the project's and the vendor's simulation models and are unconfirmed on
     silicon; the eye scan works under both (`doc/cell_behaviour.rst`).
@@ -230,15 +235,15 @@ listed here.
     edges adds 0.2 ns. The figures are not confirmed against the device
     data sheet or a board. The weight link output keeps 0.097 ns of its
     +-0.2 UI, also on assumed figures (section 15.18).
-24. `aligner_late_step_element` (element link A numbering 30 lower, the
-    others following 25 samples later) fails `check_dump` in integration 0
-    (`runs/aligner-rule4.md`, `runs/top-scenarios-67b8f77.md`), and still
-    does on `c5148dc` (`runs/top-scenarios-c5148dc.md`). The device
-    releases again and integration 1 is good. On `67b8f77` integration 0
-    lacked samples 1155 to 1158, which the checker's nominal timeline,
-    where a released record is freed at once, does not predict; which
-    samples it lacks after the aligner change was not traced. It runs with
-    `make top-all`, not in CI.
+24. No test reaches the aligner's limit of seven records taken from one
+    link and not yet freed, and no test has more than five samples in
+    flight, so the flush bound of 2,100 core cycles (specification,
+    section 4.3) is checked against waits of up to 1,647 cycles only. The
+    core unit case `exception_peek` tells the rule-5 wait for an unread
+    record apart by drop timing alone, because the same records are
+    dropped either way. The Murphi message model takes a record as read
+    once it is complete and keeps its scaled limits, so it covers neither
+    that wait nor `B` = 13 and `R` = 10.
 25. The PHY reset of `CONTROL` bit 16 holds `phy_reset_n` low for 2^21 + 1
     core cycles. Its read-back, its restart by a second write and a write
     of 0 are checked only by the register-file bench, because the host
@@ -250,33 +255,42 @@ listed here.
     disabling and enabling the loop, because the model does not follow
     `CONTROL` bit 0 (`runs/control-resets-weight-cut.md`).
 26. Out of context (`runs/pnr-grade8-seeds-910a1da.md`), `core_datapath`
-    reaches 155.47 MHz and the MAC, bridge and dump path's core clock
-    165.0 MHz against the 167-MHz target a third above 125 MHz, the latter
-    inside the unchanged `dump_formatter`, where seeds 5 and 6 of the full
-    run of `187f3c7` miss the core clock; neither was placed out of context
-    again after the aligner change, and `stream_aligner` alone reaches 184
-    to 186 MHz (`runs/aligner-waiting-links.md`). `scripts/ooc_weight.sh`
-    fails because nextpnr reports no core clock for the weight path, on
-    `d9d73c0` as on the current design, and the cause was not looked into.
-    No ECO scripts or patches exist; every layout figure comes from the
-    full place and route of `187f3c7`. `sc_top.v` compares the response
-    FIFO's free count with a literal 64, the depth that `dump_path.v` sets
-    by its own address width, so the two must change together; taking the
-    empty flag from `dump_path` would remove the literal but change the
-    netlist that the layout run signed off.
-27. `aligner_element_offset` and `aligner_element_offset_b` (one element
-    link 10 us ahead of the other) pass `overflow=0` but fail `check_dump`
-    on integration 0, the first after the reset: the leading element FIFO
-    discards one frame while the links lock, and the checker's nominal
-    timeline, with every link locked from the start, does not predict the
-    status bit 4 that this sets. They run with `make top-all`. At that
-    offset the element FIFOs keep only 0.09 us between freeing a record and
-    the start of the fifth later frame, measured on one clean run without
-    ppm offsets (`runs/aligner-waiting-links.md`), so a shorter sample
-    period or a later release would discard frames in steady state. The
-    core unit bench reference does not model the aligner being held up by
-    back-pressure or a flush pause, the Murphi model has no broken variant
-    for rules 1, 2 and 5 and reaches the floor of a jump back only in a
-    scratch copy (`runs/murphi-messages.md`, section 12.3), and a step of
-    one link that the others follow later still waits for its own next
-    record.
+    reaches 155.47 MHz against the 167-MHz target a third above 125 MHz and
+    was not placed out of context again; `stream_aligner` alone reaches
+    186.50 and 190.15 MHz and `dump_path`'s core clock 172.44 MHz on
+    `81a98e1` (`runs/aligner-element-fifo-depth.md`), one seed each for the
+    latter. In the first full run of the deeper FIFOs (`090bd9d`) seed 1
+    missed the core clock in the dump formatter, which `81a98e1` mended, and
+    seed 3 missed the solver and SDRAM clocks on multiplier paths with
+    8.8 ns of routing between fabric registers and a MULT18X18D placed far
+    from them; those multipliers do not use the block's own registers, so
+    any seed can repeat it. In the release run of `81a98e1` seed 3 misses the core
+    clock at 119.16 MHz on the register bridge's path from its fetch count
+    into the register-end flag (8.39 ns, 5.87 ns of it routing), which was
+    not mended. `scripts/ooc_weight.sh` fails because nextpnr
+    reports no core clock for the weight path, on `d9d73c0` as on the
+    current design, and the cause was not looked into. No ECO scripts or
+    patches exist; every layout figure comes from the full place and route
+    of `81a98e1`. `sc_top.v` compares the response FIFO's free count with a
+    literal 64, the depth that `dump_path.v` sets by its own address width,
+    so the two must change together.
+27. A single fault delays the release of later samples by at most one
+    sample period (specification, section 5), and the ten records of an
+    element FIFO keep 12.3 us after it; the residency figures behind this
+    were measured on one clean run without ppm offsets
+    (`runs/aligner-waiting-links.md`) and two or more faults in a row on one
+    link add a period each. With `R` = 10 a record 2^31 from the others
+    costs ten drops of the trailing links for every leading record dropped,
+    so `aligner_half_range` runs 810 samples to close and dump its
+    integration 1, and after a late step back of one element link that the
+    others follow 25 samples later, releases resume six samples later than
+    with five records (slot 142 against 136 in the timing model). The low-numbered cases of the model's
+    timing tests pass with five-record FIFOs too, because its release hold
+    does not reproduce the device's 0.1 us. The core unit bench reference
+    does not model the aligner being held up by back-pressure or a flush
+    pause, the Murphi model has no broken variant for rules 1, 2 and 5 and
+    reaches the floor of a jump back only in a scratch copy
+    (`runs/murphi-messages.md`, section 12.3), and a step of one link that
+    the others follow later still waits for its own next record. The
+    crossing check leaves out block RAM outputs that drive nothing; its
+    error for a block read on both ports was not tried on such a netlist.

@@ -344,3 +344,31 @@ The same machine ran `loop_short` in 541 s before; the longer times of
 every check suggest a slower machine this session rather than the one new
 scenario, which ran beside `loop_short` on another core. This was not
 checked further.
+
+## Run of 6d7100a
+
+`6d7100a` carries the 1,024-word element FIFOs, `B` = 13 and `R` = 10, the
+rule-5 wait for an unread record and the dump formatter's new outstanding
+count (RTL of `81a98e1`), 802 model tests and 622 checks of the core unit
+bench, and the CI set gains `aligner_skip_lag`, 19 scenarios in all. The dry
+run was made in a fresh worktree with `env -i PATH="$PATH" CI=true HOME=
+.ci/run`, while one nextpnr process of the release run was still routing.
+
+```
+PASS build 166s
+PASS top 708s
+PASS four_state 211s
+PASS mutation 404s
+PASS unit_cov 269s
+PASS unit_dump 115s
+(14 shorter checks passed, 75 s or less each)
+20 passed, 0 failed
+```
+
+The suite took 711 s (11.9 min). The testbench build took 140 s,
+`loop_short` 562 s of simulation and `aligner_skip_lag` 108 s.
+
+| Run | Suite | Top-level check | `loop_short` simulation | Build |
+|---|---|---|---|---|
+| `7182bec` | 843 s | 841 s | 661 s | 172 s |
+| `6d7100a` | 711 s | 708 s | 562 s | 140 s |
