@@ -50,6 +50,14 @@ top-all` on `090bd9d` then passed 40 of 40 scenarios (1,459 s with `-j 8`).
 The element-offset cases pass `check_dump` because the leading FIFO no
 longer discards a frame while the links lock.
 
+In `aligner_late_step_element` (element A 30 samples back, the others
+following 25 samples later, the beam 1.5 us late) the device's counters at
+the end of the `make top-all` run of `81a98e1` read DROP_OTHER 5, 31 and 8
+and OVERFLOW 2, 0 and 2 (beam, A, B). The model's receive timeline of the
+same case drops four beam records as behind and one as leading, 31 of
+element A and 8 of element B as behind, and two records with bit 6 on the
+beam and on element B, the same counts.
+
 ## Unit and model tests
 
 | Suite | `85e7ae9` design or depths | `b93c1fb` |
