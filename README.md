@@ -90,7 +90,7 @@ name the commit and run record they come from.
 | Registers, SDRAM window, commit, gain readback and MDIO through the RGMII pins | Met at the top level: commit and gain readback in the loop cases, registers, SDRAM window writes with their refusal, MDIO and ARP in `host_access`, which passes again in `make top-all` on `81a98e1`; the loop cases still load their base sets through the SDRAM model's backdoor (known issue 4) | `tb/top/README.rst`, sections 3 and 4; `runs/host-access.md`, `runs/top-scenarios-81a98e1.md` |
 | Top-level testbench against the model, every scenario | Met: 40 of 40 scenarios pass with `make top-all` on `81a98e1`. The CI set of 19 passes in the CI dry run of `6d7100a` | `runs/top-scenarios-81a98e1.md`, `runs/ci-dry-run.md` |
 | Link FIFOs after a single bad, skipped or misnumbered frame at every sender timing of specification section 3.2 | Met at grade 8 on `81a98e1`: no frame discarded after one to three bad frames, a frame numbered high or low, a skipped frame on a lagging link or a step of every link, with the beam 9.5 to 10 us late or one element link 10 us ahead; ten records of element FIFO keep 12.3 us after one fault by the section 5 derivation (known issue 27) | `runs/aligner-element-fifo-depth.md`, `runs/aligner-waiting-links.md`; `aligner_crc_before_boundary` and `aligner_skip_lag` (CI), the other `aligner_*` cases (`make top-all`) |
-| Closed loop at the top level, bit-exact with the model | Met: `loop_short` (20 solved integrations at L = 300, `check_loop` 7,650 passed, 0 failed), `loop_link_faults`, `loop_resets` (solver, SDRAM and weight-link resets), `solver_reset_odd_cut`, `reference_move` and `rotated_commit` pass with no failure, every set in frame order | `runs/top-scenarios-c5148dc.md` |
+| Closed loop at the top level, bit-exact with the model | Met: `loop_short` (20 solved integrations at L = 300, `check_loop` 7,650 passed, 0 failed), `loop_link_faults`, `loop_resets` (solver, SDRAM and weight-link resets), `solver_reset_odd_cut`, `reference_move` and `rotated_commit` pass with no failure, every set in frame order, on `81a98e1` | `runs/top-scenarios-81a98e1.md` |
 | 2-ms loop latency at 10-ms integrations | Met on `81a98e1`, 1.0825 to 1.0846 ms on 10 integrations, `check_loop` 35,648 passed, 0 failed | `runs/loop-latency.md`, run of `81a98e1` |
 | Pin plan with every port pinned, banks and standards | Met: 98 port bits on 118 pins | `make pincheck` on `81a98e1` (`runs/pnr-grade8-seeds-81a98e1.md`), `doc/pinout.rst` |
 | Every clock and hold met on grade 8, committed seed and one other | Met on `81a98e1` on the committed seed 1 and seeds 2 and 4: every clock (core 129.40, 130.43 and 135.50 MHz) and hold (worst +0.394 ns), bitstream packed; seed 3 misses the core clock at 119.16 MHz in the register bridge (known issue 26); no ECO | `runs/pnr-grade8-seeds-81a98e1.md` |
