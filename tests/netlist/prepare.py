@@ -16,7 +16,7 @@ def main():
     with open(sys.argv[1]) as handle:
         text = handle.read()
 
-    counts = {"DP16KD": 0, "DP16KD_W36R18": 0, "DP16KD_W18": 0}
+    counts = {"DP16KD": 0, "DP16KD_R18": 0}
     problems = []
     pieces = []
     last = 0
@@ -35,10 +35,8 @@ def main():
         # sim/DP16KD.v models the 36-bit pseudo dual port only
         if widths == ("36", "36"):
             cell = "DP16KD"
-        elif widths == ("36", "18"):
-            cell = "DP16KD_W36R18"
-        elif widths == ("18", "18"):
-            cell = "DP16KD_W18"
+        elif widths in (("36", "18"), ("18", "18")):
+            cell = "DP16KD_R18"
             # Its model starts from zero and takes no initial contents
             for name, value in parameters.items():
                 if name.startswith("INITVAL_") and set(value.split("h")[-1]) != {"0"}:
@@ -64,8 +62,7 @@ def main():
         return 1
     with open(sys.argv[2], "w") as handle:
         handle.write("".join(pieces))
-    print("prepare.py: %d DP16KD, %d DP16KD_W36R18, %d DP16KD_W18"
-          % (counts["DP16KD"], counts["DP16KD_W36R18"], counts["DP16KD_W18"]))
+    print("prepare.py: %d DP16KD, %d DP16KD_R18" % (counts["DP16KD"], counts["DP16KD_R18"]))
     return 0
 
 

@@ -41,7 +41,7 @@ done
 
 scenario=tests/cases/netlist/smoke.json
 for file in rtl/sc_top.v scripts/flow/synth.tcl tests/netlist/synth.tcl tests/netlist/DCCA.v \
-            tests/netlist/DP16KD_W36R18.v tests/netlist/DP16KD_W18.v tests/netlist/prepare.py tests/netlist/expect.py \
+            tests/netlist/DP16KD_R18.v tests/netlist/prepare.py tests/netlist/expect.py \
             tb/top/tb_top.sv tests/top/run.py model/gen_case.py model/check_dump.py $scenario; do
     [ -f "$file" ] || fail "$file missing"
 done
@@ -91,7 +91,7 @@ fi
 # Fabric cells come from Yosys's models and the hard cells from sim/. Yosys
 # declares DP16KD only as a black box, so the one of sim/ is taken. DCCA
 # has no model in either, and $_TBUF_ is Yosys's own tristate buffer.
-sources=("$netlist" sim/*.v tests/netlist/DCCA.v tests/netlist/DP16KD_W36R18.v tests/netlist/DP16KD_W18.v
+sources=("$netlist" sim/*.v tests/netlist/DCCA.v tests/netlist/DP16KD_R18.v
          "$cells/ecp5/common_sim.vh" "$cells/ecp5/ccu2c_sim.vh" "$cells/simcells.v")
 testbench=(tb/top/lvds_sender.sv tb/top/rgmii_phy.sv tb/top/host_port.sv tb/top/mdio_phy.sv
            tb/top/sdram_model.sv tb/top/weight_receiver.sv tb/top/beamformer.sv tb/top/tb_top.sv)

@@ -1,15 +1,17 @@
 // ============================================================================
-// DP16KD_W18.v  Block RAM written and read 18 bits wide
+// DP16KD_R18.v  Block RAM read 18 bits wide, written 36 or 18 wide
 // ============================================================================
 `default_nettype none
 
-// Port A writes DIA at the 18-bit word ADA13:ADA4 with the byte enables on
-// ADA[1:0]. Port B reads the word ADB13:ADB4 on DOB, directly or through its
-// output register. DOA is not modelled and reads zero.
+// Port A writes {DIB, DIA} at word {ADA13:ADA5, half} with the byte enables
+// on ADA[3:0] when 36 bits wide, and DIA at word ADA13:ADA4 with the byte
+// enables on ADA[1:0] when 18 bits wide. Port B reads the 18-bit word
+// ADB13:ADB4 on DOB, directly or through its output register. DOA is not
+// modelled and reads zero.
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off UNUSEDSIGNAL */
-module DP16KD_W18 #(
-    parameter DATA_WIDTH_A        = 18,
+module DP16KD_R18 #(
+    parameter DATA_WIDTH_A        = 36,
     parameter DATA_WIDTH_B        = 18,
     parameter REGMODE_A           = "NOREG",
     parameter REGMODE_B           = "NOREG",
@@ -43,13 +45,15 @@ module DP16KD_W18 #(
 /* verilator lint_on UNUSEDSIGNAL */
 /* verilator lint_on UNUSEDPARAM */
 
+    localparam WIDE   = (DATA_WIDTH_A == 36);
     localparam ASYNC  = (RESETMODE == "ASYNC");
     localparam OUTREG = (REGMODE_B == "OUTREG");
 
     initial
-        if (DATA_WIDTH_A != 18 || DATA_WIDTH_B != 18 || (REGMODE_B != "NOREG" && !OUTREG) ||
-            (RESETMODE != "SYNC" && !ASYNC) || CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
-            $fatal(1, "DP16KD_W18 %m: configuration not modelled");
+        if ((DATA_WIDTH_A != 36 && DATA_WIDTH_A != 18) || DATA_WIDTH_B != 18 ||
+            (REGMODE_B != "NOREG" && !OUTREG) || (RESETMODE != "SYNC" && !ASYNC) ||
+            CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
+            $fatal(1, "DP16KD_R18 %m: configuration not modelled");
 
     // ------------------------------------------------------------------------
     // Write through port A
@@ -61,16 +65,22 @@ module DP16KD_W18 #(
         for (word = 0; word < 1024; word = word + 1)
             memory[word] = 18'd0;
 
-    wire [17:0] write_data  = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
+    wire [17:0] data_low    = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
                                DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
-    wire [9:0]  write_word  = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4};
-    wire [1:0]  byte_enable = {ADA1, ADA0};
+    wire [17:0] data_high   = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9,
+                               DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
+    wire [9:0]  address     = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4};
+    wire [9:0]  word_low    = WIDE ? {address[9:1], 1'b0} : address;
+    wire [9:0]  word_high   = {address[9:1], 1'b1};
+    wire [3:0]  byte_enable = WIDE ? {ADA3, ADA2, ADA1, ADA0} : {2'b00, ADA1, ADA0};
     wire        write       = CEA && WEA && {CSA2, CSA1, CSA0} == 3'b000;
 
     always @(posedge CLKA)
         if (write) begin
-            if (byte_enable[0]) memory[write_word][8:0]  <= write_data[8:0];
-            if (byte_enable[1]) memory[write_word][17:9] <= write_data[17:9];
+            if (byte_enable[0]) memory[word_low][8:0]   <= data_low[8:0];
+            if (byte_enable[1]) memory[word_low][17:9]  <= data_low[17:9];
+            if (byte_enable[2]) memory[word_high][8:0]  <= data_high[8:0];
+            if (byte_enable[3]) memory[word_high][17:9] <= data_high[17:9];
         end
 
     // ------------------------------------------------------------------------
@@ -84,7 +94,7 @@ module DP16KD_W18 #(
 
     always @(posedge CLKB)
         if (read && WEB)
-            $error("DP16KD_W18 %m: write through port B");
+            $error("DP16KD_R18 %m: write through port B");
 
     generate
         if (ASYNC) begin : g_async

@@ -220,11 +220,12 @@ listed here.
     were not compared. The block RAM of the weight frame buffer, written 36 and read 18
     bits wide, is simulated only there, with a model of the smoke test's
     own, because the RTL simulation uses a behavioural memory for it.
-22. `tests/netlist/DP16KD_W36R18.v` repeats the ports and much of
+22. `tests/netlist/DP16KD_R18.v` repeats the ports and much of
     `sim/DP16KD.v`, and `tests/netlist/prepare.py` edits a copy of the
-    netlist, because `sim/DP16KD.v` models neither the 36-in, 18-out
-    configuration nor the clock select parameters that Yosys writes.
-    Extending `sim/DP16KD.v` would remove both. `tb/top/host_port_icarus.sv`
+    netlist, because `sim/DP16KD.v` models neither the blocks read 18 bits
+    wide (the weight frame buffer and the element FIFOs) nor the clock
+    select and zero INITVAL parameters that Yosys writes. Extending
+    `sim/DP16KD.v` would remove both. `tb/top/host_port_icarus.sv`
     still repeats most of `tb/top/host_port.sv` for Icarus.
 23. The RGMII transmit budget (specification, section 15.17) misses by
     0.1 ns on the second nibble of each clock cycle with its assumed

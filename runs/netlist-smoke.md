@@ -221,7 +221,8 @@ The dump was not compared with an RTL run of the same case this time.
 The 1,024-word element FIFOs map to four DP16KD each, written and read 18
 bits wide, a configuration that `prepare.py` refused
 (`has widths 18 and 18`), so the first run on the new RTL failed before the
-build. `tests/netlist/DP16KD_W18.v` now models it, and `prepare.py` drops
+build. `tests/netlist/DP16KD_R18.v`, which replaces the model of the block
+written 36 and read 18 bits wide, now models both, and `prepare.py` drops
 the INITVAL parameters of such a cell only when they are all zero. A copy of
 the netlist with one INITVAL digit set is refused
 (`rx_elem_a.fifo.memory.0.0 has INITVAL_05 set`, exit 1), and
@@ -230,12 +231,14 @@ the netlist with one INITVAL digit set is refused
 `make netlist-smoke` on the RTL of `81a98e1`:
 
 ```
-prepare.py: 140 DP16KD, 1 DP16KD_W36R18, 8 DP16KD_W18
-smoke.sh: build 769 s, 75710 warnings
-smoke.sh: simulation 446 s
+prepare.py: 140 DP16KD, 9 DP16KD_R18
+smoke.sh: build 779 s, 75711 warnings
+smoke.sh: simulation 413 s
 check_dump: 184 passed, 0 failed
 expect.py: locked at slots 16,16,16, anchored at slot 16, dumps 0:B92, 1:G92, lock losses 0
 netlist smoke: PASS
 ```
 
-The dump was not compared with an RTL run of the same case.
+The run with the two separate models of the 18-bit blocks before the merge
+gave the same `check_dump` and `expect.py` lines (build 769 s, simulation
+446 s). The dump was not compared with an RTL run of the same case.
