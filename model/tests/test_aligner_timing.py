@@ -108,16 +108,20 @@ TIMINGS += [(10.0, 0.0, 10.0), (10.0, 10.0, 0.0), (10.0, 0.0, 5.0), (10.0, 5.0, 
             (15.0, 5.0, 10.0), (20.0, 10.0, 10.0)]
 
 
+def run_single_fault(faulty, fields, timing, free_delay_us, slots):
+    links = [Link(), Link(), Link()]
+    links[faulty] = Link(**fields)
+    lag_us, lag_a_us, lag_b_us = timing
+    return simulate(links, slots, lag_us, free_delay_us=free_delay_us, element_lag_us=(lag_a_us, lag_b_us))
+
+
 @pytest.mark.parametrize("free_delay_us", [2.5, 4.0])
 @pytest.mark.parametrize("timing", TIMINGS)
 @pytest.mark.parametrize("fault", sorted(FAULTS))
 @pytest.mark.parametrize("faulty", [0, 1, 2])
 def test_single_fault_costs_its_own_samples(faulty, fault, timing, free_delay_us):
-    links = [Link(), Link(), Link()]
-    links[faulty] = Link(**FAULTS[fault])
-    lag_us, lag_a_us, lag_b_us = timing
     slots = FAULT + 40
-    run = simulate(links, slots, lag_us, free_delay_us=free_delay_us, element_lag_us=(lag_a_us, lag_b_us))
+    run = run_single_fault(faulty, FAULTS[fault], timing, free_delay_us, slots)
     assert run.discarded == [0, 0, 0]
     faulted = set(FAULTS[fault].get("crc_errors", ())) | {slot for slot, _ in FAULTS[fault].get("misnumbered", ())}
     assert set(range(slots)) - set(run.released_slots()) == faulted
@@ -158,11 +162,8 @@ def test_fifo_records_follow_the_specification():
 @pytest.mark.parametrize("fault", sorted(LAGGING_FAULTS))
 @pytest.mark.parametrize("timing, faulty", LAGGING, ids=LAGGING_IDS)
 def test_single_frame_on_a_lagging_link_discards_nothing(timing, faulty, fault, free_delay_us):
-    links = [Link(), Link(), Link()]
-    links[faulty] = Link(**LAGGING_FAULTS[fault])
-    lag_us, lag_a_us, lag_b_us = timing
     slots = FAULT + 40
-    run = simulate(links, slots, lag_us, free_delay_us=free_delay_us, element_lag_us=(lag_a_us, lag_b_us))
+    run = run_single_fault(faulty, LAGGING_FAULTS[fault], timing, free_delay_us, slots)
     assert run.discarded == [0, 0, 0]
     assert set(range(slots)) - set(run.released_slots()) == {FAULT}
 
