@@ -776,3 +776,19 @@ own number by 1 to `B`, so no rule 5 drop at a jump back is reached.
   link's jump to that number is believed at once. The model clears the flag
   at a flush, as section 5 reads. This was read in the code and not
   simulated.
+
+## 13 Run on 2faff79
+
+`make model` was run again on this machine on `2faff79`, where the element
+FIFOs deepen and the aligner takes `B` = 13 and `R` = 10; the Murphi files
+did not change. Both models passed and every broken variant failed, as
+before.
+
+```
+messages                           12773045   56149961   189 s  no error
+lane_pipeline                        451045    1076499     9 s  no error
+```
+
+The message model keeps its scaled limits (lead limit 2, run limit 3 on
+sample numbers modulo 6) and takes a record as read once it is complete, so
+the rule-5 wait for an unread record and the new limits are not in it.
