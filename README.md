@@ -84,7 +84,7 @@ name the commit and run record they come from.
 | Specification, interface, review table, cell behaviour, crossings | Written | `doc/` |
 | Bit-exact model with pytest suite, closed loop, resets and commits | Met | 802 model tests pass in the CI dry run of `6d7100a` (`runs/ci-dry-run.md`) |
 | Solver convergence figures from quantized samples, both polarizations | From the model | `runs/convergence.md`, specification section 10.6 |
-| Murphi models | Pass, every broken variant caught; the message model holds rules 1, 2 and 5 of the aligner with records read whole and rule 4 with the run restart, whose lead exception its scaled limits never reach (known issues 7 and 24) | `runs/murphi-messages.md`, section 12 (`make -C formal model` on the model of `2f6e723`, run again on `2faff79` with the same result), `runs/aligner-rule4.md`, `runs/murphi-lane-pipeline.md` |
+| Murphi models | Pass, every broken variant caught; the message model holds rules 1, 2 and 5 of the aligner with records read whole and rule 4 with the run restart, whose lead exception its scaled limits never reach (known issues 7 and 24) | `runs/murphi-messages.md`, sections 12 and 13 (`make -C formal model` on the model of `2f6e723`, run again on `2faff79` with the same result), `runs/aligner-rule4.md`, `runs/murphi-lane-pipeline.md` |
 | Murphi counterexamples as tests | Nine of nine cases pass at the top level | `runs/murphi-messages.md`, section 10; the six `murphi_*` scenarios again in `make top-all` on `81a98e1` (`runs/top-scenarios-81a98e1.md`) |
 | Unit testbenches of every unit | Pass | CI dry run of `6d7100a` (`runs/ci-dry-run.md`) |
 | Registers, SDRAM window, commit, gain readback and MDIO through the RGMII pins | Met at the top level: commit and gain readback in the loop cases, registers, SDRAM window writes with their refusal, MDIO and ARP in `host_access`, which passes again in `make top-all` on `81a98e1`; the loop cases still load their base sets through the SDRAM model's backdoor (known issue 4) | `tb/top/README.rst`, sections 3 and 4; `runs/host-access.md`, `runs/top-scenarios-81a98e1.md` |
