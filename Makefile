@@ -32,6 +32,7 @@ all: lint pincheck pack
 # ============================================================================
 # Sim models are left out. ECP5 primitives are declared from the yosys cell
 # library, and their own warnings are waived in scripts/flow/lint.vlt.
+GRADE7_PARAMETERS := -GLANES=36 -GVECTOR_PERIOD=76 -GCORE_CLOCK_MHZ=95
 LINT_FLAGS := --lint-only -Wall -Irtl --top-module sc_top \
               scripts/flow/lint.vlt $(LINT)/ecp5_cells.v $(RTL)
 
@@ -40,6 +41,7 @@ lint:
 	python3 scripts/flow/lint_cells.py $(LINT)/ecp5_cells.v $(RTL)
 	verilator $(LINT_FLAGS)
 	verilator $(LINT_FLAGS) -DSYNTHESIS
+	verilator $(LINT_FLAGS) -DSYNTHESIS $(GRADE7_PARAMETERS)
 
 # ============================================================================
 # Synthesis

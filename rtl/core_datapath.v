@@ -4,12 +4,13 @@
 `default_nettype none
 
 module core_datapath #(
-    parameter BEAMS          = 72,
-    parameter VECTOR_PERIOD  = 100,
-    parameter PERIOD_EIGHTHS = 3375,
-    parameter TIMER_MARGIN   = 125000,
-    parameter DUMP_DELAY     = 256,
-    parameter STARTUP_SETTLE = 524288
+    parameter BEAMS               = 72,
+    parameter VECTOR_PERIOD       = 100,
+    parameter CORRELATOR_CHANNELS = 1,
+    parameter PERIOD_EIGHTHS      = 3375,
+    parameter TIMER_MARGIN        = 125000,
+    parameter DUMP_DELAY          = 256,
+    parameter STARTUP_SETTLE      = 524288
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -342,7 +343,9 @@ module core_datapath #(
         .bank_busy      (bc_bank_busy)
     );
 
-    ref_correlator correlator (
+    ref_correlator #(
+        .CHANNELS_PER_CYCLE    (CORRELATOR_CHANNELS)
+    ) correlator (
         .clk                   (clk),
         .rst                   (rst),
         .dispatch_valid        (dispatch_cor_valid),

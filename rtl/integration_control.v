@@ -97,9 +97,9 @@ module integration_control #(
 
     localparam [16:0] SETTLE_MARGIN = 17'd16;
 
-    localparam [11:0] PERIOD  = PERIOD_EIGHTHS;
+    localparam [11:0] PERIOD  = PERIOD_EIGHTHS[11:0];
     localparam        MARGIN_WIDTH = $clog2(TIMER_MARGIN + 1);
-    localparam [MARGIN_WIDTH-1:0] MARGIN = TIMER_MARGIN;
+    localparam [MARGIN_WIDTH-1:0] MARGIN = TIMER_MARGIN[MARGIN_WIDTH-1:0];
     localparam        DELAY_WIDTH = $clog2(DUMP_DELAY + 1);
     localparam [DELAY_WIDTH-1:0] DELAY = DUMP_DELAY;
     localparam [6:0]  LAST_BEAM = BEAMS - 1;
@@ -165,8 +165,13 @@ module integration_control #(
     reg  [16:0]             settle_periods;
     reg  [11:0]             settle_phase;
 
+    // A loop disable is held until it is acted on, because integration
+    // control looks for it only in IDLE and a short one can begin and end
+    // while it waits in DISPATCH
+    reg  loop_dropped;
+
     wire can_anchor = cfg_loop_enable && &link_locked;
-    wire give_up    = grid_anchored && (!cfg_loop_enable || timer_expired);
+    wire give_up    = grid_anchored && (loop_dropped || !cfg_loop_enable || timer_expired);
 
     assign event_ready = state == IDLE && !give_up;
 
@@ -184,6 +189,7 @@ module integration_control #(
         if (rst) begin
             state                <= IDLE;
             grid_anchored        <= 1'b0;
+            loop_dropped         <= 1'b0;
             bank                 <= 1'b0;
             number               <= 32'd0;
             next_number          <= 32'd0;
@@ -265,6 +271,9 @@ module integration_control #(
             stream_abort    <= 1'b0;
             event_solved    <= 1'b0;
 
+            if (!cfg_loop_enable)
+                loop_dropped <= 1'b1;
+
             // T_min in whole sample periods
             if (length > 32'd16 + (length >> 9))
                 span_periods <= length - (length >> 9) - 32'd16;
@@ -280,6 +289,7 @@ module integration_control #(
                 IDLE:
                     if (give_up) begin
                         grid_anchored   <= 1'b0;
+                        loop_dropped    <= !cfg_loop_enable;
                         event_abandoned <= 1'b1;
                     end else if (event_valid) begin
                         is_release    <= event_release;
@@ -372,6 +382,7 @@ module integration_control #(
                             event_abandoned <= 1'b1;
                         end
                         if (can_anchor) begin
+                            loop_dropped  <= 1'b0;
                             begin_sample  <= sample;
                             closing       <= 1'b0;
                             flags         <= reset_pending ? FLAG_RESET : 7'd0;

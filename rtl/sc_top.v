@@ -59,6 +59,10 @@ module sc_top #(
 
     // Core cycles per time sample in eighths (3.375 us) and per 1 ms
     localparam PERIOD_EIGHTHS = 27 * CORE_CLOCK_MHZ;
+
+    // Correlator channels a cycle: 380 products a sample fit the 421.9
+    // cycles at 125 MHz but not the 320.6 at 95 MHz
+    localparam CORRELATOR_CHANNELS = (CORE_CLOCK_MHZ < 125) ? 2 : 1;
     localparam TIMER_MARGIN   = 1000 * CORE_CLOCK_MHZ;
 
     // ------------------------------------------------------------------------
@@ -339,6 +343,7 @@ module sc_top #(
     core_datapath #(
         .BEAMS                 (BEAMS),
         .VECTOR_PERIOD         (VECTOR_PERIOD),
+        .CORRELATOR_CHANNELS   (CORRELATOR_CHANNELS),
         .PERIOD_EIGHTHS        (PERIOD_EIGHTHS),
         .TIMER_MARGIN          (TIMER_MARGIN)
     ) datapath (

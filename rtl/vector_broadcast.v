@@ -36,7 +36,7 @@ module vector_broadcast #(
 );
 
     localparam PERIOD_WIDTH = $clog2(VECTOR_PERIOD + 1);
-    localparam [PERIOD_WIDTH-1:0] PERIOD = VECTOR_PERIOD;
+    localparam [PERIOD_WIDTH-1:0] PERIOD = VECTOR_PERIOD[PERIOD_WIDTH-1:0];
     localparam [6:0] LAST_BEAM = BEAMS - 1;
 
     localparam [1:0] IDLE  = 2'd0;
