@@ -211,8 +211,8 @@ Register            Reset value
 ==================  ======================
 
 A write to ``MDIO_COMMAND`` while a frame is in progress is ignored. MDC runs
-at 125/64 MHz (1.95 MHz), and a frame takes 64 MDC periods with its
-preamble.
+at the core clock over 64 (1.95 MHz at 125 MHz, 1.48 MHz on grade 7), and a
+frame takes 64 MDC periods with its preamble.
 
 ``CONTROL`` resets to loop and dump enabled, ``LENGTH`` to 2,963,
 ``REFERENCE_BEAMS`` to beam 0 for X and beam 1 for Y, and ``SOLVER_GAIN`` to
