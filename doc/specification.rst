@@ -430,6 +430,13 @@ apart (100 cycles at 28 lanes, 76 cycles at 36 and 37 lanes). Every vector
 carries the accumulator bank it belongs to and a first-vector flag. The
 bus is defined in section 15.3.
 
+The last vector of a sample holds the broadcaster for ``B + 7`` cycles, so
+with the next sample waiting it starts one every
+``3 x VECTOR_PERIOD + max(VECTOR_PERIOD, B + 7)`` cycles: 400 of the 421.0
+cycles of a time sample at 125 MHz and 307 of the 320.0 at 95 MHz, both
+with a sample clock 2,000 ppm fast. A sample held up by one time sample is
+therefore caught up in 21 samples on grade 8 and in 25 on grade 7.
+
 A lane starts the products of a vector after the last beat of that vector and
 keeps the current and the next vector in one distributed-RAM store with a
 single read port, holding only the beams that its run touches. A beam gets a
@@ -474,11 +481,41 @@ section 6.1. Ports 0 to 93 use the X reference beam and ports 94 to 187 the Y
 reference beam, whose beam indices are set by register. It also accumulates
 the power ``|b|^2`` of both reference beams.
 
-Each polarization has its own multiplier and its own double-banked
-accumulator memory. The word at ``{c[1:0], k[6:0]}`` holds port ``k`` of that
+Each polarization has its own engine. An engine forms the products of one
+port for ``C`` channels a cycle, each channel with its own complex multiplier
+(three MULT18X18D) and its own double bank of two 512x36 EBRs, so the
+correlator holds ``6C`` multipliers and ``8C`` EBRs. Grade 8 uses ``C = 1``
+and grade 7 ``C = 2`` (channels 0 and 1, then 2 and 3). Seen through the
+read port, the word at ``{c[1:0], k[6:0]}`` holds port ``k`` of that
 polarization's 94 ports for ``k`` up to 93, and the reference power at
-``k = 94``, whose imaginary part is zero. The word format and the first-vector
+``k = 94``, whose imaginary part is zero. With ``C = 2`` channel ``c`` lies in
+bank ``c mod 2`` at row ``{c[1], k}``. The word format and the first-vector
 rule are those of the covariance banks.
+
+An engine issues ``4 x 95 / C`` products a sample. The correlator takes the
+next sample from integration control while the current one runs and reads
+its two reference beam words from the beam link FIFO between the
+broadcaster's vectors, so the reads can wait up to ``B`` cycles behind a
+vector. The next run starts once both engines have issued their last
+product and those words are in, and its first product waits for the first
+element word, about 7 cycles. Both engines therefore take a sample every
+``380 / C + 7`` core cycles when the next one is waiting with its reference
+words, and up to ``B`` cycles later when a vector held them up. The table
+below compares the first figure with the time sample at a sample clock
+2,000 ppm fast. The core unit testbench bounds the spacing of runs at
+``380 / C + 16`` and ``380 / C + 16 + B`` cycles.
+
+======================  ===  =====================  ===================  =========
+Build                   C    Cycles per sample       Time sample, cycles  Occupancy
+======================  ===  =====================  ===================  =========
+Grade 8, 125 MHz        1    387                     421.0                92 %
+Grade 7, 95 MHz         2    197                     320.0                62 %
+Grade 7 with ``C = 1``  1    387                     320.0                121 %
+======================  ===  =====================  ===================  =========
+
+With ``C = 1`` at 95 MHz the correlator would fall behind by 67 cycles a
+sample, its records taken and not freed would grow until the beam link FIFO
+discarded a frame, and no integration would be good.
 
 8 Integration control
 =====================
@@ -532,7 +569,10 @@ included.
 If no boundary is reached within ``L`` time sample periods plus 1 ms after
 the open integration started, a timer abandons it, and the grid is anchored
 again at the next released sample. Disabling the loop abandons the open
-integration.
+integration. A disable is held until integration control has acted on it,
+so one of any length, down to a single core cycle, abandons the open
+integration, and the grid is anchored again at the first sample released
+after the loop is enabled.
 
 8.2 Validity
 ------------
@@ -1185,7 +1225,8 @@ the cycle after ``config_apply``.
 
 ``core_datapath`` holds the stream aligner, the vector broadcaster, the
 correlator and integration control, all in the core domain. Its parameters
-are ``BEAMS`` (72) and ``VECTOR_PERIOD`` (100).
+are ``BEAMS`` (72), ``VECTOR_PERIOD`` (100) and ``CORRELATOR_CHANNELS``, the
+``C`` of section 7 (1, and 2 on grade 7).
 
 ================================  ======  ====================================
 Port                              Width   Description

@@ -157,9 +157,14 @@ module core_fifo_model #(
     end
 
     // A record cut by the reset is reported as PARTIAL, and one due while the
-    // write side is held as LOST. Neither reaches the FIFO.
+    // write side is held as LOST. Neither reaches the FIFO. A record that
+    // finds fewer than SIZE words free is discarded and reported as
+    // OVERFLOW, and the next record written carries status bit 6.
+    logic discarded = 1'b0;
+
     always @(posedge clk) begin
         logic [71:0] word;
+        int          used;
         write <= 1'b0;
         if (rst || write_flush) begin
             if (push_left != 0) begin
@@ -170,16 +175,26 @@ module core_fifo_model #(
             end
         end else if (push_left != 0) begin
             word = push_words.pop_front();
+            if (push_left == 1 && discarded) begin
+                word[6]   = 1'b1;
+                discarded = 1'b0;
+            end
             write      <= 1'b1;
             write_data <= word;
             push_left  = push_left - 1;
         end else if (loaded && push_cycle.size() != 0 && push_cycle[0] <= cycle) begin
             void'(push_cycle.pop_front());
             word = push_words.pop_front();
+            used = int'(write_pointer - read_pointer) + int'(write);
             if (write_held) begin
                 $display("LOST %s %0d", NAME, word[31:0]);
                 for (int i = 1; i < SIZE; i++)
                     void'(push_words.pop_front());
+            end else if (used + SIZE > DEPTH) begin
+                $display("OVERFLOW %s %0d %0d", NAME, word[31:0], cycle);
+                for (int i = 1; i < SIZE; i++)
+                    void'(push_words.pop_front());
+                discarded = 1'b1;
             end else begin
                 push_sample = word[31:0];
                 write      <= 1'b1;

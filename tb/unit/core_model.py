@@ -12,7 +12,8 @@ from collections import Counter
 MASK = 0xFFFFFFFF
 PORTS = 94
 ELEMENT_SIZE = PORTS + 2
-CYCLES_PER_SAMPLE = 421.875
+CYCLES_PER_SAMPLE = 421.875          # 3,375 / 8 at 125 MHz
+GRADE7_CYCLES_PER_SAMPLE = 320.625   # 2,565 / 8 at 95 MHz
 GOOD = 0x3F
 
 # aligner rule 4
@@ -112,8 +113,9 @@ class Scenario:
 
     def __init__(self, name, beams=72, length=8, reference_x=0, reference_y=1,
                  lag=130, seed=1, start_cycle=ORIGIN, weight_latency=0,
-                 solver=(3, 0, 0), ready=1, solve_tied=True):
+                 solver=(3, 0, 0), ready=1, solve_tied=True, period=CYCLES_PER_SAMPLE):
         self.name = name
+        self.period = period        # core cycles per sample period of the build
         self.beams = beams
         self.length = length
         self.reference_x = reference_x
@@ -141,9 +143,12 @@ class Scenario:
         # must not wait for its link's next record, and ('lost', samples)
         # for exactly the beam samples that are never released
         self.expect = []
+        self.pace = None            # least correlator gaps judged per element link
+        self.channels = 1           # CORRELATOR_CHANNELS of the build
+        self.pulses = {}            # sample number: cycles of a loop pulse
 
     def slot_cycle(self, slot):
-        return self.start_cycle + int(round(slot * CYCLES_PER_SAMPLE))
+        return self.start_cycle + int(round(slot * self.period))
 
     def payload(self, words, extreme=False):
         if extreme:
@@ -181,6 +186,13 @@ class Scenario:
         boundary."""
         self.command(cycle, "commit", length, reference_x, reference_y)
         self.marker(cycle, "commit", length, reference_x, reference_y)
+
+    def loop_pulse(self, cycle, sample, cycles):
+        """From `cycle` on, drop cfg_loop_enable for `cycles` cycles inside
+        the DISPATCH wait of integration control that follows the release
+        of `sample`."""
+        self.command(cycle, "pulse", sample, cycles)
+        self.pulses[sample & MASK] = cycles
 
     def core_reset(self, cycle, cycles=5):
         self.command(cycle, "reset", cycles)
@@ -597,6 +609,7 @@ class Control:
         self.solver_shadow = list(scenario.solver)
         self.h_bank = 0
         self.weight_latency = scenario.weight_latency
+        self.period = scenario.period
         self.sets = []
         self.boundaries = []        # release cycles of every boundary
         self.openings = []          # release cycles of every anchor and boundary
@@ -645,7 +658,7 @@ class Control:
         if self.tag == 0:
             return
         if tag == self.tag and not self.settled and self.settle_time is None:
-            self.settle_time = cycle + (self.weight_latency + 16) * CYCLES_PER_SAMPLE
+            self.settle_time = cycle + (self.weight_latency + 16) * self.period
             self.settle_times.append(self.settle_time)
 
     def update_settled(self, cycle):
@@ -691,7 +704,7 @@ class Control:
         if current is not None:
             end = (current.first_sample + current.length) & MASK
             span = max(0, current.length - current.length // 512 - 16)
-            lasted = cycle - self.open_cycle >= span * CYCLES_PER_SAMPLE
+            lasted = cycle - self.open_cycle >= span * self.period
         if current is not None and behind(sample, end) and \
                 (previous is None or behind(previous, sample)):
             current.samples.append(records)
@@ -863,6 +876,7 @@ def run_reference(scenario, lost=()):
     resets = sorted(c for c, kind, _ in scenario.markers if kind == "reset")
     bounds = [-1] + resets + [1 << 62]
     lost = set(lost)
+    pulsed = set()
     for link in range(3):
         arrivals(scenario.records[link], scenario.beams + 2 if link == 0 else ELEMENT_SIZE)
     for segment in range(len(bounds) - 1):
@@ -903,6 +917,12 @@ def run_reference(scenario, lost=()):
                         if not control.loop_enable:
                             control.abandon()
                 control.release(event[1], release_cycle, event[3])
+
+                # A loop pulse comes while this sample waits for dispatch, so
+                # the sample is already in the integration it abandons.
+                if event[1] in scenario.pulses and event[1] not in pulsed:
+                    pulsed.add(event[1])
+                    control.abandon()
                 key = (segment, None if control.open is None else control.open.number)
                 control.releases.append(dict(event[4], segment=segment, sample=event[1]))
                 control.release_keys.append(key)
@@ -914,13 +934,18 @@ def run_reference(scenario, lost=()):
     # Its start is taken 150 cycles after the release cycle, when the last
     # record has been written and read.
     if control.open is not None:
-        expiry = control.open_cycle + 150 + control.open.length * CYCLES_PER_SAMPLE + \
+        expiry = control.open_cycle + 150 + control.open.length * scenario.period + \
             TIMER_MARGIN
         if abs(scenario.end - expiry) < 600:
             raise ScenarioError("%s: end of run %d too close to the timer expiry %d"
                                 % (scenario.name, scenario.end, expiry))
         if scenario.end > expiry:
             control.abandon()
+
+    missed = set(scenario.pulses) - pulsed
+    if missed:
+        raise ScenarioError("%s: no release of %s for the loop pulse" % (
+            scenario.name, sorted(missed)))
 
     for want in scenario.expect:
         if want[0] == "release":
@@ -948,9 +973,10 @@ def run_reference(scenario, lost=()):
 # Scenarios
 # ----------------------------------------------------------------------------
 
-def nominal(name="nominal", beams=72):
+def nominal(name="nominal", beams=72, period=CYCLES_PER_SAMPLE, sent_slot=28,
+            weight_latency=0):
     s = Scenario(name, beams=beams, length=8, reference_x=3, reference_y=beams - 2,
-                 lag=130, seed=11)
+                 lag=130, seed=11, period=period, weight_latency=weight_latency)
     for slot in range(58):
         s.frame(slot, 1000 + slot, extreme=(slot == 13))
     # new length and reference beams from the boundary at 1024 on
@@ -958,7 +984,7 @@ def nominal(name="nominal", beams=72):
     s.marker(s.slot_cycle(21), "commit", 6, 10, 11)
     s.holds.add(2)
     # tag 1 settles between the boundaries at 1042 and 1048
-    s.sent(s.slot_cycle(28) + 130)
+    s.sent(s.slot_cycle(sent_slot) + 130)
     s.end = s.slot_cycle(58) + 2500 + TAIL
     return s
 
@@ -1098,6 +1124,62 @@ def throughput():
         s.frame(slot, 5000 + slot, cycle=cycle)
     s.throughput = 80
     s.end = s.start_cycle + 147 * 410 + 3000 + TAIL
+    return s
+
+
+def nominal_grade7():
+    # At 320.6 cycles a sample an integration of 6 lasts too little for the
+    # report and the settling moment 16 periods later both to keep GUARD
+    # cycles from a boundary. A weight latency of 2 puts the settling moment
+    # three integrations after the report, midway between 1042 and 1048.
+    return nominal("nominal_grade7", period=GRADE7_CYCLES_PER_SAMPLE, sent_slot=27,
+                   weight_latency=2)
+
+
+def throughput_320():
+    """Clean links at one time sample every 320 core cycles, the sample
+    clock 2,000 ppm fast at 95 MHz, after four samples queued at once. The
+    beam record comes up to 130 cycles after element A's, element B's up to
+    16. The backlog of the first samples lasts most of the run, so the path
+    must take a sample every 320 cycles or the link FIFOs fill."""
+    s = Scenario("throughput_320", length=8, reference_x=40, reference_y=41, lag=0,
+                 seed=53, solve_tied=False, period=GRADE7_CYCLES_PER_SAMPLE)
+    jitter = random.Random(54)
+    origin = s.start_cycle
+    burst = 4
+    count = 66
+    for slot in range(count):
+        if slot < burst:
+            edits = {0: {"delay": 130}}
+            cycle = origin
+        else:
+            edits = {0: {"delay": jitter.randrange(131)}, 2: {"delay": jitter.randrange(17)}}
+            cycle = origin + (slot - burst + 1) * 320
+        s.frame(slot, 7000 + slot, edits, cycle=cycle)
+    s.pace = 2
+    s.end = origin + (count - burst + 1) * 320 + 2500 + TAIL
+    return s
+
+
+def loop_toggle_dispatch(name="loop_toggle_dispatch", period=CYCLES_PER_SAMPLE):
+    """A commit armed after the boundary at 1016, then samples 1018 to 1021
+    queued at once. The broadcaster takes one sample every four vector
+    periods, so 1020 waits in DISPATCH while 1019 holds the dispatch slot,
+    and the loop is disabled for 16 cycles inside that wait. Integration 2
+    is abandoned with 1020 in it, 1021 anchors the grid with the commit in
+    effect, and the integrations from there close normally."""
+    s = Scenario(name, length=8, reference_x=6, reference_y=7, lag=130, seed=55,
+                 solve_tied=False, period=period)
+    for slot in range(18):
+        s.frame(slot, 1000 + slot)
+    burst = s.slot_cycle(18)
+    for index in range(4):
+        s.frame(18 + index, 1018 + index, cycle=burst)
+    for slot in range(22, 50):
+        s.frame(slot, 1000 + slot)
+    s.commit(s.slot_cycle(17) + int(0.85 * period), 8, 20, 21)
+    s.loop_pulse(s.slot_cycle(18), 1020, 16)
+    s.end = s.slot_cycle(50) + 2500 + TAIL
     return s
 
 

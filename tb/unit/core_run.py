@@ -8,7 +8,9 @@ Builds core_tb with Verilator under build/core/tb, runs every scenario, checks
 the broadcast vectors, correlator sums, dump records, cuts, event counts, the
 aligner's releases, charges and drop timing, link FIFO flushes and read
 offsets, the correlation stream and the settled flag against core_model,
-checks that no set is streamed under tag 0, and prints 'N passed, M failed'.
+checks that no set is streamed under tag 0, the pace of the correlator in the
+throughput scenarios and the loop pulses fired inside a dispatch wait, and
+prints 'N passed, M failed'.
 Exit status 1 on any failure, 2 when the test cannot run. CORE_RTL names
 another directory holding the seven RTL files, for runs on a modified copy, and
 CORE_BUILD another build directory. The cell models of sim/ are found with
@@ -39,6 +41,7 @@ SOURCES = [os.path.join(ROOT, "tb/unit/core_tb.sv"),
 TIMER_MARGIN = 4000
 PIPELINE_DEPTH = 7
 VECTOR_PERIOD = 100
+PERIOD_EIGHTHS = 3375
 # Longest wait of a read-side flush. A released sample holds its beam record
 # until it has been broadcast and correlated, so no more samples are in flight
 # than the beam link FIFO's six records. All but one of them still need the
@@ -54,7 +57,18 @@ VARIANTS = {
              "LEVEL_LAG": 3},
     "beams74": {"TIMER_MARGIN": TIMER_MARGIN, "STARTUP_SETTLE": STARTUP, "BEAMS": 74,
                 "VECTOR_PERIOD": 76},
+    "grade7": {"TIMER_MARGIN": TIMER_MARGIN, "STARTUP_SETTLE": STARTUP, "VECTOR_PERIOD": 76,
+               "PERIOD_EIGHTHS": 2565, "CORRELATOR_CHANNELS": 2},
 }
+
+# Correlator pace. A run of one sample takes 380 / CORRELATOR_CHANNELS issue
+# cycles, and the next starts within 16 cycles of the last issue when its
+# reference beam words were read WAIT_MARGIN cycles or more before the
+# previous run finished. Where it was offered that early but a vector burst
+# held its reference reads, the start may come up to BEAMS cycles later.
+ISSUE_CYCLES = 380
+TAKE_SLACK = 16
+WAIT_MARGIN = 40
 # The startup wait is measured from the first edge out of reset to the first
 # edge that sees settled high. The specification gives it as STARTUP cycles
 # after the core reset without saying which edge is the first counted, so
@@ -67,6 +81,10 @@ class CannotRun(Exception):
     pass
 
 
+class BuildFailed(CannotRun):
+    pass
+
+
 def build(variant):
     if shutil.which("verilator") is None:
         raise CannotRun("verilator not found")
@@ -76,6 +94,8 @@ def build(variant):
                "--top-module", "core_tb", "-Mdir", directory, "-o", "core_tb",
                "-y", os.path.join(ROOT, "sim")]
     command += ["-G%s=%d" % item for item in VARIANTS[variant].items()]
+    if "CORRELATOR_CHANNELS" in VARIANTS[variant]:
+        command.append("+define+CORE_CORRELATOR_CHANNELS")
     missing = [source for source in SOURCES if not os.path.isfile(source)]
     if missing:
         raise CannotRun("missing %s" % ", ".join(missing))
@@ -84,7 +104,7 @@ def build(variant):
     with open(os.path.join(directory, "build.log"), "w") as f:
         f.write(result.stdout + result.stderr)
     if result.returncode != 0:
-        raise CannotRun("verilator build of %s failed, see %s/build.log"
+        raise BuildFailed("verilator build of %s failed, see %s/build.log"
                         % (variant, directory))
     return os.path.join(directory, "core_tb")
 
@@ -95,7 +115,8 @@ def parse(lines):
            "drops": {"crc": [0, 0, 0], "other": [0, 0, 0], "overflow": [0, 0, 0]},
            "flushed": [], "partial": [], "lost": [], "flush_waits": [],
            "end": None, "rmw": None, "in_flight": None, "order": [], "U": [],
-           "startup": None, "closes": [], "E": [], "R": [], "offset": {}}
+           "startup": None, "closes": [], "E": [], "R": [], "offset": {},
+           "O": [], "F": [], "K": [], "J": [], "PULSE": [], "overflow": []}
     for line in lines:
         fields = line.split()
         if not fields:
@@ -141,6 +162,16 @@ def parse(lines):
             out[tag].append((int(fields[1]), int(fields[2])))
         elif tag == "Q":
             out["Q"].append(int(fields[1]))
+        elif tag in ("O", "F", "J"):
+            out[tag].append(int(fields[1]))
+        elif tag == "K":
+            out["K"].append((int(fields[1]), int(fields[2])))
+        elif tag == "PULSE":
+            out["PULSE"].append(tuple(int(f) for f in fields[1:4]))
+        elif tag == "OVERFLOW":
+            link = {"beam": 0, "elem_a": 1, "elem_b": 2}[fields[1]]
+            out["overflow"].append((link, int(fields[2]), int(fields[3])))
+            out["FAIL"].append(line.strip())
         elif tag == "U":
             out["U"].append(int(fields[1]))
         elif tag == "STARTUP":
@@ -265,6 +296,14 @@ def check(scenario, out, results):
     record("events", not message, "; ".join(message))
 
     check_aligner(scenario, control, out, record)
+    if scenario.pace is not None:
+        check_pace(scenario, control, out, record)
+    if scenario.pulses:
+        fired = sorted(sample for _, sample, _ in out["PULSE"])
+        outside = [f for f in out["FAIL"] if "loop pulse" in f]
+        record("pulse", fired == sorted(scenario.pulses) and not outside,
+               "pulses fired for %s, expected %s%s" % (
+                   fired, sorted(scenario.pulses), "; " + outside[0] if outside else ""))
     check_stream(scenario, control, out, record)
     check_settle(scenario, out, record)
     check_tag_zero(scenario, out, record)
@@ -337,6 +376,69 @@ def check(scenario, out, results):
                    "worst %d, mean %.1f cycles per time sample" % (worst, mean))
             print("     throughput: worst %d, mean %.1f cycles per time sample over %d "
                   "backlogged samples" % (worst, mean, len(gaps)))
+
+
+def check_pace(scenario, control, out, record):
+    """A clean run at full rate: every sample released, no record dropped,
+    discarded by a full link FIFO or flushed, and the correlator's runs
+    start no further apart than its bound wherever the next sample was
+    already waiting."""
+    problems = []
+    sent = sorted(set(r.sample for link in scenario.records for r in link))
+    released = sorted(e[2] for e in out["E"] if e[1])
+    if released != sent:
+        problems.append("%d samples released, %d sent, %s missing" % (
+            len(released), len(sent), sorted(set(sent) - set(released))[:4]))
+    if out["R"]:
+        problems.append("%d records dropped, the first on link %d at %d" % (
+            len(out["R"]), out["R"][0][0], out["R"][0][2]))
+    if out["overflow"]:
+        problems.append("%d records discarded by a full link FIFO, the first of %d on "
+                        "link %d at %d" % (len(out["overflow"]), out["overflow"][0][1],
+                                           out["overflow"][0][0], out["overflow"][0][2]))
+    removed = out["flushed"] + out["partial"] + out["lost"]
+    if removed:
+        problems.append("%d records flushed" % len(removed))
+    record("clean_run", not problems, "; ".join(problems))
+
+    # run starts per element link, paired in order with offers, reference
+    # reads and finishes
+    bound = ISSUE_CYCLES // scenario.channels + TAKE_SLACK
+    held_bound = bound + scenario.beams
+    used = len(control.used)
+    offers, ready, finished = out["O"], out["F"], out["J"]
+    problems = []
+    judged = []
+    held = []
+    spacing = []
+    for link in (1, 2):
+        starts = [c for c, number in out["K"] if number == link]
+        if not len(starts) == len(offers) == len(ready) == len(finished) == used:
+            problems.append("link %d: %d runs, %d offers, %d reference reads, %d finished for "
+                            "%d samples" % (link, len(starts), len(offers), len(ready),
+                                            len(finished), used))
+            continue
+        spacing += [b - a for a, b in zip(starts, starts[1:])]
+        waiting = [starts[k + 1] - starts[k] for k in range(len(starts) - 1)
+                   if ready[k + 1] <= finished[k] - WAIT_MARGIN]
+        offered = [starts[k + 1] - starts[k] for k in range(len(starts) - 1)
+                   if offers[k + 1] <= finished[k] - WAIT_MARGIN]
+        judged += waiting
+        held += offered
+        if len(waiting) < scenario.pace:
+            problems.append("link %d: %d gaps with the next sample waiting, at least %d "
+                            "needed" % (link, len(waiting), scenario.pace))
+        problems += ["link %d: runs %d cycles apart with the next sample waiting, bound %d"
+                     % (link, gap, bound) for gap in waiting if gap > bound]
+        problems += ["link %d: runs %d cycles apart with the next sample offered, bound %d"
+                     % (link, gap, held_bound) for gap in offered if gap > held_bound]
+    record("correlator_pace", not problems, "; ".join(problems[:4]))
+    if spacing:
+        print("     correlator: %d gaps judged, worst %s, bound %d; %d offered early, worst %s, "
+              "bound %d; all run starts %d to %d cycles apart, mean %.1f"
+              % (len(judged), max(judged) if judged else "none", bound, len(held),
+                 max(held) if held else "none", held_bound, min(spacing), max(spacing),
+                 sum(spacing) / len(spacing)))
 
 
 def check_aligner(scenario, control, out, record):
@@ -568,7 +670,7 @@ def check_settle(scenario, out, record):
     and under any other tag WEIGHT_LATENCY + 16 sample periods after the
     report of the tag in force. It falls where a commit takes effect or the
     core is reset."""
-    delay = (scenario.weight_latency + 16) * core_model.CYCLES_PER_SAMPLE
+    delay = (scenario.weight_latency + 16) * scenario.period
     resets = [(c, c + a + 3) for c, name, a, _, _ in scenario.commands if name == "reset"]
     applies = [c for c, _ in out["C"]]
     releases = out["U"]
@@ -679,6 +781,13 @@ def run(selection):
     late_peek.name += "_late_pointer"
     cases.append(("late", late_peek))
     cases.append(("beams74", core_model.nominal("nominal_74_beams", beams=74)))
+    cases.append(("default", core_model.loop_toggle_dispatch()))
+    grade7 = core_model.GRADE7_CYCLES_PER_SAMPLE
+    cases.append(("grade7", core_model.nominal_grade7()))
+    cases.append(("grade7", core_model.unsettled(core_model.nominal_grade7())))
+    cases.append(("grade7", core_model.throughput_320()))
+    cases.append(("grade7", core_model.loop_toggle_dispatch("loop_toggle_dispatch_grade7",
+                                                            period=grade7)))
     if selection:
         cases = [(v, s) for v, s in cases if s.name in selection]
         if not cases:
@@ -687,8 +796,25 @@ def run(selection):
     binaries = {}
     results = []
     for variant, scenario in cases:
+        settings = VARIANTS[variant]
+        if settings.get("PERIOD_EIGHTHS", PERIOD_EIGHTHS) != scenario.period * 8:
+            raise CannotRun("%s is timed for %.3f cycles a sample, the %s build for %.3f"
+                            % (scenario.name, scenario.period, variant,
+                               settings.get("PERIOD_EIGHTHS", PERIOD_EIGHTHS) / 8))
+        scenario.channels = settings.get("CORRELATOR_CHANNELS", 1)
+
+        # A variant that does not build fails each of its scenarios and
+        # leaves the others to run.
         if variant not in binaries:
-            binaries[variant] = build(variant)
+            try:
+                binaries[variant] = build(variant)
+            except BuildFailed as error:
+                binaries[variant] = error
+        if isinstance(binaries[variant], BuildFailed):
+            results.append((scenario.name + "/completed", False,
+                            "cannot run: %s" % binaries[variant]))
+            print("FAIL %s/completed: cannot run: %s" % (scenario.name, binaries[variant]))
+            continue
         directory = os.path.join(BUILD, "cases", scenario.name)
         os.makedirs(directory, exist_ok=True)
         scenario.write(directory)

@@ -6,13 +6,15 @@
 
 module core_tb;
 
-    parameter int BEAMS          = 72;
-    parameter int VECTOR_PERIOD  = 100;
-    parameter int TIMER_MARGIN   = 4000;
-    parameter int DUMP_DELAY     = 256;
-    parameter int STARTUP_SETTLE = 4096;
-    parameter bit LATE_POINTER   = 0;
-    parameter int LEVEL_LAG      = 0;
+    parameter int BEAMS               = 72;
+    parameter int VECTOR_PERIOD       = 100;
+    parameter int PERIOD_EIGHTHS      = 3375;
+    parameter int CORRELATOR_CHANNELS = 1;
+    parameter int TIMER_MARGIN        = 4000;
+    parameter int DUMP_DELAY          = 256;
+    parameter int STARTUP_SETTLE      = 4096;
+    parameter bit LATE_POINTER        = 0;
+    parameter int LEVEL_LAG           = 0;
 
     localparam int BEAM_SIZE      = BEAMS + 2;
     localparam int ELEMENT_SIZE   = 96;
@@ -107,12 +109,19 @@ module core_tb;
     logic [9:0]  cfg_solver_config;
     logic [15:0] cfg_weight_latency;
 
+    // CORRELATOR_CHANNELS is passed only in builds that define
+    // CORE_CORRELATOR_CHANNELS, so a core_datapath without that parameter
+    // (CORE_RTL) still elaborates for the other variants.
     core_datapath #(
-        .BEAMS          (BEAMS),
-        .VECTOR_PERIOD  (VECTOR_PERIOD),
-        .TIMER_MARGIN   (TIMER_MARGIN),
-        .DUMP_DELAY     (DUMP_DELAY),
-        .STARTUP_SETTLE (STARTUP_SETTLE)
+        .BEAMS               (BEAMS),
+        .VECTOR_PERIOD       (VECTOR_PERIOD),
+`ifdef CORE_CORRELATOR_CHANNELS
+        .CORRELATOR_CHANNELS (CORRELATOR_CHANNELS),
+`endif
+        .PERIOD_EIGHTHS      (PERIOD_EIGHTHS),
+        .TIMER_MARGIN        (TIMER_MARGIN),
+        .DUMP_DELAY          (DUMP_DELAY),
+        .STARTUP_SETTLE      (STARTUP_SETTLE)
     ) dut (
         .clk                   (clk),
         .rst                   (rst),
@@ -325,6 +334,19 @@ module core_tb;
     int          reset_left = 4;
     logic [15:0] next_tag;
 
+    // Loop pulse: armed by a command, fired in the DISPATCH wait that follows
+    // the release of pulse_sample while the dispatch slot is still full
+    logic        pulse_armed = 1'b0;
+    logic [31:0] pulse_sample;
+    int          pulse_cycles;
+    int          pulse_left = 0;
+    logic        pulse_escaped = 1'b0;
+    logic [31:0] control_sample = 32'd0;
+    logic        dispatch_wait;
+
+    assign dispatch_wait = dut.control.state == dut.control.DISPATCH &&
+                           (dut.dispatch_bc_valid || dut.dispatch_cor_valid);
+
     assign next_tag = cfg_config_tag == 16'hFFFF ? 16'd1 : cfg_config_tag + 16'd1;
 
     always @(posedge clk) begin
@@ -360,6 +382,11 @@ module core_tb;
                     set_sent_tag <= command.a < 0 ? cfg_config_tag : 16'(command.a);
                 end
                 "loop":   cfg_loop_enable <= command.a != 0;
+                "pulse": begin
+                    pulse_armed  <= 1'b1;
+                    pulse_sample <= 32'(command.a);
+                    pulse_cycles <= int'(command.b);
+                end
                 "lock":   link_locked <= 3'(command.a);
                 "reset":  reset_left <= int'(command.a);
                 "flush": begin
@@ -368,6 +395,28 @@ module core_tb;
                 end
                 default:  fail({"unknown command ", command.name});
             endcase
+        end
+
+        // Sample of the release that integration control is handling
+        if (!rst && dut.event_valid && dut.event_ready && dut.event_release)
+            control_sample <= dut.event_sample;
+
+        // The pulse must lie wholly inside one DISPATCH wait, or the test
+        // would pass without ever meeting the fault it is written for.
+        if (pulse_left != 0) begin
+            if (dut.control.state != dut.control.DISPATCH && !pulse_escaped) begin
+                fail($sformatf("loop pulse of sample %0d left the DISPATCH wait with %0d of %0d cycles to go",
+                               pulse_sample, pulse_left, pulse_cycles));
+                pulse_escaped <= 1'b1;
+            end
+            if (pulse_left == 1)
+                cfg_loop_enable <= 1'b1;
+            pulse_left <= pulse_left - 1;
+        end else if (pulse_armed && !rst && dispatch_wait && control_sample == pulse_sample) begin
+            $display("PULSE %0d %0d %0d", cycle, pulse_sample, pulse_cycles);
+            cfg_loop_enable <= 1'b0;
+            pulse_left      <= pulse_cycles;
+            pulse_armed     <= 1'b0;
         end
 
         if (config_apply && commit_armed) begin
@@ -390,6 +439,8 @@ module core_tb;
         end
 
         if (cycle >= end_cycle && end_cycle != 0) begin
+            if (pulse_armed)
+                fail($sformatf("loop pulse of sample %0d never fired", pulse_sample));
             for (int i = 0; i < 3; i++)
                 failures += fifo_errors[i];
             $display("RELEASED %0d %0d %0d", fifo_released[0], fifo_released[1],
@@ -737,6 +788,36 @@ module core_tb;
             in_flight += int'(dut.aligner.consume_sample) - int'(dut.aligner.sample_done);
             if (in_flight > in_flight_most)
                 in_flight_most = in_flight;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Correlator pace
+    // ------------------------------------------------------------------------
+    // O marks a sample offered to the correlator, F its two reference beam
+    // words read, K the read of the first element word of a sample on link
+    // 1 or 2 (the start of its run), J a sample finished by both
+    // polarizations.
+
+    logic offer_seen = 1'b0;
+    logic ready_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            offer_seen <= 1'b0;
+            ready_seen <= 1'b0;
+        end else begin
+            if (dut.dispatch_cor_valid && !offer_seen)
+                $display("O %0d", cycle);
+            offer_seen <= dut.dispatch_cor_valid;
+            if (dut.correlator.next_ready && !ready_seen)
+                $display("F %0d", cycle);
+            ready_seen <= dut.correlator.next_ready;
+            for (int link = 1; link < 3; link++)
+                if (dut.cor_read[link] && dut.cor_grant[link] && dut.cor_word[7*link +: 7] == 7'd1)
+                    $display("K %0d %0d", cycle, link);
+            if (dut.cor_done)
+                $display("J %0d", cycle);
         end
     end
 
