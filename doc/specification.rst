@@ -335,8 +335,10 @@ after. The correlator then reads the element records for 3.90 us at
 125 MHz, because its reference beam reads wait behind the broadcast of the
 first vector before it issues its 380 products. Both figures were measured
 in the top-level testbench (``runs/aligner-waiting-links.md``). Without a
-fault a record is therefore freed within 16.79 us of its frame start, and
-at 95 MHz, where the same 487 cycles take 5.1 us, within 18.0 us.
+fault a record is therefore freed within 16.79 us of its frame start. At
+95 MHz the first vector takes 76 cycles and the correlator issues two
+channels a cycle (section 7), so the reads take about 273 cycles (2.9 us)
+and a record is freed within 15.8 us.
 
 A single bad, skipped or misnumbered frame delays the release of later
 samples by at most one sample period. Rule 1 frees a bad record on arrival,
@@ -348,9 +350,9 @@ its own number under rule 5 and delays the next release only by the drops
 of its sample. A step of every link at one sample is confirmed by the first
 records of the new numbering, without waiting for the next record of the
 last link. After one such fault a record is freed within 20.17 us of its
-frame start at 125 MHz and 21.4 us at 95 MHz. The tenth later frame starts
-33.75 us after it, so 10 records keep at least 12.3 us, more than three
-sample periods, at every timing of section 3.2 at both clock rates. Five
+frame start at 125 MHz and 19.2 us at 95 MHz. The tenth later frame starts
+33.75 us after it, so 10 records keep at least 13.5 us, four sample
+periods, at every timing of section 3.2 at both clock rates. Five
 records, the depth of a 512-word FIFO, would keep only 0.09 us without a
 fault, and a single skipped frame on a lagging link would make the other
 element FIFOs discard a frame.

@@ -33,6 +33,11 @@ DISTURBANCES = ("clock_stop", "rx_reset", "step", "core_reset", "board_reset")
 NOT_SETTLED = 1 << 7
 WEIGHT_LOG = "weight_receiver.log"
 BEAM_FRAMES = "beam.frames.hex"
+LOOP_CONTROL_LOG = "loop_control.log"
+
+# The device may release a sample later than the model by the residency
+# that the specification allows for the link FIFOs and the beam lag
+TOGGLE_MARGIN_SLOTS = 16
 
 # An Ethernet transmit reset loses the frame on the wire and those queued in
 # the 4-KB frame FIFO, three dump packets at most, and the formatter then
@@ -69,6 +74,33 @@ class Dump:
     tag: int = 0
     commit_closes: bool = False
     settings: object = None
+
+
+def read_loop_control(path, tick0_s):
+    """(off, on) of every loop disable the testbench made, in seconds after
+    slot 0's tick, or none when the run has no log of them."""
+    if not os.path.exists(path):
+        return []
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise CannotRun("cannot read %s: %s" % (path, error))
+    toggles = []
+    for number, text in enumerate(lines, start=1):
+        fields = text.split()
+        if not fields:
+            continue
+        try:
+            if len(fields) != 3 or fields[0] != "loop":
+                raise ValueError
+            off, on = float(fields[1]) * 1e-12 - tick0_s, float(fields[2]) * 1e-12 - tick0_s
+        except ValueError:
+            raise CannotRun("%s line %d: not 'loop OFF_PS ON_PS'" % (path, number))
+        if on < off:
+            raise CannotRun("%s line %d: the loop is enabled before it is disabled" % (path, number))
+        toggles.append((off, on))
+    return sorted(toggles)
 
 
 def read_dump(path):
@@ -123,11 +155,13 @@ class Checker:
     (runlog.DomainReset), by default those the scenario asks for at the ticks
     of their slots, and `tracker` follows the configuration tags.
     `weight_frames` lists the weight frames of the run as (start, line time
-    in ps, set number) and `commits` the times of the logged commits."""
+    in ps, set number), `commits` the times of the logged commits and
+    `toggles` the (off, on) times of loop disables."""
 
     def __init__(self, case, settled, network=None, resets=None, tracker=None, reset_times=None,
-                 weight_frames=(), commits=()):
+                 weight_frames=(), commits=(), toggles=()):
         self.case = case
+        self.toggles = sorted(toggles)
         self.weight_frames = weight_frames
         self.commits = commits
         self.network = network or Network()
@@ -260,6 +294,10 @@ class Checker:
                 self.walk = None
                 return None
             if kind == "release" and self.uncertain(index):
+                self.walk = None
+                return None
+            if kind == "release" and self.walk.open is not None and any(
+                    self.walk.open.open_time < off <= self.releases[index].time for off, _ in self.toggles):
                 self.walk = None
                 return None
             self.walk_position += 1
@@ -397,7 +435,36 @@ class Checker:
 
         self.check_status(dump, label, status, integration, len(present), settled)
         self.check_words(dump, label, present, dump.settings.reference)
+        self.check_open_at_toggle(dump, label)
         self.previous = (dump, close)
+
+    # ------------------------------------------------------------------------
+    # Loop disabled and enabled again
+    # ------------------------------------------------------------------------
+    def check_open_at_toggle(self, dump, label):
+        """Disabling the loop abandons the open integration, which is then
+        never dumped."""
+        margin = TOGGLE_MARGIN_SLOTS * self.tick
+        for off, _ in self.toggles:
+            if dump.open_time + margin < off < dump.close_time - margin:
+                self.fail("%s: dumped, but it was open when the loop was disabled at %.1f us, which abandons it"
+                          % (label, off * 1e6), dump.frames[:1])
+
+    def check_toggle_anchors(self):
+        """After the loop is enabled again the grid anchors at the first
+        sample released, so the first dump that opens after the enable opens
+        there."""
+        margin = TOGGLE_MARGIN_SLOTS * self.tick
+        placed = sorted((dump for dump in self.dumps if dump.placed), key=lambda item: item.open_time)
+        for _, on in self.toggles:
+            after = [dump for dump in placed if dump.open_time >= on - margin]
+            if not after:
+                self.fail("no dump opens after the loop was enabled at %.1f us" % (on * 1e6))
+            elif after[0].open_time > on + margin:
+                self.fail("integration %d (B %d) is the first dumped after the loop was enabled at %.1f us, and "
+                          "it opened %.1f us after the enable, not at the first sample released"
+                          % (after[0].number, after[0].first_sample, on * 1e6, (after[0].open_time - on) * 1e6),
+                          after[0].frames[:1])
 
     def check_tag(self, dump, label):
         """Configuration tag of a dump and its settings, and whether the
@@ -714,7 +781,7 @@ class Checker:
 
         first = self.dumps[0]
         if first.number != 0 or not first.frames[0].packet.header.status & AFTER_RESET:
-            disturbed = any(event["type"] in DISTURBANCES for event in self.case.events)
+            disturbed = any(event["type"] in DISTURBANCES for event in self.case.events) or bool(self.toggles)
             if not disturbed:
                 self.fail("first dump is integration %d with status 0x%04x, not integration 0 after reset"
                           % (first.number, first.frames[0].packet.header.status), first.frames[:1])
@@ -739,6 +806,7 @@ class Checker:
 
         self.check_identification(packets)
         self.check_recovery()
+        self.check_toggle_anchors()
         self.check_tag_zero()
         self.check_broken(broken)
         return self.report
@@ -862,13 +930,14 @@ def check(outdir, dump_path, tick0_s=TICK0_S):
         actions = run_host_actions(case, folder, tick, tick0_s)
     except RunLogError as error:
         raise CannotRun(str(error))
+    toggles = read_loop_control(run_folder_file(dump_path, LOOP_CONTROL_LOG), tick0_s)
     reset_times = core_reset_times(case, resets) if logged else None
     core_resets = sorted(reset.start for reset in resets if reset.domain in ("core", "board"))
     tracker = ConfigurationTracker((case.reference_x, case.reference_y), actions, core_resets, case.loop)
     weight_frames = [(start_ps * 1e-12 - tick0_s, start_ps, number >> 16)
                      for start_ps, _, number, _ in log.timeline if number & 0xFFFF != KEEP_ALIVE]
     checker = Checker(case, settled, resets=resets, tracker=tracker, reset_times=reset_times,
-                      weight_frames=weight_frames, commits=actions.commits)
+                      weight_frames=weight_frames, commits=actions.commits, toggles=toggles)
     report = checker.run(frames)
     return report, len(frames)
 

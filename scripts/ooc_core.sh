@@ -44,8 +44,22 @@ sources="$sources $rtl/ref_correlator.v $rtl/registered_multiplier.v $rtl/integr
 # ---------------------------------------------------------------------------
 rm -f "$out"/netlist.json "$out"/stat_*.txt
 
+# Grade 7 runs a 76-cycle vector period and two correlator channels a cycle
+parameters=""
+if [[ $speed == 7 ]]; then
+    case $top in
+        core_datapath)
+            parameters="chparam -set VECTOR_PERIOD 76 -set PERIOD_EIGHTHS 2565 -set CORRELATOR_CHANNELS 2 core_datapath" ;;
+        ref_correlator)
+            parameters="chparam -set CHANNELS_PER_CYCLE 2 ref_correlator" ;;
+        vector_broadcast)
+            parameters="chparam -set VECTOR_PERIOD 76 vector_broadcast" ;;
+    esac
+fi
+
 yosys -q -l "$out/synth.log" -p "
     read_verilog $sources
+    $parameters
     synth_ecp5 -top $top -json $out/netlist.json
     tee -q -o $out/stat_top.txt stat" > /dev/null
 

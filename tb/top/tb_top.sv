@@ -4,12 +4,15 @@
 `timescale 1ps / 1fs
 
 module tb_top #(
-    parameter int LENGTH        = 300,
-    parameter int REFERENCE_X   = 0,
-    parameter int REFERENCE_Y   = 1,
-    parameter int LENGTH_MIN    = 64,
-    parameter int RX_SCAN_DWELL = 8,
-    parameter int FIRST_TICK_US = 400
+    parameter int LENGTH         = 300,
+    parameter int REFERENCE_X    = 0,
+    parameter int REFERENCE_Y    = 1,
+    parameter int LENGTH_MIN     = 64,
+    parameter int RX_SCAN_DWELL  = 8,
+    parameter int FIRST_TICK_US  = 400,
+    parameter int LANES          = 28,
+    parameter int VECTOR_PERIOD  = 100,
+    parameter int CORE_CLOCK_MHZ = 125
 );
 
     // The senders idle until the first tick, long enough for every lane to
@@ -24,6 +27,7 @@ module tb_top #(
     localparam real LOOP_DRAIN_PS    = 1.6e9;
     localparam real SDRAM_DELAY_NS   = 2.6;
     localparam real KEEP_ALIVE_PS    = 118 * 16 * 1.0e6 / 560.0;
+    localparam real CORE_PERIOD_PS   = 1.0e6 / CORE_CLOCK_MHZ;
 
     localparam logic [15:0] BOARD_ID         = 16'h0000;
     localparam logic [15:0] CONTROL          = 16'h0004;
@@ -34,6 +38,7 @@ module tb_top #(
     localparam logic [15:0] REFERENCE_BEAMS  = 16'h0024;
     localparam logic [15:0] SOLVER_GAIN      = 16'h0028;
     localparam logic [15:0] LENGTH_ACTIVE    = 16'h0030;
+    localparam logic [15:0] REFERENCE_ACTIVE = 16'h0034;
     localparam logic [15:0] WEIGHT_LATENCY   = 16'h0038;
     localparam logic [15:0] COUNT_GOOD       = 16'h0080;
     localparam logic [15:0] COUNT_BAD        = 16'h0084;
@@ -92,6 +97,7 @@ module tb_top #(
     // Host settings of any case
     int    phy_reset_slot;
     bit    core_reset_write;
+    bit    loop_toggle;
 
     function automatic int plus_int(input string name, input int fallback);
         int parsed;
@@ -137,6 +143,7 @@ module tb_top #(
         solver_cut_frames   = plus_int("solver_cut_frames", 0);
         phy_reset_slot      = plus_int("phy_reset_write", -1);
         core_reset_write    = plus_int("core_reset_write", 0) != 0;
+        loop_toggle         = plus_int("loop_toggle", 0) != 0;
 
         if ($value$plusargs("watchdog_us=%f", watchdog_ps))
             watchdog_ps = watchdog_ps * 1.0e6;
@@ -296,7 +303,10 @@ module tb_top #(
         .DUMP_ENABLE_RESET (1),
         .REFERENCE_X_RESET (REFERENCE_X),
         .REFERENCE_Y_RESET (REFERENCE_Y),
-        .RX_SCAN_DWELL     (RX_SCAN_DWELL)
+        .RX_SCAN_DWELL     (RX_SCAN_DWELL),
+        .LANES             (LANES),
+        .VECTOR_PERIOD     (VECTOR_PERIOD),
+        .CORE_CLOCK_MHZ    (CORE_CLOCK_MHZ)
     ) dut (
 `endif
         .osc_25m           (osc_25m),
@@ -1028,7 +1038,7 @@ module tb_top #(
             $display("%0s core reset %0.3f us after its write, %0.3f us after the response ended", stamp(),
                      (started_ps - written_ps) * 1.0e-6, (started_ps - reply_ps) * 1.0e-6);
         end
-        if (strict && started_ps - written_ps > CORE_HOLD_CYCLES * 8.0e3 * 1.01) begin
+        if (strict && started_ps - written_ps > CORE_HOLD_CYCLES * CORE_PERIOD_PS * 1.01) begin
             $display("%0s ERROR: core reset %0.3f us after its write, later than %0d core cycles", stamp(),
                      (started_ps - written_ps) * 1.0e-6, CORE_HOLD_CYCLES);
             errors++;
@@ -1270,12 +1280,24 @@ module tb_top #(
         log_reset(domain, asserted_ps, released_ps);
     endtask
 
+    // State of the loop toggle behind a host commit
+    bit          toggle_done      = 1'b0;
+    bit          toggle_checked   = 1'b0;
+    logic [31:0] toggle_reference = 32'hxxxx_xxxx;
+    logic [31:0] toggle_tag;
+    logic [31:0] toggle_abandoned;
+    logic [31:0] toggle_sets;
+    logic [31:0] toggle_last;
+    real         loop_off_ps;
+    real         loop_on_ps;
+
     // host.log takes "write ADDRESS COUNT STATUS TIME_PS" per write response
     // and "commit TIME_PS" per COMMIT write response. A write refused for a
     // locked table (status 2) is logged and not an error.
     task automatic host_actions(input int slot);
         int status;
         int count;
+        bit toggle_due;
         if (host_log == 0) begin
             $display("%0s ERROR: host.log not open", stamp());
             errors++;
@@ -1286,10 +1308,15 @@ module tb_top #(
                 continue;
             bus_acquire();
             if (action_commit[i]) begin
+                toggle_due = loop_toggle && !toggle_done;
+                if (toggle_due)
+                    loop_toggle_before();
                 host.request_words[0] = 32'h1;
                 held_request(WRITE_REGISTER, {16'd0, COMMIT}, 1, status);
                 $fdisplay(host_log, "commit %0.1f", host.reply_ps);
                 $display("%0s host commit, status %0d", stamp(), status);
+                if (toggle_due)
+                    loop_toggle_writes();
             end else begin
                 for (int first = 0; first < action_count[i]; first += BLOCK_WORDS) begin
                     count = action_count[i] - first;
@@ -1299,6 +1326,8 @@ module tb_top #(
                         host.request_words[word] = action_words[action_first[i] + first + word];
                         if (action_address[i] + 16'(4 * (first + word)) == H_TABLE)
                             h_first = host.request_words[word];
+                        if (action_address[i] + 16'(4 * (first + word)) == REFERENCE_BEAMS)
+                            toggle_reference = host.request_words[word];
                     end
                     host.transfer(WRITE_REGISTER, {16'd0, action_address[i]} + 32'(4 * first), count, status);
                     if (status != 0 && status != 2) begin
@@ -1314,6 +1343,8 @@ module tb_top #(
             end
             $fflush(host_log);
             bus_release();
+            if (action_commit[i] && toggle_due)
+                loop_toggle_checks();
         end
     endtask
 
@@ -2190,10 +2221,11 @@ module tb_top #(
     int          counter_resets = -1;
     int          core_resets    = 0;
 
-    // OVERFLOW is logged from the read in which every link is first seen
-    // locked, so that frames discarded while the links lock can be told from
-    // later ones
-    localparam int OVERFLOW_INDEX = (OVERFLOW - COUNT_GOOD) / 4;
+    // OVERFLOW and DROP_OTHER are logged from the read in which every link
+    // is first seen locked, so that frames discarded and records dropped
+    // while the links lock can be told from later ones
+    localparam int OVERFLOW_INDEX   = (OVERFLOW - COUNT_GOOD) / 4;
+    localparam int DROP_OTHER_INDEX = (DROP_OTHER - COUNT_GOOD) / 4;
 
     bit          overflow_at_lock_logged = 1'b0;
 
@@ -2257,6 +2289,9 @@ module tb_top #(
             $display("tb_top: overflows when the links were first seen locked: %0d %0d %0d",
                      counters_seen[OVERFLOW_INDEX], counters_seen[OVERFLOW_INDEX + 1],
                      counters_seen[OVERFLOW_INDEX + 2]);
+            $display("tb_top: other drops when the links were first seen locked: %0d %0d %0d",
+                     counters_seen[DROP_OTHER_INDEX], counters_seen[DROP_OTHER_INDEX + 1],
+                     counters_seen[DROP_OTHER_INDEX + 2]);
             overflow_at_lock_logged = 1'b1;
         end
         status_seen = status;
@@ -2338,6 +2373,184 @@ module tb_top #(
             $display("%0s WEIGHT_LATENCY back at 0 after the core reset", stamp());
         end
     endtask
+
+    // ------------------------------------------------------------------------
+    // Loop disabled and enabled again behind a commit
+    // ------------------------------------------------------------------------
+    // With loop_toggle the commit of the first host event is followed by a
+    // CONTROL write that clears the loop enable and, as soon as it is
+    // answered, one that sets it again. The open integration must be
+    // abandoned, and the grid anchored again at the first sample released
+    // after the enable, where the armed commit takes effect and a refresh
+    // set is requested. The first release after the enable comes within
+    // 21.4 us (a sample period and 18.0 us from frame start to release at
+    // 95 MHz), and two polling reads take up to 22 us more. A refresh set
+    // then takes the loop latency steps after the receive side, 1,238 us,
+    // and may wait behind one keep-alive frame.
+    localparam real ANCHOR_WAIT_PS  = 50.0e6;
+    localparam real REFRESH_WAIT_PS = 1.3e9;
+    localparam real SETS_POLL_PS    = 10.0e6;
+
+    function automatic logic [31:0] clamped_reference(input logic [31:0] value);
+        logic [6:0] x;
+        logic [6:0] y;
+        x = value[6:0] > 7'd71 ? 7'd71 : value[6:0];
+        y = value[14:8] > 7'd71 ? 7'd71 : value[14:8];
+        return {17'd0, y, 1'b0, x};
+    endfunction
+
+    // Called with the host held, before the commit
+    task automatic loop_toggle_before();
+        logic [31:0] status_word;
+        held_read(STATUS, status_word);
+        held_read(CONFIG_TAG, toggle_tag);
+        held_read(COUNT_ABANDONED, toggle_abandoned);
+        held_read(COUNT_SETS_SENT, toggle_sets);
+        held_read(LAST_INTEGRATION, toggle_last);
+        if (!status_word[16]) begin
+            $display("%0s ERROR: loop toggle: grid not anchored before it, STATUS 0x%08x", stamp(), status_word);
+            errors++;
+        end
+        if ($isunknown(toggle_reference)) begin
+            $display("%0s ERROR: loop toggle: no REFERENCE_BEAMS write before the commit", stamp());
+            errors++;
+        end
+    endtask
+
+    // Called with the host held, after the commit
+    task automatic loop_toggle_writes();
+        int file;
+        held_write(CONTROL, control_value & ~32'h1);
+        loop_off_ps = control_write_ps >= 0.0 ? control_write_ps : host.reply_ps;
+        held_write(CONTROL, control_value);
+        loop_on_ps  = control_write_ps >= 0.0 ? control_write_ps : host.reply_ps;
+        toggle_done = 1'b1;
+        $display("%0s loop disabled for %0.3f us after the commit", stamp(), (loop_on_ps - loop_off_ps) * 1.0e-6);
+        file = $fopen("loop_control.log", "w");
+        if (file == 0) begin
+            $display("%0s ERROR: cannot write loop_control.log", stamp());
+            errors++;
+        end else begin
+            $fdisplay(file, "loop %0.1f %0.1f", loop_off_ps, loop_on_ps);
+            $fclose(file);
+        end
+    endtask
+
+    task automatic loop_toggle_checks();
+        logic [31:0] status_word;
+        logic [31:0] value;
+        logic [31:0] expected;
+        real         seen_ps;
+        bit          anchored;
+
+        // Abandoned and anchored again
+        anchored = 1'b0;
+        do begin
+            register_read(COUNT_ABANDONED, value);
+            register_read(STATUS, status_word);
+            anchored = value != toggle_abandoned && status_word[16];
+        end while (!anchored && $realtime < loop_on_ps + ANCHOR_WAIT_PS);
+        seen_ps = $realtime;
+        if (value != toggle_abandoned + 32'd1) begin
+            $display("%0s ERROR: loop toggle: COUNT_ABANDONED %0d %0.1f us after the enable, %0d expected", stamp(),
+                     value, (seen_ps - loop_on_ps) * 1.0e-6, toggle_abandoned + 32'd1);
+            errors++;
+        end
+        if (!anchored) begin
+            $display("%0s ERROR: loop toggle: grid not abandoned and anchored again within %0.0f us of the enable, STATUS 0x%08x",
+                     stamp(), ANCHOR_WAIT_PS * 1.0e-6, status_word);
+            errors++;
+        end
+
+        // The commit took effect at the anchor
+        expected = toggle_tag == 32'd65535 ? 32'd1 : toggle_tag + 32'd1;
+        register_read(CONFIG_TAG, value);
+        if (value != expected) begin
+            $display("%0s ERROR: loop toggle: CONFIG_TAG %0d after the anchor, %0d expected", stamp(), value, expected);
+            errors++;
+        end
+        register_read(COMMIT, value);
+        if (value[0]) begin
+            $display("%0s ERROR: loop toggle: commit still armed after the anchor", stamp());
+            errors++;
+        end
+        register_read(REFERENCE_ACTIVE, value);
+        if (value != clamped_reference(toggle_reference)) begin
+            $display("%0s ERROR: loop toggle: REFERENCE_ACTIVE 0x%08x after the anchor, 0x%08x written", stamp(),
+                     value, clamped_reference(toggle_reference));
+            errors++;
+        end
+        register_read(LAST_INTEGRATION, value);
+        $display("%0s loop toggle: checked %0.1f us after the enable, LAST_INTEGRATION %0d before, %0d after",
+                 stamp(), ($realtime - loop_on_ps) * 1.0e-6, toggle_last, value);
+
+        // A refresh set for the anchor
+        do begin
+            #(SETS_POLL_PS);
+            register_read(COUNT_SETS_SENT, value);
+        end while (value == toggle_sets && $realtime < loop_on_ps + REFRESH_WAIT_PS);
+        if (value == toggle_sets) begin
+            $display("%0s ERROR: loop toggle: COUNT_SETS_SENT still %0d %0.1f us after the enable", stamp(), value,
+                     ($realtime - loop_on_ps) * 1.0e-6);
+            errors++;
+        end else begin
+            $display("%0s loop toggle: COUNT_SETS_SENT %0d, %0d before, read %0.1f us after the enable", stamp(),
+                     value, toggle_sets, ($realtime - loop_on_ps) * 1.0e-6);
+        end
+        toggle_checked = 1'b1;
+    endtask
+
+    // Where integration control stood while the loop was off. Only DISPATCH
+    // waits long enough to hide a short disable.
+`ifndef SC_NETLIST
+    localparam logic [3:0] CONTROL_IDLE     = 4'd0;
+    localparam logic [3:0] CONTROL_DISPATCH = 4'd8;
+
+    initial begin : loop_toggle_probe
+        int         anchored_cycles;
+        int         dispatch_cycles;
+        int         dispatch_run;
+        int         low_cycles;
+        int         low_idle;
+        int         run_at_fall;
+        logic [3:0] state_at_fall;
+        bit         low;
+        bit         reported;
+        #2;
+        if (loop_toggle) begin
+            anchored_cycles = 0;
+            dispatch_cycles = 0;
+            dispatch_run    = 0;
+            low_cycles      = 0;
+            low_idle        = 0;
+            low             = 1'b0;
+            reported        = 1'b0;
+            while (!reported) begin
+                @(negedge dut.core_clk);
+                dispatch_run = dut.datapath.control.state == CONTROL_DISPATCH ? dispatch_run + 1 : 0;
+                if (!dut.cfg_loop_enable) begin
+                    if (!low) begin
+                        low           = 1'b1;
+                        state_at_fall = dut.datapath.control.state;
+                        run_at_fall   = dispatch_run;
+                    end
+                    low_cycles++;
+                    if (dut.datapath.control.state == CONTROL_IDLE)
+                        low_idle++;
+                end else if (low) begin
+                    $display("tb_top: loop enable low for %0d core cycles; integration control in state %0d at the fall (DISPATCH for %0d cycles) and %0d at the rise (DISPATCH for %0d cycles), %0d IDLE cycles between; DISPATCH held %0.1f %% of the anchored cycles before",
+                             low_cycles, state_at_fall, run_at_fall, dut.datapath.control.state, dispatch_run,
+                             low_idle, 100.0 * dispatch_cycles / (anchored_cycles > 0 ? anchored_cycles : 1));
+                    reported = 1'b1;
+                end else if (dut.datapath.control.grid_anchored) begin
+                    anchored_cycles++;
+                    if (dispatch_run > 0)
+                        dispatch_cycles++;
+                end
+            end
+        end
+    end
+`endif
 
     // ------------------------------------------------------------------------
     // PHY reset by register
@@ -2449,7 +2662,7 @@ module tb_top #(
         end
 
         // phy_reset_n falls after the response
-        until_ps = written_ps + CORE_HOLD_CYCLES * 8.0e3 * 1.01 + 1.0e6;
+        until_ps = written_ps + CORE_HOLD_CYCLES * CORE_PERIOD_PS * 1.01 + 1.0e6;
         while (phy_fall_ps < 0.0 && $realtime < until_ps)
             #(100.0e3);
         if (phy_fall_ps < 0.0) begin
@@ -2471,7 +2684,7 @@ module tb_top #(
             $display("%0s phy_reset_n fell %0.3f us after the write", stamp(), (phy_fall_ps - written_ps) * 1.0e-6);
 
         // and rises PHY_RESET_CYCLES later
-        until_ps = phy_fall_ps + PHY_RESET_CYCLES * 8.0e3 * 1.01 + PHY_ANSWER_PS;
+        until_ps = phy_fall_ps + PHY_RESET_CYCLES * CORE_PERIOD_PS * 1.01 + PHY_ANSWER_PS;
         while (phy_rise_ps < phy_fall_ps && $realtime < until_ps)
             #(1.0e6);
         if (phy_rise_ps < phy_fall_ps) begin
@@ -2579,6 +2792,8 @@ module tb_top #(
 
         $display("tb_top: %0d slots, L %0d, lag %0.0f ps, board %0.1f ppm, sample tick %0.1f ppm, RXC %0.1f ppm",
                  samples, LENGTH, lag_ps, ppm_board, ppm_sample, ppm_rxc);
+        $display("tb_top: core clock %0d MHz, %0d lanes, vector period %0d cycles", CORE_CLOCK_MHZ, LANES,
+                 VECTOR_PERIOD);
         if (lag_elem_a_ps != 0.0 || lag_elem_b_ps != 0.0)
             $display("tb_top: element links lag %0.0f ps (A) and %0.0f ps (B)", lag_elem_a_ps, lag_elem_b_ps);
 
@@ -2687,6 +2902,11 @@ module tb_top #(
         end
         if (phy_reset_slot >= 0 && !phy_reset_done) begin
             $display("%0s ERROR: PHY reset write not made", stamp());
+            errors++;
+        end
+        if (loop_toggle && !toggle_checked) begin
+            $display("%0s ERROR: loop toggle %0s", stamp(), toggle_done ? "not checked to the end" :
+                     "not made, no host commit");
             errors++;
         end
 

@@ -53,7 +53,8 @@ def read_list(path):
             for field in fields[1:]:
                 key, _, value = field.partition("=")
                 if key not in EXPECTATIONS + OPTIONS or not re.match(r"^[0-9]+(,[0-9]+)*$", value) \
-                        or key in OPTIONS and "," in value or key == "manual" and value not in ("0", "1", "2"):
+                        or key in OPTIONS and "," in value or key == "manual" and value not in ("0", "1", "2") \
+                        or key == "grade" and value not in GRADES:
                     raise SystemExit("run.py: %s line %d: cannot read '%s'" % (path, number, field))
                 expectations[key] = [int(item) for item in value.split(",")]
             entries[fields[0]] = expectations
@@ -67,15 +68,21 @@ def read_list(path):
 # header of the specification, section 14.2.
 PAYLOAD = 14 + 20 + 8
 PACKETS = 4 * 23
-EXPECTATIONS = ("first_b", "good", "bad", "whole", "cut", "lost", "absent", "lock_loss", "overflow")
+EXPECTATIONS = ("first_b", "good", "bad", "whole", "cut", "lost", "absent", "lock_loss", "overflow",
+                "drop_other")
 
 # Testbench settings, passed on as plusargs (tb/top/README.rst). Only
 # the host settings may be given to a scenario without a loop.
 # A scenario marked manual=1 runs with --all or when it is named, one marked
-# manual=2 only when it is named.
+# manual=2 only when it is named. grade picks the build of sc_top.
 OPTIONS = ("latency", "latency_count", "solver_reset", "sdram_reset_set", "sdram_reset_refresh",
-           "tx_reset_set", "solver_cut_frames", "host_access", "phy_reset_write", "core_reset_write", "manual")
-ANY_CASE_OPTIONS = ("host_access", "phy_reset_write", "core_reset_write")
+           "tx_reset_set", "solver_cut_frames", "host_access", "phy_reset_write", "core_reset_write",
+           "loop_toggle", "manual", "grade")
+ANY_CASE_OPTIONS = ("host_access", "phy_reset_write", "core_reset_write", "loop_toggle")
+BUILD_OPTIONS = ("manual", "grade")
+
+# sc_top parameters of each speed grade (scripts/flow/synth.tcl)
+GRADES = {"8": [], "7": ["-GLANES=36", "-GVECTOR_PERIOD=76", "-GCORE_CLOCK_MHZ=95"]}
 
 # The PHY reset holds the host for 16.8 ms and checks no link timing, so
 # its scenario takes the common sender and RXC phases of a loop case
@@ -159,21 +166,22 @@ def lock_losses(sim_log):
     return None
 
 
-def overflows(sim_log):
-    """Rise of OVERFLOW on the beam link and element links A and B, from the
-    read in which the testbench first saw every link locked to its report at
-    the end of the run, or None if either was not logged for all three."""
+def counter_rise(sim_log, counter="OVERFLOW", first_text="overflows"):
+    """Rise of a link counter on the beam link and element links A and B,
+    from the read in which the testbench first saw every link locked to its
+    report at the end of the run, or None if either was not logged for all
+    three."""
     first = None
     last = {}
     try:
         with open(sim_log) as handle:
             for line in handle:
                 text = line.strip()
-                match = re.match(r"^tb_top: overflows when the links were first seen locked: "
-                                 r"([0-9]+) ([0-9]+) ([0-9]+)$", text)
+                match = re.match(r"^tb_top: %s when the links were first seen locked: "
+                                 r"([0-9]+) ([0-9]+) ([0-9]+)$" % first_text, text)
                 if match:
                     first = [int(value) for value in match.groups()]
-                match = re.match(r"^OVERFLOW\[([0-2])\]\s+0x[0-9a-f]+\s+([0-9]+)$", text)
+                match = re.match(r"^%s\[([0-2])\]\s+0x[0-9a-f]+\s+([0-9]+)$" % counter, text)
                 if match:
                     last[int(match.group(1))] = int(match.group(2))
     except OSError:
@@ -207,8 +215,9 @@ def tail(path, lines=5):
         return []
 
 
-def variant(scenario):
-    return "L%d_X%d_Y%d" % (scenario["length"], scenario["reference_x"], scenario["reference_y"])
+def variant(case):
+    key = "L%d_X%d_Y%d" % (case.scenario["length"], case.scenario["reference_x"], case.scenario["reference_y"])
+    return key if case.grade == 8 else "%s_G%d" % (key, case.grade)
 
 
 def summary_line(path, prefix):
@@ -288,12 +297,13 @@ class Cores:
 
 
 class Build:
-    """One Verilator binary per L and reference setting."""
+    """One Verilator binary per L, reference setting and speed grade."""
 
-    def __init__(self, key, scenario, out):
+    def __init__(self, key, case, out):
         self.key = key
+        scenario = case.scenario
         self.parameters = ["-GLENGTH=%d" % scenario["length"], "-GREFERENCE_X=%d" % scenario["reference_x"],
-                           "-GREFERENCE_Y=%d" % scenario["reference_y"]]
+                           "-GREFERENCE_Y=%d" % scenario["reference_y"]] + GRADES[str(case.grade)]
         self.outdir = os.path.join(out, "top", key)
         self.log_path = os.path.join(out, "top", key + ".build.log")
         self.binary = None
@@ -335,7 +345,8 @@ class Case:
         self.name = name
         self.expectations = {key: value for key, value in expectations.items() if key in EXPECTATIONS}
         self.options = {key: value[0] for key, value in expectations.items()
-                        if key in OPTIONS and key != "manual"}
+                        if key in OPTIONS and key not in BUILD_OPTIONS}
+        self.grade = expectations.get("grade", [8])[0]
         self.source = os.path.join(CASES, name + ".json")
         self.outdir = os.path.join(out, "cases", name)
         self.rundir = self.outdir
@@ -440,13 +451,16 @@ class Case:
             if losses != value:
                 problems.append("%s lock losses counted, %d expected"
                                 % ("no" if losses is None else losses, value))
-        for value in self.expectations.get("overflow", []):
-            counts = overflows(os.path.join(self.rundir, "sim.log"))
-            if counts is None:
-                problems.append("OVERFLOW not logged at lock and at the end, a rise of %d expected" % value)
-            elif sum(counts) != value:
-                problems.append("OVERFLOW rose by %d %d %d (beam, A, B) after lock, %d expected in all"
-                                % (tuple(counts) + (value,)))
+        for key, counter, first_text in (("overflow", "OVERFLOW", "overflows"),
+                                         ("drop_other", "DROP_OTHER", "other drops")):
+            for value in self.expectations.get(key, []):
+                counts = counter_rise(os.path.join(self.rundir, "sim.log"), counter, first_text)
+                if counts is None:
+                    problems.append("%s not logged at lock and at the end, a rise of %d expected"
+                                    % (counter, value))
+                elif sum(counts) != value:
+                    problems.append("%s rose by %d %d %d (beam, A, B) after lock, %d expected in all"
+                                    % ((counter,) + tuple(counts) + (value,)))
         if problems:
             return self.fail("; ".join(problems))
 
@@ -518,22 +532,22 @@ def main():
     builds = {}
     for case in cases:
         if case.failure is None and not options.check_only:
-            key = variant(case.scenario)
+            key = variant(case)
             if key not in builds:
-                builds[key] = Build(key, case.scenario, out)
+                builds[key] = Build(key, case, out)
 
     tickets = {}
     for case in cases:
         if case.failure is None:
             tickets[case.name] = cores.enter(1, case.scenario["samples"], options.check_only)
             if not options.check_only:
-                builds[variant(case.scenario)].tickets.append(tickets[case.name])
+                builds[variant(case)].tickets.append(tickets[case.name])
 
     def simulate_and_check(case):
         taken = 0
         try:
             if case.failure is None and not options.check_only:
-                build = builds[variant(case.scenario)]
+                build = builds[variant(case)]
                 build.done.wait()
                 if build.binary is None:
                     case.fail("build of %s failed" % build.key)
@@ -543,7 +557,7 @@ def main():
                 # Allow 2 us of simulated time a second, which a loaded machine
                 # still gives
                 timeout = max(options.timeout, int(case.scenario["samples"] * 3.375 / 2.0) + 600)
-                case.simulate(builds[variant(case.scenario)].binary, timeout, extra)
+                case.simulate(builds[variant(case)].binary, timeout, extra)
             if case.failure is None:
                 begin = time.time()
                 case.check(options.plant_fault)
