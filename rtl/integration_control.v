@@ -165,13 +165,15 @@ module integration_control #(
     reg  [16:0]             settle_periods;
     reg  [11:0]             settle_phase;
 
-    // A loop disable is held until it is acted on, because integration
-    // control looks for it only in IDLE and a short one can begin and end
-    // while it waits in DISPATCH
+    // A loop disable is held until it is acted on, because a short one can
+    // begin and end while integration control waits in DISPATCH or decides
+    // on an event. The sample under decision was released before it, so it
+    // neither accumulates nor anchors.
     reg  loop_dropped;
 
-    wire can_anchor = cfg_loop_enable && &link_locked;
-    wire give_up    = grid_anchored && (loop_dropped || !cfg_loop_enable || timer_expired);
+    wire loop_live  = cfg_loop_enable && !loop_dropped;
+    wire can_anchor = loop_live && &link_locked;
+    wire give_up    = grid_anchored && (!loop_live || timer_expired);
 
     assign event_ready = state == IDLE && !give_up;
 
@@ -286,12 +288,16 @@ module integration_control #(
                 dispatch_cor_valid <= 1'b0;
 
             case (state)
-                IDLE:
+                IDLE: begin
                     if (give_up) begin
                         grid_anchored   <= 1'b0;
                         loop_dropped    <= !cfg_loop_enable;
                         event_abandoned <= 1'b1;
-                    end else if (event_valid) begin
+                    end else if (!grid_anchored) begin
+                        loop_dropped <= !cfg_loop_enable;
+                    end
+
+                    if (!give_up && event_valid) begin
                         is_release    <= event_release;
                         sample        <= event_sample;
                         seq           <= event_seq;
@@ -300,6 +306,7 @@ module integration_control #(
                         second_sample <= event_second_sample;
                         state         <= OFFSET;
                     end
+                end
 
                 // Position of the sample number in the grid, modulo 2^32
                 OFFSET: begin
@@ -342,12 +349,12 @@ module integration_control #(
                 // anything else abandons and anchors again.
                 DECIDE: begin
                     previous_sample <= sample;
-                    if (grid_anchored && in_open && forward) begin
+                    if (grid_anchored && loop_live && in_open && forward) begin
                         released   <= released + 32'd1;
                         use_sample <= 1'b1;
                         first      <= 1'b0;
                         state      <= DISPATCH;
-                    end else if (grid_anchored && in_next && lasted) begin
+                    end else if (grid_anchored && loop_live && in_next && lasted) begin
                         // Boundary: close, hand the record to the dump path, swap
                         dump_pending      <= 1'b1;
                         dump_bank         <= bank;
@@ -382,7 +389,6 @@ module integration_control #(
                             event_abandoned <= 1'b1;
                         end
                         if (can_anchor) begin
-                            loop_dropped  <= 1'b0;
                             begin_sample  <= sample;
                             closing       <= 1'b0;
                             flags         <= reset_pending ? FLAG_RESET : 7'd0;
@@ -391,9 +397,10 @@ module integration_control #(
                             config_apply  <= 1'b1;
                             state         <= APPLY;
                         end else begin
-                            use_sample <= 1'b0;
-                            first      <= 1'b0;
-                            state      <= DISPATCH;
+                            loop_dropped <= !cfg_loop_enable;
+                            use_sample   <= 1'b0;
+                            first        <= 1'b0;
+                            state        <= DISPATCH;
                         end
                     end
                 end

@@ -48,6 +48,13 @@ module ref_correlator #(
     localparam [1:0]   LAST_GROUP = 2'd3 - (WAYS[1:0] - 2'd1);
     localparam [1:0]   GROUP_STEP = WAYS[1:0];
 
+    generate
+        if (WAYS != 1 && WAYS != 2) begin : channels_check
+            // Elaboration stops here: the dump address split holds one or two
+            ref_correlator_channels_must_be_1_or_2 unsupported_channels ();
+        end
+    endgenerate
+
     // ------------------------------------------------------------------------
     // Next sample: taken early so that its reference beams are read while
     // the current one runs, which keeps those two beam-link reads clear of

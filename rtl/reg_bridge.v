@@ -242,9 +242,12 @@ module reg_bridge (
     // Request checks
     // ------------------------------------------------------------------------
 
-    wire [15:0] header_check = header_fold[15:0] + {15'd0, header_fold[16]};
+    // The folded header sum plus its carry is 0xFFFF exactly when the fold
+    // is 0x0FFFF or 0x1FFFE. Comparing with both keeps the end-around add
+    // off the path into the request decision.
+    wire        header_ok    = header_fold == 17'h0FFFF || header_fold == 17'h1FFFE;
     wire        udp_usable   = is_ipv4 && version_ok && fragment_ok && protocol_ok &&
-                               (header_check == 16'hFFFF) && target_ok && port_ok &&
+                               header_ok && target_ok && port_ok &&
                                lengths_ok;
     wire        arp_usable   = is_arp && arp_ok && arp_request && target_ok;
     wire        range_ok     = command_register ?
