@@ -10,7 +10,9 @@ through it. Each fault that could be shown with a failing case is listed
 below with its severity, its fix and the test or run that covers it. Rows
 R-11 to R-15 come from a second review of the plan. Rows R-16 to R-24 come
 from the Murphi models and from writing the specification, and rows from
-R-25 on from top-level runs through the pins.
+R-25 on from top-level runs through the pins and from reviews of the changes
+that followed. The one-cycle disable of R-34 came from the review of the
+fix of R-33.
 
 .. list-table::
    :header-rows: 1
@@ -348,3 +350,28 @@ R-25 on from top-level runs through the pins.
        section 5).
      - Core unit case ``exception_peek``, top-level case
        ``aligner_late_step_element``.
+   * - R-33
+     - Grade 7, clean links at 95 MHz. The correlator issues one product a
+       cycle in each polarization and takes a sample every 387 core cycles
+       against 320.6, so its records taken and not freed grow until the
+       beam link FIFO discards frames, and no integration is good.
+     - High
+     - Each polarization forms two channels a cycle on grade 7, with its
+       own multipliers and banks for each, 197 cycles a sample
+       (specification, sections 5, 6.3 and 7).
+     - Core unit case ``throughput_320`` on the grade-7 build, top-level
+       case ``grade7_clean``, and the grade-7 synthesis and out-of-context
+       run of ``runs/grade7-correlator-loop-disable.md``.
+   * - R-34
+     - A commit is armed and the loop is disabled for 2 us while
+       integration control waits in DISPATCH, or for one cycle after a
+       boundary sample was taken. The disable is never acted on, the grid
+       stays anchored and the commit waits for the next boundary, or the
+       integration closes good and is solved.
+     - Medium
+     - A disable is held until it is acted on, and the sample under
+       decision neither accumulates nor anchors (specification, section
+       8.1).
+     - Core unit cases ``loop_toggle_dispatch`` on both builds, the
+       integration control sweep ``tb/unit/loop_disable_run.py``, and
+       top-level case ``loop_toggle_commit``.

@@ -336,9 +336,11 @@ after. The correlator then reads the element records for 3.90 us at
 first vector before it issues its 380 products. Both figures were measured
 in the top-level testbench (``runs/aligner-waiting-links.md``). Without a
 fault a record is therefore freed within 16.79 us of its frame start. At
-95 MHz the first vector takes 76 cycles and the correlator issues two
-channels a cycle (section 7), so the reads take about 273 cycles (2.9 us)
-and a record is freed within 15.8 us.
+95 MHz the correlator, with two channels a cycle (section 7), finishes
+before the broadcaster, which takes 307 cycles a sample (section 6.3). The
+records of a sample are freed 317 to 320 cycles (3.37 us) after its
+release, measured in the core unit testbench, so within 16.3 us of the
+frame start.
 
 A single bad, skipped or misnumbered frame delays the release of later
 samples by at most one sample period. Rule 1 frees a bad record on arrival,
@@ -350,7 +352,7 @@ its own number under rule 5 and delays the next release only by the drops
 of its sample. A step of every link at one sample is confirmed by the first
 records of the new numbering, without waiting for the next record of the
 last link. After one such fault a record is freed within 20.17 us of its
-frame start at 125 MHz and 19.2 us at 95 MHz. The tenth later frame starts
+frame start at 125 MHz and 19.6 us at 95 MHz. The tenth later frame starts
 33.75 us after it, so 10 records keep at least 13.5 us, four sample
 periods, at every timing of section 3.2 at both clock rates. Five
 records, the depth of a 512-word FIFO, would keep only 0.09 us without a
@@ -497,15 +499,15 @@ rule are those of the covariance banks.
 An engine issues ``4 x 95 / C`` products a sample. The correlator takes the
 next sample from integration control while the current one runs and reads
 its two reference beam words from the beam link FIFO between the
-broadcaster's vectors, so the reads can wait up to ``B`` cycles behind a
-vector. The next run starts once both engines have issued their last
-product and those words are in, and its first product waits for the first
-element word, about 7 cycles. Both engines therefore take a sample every
+broadcaster's vectors, so the reads can wait up to one vector, 72 cycles.
+The next run starts once both engines have issued their last product and
+those words are in, and its first product waits for the first element
+word, about 7 cycles. Both engines therefore take a sample every
 ``380 / C + 7`` core cycles when the next one is waiting with its reference
-words, and up to ``B`` cycles later when a vector held them up. The table
+words, and up to 72 cycles later when a vector held them up. The table
 below compares the first figure with the time sample at a sample clock
 2,000 ppm fast. The core unit testbench bounds the spacing of runs at
-``380 / C + 16`` and ``380 / C + 16 + B`` cycles.
+``380 / C + 16`` and ``380 / C + 88`` cycles.
 
 ======================  ===  =====================  ===================  =========
 Build                   C    Cycles per sample       Time sample, cycles  Occupancy
@@ -574,7 +576,8 @@ again at the next released sample. Disabling the loop abandons the open
 integration. A disable is held until integration control has acted on it,
 so one of any length, down to a single core cycle, abandons the open
 integration, and the grid is anchored again at the first sample released
-after the loop is enabled.
+after the loop is enabled. A sample under decision when the disable came,
+a boundary sample among them, neither accumulates nor anchors.
 
 8.2 Validity
 ------------
