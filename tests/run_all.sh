@@ -21,6 +21,7 @@ CHECKS=(
     "unit_cov|tb/unit/cov_run.sh"
     "unit_rx|tb/unit/link_rx_run.sh"
     "unit_core|python3 tb/unit/core_run.py"
+    "unit_loop_disable|python3 tb/unit/loop_disable_run.py"
     "unit_reg|tb/unit/reg_file_run.sh"
     "unit_weight|python3 tb/unit/weight_run.py"
     "unit_solver|python3 tb/unit/solver_run.py"

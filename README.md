@@ -28,12 +28,13 @@ FPGA tools where the image lacks them) and then calls `make test`.
 
 | Check | Command | What it does |
 |---|---|---|
-| lint | `make lint` | Verilator `-Wall` on the whole RTL, two define sets |
+| lint | `make lint` | Verilator `-Wall` on the whole RTL, two define sets and the grade-7 parameters |
 | model | `python3 -m pytest -q model/tests` | Bit-exact model, loop model with resets and commits, dump and loop checkers, aligner rule |
 | pair_schedule | `tests/pair_schedule.sh` | Every pair covered once for 72/28, 72/36, 74/37 |
 | unit_cov | `tb/unit/cov_run.sh` | Covariance lane and array against a testbench reference |
 | unit_rx | `tb/unit/link_rx_run.sh` | Link receiver at bit level with skew, ppm, errors, resets, sync errors, both DELAYF models |
-| unit_core | `python3 tb/unit/core_run.py` | Aligner rules 1 to 5 against record arrival times, broadcast, correlator, integration control, correlation stream, settling and tag 0 |
+| unit_core | `python3 tb/unit/core_run.py` | Aligner rules 1 to 5 against record arrival times, broadcast, correlator, integration control, correlation stream, settling and tag 0; a grade-7 build with two correlator channels a cycle, clean links at 320 cycles a sample, and a loop disable inside a dispatch wait |
+| unit_loop_disable | `python3 tb/unit/loop_disable_run.py` | Integration control alone in Icarus: a loop disable of 1, 30 and 300 cycles at every cycle of an anchor, accumulate, boundary and dispatch wait, with and without a commit armed |
 | unit_reg | `tb/unit/reg_file_run.sh` | Register map, shadows and commit, tag wrap, table lock, solver accesses, Ethernet reset timers, MDIO, counters |
 | unit_solver | `python3 tb/unit/solver_run.py` | Gain solver bit for bit against `model/solver.py`, aborts, refresh, handoff resets |
 | unit_weight | `python3 tb/unit/weight_run.py` | Weight corrector and link at bit level against the model, warm-up, stalls, resets with the clock running |
@@ -173,12 +174,23 @@ listed here.
 9. The RGMII receive margin of 0.4 ns holds only if the clock-tree insertion
    delay to the input cells is matched, which the design does not do with a
    delay cell; only 1000 Mb/s is received.
-10. On grade 7 the Ethernet clock reached 157 to 159 MHz out of context
-    against the 167-MHz target, through the frame FIFO's unregistered EBR
-    output. Grade-7 and 74-beam builds were not run. At 95 MHz the
-    correlator would hold a released sample's element records for 5.1 us,
-    which the ten records of an element FIFO absorb by the section 5
-    derivation; no run at 95 MHz checks it.
+10. Grade 7 was not placed and routed, and the 74-beam build was not run.
+    A synthesis of `a7ccc67` with the grade-7 parameters takes 189 DP16KD of
+    208 and 128 MULT18X18D of 156. Out of context the grade-7 core data
+    path with two correlator channels a cycle reached 133.35 and 129.05 MHz
+    against 127 MHz (95 MHz required), and the Ethernet clock earlier
+    reached 157 to 159 MHz against the 167-MHz target, through the frame
+    FIFO's unregistered EBR output (`runs/grade7-correlator-loop-disable.md`).
+    At the top level grade 7 is simulated only by `grade7_clean` and
+    `loop_toggle_commit`, with lags up to 1.4 us. No loop case runs on
+    grade 7, because `model/runlog.py`, the settling time of tag 0 in
+    `model/settle.py`, the stall limit of `model/loop.py` and the freeing
+    delay of `model/aligner_timing.py` take the 125-MHz figures. The
+    broadcaster takes 307 of the 320.0 cycles of a fast time sample at
+    95 MHz, so a sample held up by one period takes 25 samples to catch up
+    (specification, section 6.3), and the 95-MHz residency of section 5 is
+    measured on clean links in the core unit testbench only, not at a
+    10-us lag.
 11. The DELAYF direction latch and limit rule and the tap step differ between
     the project's and the vendor's simulation models and are unconfirmed on
     silicon; the eye scan works under both (`doc/cell_behaviour.rst`).
