@@ -47,6 +47,29 @@ falls in IDLE (DISPATCH holds 0.3 % of the anchored cycles, against 62 %
 before), so that scenario no longer reaches the fault. The core unit case
 does, and fails the bench if its pulse leaves the DISPATCH wait.
 
+## Review of the change
+
+A review of `a7ccc67` found that a one-cycle disable in OFFSET, COMPARE or
+DECIDE of a boundary event let the integration close good and be solved,
+and abandoned the one opened after it, and that before the first anchor
+such a disable anchored on a sample released before it. `aeb55ee` lets
+DECIDE accumulate or close only while the loop is enabled and no disable is
+held, and never anchors on the sample under decision after a disable. The
+review also measured the 95-MHz freeing at 317 to 320 cycles after a
+release, set by the broadcaster, where section 5 had assumed the
+correlator's 273, and noted that `CHANNELS_PER_CYCLE` of 3 or 4 elaborated;
+both are mended.
+
+`tb/unit/loop_disable_run.py` sweeps integration control alone with a
+disable at every cycle of an anchor, accumulates, a boundary and dispatch
+waits: 3,070 runs and 50 check groups in 29 s.
+
+| Integration control | Check groups passed / failed | Failure |
+|---|---|---|
+| `0cafa63` | 27 / 23 | 565 of 616 disables in held-slot waits lost, commit at the boundary |
+| `a7ccc67` | 27 / 23 | a disable just after a boundary release lets the integration close good and be solved |
+| `aeb55ee` | 50 / 0 | |
+
 ## Resources and timing
 
 Synthesis of `a7ccc67` (`make synth`, cell counts of `synth_stat.txt`):
