@@ -90,7 +90,7 @@ name the commit and run record they come from.
 | Unit testbenches of every unit | Pass | CI dry run of `6d7100a` (`runs/ci-dry-run.md`) |
 | Registers, SDRAM window, commit, gain readback and MDIO through the RGMII pins | Met at the top level: commit and gain readback in the loop cases, registers, SDRAM window writes with their refusal, MDIO and ARP in `host_access`, which passes again in `make top-all` on `81a98e1`; the loop cases still load their base sets through the SDRAM model's backdoor (known issue 4) | `tb/top/README.rst`, sections 3 and 4; `runs/host-access.md`, `runs/top-scenarios-81a98e1.md` |
 | Top-level testbench against the model, every scenario | Met: 40 of 40 scenarios pass with `make top-all` on `81a98e1`. The CI set of 19 passes in the CI dry run of `6d7100a` | `runs/top-scenarios-81a98e1.md`, `runs/ci-dry-run.md` |
-| Link FIFOs after a single bad, skipped or misnumbered frame at every sender timing of specification section 3.2 | Met at grade 8 on `81a98e1`: no frame discarded after one to three bad frames, a frame numbered high or low, a skipped frame on a lagging link or a step of every link, with the beam 9.5 to 10 us late or one element link 10 us ahead; ten records of element FIFO keep 12.3 us after one fault by the section 5 derivation (known issue 27) | `runs/aligner-element-fifo-depth.md`, `runs/aligner-waiting-links.md`; `aligner_crc_before_boundary` and `aligner_skip_lag` (CI), the other `aligner_*` cases (`make top-all`) |
+| Link FIFOs after a single bad, skipped or misnumbered frame at every sender timing of specification section 3.2 | Met at grade 8 on `81a98e1`: no frame discarded after one to three bad frames, a frame numbered high or low, a skipped frame on a lagging link or a step of every link, with the beam 9.5 to 10 us late or one element link 10 us ahead; ten records of element FIFO keep 13.5 us after one fault by the section 5 derivation (known issue 27) | `runs/aligner-element-fifo-depth.md`, `runs/aligner-waiting-links.md`; `aligner_crc_before_boundary` and `aligner_skip_lag` (CI), the other `aligner_*` cases (`make top-all`) |
 | Closed loop at the top level, bit-exact with the model | Met: `loop_short` (20 solved integrations at L = 300, `check_loop` 7,650 passed, 0 failed), `loop_link_faults`, `loop_resets` (solver, SDRAM and weight-link resets), `solver_reset_odd_cut`, `reference_move` and `rotated_commit` pass with no failure, every set in frame order, on `81a98e1` | `runs/top-scenarios-81a98e1.md` |
 | 2-ms loop latency at 10-ms integrations | Met on `81a98e1`, 1.0825 to 1.0846 ms on 10 integrations, `check_loop` 35,648 passed, 0 failed | `runs/loop-latency.md`, run of `81a98e1` |
 | Pin plan with every port pinned, banks and standards | Met: 98 port bits on 118 pins | `make pincheck` on `81a98e1` (`runs/pnr-grade8-seeds-81a98e1.md`), `doc/pinout.rst` |
@@ -123,8 +123,13 @@ listed here.
    `aligner_late_step_element`, `aligner_unconfirmed_lag`, the
    element-offset cases of the aligner (`aligner_element_offset`,
    `aligner_element_offset_b`, `aligner_skip_offset`,
-   `aligner_low_number_offset`, `aligner_low_number_offset_b`) and the
-   Murphi cases run with `make top-all`, not in CI, to keep the CI time.
+   `aligner_low_number_offset`, `aligner_low_number_offset_b`), the
+   Murphi cases and the grade-7 cases `grade7_clean` and
+   `loop_toggle_commit` run with `make top-all`, not in CI, to keep the CI
+   time; a grade-7 case in CI would add a second build that takes cores
+   from the one `loop_short` waits for. The grade-7 correlator and the
+   loop disable are in CI through the core unit bench and
+   `tb/unit/loop_disable_run.py`.
 3. The loop checker's check of host write statuses places a write's
    execution within 11 us before its response and accepts either status
    within its tolerance of a lock change. No run exercises status 1 (target
@@ -289,7 +294,7 @@ listed here.
     so the two must change together.
 27. A single fault delays the release of later samples by at most one
     sample period (specification, section 5), and the ten records of an
-    element FIFO keep 12.3 us after it; the residency figures behind this
+    element FIFO keep 13.5 us after it; the residency figures behind this
     were measured on one clean run without ppm offsets
     (`runs/aligner-waiting-links.md`) and two or more faults in a row on one
     link add a period each. With `R` = 10 a record 2^31 from the others
@@ -307,3 +312,17 @@ listed here.
     the others follow later still waits for its own next record. The
     crossing check leaves out block RAM outputs that drive nothing; its
     error for a block read on both ports was not tried on such a netlist.
+28. With two correlator channels a cycle the top-level scenario
+    `loop_toggle_commit` places its 2-us loop disable in IDLE, so only the
+    core unit case `loop_toggle_dispatch` and `tb/unit/loop_disable_run.py`
+    place a disable inside a DISPATCH wait. The sweep drives integration
+    control alone with the links locked, releases only, the dump and
+    stream idle, a 16-cycle dump delay, `cfg_solve_enable` high from reset
+    and no timer expiry, arms its commit one cycle before the disable, and
+    takes 30- and 300-cycle disables at every fifth cycle only; it cannot
+    see at the ports whether a sample released before the disable was
+    accumulated. The core bench's pace check and the DISPATCH trigger read
+    signals inside the correlator and integration control by name. The
+    grade-7 unit budgets were not set: the correlator takes 16 EBRs and 12
+    multipliers there against the 12 and 9 of the plan, and `make
+    utilization` has no grade-7 lane count.
