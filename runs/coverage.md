@@ -224,3 +224,14 @@ wait for an unread record, the dump formatter's new outstanding count and
 `link_fifo.v` 90 of 90 and `dump_formatter.v` 266 of 282 (94.3 %). Every
 scenario of the set passed its checks. The manual scenarios and the unit
 testbenches are not counted.
+
+## 10 Run of aeb55ee
+
+`make coverage` on `aeb55ee`, with the correlator's second channel per cycle
+for grade 7, the held loop disable and the bridge's header check without the
+end-around add, and the same CI set of 19 scenarios, passed: 4,337 of 4,516
+lines, 96.04 %. `ref_correlator.v` has 145 of 145 lines hit, because its
+two-channel lines are the same source lines as the one-channel ones, and
+`integration_control.v` 303 of 316 (95.9 %). The grade-7 build, the manual
+scenarios and the unit testbenches are not counted, so the two-channel
+branches of the correlator are counted as hit by the grade-8 build alone.

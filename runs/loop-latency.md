@@ -145,3 +145,24 @@ PASS loop_latency            2457 s +   19 s  check_dump: 1104 passed, 0 failed;
 | check_loop | 35,648 passed, 0 failed | 35,648 passed, 0 failed |
 
 Not checked: the latency at 100-ms integrations.
+
+## Run of aeb55ee
+
+`make loop-latency` was run on `aeb55ee`, with the held loop disable and
+the bridge's header check (the grade-8 correlator is unchanged), beside place
+and route and `make coverage`. The build took 177 s and the simulation
+2,697 s.
+
+```
+  latency 2   1084.6     9.4    0.2    5.9   46.9  204.3    0.1  827.2
+  latency 11  1082.5     9.4    0.2    5.9   46.9  204.3    0.1  825.0
+tb_top: loop latency measured on 10 integrations, 0 over 2000.0 us
+PASS loop_latency            2697 s +   28 s  check_dump: 1104 passed, 0 failed; check_loop: 35648 passed, 0 failed
+```
+
+| Check | `81a98e1` | `aeb55ee` |
+|---|---|---|
+| Loop latency, 10 integrations | 1.0825 to 1.0846 ms | 1.0825 to 1.0846 ms |
+| check_loop | 35,648 passed, 0 failed | 35,648 passed, 0 failed |
+
+Not checked: the latency at 100-ms integrations, and any latency on grade 7.

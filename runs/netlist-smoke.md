@@ -242,3 +242,22 @@ netlist smoke: PASS
 The run with the two separate models of the 18-bit blocks before the merge
 gave the same `check_dump` and `expect.py` lines (build 769 s, simulation
 446 s). The dump was not compared with an RTL run of the same case.
+
+## 8 Run of aeb55ee
+
+`make netlist-smoke` on the RTL of `aeb55ee` (two correlator channels a
+cycle on grade 7 only, so the grade-8 netlist keeps its 8 correlator EBRs,
+the held loop disable and the bridge's header check), beside place and
+route and `make top-all`:
+
+```
+prepare.py: 140 DP16KD, 9 DP16KD_R18
+smoke.sh: build 1063 s, 75715 warnings
+smoke.sh: simulation 452 s
+check_dump: 184 passed, 0 failed
+expect.py: locked at slots 16,16,16, anchored at slot 16, dumps 0:B92, 1:G92, lock losses 0
+netlist smoke: PASS
+```
+
+The smoke case has no loop disable, so the netlist run does not exercise
+the held disable. The dump was not compared with an RTL run of the same case.
