@@ -492,11 +492,13 @@ correlator holds ``6C`` multipliers and ``8C`` EBRs. Grade 8 uses ``C = 1``
 and grade 7 ``C = 2`` (channels 0 and 1, then 2 and 3). Seen through the
 read port, the word at ``{c[1:0], k[6:0]}`` holds port ``k`` of that
 polarization's 94 ports for ``k`` up to 93, and the reference power at
-``k = 94``, whose imaginary part is zero. With ``C = 2`` channel ``c`` lies in
-bank ``c mod 2`` at row ``{c[1], k}``. The word format and the first-vector
-rule are those of the covariance banks.
+``k = 94``, whose imaginary part is zero. With ``C = 2`` channel ``c`` is
+held by the multipliers and banks of channel ``c mod 2`` of the pair, at row
+``{c[1], k}``. The word format and the first-vector rule are those of the
+covariance banks.
 
-An engine issues ``4 x 95 / C`` products a sample. The correlator takes the
+An engine issues the ``4 x 95`` products of a sample in ``380 / C`` cycles.
+The correlator takes the
 next sample from integration control while the current one runs and reads
 its two reference beam words from the beam link FIFO between the
 broadcaster's vectors, so the reads can wait up to one vector, 72 cycles.

@@ -83,38 +83,38 @@ name the commit and run record they come from.
 | Target | State | Figure and source |
 |---|---|---|
 | Specification, interface, review table, cell behaviour, crossings | Written | `doc/` |
-| Bit-exact model with pytest suite, closed loop, resets and commits | Met | 802 model tests pass in the CI dry run of `6d7100a` (`runs/ci-dry-run.md`) |
+| Bit-exact model with pytest suite, closed loop, resets and commits | Met | 802 model tests pass in the CI dry run of `bc9ffa6` (`runs/ci-dry-run.md`) |
 | Solver convergence figures from quantized samples, both polarizations | From the model | `runs/convergence.md`, specification section 10.6 |
 | Murphi models | Pass, every broken variant caught; the message model holds rules 1, 2 and 5 of the aligner with records read whole and rule 4 with the run restart, whose lead exception its scaled limits never reach (known issues 7 and 24) | `runs/murphi-messages.md`, sections 12 and 13 (`make -C formal model` on the model of `2f6e723`, run again on `2faff79` with the same result), `runs/aligner-rule4.md`, `runs/murphi-lane-pipeline.md` |
-| Murphi counterexamples as tests | Nine of nine cases pass at the top level | `runs/murphi-messages.md`, section 10; the six `murphi_*` scenarios again in `make top-all` on `81a98e1` (`runs/top-scenarios-81a98e1.md`) |
-| Unit testbenches of every unit | Pass | CI dry run of `6d7100a` (`runs/ci-dry-run.md`) |
-| Registers, SDRAM window, commit, gain readback and MDIO through the RGMII pins | Met at the top level: commit and gain readback in the loop cases, registers, SDRAM window writes with their refusal, MDIO and ARP in `host_access`, which passes again in `make top-all` on `81a98e1`; the loop cases still load their base sets through the SDRAM model's backdoor (known issue 4) | `tb/top/README.rst`, sections 3 and 4; `runs/host-access.md`, `runs/top-scenarios-81a98e1.md` |
-| Top-level testbench against the model, every scenario | Met: 40 of 40 scenarios pass with `make top-all` on `81a98e1`. The CI set of 19 passes in the CI dry run of `6d7100a` | `runs/top-scenarios-81a98e1.md`, `runs/ci-dry-run.md` |
-| Link FIFOs after a single bad, skipped or misnumbered frame at every sender timing of specification section 3.2 | Met at grade 8 on `81a98e1`: no frame discarded after one to three bad frames, a frame numbered high or low, a skipped frame on a lagging link or a step of every link, with the beam 9.5 to 10 us late or one element link 10 us ahead; ten records of element FIFO keep 13.5 us after one fault by the section 5 derivation (known issue 27) | `runs/aligner-element-fifo-depth.md`, `runs/aligner-waiting-links.md`; `aligner_crc_before_boundary` and `aligner_skip_lag` (CI), the other `aligner_*` cases (`make top-all`) |
-| Closed loop at the top level, bit-exact with the model | Met: `loop_short` (20 solved integrations at L = 300, `check_loop` 7,650 passed, 0 failed), `loop_link_faults`, `loop_resets` (solver, SDRAM and weight-link resets), `solver_reset_odd_cut`, `reference_move` and `rotated_commit` pass with no failure, every set in frame order, on `81a98e1` | `runs/top-scenarios-81a98e1.md` |
-| 2-ms loop latency at 10-ms integrations | Met on `81a98e1`, 1.0825 to 1.0846 ms on 10 integrations, `check_loop` 35,648 passed, 0 failed | `runs/loop-latency.md`, run of `81a98e1` |
-| Pin plan with every port pinned, banks and standards | Met: 98 port bits on 118 pins | `make pincheck` on `81a98e1` (`runs/pnr-grade8-seeds-81a98e1.md`), `doc/pinout.rst` |
-| Every clock and hold met on grade 8, committed seed and one other | Met on `81a98e1` on the committed seed 1 and seeds 2 and 4: every clock (core 129.40, 130.43 and 135.50 MHz) and hold (worst +0.394 ns), bitstream packed; seed 3 misses the core clock at 119.16 MHz in the register bridge (known issue 26); no ECO | `runs/pnr-grade8-seeds-81a98e1.md` |
-| Clock crossings listed, synchronized and bounded | Met on seed 1 of `81a98e1`: 148 groups, 665 endpoints, with the rules of known issue 6 | `runs/pnr-grade8-seeds-81a98e1.md`, `runs/pnr-grade8-seeds-81a98e1-crossings.txt` |
-| Unit budgets | Over on EBRs in the link FIFOs, correlator and solver, and on LUTs of integration control with the dump formatter by the name-based count of `81a98e1` (known issue 5) | `runs/pnr-grade8-seeds-81a98e1.md` |
+| Murphi counterexamples as tests | Nine of nine cases pass at the top level | `runs/murphi-messages.md`, section 10; the six `murphi_*` scenarios again in `make top-all` on `aeb55ee` (`runs/top-scenarios-aeb55ee.md`) |
+| Unit testbenches of every unit | Pass | CI dry run of `bc9ffa6` (`runs/ci-dry-run.md`) |
+| Registers, SDRAM window, commit, gain readback and MDIO through the RGMII pins | Met at the top level: commit and gain readback in the loop cases, registers, SDRAM window writes with their refusal, MDIO and ARP in `host_access`, which passes again in `make top-all` on `aeb55ee`; the loop cases still load their base sets through the SDRAM model's backdoor (known issue 4) | `tb/top/README.rst`, sections 3 and 4; `runs/host-access.md`, `runs/top-scenarios-aeb55ee.md` |
+| Top-level testbench against the model, every scenario | Met: 42 of 42 scenarios pass with `make top-all` on `aeb55ee`, the grade-7 `grade7_clean` and `loop_toggle_commit` among them. The CI set of 19 passes in the CI dry run of `bc9ffa6` | `runs/top-scenarios-aeb55ee.md`, `runs/ci-dry-run.md` |
+| Link FIFOs after a single bad, skipped or misnumbered frame at every sender timing of specification section 3.2 | Met at grade 8 on `aeb55ee`, where every `aligner_*` case passes again in `make top-all`: no frame discarded after one to three bad frames, a frame numbered high or low, a skipped frame on a lagging link or a step of every link, with the beam 9.5 to 10 us late or one element link 10 us ahead; ten records of element FIFO keep 13.5 us after one fault by the section 5 derivation (known issue 27) | `runs/aligner-element-fifo-depth.md`, `runs/aligner-waiting-links.md`; `aligner_crc_before_boundary` and `aligner_skip_lag` (CI), the other `aligner_*` cases (`make top-all`, `runs/top-scenarios-aeb55ee.md`) |
+| Closed loop at the top level, bit-exact with the model | Met on grade 8: `loop_short` (20 solved integrations at L = 300, `check_loop` 7,650 passed, 0 failed), `loop_link_faults`, `loop_resets` (solver, SDRAM and weight-link resets), `solver_reset_odd_cut`, `reference_move` and `rotated_commit` pass with no failure, every set in frame order, on `aeb55ee`; no loop case runs on grade 7 (known issue 10) | `runs/top-scenarios-aeb55ee.md` |
+| 2-ms loop latency at 10-ms integrations | Met on `aeb55ee`, 1.0825 to 1.0846 ms on 10 integrations, `check_loop` 35,648 passed, 0 failed | `runs/loop-latency.md`, run of `aeb55ee` |
+| Pin plan with every port pinned, banks and standards | Met: 98 port bits on 118 pins | `make pincheck` on `aeb55ee` (`runs/pnr-grade8-seeds-aeb55ee.md`), `doc/pinout.rst` |
+| Every clock and hold met on grade 8, committed seed and one other | Met on `aeb55ee` on the committed seed 1 and seeds 2 and 3: every clock (core 130.99, 131.96 and 136.59 MHz) and hold (worst +0.394 ns), bitstream packed; seed 4 misses the core clock at 118.53 MHz on the beam link FIFO's flush path into the aligner (known issue 26); no ECO | `runs/pnr-grade8-seeds-aeb55ee.md` |
+| Clock crossings listed, synchronized and bounded | Met on seed 1 of `aeb55ee`: 148 groups, 665 endpoints, with the rules of known issue 6 | `runs/pnr-grade8-seeds-aeb55ee.md`, `runs/pnr-grade8-seeds-aeb55ee-crossings.txt` |
+| Unit budgets | Over on EBRs in the link FIFOs, correlator and solver, and on LUTs of integration control with the dump formatter by the name-based count of `aeb55ee` (known issue 5); grade-7 unit budgets not set (known issue 28) | `runs/pnr-grade8-seeds-aeb55ee.md` |
 | Timing budget of every external interface, assumed figures marked | Written for SDRAM, RGMII receive, RGMII transmit and the weight link output; RGMII transmit misses by 0.1 ns on its second nibble (known issue 23), the others have positive margins | Specification, sections 15.16 to 15.18 and 16.4 |
-| Grade-7 build, 74-beam build | Not run | |
-| Line coverage of the RTL by the testbench, 90 % | Met by the top-level CI set alone: 96.09 % (4,331 of 4,507 lines); unit testbenches and manual scenarios not counted | `runs/coverage.md`, section 9, `make coverage` on `81a98e1` |
-| Smoke test on the synthesized netlist | Passes: links lock, the grid anchors and `check_dump` passes 184 of 184 | `runs/netlist-smoke.md`, section 7, run of `81a98e1` |
-| Four-state run in Icarus, no unknown output after reset | Passes on `81a98e1` (`tests/top/four_state.sh`, 1 passed) | `runs/pnr-grade8-seeds-81a98e1.md`, known issue 18 |
-| CI within 20 minutes | Met in the dry run of `6d7100a`: 20 of 20 checks in 711 s (11.9 min), the top-level check ending with `loop_short` (562 s of simulation); 843 s on `7182bec`, 1,145 s on `cbf57e1` on a busier machine | `runs/ci-dry-run.md`; speed changes in `runs/sim-speed.md` |
+| Grade-7 build, 74-beam build | Grade 7 synthesized (189 of 208 EBRs, 128 of 156 multipliers) and simulated on clean links, not placed and routed; 74 beams not run (known issue 10) | `runs/grade7-correlator-loop-disable.md` |
+| Line coverage of the RTL by the testbench, 90 % | Met by the top-level CI set alone: 96.04 % (4,337 of 4,516 lines); unit testbenches and manual scenarios not counted | `runs/coverage.md`, section 10, `make coverage` on `aeb55ee` |
+| Smoke test on the synthesized netlist | Passes: links lock, the grid anchors and `check_dump` passes 184 of 184 | `runs/netlist-smoke.md`, section 8, run of `aeb55ee` |
+| Four-state run in Icarus, no unknown output after reset | Passes on `aeb55ee` (`tests/top/four_state.sh`, 1 passed) | `runs/pnr-grade8-seeds-aeb55ee.md`, known issue 18 |
+| CI within 20 minutes | Met in the dry run of `bc9ffa6`: 21 of 21 checks in 958 s (16.0 min) beside one nextpnr process, the top-level check ending with `loop_short` (744 s of simulation); 711 s on `6d7100a`, 1,145 s on `cbf57e1` on a busier machine (known issue 1) | `runs/ci-dry-run.md`; speed changes in `runs/sim-speed.md` |
 
 ## Known issues
 
 Every missed target, failing test, skipped check and part not yet built is
 listed here.
 
-1. CI took 711 s in the dry run of `6d7100a`, 843 s in that of `7182bec`
-   and 672 s in that of `35de170`, but 1,145 s, only 55 s inside
-   20 minutes, in the dry run of `cbf57e1` on a busier machine, with
-   `loop_short` (541 to 922 s of simulation) setting the time. A slower or
-   busier CI machine can push it over, because `loop_short` cannot be split
-   and must run in CI.
+1. CI took 958 s in the dry run of `bc9ffa6`, beside one nextpnr
+   process, 711 s in that of `6d7100a` and 672 s in that of `35de170`, but
+   1,145 s, only 55 s inside 20 minutes, in the dry run of `cbf57e1` on a
+   busier machine, with `loop_short` (541 to 922 s of simulation) setting
+   the time. A slower or busier CI machine can push it over, because
+   `loop_short` cannot be split and must run in CI.
 2. The top-level cases use one RXC phase in the loop cases, on the Ethernet
    PLL's grid, and one common sender phase there, to save simulation time;
    the other scenarios cover other phases and drift. `nominal`,
@@ -140,7 +140,7 @@ listed here.
    refuses and reads back a 64-word block of the SDRAM window through the
    pins, but no full base set is loaded that way at the top level, and
    SDRAM writes are not expressible as scenario host actions.
-5. Unit budgets missed (`runs/pnr-grade8-seeds-81a98e1.md`): link FIFOs 10
+5. Unit budgets missed (`runs/pnr-grade8-seeds-aeb55ee.md`): link FIFOs 10
    EBRs against the lane receivers' 4, because each element link FIFO takes
    four to hold ten records (specification, section 5), correlator 8
    against 6 (the plan's figure), gain solver 11 against 6, because two `h`
@@ -150,8 +150,8 @@ listed here.
    name, and syntheses of nearly the same design charged 4,218 to 4,883
    LUTs to the lane receivers (budget 4,800) and 2,464 to 3,174 to
    integration control with the dump formatter (budget 2,500), while their
-   totals stayed within 140 LUTs; on `81a98e1` these are 4,227 and 3,174,
-   the latter over, with a total of 35,366 against 35,351 on `187f3c7`.
+   totals stayed within 140 LUTs; on `aeb55ee` these are 4,344 and 3,106,
+   the latter over, with a total of 35,378 against 35,366 on `81a98e1`.
    Where the moving cells come from was not traced. Single covariance lanes
    take 530 to 677 LUTs against 521, while the 28-lane array is within its
    14,600.
@@ -282,14 +282,22 @@ listed here.
     seed 3 missed the solver and SDRAM clocks on multiplier paths with
     8.8 ns of routing between fabric registers and a MULT18X18D placed far
     from them; those multipliers do not use the block's own registers, so
-    any seed can repeat it. In the release run of `81a98e1` seed 3 misses the core
-    clock at 119.16 MHz on the register bridge's path from its fetch count
-    into the register-end flag (8.39 ns, 5.87 ns of it routing), which was
-    not mended. `scripts/ooc_weight.sh` fails because nextpnr
+    any seed can repeat it. In the release run of `81a98e1` seed 3 missed
+    the core clock at 119.16 MHz on the register bridge's path from its
+    fetch count into the register-end flag (8.39 ns, 5.87 ns of it
+    routing), and in the stopped run of `a7ccc67` seed 4 missed it at
+    122.56 MHz through the bridge's header-sum carry chain, which
+    `aeb55ee` took off that path. In the release run of `aeb55ee` seed 4
+    misses the core clock at 118.53 MHz on a path from the beam link FIFO's
+    read-side flush flag, placed beside the receiver, through 2.71 ns of
+    routing into the aligner's decision (8.44 ns, 6.42 ns of it routing),
+    which was not mended (`runs/pnr-grade8-seeds-aeb55ee.md`). Out of
+    context the grade-7 `core_datapath` reached 133.35 and 129.05 MHz at
+    127 MHz. `scripts/ooc_weight.sh` fails because nextpnr
     reports no core clock for the weight path, on `d9d73c0` as on the
     current design, and the cause was not looked into. No ECO scripts or
     patches exist; every layout figure comes from the full place and route
-    of `81a98e1`. `sc_top.v` compares the response FIFO's free count with a
+    of `aeb55ee`. `sc_top.v` compares the response FIFO's free count with a
     literal 64, the depth that `dump_path.v` sets by its own address width,
     so the two must change together.
 27. A single fault delays the release of later samples by at most one

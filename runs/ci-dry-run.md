@@ -372,3 +372,35 @@ The suite took 711 s (11.9 min). The testbench build took 140 s,
 |---|---|---|---|---|
 | `7182bec` | 843 s | 841 s | 661 s | 172 s |
 | `6d7100a` | 711 s | 708 s | 562 s | 140 s |
+
+## Run of bc9ffa6
+
+`bc9ffa6` carries the RTL of `aeb55ee` (two correlator channels a cycle on
+grade 7, the held loop disable, the bridge's header check), the core unit
+bench with its grade-7 build and loop pulse (701 checks), the new CI check
+`unit_loop_disable` and a third lint run with the grade-7 parameters. The
+top-level CI set is unchanged at 19 scenarios. The dry run was made in a
+fresh worktree with `env -i PATH="$PATH" CI=true HOME= .ci/run`, while one
+nextpnr process of the release run was still routing.
+
+```
+PASS top 956s
+PASS mutation 587s
+PASS four_state 472s
+PASS unit_cov 386s
+PASS build 284s
+PASS unit_dump 166s
+(15 shorter checks passed, 92 s or less each, unit_core 78 s and unit_loop_disable 57 s among them)
+21 passed, 0 failed
+```
+
+The suite took 958 s (16.0 min). The testbench build took 187 s,
+`loop_short` 744 s of simulation and `aligner_skip_lag` 145 s. The same
+scenario simulated in 591 s in `make top-all` on `aeb55ee` an hour before,
+beside other runs. The cause of the rise from 562 s was not measured, and
+the suite was not run on an idle machine.
+
+| Run | Suite | Top-level check | `loop_short` simulation | Build |
+|---|---|---|---|---|
+| `6d7100a` | 711 s | 708 s | 562 s | 140 s |
+| `bc9ffa6` | 958 s | 956 s | 744 s | 187 s |
