@@ -2382,11 +2382,8 @@ module tb_top #(
     // answered, one that sets it again. The open integration must be
     // abandoned, and the grid anchored again at the first sample released
     // after the enable, where the armed commit takes effect and a refresh
-    // set is requested. The first release after the enable comes within
-    // 21.4 us (a sample period and 18.0 us from frame start to release at
-    // 95 MHz), and two polling reads take up to 22 us more. A refresh set
-    // then takes the loop latency steps after the receive side, 1,238 us,
-    // and may wait behind one keep-alive frame.
+    // set is requested. The two waits below are derived in the testbench
+    // README, section 3.
     localparam real ANCHOR_WAIT_PS  = 50.0e6;
     localparam real REFRESH_WAIT_PS = 1.3e9;
     localparam real SETS_POLL_PS    = 10.0e6;

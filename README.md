@@ -98,7 +98,7 @@ name the commit and run record they come from.
 | Clock crossings listed, synchronized and bounded | Met on seed 1 of `aeb55ee`: 148 groups, 665 endpoints, with the rules of known issue 6 | `runs/pnr-grade8-seeds-aeb55ee.md`, `runs/pnr-grade8-seeds-aeb55ee-crossings.txt` |
 | Unit budgets | Over on EBRs in the link FIFOs, correlator and solver, and on LUTs of integration control with the dump formatter by the name-based count of `aeb55ee` (known issue 5); grade-7 unit budgets not set (known issue 28) | `runs/pnr-grade8-seeds-aeb55ee.md` |
 | Timing budget of every external interface, assumed figures marked | Written for SDRAM, RGMII receive, RGMII transmit and the weight link output; RGMII transmit misses by 0.1 ns on its second nibble (known issue 23), the others have positive margins | Specification, sections 15.16 to 15.18 and 16.4 |
-| Grade-7 build, 74-beam build | Grade 7 synthesized (189 of 208 EBRs, 128 of 156 multipliers) and simulated on clean links, not placed and routed; 74 beams not run (known issue 10) | `runs/grade7-correlator-loop-disable.md` |
+| Grade-7 build, 74-beam build | Grade 7 synthesized on `a7ccc67` (189 of 208 EBRs, 128 of 156 multipliers) and simulated on clean links on `aeb55ee` (`grade7_clean`, core unit `throughput_320`), not placed and routed; 74 beams not run (known issue 10) | `runs/grade7-correlator-loop-disable.md` |
 | Line coverage of the RTL by the testbench, 90 % | Met by the top-level CI set alone: 96.04 % (4,337 of 4,516 lines); unit testbenches and manual scenarios not counted | `runs/coverage.md`, section 10, `make coverage` on `aeb55ee` |
 | Smoke test on the synthesized netlist | Passes: links lock, the grid anchors and `check_dump` passes 184 of 184 | `runs/netlist-smoke.md`, section 8, run of `aeb55ee` |
 | Four-state run in Icarus, no unknown output after reset | Passes on `aeb55ee` (`tests/top/four_state.sh`, 1 passed) | `runs/pnr-grade8-seeds-aeb55ee.md`, known issue 18 |
